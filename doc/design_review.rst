@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had only the requirements and the plan. Each row
+gives the failing case they worked through, its severity, the fix now in the specification, and the test or run that
+covers it. Runs and scenarios are those of *Verification*, section Runs, written as run: scenario.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - One lane reads three lines of a cold page in back-to-back cycles. The page match at B1 ran before the first
+       miss allocated, so each miss sent its own fill, the page landed in both ways and a later hit merged two
+       entries. A fifth miss to a full entry had no legal outcome.
+     - high
+     - page match at B3 against live entries and the two allocations ahead; chained entry for a full target list;
+       no retirement while a matching lookup is in B2 or B3; a fill writes the way holding its tag; RETRY when no
+       entry is free
+     - misses: cold_page_one_lane, cold_page_four_lanes, miss_entries_full; the pipeline model
+   * - DR-2
+     - Two outgrowing writes to one page one cycle apart. The second missed the single bypass register, took the
+       same overflow position and dropped the first bit; a read right behind the first write got the old address.
+     - high
+     - pending-update queue at least two deep, compared at B2 and at the B3 input, youngest first; the size check
+       reruns on the forwarded entry
+     - writes: promote_two_lanes, promote_two_sets, write_then_read
+   * - DR-3
+     - A fitting write waits in a stalled output queue while recompaction reads the old page; the write lands in
+       the old frame and is lost. A read queued before the commit reaches the old frame after its reuse. The
+       commit could precede the page writes.
+     - high
+     - wait for the lanes before the page read; commit only after every page write is acknowledged; release the
+       old frame only after the translations queued before the commit have left; dram_tr before a later dram_mr
+       to the same bytes
+     - recompaction: recompact_held_port
+   * - DR-4
+     - Two lanes hit one bank in one cycle: with a seven-stage pipeline one hit took 9 cycles and four lanes on one
+       bank 11. Random banks conflict in most cycles, so the 8-cycle bound failed in every run.
+     - high
+     - four-stage pipeline; one waiting request a lane; round-robin grant; SRAM writes in free bank cycles or
+       forced at a bounded rate; replay through a one-cycle ready hole; output slot taken at acceptance
+     - hit-latency assertion in every run; hits: four_lanes_one_bank, size_with_request, fill_during_hits,
+       forced_sram_write
+   * - DR-5
+     - The kit's SRAM model ORs a write into the old word and drives unknown output without a read, so the sweep
+       wrote 0 OR X and translation outputs went unknown in the netlist simulation.
+     - high
+     - every simulation binds our own overwriting model; flops fed from a read port load only after a read
+     - misses: set_conflict in the netlist simulations; the four-state netlist simulation
+   * - DR-6
+     - An isolate pulse during a page read left 60 beats owed; the next job took them as its own, and stale size
+       records as the next page's sizes. An isolate during a commit split DRAM and cache. A ready clamped to 1
+       accepted transfers in reset.
+     - high
+     - abort counts and drops exactly the owed beats and records, clamps and dispatch held until the counts are
+       zero; the commit runs in AO and completes; every RC output clamps to 0
+     - isolate: isolate_size_fetch, isolate_page_read, isolate_page_write, isolate_commit; the power-down
+       simulation
+   * - DR-7
+     - A core reset with a fill outstanding: the controller returns it after the sweep and the miss that reuses the
+       id takes another page's record. An owed size record pairs with the first new write. dram_rd had no ready.
+       At 16 MSHR entries the id had no room for the engine.
+     - high
+     - dram_rd_ready, low in reset; 7-bit ids with a range for each bank and one for the engine and an epoch bit;
+       the compressor's and controller's queues reset with rst_core_n; MSHR_ENTRIES at most 13
+     - resets: core_reset_outstanding, first_access
+   * - DR-8
+     - The west half stacked 84 + 29 + 84 um of macros and band into a 197 um height with no halos, and the RC
+       region had 86 um for 84 um buffers and their halos.
+     - high
+     - macro rows flush with the core edges; band height derived with halos; RC region up to the notch edge with a
+       10 um AO strip below
+     - the floorplan check and the band report of the floorplan stage
+   * - DR-9
+     - A page with no overflow room and every line within 16 B gets a 40 B write: the job rewrote it at the same
+       code and the retry failed forever.
+     - medium
+     - the job keeps the largest refused size; the new code fits it and is at least the old code + 1
+     - recompaction: recompact_same_sizes
+   * - DR-10
+     - Software invalidates a page while its fill is in flight and the fill installs the old record; an exception
+       update between software's record write and the invalidate writes the old record back.
+     - medium
+     - two-step change: a lock that drains write-throughs, commits and queued translations before its response,
+       and marks live fills; an unlock that invalidates
+     - software: lock_during_fill, lock_update_race, lock_unlock_race
+   * - DR-11
+     - cmp_rreq and cmp_rsize pins above the RC region made their port registers VDD_RC flops, so 36 outputs went
+       unknown with the rail off.
+     - medium
+     - those pins beside cmp_wsize by the inner corner with AO registers; clamps on the RC region's west edge
+     - the four-state power-down simulation; the floorplan check of port registers in AO rows
+   * - DR-12
+     - Sign-off judges IR on one window's average power, and the planned window held VDD_RC at a few percent of its
+       peak, so any grid passed.
+     - medium
+     - a peak window with four lanes hitting, fills returning and the engine streaming a page write; sources at
+       the bump sites only; a script checks the window and reports each domain's power
+     - workload: peak_window; sign-off power and IR on that window
+   * - DR-13
+     - RC scan chains leave the region through a clamp whose enable flop is itself shifted, so shift corrupts RC
+       scan-out.
+     - medium
+     - test_mode holds every clamp open
+     - the scan shift simulation through every chain
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - An exception update writes its record through; a miss of the same page sends a fill that the controller
+       performs first, and the stale record is installed over the update.
+     - high
+     - no fill of a page while a write-through of it is unacknowledged; the commit's record write is covered by the
+       lock held until its acknowledgement and the cache update
+     - writes: fill_overtakes_writethrough; the message model
+   * - R2-2
+     - A write has passed B3 but not yet reached its output queue when the lock records the queue pointers, so the
+       page read starts before the write reaches the controller.
+     - high
+     - record lane_accepted when the lock takes effect and wait for lane_departed to pass it
+     - writes: write_at_lock; recompaction: recompact_held_port
+   * - R2-3
+     - Four lanes make outgrowing writes into one bank; the exception updates outrun the SRAM write queue and one is
+       lost.
+     - high
+     - accept an update only with room in the update, SRAM-write and write-through queues, else RETRY with the
+       entry unchanged and no recompaction
+     - writes: outgrow_one_bank
+   * - R2-4
+     - A registered ready with one lane register lets a second request in before the first is granted, two
+       translations a cycle for one register.
+     - high
+     - combinational ready from an empty or granted lane register, exempt from the port-register rule, with a
+       522 ps budget (909 - 360 - 27)
+     - hits: four_lanes_one_bank; workload: four_bank_window; the reqN_ready budget in
+       sign-off timing
+   * - R2-5
+     - rc_isolate aborts a job with a page write unacknowledged; the late acknowledgement is counted by the next job,
+       which commits before its own last write is performed.
+     - high
+     - count the aborted job's unacknowledged writes and restart only when the count is zero
+     - isolate: late_wack_aborted
+   * - R2-6
+     - With one forced SRAM write in any four cycles, two writes and three waiting lanes fit before a grant, and a
+       hit takes 9 cycles.
+     - high
+     - at most one forced write in any five cycles
+     - hits: forced_sram_write; the hit-latency assertion; the pipeline model

@@ -1,0 +1,574 @@
+Page-translation unit: specification
+====================================
+
+The page-translation unit (PTU) of one DDR5 channel turns line requests into DRAM addresses in a compressed-memory
+expander. Every 4 KB page is stored at one slot size, so a regular line sits at its index times the slot. A line
+that has outgrown its slot sits in the page's overflow region, at the popcount of the exception bitmap below it.
+When a write outgrows its slot and the overflow region cannot take it, the recompaction engine rewrites the page at
+a larger slot. The block is flat, in ASAP7, with the core clock at 1.1 GHz (909 ps), and is placed in an L-shaped
+slot around the compression engine.
+
+What is seen at the pins and registers is given in *Interface of the page-translation unit*. This document gives how
+the block does it, with its floorplan, clocking, power intent and budgets. Figures marked (estimate) rest on the
+cell-count estimate, on typical-only SRAM views or on hand calculation, and are replaced by run results in the run
+records.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 8 48
+
+   * - unit
+     - instance
+     - domain
+     - job
+   * - lane
+     - u_lane[l]
+     - AO
+     - lane register at the west pins, size register at the notch pins, write-size join, credit, combinational
+       ready, acceptance and departure counts
+   * - request crossbar
+     - u_req_xbar
+     - AO
+     - round-robin arbiter for each bank, 4:1 request select
+   * - bank
+     - u_bank[b]
+     - AO
+     - two way SRAMs, tag compare, way select, pending-update queue, SRAM write queue, not-recently-used bits,
+       write-through tracking, lock check, reset sweep
+   * - MSHR
+     - inside u_bank[b]
+     - AO
+     - MSHR_ENTRIES entries of 4 targets, page match, fill request, replay
+   * - response crossbar
+     - u_resp_xbar
+     - AO
+     - bank-to-lane select of the compared entry and, a cycle later, of the bank's decision
+   * - address generator
+     - u_addr_gen[l]
+     - AO
+     - index x slot, masked popcount, base add, length, status, output queue of 12, dram_trN port registers
+   * - DRAM port adapter
+     - u_dram_port
+     - AO
+     - arbitration of fills, write-throughs and engine traffic onto dram_mr, write-data order, read-data routing
+       by id, reset epoch
+   * - control
+     - u_ctrl
+     - AO
+     - AXI4-Lite slave (u_axi, on clk_axi), register file (u_regs), recompaction control (u_rc_ctrl: job queue,
+       lock table, commit, isolation sequence), clamps, RC clock gate, cmp_rreq and cmp_rsize port registers
+   * - recompaction engine
+     - u_ctrl.u_rc_engine
+     - RC
+     - size table, page buffer (two SRAMs as one 256-bit word), aligner (u_rc_aligner), page read and write
+
+MSHR_ENTRIES is the sizing parameter, 8 as planned and legal from 4 to 13. The upper limit comes from the 6-bit
+internal id {b, k}: k = 0 to 14 belong to bank b, fills take the first MSHR_ENTRIES values and write-throughs the
+rest, which must be at least two, and k = 15 belongs to the engine. The first full synthesis sets it to the value
+that comes nearest 50,000 cells.
+
+Hit pipeline
+------------
+
+Edge 0 is the edge at which a lane accepts a request, for a write the later of the request and its size record.
+The lane register and the size register feed the crossbar directly. g is the edge at which the bank's SRAMs take the
+granted set index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - cycle
+     - stage
+     - work
+   * - g - 1 to g
+     - X
+     - bank decode, round-robin grant, set-index select straight to both ways' address pins (ce = 1)
+   * - g to g + 1
+     - B2
+     - SRAM read (218 ps), tag compare on both ways, hit-way select, bypass from the pending-update queue
+   * - g + 1 to g + 2
+     - B3 and R
+     - in the bank: hit or miss, MSHR page match and allocation, lock check, write-size check, update decision;
+       meanwhile the compared entry crosses the response crossbar into the lane's address generator
+   * - g + 2 to g + 3
+     - A
+     - index x slot, masked popcount, base add and length on the registered entry; the bank's decision arrives
+       through the crossbar and sets valid and status; the output queue is loaded at g + 3
+
+An uncontended request is granted at g = 1 and loaded at edge 4, and the limit of 8 allows a grant as late as
+edge 5. The arbitration guarantees it:
+
+- A lane holds at most one accepted request that is not granted, because its ready needs an empty lane register or
+  a grant in the same cycle. That is why reqN_ready is combinational: a registered ready with one lane register
+  would have to fall a cycle early, which gives one request every other cycle, or the ready would let two requests
+  in for one register.
+- Each bank grants round-robin over the four lanes, so a request waits for at most three others.
+- A bank's SRAM writes (fills, updates, commits, invalidations) wait in its SRAM write queue and take a bank cycle
+  when no lane requests the bank. When the queue is full, one write is forced ahead of the lanes, at most once in
+  any five consecutive cycles.
+- A replay for lane l is sent in a slot that lane l leaves empty. The bank asks with hole_req[l], and the lane
+  keeps its ready low for that cycle.
+- A lane accepts only with a free slot in its own output queue (12 deep), taken at acceptance and returned when
+  the translation leaves the port, so a stalled DRAM controller never stalls a bank.
+
+Worst case: the request arrives when the three other lanes wait for the same bank and a forced write is due. In the
+five cycles from edge 0 to edge 5 the bank serves three other lanes and at most one forced write, so the request is
+granted by edge 5 and loaded by edge 8. With a forced write allowed once in any four cycles, two writes fit into the
+five cycles (in the first and the last), the grant moves to edge 6 and the hit takes 9 cycles, so the rule is once in
+five. The reset sweep runs before the lanes are in service and does not count.
+
+The output queue of 12 covers a slot lifetime of about 10 cycles at full rate, so credit does not limit the
+throughput of hits. Each bank starts one lookup a cycle, so hits spread across the banks give four translations a
+cycle.
+
+Misses
+------
+
+- The MSHR page match is made at B3 against the live entries and against the allocations of the two lookups ahead
+  of it, so one page never has two fills at once. A miss joins its page's entry, or allocates one and sends one
+  fill read of the page's record.
+- When the page's entry has four targets, the miss takes a chained entry that sends no fill and replays after the
+  first. An entry does not retire while a lookup that matched it is still in B2 or B3.
+- A miss that finds no free entry is answered RETRY, so the bank never closes to hits.
+- While an entry is live, a new request of its page joins it even if the SRAM now hits, so a page's translations
+  leave the bank in grant order.
+- A fill is written into the way that already holds its tag, else into the way chosen by the set's
+  not-recently-used bit, so a set never holds two copies of one tag. A record with valid = 0 is not installed and
+  its targets get FAULT.
+- The targets replay from the fill data, in arrival order, each in a slot that its lane leaves empty.
+- A fill of a page is not sent while a write-through of that page is unacknowledged. Without this hold a fill could
+  overtake the write-through in the DRAM controller, return the old record and install a stale bitmap. The commit's
+  record write needs no hold of its own, because the page stays locked until that write is acknowledged and the
+  cache updated, and a live entry of the page then installs the committed entry instead of its fill data.
+
+Writes and exception updates
+----------------------------
+
+The size check runs at B3. A size that fits, or a line that is already an exception, translates as usual. A regular
+line that outgrows its slot becomes an exception only if popcount(bitmap) < ovf_cap and no exception lies above it,
+because the popcount order of the lines already stored must not change, and only if the bank's update queue, SRAM
+write queue and write-through queue all have room. The bank then sets the bit, queues the SRAM write and a
+write-through of the record, and forwards the new entry from the pending-update queue.
+
+The pending-update queue is at least two deep. It is compared by set and way at B2 and again at the B3 input, youngest
+first, and every younger lookup of the set reruns its size check on the forwarded entry. Without room in the three
+queues the write gets RETRY with the entry unchanged and no recompaction, because an update accepted without room
+could be overtaken by a later SRAM write or lost. A write refused by the overflow rules gets RETRY and raises
+rcq_valid with its page and size.
+
+Write-throughs use the bank's ids from MSHR_ENTRIES to 14 and are tracked until their acknowledgement. wt_pending
+tells recompaction control, for each lock entry, whether the bank still holds a queued update or an unacknowledged
+write-through of that page.
+
+Locks and software changes
+--------------------------
+
+Recompaction control holds a lock table of four entries, registered outputs to every bank. Entry 0 is the engine's
+lock, entries 1 to 3 are software locks. A lock takes effect at B3
+of every lookup that reaches B3 from the cycle after it appears. An engine lock (lock_all = 0) refuses writes of the
+page, and a software lock (lock_all = 1) refuses every request.
+
+A lookup accepted before the lock took effect may still be between B3 and its port. Control therefore records each
+lane's lane_accepted count in the cycle the lock takes effect and waits until lane_departed has passed it. Counting
+from acceptance matters: a record of the output-queue write pointer would miss a write that has passed B3 but is not
+yet in its output queue, and the page read could then start before that write reaches the DRAM controller.
+
+When a software lock takes effect, a bank marks every live MSHR entry of the page. A marked entry never installs its
+fill and answers its targets RETRY, even if the fill returns after the unlock, because that fill may carry the record
+from before software's change. A running job of the page is aborted as for isolation, unless its commit has been
+accepted. The PAGE_LOCK response waits for wt_pending of the entry to clear in every bank, for the job of the page
+to end, and for lane_departed to pass the recorded counts. PAGE_UNLOCK sends an
+invalidate to the page's bank (inval_valid until inval_ready), then frees the entry.
+
+Recompaction
+------------
+
+A refused write's page enters the job queue (4 pages, one entry a page, keeping the largest refused size). When the
+queue is full without the page, the refusal goes into the retry log instead. While the rail is isolated every
+refusal is logged, and queued as well where there is room. A job is dispatched when the rail is up, the page has no
+software lock and the previous job's release is done:
+
+#. Engine lock of the page. Wait until wt_pending of the entry clears in every bank and lane_departed passes the
+   counts recorded when the lock took effect. From then on no translation of the page is on its way to the DRAM
+   controller with a write, and the controller performs the translations that left before any later page read.
+#. Record read (id 0x2F), so that the job works on the record as written through.
+#. Size fetch: cmp_rreq, then 64 records on cmp_rsize into the size table.
+#. A record that is not valid, has code 7 or more than 15 exception lines ends the job here with no change.
+   Otherwise a frame from the free-frame FIFO, or the frame kept from an aborted job.
+#. Page read (id 0x0F) of 64 x slot + 64 x popcount(bitmap) bytes into the page buffer at one beat a cycle. The
+   largest old page is 64 x 64 + 15 x 64 = 5,056 B, 158 beats, within the 8 KB buffer.
+#. Page write (id 0x1F) to the new frame at one beat a cycle. The new code is the smallest that fits every line and
+   the refused size, at least the old code + 1 and at most 7, so a retried write always fits. The aligner builds
+   each 32 B output beat from a small window of buffer words at 8 B granularity. Regular lines and exception lines
+   are two ascending streams in the buffer, so the window only moves forward. The new page is 16 x (code + 1)
+   beats, at most 128.
+#. Commit, in the AO domain, once every page-write request is acknowledged: record write (id 0x2F) and its
+   acknowledgement, commit to the page's bank (commit_valid until commit_ready), record lane_accepted, unlock.
+#. When lane_departed has passed the record, the old frame is pushed into the release FIFO.
+
+Every frame that software gives is 4 KB, so the new overflow capacity is min(15, 64 - 8 x (code + 1)) lines and the
+bitmap is 0. Nothing is visible before the commit, so an aborted job leaves the page as it was, and an accepted
+commit always completes.
+
+DRAM port adapter
+-----------------
+
+The adapter arbitrates the four banks and the recompaction side onto dram_mr, with port registers on every pin.
+Bank traffic is one beat a request, so a fill is never starved behind a long page write. Write data goes out in the
+order of the accepted writes, a bank write-through as one beat with the upper 128 bits zero. Read data and
+acknowledgements are routed by id[5:4] and by k = id[3:0] (15 for the engine).
+
+The epoch bit id[6] is a flop in the adapter. A reset of both domains gives it a known value and the end of a core
+reset alone toggles it, so the four-state simulation never sees it unknown after the first reset. Beats and
+acknowledgements of the other epoch are taken with dram_rd_ready and dropped, so a fill that the controller returns
+after a core reset cannot be taken by the miss that reuses its id.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - domain
+     - organisation
+   * - metadata ways
+     - fakeram_256x128
+     - 8
+     - VDD
+     - bank b, way w: one ptu_sram each in u_bank[b]
+   * - page buffer
+     - fakeram_256x128
+     - 2
+     - VDD_RC
+     - paired as one 256-bit x 256-word buffer (8 KB) in u_ctrl.u_rc_engine
+
+The macro is 16.72 x 84.00 um with its pins on its west edge on M4, 218 ps access and 50 ps setup and hold. It has a
+typical view only, so timing adds 10% to it. Every SRAM goes through ptu_sram. The kit's Verilog model ORs a write
+into the old word, which no SRAM does, so every simulation binds our own model, which overwrites and drives its
+output unknown in a cycle without a read. Every flop fed from a read port loads only in the cycle after a read.
+SRAM contents are random at power-up, so each bank sweeps its 256 sets invalid after a core reset, and the lanes stay
+not ready until all four banks are done.
+
+The SRAM clock pins are fed about 60 ps ahead of the bank registers. That gives the tag compare 60 ps, takes 60 ps
+from stage X, and meets the SRAMs' input hold without delay cells: at the fast corner the hold margin is the 60 ps
+offset plus the launching flop's clock-to-output, against 55 ps of hold and 8 ps of uncertainty (estimate until the
+clock tree is built).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - note
+   * - clk_core
+     - clk_core
+     - 909 ps
+     - every unit but the AXI4-Lite slave
+   * - clk_axi
+     - clk_axi
+     - 1818 ps
+     - divided from clk_core at the source, rising edges aligned, so the crossing is synchronous and timed
+   * - clk_rc
+     - from ptu_clock_gate in AO
+     - 909 ps
+     - the engine's clock, gated off while the rail is isolated
+   * - shift
+     - both clock ports
+     - 10 ns
+     - scan shift
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in every mode, with 5% derating on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - rails
+     - what holds
+   * - func
+     - both up
+     - scan_en = 0, test_mode = 0
+   * - func_rcoff
+     - VDD_RC off
+     - as func, and the clamp-enable register's output held closed; clk_rc stays defined so nothing is unclocked
+   * - shift
+     - both up
+     - scan_en = 1, test_mode = 1, both clocks at 10 ns
+
+The AXI slave passes one write and one read at a time to the register file with a toggle handshake on each side.
+Because the clocks are related and the crossing is timed, plain registers suffice, and the handshake works for either
+phase of clk_core against clk_axi.
+
+Clock gating is used throughout. Synthesis infers gates where the enables are clear, and ptu_clock_gate wraps the
+kit's ICG cell wherever one is instantiated, with scan_en on its test enable.
+
+Resets
+------
+
+rst_core_n and rst_axi_n each go through ptu_reset_sync, three stages in their own clock, to give rst_core and
+rst_axi, which are used synchronously because no ASAP7 scan flop has an asynchronous reset. The AXI slave sees
+rst_core through a ptu_sync in clk_axi, and keeps AWREADY, WREADY and ARREADY low while it sees the core in reset.
+A transfer that it has passed to the core when it sees a core reset is answered SLVERR, and its handshake toggle
+returns to its reset value, where the register file side also restarts. The register file clears its side of the
+handshake on rst_axi, so a completion for a slave that has been reset is not taken as the answer to a new transfer.
+
+rst_rc is a flop in AO, high while the core is in reset, while the rail is isolated, and for the 8-cycle restart
+reset. The engine's clock runs during the restart reset, so its synchronous reset takes effect.
+
+What each reset clears, and each reset's minimum length, is in *Interface of the page-translation unit*, section
+Resets. The lengths come from the AXI slave: the core reset must last until the slave has seen it through its
+synchronizer and withdrawn a pending transfer, and the AXI reset must last until the register file has dropped its
+side of the handshake.
+
+Power intent and isolation
+--------------------------
+
+VDD (always on) and VDD_RC (switched off the die by the chip's power manager) are both 0.7 V, and VSS is common to
+both, joined in metal. The RC domain is the instance u_ctrl.u_rc_engine: the engine, its aligner and the two page
+buffers, in a region of their own with their own VDD_RC grid. There is no power switch on the die.
+
+Every signal leaving the region passes a clamp in AO, built from the kit's AND cells (ptu_clamp) and placed along the
+region's edge, because the library has no isolation cells. Every output clamps to its idle value 0, valid, request
+and ready alike, so no port can accept a transfer while the engine is off. The clamp enable is pass = clamp_open_q OR
+test_mode. Signals into the region need no clamp: an unpowered input draws nothing, and the engine is held in reset
+when it powers up. The UPF describes the clamps as isolation at the parent, with clamp_open_q as the enable.
+
+rc_isolate is asynchronous and goes through a ptu_sync in clk_core.
+
+On rising:
+
+#. Dispatch stops and clamp_open_q falls, within 4 core cycles of the pin (2 synchronizer stages, the register, and
+   one cycle if the first edge is missed). The power manager keeps rc_isolate high for 32 cycles before VDD_RC
+   falls.
+#. A job whose commit has not been accepted is aborted. An open page-write burst is finished with zero beats, which
+   is harmless because the frame is not committed. The read beats and size records still owed to the engine are
+   counted, then taken and dropped. Unacknowledged page-write requests are counted. The page is unlocked, the frame
+   kept and the job put back into the queue.
+#. rst_rc is held and clk_rc gated off.
+
+On falling, control waits until all three counts are zero, enables clk_rc with rst_rc held for 8 cycles, releases
+rst_rc and only then opens the clamps. Waiting for the page-write acknowledgements matters: a late acknowledgement
+of the aborted job would otherwise be counted by the next job, which could commit before its own last write is
+performed. A pulse of any length, or one that the synchronizer misses, leaves the same state. A commit that has been
+accepted runs in AO and completes.
+
+Scan
+----
+
+Every flop is a scan flop, stitched in layout into 16 chains that never cross a clock or a power domain and are
+balanced within a domain. The RTL ties scan_out to 0. The kit's scan flops have only an inverted output, so the
+chains invert between flops. RC chains leave the region through a clamp, and test_mode holds every clamp open, so
+shift is not cut by a clamp enable that is itself being shifted. No chain ends on a synchronizer's first stage.
+scan_en drives every ICG's test enable and has its own buffer tree. The chains are divided between clk_core AO,
+clk_axi and the RC domain in proportion to their flop counts after synthesis. At about 12,000 flops (estimate) a
+chain is about 750 flops long, 7.5 us of shift at 100 MHz.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, W wide and H tall, with its northeast quarter notched out for the compression
+engine. The L's core area is 0.75 x W x H = 1.125 x H^2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - value
+     - basis
+   * - standard cells
+     - 9,000 um2
+     - about 50,000 cells with scan flops (estimate until synthesis)
+   * - SRAM macros
+     - 14,045 um2
+     - 10 x 16.72 x 84.00 um
+   * - L core area at 53%
+     - 43,480 um2
+     - (9,000 + 14,045) / 0.53
+   * - core H x W
+     - 196.6 x 294.9 um
+     - H = sqrt(43,480 / 1.125), W = 1.5 H
+   * - notch
+     - 147.5 x 98.3 um
+     - W / 2 x H / 2, blocked for placement and routing on M1 to M9
+   * - die
+     - core plus the floorplan's margin on every side
+     - the hand-off LEF states the L outline
+
+The die is placed so that the utilization script (standard-cell and macro area over the L-shaped core, on the scan
+netlist at the floorplan) reads 53%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - region
+     - place
+     - contents
+   * - NW arm
+     - north edge, x < W / 2
+     - banks 0 and 1: each bank's two ways face each other (way 0 FN, way 1 N) across a 25 um logic channel;
+       register file and AXI4-Lite slave in the NW corner with their pins
+   * - middle band
+     - between the macro rows, west edge to the inner corner
+     - lane registers at the west pins, request crossbar near the middle of the bank rows, response crossbar
+       running east around the inner corner
+   * - SW
+     - south edge, x < W / 2
+     - banks 2 and 3, arranged as banks 0 and 1
+   * - SE, west part
+     - south of the inner corner
+     - cmp pins and their AO registers on the notch edge next to the inner corner; address generators, output
+       queues and dram_tr pins toward the south edge; the clamps on the RC region's west edge
+   * - SE, east part
+     - under the notch
+     - RC region (page buffers facing the engine) up to the notch edge; below it an AO strip about 10 um tall with
+       the write-data clamps, the DRAM port adapter and the dram_mr, dram_rd, dram_wd and dram_wack pins
+
+Sizes and margins, with 2 um halos (estimate until the first floorplan):
+
+- Middle band. The macro rows stand flush with the north and south core edges, so the band is H - 2 x 84 = 28.6 um,
+  and 24.6 um between the halos: 91 rows of 0.27 um. Its horizontal tracks are 512 on M4 and 384 on M6, and M6 also
+  runs over the macros, whose obstructions stop at M4 (1,312 tracks over each 84 um row). The response path is about
+  4 x 150 = 600 wires and the request path about 4 x 60 = 240, so they fit with M6 over the macros as reserve. The
+  first floorplan reports the band height and its tracks.
+- Bank rows. A bank is 2 x 16.72 + 25 = 58.4 um wide, two banks 116.9 um, leaving about 30 um of the 147.5 um arm
+  for the gap between banks and, in the north row, the register file and AXI slave corner.
+- SE column. The RC region needs 84 um of page buffer plus two halos, 88 um, and the AO strip 10 um: 98 um against
+  H / 2 = 98.3 um. This is the tightest margin of the floorplan. If synthesis comes in under the estimate, H stays
+  at about 197 um and utilization falls below 53%, because both the west half (2 x 84 + band) and the SE column
+  (84 + halos + strip) set the same height. If it comes in over, the band and the strip grow.
+- RC region width. Two page buffers facing the engine across a channel of about 40 um are about 75 um wide, so the
+  SE west part keeps about 70 um for the address generators and output queues.
+
+Pins. Pins on a horizontal edge use M5 and M7, those on a vertical edge M4 and M6 (pitches 48 and 64 nm).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - stretch used
+     - tracks there (two layers)
+     - share
+   * - west (req, clocks, resets, rc_isolate, scan)
+     - 271
+     - 196.6 um, req in the band
+     - 7,170
+     - 4%
+   * - south, dram_tr
+     - 232
+     - about 70 um, SE west part
+     - 2,550
+     - 9%
+   * - south, dram_mr, dram_rd, dram_wd, dram_wack
+     - 586
+     - about 75 um, under the RC region
+     - 2,730
+     - 21%
+   * - notch inner edges (cmp)
+     - 87
+     - about 20 um by the inner corner
+     - 730
+     - 12%
+   * - north (axi, irq)
+     - 115
+     - about 30 um, NW corner
+     - 1,090
+     - 11%
+
+That is 1,291 signal pins, 818 of them on the south edge. Every port register is an AO flop next to its pin, and
+the clock tree keeps the port registers within 30 ps of their mean arrival.
+
+Macros are placed N or FN only, on the placement grid, with halos that keep each bank channel free of other logic.
+The request path runs west to east along the middle band, the banks sit above and below it, and the response path
+wraps the inner corner to the address generators and the south edge. The size registers at the notch pins feed the
+crossbar about 100 um away.
+
+Power grid and bumps
+--------------------
+
+M1 rails, M2 to M7 straps as the tracks allow, and M8 and M9 as a dense mesh for power only; signals use M1 to M7.
+The RC region has its own VDD_RC straps on every grid layer, and its VSS joins the AO VSS on M8 and M9.
+
+Bumps lie on a 50 um grid with the first site 25 um in from the die's lower-left corner. A die of about
+299 x 201 um holds 6 x 4 = 24 sites (x = 25 to 275, y = 25 to 175). The notch (x above about 149, y above about
+100) removes the six sites at x = 175, 225, 275 and y = 125, 175, leaving 18. The four sites over the RC region
+(x = 225, 275, y = 25, 75) are two VDD_RC and two VSS, and the other 14 are VDD and VSS in a checkerboard, 7 each.
+Sign-off feeds each rail at its bump sites only, as 16 um squares on the M9 straps.
+
+Budgets
+-------
+
+Timing at SS, 0.63 V, 100 C, with 5% derate and 27 ps setup uncertainty; gate delays are hand estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - path
+     - content
+     - total of 909 ps
+   * - X
+     - clock to Q 50, bank decode and round-robin grant 100, set-index select 50, about 120 um of wire to the
+       far bank 120, SRAM setup 55, early SRAM clock 60, uncertainty 27
+     - about 480
+   * - B2 (tag compare)
+     - SRAM access 218 x 1.1 = 240 less the 60 ps early clock, wire 20, 24-bit compare 125, hit-way select with
+       its fan-out to 128 bits 105, bypass select 30, setup 30, uncertainty 27, derate 17
+     - about 535
+   * - B3 and R
+     - MSHR page match (34 bits x MSHR_ENTRIES + 2) and the 64-bit popcount of the overflow rule in parallel,
+       about 300, decision 50; in parallel the 4:1 response select and 150 to 250 um around the inner corner
+     - about 400
+   * - A
+     - clock to Q 50, masked 64-bit popcount 300, base add 120, line select 30, status select 30, queue write 50,
+       setup 30, uncertainty 27
+     - about 640
+   * - reqN_ready
+     - clock to Q 50, grant 100, ready gate 30, about 70 um to the west pin 70, output buffer 30; budget
+       909 - 360 - 27
+     - about 280 of 522
+   * - cmp_wsize_ready
+     - as reqN_ready with about 100 um to the notch pins; budget 909 - 320 - 27
+     - about 310 of 562
+
+The tag compare is the risk named in the requirements: it must finish in the SRAM read cycle, and it does so with
+about 370 ps to spare once the early SRAM clock is built. Without the early clock it keeps about 310 ps, and the
+SRAM input hold then needs delay cells.
+
+Hit latency. 4 cycles uncontended, 8 at most, with three arbitration waits and one forced SRAM write in the five
+cycles (see Hit pipeline). The bench asserts the bound on every hit, contended or not.
+
+Power and IR drop. VDD peaks with all four lanes hitting while misses fill: 8 SRAMs at 3 mW and the logic, about
+60 mW (estimate), 86 mA at 0.7 V, about 12 mA for each of the 7 VDD bumps. VDD_RC peaks with the engine streaming
+at one beat a cycle: 2 SRAMs at 3 mW and the engine, about 16 mW (estimate), 23 mA, about 11 mA for each of its
+2 bumps. VSS carries both, 109 mA over 9 bumps. The limit is 3% at 1.25 times the peak, and static drop is linear
+in current, so it is 2.4% (16.8 mV) at the peak on each rail. For VDD that allows about 0.2 ohm from the bumps to
+the worst cell. Sign-off judges the drop over the workload's peak window, in which both rails are at their peak
+together.
+
+Vt mix. At most 35% of cells may be SLVT, counted by our own script on the routed netlist. Synthesis holds SLVT
+well below that, aiming at 20%, so that repair in layout has room.
+
+Cells. About 50,000 planned, with a ceiling of 100,000 in the limits; MSHR_ENTRIES sets most of it.
+
+Risks
+-----
+
+- Static IR on VDD at 2.4%, with each rail's bumps about 70 um apart and the notch taking six sites.
+- Routing at the inner corner, where both crossbars turn, and at the RC region's south edge, where 512 data wires
+  meet their clamps.
+- The SE column, with under 1 um of margin in height at the estimated size.
+- Hold on the SRAM inputs if the early SRAM clock is not built.
