@@ -1,0 +1,484 @@
+// DRAM port adapter: fills, write-throughs and recompaction traffic onto the dram_mr, dram_wd, dram_rd and dram_wack pins.
+module ptu_dram_port
+  import ptu_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   rst_axi,
+
+  // banks
+  input  logic [BANKS-1:0]        bank_mr_valid,
+  output logic [BANKS-1:0]        bank_mr_ready,
+  input  logic [BANKS-1:0]        bank_mr_write,
+  input  logic [BANKS-1:0][39:5]  bank_mr_addr,
+  input  logic [BANKS-1:0][5:0]   bank_mr_id,
+  input  logic [BANKS-1:0][127:0] bank_mr_data,
+  output logic [BANKS-1:0]        bank_rd_valid,
+  input  logic [BANKS-1:0]        bank_rd_ready,
+  output logic [BANKS-1:0][5:0]   bank_rd_id,
+  output logic [BANKS-1:0][127:0] bank_rd_data,
+  output logic [BANKS-1:0]        bank_wack_valid,
+  output logic [BANKS-1:0][5:0]   bank_wack_id,
+
+  // recompaction side
+  input  logic                   rc_mr_valid,
+  output logic                   rc_mr_ready,
+  input  logic [39:5]            rc_mr_addr,
+  input  logic                   rc_mr_write,
+  input  logic [7:0]             rc_mr_beats,
+  input  logic [5:0]             rc_mr_id,
+  output logic                   rc_rd_valid,
+  input  logic                   rc_rd_ready,
+  output logic [5:0]             rc_rd_id,
+  output logic                   rc_rd_last,
+  output logic [255:0]           rc_rd_data,
+  input  logic                   rc_wd_valid,
+  output logic                   rc_wd_ready,
+  input  logic                   rc_wd_last,
+  input  logic [255:0]           rc_wd_data,
+  output logic                   rc_wack_valid,
+  output logic [5:0]             rc_wack_id,
+
+  // pins
+  output logic                   dram_mr_valid,
+  input  logic                   dram_mr_ready,
+  output logic [39:5]            dram_mr_addr,
+  output logic                   dram_mr_write,
+  output logic [7:0]             dram_mr_beats,
+  output logic [ID_W-1:0]        dram_mr_id,
+  input  logic                   dram_rd_valid,
+  output logic                   dram_rd_ready,
+  input  logic [ID_W-1:0]        dram_rd_id,
+  input  logic                   dram_rd_last,
+  input  logic [255:0]           dram_rd_data,
+  output logic                   dram_wd_valid,
+  input  logic                   dram_wd_ready,
+  output logic                   dram_wd_last,
+  output logic [255:0]           dram_wd_data,
+  input  logic                   dram_wack_valid,
+  input  logic [ID_W-1:0]        dram_wack_id
+);
+
+  localparam int SOURCES = BANKS + 1;
+  localparam int RC_SOURCE = BANKS;
+  localparam int WRITE_SLOTS = 4;
+  localparam logic [3:0] RC_K = 4'hF;
+
+  typedef struct packed {
+    logic [39:5] addr;
+    logic        write;
+    logic [7:0]  beats;
+    logic [5:0]  id;
+  } request_t;
+
+  typedef struct packed {
+    logic         last;
+    logic [255:0] data;
+  } beat_t;
+
+  typedef struct packed {
+    logic [ID_W-1:0] id;
+    logic            last;
+    logic [255:0]    data;
+  } read_beat_t;
+
+  // EPOCH
+  // A joint reset gives the epoch a known value. The end of a core reset alone flips it, so
+  // read data and acknowledgements that the controller returns late for old ids are dropped.
+  logic epoch_q;
+  logic rst_delayed_q;
+
+  always_ff @(posedge clk) begin
+    rst_delayed_q <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst & rst_axi) begin
+      epoch_q <= 1'b0;
+    end else if (rst_delayed_q & ~rst & ~rst_axi) begin
+      epoch_q <= ~epoch_q;
+    end
+  end
+
+  // WRITE BOOKKEEPING
+  logic [2:0] writes_open_q;     // accepted by the arbiter, last data beat not yet sent
+  logic [1:0] bank_data_count_q;
+  logic       write_room;
+  logic       bank_data_room;
+
+  assign write_room = (writes_open_q != 3'(WRITE_SLOTS));
+  assign bank_data_room = (bank_data_count_q != 2'd2);
+
+  // REQUEST ARBITER
+  logic [SOURCES-1:0] source_valid;
+  logic [SOURCES-1:0] source_write;
+  logic [SOURCES-1:0] eligible;
+  logic [SOURCES-1:0] pick;
+  logic [SOURCES-1:0] grant;
+  logic [2:0]         grant_index;
+  logic [2:0]         next_source_q;
+  logic               skid_valid_q;
+  logic               arb_open;
+  logic               in_fire;
+  request_t           in_request;
+
+  assign source_valid = {rc_mr_valid, bank_mr_valid};
+  assign source_write = {rc_mr_write, bank_mr_write};
+  assign arb_open = ~rst & ~skid_valid_q;
+
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      eligible[source] = source_valid[source] & (~source_write[source] | (write_room & ((source == RC_SOURCE) | bank_data_room)));
+    end
+  end
+
+  // round robin, starting at the source after the last grant
+  logic [SOURCES-1:0] upper_eligible;
+
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      upper_eligible[source] = eligible[source] & (3'(source) >= next_source_q);
+    end
+  end
+
+  always_comb begin
+    grant_index = '0;
+    for (int source = SOURCES - 1; source >= 0; source--) begin
+      if (eligible[source]) begin
+        grant_index = 3'(source);
+      end
+    end
+    for (int source = SOURCES - 1; source >= 0; source--) begin
+      if (upper_eligible[source]) begin
+        grant_index = 3'(source);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      pick[source] = eligible[source] & (grant_index == 3'(source));
+    end
+  end
+
+  assign grant = pick & {SOURCES{arb_open}};
+
+  assign in_fire = |grant;
+  assign bank_mr_ready = grant[BANKS-1:0];
+  assign rc_mr_ready = grant[RC_SOURCE];
+
+  // one-hot select of the picked request
+  logic [127:0] in_bank_data;
+
+  always_comb begin
+    in_request.addr = {35{pick[RC_SOURCE]}} & rc_mr_addr;
+    in_request.write = pick[RC_SOURCE] & rc_mr_write;
+    in_request.beats = {8{pick[RC_SOURCE]}} & rc_mr_beats;
+    in_request.id = {6{pick[RC_SOURCE]}} & rc_mr_id;
+    in_bank_data = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      in_request.addr |= {35{pick[bank]}} & bank_mr_addr[bank];
+      in_request.write |= pick[bank] & bank_mr_write[bank];
+      in_request.beats |= {7'b0, pick[bank]};
+      in_request.id |= {6{pick[bank]}} & bank_mr_id[bank];
+      in_bank_data |= {128{pick[bank]}} & bank_mr_data[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_source_q <= '0;
+    end else if (in_fire) begin
+      next_source_q <= (grant_index == 3'(SOURCES - 1)) ? 3'd0 : grant_index + 3'd1;
+    end
+  end
+
+  // REQUEST PORT REGISTER AND SKID
+  // The arbiter sees only the skid register, never the ready pin. The skid register loads
+  // every accepted request, so the pin reaches no further than the port register's enable.
+  request_t port_request_q;
+  request_t skid_request_q;
+  logic     mr_load;
+  logic     mr_fire;
+
+  assign mr_load = ~dram_mr_valid | dram_mr_ready;
+  assign mr_fire = dram_mr_valid & dram_mr_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dram_mr_valid <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else if (mr_load) begin
+      dram_mr_valid <= skid_valid_q | in_fire;
+      skid_valid_q <= 1'b0;
+    end else if (in_fire) begin
+      skid_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mr_load & (skid_valid_q | in_fire)) begin
+      port_request_q <= skid_valid_q ? skid_request_q : in_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_fire) begin
+      skid_request_q <= in_request;
+    end
+  end
+
+  assign dram_mr_addr = port_request_q.addr;
+  assign dram_mr_write = port_request_q.write;
+  assign dram_mr_beats = port_request_q.beats;
+  assign dram_mr_id = {epoch_q, port_request_q.id};
+
+  // BANK WRITE DATA
+  logic         bank_data_push;
+  logic         bank_data_pop;
+  logic         bank_data_write_ptr_q;
+  logic         bank_data_read_ptr_q;
+  logic [127:0] bank_data_q [2];
+
+  assign bank_data_push = in_fire & in_request.write & ~pick[RC_SOURCE];
+
+  always_ff @(posedge clk) begin
+    if (bank_data_push) begin
+      bank_data_q[bank_data_write_ptr_q] <= in_bank_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_data_write_ptr_q <= 1'b0;
+      bank_data_read_ptr_q <= 1'b0;
+      bank_data_count_q <= '0;
+    end else begin
+      if (bank_data_push) begin
+        bank_data_write_ptr_q <= ~bank_data_write_ptr_q;
+      end
+      if (bank_data_pop) begin
+        bank_data_read_ptr_q <= ~bank_data_read_ptr_q;
+      end
+      bank_data_count_q <= bank_data_count_q + 2'(bank_data_push) - 2'(bank_data_pop);
+    end
+  end
+
+  // WRITE ORDER
+  // One entry for each write that has left the dram_mr pins: 1 for a recompaction burst,
+  // 0 for a bank write-through, so data beats follow the order of the requests.
+  logic       order_q [WRITE_SLOTS];
+  logic [1:0] order_write_ptr_q;
+  logic [1:0] order_read_ptr_q;
+  logic [2:0] order_count_q;
+  logic       order_push;
+  logic       order_pop;
+  logic       order_head_rc;
+  logic       order_ready;
+
+  assign order_push = mr_fire & port_request_q.write;
+  assign order_ready = (order_count_q != 3'd0);
+  assign order_head_rc = order_q[order_read_ptr_q];
+
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      order_q[order_write_ptr_q] <= (port_request_q.id[3:0] == RC_K);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_write_ptr_q <= '0;
+      order_read_ptr_q <= '0;
+      order_count_q <= '0;
+    end else begin
+      if (order_push) begin
+        order_write_ptr_q <= order_write_ptr_q + 2'd1;
+      end
+      if (order_pop) begin
+        order_read_ptr_q <= order_read_ptr_q + 2'd1;
+      end
+      order_count_q <= order_count_q + 3'(order_push) - 3'(order_pop);
+    end
+  end
+
+  // WRITE DATA SOURCE
+  logic  wd_skid_valid_q;
+  logic  source_beat_valid;
+  logic  wd_in_fire;
+  beat_t source_beat;
+
+  always_comb begin
+    if (order_head_rc) begin
+      source_beat_valid = order_ready & rc_wd_valid;
+      source_beat.last = rc_wd_last;
+      source_beat.data = rc_wd_data;
+    end else begin
+      source_beat_valid = order_ready & (bank_data_count_q != 2'd0);
+      source_beat.last = 1'b1;
+      source_beat.data = {128'b0, bank_data_q[bank_data_read_ptr_q]};
+    end
+  end
+
+  assign rc_wd_ready = ~rst & order_ready & order_head_rc & ~wd_skid_valid_q;
+  assign wd_in_fire = ~rst & source_beat_valid & ~wd_skid_valid_q;
+  assign bank_data_pop = wd_in_fire & ~order_head_rc;
+  assign order_pop = wd_in_fire & source_beat.last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writes_open_q <= '0;
+    end else begin
+      writes_open_q <= writes_open_q + 3'(in_fire & in_request.write) - 3'(order_pop);
+    end
+  end
+
+  // WRITE DATA PORT REGISTER AND SKID
+  beat_t port_beat_q;
+  beat_t skid_beat_q;
+  logic  wd_load;
+
+  assign wd_load = ~dram_wd_valid | dram_wd_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dram_wd_valid <= 1'b0;
+      wd_skid_valid_q <= 1'b0;
+    end else if (wd_load) begin
+      dram_wd_valid <= wd_skid_valid_q | wd_in_fire;
+      wd_skid_valid_q <= 1'b0;
+    end else if (wd_in_fire) begin
+      wd_skid_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wd_load & (wd_skid_valid_q | wd_in_fire)) begin
+      port_beat_q <= wd_skid_valid_q ? skid_beat_q : source_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wd_in_fire) begin
+      skid_beat_q <= source_beat;
+    end
+  end
+
+  assign dram_wd_last = port_beat_q.last;
+  assign dram_wd_data = port_beat_q.data;
+
+  // READ DATA BUFFER
+  // Two entries written straight from the pins. Ready is a register that promises room
+  // for one more beat at the next edge, so it can only be high with at most one entry held.
+  // The consumer of each beat is decoded as it arrives, and a beat of the wrong epoch has
+  // none, so it is taken and dropped.
+  read_beat_t         read_q [2];
+  logic [SOURCES-1:0] read_route_q [2];
+  logic [SOURCES-1:0] arrival_route;
+  read_beat_t         read_head;
+  logic [SOURCES-1:0] read_head_route;
+  logic               read_write_ptr_q;
+  logic               read_read_ptr_q;
+  logic [1:0]         read_count_q;
+  logic [1:0]         read_count_next;
+  logic               read_ready_q;
+  logic               read_push;
+  logic               read_pop;
+  logic               read_head_valid;
+  logic               read_taken;
+
+  assign dram_rd_ready = read_ready_q & ~rst;
+  assign read_push = dram_rd_valid & dram_rd_ready;
+
+  always_comb begin
+    arrival_route = '0;
+    if (dram_rd_id[3:0] == RC_K) begin
+      arrival_route[RC_SOURCE] = 1'b1;
+    end else begin
+      arrival_route[3'(dram_rd_id[5:4])] = 1'b1;
+    end
+    if (dram_rd_id[6] != epoch_q) begin
+      arrival_route = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_push) begin
+      read_q[read_write_ptr_q] <= '{id: dram_rd_id, last: dram_rd_last, data: dram_rd_data};
+      read_route_q[read_write_ptr_q] <= arrival_route;
+    end
+  end
+
+  assign read_head = read_q[read_read_ptr_q];
+  assign read_head_route = read_route_q[read_read_ptr_q];
+  assign read_head_valid = (read_count_q != 2'd0);
+
+  assign bank_rd_valid = {BANKS{read_head_valid}} & read_head_route[BANKS-1:0];
+  assign rc_rd_valid = read_head_valid & read_head_route[RC_SOURCE];
+  assign rc_rd_id = read_head.id[5:0];
+  assign rc_rd_last = read_head.last;
+  assign rc_rd_data = read_head.data;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_rd_id[bank] = read_head.id[5:0];
+      bank_rd_data[bank] = read_head.data[127:0];
+    end
+  end
+
+  assign read_taken = |(read_head_route & {rc_rd_ready, bank_rd_ready});
+  assign read_pop = read_head_valid & (~|read_head_route | read_taken);
+  assign read_count_next = read_count_q + 2'(read_push) - 2'(read_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_write_ptr_q <= 1'b0;
+      read_read_ptr_q <= 1'b0;
+      read_count_q <= '0;
+      read_ready_q <= 1'b0;
+    end else begin
+      if (read_push) begin
+        read_write_ptr_q <= ~read_write_ptr_q;
+      end
+      if (read_pop) begin
+        read_read_ptr_q <= ~read_read_ptr_q;
+      end
+      read_count_q <= read_count_next;
+      read_ready_q <= (read_count_next != 2'd2);
+    end
+  end
+
+  // WRITE ACKNOWLEDGEMENTS
+  logic            wack_valid_q;
+  logic [ID_W-1:0] wack_id_q;
+  logic            wack_ok;
+  logic            wack_to_rc;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wack_valid_q <= 1'b0;
+    end else begin
+      wack_valid_q <= dram_wack_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dram_wack_valid) begin
+      wack_id_q <= dram_wack_id;
+    end
+  end
+
+  assign wack_ok = wack_valid_q & (wack_id_q[6] == epoch_q);
+  assign wack_to_rc = (wack_id_q[3:0] == RC_K);
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_wack_valid[bank] = wack_ok & ~wack_to_rc & (wack_id_q[5:4] == 2'(bank));
+      bank_wack_id[bank] = wack_id_q[5:0];
+    end
+  end
+
+  assign rc_wack_valid = wack_ok & wack_to_rc;
+  assign rc_wack_id = wack_id_q[5:0];
+
+endmodule

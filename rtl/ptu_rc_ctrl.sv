@@ -1,0 +1,926 @@
+// Recompaction control in the always-on domain: job queue, page locks, commit and the isolation sequence.
+module ptu_rc_ctrl
+  import ptu_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               rail_isolated,
+  input  logic [39:5]        mdt_base,
+
+  // LANE COUNTERS
+  input  logic [3:0][7:0]    lane_accepted,
+  input  logic [3:0][7:0]    lane_departed,
+
+  // BANKS
+  output logic [3:0]         lock_valid,
+  output logic [3:0][33:0]   lock_page,
+  output logic [3:0]         lock_all,
+  input  logic [3:0][3:0]    wt_pending,
+  output logic               commit_valid,
+  output logic [33:0]        commit_page,
+  output md_entry_t          commit_entry,
+  input  logic [3:0]         commit_ready,
+  output logic               inval_valid,
+  output logic [33:0]        inval_page,
+  input  logic [3:0]         inval_ready,
+  input  logic [3:0]         rcq_valid,
+  input  logic [3:0][33:0]   rcq_page,
+  input  logic [3:0][6:0]    rcq_size,
+
+  // REGISTER FILE
+  input  logic               frame_valid,
+  input  logic [30:0]        frame_base,
+  output logic               frame_pop,
+  output logic               release_push,
+  output logic [30:0]        release_base,
+  input  logic               release_full,
+  output logic               log_push,
+  output logic [33:0]        log_page,
+  output logic [6:0]         log_size,
+  input  logic               command_valid,
+  input  logic               command_unlock,
+  input  logic [33:0]        command_page,
+  output logic               command_done,
+  output logic               command_error,
+  output logic               engine_busy,
+  output logic               frame_wait,
+  output logic               commit_event,
+
+  // COMPRESSOR PINS
+  output logic               cmp_rreq_valid,
+  input  logic               cmp_rreq_ready,
+  output logic [33:0]        cmp_rreq_page,
+  input  logic               cmp_rsize_valid,
+  output logic               cmp_rsize_ready,
+  input  logic [5:0]         cmp_rsize_line,
+  input  logic [6:0]         cmp_rsize_bytes,
+
+  // DRAM PORT ADAPTER
+  output logic               rc_mr_valid,
+  input  logic               rc_mr_ready,
+  output logic [39:5]        rc_mr_addr,
+  output logic               rc_mr_write,
+  output logic [7:0]         rc_mr_beats,
+  output logic [5:0]         rc_mr_id,
+  input  logic               rc_rd_valid,
+  output logic               rc_rd_ready,
+  input  logic [5:0]         rc_rd_id,
+  input  logic [127:0]       rc_rd_record,      // low half of the read beat
+  output logic               rc_wd_valid,
+  input  logic               rc_wd_ready,
+  output logic               rc_wd_last,
+  output logic [255:0]       rc_wd_data,
+  input  logic               rc_wack_valid,
+  input  logic [5:0]         rc_wack_id,
+
+  // ENGINE, INPUTS OF THE SWITCHED DOMAIN
+  output logic               engine_start,
+  output logic [2:0]         engine_old_code,
+  output logic [63:0]        engine_bitmap,
+  output logic [4:0]         engine_exceptions,
+  output logic [7:0]         engine_read_beats,
+  output logic [6:0]         engine_refused_size,
+  output logic               engine_size_valid,
+  output logic [5:0]         engine_size_line,
+  output logic [6:0]         engine_size_bytes,
+  output logic               engine_read_valid,
+  output logic               engine_write_go,
+  output logic               engine_data_ready,
+
+  // ENGINE, CLAMPED OUTPUTS OF THE SWITCHED DOMAIN
+  input  logic               engine_size_ready,
+  input  logic               engine_read_ready,
+  input  logic               engine_write_request,
+  input  logic [2:0]         engine_new_code,
+  input  logic               engine_data_valid,
+  input  logic [255:0]       engine_data,
+
+  // POWER CONTROL OF THE SWITCHED DOMAIN
+  output logic               rc_clock_enable,
+  output logic               rst_rc,
+  output logic               clamp_open_q
+);
+
+  localparam logic [5:0] ID_PAGE_READ = 6'h0F;
+  localparam logic [5:0] ID_PAGE_WRITE = 6'h1F;
+  localparam logic [5:0] ID_RECORD = 6'h2F;
+  localparam int SETTLE_CYCLES = 3;
+
+  function automatic logic lanes_passed(input logic [3:0][7:0] departed, input logic [3:0][7:0] snapshot);
+    logic [7:0] distance;
+    logic result;
+    result = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      distance = departed[lane] - snapshot[lane];
+      if (distance >= 8'd128) begin
+        result = 1'b0;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] overflow_capacity(input logic [2:0] code);
+    case (code)
+      3'd6: return 4'd8;
+      3'd7: return 4'd0;
+      default: return 4'd15;
+    endcase
+  endfunction
+
+  // Population count of 16 bits as an adder tree over nibbles.
+  function automatic logic [4:0] count_ones(input logic [15:0] bits);
+    logic [3:0][2:0] nibble;
+    logic [1:0][3:0] pair;
+    for (int group = 0; group < 4; group++) begin
+      nibble[group] = {2'd0, bits[4*group]} + {2'd0, bits[4*group+1]} + {2'd0, bits[4*group+2]} + {2'd0, bits[4*group+3]};
+    end
+    for (int group = 0; group < 2; group++) begin
+      pair[group] = {1'b0, nibble[2*group]} + {1'b0, nibble[2*group+1]};
+    end
+    return {1'b0, pair[0]} + {1'b0, pair[1]};
+  endfunction
+
+  // ISOLATION SEQUENCE
+  typedef enum logic [1:0] {
+    P_HOLD,
+    P_RESET,
+    P_RELEASE,
+    P_RUN
+  } power_state_t;
+
+  power_state_t power_state;
+  logic [2:0] reset_count;
+  logic drained;
+  logic engine_cancel;
+  logic dropping;
+
+  assign dropping = power_state != P_RUN;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      power_state <= P_HOLD;
+      reset_count <= '0;
+      rc_clock_enable <= 1'b0;
+      rst_rc <= 1'b1;
+      clamp_open_q <= 1'b0;
+    end else begin
+      case (power_state)
+        P_HOLD: begin
+          if (!rail_isolated && drained) begin
+            power_state <= P_RESET;
+            reset_count <= '0;
+            rc_clock_enable <= 1'b1;
+          end
+        end
+        P_RESET: begin
+          reset_count <= reset_count + 3'd1;
+          if (rail_isolated) begin
+            power_state <= P_HOLD;
+            rc_clock_enable <= 1'b0;
+          end else if (reset_count == 3'd7) begin
+            power_state <= P_RELEASE;
+            rst_rc <= 1'b0;
+          end
+        end
+        P_RELEASE: begin
+          if (rail_isolated) begin
+            power_state <= P_HOLD;
+            rc_clock_enable <= 1'b0;
+            rst_rc <= 1'b1;
+          end else begin
+            power_state <= P_RUN;
+            clamp_open_q <= 1'b1;
+          end
+        end
+        default: begin
+          if (rail_isolated || engine_cancel) begin
+            power_state <= P_HOLD;
+            rc_clock_enable <= 1'b0;
+            rst_rc <= 1'b1;
+            clamp_open_q <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // REFUSED WRITES FROM THE BANKS
+  // Each bank's refusal waits in a holding register, and one of them is taken a cycle. A bank
+  // whose register is full and which brings another page is served first. A refusal is lost
+  // only when two such banks meet in one cycle, and its write retries anyway.
+  logic [3:0] refused_valid;
+  logic [3:0][33:0] refused_page;
+  logic [3:0][6:0] refused_size;
+  logic [3:0] held_valid;
+  logic [3:0][33:0] held_page;
+  logic [3:0][6:0] held_size;
+  logic [3:0] held_conflict;
+  logic [3:0] held_serve;
+  logic [1:0] serve_pointer;
+  logic [1:0] serve_bank;
+  logic serve_valid;
+  logic [33:0] serve_page;
+  logic [6:0] serve_size;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refused_valid <= '0;
+    end else begin
+      refused_valid <= rcq_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refused_page <= rcq_page;
+    refused_size <= rcq_size;
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      held_conflict[bank] = held_valid[bank] & refused_valid[bank] & (held_page[bank] != refused_page[bank]);
+    end
+  end
+
+  always_comb begin
+    logic [1:0] bank;
+    serve_valid = 1'b0;
+    serve_bank = serve_pointer;
+    for (int step = 3; step >= 0; step--) begin
+      bank = serve_pointer + 2'(step);
+      if (held_valid[bank]) begin
+        serve_valid = 1'b1;
+        serve_bank = bank;
+      end
+    end
+    for (int step = 3; step >= 0; step--) begin
+      bank = serve_pointer + 2'(step);
+      if (held_conflict[bank]) begin
+        serve_bank = bank;
+      end
+    end
+  end
+
+  assign serve_page = held_page[serve_bank];
+  assign serve_size = held_size[serve_bank];
+
+  always_comb begin
+    held_serve = '0;
+    held_serve[serve_bank] = serve_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= '0;
+      serve_pointer <= '0;
+    end else begin
+      if (serve_valid) begin
+        serve_pointer <= serve_bank + 2'd1;
+      end
+      held_valid <= (held_valid & ~held_serve) | refused_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (refused_valid[bank] && (!held_valid[bank] || held_serve[bank] || held_conflict[bank])) begin
+        held_page[bank] <= refused_page[bank];
+        held_size[bank] <= refused_size[bank];
+      end else if (refused_valid[bank] && (refused_size[bank] > held_size[bank])) begin
+        held_size[bank] <= refused_size[bank];
+      end
+    end
+  end
+
+  // JOB QUEUE
+  // One slot a page, keeping the largest refused size. The running job keeps its slot, marked
+  // active, so that an abort puts it back simply by clearing the mark.
+  logic [3:0] queue_valid;
+  logic [3:0] queue_active;
+  logic [3:0][33:0] queue_page;
+  logic [3:0][6:0] queue_size;
+  logic [3:0] slot_free_now;
+  logic [3:0] queue_match;
+  logic [3:0] queue_free;
+  logic [1:0] free_slot;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      queue_match[slot] = serve_valid & queue_valid[slot] & (queue_page[slot] == serve_page);
+    end
+  end
+
+  always_comb begin
+    queue_free = ~queue_valid;
+    free_slot = '0;
+    for (int slot = 3; slot >= 0; slot--) begin
+      if (queue_free[slot]) begin
+        free_slot = 2'(slot);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log_push <= 1'b0;
+    end else begin
+      log_push <= serve_valid & (rail_isolated | ((queue_match == 4'd0) & (queue_free == 4'd0)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    log_page <= serve_page;
+    log_size <= serve_size;
+  end
+
+  // JOB SEQUENCE
+  typedef enum logic [3:0] {
+    J_IDLE,
+    J_SETTLE,
+    J_DRAIN,
+    J_RECORD,
+    J_RECORD_WAIT,
+    J_CHECK,
+    J_FRAME,
+    J_START,
+    J_RUN,
+    J_WACK,
+    J_COMMIT_RECORD,
+    J_COMMIT_WACK,
+    J_COMMIT_BANK,
+    J_UNLOCK_SETTLE,
+    J_RELEASE,
+    J_DROP
+  } job_state_t;
+
+  typedef enum logic [1:0] {
+    K_RECORD_READ,
+    K_PAGE_READ,
+    K_PAGE_WRITE,
+    K_RECORD_WRITE
+  } request_kind_t;
+
+  job_state_t job_state;
+  logic engine_lock_valid;
+  logic [33:0] engine_lock_page;
+  logic [2:0] soft_lock_valid;          // locks 1 to 3
+  logic [2:0][33:0] soft_lock_page;
+  logic [1:0] job_slot;
+  logic [1:0] pick_slot;
+  logic [33:0] job_page;
+  logic [6:0] job_size;
+  logic old_valid;
+  logic [30:0] old_base;
+  logic [2:0] old_code;
+  logic [63:0] old_bitmap;
+  logic [3:0][4:0] exceptions_quarter;  // counted over two cycles for timing
+  logic [6:0] old_exceptions;
+  logic [2:0] new_code;
+  logic [1:0] settle_count;
+  logic [3:0][7:0] accepted_snapshot;
+  logic spare_valid;
+  logic [30:0] spare_base;
+  logic abortable;
+  logic abort_job;
+  logic [2:0] sw_page_match;
+  logic pick_locked;
+
+  request_kind_t request_kind;
+  logic record_owed;
+  logic [7:0] read_owed;
+  logic [7:0] sizes_owed;
+  logic write_open;
+  logic [7:0] write_left;
+  logic [1:0] page_writes_unacked;
+  logic record_write_unacked;
+  logic commit_beat;
+  logic mr_accept;
+  logic record_arrives;
+  logic read_beat_taken;
+  logic data_beat_taken;
+  logic size_taken;
+  logic page_write_ack;
+  logic record_write_ack;
+
+  assign abortable = (job_state == J_SETTLE) | (job_state == J_DRAIN) | (job_state == J_RECORD) | (job_state == J_RECORD_WAIT) | (job_state == J_CHECK)
+                   | (job_state == J_FRAME) | (job_state == J_START) | (job_state == J_RUN) | (job_state == J_WACK);
+  assign abort_job = abortable & dropping;
+
+  always_comb begin
+    for (int lock = 1; lock < 4; lock++) begin
+      sw_page_match[lock-1] = lock_valid[lock] & (lock_page[lock] == queue_page[pick_slot]);
+    end
+  end
+
+  assign pick_locked = |sw_page_match;
+
+  always_comb begin
+    slot_free_now = '0;
+    if ((job_state == J_DROP) || ((job_state == J_COMMIT_BANK) && commit_ready[commit_page[1:0]])) begin
+      slot_free_now[job_slot] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_valid <= '0;
+      queue_active <= '0;
+    end else begin
+      queue_valid <= queue_valid & ~slot_free_now;
+      if (serve_valid && (queue_match == 4'd0) && (queue_free != 4'd0)) begin
+        queue_valid[free_slot] <= 1'b1;
+      end
+      if ((job_state == J_IDLE) && (power_state == P_RUN) && queue_valid[pick_slot] && !queue_active[pick_slot] && !pick_locked) begin
+        queue_active[pick_slot] <= 1'b1;
+      end
+      if (abort_job || (slot_free_now != 4'd0)) begin
+        queue_active[job_slot] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (serve_valid && (queue_match == 4'd0) && (queue_free != 4'd0) && (free_slot == 2'(slot))) begin
+        queue_page[slot] <= serve_page;
+        queue_size[slot] <= serve_size;
+      end else if (queue_match[slot] && (serve_size > queue_size[slot])) begin
+        queue_size[slot] <= serve_size;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_state <= J_IDLE;
+      job_slot <= '0;
+      pick_slot <= '0;
+      job_page <= '0;
+      job_size <= '0;
+      old_valid <= 1'b0;
+      old_base <= '0;
+      old_code <= '0;
+      old_bitmap <= '0;
+      exceptions_quarter <= '0;
+      new_code <= '0;
+      settle_count <= '0;
+      accepted_snapshot <= '0;
+      spare_valid <= 1'b0;
+      spare_base <= '0;
+      engine_lock_valid <= 1'b0;
+      engine_lock_page <= '0;
+      commit_valid <= 1'b0;
+      commit_event <= 1'b0;
+      release_push <= 1'b0;
+      release_base <= '0;
+      engine_start <= 1'b0;
+    end else begin
+      commit_event <= 1'b0;
+      release_push <= 1'b0;
+      engine_start <= 1'b0;
+      if (abort_job) begin
+        job_state <= J_IDLE;
+        engine_lock_valid <= 1'b0;
+      end else begin
+        case (job_state)
+          J_IDLE: begin
+            if (power_state == P_RUN) begin
+              pick_slot <= pick_slot + 2'd1;
+              if (queue_valid[pick_slot] && !queue_active[pick_slot] && !pick_locked) begin
+                job_state <= J_SETTLE;
+                job_slot <= pick_slot;
+                job_page <= queue_page[pick_slot];
+                job_size <= queue_size[pick_slot];
+                engine_lock_valid <= 1'b1;
+                engine_lock_page <= queue_page[pick_slot];
+                settle_count <= '0;
+              end
+            end
+          end
+          J_SETTLE: begin
+            settle_count <= settle_count + 2'd1;
+            if (settle_count == 2'(SETTLE_CYCLES - 1)) begin
+              accepted_snapshot <= lane_accepted;
+              job_state <= J_DRAIN;
+            end
+          end
+          J_DRAIN: begin
+            if ((wt_pending[0][0] | wt_pending[1][0] | wt_pending[2][0] | wt_pending[3][0]) == 1'b0
+                && lanes_passed(lane_departed, accepted_snapshot)) begin
+              job_state <= J_RECORD;
+            end
+          end
+          J_RECORD: begin
+            job_state <= J_RECORD_WAIT;
+          end
+          J_RECORD_WAIT: begin
+            if (record_arrives) begin
+              old_valid <= rc_rd_record[0];
+              old_base <= rc_rd_record[55:25];
+              old_code <= rc_rd_record[58:56];
+              old_bitmap <= rc_rd_record[126:63];
+              job_state <= J_CHECK;
+            end
+          end
+          J_CHECK: begin
+            for (int quarter = 0; quarter < 4; quarter++) begin
+              exceptions_quarter[quarter] <= count_ones(old_bitmap[16*quarter +: 16]);
+            end
+            job_state <= J_FRAME;
+          end
+          J_FRAME: begin
+            if (!old_valid || (old_code == 3'd7) || (old_exceptions > 7'd15)) begin
+              job_state <= J_DROP;
+            end else if (spare_valid) begin
+              job_state <= J_START;
+            end else if (frame_valid) begin
+              spare_valid <= 1'b1;
+              spare_base <= frame_base;
+              job_state <= J_START;
+            end
+          end
+          J_START: begin
+            engine_start <= 1'b1;
+            job_state <= J_RUN;
+          end
+          J_RUN: begin
+            if (engine_write_request && !rc_mr_valid) begin
+              new_code <= engine_new_code;
+              job_state <= J_WACK;
+            end
+          end
+          J_WACK: begin
+            if (!rc_mr_valid && !write_open && (page_writes_unacked == 2'd0) && (read_owed == 8'd0) && (sizes_owed == 8'd0)) begin
+              job_state <= J_COMMIT_RECORD;
+              spare_valid <= 1'b0;
+            end
+          end
+          J_COMMIT_RECORD: begin
+            job_state <= J_COMMIT_WACK;
+          end
+          J_COMMIT_WACK: begin
+            if (!rc_mr_valid && !commit_beat && !record_write_unacked) begin
+              job_state <= J_COMMIT_BANK;
+              commit_valid <= 1'b1;
+            end
+          end
+          J_COMMIT_BANK: begin
+            if (commit_ready[commit_page[1:0]]) begin
+              commit_valid <= 1'b0;
+              commit_event <= 1'b1;
+              engine_lock_valid <= 1'b0;
+              settle_count <= '0;
+              job_state <= J_UNLOCK_SETTLE;
+            end
+          end
+          J_UNLOCK_SETTLE: begin
+            settle_count <= settle_count + 2'd1;
+            if (settle_count == 2'(SETTLE_CYCLES - 1)) begin
+              accepted_snapshot <= lane_accepted;
+              job_state <= J_RELEASE;
+            end
+          end
+          J_RELEASE: begin
+            if (lanes_passed(lane_departed, accepted_snapshot) && !release_full) begin
+              release_push <= 1'b1;
+              release_base <= old_base;
+              job_state <= J_IDLE;
+            end
+          end
+          default: begin
+            engine_lock_valid <= 1'b0;
+            job_state <= J_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  assign frame_pop = (job_state == J_FRAME) & ~abort_job & old_valid & (old_code != 3'd7)
+                   & (old_exceptions <= 7'd15) & ~spare_valid & frame_valid;
+  assign frame_wait = (job_state == J_FRAME) & ~spare_valid & ~frame_valid;
+  assign engine_busy = job_state != J_IDLE;
+  assign lock_all = 4'b1110;
+  assign commit_page = job_page;
+  assign commit_entry = '{spare: 1'b0, bitmap: 64'd0, ovf_cap: overflow_capacity(new_code), code: new_code,
+                          base: spare_base, tag: job_page[33:10], valid: 1'b1};
+  assign lock_valid = {soft_lock_valid, engine_lock_valid};
+  assign lock_page = {soft_lock_page, engine_lock_page};
+
+  // ENGINE PARAMETERS
+  assign old_exceptions = {2'd0, exceptions_quarter[0]} + {2'd0, exceptions_quarter[1]} + {2'd0, exceptions_quarter[2]}
+                        + {2'd0, exceptions_quarter[3]};
+  assign engine_old_code = old_code;
+  assign engine_bitmap = old_bitmap;
+  assign engine_exceptions = old_exceptions[4:0];
+  assign engine_read_beats = {1'b0, old_code, 4'd0} + 8'd16 + {old_exceptions[6:0], 1'b0};
+  assign engine_refused_size = job_size;
+
+  // MEMORY REQUESTS
+  // Requests of an aborted job still complete on the port, and what they owe is counted.
+  assign mr_accept = rc_mr_valid & rc_mr_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rc_mr_valid <= 1'b0;
+      rc_mr_addr <= '0;
+      rc_mr_write <= 1'b0;
+      rc_mr_beats <= '0;
+      rc_mr_id <= '0;
+      request_kind <= K_RECORD_READ;
+    end else begin
+      if (mr_accept) begin
+        rc_mr_valid <= 1'b0;
+      end
+      if (!abort_job) begin
+        case (job_state)
+          J_RECORD: begin
+            rc_mr_valid <= 1'b1;
+            rc_mr_addr <= mdt_base + {1'b0, job_page};
+            rc_mr_write <= 1'b0;
+            rc_mr_beats <= 8'd1;
+            rc_mr_id <= ID_RECORD;
+            request_kind <= K_RECORD_READ;
+          end
+          J_START: begin
+            rc_mr_valid <= 1'b1;
+            rc_mr_addr <= {old_base, 4'd0};
+            rc_mr_write <= 1'b0;
+            rc_mr_beats <= engine_read_beats;
+            rc_mr_id <= ID_PAGE_READ;
+            request_kind <= K_PAGE_READ;
+          end
+          J_RUN: begin
+            if (engine_write_request && !rc_mr_valid) begin
+              rc_mr_valid <= 1'b1;
+              rc_mr_addr <= {spare_base, 4'd0};
+              rc_mr_write <= 1'b1;
+              rc_mr_beats <= {1'b0, engine_new_code, 4'd0} + 8'd16;
+              rc_mr_id <= ID_PAGE_WRITE;
+              request_kind <= K_PAGE_WRITE;
+            end
+          end
+          J_COMMIT_RECORD: begin
+            rc_mr_valid <= 1'b1;
+            rc_mr_addr <= mdt_base + {1'b0, job_page};
+            rc_mr_write <= 1'b1;
+            rc_mr_beats <= 8'd1;
+            rc_mr_id <= ID_RECORD;
+            request_kind <= K_RECORD_WRITE;
+          end
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // OWED TRAFFIC
+  assign record_arrives = rc_rd_valid & (rc_rd_id == ID_RECORD) & record_owed & (job_state == J_RECORD_WAIT) & ~abort_job;
+  assign read_beat_taken = rc_rd_valid & rc_rd_ready & (rc_rd_id == ID_PAGE_READ);
+  assign data_beat_taken = rc_wd_valid & rc_wd_ready;
+  assign page_write_ack = rc_wack_valid & (rc_wack_id == ID_PAGE_WRITE);
+  assign record_write_ack = rc_wack_valid & (rc_wack_id == ID_RECORD);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_owed <= 1'b0;
+      read_owed <= '0;
+      sizes_owed <= '0;
+      write_open <= 1'b0;
+      write_left <= '0;
+      page_writes_unacked <= '0;
+      record_write_unacked <= 1'b0;
+      commit_beat <= 1'b0;
+      engine_write_go <= 1'b0;
+    end else begin
+      engine_write_go <= 1'b0;
+
+      if (mr_accept && (request_kind == K_RECORD_READ)) begin
+        record_owed <= 1'b1;
+      end else if (rc_rd_valid && (rc_rd_id == ID_RECORD)) begin
+        record_owed <= 1'b0;
+      end
+
+      if (mr_accept && (request_kind == K_PAGE_READ)) begin
+        read_owed <= rc_mr_beats;
+      end else if (read_beat_taken && (read_owed != 8'd0)) begin
+        read_owed <= read_owed - 8'd1;
+      end
+
+      if (cmp_rreq_valid && cmp_rreq_ready) begin
+        sizes_owed <= 8'd64;
+      end else if (size_taken && (sizes_owed != 8'd0)) begin
+        sizes_owed <= sizes_owed - 8'd1;
+      end
+
+      if (mr_accept && (request_kind == K_PAGE_WRITE)) begin
+        write_open <= 1'b1;
+        write_left <= rc_mr_beats;
+        engine_write_go <= ~dropping;
+      end else if (data_beat_taken && write_open) begin
+        write_left <= write_left - 8'd1;
+        if (write_left == 8'd1) begin
+          write_open <= 1'b0;
+        end
+      end
+
+      if (mr_accept && (request_kind == K_PAGE_WRITE)) begin
+        page_writes_unacked <= page_writes_unacked + 2'd1;
+      end else if (page_write_ack && (page_writes_unacked != 2'd0)) begin
+        page_writes_unacked <= page_writes_unacked - 2'd1;
+      end
+
+      if (mr_accept && (request_kind == K_RECORD_WRITE)) begin
+        record_write_unacked <= 1'b1;
+        commit_beat <= 1'b1;
+      end else begin
+        if (record_write_ack) begin
+          record_write_unacked <= 1'b0;
+        end
+        if (commit_beat && rc_wd_ready) begin
+          commit_beat <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign drained = ~rc_mr_valid & ~record_owed & (read_owed == 8'd0) & (sizes_owed == 8'd0) & ~write_open
+                 & (page_writes_unacked == 2'd0) & ~cmp_rreq_valid;
+
+  // READ DATA
+  // Page-read beats of an aborted job are taken and dropped while the engine is held.
+  always_comb begin
+    rc_rd_ready = 1'b1;
+    if ((rc_rd_id == ID_PAGE_READ) && !dropping) begin
+      rc_rd_ready = engine_read_ready;
+    end
+  end
+
+  assign engine_read_valid = rc_rd_valid & (rc_rd_id == ID_PAGE_READ) & ~dropping;
+
+  // WRITE DATA
+  // An aborted page write is finished with zero beats, since its frame is never committed.
+  assign rc_wd_valid = commit_beat | (write_open & (dropping | engine_data_valid));
+  assign rc_wd_last = commit_beat | (write_left == 8'd1);
+  assign rc_wd_data = commit_beat ? {128'd0, commit_entry} : ((write_open & ~dropping) ? engine_data : 256'd0);
+  assign engine_data_ready = rc_wd_ready & write_open & ~dropping & ~commit_beat;
+
+  // COMPRESSOR SIZE REQUEST
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmp_rreq_valid <= 1'b0;
+      cmp_rreq_page <= '0;
+    end else begin
+      if (cmp_rreq_valid && cmp_rreq_ready) begin
+        cmp_rreq_valid <= 1'b0;
+      end
+      if ((job_state == J_START) && !abort_job) begin
+        cmp_rreq_valid <= 1'b1;
+        cmp_rreq_page <= job_page;
+      end
+    end
+  end
+
+  // SIZE RECORDS
+  // Two entries behind the pins let the registered ready take a record in every cycle.
+  logic [1:0][5:0] size_entry_line;
+  logic [1:0][6:0] size_entry_bytes;
+  logic size_head;
+  logic size_tail;
+  logic [1:0] size_count;
+  logic [1:0] size_count_next;
+  logic size_push;
+
+  assign size_push = cmp_rsize_valid & cmp_rsize_ready;
+  assign size_taken = (size_count != 2'd0) & (dropping | engine_size_ready);
+  assign size_count_next = size_count + {1'b0, size_push} - {1'b0, size_taken};
+  assign engine_size_valid = (size_count != 2'd0) & ~dropping;
+  assign engine_size_line = size_entry_line[size_head];
+  assign engine_size_bytes = size_entry_bytes[size_head];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      size_head <= 1'b0;
+      size_tail <= 1'b0;
+      size_count <= '0;
+      cmp_rsize_ready <= 1'b0;
+    end else begin
+      if (size_push) begin
+        size_tail <= ~size_tail;
+      end
+      if (size_taken) begin
+        size_head <= ~size_head;
+      end
+      size_count <= size_count_next;
+      cmp_rsize_ready <= size_count_next < 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (size_push) begin
+      size_entry_line[size_tail] <= cmp_rsize_line;
+      size_entry_bytes[size_tail] <= cmp_rsize_bytes;
+    end
+  end
+
+  // SOFTWARE LOCKS
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_LOCK_SETTLE,
+    S_LOCK_DRAIN,
+    S_UNLOCK,
+    S_DONE
+  } command_state_t;
+
+  command_state_t command_state;
+  logic [1:0] command_lock;
+  logic [1:0] command_settle;
+  logic [3:0][7:0] command_snapshot;
+  logic [1:0] free_lock;
+  logic free_lock_found;
+  logic job_on_page;
+  logic command_wt_pending;
+
+  always_comb begin
+    free_lock = 2'd1;
+    free_lock_found = 1'b0;
+    for (int lock = 3; lock >= 1; lock--) begin
+      if (!lock_valid[lock]) begin
+        free_lock = 2'(lock);
+        free_lock_found = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    command_wt_pending = 1'b0;
+    for (int bank = 0; bank < 4; bank++) begin
+      command_wt_pending = command_wt_pending | wt_pending[bank][command_lock];
+    end
+  end
+
+  assign job_on_page = (job_state != J_IDLE) & (job_page == command_page);
+  assign engine_cancel = (command_state == S_LOCK_DRAIN) & job_on_page & abortable;
+  assign command_done = command_state == S_DONE;
+  assign inval_page = command_page;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_state <= S_IDLE;
+      command_lock <= 2'd1;
+      command_settle <= '0;
+      command_snapshot <= '0;
+      command_error <= 1'b0;
+      inval_valid <= 1'b0;
+      soft_lock_valid <= '0;
+      soft_lock_page <= '0;
+    end else begin
+      case (command_state)
+        S_IDLE: begin
+          if (command_valid) begin
+            command_error <= 1'b0;
+            if (command_unlock) begin
+              inval_valid <= 1'b1;
+              command_state <= S_UNLOCK;
+            end else if (!free_lock_found) begin
+              command_error <= 1'b1;
+              command_state <= S_DONE;
+            end else begin
+              soft_lock_valid[free_lock - 2'd1] <= 1'b1;
+              soft_lock_page[free_lock - 2'd1] <= command_page;
+              command_lock <= free_lock;
+              command_settle <= '0;
+              command_state <= S_LOCK_SETTLE;
+            end
+          end
+        end
+        S_LOCK_SETTLE: begin
+          command_settle <= command_settle + 2'd1;
+          if (command_settle == 2'(SETTLE_CYCLES - 1)) begin
+            command_snapshot <= lane_accepted;
+            command_state <= S_LOCK_DRAIN;
+          end
+        end
+        S_LOCK_DRAIN: begin
+          if (!command_wt_pending && !job_on_page && lanes_passed(lane_departed, command_snapshot)) begin
+            command_state <= S_DONE;
+          end
+        end
+        S_UNLOCK: begin
+          if (inval_ready[inval_page[1:0]]) begin
+            inval_valid <= 1'b0;
+            for (int lock = 0; lock < 3; lock++) begin
+              if (soft_lock_page[lock] == inval_page) begin
+                soft_lock_valid[lock] <= 1'b0;
+              end
+            end
+            command_state <= S_DONE;
+          end
+        end
+        default: begin
+          command_state <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
