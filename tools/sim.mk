@@ -1,0 +1,5 @@
+# FOUR-STATE SIMULATION
+# Own checks fill in {files} and {top}; cell models run with their timing blocks off, so a netlist
+# simulates as zero-delay logic from an unknown start.
+SIM_THREADS := 4
+SIM_COMMAND = $(SIM) sim --threads $(SIM_THREADS) --seed 1 -nospecify -f {files} --top {top}

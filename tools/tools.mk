@@ -1,0 +1,17 @@
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
+
+# EQUIVALENCE
+EQUIV := eqcheck
+EQUIV_JOB := tools/equiv.job
+EQUIV_REFERENCE = $(SYNTH) ref --top ptu $(if $(MSHR_ENTRIES),-G MSHR_ENTRIES=$(MSHR_ENTRIES)) --remove-port scan_out --threads $(THREADS)
+
+# PLACE AND ROUTE
+PNR := laypnr
+
+# SIMULATION
+SIM := poppy
+
+include tools/sim.mk
