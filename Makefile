@@ -1,0 +1,89 @@
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: synth equiv equiv-synth check-slvt-negative FORCE
+
+THREADS := 4
+# Empty keeps the RTL's own value; a number overrides it for a size trial
+MSHR_ENTRIES ?=
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBERTY := $(strip $(foreach flavour,LVT RVT SLVT, \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_SS_nldm_211120.lib.gz) \
+  $(ASAP7_LIB_DIR)/fakeram_256x128.lib)
+
+# SOURCES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json gives no RTL files)
+endif
+
+# SYNTHESIS
+SYNTH_DIR ?= build/synth
+SYNTH_SDC := constraints/ptu_func.sdc
+SYNTH_SLVT_CELLS ?= *
+SYNTH_EFFORT ?= high
+SYNTH_INPUTS := $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl tools/synth.tcl
+SYNTH_SETTINGS := MSHR_ENTRIES=$(MSHR_ENTRIES) SDC=$(SYNTH_SDC) GATE=$(SYNTH_CLOCK_GATE) SLVT=$(SYNTH_SLVT_CELLS) EFFORT=$(SYNTH_EFFORT) LIBERTY=$(SS_LIBERTY)
+
+synth: $(SYNTH_DIR)/ptu.v $(SYNTH_DIR)/vt_share.rpt
+
+# The stamp is rewritten only when an input's content or a setting changes, so a touched file rebuilds nothing
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS); echo '$(SYNTH_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/ptu.v: $(SYNTH_DIR)/inputs.sha256
+	@echo "synthesis of ptu$(if $(MSHR_ENTRIES), with MSHR_ENTRIES=$(MSHR_ENTRIES)), log in $(SYNTH_DIR)/synth.log"
+	@rm -rf $(SYNTH_DIR)/hints
+	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_LIBERTY='$(SS_LIBERTY)' \
+	  SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_SLVT_CELLS='$(SYNTH_SLVT_CELLS)' SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  MSHR_ENTRIES=$(MSHR_ENTRIES) RTL_FILES='$(RTL_FILES)' SYNTH_SDC=$(SYNTH_SDC) \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
+
+# SLVT is held to 20% at synthesis, which leaves repair after placement room under the 35% limit
+$(SYNTH_DIR)/vt_share.rpt: $(SYNTH_DIR)/ptu.v scripts/slvt_share.py
+	python3 scripts/slvt_share.py --max-percent 20 $< > $@ || { cat $@; exit 1; }
+	@cat $@
+
+# The share check must refuse a netlist that is mostly SLVT
+check-slvt-negative:
+	! python3 scripts/slvt_share.py --max-percent 35 tests/cases/slvt_heavy.v
+
+# PLACEMENT AND MODELS
+PLACE_SDC ?= $(SYNTH_SDC)
+-include flow/flow.mk
+-include model/model.mk
+
+# EQUIVALENCE
+# equiv proves the placed scan netlist, the last before routing; equiv-synth proves the synthesized one alone
+EQUIV_DIR ?= build/equiv
+PLACED_NETLIST ?= $(PLACE_RESULTS)/ptu_placed.v
+
+define run_equiv
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	$(EQUIV_REFERENCE) $(addprefix --lib ,$(SS_LIBERTY)) -o $(2)/in/ref.v $(RTL_FILES) > $(2)/reference.log 2>&1
+	python3 scripts/equiv_netlist.py --drop-output scan_out $(1) $(2)/in/net.v
+	cp -r $(SYNTH_DIR)/hints $(2)/in/hints
+	sed -e 's|@LIBERTY@|"$(subst $(space),"$(comma) ",$(SS_LIBERTY))"|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQUIV) --config job.yaml
+endef
+
+equiv: $(PLACE_RESULTS)/placed.odb $(SYNTH_DIR)/ptu.v
+	$(call run_equiv,$(PLACED_NETLIST),$(EQUIV_DIR)/placed)
+
+equiv-synth: $(SYNTH_DIR)/ptu.v
+	$(call run_equiv,$(SYNTH_DIR)/ptu.v,$(EQUIV_DIR)/synth)

@@ -1,0 +1,18 @@
+# CORE AND AXI CLOCKS
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+
+# clk_axi is clk_core divided by two at the source, so both rise together and every crossing between them is timed
+create_clock -name clk_axi -period $axi_period [get_ports clk_axi]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes 10% in place of 5%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
