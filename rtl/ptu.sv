@@ -1,6 +1,6 @@
 // Page-translation unit of one DRAM channel: four lookup lanes, four metadata banks and the recompaction engine.
 module ptu #(
-  parameter int MSHR_ENTRIES = 8
+  parameter int MSHR_ENTRIES = 4
 ) (
   // CLOCKS, RESETS, POWER CONTROL
   input  logic         clk_core,

@@ -1,0 +1,215 @@
+Verification
+============
+
+The testbench ``ptu_tb`` drives the block at its ports only, as the transaction
+layer, the DRAM controller, the compressor and an AXI4-Lite master would. It was
+written from the specification and the interface description, not from the RTL.
+Every translation that leaves a ``dram_trN`` port is checked against a reference
+model of the metadata, and the DRAM contents are checked through the data that the
+bench writes and reads back, so a wrong layout after an exception update or a
+recompaction shows up as a wrong line.
+
+The bench runs in Verilator (``--binary --timing``) and in the simulator, which
+runs it in four states. It uses no DPI, writes no files and looks at no signal
+inside ``dut``. Each run is selected with ``+test=NAME`` and takes an optional
+``+seed=N``. ``+period_ns`` sets the core clock, and the AXI clock is derived from
+it at twice the period with aligned rising edges. A watchdog ends a run that stops
+making progress. The last line of a good run is ``BENCH PASS``.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tb/ptu_tb.sv``
+     - top module, clocks and resets, the ``dut`` instance, the runs and their scenarios
+   * - ``tb/ptu_tb_pkg.sv``
+     - reference model: translation, metadata versions, exception and recompaction rules, line data, scoreboard
+   * - ``tb/ptu_tb_lane.sv``
+     - one request lane with its write-size channel, the ``dram_trN`` monitor and the hit-latency assertion
+   * - ``tb/ptu_tb_dram.sv``
+     - DRAM controller model: metadata table and page data, latency and ready stalls, fills late and out of order, write acknowledges
+   * - ``tb/ptu_tb_compressor.sv``
+     - line sizes of a page under recompaction (``cmp_rreq``, ``cmp_rsize``)
+   * - ``tb/ptu_tb_axi.sv``
+     - AXI4-Lite master on ``clk_axi``
+   * - ``tests/cases/layouts.hex``
+     - page layouts for the directed scenarios (slot code, overflow capacity, exception bitmap)
+
+Reference model
+---------------
+
+The model keeps, for every page that the bench has mapped, a list of metadata
+versions. Each version has the earliest time at which it can be in use and the
+latest time at which the previous one can still be seen. A version comes from one
+of these events:
+
+- the bench maps a page by writing its record and its lines into the DRAM model,
+- a write translation that turned a regular line into an exception line,
+- a record written by the recompaction engine (id ``2F``), which also starts the
+  new frame,
+- a record changed by software between a page lock and its unlock.
+
+A translation is correct when it matches one version that was current at some
+point between its acceptance and its departure. The expected address and length
+follow the fixed formulas for regular and exception lines. A write that outgrows
+its slot may be answered in exactly one of the ways that the overflow rules allow.
+A translation that matches no known version yet is held for up to 2,000 cycles,
+because the write that made the new version may still wait in another lane's
+output queue. It fails when that time runs out or at the end of the run.
+
+RETRY is accepted only where the specification allows it. These are a write to a
+page under an engine lock, any request to a page under a software lock, an
+outgrowing write, and a miss while the bank may have every miss entry in use. FAULT
+is accepted for op 2 or 3 and for a page whose record is not valid. For RETRY and
+FAULT the address and length must be 0. Tag and op must echo the request.
+
+Within one lane, translations of the same page must leave in acceptance order.
+Translations of different pages may pass each other.
+
+Line data
+---------
+
+Every 8-byte word that the bench stores carries the page, the line index, a
+version number and the word number. The DRAM model performs a translated write at
+its acceptance on ``dram_trN`` by storing the write's words at the translated
+address. It performs a translated read in the same way, and checks that the words
+found belong to the requested line, in a version that was written before the read
+was accepted or later. The length must cover the line's size.
+
+A page read and a page write of the engine are checked at the commit. Every line of
+the new frame must hold the words that the old frame held for it, and the new slot
+code must be the smallest that fits every line and the largest refused size, and at
+least one above the old code.
+
+DRAM controller and compressor models
+-------------------------------------
+
+The DRAM model accepts ``dram_mr`` requests with random ready stalls and performs
+each one after its own latency, so fills return late and out of order, and a fill
+can overtake an earlier write-through of the same record. Beats of one read burst
+stay in order. Write data is taken in the order of the accepted writes, and each
+write is acknowledged on ``dram_wack`` after it is performed. An accepted
+translation is performed before any later ``dram_mr`` access. The model checks
+that fills and record writes use the record address of their page, that page reads
+stay inside the old frame and page writes inside the new frame, and that every id
+is in its range with the current reset epoch.
+
+The compressor keeps one queue of write sizes for each lane, in that lane's order
+of writes, and can present a size before, with or after its request. For a page
+under recompaction it returns the 64 stored sizes, in a random order and with
+stalls.
+
+Hit latency
+-----------
+
+A translation counts as a hit when no fill of its page was outstanding between its
+acceptance and the cycle its port register was loaded. For a write the count starts
+at the later of the request and its size record. A hit must be loaded at most 8
+cycles after that, or on the cycle the translation ahead of it in the same lane
+left the port, whichever is later. The check is an immediate assertion that fails
+the run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - scenarios
+     - what is checked
+   * - ``+test=workload``
+     - ``warmup``, ``four_bank_window``, ``random_traffic``, ``peak_window``
+     - sustained random traffic on four lanes with random ``dram_tr`` stalls and
+       fill latencies. Prints ``FIGURE hit_translations_per_cycle`` over 400 cycles
+       in which each lane hits a different bank every cycle with ``dram_tr`` ready,
+       ``FIGURE hit_latency_cycles`` as the largest hit latency of the run, and
+       ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` around a window in which
+       the four lanes hit across the banks while fills return and the engine
+       streams a page write at one beat a cycle.
+   * - ``+test=hits``
+     - ``four_lanes_one_bank``, ``size_with_request``, ``size_before_request``,
+       ``size_after_request``, ``fill_during_hits``, ``forced_sram_write``
+     - hit latency under bank contention, write-size joins, fills and exception
+       updates written into a bank while every lane hits it
+   * - ``+test=misses``
+     - ``cold_page_one_lane``, ``cold_page_four_lanes``, ``set_conflict``,
+       ``miss_entries_full``, ``fills_out_of_order``, ``unmapped_page``, ``bad_op``
+     - one fill for a page streamed at a 100-cycle fill latency, one tag copy,
+       replies in arrival order, RETRY when the miss entries are used up, FAULT
+   * - ``+test=writes``
+     - ``promote_two_lanes``, ``promote_two_sets``, ``write_then_read``,
+       ``outgrow_one_bank``, ``fill_overtakes_writethrough``, ``write_at_lock``
+     - exception updates from several lanes, forwarding to younger lookups, full
+       update queues answered by RETRY with nothing lost, the record written through
+   * - ``+test=recompaction``
+     - ``recompact_fit``, ``recompact_same_sizes``, ``recompact_held_port``,
+       ``no_free_frame``, ``job_queue_full``
+     - new code and frame, repacked data, old frame released after the queued
+       translations, retried write translated, interrupt and log
+   * - ``+test=isolate``
+     - ``isolate_size_fetch``, ``isolate_page_read``, ``isolate_page_write``,
+       ``isolate_commit``, ``late_wack_aborted``, ``rail_off_log``
+     - a one-cycle ``rc_isolate`` pulse in each job phase with late beats, aborted
+       jobs requeued and later committed correctly, refused writes logged while the
+       rail is off and translation going on
+   * - ``+test=software``
+     - ``registers``, ``lock_during_fill``, ``lock_update_race``,
+       ``lock_unlock_race``
+     - register map, counters, SLVERR, interrupt, the two-step record change
+   * - ``+test=resets``
+     - ``core_reset_outstanding``, ``core_reset_traffic``, ``axi_reset_traffic``,
+       ``first_access``, ``minimum_resets``, ``resets_in_axi_transfer``
+     - each reset alone in mid-traffic, the first access after each reset, both
+       resets at their minimum length alone and together from a random state and
+       at each cycle of an AXI transfer, stale fills and size records after a core
+       reset, ports not ready while their logic is in reset
+
+Every scenario prints its name when it starts. The directed scenarios add their own
+counts to the model's checks, for example exactly one fill for the cold page.
+
+Design review coverage
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - covered by
+   * - DR-1
+     - ``misses``: ``cold_page_one_lane``, ``cold_page_four_lanes`` (one fill, one
+       tag copy, arrival order)
+   * - DR-2
+     - ``writes``: ``promote_two_lanes``, ``promote_two_sets``, ``write_then_read``
+   * - DR-3
+     - ``recompaction``: ``recompact_held_port``
+   * - DR-4
+     - hit-latency assertion in every run, ``hits``: ``four_lanes_one_bank``,
+       ``size_with_request``, ``fill_during_hits``, ``forced_sram_write``
+   * - DR-5
+     - ``misses``: ``set_conflict`` in the netlist simulations of sign-off, which
+       start from random memories
+   * - DR-6
+     - ``isolate``: every scenario
+   * - DR-7
+     - ``resets``: ``core_reset_outstanding``
+   * - DR-8
+     - not a bench item, covered by the floorplan check
+   * - DR-9
+     - ``recompaction``: ``recompact_same_sizes``
+   * - DR-10
+     - ``software``: ``lock_during_fill``, ``lock_update_race``
+   * - DR-11
+     - not a bench item, covered by the four-state power-down simulation
+   * - DR-12
+     - ``workload``: ``peak_window`` and its FIGURE lines
+   * - DR-13
+     - not a bench item, covered by the scan shift simulation
+
+The bench runs in two states in Verilator. The four-state checks, that no output
+goes unknown after reset or with the rail off, belong to the simulator runs of the
+same bench and to the power-down simulation.

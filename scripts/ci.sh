@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Runs each CI step, keeps going after a failure, and ends with the count of passed and failed steps.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# FUNCTION: lock, design.json, the bench on the RTL, mutants
+step signoff-function signoff run signoff/ptu.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# LAYOUT THROUGH GLOBAL PLACEMENT
+step synthesis make synth
+step placement make place place-report
+step floorplan-check make check-floorplan
+step equivalence make equiv
+step signoff-early signoff run signoff/ptu.toml --early build/place/placed.def --out build/signoff/ci-early
+
+# OWN CHECKS ON BAD INPUTS
+step floorplan-check-refuses make check-floorplan-negative
+step slvt-check-refuses make check-slvt-negative
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,69 @@
+include = ["signoff/ptu.limits.toml", "signoff/ptu.sources.toml"]
+design = "design.json"
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/synth/ptu.v"
+def = "build/final/ptu.def"
+gds = "build/final/ptu.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ptu_func.sdc"]
+
+[[mode]]
+name = "func_rcoff"
+sdc = ["constraints/ptu_func_rcoff.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptu_shift.sdc"]
+
+# PORTS OUTSIDE THE SPECIFICATION'S BUDGETS
+# The specification budgets the functional interfaces only. In the functional modes the scan ports are
+# timed like the west-edge lanes beside them, and the clock, reset and isolate pins get the same driver and
+# load as every other port.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "func_rcoff"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "func_rcoff"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# MEMORIES
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+reason = "asynchronous reset pins, each taken through its own three-stage synchronizer and then used synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rc_isolate"]
+reason = "the power manager drives rc_isolate with no relation to clk_core; a two-stage synchronizer in the always-on domain takes it"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# POWER WINDOW
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+macro_mw.fakeram_256x128 = 3.0

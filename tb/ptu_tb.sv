@@ -1,0 +1,1481 @@
+module ptu_tb;
+
+  import ptu_pkg::*;
+  import ptu_tb_pkg::*;
+
+  // CLOCKS
+  real  period_ns;
+  int   period_ps;
+  int   low_ps;
+  logic clk_core;
+  logic clk_axi;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    period_ps = int'(period_ns * 1000.0);
+    low_ps = period_ps - period_ps / 2;
+    clk_core = 0;
+    clk_axi = 0;
+    forever begin
+      #(low_ps / 1000.0);
+      clk_core = 1;
+      clk_axi = ~clk_axi;
+      #((period_ps / 2) / 1000.0);
+      clk_core = 0;
+    end
+  end
+
+  always @(negedge clk_core) cycle = cycle + 1;
+
+  function automatic longint edge_ns(longint at_edge, bit round_up);
+    automatic longint ps = longint'(low_ps) + at_edge * longint'(period_ps);
+    return round_up ? (ps + 999) / 1000 : ps / 1000;
+  endfunction
+
+  // PINS
+  logic         rst_core_n;
+  logic         rst_axi_n;
+  logic         rc_isolate;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         req0_valid, req1_valid, req2_valid, req3_valid;
+  logic         req0_ready, req1_ready, req2_ready, req3_ready;
+  logic [45:0]  req0_addr, req1_addr, req2_addr, req3_addr;
+  logic [7:0]   req0_tag, req1_tag, req2_tag, req3_tag;
+  logic [1:0]   req0_op, req1_op, req2_op, req3_op;
+  logic         dram_tr0_valid, dram_tr1_valid, dram_tr2_valid, dram_tr3_valid;
+  logic         dram_tr0_ready, dram_tr1_ready, dram_tr2_ready, dram_tr3_ready;
+  logic [39:0]  dram_tr0_addr, dram_tr1_addr, dram_tr2_addr, dram_tr3_addr;
+  logic [3:0]   dram_tr0_len, dram_tr1_len, dram_tr2_len, dram_tr3_len;
+  logic [7:0]   dram_tr0_tag, dram_tr1_tag, dram_tr2_tag, dram_tr3_tag;
+  logic [1:0]   dram_tr0_op, dram_tr1_op, dram_tr2_op, dram_tr3_op;
+  logic [1:0]   dram_tr0_status, dram_tr1_status, dram_tr2_status, dram_tr3_status;
+  logic         dram_mr_valid;
+  logic         dram_mr_ready;
+  logic [39:5]  dram_mr_addr;
+  logic         dram_mr_write;
+  logic [7:0]   dram_mr_beats;
+  logic [6:0]   dram_mr_id;
+  logic         dram_rd_valid;
+  logic         dram_rd_ready;
+  logic [6:0]   dram_rd_id;
+  logic         dram_rd_last;
+  logic [255:0] dram_rd_data;
+  logic         dram_wd_valid;
+  logic         dram_wd_ready;
+  logic         dram_wd_last;
+  logic [255:0] dram_wd_data;
+  logic         dram_wack_valid;
+  logic [6:0]   dram_wack_id;
+  logic [3:0]   cmp_wsize_valid;
+  logic [3:0]   cmp_wsize_ready;
+  logic [27:0]  cmp_wsize_bytes;
+  logic         cmp_rreq_valid;
+  logic         cmp_rreq_ready;
+  logic [33:0]  cmp_rreq_page;
+  logic         cmp_rsize_valid;
+  logic         cmp_rsize_ready;
+  logic [5:0]   cmp_rsize_line;
+  logic [6:0]   cmp_rsize_bytes;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [15:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [15:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         irq;
+
+  // DESIGN
+  ptu dut (.*);
+
+  // NEIGHBOURS
+  ptu_tb_lane #(.LANE(0)) u_lane0 (
+    .clk (clk_core), .core_reset (!rst_core_n),
+    .req_valid (req0_valid), .req_ready (req0_ready), .req_addr (req0_addr), .req_tag (req0_tag), .req_op (req0_op),
+    .size_valid (cmp_wsize_valid[0]), .size_ready (cmp_wsize_ready[0]), .size_bytes (cmp_wsize_bytes[6:0]),
+    .tr_valid (dram_tr0_valid), .tr_ready (dram_tr0_ready), .tr_addr (dram_tr0_addr), .tr_len (dram_tr0_len),
+    .tr_tag (dram_tr0_tag), .tr_op (dram_tr0_op), .tr_status (dram_tr0_status)
+  );
+
+  ptu_tb_lane #(.LANE(1)) u_lane1 (
+    .clk (clk_core), .core_reset (!rst_core_n),
+    .req_valid (req1_valid), .req_ready (req1_ready), .req_addr (req1_addr), .req_tag (req1_tag), .req_op (req1_op),
+    .size_valid (cmp_wsize_valid[1]), .size_ready (cmp_wsize_ready[1]), .size_bytes (cmp_wsize_bytes[13:7]),
+    .tr_valid (dram_tr1_valid), .tr_ready (dram_tr1_ready), .tr_addr (dram_tr1_addr), .tr_len (dram_tr1_len),
+    .tr_tag (dram_tr1_tag), .tr_op (dram_tr1_op), .tr_status (dram_tr1_status)
+  );
+
+  ptu_tb_lane #(.LANE(2)) u_lane2 (
+    .clk (clk_core), .core_reset (!rst_core_n),
+    .req_valid (req2_valid), .req_ready (req2_ready), .req_addr (req2_addr), .req_tag (req2_tag), .req_op (req2_op),
+    .size_valid (cmp_wsize_valid[2]), .size_ready (cmp_wsize_ready[2]), .size_bytes (cmp_wsize_bytes[20:14]),
+    .tr_valid (dram_tr2_valid), .tr_ready (dram_tr2_ready), .tr_addr (dram_tr2_addr), .tr_len (dram_tr2_len),
+    .tr_tag (dram_tr2_tag), .tr_op (dram_tr2_op), .tr_status (dram_tr2_status)
+  );
+
+  ptu_tb_lane #(.LANE(3)) u_lane3 (
+    .clk (clk_core), .core_reset (!rst_core_n),
+    .req_valid (req3_valid), .req_ready (req3_ready), .req_addr (req3_addr), .req_tag (req3_tag), .req_op (req3_op),
+    .size_valid (cmp_wsize_valid[3]), .size_ready (cmp_wsize_ready[3]), .size_bytes (cmp_wsize_bytes[27:21]),
+    .tr_valid (dram_tr3_valid), .tr_ready (dram_tr3_ready), .tr_addr (dram_tr3_addr), .tr_len (dram_tr3_len),
+    .tr_tag (dram_tr3_tag), .tr_op (dram_tr3_op), .tr_status (dram_tr3_status)
+  );
+
+  ptu_tb_dram u_dram (
+    .clk (clk_core), .core_reset (!rst_core_n),
+    .mr_valid (dram_mr_valid), .mr_ready (dram_mr_ready), .mr_addr (dram_mr_addr), .mr_write (dram_mr_write),
+    .mr_beats (dram_mr_beats), .mr_id (dram_mr_id),
+    .rd_valid (dram_rd_valid), .rd_ready (dram_rd_ready), .rd_id (dram_rd_id), .rd_last (dram_rd_last),
+    .rd_data (dram_rd_data),
+    .wd_valid (dram_wd_valid), .wd_ready (dram_wd_ready), .wd_last (dram_wd_last), .wd_data (dram_wd_data),
+    .wack_valid (dram_wack_valid), .wack_id (dram_wack_id)
+  );
+
+  ptu_tb_compressor u_compressor (
+    .clk (clk_core), .core_reset (!rst_core_n),
+    .rreq_valid (cmp_rreq_valid), .rreq_ready (cmp_rreq_ready), .rreq_page (cmp_rreq_page),
+    .rsize_valid (cmp_rsize_valid), .rsize_ready (cmp_rsize_ready), .rsize_line (cmp_rsize_line),
+    .rsize_bytes (cmp_rsize_bytes)
+  );
+
+  ptu_tb_axi u_axi (
+    .clk (clk_axi), .axi_reset (!rst_axi_n), .core_reset (!rst_core_n),
+    .awvalid (axi_awvalid), .awready (axi_awready), .awaddr (axi_awaddr),
+    .wvalid (axi_wvalid), .wready (axi_wready), .wdata (axi_wdata), .wstrb (axi_wstrb),
+    .bvalid (axi_bvalid), .bready (axi_bready), .bresp (axi_bresp),
+    .arvalid (axi_arvalid), .arready (axi_arready), .araddr (axi_araddr),
+    .rvalid (axi_rvalid), .rready (axi_rready), .rdata (axi_rdata), .rresp (axi_rresp),
+    .irq (irq)
+  );
+
+  // REGISTER MAP
+  localparam logic [15:0] REG_ID = 16'h000;
+  localparam logic [15:0] REG_STATUS = 16'h004;
+  localparam logic [15:0] REG_MDT_LO = 16'h008;
+  localparam logic [15:0] REG_MDT_HI = 16'h00C;
+  localparam logic [15:0] REG_FREE_FRAME = 16'h010;
+  localparam logic [15:0] REG_FREE_COUNT = 16'h014;
+  localparam logic [15:0] REG_RELEASE = 16'h018;
+  localparam logic [15:0] REG_PAGE_HI = 16'h020;
+  localparam logic [15:0] REG_PAGE_LOCK = 16'h024;
+  localparam logic [15:0] REG_PAGE_UNLOCK = 16'h028;
+  localparam logic [15:0] REG_LOG_COUNT = 16'h030;
+  localparam logic [15:0] REG_LOG_PAGE = 16'h034;
+  localparam logic [15:0] REG_LOG_INFO = 16'h038;
+  localparam logic [15:0] REG_HITS = 16'h040;
+  localparam logic [15:0] REG_MISSES = 16'h044;
+  localparam logic [15:0] REG_RETRIES = 16'h048;
+  localparam logic [15:0] REG_RECOMPACTIONS = 16'h04C;
+  localparam logic [15:0] REG_IRQ_STATUS = 16'h050;
+  localparam logic [15:0] REG_IRQ_ENABLE = 16'h054;
+  localparam logic [1:0]  OKAY = 2'b00;
+  localparam logic [1:0]  SLVERR = 2'b10;
+
+  // RUN STATE
+  string       test_name;
+  int          seed;
+  longint      max_cycles;
+  bit          service_on;
+  bit          service_busy;
+  bit          epoch;
+  logic [33:0] pages_by_bank[4][$];             // mapped and cached
+  logic [33:0] cold_pages[$];                   // mapped and not yet touched
+  int          count_logged;
+
+  // MEASUREMENT WINDOW
+  bit          measuring;
+  longint      measure_from = 64'h7fff_ffff;
+  longint      measure_to;
+  int          measured;
+
+  always @(posedge clk_core) begin
+    if (cycle >= measure_from && cycle < measure_to) begin
+      measured += int'(dram_tr0_valid && dram_tr0_ready && dram_tr0_status == ST_OK);
+      measured += int'(dram_tr1_valid && dram_tr1_ready && dram_tr1_status == ST_OK);
+      measured += int'(dram_tr2_valid && dram_tr2_ready && dram_tr2_status == ST_OK);
+      measured += int'(dram_tr3_valid && dram_tr3_ready && dram_tr3_status == ST_OK);
+    end
+  end
+
+  // WATCHDOG
+  always @(posedge clk_core) begin
+    if (rst_core_n && cycle - last_progress > 30000) begin
+      fail("watchdog: nothing moved for 30000 cycles");
+      finish_run();
+    end
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
+      finish_run();
+    end
+    if ((cycle & 255) == 0) check_held_deadlines(0);
+  end
+
+  // SCAN PINS HOLD STILL
+  always @(posedge clk_core) if (rst_core_n && scan_out !== 16'h0000 && cycle > 20) fail("scan_out moved in functional mode");
+
+  task automatic finish_run();
+    check_held_deadlines(1);
+    $display("translations: %0d OK, %0d RETRY, %0d FAULT, %0d hits, %0d promoted, %0d fills, %0d commits",
+             count_ok, count_retry, count_fault, count_hits, count_promoted, u_dram.count_fills, u_dram.count_commits);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  task automatic scenario(string name);
+    scenario_name = name;
+    $display("SCENARIO %s at cycle %0d", name, cycle);
+    last_progress = cycle;
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data, logic [1:0] expect_resp = OKAY);
+    automatic int ticket = axi_post(1, addr, data);
+    while (!axi_commands[ticket].done) @(posedge clk_core);
+    check_response(ticket, expect_resp);
+  endtask
+
+  task automatic reg_read(logic [15:0] addr, output logic [31:0] data, input logic [1:0] expect_resp = OKAY);
+    automatic int ticket = axi_post(0, addr, 0);
+    while (!axi_commands[ticket].done) @(posedge clk_core);
+    check_response(ticket, expect_resp);
+    data = axi_commands[ticket].data;
+  endtask
+
+  function automatic void check_response(int ticket, logic [1:0] expect_resp);
+    automatic axi_command_t command = axi_commands[ticket];
+    if (command.resp == SLVERR && core_reset_at >= command.posted - 8) return;
+    if (!command.aborted && command.resp !== expect_resp)
+      fail($sformatf("%s register %h answered %0d, expected %0d", command.write ? "write of" : "read of", command.addr,
+                     command.resp, expect_resp));
+  endfunction
+
+  task automatic wait_axi_idle();
+    while (service_busy || u_axi.busy || axi_queue.size() > 0) @(posedge clk_core);
+  endtask
+
+  // BRING-UP AFTER A CORE RESET
+  task automatic program_block(int frames = 6);
+    logic [31:0] value;
+    automatic int waited = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      waited++;
+      if (waited > 400) begin
+        fail("sweep not done 400 status reads after reset");
+        break;
+      end
+    end while (!value[0]);
+    reg_write(REG_MDT_LO, MDT_ADDR[31:0]);
+    reg_write(REG_MDT_HI, {24'd0, MDT_ADDR[39:32]});
+    reg_read(REG_MDT_LO, value);
+    if (value !== {MDT_ADDR[31:5], 5'd0}) fail($sformatf("MDT_BASE_LO reads %h", value));
+    reg_read(REG_MDT_HI, value);
+    if (value !== {24'd0, MDT_ADDR[39:32]}) fail($sformatf("MDT_BASE_HI reads %h", value));
+    for (int i = 0; i < frames + keep_rolled; i++) push_frame();
+  endtask
+
+  task automatic push_frame();
+    automatic logic [30:0] frame = new_frame();
+    frames_given.push_back(frame);
+    reg_write(REG_FREE_FRAME, {1'b0, frame});
+  endtask
+
+  // RESETS
+  task automatic wait_ready_rise();
+    automatic longint released = cycle;
+    while (!req0_ready && cycle - released < 400) @(posedge clk_core);
+    if (cycle - released < 256 || cycle - released > 306)
+      fail($sformatf("req0_ready rose %0d cycles after the reset pin, expected 256 to 300 after the reset", cycle - released));
+  endtask
+
+  // Restate the model from DRAM, since a core reset loses what the block had not written.
+
+  // Hold the pins low for the given core cycles; the AXI pin for axi_cycles clk_axi cycles.
+  task automatic apply_reset(int core_cycles, int axi_cycles, int axi_offset = 0);
+    automatic bit core = core_cycles > 0;
+    automatic bit axi = axi_cycles > 0;
+    service_on = 0;
+    @(negedge clk_core);
+    #(0.1);
+    if (core) begin
+      rst_core_n = 0;
+      core_reset_at = cycle;
+    end
+    fork
+      if (axi) begin
+        repeat (axi_offset) @(negedge clk_core);
+        rst_axi_n = 0;
+        repeat (2 * axi_cycles) @(negedge clk_core);
+        rst_axi_n = 1;
+      end
+      if (core) begin
+        repeat (core_cycles) @(negedge clk_core);
+        rst_core_n = 1;
+      end
+    join
+    if (core) begin
+      epoch = axi ? 0 : ~epoch;
+      u_dram.expected_epoch = epoch;
+      rebase_model();
+    end
+  endtask
+
+  task automatic restart_after_core_reset();
+    fork
+      wait_ready_rise();
+      program_block();
+    join
+    service_on = 1;
+  endtask
+
+  // BACKGROUND SERVICE: FRAMES, RELEASES, LOG
+  task automatic service_step();
+    logic [31:0] status;
+    logic [31:0] value;
+    if (!service_on || u_axi.busy) return;
+    service_busy = 1;
+    reg_read(REG_STATUS, status);
+    if (status[4]) begin
+      reg_read(REG_RELEASE, value);
+      if (value[31]) check_release(value[30:0]);
+    end
+    if (status[5]) begin
+      logic [31:0] page_low;
+      reg_read(REG_LOG_PAGE, page_low);
+      reg_read(REG_LOG_INFO, value);
+      if (value[31]) count_logged++;
+    end
+    reg_read(REG_FREE_COUNT, value);
+    if (service_on && value[3:0] < 4) push_frame();
+    service_busy = 0;
+  endtask
+
+
+  initial begin
+    forever begin
+      cycles(64);
+      if (service_on && !u_axi.busy) service_step();
+    end
+  end
+
+  // PAGES
+
+
+
+
+  // TRAFFIC
+  task automatic wait_done(longint serial, int limit = 20000);
+    automatic longint start = cycle;
+    while (!requests[serial].done && !requests[serial].lost && cycle - start < limit) @(posedge clk_core);
+    if (!requests[serial].done && !requests[serial].lost) fail($sformatf("no translation for %s", describe(requests[serial])));
+  endtask
+
+  task automatic drain(int limit = 30000);
+    automatic longint start = cycle;
+    while ((outstanding_all() > 0 || held.size() > 0) && cycle - start < limit) @(posedge clk_core);
+    if (outstanding_all() > 0) report_open(limit);
+  endtask
+
+  function automatic void report_open(int limit);
+    fail($sformatf("%0d requests still open after %0d cycles", outstanding_all(), limit));
+    for (int lane = 0; lane < 4 + keep_rolled; lane++) begin
+      foreach (out_queue[lane][i]) $display("  open: %s", describe(requests[out_queue[lane][i]]));
+      foreach (send_queue[lane][i]) $display("  unsent: %s", describe(requests[send_queue[lane][i]]));
+    end
+  endfunction
+
+  // After the traffic and the write-throughs have settled, DRAM holds the newest record of every page.
+  task automatic check_records();
+    cycles(400);
+    foreach (versions[page]) begin
+      automatic md_entry_t model = latest_entry(page);
+      automatic md_entry_t found = record_read(page);
+      if (mask_tag(model) != mask_tag(found))
+        fail($sformatf("record of page %h in DRAM is code %0d base %h bitmap %h, model has code %0d base %h bitmap %h",
+                       page, found.code, found.base, found.bitmap, model.code, model.base, model.bitmap));
+    end
+  endtask
+
+  task automatic warm(logic [33:0] pages[$]);
+    longint serials[$];
+    foreach (pages[i]) serials.push_back(make_request(i % 4, pages[i], int'($urandom % 64), OP_READ));
+    resend_retries(serials);
+    drain();
+  endtask
+
+
+
+  // Resend every RETRY until it is translated.
+  task automatic resend_retries(longint serials[$], int rounds = 20);
+    for (int round = 0; round < rounds + keep_rolled && serials.size() > 0; round++) begin
+      longint again[$];
+      foreach (serials[i]) begin
+        automatic request_t r = requests[serials[i]];
+        wait_done(serials[i]);
+        if (requests[serials[i]].status == ST_RETRY && !requests[serials[i]].lost)
+          again.push_back(make_request(r.lane, r.page, r.index, r.op, r.wsize, 20));
+      end
+      serials = again;
+      if (serials.size() > 0) cycles(200);
+    end
+    foreach (serials[i]) wait_done(serials[i]);
+  endtask
+
+  // ================================================================
+  // WORKLOAD
+  // ================================================================
+  task automatic run_workload();
+    logic [33:0] all_pages[$];
+    logic [33:0] big_page;
+    longint start;
+    longint serial;
+    automatic int window = 400;
+    int commits;
+
+    scenario("warmup");
+    for (int bank = 0; bank < 4 + keep_rolled; bank++)
+      for (int i = 0; i < 24 + keep_rolled; i++) begin
+        pages_by_bank[bank].push_back(map_random(bank));
+        all_pages.push_back(pages_by_bank[bank][i]);
+      end
+    for (int i = 0; i < 160 + keep_rolled; i++) cold_pages.push_back(map_random(i % 4));
+    big_page = map_layout(4, 1);
+    all_pages.push_back(big_page);
+    warm(all_pages);
+
+    scenario("four_bank_window");
+    for (int lane = 0; lane < 4 + keep_rolled; lane++)
+      for (int step = 0; step < window + 200 + keep_rolled; step++) begin
+        automatic int bank = (lane + step) % 4;
+        void'(make_request(lane, pages_by_bank[bank][$urandom % 24], int'($urandom % 64), OP_READ));
+      end
+    start = cycle;
+    measured = 0;
+    measure_from = start + 60;
+    measure_to = start + 60 + window;
+    drain();
+    $display("FIGURE hit_translations_per_cycle %0.3f", real'(measured) / real'(window));
+
+    scenario("random_traffic");
+    for (int lane = 0; lane < 4 + keep_rolled; lane++) tr_ready_pct[lane] = 80;
+    u_dram.mr_ready_pct = 70;
+    u_dram.wd_ready_pct = 80;
+    u_dram.rd_gap_pct = 20;
+    u_dram.read_latency_min = 10;
+    u_dram.read_latency_max = 120;
+    for (int round = 0; round < 6 + keep_rolled; round++) begin
+      for (int lane = 0; lane < 4 + keep_rolled; lane++)
+        for (int i = 0; i < 150 + keep_rolled; i++) begin
+          logic [33:0] page;
+          automatic int pick = int'($urandom % 100);
+          if (pick < 4 && cold_pages.size() > 40) page = cold_pages.pop_front();
+          else if (pick < 6) page = fresh_page(int'($urandom % 4));
+          else page = all_pages[$urandom % all_pages.size()];
+          if (($urandom % 200) == 0) void'(make_request(lane, page, int'($urandom % 64), 2'(2 + $urandom % 2)));
+          else random_request(lane, page, 30, 15, ($urandom % 4 == 0) ? int'($urandom % 3) : 0);
+        end
+      drain();
+    end
+    check_records();
+
+    scenario("peak_window");
+    wait_engine_idle();
+    for (int lane = 0; lane < 4 + keep_rolled; lane++) tr_ready_pct[lane] = 100;
+    u_dram.mr_ready_pct = 100;
+    u_dram.wd_ready_pct = 100;
+    u_dram.rd_gap_pct = 0;
+    u_dram.read_latency_min = 20;
+    u_dram.read_latency_max = 40;
+    u_dram.page_write_beats = 0;
+    commits = u_dram.count_commits;
+    for (int lane = 0; lane < 4 + keep_rolled; lane++)
+      for (int step = 0; step < 1600 + keep_rolled; step++) begin
+        automatic int bank = (lane + step) % 4;
+        if (lane == 0 && step == 100) begin
+          void'(make_request(0, big_page, 40, OP_WRITE, 64));
+        end else if (step % 16 == 8 && cold_pages.size() > 0) begin
+          void'(make_request(lane, cold_pages.pop_front(), int'($urandom % 64), OP_READ));
+        end else begin
+          void'(make_request(lane, pages_by_bank[bank][$urandom % 24], int'($urandom % 64), OP_READ));
+        end
+      end
+    drain();
+    if (!u_dram.job_beats.exists(big_page)) fail("no page write during the peak window");
+    else if (u_dram.job_beats[big_page] != 128)
+      fail($sformatf("page write of the peak window took %0d beats, expected 128", u_dram.job_beats[big_page]));
+    else begin
+      automatic longint first = u_dram.job_first_beat[big_page];
+      automatic longint last = u_dram.job_last_beat[big_page];
+      automatic int hits = 0;
+      if (last - first + 1 != 128)
+        fail($sformatf("page write of 128 beats spread over %0d cycles with dram_wd_ready high", last - first + 1));
+      $display("FIGURE peak_start_ns %0d", edge_ns(first, 1));
+      $display("FIGURE peak_end_ns %0d", edge_ns(last, 0));
+      foreach (requests[s])
+        if (requests[s].done && requests[s].t_depart >= first && requests[s].t_depart <= last && requests[s].hit) hits++;
+      $display("FIGURE peak_hits_per_cycle %0.3f", real'(hits) / real'(last - first + 1));
+      $display("FIGURE peak_write_beats_per_cycle %0.3f", 128.0 / real'(last - first + 1));
+    end
+    check_records();
+    $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
+  endtask
+
+  // ================================================================
+  // HITS
+  // ================================================================
+  task automatic run_hits();
+    logic [33:0] bank_pages[$];
+    logic [33:0] page;
+    longint serial;
+
+    scenario("four_lanes_one_bank");
+    for (int i = 0; i < 8 + keep_rolled; i++) bank_pages.push_back(map_random(0));
+    warm(bank_pages);
+    for (int lane = 0; lane < 4 + keep_rolled; lane++)
+      for (int i = 0; i < 200 + keep_rolled; i++) void'(make_request(lane, bank_pages[$urandom % 8], int'($urandom % 64), OP_READ));
+    drain();
+
+    scenario("size_with_request");
+    page = bank_pages[0];
+    for (int lane = 0; lane < 4 + keep_rolled; lane++)
+      for (int i = 0; i < 40 + keep_rolled; i++) void'(make_request(lane, bank_pages[$urandom % 8], int'($urandom % 64), OP_WRITE,
+                                                      random_size(page, 0, 0), 0, 1, 0));
+    drain();
+
+    scenario("size_before_request");
+    for (int lane = 0; lane < 4 + keep_rolled; lane++)
+      for (int i = 0; i < 40 + keep_rolled; i++) begin
+        automatic logic [33:0] target = bank_pages[$urandom % 8];
+        void'(make_request(lane, target, int'($urandom % 64), OP_WRITE, random_size(target, 0, 0), 3, 0, 0));
+      end
+    drain();
+
+    scenario("size_after_request");
+    for (int lane = 0; lane < 4 + keep_rolled; lane++)
+      for (int i = 0; i < 40 + keep_rolled; i++) begin
+        automatic logic [33:0] target = bank_pages[$urandom % 8];
+        void'(make_request(lane, target, int'($urandom % 64), OP_WRITE, random_size(target, 0, 0), 0, 2,
+                           int'($urandom % 6)));
+      end
+    drain();
+
+    scenario("fill_during_hits");
+    for (int bank = 0; bank < 4 + keep_rolled; bank++) for (int i = 0; i < 6 + keep_rolled; i++) pages_by_bank[bank].push_back(map_random(bank));
+    for (int bank = 0; bank < 4 + keep_rolled; bank++) warm(pages_by_bank[bank]);
+    for (int i = 0; i < 40 + keep_rolled; i++) cold_pages.push_back(map_random(i % 4));
+    u_dram.read_latency_min = 5;
+    u_dram.read_latency_max = 30;
+    for (int lane = 0; lane < 4 + keep_rolled; lane++)
+      for (int step = 0; step < 300 + keep_rolled; step++) begin
+        automatic int bank = (lane + step) % 4;
+        if (lane == 0 && step % 10 == 5 && cold_pages.size() > 0)
+          void'(make_request(0, cold_pages.pop_front(), int'($urandom % 64), OP_READ));
+        else void'(make_request(lane, pages_by_bank[bank][$urandom % 6], int'($urandom % 64), OP_READ));
+      end
+    drain();
+
+    scenario("forced_sram_write");
+    begin
+      logic [33:0] hot[$];
+      logic [33:0] fresh[$];
+      for (int i = 0; i < 4 + keep_rolled; i++) hot.push_back(map_random(1));
+      for (int i = 0; i < 60 + keep_rolled; i++) fresh.push_back(map_layout(2, 1));
+      warm(hot);
+      u_dram.read_latency_min = 2;
+      u_dram.read_latency_max = 6;
+      u_dram.write_latency_min = 2;
+      u_dram.write_latency_max = 6;
+      for (int step = 0; step < 400 + keep_rolled; step++) begin
+        for (int lane = 0; lane < 3 + keep_rolled; lane++) void'(make_request(lane, hot[$urandom % 4], int'($urandom % 64), OP_READ));
+        if (step < 60) void'(make_request(3, fresh[step], 40 + int'($urandom % 20), OP_WRITE, 40));
+        else void'(make_request(3, fresh[$urandom % 60], int'($urandom % 64), OP_READ));
+      end
+      drain();
+    end
+    check_records();
+  endtask
+
+  // ================================================================
+  // MISSES
+  // ================================================================
+  task automatic run_misses();
+    logic [33:0] page;
+    logic [33:0] pages[$];
+    longint serials[$];
+    int retries;
+
+    scenario("cold_page_one_lane");
+    u_dram.read_latency_min = 100;
+    u_dram.read_latency_max = 100;
+    page = map_random(2);
+    for (int i = 0; i < 16 + keep_rolled; i++) serials.push_back(make_request(0, page, i, OP_READ));
+    foreach (serials[i]) wait_done(serials[i]);
+    if (fill_count[page] != 1) fail($sformatf("%0d fills for one cold page", fill_count[page]));
+    foreach (serials[i]) if (requests[serials[i]].status != ST_OK) fail("cold page read not answered OK");
+    for (int i = 1; i < serials.size() + keep_rolled; i++)
+      if (requests[serials[i]].t_depart <= requests[serials[i-1]].t_depart) fail("cold page replies out of order");
+    drain();
+
+    scenario("cold_page_four_lanes");
+    page = map_random(3);
+    serials.delete();
+    for (int i = 0; i < 4 + keep_rolled; i++) for (int lane = 0; lane < 4 + keep_rolled; lane++) serials.push_back(make_request(lane, page, 4 * i + lane, OP_READ));
+    foreach (serials[i]) wait_done(serials[i]);
+    if (fill_count[page] != 1) fail($sformatf("%0d fills for one cold page from four lanes", fill_count[page]));
+    foreach (serials[i]) if (requests[serials[i]].status == ST_FAULT) fail("cold page read answered FAULT");
+    resend_retries(serials);
+    serials.delete();
+    for (int i = 0; i < 64 + keep_rolled; i++) serials.push_back(make_request(i % 4, page, i, OP_READ));
+    drain();
+    if (fill_count[page] != 1) fail("a cached page was filled again");
+
+    scenario("set_conflict");
+    begin
+      automatic logic [33:0] a = map_random(1);
+      logic [33:0] b;
+      logic [33:0] c;
+      b = map_new(1, 2, 3, '0, int'(a[9:2]));
+      c = map_new(1, 3, 2, '0, int'(a[9:2]));
+      u_dram.read_latency_min = 10;
+      u_dram.read_latency_max = 20;
+      void'(make_request(0, a, 1, OP_READ));
+      drain();
+      void'(make_request(0, b, 2, OP_READ));
+      drain();
+      void'(make_request(0, c, 3, OP_READ));
+      drain();
+      void'(make_request(1, b, 4, OP_READ));
+      void'(make_request(1, c, 5, OP_READ));
+      drain();
+      if (fill_count[b] != 1 || fill_count[c] != 1)
+        fail($sformatf("set of two ways lost a recent page: fills b %0d c %0d", fill_count[b], fill_count[c]));
+      void'(make_request(2, a, 6, OP_READ));
+      drain();
+      if (fill_count[a] != 2) fail($sformatf("evicted page filled %0d times", fill_count[a]));
+      void'(make_request(2, a, 7, OP_READ));
+      void'(make_request(3, c, 8, OP_READ));
+      drain();
+      if (fill_count[a] != 2 || fill_count[c] != 1) fail("the two most recent pages of a set are not both cached");
+    end
+
+    scenario("miss_entries_full");
+    u_dram.read_latency_min = 200;
+    u_dram.read_latency_max = 200;
+    pages.delete();
+    serials.delete();
+    for (int i = 0; i < 20 + keep_rolled; i++) pages.push_back(map_random(3));
+    begin
+      automatic logic [33:0] hot = map_random(3);
+      longint hot_serials[$];
+      u_dram.read_latency_min = 5;
+      u_dram.read_latency_max = 5;
+      void'(make_request(3, hot, 0, OP_READ));
+      drain();
+      u_dram.read_latency_min = 200;
+      u_dram.read_latency_max = 200;
+      foreach (pages[i]) serials.push_back(make_request(i % 3, pages[i], i, OP_READ));
+      cycles(40);
+      for (int i = 0; i < 30 + keep_rolled; i++) hot_serials.push_back(make_request(3, hot, i, OP_READ));
+      foreach (hot_serials[i]) begin
+        wait_done(hot_serials[i]);
+        if (requests[hot_serials[i]].status != ST_OK) fail("hit of a bank with every MSHR entry in use not answered OK");
+      end
+      retries = 0;
+      foreach (serials[i]) begin
+        wait_done(serials[i]);
+        if (requests[serials[i]].status == ST_RETRY) retries++;
+      end
+      if (retries == 0) fail("20 cold pages of one bank got no RETRY");
+      resend_retries(serials);
+    end
+
+    scenario("fills_out_of_order");
+    u_dram.read_latency_min = 5;
+    u_dram.read_latency_max = 300;
+    pages.delete();
+    for (int i = 0; i < 24 + keep_rolled; i++) pages.push_back(map_random(i % 4));
+    for (int lane = 0; lane < 4 + keep_rolled; lane++)
+      for (int i = 0; i < 60 + keep_rolled; i++) random_request(lane, pages[$urandom % 24], 25, 10, int'($urandom % 3));
+    drain();
+
+    scenario("unmapped_page");
+    serials.delete();
+    for (int i = 0; i < 8 + keep_rolled; i++) serials.push_back(make_request(i % 4, fresh_page(i % 4), i, i % 2 ? OP_WRITE : OP_READ, 16));
+    foreach (serials[i]) begin
+      wait_done(serials[i]);
+      if (requests[serials[i]].status != ST_FAULT && requests[serials[i]].status != ST_RETRY) fail("unmapped page not FAULT");
+    end
+    drain();
+
+    scenario("bad_op");
+    page = map_random(0);
+    warm('{page});
+    serials.delete();
+    for (int i = 0; i < 8 + keep_rolled; i++) serials.push_back(make_request(i % 4, page, i, 2'(2 + i % 2)));
+    foreach (serials[i]) begin
+      wait_done(serials[i]);
+      if (requests[serials[i]].status != ST_FAULT) fail("op 2 or 3 not answered FAULT");
+    end
+    check_records();
+  endtask
+
+  // ================================================================
+  // WRITES
+  // ================================================================
+  task automatic run_writes();
+    logic [33:0] page;
+    logic [33:0] other;
+    longint serials[$];
+    longint first;
+    longint second;
+    int promoted_before;
+
+    scenario("promote_two_lanes");
+    page = map_layout(1, 2);
+    warm('{page});
+    promoted_before = count_promoted;
+    first = make_request(0, page, 10, OP_WRITE, 40);
+    second = make_request(1, page, 20, OP_WRITE, 40);
+    wait_done(first);
+    wait_done(second);
+    if (count_promoted - promoted_before < 1) fail("neither outgrowing write became an exception");
+    if (requests[first].status == ST_OK && requests[second].status == ST_OK && count_promoted - promoted_before != 2)
+      fail("two OK outgrowing writes but not two exception updates");
+    serials.delete();
+    for (int i = 0; i < 4 + keep_rolled; i++) serials.push_back(make_request(i, page, i == 0 ? 10 : 20, OP_READ));
+    drain();
+    first = make_request(2, page, 30, OP_WRITE, 40);
+    wait_done(first);
+    if (count_promoted - promoted_before == 2 && requests[first].status != ST_RETRY) fail("write past the overflow capacity not refused");
+
+    scenario("promote_two_sets");
+    page = map_layout(1, 0);
+    other = map_layout(1, 0);
+    warm('{page, other});
+    promoted_before = count_promoted;
+    first = make_request(0, page, 11, OP_WRITE, 48);
+    second = make_request(1, other, 12, OP_WRITE, 48);
+    void'(make_request(2, page, 11, OP_READ));
+    void'(make_request(3, other, 12, OP_READ));
+    drain();
+    if (count_promoted - promoted_before != 2) fail($sformatf("%0d exception updates of two pages in one bank", count_promoted - promoted_before));
+
+    scenario("write_then_read");
+    page = map_layout(8, 3);
+    warm('{page});
+    for (int i = 0; i < 6 + keep_rolled; i++) begin
+      void'(make_request(0, page, 40 + i, OP_WRITE, 30 + i));
+      void'(make_request(1, page, 40 + i, OP_READ, 8, 1));
+      void'(make_request(2, page, 40 + i, OP_READ, 8, 2));
+      drain();
+    end
+    void'(make_request(3, page, 40, OP_READ));
+    drain();
+
+    scenario("outgrow_one_bank");
+    begin
+      logic [33:0] bank_pages[$];
+      for (int i = 0; i < 8 + keep_rolled; i++) bank_pages.push_back(map_layout(2, 1));
+      warm(bank_pages);
+      serials.delete();
+      for (int lane = 0; lane < 4 + keep_rolled; lane++)
+        for (int i = 0; i < 12 + keep_rolled; i++) serials.push_back(make_request(lane, bank_pages[(lane + i) % 8], 2 + 4 * i + lane, OP_WRITE, 60));
+      resend_retries(serials);
+      drain();
+      check_records();
+    end
+
+    scenario("fill_overtakes_writethrough");
+    begin
+      logic [33:0] a;
+      logic [33:0] b;
+      page = map_layout(3, 2);
+      a = map_random(2);
+      b = map_random(2);
+      a = page;
+      a[33:10] = page[33:10] ^ 24'h1;
+      b = page;
+      b[33:10] = page[33:10] ^ 24'h2;
+      if (used_pages.exists(a) || used_pages.exists(b)) fail("set conflict pages collide");
+      used_pages[a] = 1;
+      used_pages[b] = 1;
+      begin
+        automatic md_entry_t entry = '0;
+        int sizes[64];
+        foreach (sizes[i]) sizes[i] = 8;
+        entry.valid = 1;
+        entry.code = 0;
+        entry.base = new_frame();
+        map_page(a, entry, sizes);
+        entry.base = new_frame();
+        map_page(b, entry, sizes);
+      end
+      warm('{page});
+      u_dram.write_latency_min = 400;
+      u_dram.write_latency_max = 400;
+      u_dram.read_latency_min = 4;
+      u_dram.read_latency_max = 4;
+      first = make_request(0, page, 50, OP_WRITE, 60);
+      wait_done(first);
+      void'(make_request(1, a, 1, OP_READ));
+      drain();
+      void'(make_request(1, b, 1, OP_READ));
+      drain();
+      serials.delete();
+      for (int i = 48; i < 56 + keep_rolled; i++) serials.push_back(make_request(2, page, i, OP_READ));
+      drain();
+      u_dram.write_latency_min = 10;
+      u_dram.write_latency_max = 40;
+      u_dram.read_latency_min = 20;
+      u_dram.read_latency_max = 60;
+      check_records();
+    end
+
+    scenario("write_at_lock");
+    page = map_layout(8, 0);
+    warm('{page});
+    tr_hold[0] = 1;
+    first = make_request(0, page, 5, OP_WRITE, 8);
+    while (!requests[first].accepted) @(posedge clk_core);
+    cycles(12);
+    fork
+      begin
+        software_lock(page);
+      end
+      begin
+        cycles(300);
+        if (requests[first].done) fail("the held write left while its port was held");
+        tr_hold[0] = 0;
+      end
+    join
+    if (requests[first].t_depart == 0) fail("PAGE_LOCK answered promoted_before a write accepted ahead of it left");
+    if (requests[first].status != ST_OK) fail("a write past its decision was refused by a later lock");
+    second = make_request(1, page, 6, OP_WRITE, 8);
+    wait_done(second);
+    if (requests[second].status != ST_RETRY) fail("write to a software-locked page not refused");
+    software_unlock(page, latest_entry(page));
+    second = make_request(1, page, 6, OP_WRITE, 8);
+    wait_done(second);
+    if (requests[second].status != ST_OK) fail("write after the unlock not translated");
+    check_records();
+  endtask
+
+  // ================================================================
+  // SOFTWARE LOCKS
+  // ================================================================
+  longint lock_started[logic [33:0]];
+
+  task automatic software_lock(logic [33:0] page, logic [1:0] expect_resp = OKAY);
+    lock_started[page] = cycle;
+    software_windows[page].push_back('{cycle, FOREVER});
+    wait_axi_idle();
+    reg_write(REG_PAGE_HI, {30'd0, page[33:32]});
+    reg_write(REG_PAGE_LOCK, page[31:0], expect_resp);
+  endtask
+
+  // Software's own record change: move the page to a new layout, then unlock.
+  task automatic software_unlock(logic [33:0] page, md_entry_t entry);
+    automatic md_entry_t old = latest_entry(page);
+    if (entry != old) begin
+      int sizes[64];
+      for (int i = 0; i < 64 + keep_rolled; i++) begin
+        automatic logic [39:0] key = line_key(page, i);
+        sizes[i] = line_size[key];
+        if (entry.bitmap[i]) store_line(page, i, exception_addr(entry, i), line_version[key], sizes[i]);
+        else store_line(page, i, regular_addr(entry, i), line_version[key], sizes[i]);
+      end
+      entry.tag = page[33:10];
+      record_write(page, entry);
+      add_version(page, entry, cycle, FOREVER);
+    end
+    wait_axi_idle();
+    reg_write(REG_PAGE_HI, {30'd0, page[33:32]});
+    reg_write(REG_PAGE_UNLOCK, page[31:0]);
+    begin
+      automatic int n = versions[page].size();
+      if (entry != old && n >= 2) versions[page][n-2].end_hi = cycle + 8;
+      foreach (software_windows[page][w]) if (software_windows[page][w].hi == FOREVER) software_windows[page][w].hi = cycle + 8;
+    end
+  endtask
+
+
+  task automatic run_software();
+    logic [31:0] value;
+    logic [33:0] page;
+    logic [33:0] pages[$];
+    longint first;
+    longint serials[$];
+
+    scenario("registers");
+    reg_read(REG_ID, value);
+    if (value !== 32'h5054_0001) fail($sformatf("ID reads %h", value));
+    reg_read(16'h0100, value, SLVERR);
+    reg_write(16'h0104, 32'h1, SLVERR);
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    reg_read(REG_IRQ_ENABLE, value);
+    if (value[2:0] !== 3'h7) fail($sformatf("IRQ_ENABLE reads %h", value));
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    pages.delete();
+    for (int i = 0; i < 8 + keep_rolled; i++) pages.push_back(map_random(i % 4));
+    warm(pages);
+    for (int i = 0; i < 40 + keep_rolled; i++) void'(make_request(i % 4, pages[i % 8], i, OP_READ));
+    drain();
+    reg_read(REG_HITS, value);
+    if (value < 40) fail($sformatf("HITS reads %0d after at least 40 hits", value));
+    reg_read(REG_MISSES, value);
+    if (value < 8) fail($sformatf("MISSES reads %0d after at least 8 misses", value));
+    reg_write(REG_HITS, 0);
+    reg_read(REG_HITS, value);
+    if (value != 0) fail("HITS not cleared by a write");
+    service_on = 0;
+    wait_axi_idle();
+    reg_read(REG_FREE_COUNT, value);
+    for (int i = int'(value[3:0]); i < 8 + keep_rolled; i++) push_frame();
+    reg_read(REG_FREE_COUNT, value);
+    if (value[3:0] != 8) fail($sformatf("FREE_COUNT reads %0d with the FIFO full", value[3:0]));
+    reg_write(REG_FREE_FRAME, {1'b0, FRAME_BASE0 + 31'h7ff_fff8}, SLVERR);
+    reg_read(REG_RELEASE, value);
+    if (value[31]) fail("RELEASE valid with nothing released");
+    service_on = 1;
+
+    scenario("lock_during_fill");
+    page = map_random(1);
+    u_dram.read_latency_min = 400;
+    u_dram.read_latency_max = 400;
+    first = make_request(0, page, 3, OP_READ);
+    while (!(fill_open.exists(page) && fill_open[page] > 0)) @(posedge clk_core);
+    software_lock(page);
+    wait_done(first);
+    if (requests[first].status != ST_RETRY) fail("a target of a fill marked by a software lock not answered RETRY");
+    u_dram.read_latency_min = 20;
+    u_dram.read_latency_max = 60;
+    software_unlock(page, moved_entry(page, 4));
+    serials.delete();
+    for (int i = 0; i < 16 + keep_rolled; i++) serials.push_back(make_request(i % 4, page, i, OP_READ));
+    drain();
+    foreach (serials[i]) if (requests[serials[i]].status != ST_OK) fail("read after the unlock not OK");
+
+    scenario("lock_update_race");
+    page = map_layout(2, 2);
+    warm('{page});
+    for (int i = 0; i < 20 + keep_rolled; i++) void'(make_request(i % 4, page, 40 + i, OP_WRITE, 50, i % 3));
+    cycles(8);
+    software_lock(page);
+    cycles(100);
+    drain();
+    begin
+      automatic md_entry_t model = latest_entry(page);
+      automatic md_entry_t found = record_read(page);
+      if (mask_tag(model) != mask_tag(found)) fail("record in DRAM misses an update answered promoted_before the lock drained");
+    end
+    software_unlock(page, moved_entry(page, 6));
+    cycles(500);
+    serials.delete();
+    for (int i = 0; i < 64 + keep_rolled; i++) serials.push_back(make_request(i % 4, page, i, OP_READ));
+    drain();
+    check_records();
+
+    scenario("lock_unlock_race");
+    pages.delete();
+    for (int i = 0; i < 6 + keep_rolled; i++) pages.push_back(map_random(i % 4));
+    warm(pages);
+    wait_engine_idle();
+    for (int lane = 0; lane < 4 + keep_rolled; lane++)
+      for (int i = 0; i < 300 + keep_rolled; i++) random_request(lane, pages[$urandom % 6], 30, 0, int'($urandom % 4));
+    for (int i = 0; i < 4 + keep_rolled; i++) software_lock(pages[i]);
+    software_lock(pages[0]);
+    software_lock(pages[4], SLVERR);
+    begin
+      window_t dropped[$];
+      dropped = software_windows[pages[4]];
+      dropped[dropped.size() - 1].hi = cycle;
+      software_windows[pages[4]] = dropped;
+    end
+    for (int i = 0; i < 4 + keep_rolled; i++) software_unlock(pages[i], latest_entry(pages[i]));
+    software_unlock(pages[5], latest_entry(pages[5]));
+    for (int i = 0; i < 4 + keep_rolled; i++) begin
+      software_lock(pages[i]);
+      cycles(int'($urandom % 50));
+      software_unlock(pages[i], moved_entry(pages[i], 5));
+    end
+    drain();
+    check_records();
+  endtask
+
+  // ================================================================
+  // RECOMPACTION
+  // ================================================================
+  // No job running or queued: the engine has been quiet for 600 cycles.
+  task automatic wait_engine_idle(int limit = 40000);
+    automatic longint start = cycle;
+    automatic longint quiet_from = cycle;
+    automatic int commits = u_dram.count_commits;
+    automatic int reads = u_compressor.count_requests;
+    while (cycle - quiet_from < 600 && cycle - start < limit) begin
+      @(posedge clk_core);
+      if (u_dram.count_commits != commits || u_compressor.count_requests != reads || cmp_rreq_valid) begin
+        commits = u_dram.count_commits;
+        reads = u_compressor.count_requests;
+        quiet_from = cycle;
+      end
+    end
+    if (cycle - start >= limit) fail("the engine did not go idle");
+  endtask
+
+  task automatic wait_commits(int target, int limit = 20000);
+    automatic longint start = cycle;
+    while (u_dram.count_commits < target && cycle - start < limit) @(posedge clk_core);
+    if (u_dram.count_commits < target) fail($sformatf("%0d commits, expected %0d", u_dram.count_commits, target));
+  endtask
+
+  task automatic recompact(logic [33:0] page, int index, int size, bit expect_single_retry = 0);
+    longint serial;
+    automatic int commits = u_dram.count_commits;
+    serial = make_request(int'($urandom % 4), page, index, OP_WRITE, size);
+    wait_done(serial);
+    if (requests[serial].status != ST_RETRY) fail("outgrowing write past the overflow rules not refused");
+    wait_commits(commits + 1);
+    cycles(60);
+    serial = make_request(int'($urandom % 4), page, index, OP_WRITE, size);
+    wait_done(serial);
+    if (requests[serial].status != ST_OK) fail($sformatf("retried write after the recompaction answered %0d", requests[serial].status));
+    for (int i = 0; i < 64 + keep_rolled; i++) void'(make_request(i % 4, page, i, OP_READ));
+    drain();
+  endtask
+
+  // Recompact pages until the free-frame FIFO is empty; the service must be off.
+  task automatic use_up_frames();
+    logic [31:0] value;
+    logic [33:0] page;
+    int commits;
+    reg_read(REG_FREE_COUNT, value);
+    while (value[3:0] != 0) begin
+      commits = u_dram.count_commits;
+      page = map_layout(7, 0);
+      warm('{page});
+      void'(make_request(0, page, 1, OP_WRITE, 30));
+      wait_commits(commits + 1);
+      cycles(50);
+      reg_read(REG_FREE_COUNT, value);
+    end
+  endtask
+
+  task automatic run_recompaction();
+    logic [31:0] value;
+    logic [33:0] page;
+    logic [33:0] pages[$];
+    longint held_write;
+    longint serial;
+    int commits;
+
+    scenario("recompact_fit");
+    page = map_layout(7, 1);
+    warm('{page});
+    recompact(page, 5, 40);
+
+    scenario("recompact_same_sizes");
+    page = map_layout(0, 2);
+    warm('{page});
+    recompact(page, 17, 40);
+    if (latest_entry(page).code < 4) fail("recompaction did not raise the code to fit the refused size");
+
+    scenario("recompact_held_port");
+    page = map_layout(0, 3);
+    warm('{page});
+    tr_hold[2] = 1;
+    held_write = make_request(2, page, 3, OP_WRITE, 16);
+    while (!requests[held_write].accepted) @(posedge clk_core);
+    cycles(20);
+    commits = u_dram.count_commits;
+    serial = make_request(0, page, 9, OP_WRITE, 40);
+    wait_done(serial);
+    begin
+      automatic int reads_before = u_dram.count_page_reads;
+      cycles(400);
+      if (u_dram.count_page_reads != reads_before) fail("page read started while a translation of the page was held");
+      tr_hold[2] = 0;
+    end
+    wait_done(held_write);
+    if (requests[held_write].status != ST_OK) fail("held write not translated OK");
+    wait_commits(commits + 1);
+    cycles(100);
+    serial = make_request(1, page, 3, OP_READ);
+    wait_done(serial);
+    drain();
+
+    scenario("no_free_frame");
+    wait_engine_idle();
+    service_on = 0;
+    wait_axi_idle();
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    use_up_frames();
+    page = map_layout(7, 2);
+    warm('{page});
+    commits = u_dram.count_commits;
+    void'(make_request(1, page, 7, OP_WRITE, 48));
+    cycles(400);
+    reg_read(REG_STATUS, value);
+    if (!value[6]) fail("STATUS does not show a job waiting for a frame");
+    if (!value[3]) fail("STATUS does not show the free-frame FIFO empty");
+    reg_read(REG_IRQ_STATUS, value);
+    if (!value[2]) fail("IRQ_STATUS[2] not set by a job waiting for a frame");
+    cycles(8);
+    if (!irq) fail("irq low with IRQ_STATUS[2] and its enable set");
+    if (u_dram.count_commits != commits) fail("a job committed with no free frame");
+    push_frame();
+    wait_commits(commits + 1);
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    cycles(8);
+    if (irq) fail("irq still high after IRQ_STATUS was cleared");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    service_on = 1;
+    void'(make_request(1, page, 7, OP_WRITE, 48));
+    drain();
+
+    scenario("job_queue_full");
+    service_on = 0;
+    wait_axi_idle();
+    pages.delete();
+    for (int i = 0; i < 8 + keep_rolled; i++) pages.push_back(map_layout(7, i % 4));
+    warm(pages);
+    begin
+      int logged;
+      int retried;
+      longint refusals[$];
+      use_up_frames();
+      commits = u_dram.count_commits;
+      foreach (pages[i]) refusals.push_back(make_request(i % 4, pages[i], 2, OP_WRITE, 20));
+      drain();
+      cycles(100);
+      reg_read(REG_LOG_COUNT, value);
+      logged = int'(value[4:0]);
+      foreach (refusals[i]) if (requests[refusals[i]].status == ST_RETRY) retried++;
+      for (int i = 0; i < logged + keep_rolled; i++) begin
+        logic [31:0] info;
+        automatic bit known = 0;
+        reg_read(REG_LOG_PAGE, value);
+        reg_read(REG_LOG_INFO, info);
+        if (!info[31] || info[14:8] != 7'd20) fail($sformatf("LOG_INFO reads %h", info));
+        foreach (pages[p]) if (pages[p][31:0] == value && pages[p][33:32] == info[1:0]) known = 1;
+        if (!known) fail($sformatf("log names page %h%h, which was not refused", info[1:0], value));
+      end
+      reg_read(REG_LOG_INFO, value);
+      if (value[31]) fail($sformatf("LOG_INFO valid after LOG_COUNT entries were popped: %h", value));
+      service_on = 1;
+      wait_commits(commits + 4, 40000);
+      wait_engine_idle();
+      if (u_dram.count_commits - commits + logged != retried)
+        fail($sformatf("%0d refused pages, %0d recompacted and %0d logged: refusals were lost",
+                       retried, u_dram.count_commits - commits, logged));
+      if (logged < retried - 5) fail($sformatf("LOG_COUNT %0d after %0d refusals with a job queue of 4 and no frame",
+                                               logged, retried));
+      reg_read(REG_RECOMPACTIONS, value);
+      if (value < 4) fail($sformatf("RECOMPACTIONS reads %0d", value));
+    end
+    foreach (pages[i]) void'(make_request(i % 4, pages[i], 2, OP_WRITE, 20));
+    drain();
+    cycles(2000);
+    foreach (pages[i]) void'(make_request(i % 4, pages[i], 2, OP_WRITE, 20));
+    drain();
+    check_records();
+    if (count_released == 0) fail("no old frame was released");
+  endtask
+
+  // ================================================================
+  // ISOLATION
+  // ================================================================
+  task automatic isolate_pulse(int length);
+    @(negedge clk_core);
+    #(0.2);
+    rc_isolate = 1;
+    repeat (length) @(negedge clk_core);
+    rc_isolate = 0;
+  endtask
+
+  task automatic isolate_in_phase(string name, int phase, int length);
+    logic [33:0] page;
+    longint serial;
+    automatic int commits = u_dram.count_commits;
+    automatic int reads = u_dram.count_page_reads;
+    automatic int writes = u_dram.count_page_writes;
+    automatic int sizes = u_compressor.count_sizes;
+    longint start;
+    scenario(name);
+    page = map_layout(phase == 2 ? 4 : 0, int'($urandom % 4));
+    warm('{page});
+    if (phase == 0) u_compressor.hold_sizes = 1;
+    if (phase == 1) u_dram.hold_reads = 1;
+    if (phase == 2) u_dram.page_write_wack_extra = 300;
+    if (phase == 3) u_dram.write_latency_min = 200;
+    if (phase == 3) u_dram.write_latency_max = 200;
+    serial = make_request(0, page, 12, OP_WRITE, 60);
+    wait_done(serial);
+    start = cycle;
+    case (phase)
+      0: while (u_compressor.count_requests == 0 || u_compressor.owed.size() == 0) begin
+           @(posedge clk_core);
+           if (cycle - start > 5000) break;
+         end
+      1: while (u_dram.count_page_reads == reads) begin
+           @(posedge clk_core);
+           if (cycle - start > 5000) break;
+         end
+      2: while (u_dram.page_write_beats < 8 + writes) begin
+           @(posedge clk_core);
+           if (cycle - start > 5000) break;
+         end
+      default: while (u_dram.writes_waiting.size() == 0 || u_dram.writes_waiting[0].id[5:0] != 6'h2F) begin
+           @(posedge clk_core);
+           if (u_dram.count_commits > commits || cycle - start > 5000) break;
+         end
+    endcase
+    if (cycle - start > 5000) fail($sformatf("job did not reach phase %0d", phase));
+    cycles(3);
+    isolate_pulse(length);
+    cycles(30);
+    u_compressor.hold_sizes = 0;
+    u_dram.hold_reads = 0;
+    cycles(400);
+    u_dram.page_write_wack_extra = 0;
+    u_dram.write_latency_min = 10;
+    u_dram.write_latency_max = 40;
+    wait_commits(commits + 1, 30000);
+    cycles(100);
+    serial = make_request(1, page, 12, OP_WRITE, 60);
+    wait_done(serial);
+    if (requests[serial].status != ST_OK) fail("write after the recompaction of an isolated job not OK");
+    for (int i = 0; i < 64 + keep_rolled; i++) void'(make_request(i % 4, page, i, OP_READ));
+    drain();
+  endtask
+
+  task automatic run_isolate();
+    logic [31:0] value;
+    logic [33:0] page;
+    logic [33:0] pages[$];
+    longint serial;
+    int commits;
+
+    isolate_in_phase("isolate_size_fetch", 0, 1);
+    isolate_in_phase("isolate_size_fetch_long", 0, 40);
+    isolate_in_phase("isolate_page_read", 1, 1);
+    isolate_in_phase("isolate_page_read_long", 1, 40);
+    u_dram.page_write_beats = 0;
+    isolate_in_phase("isolate_page_write", 2, 1);
+    u_dram.page_write_beats = 0;
+    isolate_in_phase("late_wack_aborted", 2, 40);
+    isolate_in_phase("isolate_commit", 3, 40);
+
+    scenario("rail_off_log");
+    pages.delete();
+    for (int i = 0; i < 6 + keep_rolled; i++) pages.push_back(map_random(i % 4));
+    page = map_layout(0, 1);
+    pages.push_back(page);
+    warm(pages);
+    @(negedge clk_core);
+    rc_isolate = 1;
+    cycles(40);
+    service_on = 0;
+    wait_axi_idle();
+    reg_read(REG_STATUS, value);
+    if (!value[1]) fail("STATUS[1] low with rc_isolate high");
+    commits = u_dram.count_commits;
+    serial = make_request(2, page, 30, OP_WRITE, 50);
+    for (int lane = 0; lane < 4 + keep_rolled; lane++)
+      for (int i = 0; i < 200 + keep_rolled; i++) random_request(lane, pages[$urandom % 6], 30, 0);
+    wait_done(serial);
+    if (requests[serial].status != ST_RETRY) fail("refused write with the rail off not RETRY");
+    drain();
+    cycles(50);
+    reg_read(REG_LOG_COUNT, value);
+    if (value[4:0] == 0) fail("refused write with the rail off not logged");
+    reg_read(REG_LOG_PAGE, value);
+    if (value != page[31:0]) fail($sformatf("LOG_PAGE reads %h, expected %h", value, page[31:0]));
+    reg_read(REG_LOG_INFO, value);
+    if (!value[31] || value[14:8] != 7'd50) fail($sformatf("LOG_INFO reads %h", value));
+    if (u_dram.count_commits != commits || u_compressor.count_requests == 0 && cmp_rreq_valid)
+      fail("recompaction ran with the rail off");
+    rc_isolate = 0;
+    service_on = 1;
+    cycles(200);
+    recompact(page, 30, 50);
+  endtask
+
+  // ================================================================
+  // RESETS
+  // ================================================================
+  task automatic traffic_burst(logic [33:0] pages[$], int per_lane);
+    for (int lane = 0; lane < 4 + keep_rolled; lane++)
+      for (int i = 0; i < per_lane + keep_rolled; i++) random_request(lane, pages[$urandom % pages.size()], 30, 10, int'($urandom % 3));
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [33:0] page;
+    logic [33:0] pages[$];
+    longint serial;
+
+    for (int i = 0; i < 16 + keep_rolled; i++) pages.push_back(map_random(i % 4));
+    warm(pages);
+
+    scenario("core_reset_outstanding");
+    begin
+      automatic logic [33:0] cold = map_layout(7, 2);
+      automatic logic [33:0] target = map_layout(7, 0);
+      warm('{target});
+      u_dram.hold_fills = 1;
+      u_dram.keep_across_reset = 1;
+      serial = make_request(0, cold, 3, OP_READ);
+      while (!(fill_open.exists(cold) && fill_open[cold] > 0)) @(posedge clk_core);
+      serial = make_request(1, target, 9, OP_WRITE, 64, 400, 0);
+      while (!requests[serial].size_taken) @(posedge clk_core);
+      cycles(4);
+      apply_reset(8, 0);
+      fork
+        restart_after_core_reset();
+        begin
+          cycles(320);
+          u_dram.hold_fills = 0;
+        end
+      join
+      serial = make_request(1, target, 9, OP_WRITE, 8);
+      wait_done(serial);
+      if (requests[serial].status != ST_OK) fail("first write after a core reset not OK with a fitting size");
+      for (int i = 0; i < 8 + keep_rolled; i++) void'(make_request(i % 4, cold, i, OP_READ));
+      drain();
+      cycles(200);
+      u_dram.keep_across_reset = 0;
+    end
+
+    scenario("core_reset_traffic");
+    for (int round = 0; round < 2 + keep_rolled; round++) begin
+      traffic_burst(pages, 80);
+      cycles(100 + int'($urandom % 200));
+      apply_reset(8 + int'($urandom % 8), 0);
+      restart_after_core_reset();
+      traffic_burst(pages, 40);
+      drain();
+    end
+
+    scenario("axi_reset_traffic");
+    traffic_burst(pages, 150);
+    cycles(50);
+    begin
+      automatic int ticket = axi_post(1, REG_IRQ_ENABLE, 32'h3);
+      while (!u_axi.busy) @(posedge clk_core);
+      apply_reset(0, 3);
+      while (!axi_commands[ticket].done) @(posedge clk_core);
+    end
+    service_on = 1;
+    reg_read(REG_ID, value);
+    if (value !== 32'h5054_0001) fail("first AXI read after an AXI reset");
+    reg_read(REG_MDT_LO, value);
+    if (value !== {MDT_ADDR[31:5], 5'd0}) fail("MDT_BASE_LO lost in an AXI reset alone");
+    drain();
+
+    scenario("minimum_resets");
+    for (int kind = 0; kind < 3 + keep_rolled; kind++) begin
+      traffic_burst(pages, 40);
+      cycles(int'($urandom % 100));
+      case (kind)
+        0: apply_reset(8, 0);
+        1: apply_reset(0, 3);
+        default: apply_reset(8, 4);
+      endcase
+      if (kind == 1) service_on = 1;
+      else restart_after_core_reset();
+      traffic_burst(pages, 20);
+      drain();
+    end
+
+    scenario("resets_in_axi_transfer");
+    for (int kind = 0; kind < 3 + keep_rolled; kind++)
+      for (int offset = 0; offset < 6 + keep_rolled; offset++) begin
+        int ticket;
+        service_on = 0;
+        wait_axi_idle();
+        ticket = axi_post(1, REG_IRQ_ENABLE, 32'h1);
+        while (!u_axi.busy) @(posedge clk_core);
+        repeat (offset) @(posedge clk_axi);
+        case (kind)
+          0: apply_reset(8, 0);
+          1: apply_reset(0, 3);
+          default: apply_reset(8, 4);
+        endcase
+        while (!axi_commands[ticket].done) @(posedge clk_core);
+        if (!axi_commands[ticket].aborted && axi_commands[ticket].resp != OKAY && axi_commands[ticket].resp != SLVERR)
+          fail("AXI write cut by a reset answered DECERR");
+        if (kind == 1) service_on = 1;
+        else restart_after_core_reset();
+        reg_read(REG_IRQ_ENABLE, value);
+        serial = make_request(offset % 4, pages[offset], offset, OP_READ);
+        wait_done(serial);
+        if (requests[serial].status != ST_OK) fail("first request after a reset not OK");
+      end
+    drain();
+    check_records();
+  endtask
+
+  // ================================================================
+  // RUN
+  // ================================================================
+  initial begin
+    rst_core_n = 0;
+    rst_axi_n = 0;
+    rc_isolate = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    lanes_idle_in_reset = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    $readmemh("tests/cases/layouts.hex", layouts);
+    max_cycles = 400000;
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    scenario("power_up");
+    cycles(12);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    rst_axi_n = 1;
+    epoch = 0;
+    u_dram.expected_epoch = 0;
+    u_dram.epoch_known = 1;
+    restart_after_core_reset();
+
+    case (test_name)
+      "workload": run_workload();
+      "hits": run_hits();
+      "misses": run_misses();
+      "writes": run_writes();
+      "recompaction": run_recompaction();
+      "isolate": run_isolate();
+      "software": run_software();
+      "resets": run_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
