@@ -3,3 +3,6 @@
 # simulates as zero-delay logic from an unknown start.
 SIM_THREADS := 4
 SIM_COMMAND = $(SIM) sim --threads $(SIM_THREADS) --seed 1 -nospecify -f {files} --top {top}
+
+# Sequential primitives (the cells' flops and latches) start from random values instead of unknown.
+SIM_RANDOM_START = -initreg random:1
