@@ -87,3 +87,10 @@ equiv: $(PLACE_RESULTS)/placed.odb $(SYNTH_DIR)/ptu.v
 
 equiv-synth: $(SYNTH_DIR)/ptu.v
 	$(call run_equiv,$(SYNTH_DIR)/ptu.v,$(EQUIV_DIR)/synth)
+
+# CI
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+-include scripts/checks.mk

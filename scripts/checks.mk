@@ -1,0 +1,122 @@
+# OWN CHECKS
+
+.PHONY: checks checks-negative scan-shift scan-shift-negative xcheck-reset xcheck-reset-negative \
+  xcheck-rcoff xcheck-rcoff-negative power-window power-window-negative ir-maps ir-maps-negative
+
+CHECKS_DIR ?= build/checks
+CHECKS_PYTHON ?= python3
+PLACE_RESULTS ?= build/place
+SIGNOFF_DIR ?= build/signoff/ptu
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+checks: scan-shift xcheck-reset xcheck-rcoff power-window ir-maps
+checks-negative: scan-shift-negative xcheck-reset-negative xcheck-rcoff-negative power-window-negative ir-maps-negative
+
+# CELL MODELS
+# The kit ships Verilog for its RVT cells only. The LVT and SLVT cells have the same function, so their
+# models are renamed copies, kept in the build folder.
+CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
+MODEL_LIST := $(CHECKS_DIR)/models.f
+
+$(MODEL_LIST): $(CELL_MODELS) tb/models/fakeram_256x128.v
+	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/cells
+	@rm -f $@.new
+	@for flavour in R L SL; do \
+	  for model in $(CELL_MODELS); do \
+	    copy=$(CHECKS_DIR)/cells/$$(basename $$model | sed "s/_RVT_/_$${flavour}_/"); \
+	    sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$${flavour}/g" $$model > $$copy; \
+	    realpath $$copy >> $@.new; \
+	  done; \
+	done
+	@realpath tb/models/fakeram_256x128.v >> $@.new
+	@mv $@.new $@
+
+# SCAN SHIFT
+SCAN_NETLIST ?= $(PLACE_RESULTS)/ptu_placed.v
+SCAN_CHAINS ?= $(PLACE_RESULTS)/scan_chains.txt
+scan_shift = $(CHECKS_PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --chains $(1) --files $(MODEL_LIST) \
+  --bench tests/ptu_scan_shift_tb.sv --simulator '$(SIM_COMMAND)' --work $(2)
+
+scan-shift: $(PLACE_RESULTS)/placed.odb $(MODEL_LIST)
+	$(call scan_shift,$(SCAN_CHAINS),$(CHECKS_DIR)/scan_shift) > $(CHECKS_DIR)/scan_shift.rpt \
+	  || { cat $(CHECKS_DIR)/scan_shift.rpt; exit 1; }
+	@tail -17 $(CHECKS_DIR)/scan_shift.rpt
+
+# The chain list claims one flop more for chain 5, so its pattern arrives a cycle early and mismatches.
+scan-shift-negative: $(PLACE_RESULTS)/placed.odb $(MODEL_LIST)
+	awk '$$1 == "chain" && $$2 == 5 { $$6 += 1 } { print }' $(SCAN_CHAINS) > $(CHECKS_DIR)/scan_chains_bad.txt
+	! $(call scan_shift,$(CHECKS_DIR)/scan_chains_bad.txt,$(CHECKS_DIR)/scan_shift_bad) > $(CHECKS_DIR)/scan_shift_bad.rpt
+	grep -E '^chain 5: length [0-9]+ inverting [01], mismatch' $(CHECKS_DIR)/scan_shift_bad.rpt
+
+# FOUR-STATE RESET
+reset_x = $(CHECKS_PYTHON) scripts/reset_x.py $(1) --files $(MODEL_LIST) --bench tests/ptu_reset_x_tb.sv \
+  --simulator '$(SIM_COMMAND)' --work $(2)
+
+xcheck-reset: $(SYNTH_DIR)/ptu.v $(MODEL_LIST)
+	$(call reset_x,$(RTL_FILES),$(CHECKS_DIR)/reset_x_rtl)
+	$(call reset_x,$(SYNTH_DIR)/ptu.v,$(CHECKS_DIR)/reset_x_synth)
+
+# The cell that drives irq gets an unknown input, so irq stays unknown through every reset.
+xcheck-reset-negative: $(SYNTH_DIR)/ptu.v $(MODEL_LIST)
+	$(CHECKS_PYTHON) scripts/netlist.py tie $(SYNTH_DIR)/ptu.v $(CHECKS_DIR)/ptu_irq_unknown.v driver-of:irq A "1'bx"
+	! $(call reset_x,$(CHECKS_DIR)/ptu_irq_unknown.v,$(CHECKS_DIR)/reset_x_bad) > $(CHECKS_DIR)/reset_x_bad.rpt
+	grep -E '^cycle [0-9]+, power-up: irq is x' $(CHECKS_DIR)/reset_x_bad.rpt
+
+# FOUR-STATE POWER-DOWN
+# Sign-off's final netlist and DEF, or the placed ones until sign-off has written them. Registers start
+# from random values, so that every always-on flop is known before the rail goes down.
+RAIL_OFF_FINAL := $(wildcard $(SIGNOFF_DIR)/layout/final.v)
+RAIL_OFF_NETLIST ?= $(if $(RAIL_OFF_FINAL),$(SIGNOFF_DIR)/layout/final.v,$(PLACE_RESULTS)/ptu_placed.v)
+RAIL_OFF_DEF ?= $(if $(RAIL_OFF_FINAL),$(SIGNOFF_DIR)/layout/final.def,$(PLACE_RESULTS)/placed.def)
+rail_off = $(CHECKS_PYTHON) scripts/rail_off.py $(RAIL_OFF_NETLIST) --def $(1) --files $(MODEL_LIST) \
+  --bench rtl/ptu_pkg.sv $(BENCH_FILES) --top-bench tests/ptu_rail_off_tb.sv \
+  --simulator '$(SIM_COMMAND) $(SIM_RANDOM_START)' --work $(2)
+
+xcheck-rcoff: $(if $(RAIL_OFF_FINAL),,$(PLACE_RESULTS)/placed.odb) $(MODEL_LIST)
+	$(call rail_off,$(RAIL_OFF_DEF),$(CHECKS_DIR)/rail_off) > $(CHECKS_DIR)/rail_off.rpt \
+	  || { cat $(CHECKS_DIR)/rail_off.rpt; exit 1; }
+	@cat $(CHECKS_DIR)/rail_off.rpt
+
+# A layout that puts the rc_isolate synchronizer into the RC group, whose output then goes unknown with the rail.
+xcheck-rcoff-negative: $(if $(RAIL_OFF_FINAL),,$(PLACE_RESULTS)/placed.odb) $(MODEL_LIST)
+	sed -E 's/^( *- RC )/\1u_ctrl.u_isolate_sync.stage2$$_DFF_P_ /' $(RAIL_OFF_DEF) > $(CHECKS_DIR)/rail_off_bad.def
+	! $(call rail_off,$(CHECKS_DIR)/rail_off_bad.def,$(CHECKS_DIR)/rail_off_bad) > $(CHECKS_DIR)/rail_off_bad.rpt
+	grep -E '^cycle [0-9]+: always-on flop u_ctrl\.u_rc_ctrl\.' $(CHECKS_DIR)/rail_off_bad.rpt
+
+# POWER WINDOW
+# The workload run of sign-off's power check, its instance report and its layout.
+WORKLOAD_LOG ?= $(SIGNOFF_DIR)/activity/run.log
+POWER_INSTANCES ?= $(SIGNOFF_DIR)/power/instances.tsv
+POWER_DEF ?= $(SIGNOFF_DIR)/layout/final.def
+# The plan's estimates of each rail's peak, in mW
+POWER_ESTIMATES := VDD=60 VDD_RC=16
+power_window = $(CHECKS_PYTHON) scripts/power_window.py --log $(1) --instances $(2) --def $(3) \
+  $(addprefix --estimate ,$(POWER_ESTIMATES))
+
+power-window:
+	$(call power_window,$(WORKLOAD_LOG),$(POWER_INSTANCES),$(POWER_DEF))
+
+# A window in which the page write runs at 0.73 beats a cycle, and fewer than 3.5 hits a cycle leave.
+power-window-negative:
+	@mkdir -p $(CHECKS_DIR)
+	! $(call power_window,tests/cases/peak_window_slow.log,tests/cases/power_instances.tsv,tests/cases/power_groups.def) \
+	  > $(CHECKS_DIR)/power_window_bad.rpt
+	grep -q '^FAIL: FIGURE peak_write_beats_per_cycle' $(CHECKS_DIR)/power_window_bad.rpt
+	grep -q '^| VDD_RC | 2 |' $(CHECKS_DIR)/power_window_bad.rpt
+
+# IR MAPS
+IR_DIR ?= $(SIGNOFF_DIR)/ir
+IR_MAP_DIR ?= $(CHECKS_DIR)/ir_maps
+IR_RAILS := VDD=0.7 VDD_RC=0.7 VSS=0
+ir_maps = $(CHECKS_PYTHON) scripts/ir_maps.py --ir $(1) $(addprefix --supply ,$(IR_RAILS)) --out $(2)
+
+ir-maps:
+	$(call ir_maps,$(IR_DIR),$(IR_MAP_DIR)) --def $(POWER_DEF)
+
+# A folder without the VDD_RC voltages.
+ir-maps-negative:
+	@mkdir -p $(CHECKS_DIR)
+	! $(call ir_maps,tests/cases/ir_no_vdd_rc,$(CHECKS_DIR)/ir_maps_bad) > $(CHECKS_DIR)/ir_maps_bad.rpt
+	grep -q 'VDD_RC.voltage.csv' $(CHECKS_DIR)/ir_maps_bad.rpt
