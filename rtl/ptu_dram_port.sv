@@ -101,13 +101,11 @@ module ptu_dram_port
   end
 
   // WRITE BOOKKEEPING
+  // The room flags are registers, made from the next counts, so the arbiter starts from flops.
   logic [2:0] writes_open_q;     // accepted by the arbiter, last data beat not yet sent
   logic [1:0] bank_data_count_q;
-  logic       write_room;
-  logic       bank_data_room;
-
-  assign write_room = (writes_open_q != 3'(WRITE_SLOTS));
-  assign bank_data_room = (bank_data_count_q != 2'd2);
+  logic       write_room_q;
+  logic       bank_data_room_q;
 
   // REQUEST ARBITER
   logic [SOURCES-1:0] source_valid;
@@ -115,8 +113,6 @@ module ptu_dram_port
   logic [SOURCES-1:0] eligible;
   logic [SOURCES-1:0] pick;
   logic [SOURCES-1:0] grant;
-  logic [2:0]         grant_index;
-  logic [2:0]         next_source_q;
   logic               skid_valid_q;
   logic               arb_open;
   logic               in_fire;
@@ -128,36 +124,45 @@ module ptu_dram_port
 
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
-      eligible[source] = source_valid[source] & (~source_write[source] | (write_room & ((source == RC_SOURCE) | bank_data_room)));
+      eligible[source] = source_valid[source] & (~source_write[source] | (write_room_q & ((source == RC_SOURCE) | bank_data_room_q)));
     end
   end
 
   // round robin, starting at the source after the last grant
-  logic [SOURCES-1:0] upper_eligible;
+  // ahead_q[s][t] is set when source t comes before source s in this cycle's order. It is a
+  // register, so a pick is one masked OR of the eligible sources.
+  logic [SOURCES-1:0][SOURCES-1:0] ahead_q;
+  logic [SOURCES-1:0][SOURCES-1:0] ahead_next;
 
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
-      upper_eligible[source] = eligible[source] & (3'(source) >= next_source_q);
+      pick[source] = eligible[source] & ~|(eligible & ahead_q[source]);
     end
   end
 
+  // The order after a grant starts at the next source, a fixed table for each picked source.
   always_comb begin
-    grant_index = '0;
-    for (int source = SOURCES - 1; source >= 0; source--) begin
-      if (eligible[source]) begin
-        grant_index = 3'(source);
-      end
-    end
-    for (int source = SOURCES - 1; source >= 0; source--) begin
-      if (upper_eligible[source]) begin
-        grant_index = 3'(source);
+    ahead_next = '0;
+    for (int picked = 0; picked < SOURCES; picked++) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        for (int other = 0; other < SOURCES; other++) begin
+          if (((other + SOURCES - picked - 1) % SOURCES) < ((source + SOURCES - picked - 1) % SOURCES)) begin
+            ahead_next[source][other] |= pick[picked];
+          end
+        end
       end
     end
   end
 
-  always_comb begin
-    for (int source = 0; source < SOURCES; source++) begin
-      pick[source] = eligible[source] & (grant_index == 3'(source));
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        for (int other = 0; other < SOURCES; other++) begin
+          ahead_q[source][other] <= (other < source);
+        end
+      end
+    end else if (in_fire) begin
+      ahead_q <= ahead_next;
     end
   end
 
@@ -168,6 +173,7 @@ module ptu_dram_port
   assign rc_mr_ready = grant[RC_SOURCE];
 
   // one-hot select of the picked request
+  // Read requests carry no data, so their data lanes are held at zero.
   logic [127:0] in_bank_data;
 
   always_comb begin
@@ -181,23 +187,19 @@ module ptu_dram_port
       in_request.write |= pick[bank] & bank_mr_write[bank];
       in_request.beats |= {7'b0, pick[bank]};
       in_request.id |= {6{pick[bank]}} & bank_mr_id[bank];
-      in_bank_data |= {128{pick[bank]}} & bank_mr_data[bank];
+      in_bank_data |= {128{pick[bank] & bank_mr_write[bank]}} & bank_mr_data[bank];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      next_source_q <= '0;
-    end else if (in_fire) begin
-      next_source_q <= (grant_index == 3'(SOURCES - 1)) ? 3'd0 : grant_index + 3'd1;
-    end
-  end
 
   // REQUEST PORT REGISTER AND SKID
-  // The arbiter sees only the skid register, never the ready pin. The skid register loads
-  // every accepted request, so the pin reaches no further than the port register's enable.
+  // The arbiter sees only the skid register, never the ready pin. The skid register follows the
+  // selected request while it is free, so no enable of it waits for the grant, and the pin
+  // reaches no further than the port register's enable. The data path has its own copy of the
+  // skid valid flop, so the arbiter's copy stays lightly loaded.
   request_t port_request_q;
   request_t skid_request_q;
+  logic     skid_copy_q;
   logic     mr_load;
   logic     mr_fire;
 
@@ -208,22 +210,25 @@ module ptu_dram_port
     if (rst) begin
       dram_mr_valid <= 1'b0;
       skid_valid_q <= 1'b0;
+      skid_copy_q <= 1'b0;
     end else if (mr_load) begin
       dram_mr_valid <= skid_valid_q | in_fire;
       skid_valid_q <= 1'b0;
+      skid_copy_q <= 1'b0;
     end else if (in_fire) begin
       skid_valid_q <= 1'b1;
+      skid_copy_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mr_load & (skid_valid_q | in_fire)) begin
-      port_request_q <= skid_valid_q ? skid_request_q : in_request;
+    if (mr_load) begin
+      port_request_q <= skid_copy_q ? skid_request_q : in_request;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_fire) begin
+    if (~skid_copy_q) begin
       skid_request_q <= in_request;
     end
   end
@@ -242,17 +247,26 @@ module ptu_dram_port
 
   assign bank_data_push = in_fire & in_request.write & ~pick[RC_SOURCE];
 
+  // While there is room the entry under the write pointer is free, so it follows the selected
+  // data in every such cycle and no data enable waits for the grant.
   always_ff @(posedge clk) begin
-    if (bank_data_push) begin
-      bank_data_q[bank_data_write_ptr_q] <= in_bank_data;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (bank_data_room_q & (bank_data_write_ptr_q == 1'(entry))) begin
+        bank_data_q[entry] <= in_bank_data;
+      end
     end
   end
+
+  logic [1:0] bank_data_count_next;
+
+  assign bank_data_count_next = bank_data_count_q + 2'(bank_data_push) - 2'(bank_data_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_data_write_ptr_q <= 1'b0;
       bank_data_read_ptr_q <= 1'b0;
       bank_data_count_q <= '0;
+      bank_data_room_q <= 1'b1;
     end else begin
       if (bank_data_push) begin
         bank_data_write_ptr_q <= ~bank_data_write_ptr_q;
@@ -260,7 +274,8 @@ module ptu_dram_port
       if (bank_data_pop) begin
         bank_data_read_ptr_q <= ~bank_data_read_ptr_q;
       end
-      bank_data_count_q <= bank_data_count_q + 2'(bank_data_push) - 2'(bank_data_pop);
+      bank_data_count_q <= bank_data_count_next;
+      bank_data_room_q <= (bank_data_count_next != 2'd2);
     end
   end
 
@@ -280,8 +295,14 @@ module ptu_dram_port
   assign order_ready = (order_count_q != 3'd0);
   assign order_head_rc = order_q[order_read_ptr_q];
 
+  // The write data port register loads from the head's source in every free cycle, so the
+  // order entries are reset to keep the dram_wd pins known between bursts.
   always_ff @(posedge clk) begin
-    if (order_push) begin
+    if (rst) begin
+      for (int slot = 0; slot < WRITE_SLOTS; slot++) begin
+        order_q[slot] <= 1'b0;
+      end
+    end else if (order_push) begin
       order_q[order_write_ptr_q] <= (port_request_q.id[3:0] == RC_K);
     end
   end
@@ -325,42 +346,84 @@ module ptu_dram_port
   assign bank_data_pop = wd_in_fire & ~order_head_rc;
   assign order_pop = wd_in_fire & source_beat.last;
 
+  // The four outcomes of the late accept and data decisions are counted ahead, and they pick one.
+  logic       write_accepted;
+  logic [2:0] writes_open_next;
+  logic [2:0] writes_if_accepted;
+  logic [2:0] writes_if_finished;
+  logic [2:0] writes_if_both;
+
+  assign write_accepted = in_fire & in_request.write;
+  assign writes_if_accepted = writes_open_q + 3'd1;
+  assign writes_if_finished = writes_open_q - 3'd1;
+  assign writes_if_both = writes_open_q;
+
+  always_comb begin
+    case ({write_accepted, order_pop})
+      2'b10:   writes_open_next = writes_if_accepted;
+      2'b01:   writes_open_next = writes_if_finished;
+      default: writes_open_next = writes_if_both;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       writes_open_q <= '0;
+      write_room_q <= 1'b1;
     end else begin
-      writes_open_q <= writes_open_q + 3'(in_fire & in_request.write) - 3'(order_pop);
+      writes_open_q <= writes_open_next;
+      write_room_q <= (writes_open_next != 3'(WRITE_SLOTS));
     end
   end
 
   // WRITE DATA PORT REGISTER AND SKID
-  beat_t port_beat_q;
-  beat_t skid_beat_q;
-  logic  wd_load;
+  // The ready pin has to reach the enable of every data bit. Each slice of the port register has
+  // its own copies of the valid and skid flops, so the pin drives a few gates and each of them
+  // one slice. The skid register follows the source while it is free, so the accept decision
+  // reaches no data enable at all.
+  localparam int WD_SLICES = 8;
+  localparam int WD_SLICE_W = ($bits(beat_t) + WD_SLICES - 1) / WD_SLICES;
+
+  beat_t                  port_beat_q;
+  beat_t                  skid_beat_q;
+  logic [WD_SLICES-1:0]   wd_valid_copy_q;
+  logic [WD_SLICES-1:0]   wd_skid_copy_q;
+  logic [WD_SLICES-1:0]   wd_slice_load;
+  logic                   wd_load;
 
   assign wd_load = ~dram_wd_valid | dram_wd_ready;
+  assign wd_slice_load = ~wd_valid_copy_q | {WD_SLICES{dram_wd_ready}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       dram_wd_valid <= 1'b0;
+      wd_valid_copy_q <= '0;
       wd_skid_valid_q <= 1'b0;
+      wd_skid_copy_q <= '0;
     end else if (wd_load) begin
       dram_wd_valid <= wd_skid_valid_q | wd_in_fire;
+      wd_valid_copy_q <= {WD_SLICES{wd_skid_valid_q | wd_in_fire}};
       wd_skid_valid_q <= 1'b0;
+      wd_skid_copy_q <= '0;
     end else if (wd_in_fire) begin
       wd_skid_valid_q <= 1'b1;
+      wd_skid_copy_q <= '1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wd_load & (wd_skid_valid_q | wd_in_fire)) begin
-      port_beat_q <= wd_skid_valid_q ? skid_beat_q : source_beat;
+    for (int bit_index = 0; bit_index < $bits(beat_t); bit_index++) begin
+      if (wd_slice_load[bit_index / WD_SLICE_W]) begin
+        port_beat_q[bit_index] <= wd_skid_copy_q[bit_index / WD_SLICE_W] ? skid_beat_q[bit_index] : source_beat[bit_index];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (wd_in_fire) begin
-      skid_beat_q <= source_beat;
+    for (int bit_index = 0; bit_index < $bits(beat_t); bit_index++) begin
+      if (~wd_skid_copy_q[bit_index / WD_SLICE_W]) begin
+        skid_beat_q[bit_index] <= source_beat[bit_index];
+      end
     end
   end
 
@@ -372,23 +435,41 @@ module ptu_dram_port
   // for one more beat at the next edge, so it can only be high with at most one entry held.
   // The consumer of each beat is decoded as it arrives, and a beat of the wrong epoch has
   // none, so it is taken and dropped.
-  read_beat_t         read_q [2];
-  logic [SOURCES-1:0] read_route_q [2];
-  logic [SOURCES-1:0] arrival_route;
-  read_beat_t         read_head;
-  logic [SOURCES-1:0] read_head_route;
-  logic               read_write_ptr_q;
-  logic               read_read_ptr_q;
-  logic [1:0]         read_count_q;
-  logic [1:0]         read_count_next;
-  logic               read_ready_q;
-  logic               read_push;
-  logic               read_pop;
-  logic               read_head_valid;
-  logic               read_taken;
+  // While ready is high the entry under the write pointer is free, so it loads the pins in every
+  // such cycle, and the valid pin only moves the pointers. The head's valid for each consumer is
+  // a register of its own, made from the next state of the buffer, so the banks' fill logic
+  // starts from a flop. The head's data leave through a select by the read pointer, which has a
+  // copy for each 32-bit group to keep its load low.
+  localparam int READ_GROUPS = 8;
+  localparam int READ_GROUP_W = 32;
+
+  read_beat_t               read_q [2];
+  logic [SOURCES-1:0]       read_route_q [2];
+  logic [SOURCES-1:0]       arrival_route;
+  logic                     read_write_ptr_q;
+  logic [1:0]               read_write_copy_q;
+  logic                     read_read_ptr_q;
+  logic [READ_GROUPS-1:0]   read_ptr_copy_q;
+  logic [1:0]               read_count_q;
+  logic [1:0]               read_count_next;
+  logic                     read_ready_q;
+  logic [1:0]               read_ready_copy_q;
+  logic                     read_push;
+  logic                     read_pop;
+  logic                     read_head_valid_q;
+  logic [SOURCES-1:0]       read_head_route_q;   // valid for each consumer
+  logic                     read_taken;
+  logic                     read_ptr_next;
+  logic [SOURCES-1:0]       head_route_next;
+  logic [5:0]               read_head_id_q;
+  logic                     read_head_last_q;
+  logic [5:0]               head_id_next;
+  logic                     head_last_next;
+  logic [255:0]             read_head_data;
 
   assign dram_rd_ready = read_ready_q & ~rst;
-  assign read_push = dram_rd_valid & dram_rd_ready;
+  // The reset term stays on the pin only: in reset every register below clears anyway.
+  assign read_push = dram_rd_valid & read_ready_q;
 
   always_comb begin
     arrival_route = '0;
@@ -403,49 +484,84 @@ module ptu_dram_port
   end
 
   always_ff @(posedge clk) begin
-    if (read_push) begin
-      read_q[read_write_ptr_q] <= '{id: dram_rd_id, last: dram_rd_last, data: dram_rd_data};
-      read_route_q[read_write_ptr_q] <= arrival_route;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (read_ready_copy_q[entry] & (read_write_copy_q[entry] == 1'(entry))) begin
+        read_q[entry] <= '{id: dram_rd_id, last: dram_rd_last, data: dram_rd_data};
+        read_route_q[entry] <= arrival_route;
+      end
     end
   end
 
-  assign read_head = read_q[read_read_ptr_q];
-  assign read_head_route = read_route_q[read_read_ptr_q];
-  assign read_head_valid = (read_count_q != 2'd0);
-
-  assign bank_rd_valid = {BANKS{read_head_valid}} & read_head_route[BANKS-1:0];
-  assign rc_rd_valid = read_head_valid & read_head_route[RC_SOURCE];
-  assign rc_rd_id = read_head.id[5:0];
-  assign rc_rd_last = read_head.last;
-  assign rc_rd_data = read_head.data;
+  // head outputs
+  always_comb begin
+    for (int bit_index = 0; bit_index < 256; bit_index++) begin
+      read_head_data[bit_index] = read_q[read_ptr_copy_q[bit_index / READ_GROUP_W]].data[bit_index];
+    end
+  end
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_rd_id[bank] = read_head.id[5:0];
-      bank_rd_data[bank] = read_head.data[127:0];
+      bank_rd_valid[bank] = read_head_route_q[bank];
+      bank_rd_id[bank] = read_head_id_q;
+      bank_rd_data[bank] = read_head_data[127:0];
     end
   end
 
-  assign read_taken = |(read_head_route & {rc_rd_ready, bank_rd_ready});
-  assign read_pop = read_head_valid & (~|read_head_route | read_taken);
+  assign rc_rd_valid = read_head_route_q[RC_SOURCE];
+  assign rc_rd_id = read_head_id_q;
+  assign rc_rd_last = read_head_last_q;
+  assign rc_rd_data = read_head_data;
+
+  // next head
+  assign read_taken = |(read_head_route_q & {rc_rd_ready, bank_rd_ready});
+  assign read_pop = read_head_valid_q & (~|read_head_route_q | read_taken);
   assign read_count_next = read_count_q + 2'(read_push) - 2'(read_pop);
+  assign read_ptr_next = read_read_ptr_q ^ read_pop;
+
+  always_comb begin
+    if (read_push & (read_write_ptr_q == read_ptr_next)) begin
+      head_route_next = arrival_route;
+      head_id_next = dram_rd_id[5:0];
+      head_last_next = dram_rd_last;
+    end else begin
+      head_route_next = read_route_q[read_ptr_next];
+      head_id_next = read_q[read_ptr_next].id[5:0];
+      head_last_next = read_q[read_ptr_next].last;
+    end
+    if (read_count_next == 2'd0) begin
+      head_route_next = '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_write_ptr_q <= 1'b0;
+      read_write_copy_q <= '0;
       read_read_ptr_q <= 1'b0;
+      read_ptr_copy_q <= '0;
       read_count_q <= '0;
       read_ready_q <= 1'b0;
+      read_ready_copy_q <= '0;
+      read_head_valid_q <= 1'b0;
+      read_head_route_q <= '0;
     end else begin
       if (read_push) begin
         read_write_ptr_q <= ~read_write_ptr_q;
+        read_write_copy_q <= {2{~read_write_ptr_q}};
       end
-      if (read_pop) begin
-        read_read_ptr_q <= ~read_read_ptr_q;
-      end
+      read_read_ptr_q <= read_ptr_next;
+      read_ptr_copy_q <= {READ_GROUPS{read_ptr_next}};
       read_count_q <= read_count_next;
       read_ready_q <= (read_count_next != 2'd2);
+      read_ready_copy_q <= {2{read_count_next != 2'd2}};
+      read_head_valid_q <= (read_count_next != 2'd0);
+      read_head_route_q <= head_route_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_head_id_q <= head_id_next;
+    read_head_last_q <= head_last_next;
   end
 
   // WRITE ACKNOWLEDGEMENTS

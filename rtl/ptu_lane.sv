@@ -38,9 +38,9 @@ module ptu_lane
   logic                  in_service_q;
   logic                  lane_full_q;
   logic                  size_full_q;
+  logic                  lane_write_q;
   logic [3:0]            slots_used_q;
-  logic                  credit_ok;
-  logic                  lane_write;
+  logic                  credit_ok_q;
   logic                  size_granted;
   logic                  req_fire;
   logic                  wsize_fire;
@@ -55,15 +55,23 @@ module ptu_lane
   end
 
   // READY
-  assign credit_ok = (slots_used_q != 4'(OUT_SLOTS));
-  assign lane_write = (lr_op == OP_WRITE);
-  assign size_granted = lr_grant & lane_write;
+  // The grant and the hole request arrive late from the crossbar, so they only meet registered
+  // terms in the last gates.
+  assign size_granted = lr_grant & lane_write_q;
 
-  assign req_ready = ~rst & in_service_q & credit_ok & ~hole_req & (~lane_full_q | lr_grant);
-  assign wsize_ready = ~rst & in_service_q & (~size_full_q | size_granted);
+  // The reset term stays on the pins only: in reset every state register below clears anyway,
+  // and what the data registers take then is never used.
+  logic req_open;
+  logic wsize_open;
 
-  assign req_fire = req_valid & req_ready;
-  assign wsize_fire = wsize_valid & wsize_ready;
+  assign req_open = in_service_q & credit_ok_q & ~hole_req & (~lane_full_q | lr_grant);
+  assign wsize_open = in_service_q & (~size_full_q | size_granted);
+
+  assign req_ready = ~rst & req_open;
+  assign wsize_ready = ~rst & wsize_open;
+
+  assign req_fire = req_valid & req_open;
+  assign wsize_fire = wsize_valid & wsize_open;
 
   // LANE REGISTER
   always_ff @(posedge clk) begin
@@ -82,6 +90,7 @@ module ptu_lane
       lr_index <= req_addr[11:6];
       lr_op <= req_op;
       lr_tag <= req_tag;
+      lane_write_q <= (req_op == OP_WRITE);
     end
   end
 
@@ -103,25 +112,72 @@ module ptu_lane
   end
 
   // JOIN
-  assign lr_valid = lane_full_q & (~lane_write | size_full_q);
+  // lr_valid is a register of its own, so the crossbar's arbiters start from a flop. Its next
+  // value is worked out for both outcomes of the grant, which arrives late and only picks one.
+  logic write_arriving;
+  logic fire_if_granted;
+  logic fire_if_waiting;
+  logic size_if_granted;
+  logic size_if_waiting;
+  logic valid_if_granted;
+  logic valid_if_waiting;
+
+  assign write_arriving = (req_op == OP_WRITE);
+  assign fire_if_granted = req_valid & in_service_q & credit_ok_q & ~hole_req;
+  assign fire_if_waiting = fire_if_granted & ~lane_full_q;
+  assign size_if_granted = (wsize_valid & in_service_q & (~size_full_q | lane_write_q)) | (size_full_q & ~lane_write_q);
+  assign size_if_waiting = (wsize_valid & in_service_q & ~size_full_q) | size_full_q;
+  assign valid_if_granted = fire_if_granted & (~write_arriving | size_if_granted);
+  assign valid_if_waiting = (fire_if_waiting & (~write_arriving | size_if_waiting))
+                          | (lane_full_q & (~lane_write_q | size_if_waiting));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lr_valid <= 1'b0;
+    end else begin
+      lr_valid <= lr_grant ? valid_if_granted : valid_if_waiting;
+    end
+  end
 
   // OUTPUT SLOT CREDIT
+  // Both outcomes of the late acceptance are ready before it, which then only picks one.
+  logic [3:0] slots_kept;
+  logic [3:0] slots_taken;
+
+  assign slots_kept = slots_used_q - 4'(departed);
+  assign slots_taken = slots_kept + 4'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slots_used_q <= '0;
+      credit_ok_q <= 1'b1;
+    end else if (req_fire) begin
+      slots_used_q <= slots_taken;
+      credit_ok_q <= (slots_taken != 4'(OUT_SLOTS));
     end else begin
-      slots_used_q <= slots_used_q + 4'(req_fire) - 4'(departed);
+      slots_used_q <= slots_kept;
+      credit_ok_q <= (slots_kept != 4'(OUT_SLOTS));
     end
   end
 
   // COUNTERS
+  logic [7:0] accepted_next;
+
+  assign accepted_next = lane_accepted + 8'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_accepted <= '0;
+    end else if (req_fire) begin
+      lane_accepted <= accepted_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       lane_departed <= '0;
-    end else begin
-      lane_accepted <= lane_accepted + 8'(req_fire);
-      lane_departed <= lane_departed + 8'(departed);
+    end else if (departed) begin
+      lane_departed <= lane_departed + 8'd1;
     end
   end
 
