@@ -37,7 +37,8 @@ Bench structure
    * - ``tb/ptu_tb_axi.sv``
      - AXI4-Lite master on ``clk_axi``
    * - ``tests/cases/layouts.hex``
-     - page layouts for the directed scenarios (slot code, overflow capacity, exception bitmap)
+     - page layouts for the directed scenarios, one 128-bit word a line: slot code in
+       [127:120], overflow capacity in [119:112] and the exception bitmap in [63:0]
 
 Reference model
 ---------------
@@ -83,14 +84,18 @@ was accepted or later. The length must cover the line's size.
 A page read and a page write of the engine are checked at the commit. Every line of
 the new frame must hold the words that the old frame held for it, and the new slot
 code must be the smallest that fits every line and the largest refused size, and at
-least one above the old code.
+least one above the old code. Every page write must be acknowledged before the
+record is written. An old frame that software has popped from the release FIFO
+must not be the target of any later translation until it is given out again.
 
 DRAM controller and compressor models
 -------------------------------------
 
 The DRAM model accepts ``dram_mr`` requests with random ready stalls and performs
 each one after its own latency, so fills return late and out of order, and a fill
-can overtake an earlier write-through of the same record. Beats of one read burst
+can overtake an earlier write-through of the same record. Two writes of the same
+address are performed in any order too, since the interface gives the controller no
+rule for them; the model can keep their order where that rule is wanted. Beats of one read burst
 stay in order. Write data is taken in the order of the accepted writes, and each
 write is acknowledged on ``dram_wack`` after it is performed. An accepted
 translation is performed before any later ``dram_mr`` access. The model checks
@@ -103,11 +108,19 @@ of writes, and can present a size before, with or after its request. For a page
 under recompaction it returns the 64 stored sizes, in a random order and with
 stalls.
 
+The AXI4-Lite master takes one command at a time from a queue, so the runs post a
+register access and wait for its response. A background task keeps the free-frame
+FIFO filled, pops the release FIFO and the retry log, and checks each released
+frame against the commits.
+
 Hit latency
 -----------
 
 A translation counts as a hit when no fill of its page was outstanding between its
-acceptance and the cycle its port register was loaded. For a write the count starts
+acceptance and the cycle its port register was loaded, none returned in the 100
+cycles before its acceptance (the miss entry stays live while its targets replay,
+and a later lookup of the page joins it), and it is not the first request of its
+page since the last core reset. For a write the count starts
 at the later of the request and its size record. A hit must be loaded at most 8
 cycles after that, or on the cycle the translation ahead of it in the same lane
 left the port, whichever is later. The check is an immediate assertion that fails
@@ -130,7 +143,9 @@ Runs
        ``FIGURE hit_latency_cycles`` as the largest hit latency of the run, and
        ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` around a window in which
        the four lanes hit across the banks while fills return and the engine
-       streams a page write at one beat a cycle.
+       streams a 128-beat page write, which must take one beat a cycle. The window's
+       own figures follow as ``FIGURE peak_hits_per_cycle`` and
+       ``FIGURE peak_write_beats_per_cycle``.
    * - ``+test=hits``
      - ``four_lanes_one_bank``, ``size_with_request``, ``size_before_request``,
        ``size_after_request``, ``fill_during_hits``, ``forced_sram_write``
@@ -152,25 +167,36 @@ Runs
      - new code and frame, repacked data, old frame released after the queued
        translations, retried write translated, interrupt and log
    * - ``+test=isolate``
-     - ``isolate_size_fetch``, ``isolate_page_read``, ``isolate_page_write``,
-       ``isolate_commit``, ``late_wack_aborted``, ``rail_off_log``
-     - a one-cycle ``rc_isolate`` pulse in each job phase with late beats, aborted
-       jobs requeued and later committed correctly, refused writes logged while the
-       rail is off and translation going on
+     - ``isolate_size_fetch``, ``isolate_size_fetch_long``, ``isolate_page_read``,
+       ``isolate_page_read_long``, ``isolate_page_write``, ``late_wack_aborted``,
+       ``isolate_commit``, ``rail_off_log``
+     - ``rc_isolate`` pulses of one and of 40 cycles in each job phase, with the
+       owed size records and page-read beats returned late and the acknowledge of
+       an aborted page write 300 cycles late. A 40-cycle pulse before the commit
+       must restart the job, and one after it must not. The requeued job's commit
+       is checked like any other. Refused writes are logged while the rail is off
+       and translation goes on.
    * - ``+test=software``
      - ``registers``, ``lock_during_fill``, ``lock_update_race``,
        ``lock_unlock_race``
      - register map, counters, SLVERR, interrupt, the two-step record change
    * - ``+test=resets``
      - ``core_reset_outstanding``, ``core_reset_traffic``, ``axi_reset_traffic``,
-       ``first_access``, ``minimum_resets``, ``resets_in_axi_transfer``
-     - each reset alone in mid-traffic, the first access after each reset, both
-       resets at their minimum length alone and together from a random state and
-       at each cycle of an AXI transfer, stale fills and size records after a core
-       reset, ports not ready while their logic is in reset
+       ``minimum_resets``, ``resets_in_axi_transfer``
+     - each reset alone in mid-traffic, both resets at their minimum length (8
+       core cycles, 3 AXI cycles) alone and together from the state that random
+       traffic left and at each of the first six AXI cycles of a register write,
+       a stale fill returned after the sweep while a new fill of the bank is in
+       flight, a size record taken before a core reset, ports not ready while
+       their logic is in reset. After every core reset each lane presents a read
+       from the end of the reset, which must be taken on the first cycle that
+       ``reqN_ready`` is high (256 to 300 cycles later), and MDT_BASE is written
+       during the sweep. After an AXI reset the first read is posted at once.
 
 Every scenario prints its name when it starts. The directed scenarios add their own
-counts to the model's checks, for example exactly one fill for the cold page.
+counts to the model's checks, for example exactly one fill for the cold page. A
+run stops after 20 failures, at 400,000 cycles, or when nothing has moved for
+30,000 cycles. Each run takes under a second in Verilator.
 
 Design review coverage
 ----------------------

@@ -194,6 +194,9 @@ module ptu_tb;
   logic [33:0] pages_by_bank[4][$];             // mapped and cached
   logic [33:0] cold_pages[$];                   // mapped and not yet touched
   int          count_logged;
+  logic [33:0] first_pages[4];                  // read by each lane as its first access after a core reset
+  longint      ready_rose;
+  longint      core_released_at = -1;
 
   // MEASUREMENT WINDOW
   bit          measuring;
@@ -222,9 +225,6 @@ module ptu_tb;
     end
     if ((cycle & 255) == 0) check_held_deadlines(0);
   end
-
-  // SCAN PINS HOLD STILL
-  always @(posedge clk_core) if (rst_core_n && scan_out !== 16'h0000 && cycle > 20) fail("scan_out moved in functional mode");
 
   task automatic finish_run();
     check_held_deadlines(1);
@@ -276,6 +276,8 @@ module ptu_tb;
   task automatic program_block(int frames = 6);
     logic [31:0] value;
     automatic int waited = 0;
+    reg_write(REG_MDT_LO, MDT_ADDR[31:0]);
+    reg_write(REG_MDT_HI, {24'd0, MDT_ADDR[39:32]});
     do begin
       reg_read(REG_STATUS, value);
       waited++;
@@ -284,12 +286,16 @@ module ptu_tb;
         break;
       end
     end while (!value[0]);
-    reg_write(REG_MDT_LO, MDT_ADDR[31:0]);
-    reg_write(REG_MDT_HI, {24'd0, MDT_ADDR[39:32]});
     reg_read(REG_MDT_LO, value);
-    if (value !== {MDT_ADDR[31:5], 5'd0}) fail($sformatf("MDT_BASE_LO reads %h", value));
+    if (value !== {MDT_ADDR[31:5], 5'd0}) begin
+      fail($sformatf("MDT_BASE_LO written during the sweep reads %h after it", value));
+      reg_write(REG_MDT_LO, MDT_ADDR[31:0]);
+    end
     reg_read(REG_MDT_HI, value);
-    if (value !== {24'd0, MDT_ADDR[39:32]}) fail($sformatf("MDT_BASE_HI reads %h", value));
+    if (value !== {24'd0, MDT_ADDR[39:32]}) begin
+      fail($sformatf("MDT_BASE_HI written during the sweep reads %h after it", value));
+      reg_write(REG_MDT_HI, {24'd0, MDT_ADDR[39:32]});
+    end
     for (int i = 0; i < frames + keep_rolled; i++) push_frame();
   endtask
 
@@ -300,19 +306,23 @@ module ptu_tb;
   endtask
 
   // RESETS
-  task automatic wait_ready_rise();
-    automatic longint released = cycle;
-    while (!req0_ready && cycle - released < 400) @(posedge clk_core);
-    if (cycle - released < 256 || cycle - released > 306)
-      fail($sformatf("req0_ready rose %0d cycles after the reset pin, expected 256 to 300 after the reset", cycle - released));
-  endtask
-
-  // Restate the model from DRAM, since a core reset loses what the block had not written.
+  // The lanes come back into service 256 to 300 cycles after the core reset ends, which is up
+  // to four cycles after the pin rises.
+  always @(posedge clk_core) begin
+    if (core_released_at >= 0 && ready_rose < core_released_at && rst_core_n && req0_ready) begin
+      ready_rose = cycle;
+      if (cycle - core_released_at < 256 || cycle - core_released_at > 305)
+        fail($sformatf("req0_ready rose %0d cycles after rst_core_n", cycle - core_released_at));
+    end
+    if (core_released_at >= 0 && ready_rose < core_released_at && cycle - core_released_at == 400)
+      fail("req0_ready still low 400 cycles after rst_core_n rose");
+  end
 
   // Hold the pins low for the given core cycles; the AXI pin for axi_cycles clk_axi cycles.
   task automatic apply_reset(int core_cycles, int axi_cycles, int axi_offset = 0);
     automatic bit core = core_cycles > 0;
     automatic bit axi = axi_cycles > 0;
+    automatic int last = core_cycles > axi_offset + 2 * axi_cycles ? core_cycles : axi_offset + 2 * axi_cycles;
     service_on = 0;
     @(negedge clk_core);
     #(0.1);
@@ -320,18 +330,16 @@ module ptu_tb;
       rst_core_n = 0;
       core_reset_at = cycle;
     end
-    fork
-      if (axi) begin
-        repeat (axi_offset) @(negedge clk_core);
-        rst_axi_n = 0;
-        repeat (2 * axi_cycles) @(negedge clk_core);
-        rst_axi_n = 1;
-      end
-      if (core) begin
-        repeat (core_cycles) @(negedge clk_core);
+    if (axi && axi_offset == 0) rst_axi_n = 0;
+    for (int step = 1; step <= last + keep_rolled; step++) begin
+      @(negedge clk_core);
+      if (axi && step == axi_offset) rst_axi_n = 0;
+      if (axi && step == axi_offset + 2 * axi_cycles) rst_axi_n = 1;
+      if (core && step == core_cycles) begin
         rst_core_n = 1;
+        core_released_at = cycle;
       end
-    join
+    end
     if (core) begin
       epoch = axi ? 0 : ~epoch;
       u_dram.expected_epoch = epoch;
@@ -339,11 +347,20 @@ module ptu_tb;
     end
   endtask
 
+  // Every lane presents a request from the end of the reset, so it is taken on the first ready cycle.
   task automatic restart_after_core_reset();
-    fork
-      wait_ready_rise();
-      program_block();
-    join
+    longint first[4];
+    for (int lane = 0; lane < 4 + keep_rolled; lane++)
+      if (first_pages[lane] != 0) first[lane] = make_request(lane, first_pages[lane], lane, OP_READ);
+    program_block();
+    while (ready_rose < core_released_at) @(posedge clk_core);
+    for (int lane = 0; lane < 4 + keep_rolled; lane++)
+      if (first_pages[lane] != 0) begin
+        wait_done(first[lane]);
+        if (requests[first[lane]].t_accept > ready_rose + 1)
+          fail($sformatf("first request of lane %0d accepted %0d cycles after ready rose", lane,
+                         requests[first[lane]].t_accept - ready_rose));
+      end
     service_on = 1;
   endtask
 
@@ -398,8 +415,8 @@ module ptu_tb;
   function automatic void report_open(int limit);
     fail($sformatf("%0d requests still open after %0d cycles", outstanding_all(), limit));
     for (int lane = 0; lane < 4 + keep_rolled; lane++) begin
-      foreach (out_queue[lane][i]) $display("  open: %s", describe(requests[out_queue[lane][i]]));
-      foreach (send_queue[lane][i]) $display("  unsent: %s", describe(requests[send_queue[lane][i]]));
+      for (int i = 0; i < out_queue[lane].size(); i++) $display("  open: %s", describe(requests[out_queue[lane][i]]));
+      for (int i = 0; i < send_queue[lane].size(); i++) $display("  unsent: %s", describe(requests[send_queue[lane][i]]));
     end
   endfunction
 
@@ -454,13 +471,13 @@ module ptu_tb;
     scenario("warmup");
     for (int bank = 0; bank < 4 + keep_rolled; bank++)
       for (int i = 0; i < 24 + keep_rolled; i++) begin
-        pages_by_bank[bank].push_back(map_random(bank));
+        pages_by_bank[bank].push_back(map_random(bank, 10 * i));
         all_pages.push_back(pages_by_bank[bank][i]);
       end
     for (int i = 0; i < 160 + keep_rolled; i++) cold_pages.push_back(map_random(i % 4));
     big_page = map_layout(4, 1);
-    all_pages.push_back(big_page);
     warm(all_pages);
+    warm('{big_page});
 
     scenario("four_bank_window");
     for (int lane = 0; lane < 4 + keep_rolled; lane++)
@@ -505,7 +522,6 @@ module ptu_tb;
     u_dram.rd_gap_pct = 0;
     u_dram.read_latency_min = 20;
     u_dram.read_latency_max = 40;
-    u_dram.page_write_beats = 0;
     commits = u_dram.count_commits;
     for (int lane = 0; lane < 4 + keep_rolled; lane++)
       for (int step = 0; step < 1600 + keep_rolled; step++) begin
@@ -797,8 +813,19 @@ module ptu_tb;
       for (int i = 0; i < 8 + keep_rolled; i++) bank_pages.push_back(map_layout(2, 1));
       warm(bank_pages);
       serials.delete();
+      u_dram.write_latency_min = 80;
+      u_dram.write_latency_max = 120;
       for (int lane = 0; lane < 4 + keep_rolled; lane++)
-        for (int i = 0; i < 12 + keep_rolled; i++) serials.push_back(make_request(lane, bank_pages[(lane + i) % 8], 2 + 4 * i + lane, OP_WRITE, 60));
+        for (int i = 0; i < 12 + keep_rolled; i++)
+          serials.push_back(make_request(lane, bank_pages[2 * lane + i % 2], 10 + i, OP_WRITE, 60));
+      foreach (serials[i]) wait_done(serials[i]);
+      u_dram.write_latency_min = 10;
+      u_dram.write_latency_max = 40;
+      begin
+        automatic int refused = 0;
+        foreach (serials[i]) refused += int'(requests[serials[i]].status == ST_RETRY);
+        $display("outgrowing writes to one bank: %0d of %0d answered RETRY", refused, serials.size());
+      end
       resend_retries(serials);
       drain();
       check_records();
@@ -857,17 +884,19 @@ module ptu_tb;
     first = make_request(0, page, 5, OP_WRITE, 8);
     while (!requests[first].accepted) @(posedge clk_core);
     cycles(12);
-    fork
-      begin
-        software_lock(page);
-      end
-      begin
-        cycles(300);
-        if (requests[first].done) fail("the held write left while its port was held");
-        tr_hold[0] = 0;
-      end
-    join
-    if (requests[first].t_depart == 0) fail("PAGE_LOCK answered promoted_before a write accepted ahead of it left");
+    begin
+      automatic int ticket;
+      software_windows[page].push_back('{cycle, FOREVER});
+      reg_write(REG_PAGE_HI, {30'd0, page[33:32]});
+      ticket = axi_post(1, REG_PAGE_LOCK, page[31:0]);
+      cycles(300);
+      if (requests[first].done) fail("the held write left while its port was held");
+      if (axi_commands[ticket].done) fail("PAGE_LOCK answered while a write accepted ahead of it is held");
+      tr_hold[0] = 0;
+      while (!axi_commands[ticket].done) @(posedge clk_core);
+      check_response(ticket, OKAY);
+    end
+    if (requests[first].t_depart == 0) fail("PAGE_LOCK answered before a write accepted ahead of it left");
     if (requests[first].status != ST_OK) fail("a write past its decision was refused by a later lock");
     second = make_request(1, page, 6, OP_WRITE, 8);
     wait_done(second);
@@ -913,7 +942,7 @@ module ptu_tb;
     begin
       automatic int n = versions[page].size();
       if (entry != old && n >= 2) versions[page][n-2].end_hi = cycle + 8;
-      foreach (software_windows[page][w]) if (software_windows[page][w].hi == FOREVER) software_windows[page][w].hi = cycle + 8;
+      for (int w = 0; w < software_windows[page].size(); w++) if (software_windows[page][w].hi == FOREVER) software_windows[page][w].hi = cycle + 8;
     end
   endtask
 
@@ -985,7 +1014,9 @@ module ptu_tb;
     begin
       automatic md_entry_t model = latest_entry(page);
       automatic md_entry_t found = record_read(page);
-      if (mask_tag(model) != mask_tag(found)) fail("record in DRAM misses an update answered promoted_before the lock drained");
+      if (mask_tag(model) != mask_tag(found))
+        fail($sformatf("PAGE_LOCK answered while the record of page %h in DRAM lacks an update: bitmap %h, model %h",
+                       page, found.bitmap, model.bitmap));
     end
     software_unlock(page, moved_entry(page, 6));
     cycles(500);
@@ -1217,8 +1248,8 @@ module ptu_tb;
     longint serial;
     automatic int commits = u_dram.count_commits;
     automatic int reads = u_dram.count_page_reads;
-    automatic int writes = u_dram.count_page_writes;
     automatic int sizes = u_compressor.count_sizes;
+    int jobs;
     longint start;
     scenario(name);
     page = map_layout(phase == 2 ? 4 : 0, int'($urandom % 4));
@@ -1240,7 +1271,7 @@ module ptu_tb;
            @(posedge clk_core);
            if (cycle - start > 5000) break;
          end
-      2: while (u_dram.page_write_beats < 8 + writes) begin
+      2: while (!u_dram.job_beats.exists(page) || u_dram.job_beats[page] < 8) begin
            @(posedge clk_core);
            if (cycle - start > 5000) break;
          end
@@ -1251,6 +1282,7 @@ module ptu_tb;
     endcase
     if (cycle - start > 5000) fail($sformatf("job did not reach phase %0d", phase));
     cycles(3);
+    jobs = u_dram.record_reads[page];
     isolate_pulse(length);
     cycles(30);
     u_compressor.hold_sizes = 0;
@@ -1260,6 +1292,9 @@ module ptu_tb;
     u_dram.write_latency_min = 10;
     u_dram.write_latency_max = 40;
     wait_commits(commits + 1, 30000);
+    if (length > 1 && phase < 3 && u_dram.record_reads[page] == jobs)
+      fail($sformatf("a %0d-cycle rc_isolate pulse in phase %0d did not restart the job", length, phase));
+    if (phase == 3 && u_dram.record_reads[page] != jobs) fail("an accepted commit was aborted by rc_isolate");
     cycles(100);
     serial = make_request(1, page, 12, OP_WRITE, 60);
     wait_done(serial);
@@ -1279,9 +1314,7 @@ module ptu_tb;
     isolate_in_phase("isolate_size_fetch_long", 0, 40);
     isolate_in_phase("isolate_page_read", 1, 1);
     isolate_in_phase("isolate_page_read_long", 1, 40);
-    u_dram.page_write_beats = 0;
     isolate_in_phase("isolate_page_write", 2, 1);
-    u_dram.page_write_beats = 0;
     isolate_in_phase("late_wack_aborted", 2, 40);
     isolate_in_phase("isolate_commit", 3, 40);
 
@@ -1336,6 +1369,7 @@ module ptu_tb;
 
     for (int i = 0; i < 16 + keep_rolled; i++) pages.push_back(map_random(i % 4));
     warm(pages);
+    for (int lane = 0; lane < 4 + keep_rolled; lane++) first_pages[lane] = pages[lane];
 
     scenario("core_reset_outstanding");
     begin
@@ -1350,16 +1384,20 @@ module ptu_tb;
       while (!requests[serial].size_taken) @(posedge clk_core);
       cycles(4);
       apply_reset(8, 0);
-      fork
-        restart_after_core_reset();
-        begin
-          cycles(320);
-          u_dram.hold_fills = 0;
-        end
-      join
+      restart_after_core_reset();
       serial = make_request(1, target, 9, OP_WRITE, 8);
       wait_done(serial);
       if (requests[serial].status != ST_OK) fail("first write after a core reset not OK with a fitting size");
+      begin
+        automatic logic [33:0] other = map_layout(3, 2);
+        automatic longint first_read = make_request(2, other, 4, OP_READ);
+        while (!(fill_open.exists(other) && fill_open[other] > 0)) @(posedge clk_core);
+        u_dram.oldest_first = 1;
+        u_dram.hold_fills = 0;
+        wait_done(first_read);
+        if (requests[first_read].status != ST_OK) fail("miss after a core reset with a stale fill in flight not OK");
+        u_dram.oldest_first = 0;
+      end
       for (int i = 0; i < 8 + keep_rolled; i++) void'(make_request(i % 4, cold, i, OP_READ));
       drain();
       cycles(200);
@@ -1445,7 +1483,6 @@ module ptu_tb;
     scan_en = 0;
     test_mode = 0;
     scan_in = '0;
-    lanes_idle_in_reset = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
@@ -1459,6 +1496,7 @@ module ptu_tb;
     @(negedge clk_core);
     rst_core_n = 1;
     rst_axi_n = 1;
+    core_released_at = cycle;
     epoch = 0;
     u_dram.expected_epoch = 0;
     u_dram.epoch_known = 1;

@@ -58,111 +58,90 @@ module ptu_tb_axi (
     if (busy) phase++;
   end
 
-  task automatic write(input logic [15:0] addr, input logic [31:0] data, output logic [1:0] resp);
-    automatic int waited = 0;
-    automatic bit aw_done = 0;
-    automatic bit w_done = 0;
-    busy = 1;
-    phase = 0;
-    aborted = 0;
-    resp = 2'b11;
-    awvalid <= 1;
-    awaddr <= addr;
-    wvalid <= 1;
-    wdata <= data;
-    wstrb <= 4'hf;
-    bready <= 1;
-    forever begin
-      @(posedge clk);
-      if (axi_reset) begin
-        aborted = 1;
-        break;
-      end
-      if (awvalid && awready) begin
-        aw_done = 1;
-        awvalid <= 0;
-      end
-      if (wvalid && wready) begin
-        w_done = 1;
-        wvalid <= 0;
-      end
-      if (bvalid && bready) begin
-        if (!aw_done || !w_done) fail("AXI write response before its address and data");
-        resp = bresp;
-        break;
-      end
-      if (++waited > timeout) begin
-        fail($sformatf("AXI write to %h got no response", addr));
-        break;
-      end
-    end
-    awvalid <= 0;
-    wvalid <= 0;
-    bready <= 0;
-    busy = 0;
-    count_writes++;
-    last_progress = cycle;
-  endtask
-
-  task automatic read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
-    automatic int waited = 0;
-    automatic bit ar_done = 0;
-    busy = 1;
-    phase = 0;
-    aborted = 0;
-    resp = 2'b11;
-    data = '0;
-    arvalid <= 1;
-    araddr <= addr;
-    rready <= 1;
-    forever begin
-      @(posedge clk);
-      if (axi_reset) begin
-        aborted = 1;
-        break;
-      end
-      if (arvalid && arready) begin
-        ar_done = 1;
-        arvalid <= 0;
-      end
-      if (rvalid && rready) begin
-        if (!ar_done) fail("AXI read data before its address");
-        data = rdata;
-        resp = rresp;
-        break;
-      end
-      if (++waited > timeout) begin
-        fail($sformatf("AXI read of %h got no response", addr));
-        break;
-      end
-    end
-    arvalid <= 0;
-    rready <= 0;
-    busy = 0;
-    count_reads++;
-    last_progress = cycle;
-  endtask
-
   // COMMAND SERVER
-  initial begin
-    forever begin
-      @(posedge clk);
-      if (axi_queue.size() > 0 && !axi_reset) begin
-        automatic int ticket = axi_queue.pop_front();
-        automatic axi_command_t command = axi_commands[ticket];
-        logic [31:0] data;
-        logic [1:0] resp;
-        if (command.write) begin
-          write(command.addr, command.data, resp);
-        end else begin
-          read(command.addr, data, resp);
-          axi_commands[ticket].data = data;
+  // The handshakes are sampled in a clocked block, as the design sees them, and never
+  // after a wait inside a task, where a simulator may already show the edge's new values.
+  int          ticket;
+  int          waited;
+  bit          address_done;
+  bit          data_done;
+
+  function automatic void finish(logic [1:0] resp, logic [31:0] data, bit cut);
+    axi_commands[ticket].resp = resp;
+    axi_commands[ticket].data = axi_commands[ticket].write ? axi_commands[ticket].data : data;
+    axi_commands[ticket].aborted = cut;
+    axi_commands[ticket].done = 1;
+    aborted = cut;
+    busy = 0;
+    if (axi_commands[ticket].write) count_writes++;
+    else count_reads++;
+    last_progress = cycle;
+    note($sformatf("AXI %s %h data %h resp %0d%s", axi_commands[ticket].write ? "write" : "read",
+                   axi_commands[ticket].addr, axi_commands[ticket].data, resp, cut ? " cut by a reset" : ""));
+  endfunction
+
+  always @(posedge clk) begin
+    if (axi_reset) begin
+      if (busy) finish(2'b11, '0, 1);
+      awvalid <= 0;
+      wvalid <= 0;
+      bready <= 0;
+      arvalid <= 0;
+      rready <= 0;
+    end else if (busy) begin
+      waited++;
+      if (axi_commands[ticket].write) begin
+        if (awvalid && awready) begin
+          address_done = 1;
+          awvalid <= 0;
         end
-        axi_commands[ticket].resp = resp;
-        axi_commands[ticket].aborted = aborted;
-        axi_commands[ticket].done = 1;
-        note($sformatf("AXI %s %h data %h resp %0d", command.write ? "write" : "read", command.addr,
-                       command.write ? command.data : data, resp));
+        if (wvalid && wready) begin
+          data_done = 1;
+          wvalid <= 0;
+        end
+        if (bvalid && bready) begin
+          if (!address_done || !data_done) fail("AXI write response before its address and data");
+          bready <= 0;
+          finish(bresp, '0, 0);
+        end
+      end else begin
+        if (arvalid && arready) begin
+          address_done = 1;
+          arvalid <= 0;
+        end
+        if (rvalid && rready) begin
+          if (!address_done) fail("AXI read data before its address");
+          rready <= 0;
+          finish(rresp, rdata, 0);
+        end
+      end
+      if (busy && waited > timeout) begin
+        fail($sformatf("AXI access to %h got no response", axi_commands[ticket].addr));
+        awvalid <= 0;
+        wvalid <= 0;
+        bready <= 0;
+        arvalid <= 0;
+        rready <= 0;
+        finish(2'b11, '0, 1);
+      end
+    end else if (axi_queue.size() > 0) begin
+      ticket = axi_queue.pop_front();
+      busy = 1;
+      phase = 0;
+      waited = 0;
+      address_done = 0;
+      data_done = 0;
+      if (axi_commands[ticket].write) begin
+        awvalid <= 1;
+        awaddr <= axi_commands[ticket].addr;
+        wvalid <= 1;
+        wdata <= axi_commands[ticket].data;
+        wstrb <= 4'hf;
+        bready <= 1;
+      end else begin
+        arvalid <= 1;
+        araddr <= axi_commands[ticket].addr;
+        rready <= 1;
       end
     end
   end

@@ -35,8 +35,10 @@ module ptu_tb_dram (
   int  wack_delay_max = 8;
   int  page_write_wack_extra = 0;               // added to the acknowledge of id 1F writes
   bit  hold_reads;                              // return no page-read data
-  bit  hold_fills;                              // return no fill data
+  bit  hold_fills;                              // return no fill data, with keep_across_reset only the stale ones
   bit  keep_across_reset;                       // a late controller: reads survive a core reset
+  bit  oldest_first;                            // return reads in the order they were accepted
+  bit  write_order;                             // perform writes of one address in the order accepted
   bit  expected_epoch;
   bit  epoch_known;
 
@@ -78,6 +80,7 @@ module ptu_tb_dram (
 
   // ENGINE TRACKING
   longint       job_start;
+  int           record_reads[logic [33:0]];     // jobs started for each page
   bit           reopen[logic [33:0]];           // a refusal may have queued the page again
   int           frame_unacked[logic [30:0]];
   int           count_page_reads;
@@ -87,10 +90,7 @@ module ptu_tb_dram (
   int           count_writethroughs;
   int           count_stale_wacks;
   longint       commit_times[$];
-  longint       first_page_beat;              // page-write beats since the count was cleared
-  longint       last_page_beat;
-  int           page_write_beats;
-  int           job_beats[logic [33:0]];        // page-write beats of each page's last job
+  int           job_beats[logic [33:0]];        // page-write beats of each page's jobs
   longint       job_first_beat[logic [33:0]];
   longint       job_last_beat[logic [33:0]];
 
@@ -128,7 +128,7 @@ module ptu_tb_dram (
 
   function automatic bit writethrough_matches(logic [33:0] page, md_entry_t entry);
     if (!versions.exists(page)) return 0;
-    foreach (versions[page][v]) if (mask_tag(versions[page][v].entry) == mask_tag(entry)) return 1;
+    for (int v = 0; v < versions[page].size(); v++) if (mask_tag(versions[page][v].entry) == mask_tag(entry)) return 1;
     return 0;
   endfunction
 
@@ -221,12 +221,14 @@ module ptu_tb_dram (
             job_page = page;
             job_known = 1;
             job_start = cycle;
+            record_reads[page] = record_reads.exists(page) ? record_reads[page] + 1 : 1;
             note($sformatf("engine reads the record of page %h", page));
           end
         end
         default: fail($sformatf("unused id %h", id));
       endcase
     end
+    if (write && k != 15) note($sformatf("write-through of page %h accepted, id %h", page, id));
     if (write) writes_waiting.push_back(a);
     else reads.push_back(a);
   endfunction
@@ -305,6 +307,7 @@ module ptu_tb_dram (
         commit = 1;
       end else begin
         count_writethroughs++;
+        note($sformatf("write-through of page %h, id %h, bitmap %h", a.page, a.id, entry.bitmap));
         if (!writethrough_matches(a.page, entry))
           writethroughs.push_back('{a.page, entry, cycle + 2000});
       end
@@ -322,13 +325,13 @@ module ptu_tb_dram (
     if (reset_edges > 5 && wd_valid) fail("dram_wd_valid high in core reset");
     if (core_reset) drop_queues();
 
-    for (int b = 0; b < 4 + keep_rolled; b++) if (fills_open_bank[b] > 0) bank_busy_until[b] = cycle + 32;
+    // An MSHR entry stays live while its targets replay, which a stalled lane can hold up for long.
+    for (int b = 0; b < 4 + keep_rolled; b++) if (fills_open_bank[b] > 0) bank_busy_until[b] = cycle + 256;
 
     // READ DATA HANDSHAKE
     if (rd_valid && rd_ready) begin
       stream_beat++;
       if (stream_beat == stream.beats) begin
-        note($sformatf("read id %h of %h returned, %0d beats", stream.id, stream.addr, stream.beats));
         if (int'(stream.id[3:0]) != 15 && stream.id[6] == expected_epoch) id_open[stream.id[5:0]] = 0;
         if (int'(stream.id[3:0]) != 15 && !core_reset) begin
           if (fill_open.exists(stream.page) && fill_open[stream.page] > 0) fill_open[stream.page]--;
@@ -365,9 +368,6 @@ module ptu_tb_dram (
         fail($sformatf("dram_wd_last %0d on beat %0d of %0d (id %h)", last, writes_waiting[0].beats_got,
                        writes_waiting[0].beats, writes_waiting[0].id));
       if (writes_waiting[0].id[5:0] == 6'h1F) begin
-        if (page_write_beats == 0) first_page_beat = when;
-        page_write_beats++;
-        last_page_beat = when;
         if (!job_beats.exists(job_page)) begin
           job_beats[job_page] = 0;
           job_first_beat[job_page] = when;
@@ -384,7 +384,9 @@ module ptu_tb_dram (
 
     // PERFORM WRITES AND SCHEDULE ACKNOWLEDGES
     for (int i = 0; i < writes_done.size() + keep_rolled; i++) begin
-      if (writes_done[i].due <= cycle) begin
+      automatic bit older_waits = 0;
+      for (int j = 0; j < i; j++) if (writes_done[j].addr == writes_done[i].addr) older_waits = 1;
+      if (writes_done[i].due <= cycle && !(write_order && older_waits)) begin
         bit commit;
         automatic access_t a = writes_done[i];
         automatic int delay = pick(wack_delay_min, wack_delay_max);
@@ -443,9 +445,10 @@ module ptu_tb_dram (
       automatic int eligible[$];
       foreach (reads[i])
         if (reads[i].due <= cycle && !(hold_reads && reads[i].id[5:0] == 6'h0F) &&
-            !(hold_fills && int'(reads[i].id[3:0]) != 15)) eligible.push_back(i);
+            !(hold_fills && int'(reads[i].id[3:0]) != 15 && (!epoch_known || reads[i].id[6] != expected_epoch ||
+                            !keep_across_reset))) eligible.push_back(i);
       if (eligible.size() > 0) begin
-        automatic int chosen = eligible[$urandom % eligible.size()];
+        automatic int chosen = eligible[oldest_first ? 0 : $urandom % eligible.size()];
         stream = reads[chosen];
         reads.delete(chosen);
         stream.data.delete();

@@ -51,19 +51,19 @@ module ptu_tb_lane #(
   end
 
   function automatic bit tag_in_use(logic [7:0] tag);
-    foreach (out_queue[LANE][i]) if (requests[out_queue[LANE][i]].tag == tag) return 1;
+    for (int i = 0; i < out_queue[LANE].size(); i++) if (requests[out_queue[LANE][i]].tag == tag) return 1;
     return 0;
   endfunction
 
   // Drop everything in flight: the lane and its size channel restart with the core.
   function automatic void drop_all();
-    foreach (out_queue[LANE][i]) begin
+    for (int i = 0; i < out_queue[LANE].size(); i++) begin
       automatic request_t r = requests[out_queue[LANE][i]];
       automatic logic [39:0] key = line_key(r.page, r.index);
       if (r.op == OP_WRITE && line_writes_open.exists(key) && line_writes_open[key] > 0) line_writes_open[key]--;
     end
-    foreach (out_queue[LANE][i]) requests[out_queue[LANE][i]].lost = 1;
-    foreach (send_queue[LANE][i]) requests[send_queue[LANE][i]].lost = 1;
+    for (int i = 0; i < out_queue[LANE].size(); i++) requests[out_queue[LANE][i]].lost = 1;
+    for (int i = 0; i < send_queue[LANE].size(); i++) requests[send_queue[LANE][i]].lost = 1;
     out_queue[LANE].delete();
     send_queue[LANE].delete();
     size_queue[LANE].delete();
@@ -84,7 +84,7 @@ module ptu_tb_lane #(
     if (reset_edges > 4 && size_ready) fail($sformatf("cmp_wsize_ready[%0d] high in core reset", LANE));
 
     if (core_reset) begin
-      if (lanes_idle_in_reset) drop_all();
+      drop_all();
       req_valid <= 0;
       size_valid <= 0;
       tr_ready <= 0;
@@ -95,6 +95,9 @@ module ptu_tb_lane #(
         requests[current].accepted = 1;
         requests[current].t_accept = cycle;
         requests[current].fill_at_accept = fill_active(requests[current].page);
+        requests[current].first_touch = !touched.exists(requests[current].page) ||
+                                        touched[requests[current].page] < core_reset_at;
+        touched[requests[current].page] = cycle;
         key = line_key(requests[current].page, requests[current].index);
         read_floor[current] = line_version.exists(key) ? line_version[key] : 0;
         if (requests[current].op == OP_WRITE) line_writes_open[key] = line_writes_open.exists(key) ? line_writes_open[key] + 1 : 1;
@@ -165,7 +168,7 @@ module ptu_tb_lane #(
       end
       if (tr_valid && tr_ready) begin
         automatic int position = -1;
-        foreach (out_queue[LANE][i]) if (position < 0 && requests[out_queue[LANE][i]].tag == tr_tag) position = i;
+        for (int i = 0; i < out_queue[LANE].size(); i++) if (position < 0 && requests[out_queue[LANE][i]].tag == tr_tag) position = i;
         if (position < 0) begin
           fail($sformatf("dram_tr%0d tag %h matches no request", LANE, tr_tag));
         end else begin
@@ -204,7 +207,6 @@ module ptu_tb_lane #(
           end
 
           translation_left(LANE, serial, tr_status, tr_addr, tr_len);
-          count_departed[LANE]++;
         end
         last_depart = cycle;
         head_valid = 0;

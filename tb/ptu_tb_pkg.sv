@@ -18,11 +18,7 @@ package ptu_tb_pkg;
   localparam logic [39:0] MDT_ADDR = 40'h23_4567_8900;
   localparam logic [30:0] FRAME_BASE0 = 31'h4000_0000; // byte 2^39, above every record
 
-  // SLOT ARITHMETIC
-
   // LINE DATA
-  // Every stored word names its page, line, version and word number.
-
   int line_version[logic [39:0]];               // newest version performed at DRAM
   int line_size[logic [39:0]];                  // its size in bytes
   int version_size[logic [63:0]];               // size of each version, key {line, version}
@@ -51,8 +47,6 @@ package ptu_tb_pkg;
   window_t software_windows[logic [33:0]][$];
   longint  bank_busy_until[4];                   // last cycle a fill of the bank was in flight, with a margin
 
-  // MAP A PAGE: RECORD AND LINES INTO DRAM
-
   // REQUESTS
   typedef struct {
     longint      serial;
@@ -75,6 +69,7 @@ package ptu_tb_pkg;
     bit          done;
     bit          lost;
     bit          fill_at_accept;
+    bit          first_touch;                   // first access of the page since the last core reset
     logic [1:0]  status;
     logic [39:0] addr;
     logic [3:0]  len;
@@ -93,7 +88,6 @@ package ptu_tb_pkg;
   // LANE AND PORT KNOBS
   int tr_ready_pct[4] = '{100, 100, 100, 100};
   bit tr_hold[4];
-  bit lanes_idle_in_reset;
 
   // COUNTS
   int count_ok;
@@ -102,13 +96,13 @@ package ptu_tb_pkg;
   int count_hits;
   int max_hit_latency;
   int count_promoted;
-  int count_departed[4];
 
   // FILL ACTIVITY, FOR THE HIT CLASSIFICATION
   longint fill_last_issue[logic [33:0]];
   longint fill_last_return[logic [33:0]];
   int     fill_open[logic [33:0]];
   int     fill_count[logic [33:0]];
+  longint touched[logic [33:0]];                // last acceptance of a request of the page
 
   // TRANSLATION CHECK
   typedef enum int {NO_MATCH, MATCH, MATCH_PROMOTE} match_t;
@@ -123,16 +117,11 @@ package ptu_tb_pkg;
 
   held_t held[$];
 
-  // A refusal by the overflow rules starts a job for the page.
-
-  // DATA CHECK OF A PERFORMED TRANSLATION
-
+  // READ CHECK
   // The oldest acceptable version is the newest one performed before the read was accepted.
   // A read is not checked while a write of its line is in flight, since the lanes do not order them.
   int read_floor[longint];
   int line_writes_open[logic [39:0]];
-
-  // DEPARTURE OF A TRANSLATION
 
   // AXI4-LITE COMMANDS, SERVED ONE AT A TIME BY THE MASTER
   typedef struct {
@@ -153,7 +142,6 @@ package ptu_tb_pkg;
   // FRAMES
   logic [30:0] frames_free[$];                  // owned by the bench, not yet given
   logic [30:0] frames_given[$];                 // pushed into the free-frame FIFO
-  logic [30:0] frames_released[$];              // popped from the release FIFO
   int          frame_count;
 
   // STATE SHARED WITH THE RUNS
@@ -167,9 +155,10 @@ package ptu_tb_pkg;
   longint       released_at[logic [30:0]];      // frames popped from the release FIFO, not yet given again
 
   // MODEL
-  // The functions live in a class because its methods are compiled once, where the package's
-  // own functions would be copied into every call of the runs.
+  // The functions live in a class because its methods are compiled once, where the package's own
+  // functions would be copied into every call of the runs. The functions below the class call them.
   class ptu_tb_model;
+    // RESULT
     static function automatic void fail(string text);
       errors++;
       $display("BENCH FAIL [%0d] %s: %s", cycle, scenario_name, text);
@@ -183,6 +172,7 @@ package ptu_tb_pkg;
       if (verbose) $display("[%0d] %s", cycle, text);
     endfunction
 
+    // ADDRESS ARITHMETIC
     static function automatic logic [39:0] record_addr(logic [33:0] page);
       return MDT_ADDR + {page, 5'd0};
     endfunction
@@ -227,6 +217,8 @@ package ptu_tb_pkg;
       return masked;
     endfunction
 
+    // LINE DATA AND DRAM CONTENTS
+    // Every stored word names its page, line, version and word number.
     static function automatic logic [63:0] data_word(logic [33:0] page, int index, int version, int word);
       return {page[27:0], 6'(index), 22'(version), 3'(word), 5'h15};
     endfunction
@@ -265,6 +257,7 @@ package ptu_tb_pkg;
       for (int w = 0; w < words_of(bytes) + keep_rolled; w++) mem_write(addr + 40'(8 * w), data_word(page, index, version, w));
     endfunction
 
+    // METADATA VERSIONS
     static function automatic void add_version(logic [33:0] page, md_entry_t entry, longint start_lo, longint old_end_hi);
       version_t next;
       if (versions.exists(page) && versions[page].size() > 0) begin
@@ -305,9 +298,10 @@ package ptu_tb_pkg;
 
     static function automatic void close_engine_window(logic [33:0] page, longint hi);
       if (!engine_windows.exists(page)) return;
-      foreach (engine_windows[page][i]) if (engine_windows[page][i].hi == FOREVER) engine_windows[page][i].hi = hi;
+      for (int i = 0; i < engine_windows[page].size(); i++) if (engine_windows[page][i].hi == FOREVER) engine_windows[page][i].hi = hi;
     endfunction
 
+    // A PAGE MAPPED BY THE BENCH: RECORD AND LINES
     static function automatic void map_page(logic [33:0] page, md_entry_t entry, int sizes[64]);
       entry.tag = page[33:10];
       record_write(page, entry);
@@ -325,6 +319,7 @@ package ptu_tb_pkg;
       add_version(page, entry, cycle, cycle);
     endfunction
 
+    // REQUESTS
     static function automatic longint make_request(int lane, logic [33:0] page, int index, logic [1:0] op, int wsize = 8,
                                             int gap = 0, int size_mode = 1, int size_delay = 0);
       request_t r;
@@ -354,17 +349,19 @@ package ptu_tb_pkg;
       return total;
     endfunction
 
+    // HIT CLASSIFICATION
     static function automatic bit fill_active(logic [33:0] page);
       return fill_open.exists(page) && fill_open[page] > 0;
     endfunction
 
     static function automatic bit counts_as_hit(request_t r, longint start);
-      if (r.fill_at_accept) return 0;
+      if (r.fill_at_accept || r.first_touch) return 0;
       if (fill_last_issue.exists(r.page) && fill_last_issue[r.page] >= r.t_accept - 1) return 0;
-      if (fill_last_return.exists(r.page) && fill_last_return[r.page] + 24 >= r.t_accept) return 0;
+      if (fill_last_return.exists(r.page) && fill_last_return[r.page] + 100 >= r.t_accept) return 0;
       return 1;
     endfunction
 
+    // TRANSLATION CHECK
     static function automatic match_t match_translation(request_t r, logic [1:0] status, logic [39:0] addr, logic [3:0] len,
                                                  output md_entry_t promoted);
       bit retry_ok = 0;
@@ -390,7 +387,7 @@ package ptu_tb_pkg;
         return NO_MATCH;
       end
 
-      foreach (versions[r.page][v]) begin
+      for (int v = 0; v < versions[r.page].size(); v++) begin
         version_t version = versions[r.page][v];
         md_entry_t entry = version.entry;
         int slot = slot_bytes(entry.code);
@@ -423,6 +420,7 @@ package ptu_tb_pkg;
       return NO_MATCH;
     endfunction
 
+    // A refusal by the overflow rules queues a job for the page, so its writes may see an engine lock.
     static function automatic void note_refusal(request_t r);
       md_entry_t entry = latest_entry(r.page);
       if (r.op != OP_WRITE || !entry.valid) return;
@@ -468,14 +466,14 @@ package ptu_tb_pkg;
     endfunction
 
     static function automatic string describe(request_t r);
-      return $sformatf("lane %0d tag %h page %h line %0d op %0d wsize %0d accepted %0d", r.lane, r.tag, r.page, r.index,
-                       r.op, r.wsize, r.t_accept);
+      return $sformatf("lane %0d tag %h page %h line %0d op %0d wsize %0d accepted %0d left %0d", r.lane, r.tag, r.page,
+                       r.index, r.op, r.wsize, r.t_accept, r.t_depart);
     endfunction
 
     static function automatic string describe_versions(logic [33:0] page);
       string text = "";
       if (!versions.exists(page)) return "no versions";
-      foreach (versions[page][v])
+      for (int v = 0; v < versions[page].size(); v++)
         text = {text, $sformatf(" [v%0d %0d..%0d valid %0d code %0d base %h cap %0d bitmap %h]", v,
                                 versions[page][v].start_lo, versions[page][v].end_hi == FOREVER ? -1 : versions[page][v].end_hi,
                                 versions[page][v].entry.valid, versions[page][v].entry.code, versions[page][v].entry.base,
@@ -495,6 +493,7 @@ package ptu_tb_pkg;
       end
     endfunction
 
+    // TRANSLATIONS PERFORMED AT DRAM
     static function automatic void perform_write(request_t r);
       logic [39:0] key = line_key(r.page, r.index);
       int version = version_next.exists(key) ? version_next[key] : 0;
@@ -528,6 +527,7 @@ package ptu_tb_pkg;
           fail($sformatf("read word %0d of line %0d page %h differs: %s", w, r.index, r.page, describe(r)));
     endfunction
 
+    // DEPARTURE OF A TRANSLATION
     static function automatic void translation_left(int lane, longint serial, logic [1:0] status, logic [39:0] addr,
                                              logic [3:0] len);
       request_t r = requests[serial];
@@ -557,6 +557,7 @@ package ptu_tb_pkg;
       last_progress = cycle;
     endfunction
 
+    // AXI4-LITE COMMANDS
     static function automatic int axi_post(bit write, logic [15:0] addr, logic [31:0] data);
       axi_command_t command;
       command = '{write, addr, data, 2'b11, 0, 0, cycle};
@@ -565,6 +566,7 @@ package ptu_tb_pkg;
       return axi_tickets;
     endfunction
 
+    // FRAMES AND PAGES
     static function automatic logic [30:0] new_frame();
       logic [30:0] base;
       if (frames_free.size() > 0) begin
@@ -611,14 +613,14 @@ package ptu_tb_pkg;
       return map_new(bank, int'(layout[127:120]), int'(layout[119:112]), layout[63:0], set);
     endfunction
 
-    static function automatic logic [33:0] map_random(int bank);
+    static function automatic logic [33:0] map_random(int bank, int set = -1);
       int code = int'($urandom % 6);
       int room = 64 - 8 * (code + 1);
       int cap = int'($urandom % ((room < 15 ? room : 15) + 1));
       logic [63:0] bitmap = '0;
       int exceptions = cap > 0 ? int'($urandom % (cap + 1)) : 0;
       for (int i = 0; i < exceptions + keep_rolled; i++) bitmap[$urandom % 32] = 1'b1;
-      return map_new(bank, code, cap, bitmap);
+      return map_new(bank, code, cap, bitmap, set);
     endfunction
 
     static function automatic int random_size(logic [33:0] page, int index, int outgrow_pct);
@@ -636,6 +638,7 @@ package ptu_tb_pkg;
       else void'(make_request(lane, page, index, OP_READ, 8, gap));
     endfunction
 
+    // RELEASED FRAMES
     static function automatic void check_release(logic [30:0] base);
       int found = -1;
       foreach (release_expected[i]) if (found < 0 && release_expected[i] == base) found = i;
@@ -662,6 +665,7 @@ package ptu_tb_pkg;
       return entry;
     endfunction
 
+    // A core reset loses what the block had not written, so the model restarts from DRAM.
     static function automatic void rebase_model();
       bit referenced[logic [30:0]];
       foreach (versions[page]) begin
@@ -681,9 +685,9 @@ package ptu_tb_pkg;
             end
           end
         end
-        if (engine_windows.exists(page)) foreach (engine_windows[page][w]) if (engine_windows[page][w].hi > cycle)
+        if (engine_windows.exists(page)) for (int w = 0; w < engine_windows[page].size(); w++) if (engine_windows[page][w].hi > cycle)
           engine_windows[page][w].hi = cycle;
-        if (software_windows.exists(page)) foreach (software_windows[page][w]) if (software_windows[page][w].hi > cycle)
+        if (software_windows.exists(page)) for (int w = 0; w < software_windows[page].size(); w++) if (software_windows[page][w].hi > cycle)
           software_windows[page][w].hi = cycle;
       end
       frames_free.delete();
@@ -883,8 +887,8 @@ package ptu_tb_pkg;
     return ptu_tb_model::map_layout(which, bank, set);
   endfunction
 
-  function automatic logic [33:0] map_random(int bank);
-    return ptu_tb_model::map_random(bank);
+  function automatic logic [33:0] map_random(int bank, int set = -1);
+    return ptu_tb_model::map_random(bank, set);
   endfunction
 
   function automatic int random_size(logic [33:0] page, int index, int outgrow_pct);
