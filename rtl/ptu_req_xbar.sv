@@ -35,8 +35,8 @@ module ptu_req_xbar
   logic [LANES-1:0][BANKS-1:0] replay_wanted;
   logic [LANES-1:0][BANKS-1:0] replay_chosen;
   logic [BANKS-1:0][LANES-1:0] request;
+  logic [BANKS-1:0][LANES-1:0] pick;             // the round-robin winner, before the busy check
   logic [BANKS-1:0][LANES-1:0] grant;
-  logic [BANKS-1:0][1:0]       pointer;          // first lane in priority order
 
   // REPLAY SLOTS
   // A bank may replay for lane l only in a cycle in which lane l presents no request, so the
@@ -75,33 +75,39 @@ module ptu_req_xbar
   end
 
   // ROUND ROBIN
+  // Each bank keeps, for every lane, the lanes that come before it in the current order, so a
+  // lane wins when it requests and none of those does. The order restarts after the lane granted.
+  logic [BANKS-1:0][LANES-1:0][LANES-1:0] ahead;
+
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      logic       found;
-      logic [1:0] candidate;
-      grant[bank] = '0;
-      found = 1'b0;
-      for (int offset = 0; offset < LANES; offset++) begin
-        candidate = pointer[bank] + 2'(offset);
-        if (!found && request[bank][candidate]) begin
-          grant[bank][candidate] = !bank_busy[bank];
-          found = 1'b1;
-        end
+      for (int lane = 0; lane < LANES; lane++) begin
+        pick[bank][lane] = request[bank][lane] && ((ahead[bank][lane] & request[bank]) == '0);
+        grant[bank][lane] = pick[bank][lane] && !bank_busy[bank];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (rst) begin
-        pointer[bank] <= '0;
-      end else if (grant_valid[bank]) begin
-        pointer[bank] <= grant_lane[bank] + 2'd1;
+      logic [1:0] first_lane;
+      first_lane = grant_lane[bank] + 2'd1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int other = 0; other < LANES; other++) begin
+          if (rst) begin
+            ahead[bank][lane][other] <= (other < lane);
+          end else if (grant_valid[bank]) begin
+            ahead[bank][lane][other] <= ((2'(other) - first_lane) < (2'(lane) - first_lane));
+          end
+        end
       end
     end
   end
 
   // GRANTED REQUEST SELECT
+  // Only the set bits go to the SRAM address in this cycle, so they alone are chosen by the grant.
+  // The other fields are registered by the bank, which uses them only after a grant, so the
+  // winner before the busy check chooses them and the grant net stays small.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       grant_valid[bank] = |grant[bank];
@@ -113,21 +119,31 @@ module ptu_req_xbar
       grant_tag[bank] = '0;
       grant_wsize[bank] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        grant_page[bank] |= {PAGE_W{grant[bank][lane]}} & lr_page[lane];
-        grant_index[bank] |= {INDEX_W{grant[bank][lane]}} & lr_index[lane];
-        grant_op[bank] |= {OP_W{grant[bank][lane]}} & lr_op[lane];
-        grant_tag[bank] |= {REQ_TAG_W{grant[bank][lane]}} & lr_tag[lane];
-        grant_wsize[bank] |= {7{grant[bank][lane]}} & lr_wsize[lane];
+        for (int bit_index = 0; bit_index < PAGE_W; bit_index++) begin
+          if ((bit_index >= 2) && (bit_index <= 9)) begin
+            grant_page[bank][bit_index] |= grant[bank][lane] && lr_page[lane][bit_index];
+          end else begin
+            grant_page[bank][bit_index] |= pick[bank][lane] && lr_page[lane][bit_index];
+          end
+        end
+        grant_index[bank] |= {INDEX_W{pick[bank][lane]}} & lr_index[lane];
+        grant_op[bank] |= {OP_W{pick[bank][lane]}} & lr_op[lane];
+        grant_tag[bank] |= {REQ_TAG_W{pick[bank][lane]}} & lr_tag[lane];
+        grant_wsize[bank] |= {7{pick[bank][lane]}} & lr_wsize[lane];
       end
     end
   end
 
+  // A lane with a request asks only its page's bank and is never chosen for a replay.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       lr_grant[lane] = 1'b0;
       for (int bank = 0; bank < BANKS; bank++) begin
-        lr_grant[lane] = lr_grant[lane] || (grant[bank][lane] && lr_valid[lane]);
+        lr_grant[lane] = lr_grant[lane]
+                       || ((lr_page[lane][1:0] == 2'(bank)) && !bank_busy[bank]
+                           && ((ahead[bank][lane] & request[bank]) == '0));
       end
+      lr_grant[lane] = lr_grant[lane] && lr_valid[lane];
     end
   end
 
