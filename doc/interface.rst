@@ -540,7 +540,9 @@ acknowledgement has come back.
 - dram_mr_addr is a 32 B address, bits [39:5].
 - dram_wd carries the beats of the accepted writes in the order of their requests, last set on the final beat of
   each write. A beat transfers at the edge at which its request transfers or later.
-- A bank write-through is one beat whose bits [127:0] are the entry and [255:128] zero.
+- A bank write-through is one beat whose bits [127:0] are the entry and [255:128] zero. A bank never requests a
+  write-through of a record while an earlier write-through of that record is unacknowledged, so the order in which
+  the DRAM controller performs accepted writes does not matter.
 - dram_rd returns the beats of each read in order, last set on the final one, with the read's id. Beats of
   different reads may interleave and reads may return in any order.
 - dram_wack_valid is a one-cycle pulse with the write's id, once for each write request, after all of its beats
@@ -789,6 +791,8 @@ Where requests meet
      - the grant order in the bank decides which layout the read gets; both are correct for that order
    * - a fill and a write-through of the same record
      - the fill is not sent while the write-through is unacknowledged, so it returns the written record
+   * - two exception updates of one page
+     - the second write-through is sent after the first is acknowledged, so the record ends with both bits
    * - an exception update without room in its queues
      - RETRY, entry unchanged, no recompaction
    * - a lock and a request already accepted

@@ -164,6 +164,12 @@ Write-throughs use the bank's ids from MSHR_ENTRIES to 14 and are tracked until 
 tells recompaction control, for each lock entry, whether the bank still holds a queued update or an unacknowledged
 write-through of that page.
 
+A write-through is not sent while an older write-through of the same page is unacknowledged. The DRAM controller
+may perform two accepted writes in either order, and without this hold the older record could land last and lose
+an exception bit. The younger one waits in its slot, where wt_pending and the fill hold still see it. Each slot
+records the older slots of its page that it waits for, from the compare of the B3 page against the slot pages that
+the fill hold already makes, so the update decision does not reach it.
+
 Locks and software changes
 --------------------------
 

@@ -175,6 +175,7 @@ module ptu_bank
   logic [WT_SLOTS-1:0]                  wt_valid;
   logic [WT_SLOTS-1:0]                  wt_open;           // copy of the free slot choice, for the loads
   logic [WT_SLOTS-1:0]                  wt_issued;
+  logic [WT_SLOTS-1:0][WT_SLOTS-1:0]    wt_wait;           // older slots of the same page, not yet acknowledged
   logic [WT_SLOTS-1:0][PAGE_W-1:0]      wt_page;
   md_entry_t [WT_SLOTS-1:0]             wt_data;
 
@@ -844,7 +845,8 @@ module ptu_bank
                       || (answer && outgrow && !do_update);
   assign status = status_fault ? ST_FAULT : (status_retry ? ST_RETRY : ST_OK);
 
-  // A new fill waits for any write-through of its page, so that it reads the written record.
+  // A new fill waits for any write-through of its page, so that it reads the written record. A new
+  // write-through uses the same compare to wait for the older ones of its page.
   always_comb begin
     for (int slot = 0; slot < WT_SLOTS; slot++) begin
       lookup_held[slot] = wt_valid[slot] && (wt_page[slot] == b3_page_check);
@@ -1232,6 +1234,32 @@ module ptu_bank
     end
   end
 
+  // A write-through waits in its slot until every older one of its page is acknowledged, because
+  // the DRAM controller may perform two accepted writes of one record in either order. The free
+  // slot loads the page compare in every cycle, as it loads the page, so the late decision does
+  // not reach it.
+  logic [WT_SLOTS-1:0][WT_SLOTS-1:0] wt_wait_next;
+  logic [WT_SLOTS-1:0]               wt_blocked_next;
+
+  always_comb begin
+    for (int slot = 0; slot < WT_SLOTS; slot++) begin
+      if (wt_free[slot]) begin
+        wt_wait_next[slot] = lookup_held & ~wt_release;
+      end else begin
+        wt_wait_next[slot] = wt_wait[slot] & ~wt_release;
+      end
+      wt_blocked_next[slot] = |wt_wait_next[slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wt_wait <= '0;
+    end else begin
+      wt_wait <= wt_wait_next;
+    end
+  end
+
   // wt_open holds the next free slot choice, as wt_free will be in the next cycle
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1290,7 +1318,7 @@ module ptu_bank
   always_comb begin
     wt_pick = '0;
     for (int slot = WT_SLOTS - 1; slot >= 0; slot--) begin
-      wt_wanted[slot] = wt_valid[slot] && !wt_issued[slot];
+      wt_wanted[slot] = wt_valid[slot] && !wt_issued[slot] && (wt_wait[slot] == '0);
       if (wt_wanted[slot]) begin
         wt_pick = WT_W'(slot);
       end
@@ -1301,20 +1329,28 @@ module ptu_bank
     end
   end
 
-  // The address operand is chosen by a flop copy of the write-through choice.
-  logic [WT_SLOTS-1:0] wt_issued_next;
-  logic [WT_SLOTS-1:0] wt_wanted_next;
+  // The address operand is chosen by a flop copy of the write-through choice. The choice is worked
+  // out for both outcomes of the update decision, which comes late and only picks between them.
+  logic [WT_SLOTS-1:0]     wt_keep_wanted;      // wanted next cycle without an update
+  logic [WT_SLOTS-1:0]     wt_load_wanted;      // wanted next cycle with an update
+  logic [WT_W-1:0]         wt_keep_pick;
+  logic [WT_W-1:0]         wt_load_pick;
   logic [3:0]              wt_candidate_copy;   // each steers nine bits of the address operand
   logic [3:0][WT_W-1:0]    wt_pick_copy;
 
   always_comb begin
-    for (int slot = 0; slot < WT_SLOTS; slot++) begin
-      if (do_update && wt_free[slot]) begin
-        wt_issued_next[slot] = 1'b0;
-      end else begin
-        wt_issued_next[slot] = wt_issued[slot] || wt_issue[slot];
+    wt_keep_pick = '0;
+    wt_load_pick = '0;
+    for (int slot = WT_SLOTS - 1; slot >= 0; slot--) begin
+      wt_keep_wanted[slot] = wt_valid[slot] && !wt_release[slot] && !wt_issued[slot] && !wt_issue[slot]
+                           && !wt_blocked_next[slot];
+      wt_load_wanted[slot] = wt_keep_wanted[slot] || (wt_free[slot] && !wt_blocked_next[slot]);
+      if (wt_keep_wanted[slot]) begin
+        wt_keep_pick = WT_W'(slot);
       end
-      wt_wanted_next[slot] = wt_valid_next[slot] && !wt_issued_next[slot];
+      if (wt_load_wanted[slot]) begin
+        wt_load_pick = WT_W'(slot);
+      end
     end
   end
 
@@ -1322,16 +1358,12 @@ module ptu_bank
     if (rst) begin
       wt_candidate_copy <= '0;
       wt_pick_copy <= '0;
+    end else if (do_update) begin
+      wt_candidate_copy <= {4{|wt_load_wanted}};
+      wt_pick_copy <= {4{wt_load_pick}};
     end else begin
-      logic [WT_W-1:0] pick_next;
-      pick_next = '0;
-      for (int slot = WT_SLOTS - 1; slot >= 0; slot--) begin
-        if (wt_wanted_next[slot]) begin
-          pick_next = WT_W'(slot);
-        end
-      end
-      wt_candidate_copy <= {4{|wt_wanted_next}};
-      wt_pick_copy <= {4{pick_next}};
+      wt_candidate_copy <= {4{|wt_keep_wanted}};
+      wt_pick_copy <= {4{wt_keep_pick}};
     end
   end
 
