@@ -21,6 +21,11 @@ set_dont_use $barred
 unset_dont_use $::env(SYNTH_CLOCK_GATE)
 
 # DESIGN
+# The recompaction engine is the switched domain and stays a module of its own, so that its cells
+# carry its path in their names and the layout can fence them by it. No logic may cross its border,
+# because every signal that leaves it must pass a clamp first.
+set_keep_hierarchy ptu_rc_engine
+
 # MSHR_ENTRIES is left to the RTL unless a size trial names it
 set parameters {}
 if {$::env(MSHR_ENTRIES) ne ""} {
@@ -35,6 +40,9 @@ set_design_rules -same_polarity
 
 set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 4
 
+# Each clamp bit is a kit AND cell that must survive as written, also where its data is constant
+set_dont_touch [get_cells u_ctrl.u_clamp_*]
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
@@ -43,7 +51,9 @@ set_clock_latency 0 [all_clocks]
 
 # SYNTHESIS
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/hints
-write_netlist $out_dir/ptu.v
+# The layout and the checks read one flat module, in which the cells made inside the engine still
+# carry its path
+write_netlist -flat -paths $out_dir/ptu.v
 write_hints $out_dir/hints
 write_register_record $out_dir/registers.tsv
 
