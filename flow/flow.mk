@@ -70,3 +70,4 @@ check-floorplan-negative: $(PLACE_RESULTS)/placed.odb
 	sed -E '/u_macro fakeram_256x128 /s/\) N ;/) S ;/' $(PLACE_RESULTS)/placed.def > $(PLACE_RESULTS)/placed_bad.def
 	! PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py $(PLACE_RESULTS)/placed_bad.def \
 	  --floorplan $(PLACE_RESULTS)/floorplan.def --settings flow/settings.tcl
+-include flow/route.mk

@@ -178,6 +178,16 @@ global_connect
 # moves out by up to 100 um, so the chains and the repair follow legalization.
 global_placement -timing_driven -density $place_density
 rc_adopt_new_cells
+
+# CLAMPS ALONG THE REGION EDGE
+# Once the clamps are held on the edge, the rest is placed again from where it stands, so that
+# the logic on both sides of each clamp draws up to it.
+lassign [rc_place_clamps] south west
+puts "clamps on the region edge: $south south, $west west"
+detailed_placement
+rc_hold_clamps
+global_placement -incremental -timing_driven -density $place_density
+rc_adopt_new_cells
 detailed_placement
 
 # SCAN CHAINS
@@ -249,6 +259,11 @@ foreach domain [lsort [dict keys $chains]] {
 close $chain_file
 
 # REPAIR AND LEGALIZATION
+# Repair would otherwise merge a clamp into the logic that reads it, or size it away.
+foreach inst [rc_clamps] {
+  $inst setDoNotTouch 1
+}
+
 # Repair builds the scan_en tree, takes out the long buffer chains that the slew repair leaves on
 # wide fan-outs, and sees the scan links as loads. It keeps each link's logic, so a chain may
 # gain buffers or inverter pairs.

@@ -300,7 +300,10 @@ def check_scan(design, masters, settings, check):
         check.expect(not re.search(r"sync[^.]*\.stage1", plain(cells[-1])), f"{label} ends on a synchronizer's first stage")
         domain = sorted(map(str, domains))[0]
         if domain == "rc":
+            # Repair may buffer the wire from the clamp to the pin
             end_gate = driver(port_net[port])
+            while end_gate is not None and re.match(r"(BUF|HB|INV)", components[end_gate[0]]["master"]):
+                end_gate = driver(pin_net.get((end_gate[0], "A")))
             check.expect(end_gate is not None and components[end_gate[0]]["master"].startswith("AND")
                          and plain(end_gate[0]) not in rc_members,
                          f"{label} leaves the RC region without an always-on clamp")

@@ -81,7 +81,7 @@ xcheck-rcoff: $(if $(RAIL_OFF_FINAL),,$(PLACE_RESULTS)/placed.odb) $(MODEL_LIST)
 
 # A layout that puts the rc_isolate synchronizer into the RC group, whose output then goes unknown with the rail.
 xcheck-rcoff-negative: $(if $(RAIL_OFF_FINAL),,$(PLACE_RESULTS)/placed.odb) $(MODEL_LIST)
-	sed -E 's/^( *- RC )/\1u_ctrl.u_isolate_sync.stage2$$_DFF_P_ /' $(RAIL_OFF_DEF) > $(CHECKS_DIR)/rail_off_bad.def
+	sed -E 's/^( *- RC )/\1u_ctrl.u_isolate_sync.stage2$$_SDFF_PP1_ /' $(RAIL_OFF_DEF) > $(CHECKS_DIR)/rail_off_bad.def
 	! $(call rail_off,$(CHECKS_DIR)/rail_off_bad.def,$(CHECKS_DIR)/rail_off_bad) > $(CHECKS_DIR)/rail_off_bad.rpt
 	grep -E '^cycle [0-9]+: always-on flop u_ctrl\.u_rc_ctrl\.' $(CHECKS_DIR)/rail_off_bad.rpt
 

@@ -8,7 +8,8 @@ from netlist import Netlist, NetlistError, def_group
 from simulate import SimulationError, run_simulation
 
 RC_PREFIX = "u_ctrl.u_rc_engine."
-CLAMP = re.compile(r"^u_ctrl\.u_clamp_\w+\.g_bit\[\d+\]\.u_and$")
+# The clamps of ptu_clamp, and the AND gates in front of the RC scan outputs
+CLAMP = re.compile(r"^(u_ctrl\.u_clamp_\w+\.g_bit\[\d+\]\.u_and|scan_clamp_\d+)$")
 FLOP = re.compile(r"^(SDF|DFF)")
 RESULT = re.compile(r"^RAIL OFF (\w+) (-?\d+)$", re.M)
 
