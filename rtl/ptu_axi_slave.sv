@@ -169,11 +169,15 @@ module ptu_axi_slave (
         read_request <= ~read_request;
         read_busy <= 1'b1;
       end
+      // The register file holds its answer from the toggle of read_done on, so the data is
+      // taken in every busy cycle and only the valid waits for the toggle.
+      if (read_busy) begin
+        axi_rdata <= read_data;
+        axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+      end
       if (read_busy & core_alive & (read_done == read_request)) begin
         read_busy <= 1'b0;
         axi_rvalid <= 1'b1;
-        axi_rdata <= read_data;
-        axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
       end
       if (read_finish) begin
         axi_rvalid <= 1'b0;

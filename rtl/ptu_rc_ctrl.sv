@@ -104,7 +104,7 @@ module ptu_rc_ctrl
   localparam logic [5:0] ID_PAGE_READ = 6'h0F;
   localparam logic [5:0] ID_PAGE_WRITE = 6'h1F;
   localparam logic [5:0] ID_RECORD = 6'h2F;
-  localparam int SETTLE_CYCLES = 3;
+  localparam int SETTLE_CYCLES = 4;
 
   function automatic logic lanes_passed(input logic [3:0][7:0] departed, input logic [3:0][7:0] snapshot);
     logic [7:0] distance;
@@ -127,18 +127,40 @@ module ptu_rc_ctrl
     endcase
   endfunction
 
-  // Population count of 16 bits as an adder tree over nibbles.
-  function automatic logic [4:0] count_ones(input logic [15:0] bits);
-    logic [3:0][2:0] nibble;
-    logic [1:0][3:0] pair;
+  // Population count of 8 bits as an adder tree over pairs.
+  function automatic logic [3:0] count_ones(input logic [7:0] bits);
+    logic [3:0][1:0] pair;
+    logic [1:0][2:0] quad;
     for (int group = 0; group < 4; group++) begin
-      nibble[group] = {2'd0, bits[4*group]} + {2'd0, bits[4*group+1]} + {2'd0, bits[4*group+2]} + {2'd0, bits[4*group+3]};
+      pair[group] = {1'b0, bits[2*group]} + {1'b0, bits[2*group+1]};
     end
     for (int group = 0; group < 2; group++) begin
-      pair[group] = {1'b0, nibble[2*group]} + {1'b0, nibble[2*group+1]};
+      quad[group] = {1'b0, pair[2*group]} + {1'b0, pair[2*group+1]};
     end
-    return {1'b0, pair[0]} + {1'b0, pair[1]};
+    return {1'b0, quad[0]} + {1'b0, quad[1]};
   endfunction
+
+  // DRAIN CONDITIONS
+  // The write-through levels from the banks and the lane compares are registered, so a drain
+  // ends a cycle later. Snapshots are taken a cycle before their settle ends, so the first
+  // registered compare already uses them, and the settle is a cycle longer to cover the lag.
+  logic [3:0][3:0] wt_pending_q;
+  logic job_lanes_passed;
+  logic command_lanes_passed;
+  logic [3:0][7:0] accepted_snapshot;
+  logic [3:0][7:0] command_snapshot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wt_pending_q <= '1;
+      job_lanes_passed <= 1'b0;
+      command_lanes_passed <= 1'b0;
+    end else begin
+      wt_pending_q <= wt_pending;
+      job_lanes_passed <= lanes_passed(lane_departed, accepted_snapshot);
+      command_lanes_passed <= lanes_passed(lane_departed, command_snapshot);
+    end
+  end
 
   // ISOLATION SEQUENCE
   typedef enum logic [1:0] {
@@ -216,8 +238,7 @@ module ptu_rc_ctrl
   logic [3:0][6:0] held_size;
   logic [3:0] held_conflict;
   logic [3:0] held_serve;
-  logic [1:0] serve_pointer;
-  logic [1:0] serve_bank;
+  logic [3:0] serve_mask;           // banks at or above the round-robin pointer
   logic serve_valid;
   logic [33:0] serve_page;
   logic [6:0] serve_size;
@@ -235,54 +256,78 @@ module ptu_rc_ctrl
     refused_size <= rcq_size;
   end
 
+  // The conflict of each bank and the bank served are registers, computed a cycle ahead from
+  // the next holding registers and the refusals that arrive. Both page compares are made before
+  // the serve picks.
+  // Round robin: the first request at or above the banks in mask, else the first request.
+  function automatic logic [3:0] first_from(input logic [3:0] request, input logic [3:0] mask);
+    logic [3:0] above;
+    above = request & mask;
+    if (above != 4'd0) begin
+      return above & (~above + 4'd1);
+    end
+    return request & (~request + 4'd1);
+  endfunction
+
+  logic [3:0] refused_differs;
+  logic [3:0] held_differs;
+  logic [3:0] held_load;
+  logic [3:0] held_valid_next;
+  logic [3:0] held_conflict_next;
+  logic [3:0] serve_mask_next;
+  logic [3:0] serve_pick;          // the bank served in this cycle
+  logic [3:0] serve_pick_data;     // a copy of it for the page and size select
+
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      held_conflict[bank] = held_valid[bank] & refused_valid[bank] & (held_page[bank] != refused_page[bank]);
+      refused_differs[bank] = refused_page[bank] != rcq_page[bank];
+      held_differs[bank] = held_page[bank] != rcq_page[bank];
+      held_load[bank] = refused_valid[bank] & (~held_valid[bank] | held_serve[bank] | held_conflict[bank]);
+      held_valid_next[bank] = (held_valid[bank] & ~held_serve[bank]) | refused_valid[bank];
+      held_conflict_next[bank] = rcq_valid[bank] & held_valid_next[bank]
+                               & ((held_load[bank] & refused_differs[bank]) | (~held_load[bank] & held_differs[bank]));
     end
   end
 
-  always_comb begin
-    logic [1:0] bank;
-    serve_valid = 1'b0;
-    serve_bank = serve_pointer;
-    for (int step = 3; step >= 0; step--) begin
-      bank = serve_pointer + 2'(step);
-      if (held_valid[bank]) begin
-        serve_valid = 1'b1;
-        serve_bank = bank;
-      end
-    end
-    for (int step = 3; step >= 0; step--) begin
-      bank = serve_pointer + 2'(step);
-      if (held_conflict[bank]) begin
-        serve_bank = bank;
-      end
-    end
-  end
-
-  assign serve_page = held_page[serve_bank];
-  assign serve_size = held_size[serve_bank];
+  assign held_serve = serve_pick;
+  assign serve_valid = serve_pick != 4'd0;
+  assign serve_mask_next = ~serve_valid ? serve_mask
+                         : serve_pick[3] ? 4'b1111
+                         : ({serve_pick[2:0], 1'b0} | {serve_pick[1:0], 2'b00} | {serve_pick[0], 3'b000});
 
   always_comb begin
-    held_serve = '0;
-    held_serve[serve_bank] = serve_valid;
+    serve_page = '0;
+    serve_size = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      serve_page = serve_page | (held_page[bank] & {34{serve_pick_data[bank]}});
+      serve_size = serve_size | (held_size[bank] & {7{serve_pick_data[bank]}});
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       held_valid <= '0;
-      serve_pointer <= '0;
+      held_conflict <= '0;
+      serve_mask <= '1;
+      serve_pick <= '0;
+      serve_pick_data <= '0;
     end else begin
-      if (serve_valid) begin
-        serve_pointer <= serve_bank + 2'd1;
+      held_valid <= held_valid_next;
+      held_conflict <= held_conflict_next;
+      serve_mask <= serve_mask_next;
+      if (held_conflict_next != 4'd0) begin
+        serve_pick <= first_from(held_conflict_next, serve_mask_next);
+        serve_pick_data <= first_from(held_conflict_next, serve_mask_next);
+      end else begin
+        serve_pick <= first_from(held_valid_next, serve_mask_next);
+        serve_pick_data <= first_from(held_valid_next, serve_mask_next);
       end
-      held_valid <= (held_valid & ~held_serve) | refused_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      if (refused_valid[bank] && (!held_valid[bank] || held_serve[bank] || held_conflict[bank])) begin
+      if (held_load[bank]) begin
         held_page[bank] <= refused_page[bank];
         held_size[bank] <= refused_size[bank];
       end else if (refused_valid[bank] && (refused_size[bank] > held_size[bank])) begin
@@ -293,7 +338,11 @@ module ptu_rc_ctrl
 
   // JOB QUEUE
   // One slot a page, keeping the largest refused size. The running job keeps its slot, marked
-  // active, so that an abort puts it back simply by clearing the mark.
+  // active, so that an abort puts it back simply by clearing the mark. The served refusal is
+  // registered before it is matched against the queue.
+  logic staged_valid;
+  logic [33:0] staged_page;
+  logic [6:0] staged_size;
   logic [3:0] queue_valid;
   logic [3:0] queue_active;
   logic [3:0][33:0] queue_page;
@@ -302,10 +351,24 @@ module ptu_rc_ctrl
   logic [3:0] queue_match;
   logic [3:0] queue_free;
   logic [1:0] free_slot;
+  logic queue_insert;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_valid <= 1'b0;
+    end else begin
+      staged_valid <= serve_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_page <= serve_page;
+    staged_size <= serve_size;
+  end
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      queue_match[slot] = serve_valid & queue_valid[slot] & (queue_page[slot] == serve_page);
+      queue_match[slot] = staged_valid & queue_valid[slot] & (queue_page[slot] == staged_page);
     end
   end
 
@@ -319,27 +382,31 @@ module ptu_rc_ctrl
     end
   end
 
+  assign queue_insert = staged_valid & (queue_match == 4'd0) & (queue_free != 4'd0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       log_push <= 1'b0;
     end else begin
-      log_push <= serve_valid & (rail_isolated | ((queue_match == 4'd0) & (queue_free == 4'd0)));
+      log_push <= staged_valid & (rail_isolated | ((queue_match == 4'd0) & (queue_free == 4'd0)));
     end
   end
 
   always_ff @(posedge clk) begin
-    log_page <= serve_page;
-    log_size <= serve_size;
+    log_page <= staged_page;
+    log_size <= staged_size;
   end
 
   // JOB SEQUENCE
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     J_IDLE,
     J_SETTLE,
     J_DRAIN,
     J_RECORD,
     J_RECORD_WAIT,
     J_CHECK,
+    J_COUNT,
+    J_USABLE,
     J_FRAME,
     J_START,
     J_RUN,
@@ -364,54 +431,105 @@ module ptu_rc_ctrl
   logic [33:0] engine_lock_page;
   logic [2:0] soft_lock_valid;          // locks 1 to 3
   logic [2:0][33:0] soft_lock_page;
+  logic [2:0][33:0] soft_lock_page_port;   // a copy for the banks, apart from the compares here
   logic [1:0] job_slot;
   logic [1:0] pick_slot;
+  logic [1:0] pick_slot_q;
+  logic pick_candidate_q;               // the slot looked at two cycles ago holds a job that waits
+  logic [33:0] pick_page_q;
+  logic pick_go;
   logic [33:0] job_page;
   logic [6:0] job_size;
   logic old_valid;
   logic [30:0] old_base;
   logic [2:0] old_code;
   logic [63:0] old_bitmap;
-  logic [3:0][4:0] exceptions_quarter;  // counted over two cycles for timing
+  logic [7:0][3:0] exceptions_eighth;   // counted an eighth a cycle for timing
+  logic [2:0] count_step;
   logic [6:0] old_exceptions;
+  logic job_usable;                     // the old record can be repacked
+  logic in_frame;                       // job_state is J_FRAME, as a flag of its own for the frame pop
+  logic [7:0] page_beats;
   logic [2:0] new_code;
   logic [1:0] settle_count;
-  logic [3:0][7:0] accepted_snapshot;
   logic spare_valid;
   logic [30:0] spare_base;
   logic abortable;
   logic abort_job;
   logic [2:0] sw_page_match;
   logic pick_locked;
+  logic issue_record_read;              // the request is loaded in this cycle
+  logic issue_page_read;
+  logic issue_page_write;
+  logic issue_record_write;
+
+  // Record address, summed seven bits a cycle from the low end, since mdt_base and the page
+  // hold still for several cycles before the record is read or written
+  logic [4:0][7:0] record_sum;
+  logic [39:5] record_address;
+
+  always_ff @(posedge clk) begin
+    record_sum[0] <= {1'b0, mdt_base[11:5]} + {1'b0, job_page[6:0]};
+    record_sum[1] <= {1'b0, mdt_base[18:12]} + {1'b0, job_page[13:7]} + {7'd0, record_sum[0][7]};
+    record_sum[2] <= {1'b0, mdt_base[25:19]} + {1'b0, job_page[20:14]} + {7'd0, record_sum[1][7]};
+    record_sum[3] <= {1'b0, mdt_base[32:26]} + {1'b0, job_page[27:21]} + {7'd0, record_sum[2][7]};
+    record_sum[4] <= {1'b0, mdt_base[39:33]} + {2'b00, job_page[33:28]} + {7'd0, record_sum[3][7]};
+  end
+
+  assign record_address = {record_sum[4][6:0], record_sum[3][6:0], record_sum[2][6:0], record_sum[1][6:0], record_sum[0][6:0]};
 
   request_kind_t request_kind;
   logic record_owed;
   logic [7:0] read_owed;
   logic [7:0] sizes_owed;
+  logic read_owed_none;                 // read_owed is zero, kept as a register
+  logic sizes_owed_none;
   logic write_open;
   logic [7:0] write_left;
   logic [1:0] page_writes_unacked;
   logic record_write_unacked;
   logic commit_beat;
   logic mr_accept;
+  logic mr_accept_q;
   logic record_arrives;
   logic read_beat_taken;
+  logic read_beat_taken_q;
   logic data_beat_taken;
   logic size_taken;
   logic page_write_ack;
   logic record_write_ack;
 
-  assign abortable = (job_state == J_SETTLE) | (job_state == J_DRAIN) | (job_state == J_RECORD) | (job_state == J_RECORD_WAIT) | (job_state == J_CHECK)
-                   | (job_state == J_FRAME) | (job_state == J_START) | (job_state == J_RUN) | (job_state == J_WACK);
+  assign abortable = (job_state == J_SETTLE) | (job_state == J_DRAIN) | (job_state == J_RECORD) | (job_state == J_RECORD_WAIT)
+                   | (job_state == J_CHECK) | (job_state == J_COUNT) | (job_state == J_USABLE) | (job_state == J_FRAME)
+                   | (job_state == J_START)
+                   | (job_state == J_RUN) | (job_state == J_WACK);
   assign abort_job = abortable & dropping;
+
+  // DISPATCH
+  // The slot under the round-robin pointer is read into registers, its page is compared with
+  // the software locks in the next cycle, and the job starts in the one after. A lock that
+  // appears in between is caught by its command, which cancels the job.
+  logic [1:0] pick_slot_look;
+  logic pick_candidate_look;
+  logic [33:0] pick_page_look;
+
+  always_ff @(posedge clk) begin
+    pick_slot_look <= pick_slot;
+    pick_candidate_look <= queue_valid[pick_slot] & ~queue_active[pick_slot];
+    pick_page_look <= queue_page[pick_slot];
+    pick_slot_q <= pick_slot_look;
+    pick_candidate_q <= pick_candidate_look;
+    pick_page_q <= pick_page_look;
+    pick_locked <= |sw_page_match;
+  end
 
   always_comb begin
     for (int lock = 1; lock < 4; lock++) begin
-      sw_page_match[lock-1] = lock_valid[lock] & (lock_page[lock] == queue_page[pick_slot]);
+      sw_page_match[lock-1] = lock_valid[lock] & (lock_page[lock] == pick_page_look);
     end
   end
 
-  assign pick_locked = |sw_page_match;
+  assign pick_go = (job_state == J_IDLE) & (power_state == P_RUN) & pick_candidate_q & ~pick_locked;
 
   always_comb begin
     slot_free_now = '0;
@@ -426,11 +544,11 @@ module ptu_rc_ctrl
       queue_active <= '0;
     end else begin
       queue_valid <= queue_valid & ~slot_free_now;
-      if (serve_valid && (queue_match == 4'd0) && (queue_free != 4'd0)) begin
+      if (queue_insert) begin
         queue_valid[free_slot] <= 1'b1;
       end
-      if ((job_state == J_IDLE) && (power_state == P_RUN) && queue_valid[pick_slot] && !queue_active[pick_slot] && !pick_locked) begin
-        queue_active[pick_slot] <= 1'b1;
+      if (pick_go) begin
+        queue_active[pick_slot_q] <= 1'b1;
       end
       if (abort_job || (slot_free_now != 4'd0)) begin
         queue_active[job_slot] <= 1'b0;
@@ -438,13 +556,31 @@ module ptu_rc_ctrl
     end
   end
 
+  // The free slot takes every served refusal, whether it is inserted or not, and a larger size
+  // for a queued page is written a cycle after its match, so that no page compare reaches the
+  // enables of the slots.
+  logic [3:0] size_match;
+  logic [6:0] size_staged;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      size_match <= '0;
+    end else begin
+      size_match <= queue_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    size_staged <= staged_size;
+  end
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
-      if (serve_valid && (queue_match == 4'd0) && (queue_free != 4'd0) && (free_slot == 2'(slot))) begin
-        queue_page[slot] <= serve_page;
-        queue_size[slot] <= serve_size;
-      end else if (queue_match[slot] && (serve_size > queue_size[slot])) begin
-        queue_size[slot] <= serve_size;
+      if (staged_valid && queue_free[slot] && (free_slot == 2'(slot))) begin
+        queue_page[slot] <= staged_page;
+        queue_size[slot] <= staged_size;
+      end else if (size_match[slot] && (size_staged > queue_size[slot])) begin
+        queue_size[slot] <= size_staged;
       end
     end
   end
@@ -455,12 +591,14 @@ module ptu_rc_ctrl
       job_slot <= '0;
       pick_slot <= '0;
       job_page <= '0;
+      commit_page <= '0;
       job_size <= '0;
-      old_valid <= 1'b0;
-      old_base <= '0;
-      old_code <= '0;
-      old_bitmap <= '0;
-      exceptions_quarter <= '0;
+      exceptions_eighth <= '0;
+      count_step <= '0;
+      old_exceptions <= '0;
+      job_usable <= 1'b0;
+      in_frame <= 1'b0;
+      page_beats <= '0;
       new_code <= '0;
       settle_count <= '0;
       accepted_snapshot <= '0;
@@ -473,40 +611,53 @@ module ptu_rc_ctrl
       release_push <= 1'b0;
       release_base <= '0;
       engine_start <= 1'b0;
+      issue_record_read <= 1'b0;
+      issue_page_read <= 1'b0;
+      issue_page_write <= 1'b0;
+      issue_record_write <= 1'b0;
     end else begin
       commit_event <= 1'b0;
       release_push <= 1'b0;
       engine_start <= 1'b0;
+      issue_record_read <= 1'b0;
+      issue_page_read <= 1'b0;
+      issue_page_write <= 1'b0;
+      issue_record_write <= 1'b0;
       if (abort_job) begin
         job_state <= J_IDLE;
         engine_lock_valid <= 1'b0;
+        in_frame <= 1'b0;
       end else begin
         case (job_state)
           J_IDLE: begin
             if (power_state == P_RUN) begin
               pick_slot <= pick_slot + 2'd1;
-              if (queue_valid[pick_slot] && !queue_active[pick_slot] && !pick_locked) begin
-                job_state <= J_SETTLE;
-                job_slot <= pick_slot;
-                job_page <= queue_page[pick_slot];
-                job_size <= queue_size[pick_slot];
-                engine_lock_valid <= 1'b1;
-                engine_lock_page <= queue_page[pick_slot];
-                settle_count <= '0;
-              end
+            end
+            if (pick_go) begin
+              job_state <= J_SETTLE;
+              job_slot <= pick_slot_q;
+              job_page <= pick_page_q;
+              commit_page <= pick_page_q;
+              job_size <= queue_size[pick_slot_q];
+              engine_lock_valid <= 1'b1;
+              engine_lock_page <= pick_page_q;
+              settle_count <= '0;
             end
           end
           J_SETTLE: begin
             settle_count <= settle_count + 2'd1;
-            if (settle_count == 2'(SETTLE_CYCLES - 1)) begin
+            if (settle_count == 2'(SETTLE_CYCLES - 2)) begin
               accepted_snapshot <= lane_accepted;
+            end
+            if (settle_count == 2'(SETTLE_CYCLES - 1)) begin
               job_state <= J_DRAIN;
             end
           end
           J_DRAIN: begin
-            if ((wt_pending[0][0] | wt_pending[1][0] | wt_pending[2][0] | wt_pending[3][0]) == 1'b0
-                && lanes_passed(lane_departed, accepted_snapshot)) begin
+            if ((wt_pending_q[0][0] | wt_pending_q[1][0] | wt_pending_q[2][0] | wt_pending_q[3][0]) == 1'b0
+                && job_lanes_passed) begin
               job_state <= J_RECORD;
+              issue_record_read <= 1'b1;
             end
           end
           J_RECORD: begin
@@ -514,28 +665,45 @@ module ptu_rc_ctrl
           end
           J_RECORD_WAIT: begin
             if (record_arrives) begin
-              old_valid <= rc_rd_record[0];
-              old_base <= rc_rd_record[55:25];
-              old_code <= rc_rd_record[58:56];
-              old_bitmap <= rc_rd_record[126:63];
               job_state <= J_CHECK;
             end
           end
           J_CHECK: begin
-            for (int quarter = 0; quarter < 4; quarter++) begin
-              exceptions_quarter[quarter] <= count_ones(old_bitmap[16*quarter +: 16]);
+            for (int eighth = 0; eighth < 8; eighth++) begin
+              exceptions_eighth[eighth] <= count_ones(old_bitmap[8*eighth +: 8]);
             end
+            old_exceptions <= '0;
+            count_step <= '0;
+            job_state <= J_COUNT;
+          end
+          J_COUNT: begin
+            old_exceptions <= old_exceptions + {3'd0, exceptions_eighth[0]};
+            exceptions_eighth <= {4'd0, exceptions_eighth[7:1]};
+            count_step <= count_step + 3'd1;
+            if (count_step == 3'd7) begin
+              job_state <= J_USABLE;
+            end
+          end
+          J_USABLE: begin
+            job_usable <= old_valid & (old_code != 3'd7) & (old_exceptions <= 7'd15);
             job_state <= J_FRAME;
+            in_frame <= 1'b1;
           end
           J_FRAME: begin
-            if (!old_valid || (old_code == 3'd7) || (old_exceptions > 7'd15)) begin
+            page_beats <= {1'b0, old_code, 4'd0} + 8'd16 + {old_exceptions[6:0], 1'b0};
+            if (!job_usable) begin
               job_state <= J_DROP;
+              in_frame <= 1'b0;
             end else if (spare_valid) begin
               job_state <= J_START;
+              in_frame <= 1'b0;
+              issue_page_read <= 1'b1;
             end else if (frame_valid) begin
               spare_valid <= 1'b1;
               spare_base <= frame_base;
               job_state <= J_START;
+              in_frame <= 1'b0;
+              issue_page_read <= 1'b1;
             end
           end
           J_START: begin
@@ -546,11 +714,14 @@ module ptu_rc_ctrl
             if (engine_write_request && !rc_mr_valid) begin
               new_code <= engine_new_code;
               job_state <= J_WACK;
+              issue_page_write <= 1'b1;
             end
           end
           J_WACK: begin
-            if (!rc_mr_valid && !write_open && (page_writes_unacked == 2'd0) && (read_owed == 8'd0) && (sizes_owed == 8'd0)) begin
+            if (!issue_page_write && !rc_mr_valid && !mr_accept_q && !write_open && (page_writes_unacked == 2'd0) && read_owed_none
+                && !read_beat_taken_q && sizes_owed_none) begin
               job_state <= J_COMMIT_RECORD;
+              issue_record_write <= 1'b1;
               spare_valid <= 1'b0;
             end
           end
@@ -558,7 +729,7 @@ module ptu_rc_ctrl
             job_state <= J_COMMIT_WACK;
           end
           J_COMMIT_WACK: begin
-            if (!rc_mr_valid && !commit_beat && !record_write_unacked) begin
+            if (!rc_mr_valid && !mr_accept_q && !commit_beat && !record_write_unacked) begin
               job_state <= J_COMMIT_BANK;
               commit_valid <= 1'b1;
             end
@@ -574,13 +745,15 @@ module ptu_rc_ctrl
           end
           J_UNLOCK_SETTLE: begin
             settle_count <= settle_count + 2'd1;
-            if (settle_count == 2'(SETTLE_CYCLES - 1)) begin
+            if (settle_count == 2'(SETTLE_CYCLES - 2)) begin
               accepted_snapshot <= lane_accepted;
+            end
+            if (settle_count == 2'(SETTLE_CYCLES - 1)) begin
               job_state <= J_RELEASE;
             end
           end
           J_RELEASE: begin
-            if (lanes_passed(lane_departed, accepted_snapshot) && !release_full) begin
+            if (job_lanes_passed && !release_full) begin
               release_push <= 1'b1;
               release_base <= old_base;
               job_state <= J_IDLE;
@@ -595,28 +768,42 @@ module ptu_rc_ctrl
     end
   end
 
-  assign frame_pop = (job_state == J_FRAME) & ~abort_job & old_valid & (old_code != 3'd7)
-                   & (old_exceptions <= 7'd15) & ~spare_valid & frame_valid;
+  // The record is taken in every cycle of the wait, so that its late valid steers only the state.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      old_valid <= 1'b0;
+      old_base <= '0;
+      old_code <= '0;
+      old_bitmap <= '0;
+    end else if ((job_state == J_RECORD_WAIT) && !abort_job) begin
+      old_valid <= rc_rd_record[0];
+      old_base <= rc_rd_record[55:25];
+      old_code <= rc_rd_record[58:56];
+      old_bitmap <= rc_rd_record[126:63];
+    end
+  end
+
+  assign frame_pop = in_frame & ~dropping & job_usable & ~spare_valid & frame_valid;
   assign frame_wait = (job_state == J_FRAME) & ~spare_valid & ~frame_valid;
   assign engine_busy = job_state != J_IDLE;
   assign lock_all = 4'b1110;
-  assign commit_page = job_page;
   assign commit_entry = '{spare: 1'b0, bitmap: 64'd0, ovf_cap: overflow_capacity(new_code), code: new_code,
-                          base: spare_base, tag: job_page[33:10], valid: 1'b1};
+                          base: spare_base, tag: commit_page[33:10], valid: 1'b1};
   assign lock_valid = {soft_lock_valid, engine_lock_valid};
-  assign lock_page = {soft_lock_page, engine_lock_page};
+  assign lock_page = {soft_lock_page_port, engine_lock_page};
 
   // ENGINE PARAMETERS
-  assign old_exceptions = {2'd0, exceptions_quarter[0]} + {2'd0, exceptions_quarter[1]} + {2'd0, exceptions_quarter[2]}
-                        + {2'd0, exceptions_quarter[3]};
   assign engine_old_code = old_code;
   assign engine_bitmap = old_bitmap;
   assign engine_exceptions = old_exceptions[4:0];
-  assign engine_read_beats = {1'b0, old_code, 4'd0} + 8'd16 + {old_exceptions[6:0], 1'b0};
+  assign engine_read_beats = page_beats;
   assign engine_refused_size = job_size;
 
   // MEMORY REQUESTS
-  // Requests of an aborted job still complete on the port, and what they owe is counted.
+  // Requests of an aborted job still complete on the port, and what they owe is counted. The
+  // ready from the port is late, so it only clears the valid here, and the accepted request is
+  // counted a cycle later from a register. No new request is loaded in that cycle, because each
+  // one waits for an answer to the one before.
   assign mr_accept = rc_mr_valid & rc_mr_ready;
 
   always_ff @(posedge clk) begin
@@ -632,49 +819,49 @@ module ptu_rc_ctrl
         rc_mr_valid <= 1'b0;
       end
       if (!abort_job) begin
-        case (job_state)
-          J_RECORD: begin
-            rc_mr_valid <= 1'b1;
-            rc_mr_addr <= mdt_base + {1'b0, job_page};
-            rc_mr_write <= 1'b0;
-            rc_mr_beats <= 8'd1;
-            rc_mr_id <= ID_RECORD;
-            request_kind <= K_RECORD_READ;
-          end
-          J_START: begin
-            rc_mr_valid <= 1'b1;
-            rc_mr_addr <= {old_base, 4'd0};
-            rc_mr_write <= 1'b0;
-            rc_mr_beats <= engine_read_beats;
-            rc_mr_id <= ID_PAGE_READ;
-            request_kind <= K_PAGE_READ;
-          end
-          J_RUN: begin
-            if (engine_write_request && !rc_mr_valid) begin
-              rc_mr_valid <= 1'b1;
-              rc_mr_addr <= {spare_base, 4'd0};
-              rc_mr_write <= 1'b1;
-              rc_mr_beats <= {1'b0, engine_new_code, 4'd0} + 8'd16;
-              rc_mr_id <= ID_PAGE_WRITE;
-              request_kind <= K_PAGE_WRITE;
-            end
-          end
-          J_COMMIT_RECORD: begin
-            rc_mr_valid <= 1'b1;
-            rc_mr_addr <= mdt_base + {1'b0, job_page};
-            rc_mr_write <= 1'b1;
-            rc_mr_beats <= 8'd1;
-            rc_mr_id <= ID_RECORD;
-            request_kind <= K_RECORD_WRITE;
-          end
-          default: ;
-        endcase
+        if (issue_record_read) begin
+          rc_mr_valid <= 1'b1;
+          rc_mr_addr <= record_address;
+          rc_mr_write <= 1'b0;
+          rc_mr_beats <= 8'd1;
+          rc_mr_id <= ID_RECORD;
+          request_kind <= K_RECORD_READ;
+        end
+        if (issue_page_read) begin
+          rc_mr_valid <= 1'b1;
+          rc_mr_addr <= {old_base, 4'd0};
+          rc_mr_write <= 1'b0;
+          rc_mr_beats <= page_beats;
+          rc_mr_id <= ID_PAGE_READ;
+          request_kind <= K_PAGE_READ;
+        end
+        if (issue_page_write) begin
+          rc_mr_valid <= 1'b1;
+          rc_mr_addr <= {spare_base, 4'd0};
+          rc_mr_write <= 1'b1;
+          rc_mr_beats <= {1'b0, new_code, 4'd0} + 8'd16;
+          rc_mr_id <= ID_PAGE_WRITE;
+          request_kind <= K_PAGE_WRITE;
+        end
+        if (issue_record_write) begin
+          rc_mr_valid <= 1'b1;
+          rc_mr_addr <= record_address;
+          rc_mr_write <= 1'b1;
+          rc_mr_beats <= 8'd1;
+          rc_mr_id <= ID_RECORD;
+          request_kind <= K_RECORD_WRITE;
+        end
       end
     end
   end
 
   // OWED TRAFFIC
-  assign record_arrives = rc_rd_valid & (rc_rd_id == ID_RECORD) & record_owed & (job_state == J_RECORD_WAIT) & ~abort_job;
+  // Page-read beats are counted down a cycle after they are taken, for the same reason.
+  // The record can come back in the cycle in which its request is counted.
+  logic record_due;
+
+  assign record_due = record_owed | (mr_accept_q & (request_kind == K_RECORD_READ));
+  assign record_arrives = rc_rd_valid & (rc_rd_id == ID_RECORD) & record_due & (job_state == J_RECORD_WAIT) & ~abort_job;
   assign read_beat_taken = rc_rd_valid & rc_rd_ready & (rc_rd_id == ID_PAGE_READ);
   assign data_beat_taken = rc_wd_valid & rc_wd_ready;
   assign page_write_ack = rc_wack_valid & (rc_wack_id == ID_PAGE_WRITE);
@@ -682,9 +869,13 @@ module ptu_rc_ctrl
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      mr_accept_q <= 1'b0;
+      read_beat_taken_q <= 1'b0;
       record_owed <= 1'b0;
       read_owed <= '0;
       sizes_owed <= '0;
+      read_owed_none <= 1'b1;
+      sizes_owed_none <= 1'b1;
       write_open <= 1'b0;
       write_left <= '0;
       page_writes_unacked <= '0;
@@ -692,27 +883,29 @@ module ptu_rc_ctrl
       commit_beat <= 1'b0;
       engine_write_go <= 1'b0;
     end else begin
+      mr_accept_q <= mr_accept;
+      read_beat_taken_q <= read_beat_taken;
       engine_write_go <= 1'b0;
 
-      if (mr_accept && (request_kind == K_RECORD_READ)) begin
-        record_owed <= 1'b1;
-      end else if (rc_rd_valid && (rc_rd_id == ID_RECORD)) begin
-        record_owed <= 1'b0;
-      end
+      record_owed <= record_due & ~(rc_rd_valid & (rc_rd_id == ID_RECORD));
 
-      if (mr_accept && (request_kind == K_PAGE_READ)) begin
+      if (mr_accept_q && (request_kind == K_PAGE_READ)) begin
         read_owed <= rc_mr_beats;
-      end else if (read_beat_taken && (read_owed != 8'd0)) begin
+        read_owed_none <= rc_mr_beats == 8'd0;
+      end else if (read_beat_taken_q && !read_owed_none) begin
         read_owed <= read_owed - 8'd1;
+        read_owed_none <= read_owed == 8'd1;
       end
 
       if (cmp_rreq_valid && cmp_rreq_ready) begin
         sizes_owed <= 8'd64;
-      end else if (size_taken && (sizes_owed != 8'd0)) begin
+        sizes_owed_none <= 1'b0;
+      end else if (size_taken && !sizes_owed_none) begin
         sizes_owed <= sizes_owed - 8'd1;
+        sizes_owed_none <= sizes_owed == 8'd1;
       end
 
-      if (mr_accept && (request_kind == K_PAGE_WRITE)) begin
+      if (mr_accept_q && (request_kind == K_PAGE_WRITE)) begin
         write_open <= 1'b1;
         write_left <= rc_mr_beats;
         engine_write_go <= ~dropping;
@@ -723,13 +916,13 @@ module ptu_rc_ctrl
         end
       end
 
-      if (mr_accept && (request_kind == K_PAGE_WRITE)) begin
+      if (mr_accept_q && (request_kind == K_PAGE_WRITE)) begin
         page_writes_unacked <= page_writes_unacked + 2'd1;
       end else if (page_write_ack && (page_writes_unacked != 2'd0)) begin
         page_writes_unacked <= page_writes_unacked - 2'd1;
       end
 
-      if (mr_accept && (request_kind == K_RECORD_WRITE)) begin
+      if (mr_accept_q && (request_kind == K_RECORD_WRITE)) begin
         record_write_unacked <= 1'b1;
         commit_beat <= 1'b1;
       end else begin
@@ -743,8 +936,8 @@ module ptu_rc_ctrl
     end
   end
 
-  assign drained = ~rc_mr_valid & ~record_owed & (read_owed == 8'd0) & (sizes_owed == 8'd0) & ~write_open
-                 & (page_writes_unacked == 2'd0) & ~cmp_rreq_valid;
+  assign drained = ~rc_mr_valid & ~mr_accept_q & ~record_owed & read_owed_none & ~read_beat_taken_q & sizes_owed_none
+                 & ~write_open & (page_writes_unacked == 2'd0) & ~cmp_rreq_valid;
 
   // READ DATA
   // Page-read beats of an aborted job are taken and dropped while the engine is held.
@@ -761,7 +954,7 @@ module ptu_rc_ctrl
   // An aborted page write is finished with zero beats, since its frame is never committed.
   assign rc_wd_valid = commit_beat | (write_open & (dropping | engine_data_valid));
   assign rc_wd_last = commit_beat | (write_left == 8'd1);
-  assign rc_wd_data = commit_beat ? {128'd0, commit_entry} : ((write_open & ~dropping) ? engine_data : 256'd0);
+  assign rc_wd_data = commit_beat ? {128'd0, commit_entry} : ((write_open & ~dropping & engine_data_valid) ? engine_data : 256'd0);
   assign engine_data_ready = rc_wd_ready & write_open & ~dropping & ~commit_beat;
 
   // COMPRESSOR SIZE REQUEST
@@ -834,7 +1027,6 @@ module ptu_rc_ctrl
   command_state_t command_state;
   logic [1:0] command_lock;
   logic [1:0] command_settle;
-  logic [3:0][7:0] command_snapshot;
   logic [1:0] free_lock;
   logic free_lock_found;
   logic job_on_page;
@@ -854,14 +1046,32 @@ module ptu_rc_ctrl
   always_comb begin
     command_wt_pending = 1'b0;
     for (int bank = 0; bank < 4; bank++) begin
-      command_wt_pending = command_wt_pending | wt_pending[bank][command_lock];
+      command_wt_pending = command_wt_pending | wt_pending_q[bank][command_lock];
     end
   end
 
-  assign job_on_page = (job_state != J_IDLE) & (job_page == command_page);
+  // The page compare is registered. It lags the job by a cycle, which is safe because jobs are
+  // always parted by an idle cycle and the command waits longer than that after its lock.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_on_page <= 1'b0;
+    end else begin
+      job_on_page <= (job_state != J_IDLE) & (job_page == command_page);
+    end
+  end
+
+  // The unlock compare is registered as well, since the page of a command is set a cycle
+  // before the command is seen and the locks change only by commands.
+  logic [2:0] unlock_match;
+
+  always_ff @(posedge clk) begin
+    for (int lock = 0; lock < 3; lock++) begin
+      unlock_match[lock] <= soft_lock_page[lock] == command_page;
+    end
+  end
+
   assign engine_cancel = (command_state == S_LOCK_DRAIN) & job_on_page & abortable;
   assign command_done = command_state == S_DONE;
-  assign inval_page = command_page;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -871,8 +1081,10 @@ module ptu_rc_ctrl
       command_snapshot <= '0;
       command_error <= 1'b0;
       inval_valid <= 1'b0;
+      inval_page <= '0;
       soft_lock_valid <= '0;
       soft_lock_page <= '0;
+      soft_lock_page_port <= '0;
     end else begin
       case (command_state)
         S_IDLE: begin
@@ -880,6 +1092,7 @@ module ptu_rc_ctrl
             command_error <= 1'b0;
             if (command_unlock) begin
               inval_valid <= 1'b1;
+              inval_page <= command_page;
               command_state <= S_UNLOCK;
             end else if (!free_lock_found) begin
               command_error <= 1'b1;
@@ -887,6 +1100,7 @@ module ptu_rc_ctrl
             end else begin
               soft_lock_valid[free_lock - 2'd1] <= 1'b1;
               soft_lock_page[free_lock - 2'd1] <= command_page;
+              soft_lock_page_port[free_lock - 2'd1] <= command_page;
               command_lock <= free_lock;
               command_settle <= '0;
               command_state <= S_LOCK_SETTLE;
@@ -895,24 +1109,22 @@ module ptu_rc_ctrl
         end
         S_LOCK_SETTLE: begin
           command_settle <= command_settle + 2'd1;
-          if (command_settle == 2'(SETTLE_CYCLES - 1)) begin
+          if (command_settle == 2'(SETTLE_CYCLES - 2)) begin
             command_snapshot <= lane_accepted;
+          end
+          if (command_settle == 2'(SETTLE_CYCLES - 1)) begin
             command_state <= S_LOCK_DRAIN;
           end
         end
         S_LOCK_DRAIN: begin
-          if (!command_wt_pending && !job_on_page && lanes_passed(lane_departed, command_snapshot)) begin
+          if (!command_wt_pending && !job_on_page && command_lanes_passed) begin
             command_state <= S_DONE;
           end
         end
         S_UNLOCK: begin
           if (inval_ready[inval_page[1:0]]) begin
             inval_valid <= 1'b0;
-            for (int lock = 0; lock < 3; lock++) begin
-              if (soft_lock_page[lock] == inval_page) begin
-                soft_lock_valid[lock] <= 1'b0;
-              end
-            end
+            soft_lock_valid <= soft_lock_valid & ~unlock_match;
             command_state <= S_DONE;
           end
         end

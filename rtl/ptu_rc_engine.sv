@@ -31,9 +31,11 @@ module ptu_rc_engine (
   output logic [255:0] data
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     E_IDLE,
     E_COLLECT,
+    E_CODE,
+    E_SETUP,
     E_REQUEST,
     E_WRITE
   } engine_state_t;
@@ -43,6 +45,7 @@ module ptu_rc_engine (
   logic [63:0] size_seen_next;
   logic [6:0] size_largest;
   logic [7:0] read_count;
+  logic [7:0] read_last;          // count of the last page-read beat
   logic size_take;
   logic read_take;
 
@@ -80,35 +83,57 @@ module ptu_rc_engine (
 
   // NEW SLOT CODE
   // The smallest code that holds every line and the refused write, and at least one above the
-  // old code. Sizes above 64 B cannot occur and take code 7.
-  logic [6:0] size_needed;
-  logic [2:0] code_fit;
+  // old code. Sizes above 64 B cannot occur and take code 7. The code of the largest line is
+  // registered as the sizes come in, and the floor from the job once at its start.
+  function automatic logic [2:0] code_for(input logic [6:0] bytes);
+    if (bytes == 7'd0) begin
+      return 3'd0;
+    end else if (bytes > 7'd64) begin
+      return 3'd7;
+    end
+    return 3'((bytes - 7'd1) >> 3);
+  endfunction
+
+  logic [2:0] code_largest;
+  logic [2:0] code_floor;
+  logic [2:0] code_refused;
   logic [2:0] code_above;
 
-  assign size_needed = (refused_size > size_largest) ? refused_size : size_largest;
+  assign code_refused = code_for(refused_size);
   assign code_above = (old_code == 3'd7) ? 3'd7 : old_code + 3'd1;
 
-  always_comb begin
-    if (size_needed == 7'd0) begin
-      code_fit = 3'd0;
-    end else if (size_needed > 7'd64) begin
-      code_fit = 3'd7;
-    end else begin
-      code_fit = 3'((size_needed - 7'd1) >> 3);
+  always_ff @(posedge clk) begin
+    code_largest <= code_for(size_largest);
+    if (start) begin
+      code_floor <= (code_refused > code_above) ? code_refused : code_above;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      read_last <= read_beats - 8'd1;
     end
   end
 
   // SEQUENCE
+  // The phases that steer wide or outgoing signals are kept as flags of their own, so that no
+  // decode of the state reaches them.
+  logic collecting;
+  logic collecting_address;       // a copy of collecting for the page-buffer address select
+  logic writing;
+  logic [1:0] setup_count;        // the aligner builds its tables for the new code before it starts
   logic aligner_start;
   logic aligner_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= E_IDLE;
-      size_seen <= '0;
-      size_largest <= '0;
-      read_count <= '0;
       new_code <= '0;
+      setup_count <= '0;
+      collecting <= 1'b0;
+      collecting_address <= 1'b0;
+      write_request <= 1'b0;
+      writing <= 1'b0;
       aligner_start <= 1'b0;
       size_ready <= 1'b0;
       read_ready <= 1'b0;
@@ -118,48 +143,71 @@ module ptu_rc_engine (
         E_IDLE: begin
           if (start) begin
             state <= E_COLLECT;
-            size_seen <= '0;
-            size_largest <= '0;
-            read_count <= '0;
+            collecting <= 1'b1;
+            collecting_address <= 1'b1;
             size_ready <= 1'b1;
             read_ready <= read_beats != 8'd0;
           end
         end
         E_COLLECT: begin
-          size_seen <= size_seen_next;
-          if (size_taken && (size_taken_bytes > size_largest)) begin
-            size_largest <= size_taken_bytes;
-          end
           if (&size_seen_next) begin
             size_ready <= 1'b0;
           end
-          if (read_take) begin
-            read_count <= read_count + 8'd1;
-            if (read_count == read_beats - 8'd1) begin
-              read_ready <= 1'b0;
-            end
+          if (read_take && (read_count == read_last)) begin
+            read_ready <= 1'b0;
           end
           if (!size_ready && !size_taken && !read_ready) begin
-            new_code <= (code_fit > code_above) ? code_fit : code_above;
+            state <= E_CODE;
+            collecting <= 1'b0;
+            collecting_address <= 1'b0;
+          end
+        end
+        E_CODE: begin
+          new_code <= (code_largest > code_floor) ? code_largest : code_floor;
+          setup_count <= '0;
+          state <= E_SETUP;
+        end
+        E_SETUP: begin
+          setup_count <= setup_count + 2'd1;
+          if (setup_count == 2'd2) begin
             aligner_start <= 1'b1;
             state <= E_REQUEST;
+            write_request <= 1'b1;
           end
         end
         E_REQUEST: begin
           if (write_go) begin
             state <= E_WRITE;
+            write_request <= 1'b0;
+            writing <= 1'b1;
           end
         end
         default: begin
           if (!aligner_busy && !aligner_start && !data_valid) begin
             state <= E_IDLE;
+            writing <= 1'b0;
           end
         end
       endcase
     end
   end
 
-  assign write_request = state == E_REQUEST;
+  // Sizes and page-read beats are counted under the collecting flag.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      size_seen <= '0;
+      size_largest <= '0;
+      read_count <= '0;
+    end else if (collecting) begin
+      size_seen <= size_seen_next;
+      if (size_taken && (size_taken_bytes > size_largest)) begin
+        size_largest <= size_taken_bytes;
+      end
+      if (read_take) begin
+        read_count <= read_count + 8'd1;
+      end
+    end
+  end
 
   // PAGE BUFFER
   // Two macros side by side form one 256-bit word. Page-read beats are written in arrival
@@ -170,8 +218,9 @@ module ptu_rc_engine (
   logic [7:0] buffer_address;
   logic [255:0] buffer_data;
 
+  // The address follows the phase of the job, a register, rather than the read handshake.
   assign buffer_enable = read_take | aligner_read;
-  assign buffer_address = read_take ? read_count : aligner_address;
+  assign buffer_address = collecting_address ? read_count : aligner_address;
 
   ptu_sram u_buffer_low (
     .clk   (clk),
@@ -192,9 +241,9 @@ module ptu_rc_engine (
   );
 
   // REPACK
-  logic beat_fire;
-  logic [255:0] beat_data;
-  logic [1:0] out_count;
+  // The aligner keeps the two beats that wait for the port.
+  logic beat_valid;
+  logic beat_take;
 
   ptu_rc_aligner u_aligner (
     .clk          (clk),
@@ -207,46 +256,13 @@ module ptu_rc_engine (
     .read_enable  (aligner_read),
     .read_address (aligner_address),
     .read_data    (buffer_data),
-    .beat_ready   (out_count != 2'd2),
-    .beat_valid   (beat_fire),
-    .beat_data    (beat_data),
+    .beat_valid   (beat_valid),
+    .beat_take    (beat_take),
+    .beat_data    (data),
     .busy         (aligner_busy)
   );
 
-  // WRITE BEATS
-  // Two entries, so that the decision to assemble a beat depends on registered state only.
-  logic [1:0][255:0] out_entry;
-  logic out_head;
-  logic out_tail;
-  logic out_take;
-
-  assign data_valid = (out_count != 2'd0) & (state == E_WRITE);
-  assign data = out_entry[out_head];
-  assign out_take = data_valid & data_ready;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_count <= '0;
-      out_head <= 1'b0;
-      out_tail <= 1'b0;
-    end else begin
-      if (beat_fire) begin
-        out_tail <= ~out_tail;
-      end
-      if (out_take) begin
-        out_head <= ~out_head;
-      end
-      out_count <= out_count + {1'b0, beat_fire} - {1'b0, out_take};
-    end
-  end
-
-  // Entries are reset so that the data leaving the domain is never unknown.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_entry <= '0;
-    end else if (beat_fire) begin
-      out_entry[out_tail] <= beat_data;
-    end
-  end
+  assign data_valid = beat_valid & writing;
+  assign beat_take = data_valid & data_ready;
 
 endmodule

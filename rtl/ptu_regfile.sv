@@ -92,25 +92,128 @@ module ptu_regfile (
 
   assign strobe_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
 
-  // WRITE HANDSHAKE FROM CLK_AXI
-  // The slave holds address and data while write_request differs from write_done. An AXI reset
-  // returns both toggles to 0, and a command still running then finishes without a response.
-  logic write_seen;
-  logic write_pending;
-  logic write_start;
-  logic [5:0] write_word;
-  logic write_mapped;
-  logic command_start;
-  logic command_finish;
-
-  assign write_pending = (write_request != write_seen) & ~command_valid;
-  assign write_word = write_address[7:2];
-  assign write_mapped = mapped(write_address[15:2]);
-
   // The toggles below return to 0 in a core reset, which can make a transfer in flight look
   // done. core_alive tells the slave to ignore them until it has seen the reset itself.
   always_ff @(posedge clk) begin
     core_alive <= ~rst;
+  end
+
+  // WRITE HANDSHAKE FROM CLK_AXI
+  // The slave holds address and data while write_request differs from write_done. An AXI reset
+  // returns both toggles to 0, and a command still running then finishes without a response.
+  // A write is decoded in the cycle that sees it and applied in the next, so the wide enables
+  // start at registers. The apply does not wait on the AXI reset: the slave clears its address
+  // and data at the first clk_axi edge of that reset, which is at least one core cycle after the
+  // last apply that can start.
+  localparam int W_MDT_BASE_LO = 0;
+  localparam int W_MDT_BASE_HI = 1;
+  localparam int W_FREE_FRAME = 2;
+  localparam int W_PAGE_HI = 3;
+  localparam int W_PAGE_LOCK = 4;
+  localparam int W_PAGE_UNLOCK = 5;
+  localparam int W_HITS = 6;
+  localparam int W_MISSES = 7;
+  localparam int W_RETRIES = 8;
+  localparam int W_RECOMPACTIONS = 9;
+  localparam int W_IRQ_STATUS = 10;
+  localparam int W_IRQ_ENABLE = 11;
+
+  // A transfer starts only out of the AXI reset, as seen through a copy of it a cycle late. The
+  // slave clears its toggles, address and data only at the next clk_axi edge, so a transfer that
+  // starts in the first cycle of the reset still finds them, and its handshake is then cleared.
+  logic [2:0] rst_axi_q;          // copies for the write start, the read start and the read data
+
+  always_ff @(posedge clk) begin
+    rst_axi_q <= {3{rst_axi}};
+  end
+
+  logic write_seen;
+  logic write_pending;
+  logic write_start;
+  logic write_stage;              // a decoded write waits to be applied
+  logic write_apply;
+  logic [5:0] write_word;
+  logic write_mapped;
+  logic write_mapped_q;
+  logic [11:0] write_hit;
+  logic [11:0] write_hit_q;
+  logic command_start;
+  logic command_finish;
+  logic free_full;
+
+  assign write_pending = (write_request != write_seen) & ~command_valid;
+  assign write_word = write_address[7:2];
+  assign write_mapped = mapped(write_address[15:2]);
+  assign write_start = write_pending & ~write_stage & ~rst_axi_q[0];
+  assign write_apply = write_stage;
+
+  always_comb begin
+    write_hit = '0;
+    write_hit[W_MDT_BASE_LO] = write_word == A_MDT_BASE_LO;
+    write_hit[W_MDT_BASE_HI] = write_word == A_MDT_BASE_HI;
+    write_hit[W_FREE_FRAME] = write_word == A_FREE_FRAME;
+    write_hit[W_PAGE_HI] = write_word == A_PAGE_HI;
+    write_hit[W_PAGE_LOCK] = write_word == A_PAGE_LOCK;
+    write_hit[W_PAGE_UNLOCK] = write_word == A_PAGE_UNLOCK;
+    write_hit[W_HITS] = write_word == A_HITS;
+    write_hit[W_MISSES] = write_word == A_MISSES;
+    write_hit[W_RETRIES] = write_word == A_RETRIES;
+    write_hit[W_RECOMPACTIONS] = write_word == A_RECOMPACTIONS;
+    write_hit[W_IRQ_STATUS] = write_word == A_IRQ_STATUS;
+    write_hit[W_IRQ_ENABLE] = write_word == A_IRQ_ENABLE;
+    write_hit = write_hit & {12{write_mapped}};
+  end
+
+  assign command_start = write_apply & (write_hit_q[W_PAGE_LOCK] | write_hit_q[W_PAGE_UNLOCK]);
+  assign command_finish = command_valid & command_done;
+
+  always_ff @(posedge clk) begin
+    if (write_start) begin
+      write_hit_q <= write_hit;
+      write_mapped_q <= write_mapped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | rst_axi) begin
+      write_seen <= 1'b0;
+      write_stage <= 1'b0;
+      write_done <= 1'b0;
+      write_error <= 1'b0;
+    end else begin
+      if (write_start) begin
+        write_seen <= write_request;
+        write_stage <= 1'b1;
+      end
+      if (write_stage) begin
+        write_stage <= 1'b0;
+        if (!command_start) begin
+          write_done <= write_seen;
+          write_error <= ~write_mapped_q | (write_hit_q[W_FREE_FRAME] & free_full);
+        end
+      end
+      if (command_finish) begin
+        write_done <= write_seen;
+        write_error <= command_error;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_valid <= 1'b0;
+      command_unlock <= 1'b0;
+      command_page <= '0;
+    end else begin
+      if (command_start) begin
+        command_valid <= 1'b1;
+        command_unlock <= write_hit_q[W_PAGE_UNLOCK];
+        command_page <= {page_hi, write_data};
+      end
+      if (command_finish) begin
+        command_valid <= 1'b0;
+      end
+    end
   end
 
   // FREE-FRAME FIFO
@@ -119,10 +222,9 @@ module ptu_regfile (
   logic [2:0] free_tail;
   logic [3:0] free_count;
   logic free_push;
-  logic free_full;
 
   assign free_full = free_count == 4'd8;
-  assign free_push = write_start & (write_word == A_FREE_FRAME) & ~free_full;
+  assign free_push = write_apply & write_hit_q[W_FREE_FRAME] & ~free_full;
   assign frame_valid = free_count != 4'd0;
   assign frame_base = free_entry[free_head];
 
@@ -148,78 +250,34 @@ module ptu_regfile (
     end
   end
 
-  // WRITE DECODE
+  // WRITABLE REGISTERS
   logic [1:0] page_hi;
   logic [2:0] irq_enable;
   logic [2:0] irq_status;
   logic [3:0] counter_clear;
-
-  assign write_start = write_pending & ~rst_axi;
-  assign command_start = write_start & ((write_word == A_PAGE_LOCK) | (write_word == A_PAGE_UNLOCK)) & write_mapped;
-  assign command_finish = command_valid & command_done;
-
-  always_ff @(posedge clk) begin
-    if (rst | rst_axi) begin
-      write_seen <= 1'b0;
-      write_done <= 1'b0;
-      write_error <= 1'b0;
-    end else begin
-      if (write_start) begin
-        write_seen <= write_request;
-        if (!command_start) begin
-          write_done <= write_request;
-          write_error <= ~write_mapped | ((write_word == A_FREE_FRAME) & free_full);
-        end
-      end
-      if (command_finish) begin
-        write_done <= write_seen;
-        write_error <= command_error;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      command_valid <= 1'b0;
-      command_unlock <= 1'b0;
-      command_page <= '0;
-    end else begin
-      if (command_start) begin
-        command_valid <= 1'b1;
-        command_unlock <= write_word == A_PAGE_UNLOCK;
-        command_page <= {page_hi, write_data};
-      end
-      if (command_finish) begin
-        command_valid <= 1'b0;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       mdt_base <= '0;
       page_hi <= '0;
       irq_enable <= '0;
-    end else if (write_start & write_mapped) begin
-      case (write_word)
-        A_MDT_BASE_LO: mdt_base[31:5] <= (mdt_base[31:5] & ~strobe_mask[31:5]) | (write_data[31:5] & strobe_mask[31:5]);
-        A_MDT_BASE_HI: mdt_base[39:32] <= (mdt_base[39:32] & ~strobe_mask[7:0]) | (write_data[7:0] & strobe_mask[7:0]);
-        A_PAGE_HI: page_hi <= (page_hi & ~strobe_mask[1:0]) | (write_data[1:0] & strobe_mask[1:0]);
-        A_IRQ_ENABLE: irq_enable <= (irq_enable & ~strobe_mask[2:0]) | (write_data[2:0] & strobe_mask[2:0]);
-        default: ;
-      endcase
+    end else if (write_apply) begin
+      if (write_hit_q[W_MDT_BASE_LO]) begin
+        mdt_base[31:5] <= (mdt_base[31:5] & ~strobe_mask[31:5]) | (write_data[31:5] & strobe_mask[31:5]);
+      end
+      if (write_hit_q[W_MDT_BASE_HI]) begin
+        mdt_base[39:32] <= (mdt_base[39:32] & ~strobe_mask[7:0]) | (write_data[7:0] & strobe_mask[7:0]);
+      end
+      if (write_hit_q[W_PAGE_HI]) begin
+        page_hi <= (page_hi & ~strobe_mask[1:0]) | (write_data[1:0] & strobe_mask[1:0]);
+      end
+      if (write_hit_q[W_IRQ_ENABLE]) begin
+        irq_enable <= (irq_enable & ~strobe_mask[2:0]) | (write_data[2:0] & strobe_mask[2:0]);
+      end
     end
   end
 
-  always_comb begin
-    counter_clear = '0;
-    if (write_start & write_mapped) begin
-      counter_clear[0] = write_word == A_HITS;
-      counter_clear[1] = write_word == A_MISSES;
-      counter_clear[2] = write_word == A_RETRIES;
-      counter_clear[3] = write_word == A_RECOMPACTIONS;
-    end
-  end
+  assign counter_clear = {4{write_apply}} & write_hit_q[W_RECOMPACTIONS:W_HITS];
 
   // RELEASE FIFO
   logic [7:0][30:0] release_entry;
@@ -258,7 +316,6 @@ module ptu_regfile (
   // A refusal that finds the log full is not recorded.
   logic [15:0][33:0] log_entry_page;
   logic [15:0][6:0] log_entry_size;
-  logic [3:0] log_head;
   logic [3:0] log_tail;
   logic [4:0] log_count;
   logic log_pop;
@@ -268,15 +325,11 @@ module ptu_regfile (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      log_head <= '0;
       log_tail <= '0;
       log_count <= '0;
     end else begin
       if (log_accept) begin
         log_tail <= log_tail + 4'd1;
-      end
-      if (log_pop) begin
-        log_head <= log_head + 4'd1;
       end
       log_count <= log_count + {4'd0, log_accept} - {4'd0, log_pop};
     end
@@ -290,34 +343,49 @@ module ptu_regfile (
   end
 
   // COUNTERS
-  logic [3:0] hit_event;
-  logic [3:0] miss_event;
-  logic [3:0] retry_event;
-  logic commit_seen;
-  logic [31:0] hit_count;
-  logic [31:0] miss_count;
-  logic [31:0] retry_count;
-  logic [31:0] recompaction_count;
+  // Hits, misses, retries and recompactions, in that order. Each counter adds at most 4 a cycle
+  // to its low nibble, and a carry out of it moves the upper nibbles on through flags that say a
+  // nibble is all ones. The flags lag their nibble by a cycle, which is safe because two carries
+  // out of the low nibble are at least three cycles apart.
+  logic [3:0][2:0] event_step;
+  logic [3:0][31:0] event_count;
+  logic [3:0][7:1] nibble_full;
+  logic [3:0] rst_count;          // copies of the core reset for the counters, a cycle late
+
+  always_ff @(posedge clk) begin
+    rst_count <= {4{rst}};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hit_event <= '0;
-      miss_event <= '0;
-      retry_event <= '0;
-      commit_seen <= 1'b0;
-      hit_count <= '0;
-      miss_count <= '0;
-      retry_count <= '0;
-      recompaction_count <= '0;
+      event_step <= '0;
     end else begin
-      hit_event <= ev_hit;
-      miss_event <= ev_miss;
-      retry_event <= ev_retry;
-      commit_seen <= commit_event;
-      hit_count <= counter_clear[0] ? '0 : hit_count + {29'd0, count_bits(hit_event)};
-      miss_count <= counter_clear[1] ? '0 : miss_count + {29'd0, count_bits(miss_event)};
-      retry_count <= counter_clear[2] ? '0 : retry_count + {29'd0, count_bits(retry_event)};
-      recompaction_count <= counter_clear[3] ? '0 : recompaction_count + {31'd0, commit_seen};
+      event_step <= {{2'b00, commit_event}, count_bits(ev_retry), count_bits(ev_miss), count_bits(ev_hit)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int counter = 0; counter < 4; counter++) begin
+      logic [4:0] low_sum;
+      logic [7:1] carry;
+      low_sum = {1'b0, event_count[counter][3:0]} + {2'd0, event_step[counter]};
+      carry[1] = low_sum[4];
+      for (int part = 2; part < 8; part++) begin
+        carry[part] = carry[part - 1] & nibble_full[counter][part - 1];
+      end
+      if (rst_count[counter] || counter_clear[counter]) begin
+        event_count[counter] <= '0;
+      end else begin
+        event_count[counter][3:0] <= low_sum[3:0];
+        for (int part = 1; part < 8; part++) begin
+          if (carry[part]) begin
+            event_count[counter][4*part +: 4] <= event_count[counter][4*part +: 4] + 4'd1;
+          end
+        end
+      end
+      for (int part = 1; part < 8; part++) begin
+        nibble_full[counter][part] <= ~rst_count[counter] & (event_count[counter][4*part +: 4] == 4'hF);
+      end
     end
   end
 
@@ -328,7 +396,7 @@ module ptu_regfile (
   logic [2:0] irq_clear;
 
   assign irq_condition = {frame_wait, log_count != 5'd0, release_count != 4'd0};
-  assign irq_clear = (write_start & write_mapped & (write_word == A_IRQ_STATUS)) ? (write_data[2:0] & strobe_mask[2:0]) : 3'b000;
+  assign irq_clear = (write_apply & write_hit_q[W_IRQ_STATUS]) ? (write_data[2:0] & strobe_mask[2:0]) : 3'b000;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -340,53 +408,155 @@ module ptu_regfile (
     end
   end
 
+  // FIFO HEADS
+  // The head entries of the release FIFO and the retry log are registered, each with its valid,
+  // so that a read takes a snapshot that is one cycle old and consistent. A read pops only what
+  // its snapshot showed, and reads are several cycles apart.
+  logic release_head_valid;
+  logic [30:0] release_head_base;
+  logic log_head_valid;
+  logic [33:0] log_head_page;
+  logic [6:0] log_head_size;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_head_valid <= 1'b0;
+      log_head_valid <= 1'b0;
+    end else begin
+      release_head_valid <= (release_count != 4'd0) & ~release_pop;
+      log_head_valid <= (log_count != 5'd0) & ~log_pop;
+    end
+  end
+
+  // The log head is also kept one-hot, so that its entry is picked by an AND-OR select.
+  logic [15:0] log_head_select;
+  logic [33:0] log_pick_page;
+  logic [6:0] log_pick_size;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log_head_select <= 16'd1;
+    end else if (log_pop) begin
+      log_head_select <= {log_head_select[14:0], log_head_select[15]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_head_base <= release_entry[release_head];
+    log_head_page <= log_pick_page;
+    log_head_size <= log_pick_size;
+  end
+
+  always_comb begin
+    log_pick_page = '0;
+    log_pick_size = '0;
+    for (int entry = 0; entry < 16; entry++) begin
+      log_pick_page = log_pick_page | (log_entry_page[entry] & {34{log_head_select[entry]}});
+      log_pick_size = log_pick_size | (log_entry_size[entry] & {7{log_head_select[entry]}});
+    end
+  end
+
   // READ HANDSHAKE FROM CLK_AXI
+  // Like a write, a read is decoded in the cycle that sees it and its value taken in the next.
+  // A popping read that meets an AXI reset loses its entry, as it would a cycle earlier.
   logic read_seen;
   logic read_start;
+  logic read_stage;
+  logic read_apply;
   logic [5:0] read_word;
+  logic read_mapped;
+  logic read_mapped_q;
+  logic [15:0] read_hit;
+  logic [15:0] read_hit_q;
+  logic [15:0][31:0] read_source;
   logic [31:0] read_value;
   logic [6:0] status_value;
 
-  assign read_start = (read_request != read_seen) & ~rst_axi;
+  assign read_start = (read_request != read_seen) & ~read_stage & ~rst_axi_q[1];
+  assign read_apply = read_stage;
   assign read_word = read_address[7:2];
+  assign read_mapped = mapped(read_address[15:2]);
   assign status_value = {frame_wait, log_count != 5'd0, release_count != 4'd0, free_count == 4'd0, engine_busy, rail_isolated, sweep_done};
-  assign release_pop = read_start & mapped(read_address[15:2]) & (read_word == A_RELEASE) & (release_count != 4'd0);
-  assign log_pop = read_start & mapped(read_address[15:2]) & (read_word == A_LOG_INFO) & (log_count != 5'd0);
+  assign release_pop = read_apply & read_hit_q[5] & release_head_valid;
+  assign log_pop = read_apply & read_hit_q[9] & log_head_valid;
 
   always_comb begin
+    read_hit[0] = read_word == A_ID;
+    read_hit[1] = read_word == A_STATUS;
+    read_hit[2] = read_word == A_MDT_BASE_LO;
+    read_hit[3] = read_word == A_MDT_BASE_HI;
+    read_hit[4] = read_word == A_FREE_COUNT;
+    read_hit[5] = read_word == A_RELEASE;
+    read_hit[6] = read_word == A_PAGE_HI;
+    read_hit[7] = read_word == A_LOG_COUNT;
+    read_hit[8] = read_word == A_LOG_PAGE;
+    read_hit[9] = read_word == A_LOG_INFO;
+    read_hit[10] = read_word == A_HITS;
+    read_hit[11] = read_word == A_MISSES;
+    read_hit[12] = read_word == A_RETRIES;
+    read_hit[13] = read_word == A_RECOMPACTIONS;
+    read_hit[14] = read_word == A_IRQ_STATUS;
+    read_hit[15] = read_word == A_IRQ_ENABLE;
+    read_hit = read_hit & {16{read_mapped}};
+  end
+
+  // Write-only registers read as 0.
+  always_comb begin
+    read_source[0] = ID_VALUE;
+    read_source[1] = {25'd0, status_value};
+    read_source[2] = {mdt_base[31:5], 5'd0};
+    read_source[3] = {24'd0, mdt_base[39:32]};
+    read_source[4] = {28'd0, free_count};
+    read_source[5] = release_head_valid ? {1'b1, release_head_base} : 32'd0;
+    read_source[6] = {30'd0, page_hi};
+    read_source[7] = {27'd0, log_count};
+    read_source[8] = log_head_valid ? log_head_page[31:0] : 32'd0;
+    read_source[9] = log_head_valid ? {1'b1, 16'd0, log_head_size, 6'd0, log_head_page[33:32]} : 32'd0;
+    read_source[10] = event_count[0];
+    read_source[11] = event_count[1];
+    read_source[12] = event_count[2];
+    read_source[13] = event_count[3];
+    read_source[14] = {29'd0, irq_status};
+    read_source[15] = {29'd0, irq_enable};
     read_value = '0;
-    case (read_word)
-      A_ID: read_value = ID_VALUE;
-      A_STATUS: read_value = {25'd0, status_value};
-      A_MDT_BASE_LO: read_value = {mdt_base[31:5], 5'd0};
-      A_MDT_BASE_HI: read_value = {24'd0, mdt_base[39:32]};
-      A_FREE_COUNT: read_value = {28'd0, free_count};
-      A_RELEASE: read_value = (release_count != 4'd0) ? {1'b1, release_entry[release_head]} : 32'd0;
-      A_PAGE_HI: read_value = {30'd0, page_hi};
-      A_LOG_COUNT: read_value = {27'd0, log_count};
-      A_LOG_PAGE: read_value = (log_count != 5'd0) ? log_entry_page[log_head][31:0] : 32'd0;
-      A_LOG_INFO: read_value = (log_count != 5'd0) ? {1'b1, 16'd0, log_entry_size[log_head], 6'd0, log_entry_page[log_head][33:32]} : 32'd0;
-      A_HITS: read_value = hit_count;
-      A_MISSES: read_value = miss_count;
-      A_RETRIES: read_value = retry_count;
-      A_RECOMPACTIONS: read_value = recompaction_count;
-      A_IRQ_STATUS: read_value = {29'd0, irq_status};
-      A_IRQ_ENABLE: read_value = {29'd0, irq_enable};
-      default: read_value = '0;
-    endcase
+    for (int source = 0; source < 16; source++) begin
+      read_value = read_value | (read_source[source] & {32{read_hit_q[source]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_start) begin
+      read_hit_q <= read_hit;
+      read_mapped_q <= read_mapped;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst | rst_axi) begin
       read_seen <= 1'b0;
+      read_stage <= 1'b0;
       read_done <= 1'b0;
       read_error <= 1'b0;
+    end else begin
+      if (read_start) begin
+        read_seen <= read_request;
+        read_stage <= 1'b1;
+      end
+      if (read_apply) begin
+        read_stage <= 1'b0;
+        read_done <= read_seen;
+        read_error <= ~read_mapped_q;
+      end
+    end
+  end
+
+  // The slave takes the data in every cycle of a read, so it is reset with the slave, through the
+  // copy of the AXI reset. Both resets are asserted together at power-up.
+  always_ff @(posedge clk) begin
+    if (rst_axi_q[2]) begin
       read_data <= '0;
-    end else if (read_start) begin
-      read_seen <= read_request;
-      read_done <= read_request;
-      read_error <= ~mapped(read_address[15:2]);
-      read_data <= mapped(read_address[15:2]) ? read_value : 32'd0;
+    end else if (read_apply) begin
+      read_data <= read_value;
     end
   end
 
