@@ -657,6 +657,10 @@ write-only registers return 0. Every register resets to 0 with rst_core_n, excep
      - IRQ_ENABLE
      - RW
      - the same bits
+   * - 0x058
+     - REFUSALS_LOST
+     - RO, write clears
+     - refusals that found their bank's intake full (see Recompaction as seen at the ports)
 
 Bits not listed read 0. The counters are 32 bits and wrap. An IRQ_STATUS bit is set in every cycle in which its
 condition holds, so a write of 1 clears it only once the condition has gone. irq is a register on clk_axi that
@@ -680,7 +684,8 @@ Retry log
 ~~~~~~~~~
 
 A write refused by the overflow rules is logged when the rail is isolated, or when the job queue (4 pages) is full
-and does not hold the page. While the rail is isolated the refusal is also queued if the queue has room. The log
+and does not hold the page, as it leaves the intake (see Recompaction as seen at the ports). While the rail is
+isolated the refusal is also queued if the queue has room. A refusal lost at a full intake is not logged. The log
 keeps 16 entries, each a page and the refused size. When it is full, further entries are dropped. Software reads
 LOG_PAGE, then LOG_INFO, which pops the entry. The log only informs software: a logged page is recompacted when a
 later write of it is refused while the rail is up.
@@ -710,8 +715,23 @@ Recompaction as seen at the ports
 
 A write refused by the overflow rules queues its page for recompaction (4 pages; a page already queued keeps the
 largest refused size). A refusal of a page whose job is already dispatched is either dropped or queued anew; which
-one is free, and a second job only raises the code further. When the rail is up, the engine is idle and the page
-has no software lock, a job is dispatched:
+one is free, and a second job only raises the code further.
+
+Refusals reach the job queue through an intake that holds up to four pages for each bank, since all four banks can
+refuse in one cycle and the queue takes one refusal a cycle:
+
+- A refusal of a page that already waits in its bank's intake raises that entry's size to the larger of the two.
+  If the entry is being passed on in that very cycle, the refusal takes an entry of its own.
+- Otherwise the refusal takes a free entry of its bank. The entries of a bank are passed on in arrival order.
+- Every cycle one entry is passed on to the job queue or the retry log, taking the banks that hold one in turn, so
+  a bank with a waiting entry is served at least once every four cycles.
+- A refusal that finds all four entries of its bank taken is neither queued nor logged. REFUSALS_LOST counts it.
+  Its write has been answered RETRY, and a later refusal of the page queues the page as usual.
+
+No refusal is lost while no bank has more than four pages waiting. This holds for a burst of up to four refusals
+in a row from every bank into an empty intake.
+
+When the rail is up, the engine is idle and the page has no software lock, a job is dispatched:
 
 #. The page is locked for the engine: writes of it get RETRY, reads keep the old layout.
 #. The PTU waits until no bank holds an update or an unacknowledged write-through of the page and until every
@@ -813,6 +833,8 @@ Where requests meet
      - free order; the count stays exact
    * - a counter clear and an event in the same cycle
      - free; the event may be lost
+   * - refusals from several banks in one cycle
+     - passed on one a cycle, the banks in turn; their order in the job queue and the retry log is free
    * - a record write of the commit and a fill of the page
      - the page stays locked until the record is acknowledged and the cache updated, and a fill that returns before
        that is replaced by the committed entry

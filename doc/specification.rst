@@ -58,8 +58,9 @@ Units
    * - control
      - u_ctrl
      - AO
-     - AXI4-Lite slave (u_axi, on clk_axi), register file (u_regs), recompaction control (u_rc_ctrl: job queue,
-       lock table, commit, isolation sequence), clamps, RC clock gate, cmp_rreq and cmp_rsize port registers
+     - AXI4-Lite slave (u_axi, on clk_axi), register file (u_regs), recompaction control (u_rc_ctrl: refusal intake,
+       job queue, lock table, commit, isolation sequence), clamps, RC clock gate, cmp_rreq and cmp_rsize port
+       registers
    * - recompaction engine
      - u_ctrl.u_rc_engine
      - RC
@@ -193,7 +194,20 @@ invalidate to the page's bank (inval_valid until inval_ready), then frees the en
 Recompaction
 ------------
 
-A refused write's page enters the job queue (4 pages, one entry a page, keeping the largest refused size). When the
+Every bank can raise rcq_valid in every cycle, so recompaction control first takes refusals into an intake FIFO of
+four entries for each bank. A refusal of a page that already waits there raises that entry's size, unless the entry
+is being served in the same cycle, and otherwise takes a new entry. One entry of all the banks is served a cycle,
+round robin, so a bank is served at least once every four cycles and no refusal is lost in a burst of up to four
+in a row from every bank into empty FIFOs. A refusal that finds its bank's FIFO full is dropped and counted in
+REFUSALS_LOST (0x058, read-only, cleared by a write). Its write has already been answered RETRY, so the page is
+queued again by its next refusal.
+
+Every path of the intake starts at a register. Each entry's page compare with the next refusal is made a cycle
+ahead (with the refusal being loaded instead, where that entry takes it at the same edge), and the bank and entry
+to serve are picked a cycle ahead from the banks that will still hold a refusal. The served refusal is registered
+once more before it meets the job queue.
+
+A served refusal's page enters the job queue (4 pages, one entry a page, keeping the largest refused size). When the
 queue is full without the page, the refusal goes into the retry log instead. While the rail is isolated every
 refusal is logged, and queued as well where there is room. A job is dispatched when the rail is up, the page has no
 software lock and the previous job's release is done:

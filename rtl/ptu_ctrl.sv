@@ -160,6 +160,7 @@ module ptu_ctrl
   logic log_push;
   logic [33:0] log_page;
   logic [6:0] log_size;
+  logic [3:0] refusals_lost;
   logic command_valid;
   logic command_unlock;
   logic [33:0] command_page;
@@ -191,6 +192,7 @@ module ptu_ctrl
     .ev_miss        (ev_miss),
     .ev_retry       (ev_retry),
     .commit_event   (commit_event),
+    .refusals_lost  (refusals_lost),
     .mdt_base       (mdt_base),
     .frame_valid    (frame_valid),
     .frame_base     (frame_base),
@@ -262,6 +264,7 @@ module ptu_ctrl
     .log_push             (log_push),
     .log_page             (log_page),
     .log_size             (log_size),
+    .refusals_lost        (refusals_lost),
     .command_valid        (command_valid),
     .command_unlock       (command_unlock),
     .command_page         (command_page),

@@ -37,6 +37,7 @@ module ptu_rc_ctrl
   output logic               log_push,
   output logic [33:0]        log_page,
   output logic [6:0]         log_size,
+  output logic [3:0]         refusals_lost,     // a refusal found its bank's intake full
   input  logic               command_valid,
   input  logic               command_unlock,
   input  logic [33:0]        command_page,
@@ -174,9 +175,8 @@ module ptu_rc_ctrl
   logic [2:0] reset_count;
   logic drained;
   logic engine_cancel;
-  logic dropping;
-
-  assign dropping = power_state != P_RUN;
+  logic dropping;                       // power_state is not P_RUN, kept as a register of its own
+  logic dropping_port;                  // a copy for the handshakes with the DRAM port adapter
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -185,6 +185,8 @@ module ptu_rc_ctrl
       rc_clock_enable <= 1'b0;
       rst_rc <= 1'b1;
       clamp_open_q <= 1'b0;
+      dropping <= 1'b1;
+      dropping_port <= 1'b1;
     end else begin
       case (power_state)
         P_HOLD: begin
@@ -212,6 +214,8 @@ module ptu_rc_ctrl
           end else begin
             power_state <= P_RUN;
             clamp_open_q <= 1'b1;
+            dropping <= 1'b0;
+            dropping_port <= 1'b0;
           end
         end
         default: begin
@@ -220,6 +224,8 @@ module ptu_rc_ctrl
             rc_clock_enable <= 1'b0;
             rst_rc <= 1'b1;
             clamp_open_q <= 1'b0;
+            dropping <= 1'b1;
+            dropping_port <= 1'b1;
           end
         end
       endcase
@@ -227,21 +233,14 @@ module ptu_rc_ctrl
   end
 
   // REFUSED WRITES FROM THE BANKS
-  // Each bank's refusal waits in a holding register, and one of them is taken a cycle. A bank
-  // whose register is full and which brings another page is served first. A refusal is lost
-  // only when two such banks meet in one cycle, and its write retries anyway.
+  // Each bank's refusals wait in a FIFO of their own, and one refusal of all the banks is served a
+  // cycle, round robin. A refusal of a page that already waits there only raises its size, and
+  // one that finds the FIFO full is counted as lost.
+  localparam int INTAKE_DEPTH = 4;
+
   logic [3:0] refused_valid;
   logic [3:0][33:0] refused_page;
   logic [3:0][6:0] refused_size;
-  logic [3:0] held_valid;
-  logic [3:0][33:0] held_page;
-  logic [3:0][6:0] held_size;
-  logic [3:0] held_conflict;
-  logic [3:0] held_serve;
-  logic [3:0] serve_mask;           // banks at or above the round-robin pointer
-  logic serve_valid;
-  logic [33:0] serve_page;
-  logic [6:0] serve_size;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -256,9 +255,10 @@ module ptu_rc_ctrl
     refused_size <= rcq_size;
   end
 
-  // The conflict of each bank and the bank served are registers, computed a cycle ahead from
-  // the next holding registers and the refusals that arrive. Both page compares are made before
-  // the serve picks.
+  function automatic logic [INTAKE_DEPTH-1:0] rotate(input logic [INTAKE_DEPTH-1:0] pointer);
+    return {pointer[INTAKE_DEPTH-2:0], pointer[INTAKE_DEPTH-1]};
+  endfunction
+
   // Round robin: the first request at or above the banks in mask, else the first request.
   function automatic logic [3:0] first_from(input logic [3:0] request, input logic [3:0] mask);
     logic [3:0] above;
@@ -269,69 +269,114 @@ module ptu_rc_ctrl
     return request & (~request + 4'd1);
   endfunction
 
-  logic [3:0] refused_differs;
-  logic [3:0] held_differs;
-  logic [3:0] held_load;
-  logic [3:0] held_valid_next;
-  logic [3:0] held_conflict_next;
+  logic [3:0][INTAKE_DEPTH-1:0] intake_valid;
+  logic [3:0][INTAKE_DEPTH-1:0][33:0] intake_page;
+  logic [3:0][INTAKE_DEPTH-1:0][6:0] intake_size;
+  logic [3:0][INTAKE_DEPTH-1:0] intake_head;         // one-hot, oldest entry
+  logic [3:0][INTAKE_DEPTH-1:0] intake_tail;         // one-hot, next entry loaded
+  logic [3:0][INTAKE_DEPTH-1:0] intake_match;        // page of the refusal equals the entry's
+  logic [3:0][INTAKE_DEPTH-1:0] intake_match_next;
+  logic [3:0][INTAKE_DEPTH-1:0] intake_pop;
+  logic [3:0][INTAKE_DEPTH-1:0] intake_merge;
+  logic [3:0][INTAKE_DEPTH-1:0] intake_head_next;
+  logic [3:0] intake_full;
+  logic [3:0] intake_load;
+  logic [3:0] intake_lost;
+  logic [3:0] intake_remains;
+  logic [3:0] serve_pick;                            // the bank served in this cycle
+  logic [3:0][INTAKE_DEPTH-1:0] serve_entry;         // its head entry, for the page and size select
+  logic [3:0] serve_pick_next;
+  logic [3:0] serve_mask;                            // banks at or above the round-robin pointer
   logic [3:0] serve_mask_next;
-  logic [3:0] serve_pick;          // the bank served in this cycle
-  logic [3:0] serve_pick_data;     // a copy of it for the page and size select
+  logic serve_valid;
+  logic [33:0] serve_page;
+  logic [6:0] serve_size;
 
+  // The page compares are registered, made a cycle ahead against the entries as they are then.
+  // An entry loaded at the edge between is compared with the refusal that it takes instead.
+  // A refusal does not merge into the entry that is being served, since the served size has
+  // already left, so it is loaded as a new entry.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      refused_differs[bank] = refused_page[bank] != rcq_page[bank];
-      held_differs[bank] = held_page[bank] != rcq_page[bank];
-      held_load[bank] = refused_valid[bank] & (~held_valid[bank] | held_serve[bank] | held_conflict[bank]);
-      held_valid_next[bank] = (held_valid[bank] & ~held_serve[bank]) | refused_valid[bank];
-      held_conflict_next[bank] = rcq_valid[bank] & held_valid_next[bank]
-                               & ((held_load[bank] & refused_differs[bank]) | (~held_load[bank] & held_differs[bank]));
-    end
-  end
-
-  assign held_serve = serve_pick;
-  assign serve_valid = serve_pick != 4'd0;
-  assign serve_mask_next = ~serve_valid ? serve_mask
-                         : serve_pick[3] ? 4'b1111
-                         : ({serve_pick[2:0], 1'b0} | {serve_pick[1:0], 2'b00} | {serve_pick[0], 3'b000});
-
-  always_comb begin
-    serve_page = '0;
-    serve_size = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      serve_page = serve_page | (held_page[bank] & {34{serve_pick_data[bank]}});
-      serve_size = serve_size | (held_size[bank] & {7{serve_pick_data[bank]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      held_valid <= '0;
-      held_conflict <= '0;
-      serve_mask <= '1;
-      serve_pick <= '0;
-      serve_pick_data <= '0;
-    end else begin
-      held_valid <= held_valid_next;
-      held_conflict <= held_conflict_next;
-      serve_mask <= serve_mask_next;
-      if (held_conflict_next != 4'd0) begin
-        serve_pick <= first_from(held_conflict_next, serve_mask_next);
-        serve_pick_data <= first_from(held_conflict_next, serve_mask_next);
-      end else begin
-        serve_pick <= first_from(held_valid_next, serve_mask_next);
-        serve_pick_data <= first_from(held_valid_next, serve_mask_next);
+      intake_pop[bank] = intake_head[bank] & {INTAKE_DEPTH{serve_pick[bank]}};
+      intake_merge[bank] = intake_match[bank] & intake_valid[bank] & ~intake_pop[bank] & {INTAKE_DEPTH{refused_valid[bank]}};
+      intake_full[bank] = &intake_valid[bank];
+      intake_load[bank] = refused_valid[bank] & (intake_merge[bank] == '0) & (~intake_full[bank] | serve_pick[bank]);
+      intake_lost[bank] = refused_valid[bank] & (intake_merge[bank] == '0) & intake_full[bank] & ~serve_pick[bank];
+      intake_remains[bank] = ((intake_valid[bank] & ~intake_pop[bank]) != '0) | refused_valid[bank];
+      intake_head_next[bank] = serve_pick[bank] ? rotate(intake_head[bank]) : intake_head[bank];
+      for (int entry = 0; entry < INTAKE_DEPTH; entry++) begin
+        if (intake_load[bank] && intake_tail[bank][entry]) begin
+          intake_match_next[bank][entry] = rcq_page[bank] == refused_page[bank];
+        end else begin
+          intake_match_next[bank][entry] = rcq_page[bank] == intake_page[bank][entry];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      intake_valid <= '0;
+      intake_head <= {4{INTAKE_DEPTH'(1)}};
+      intake_tail <= {4{INTAKE_DEPTH'(1)}};
+      refusals_lost <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        intake_valid[bank] <= (intake_valid[bank] & ~intake_pop[bank]) | (intake_tail[bank] & {INTAKE_DEPTH{intake_load[bank]}});
+        intake_head[bank] <= intake_head_next[bank];
+        if (intake_load[bank]) begin
+          intake_tail[bank] <= rotate(intake_tail[bank]);
+        end
+      end
+      refusals_lost <= intake_lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    intake_match <= intake_match_next;
     for (int bank = 0; bank < 4; bank++) begin
-      if (held_load[bank]) begin
-        held_page[bank] <= refused_page[bank];
-        held_size[bank] <= refused_size[bank];
-      end else if (refused_valid[bank] && (refused_size[bank] > held_size[bank])) begin
-        held_size[bank] <= refused_size[bank];
+      for (int entry = 0; entry < INTAKE_DEPTH; entry++) begin
+        if (intake_load[bank] && intake_tail[bank][entry]) begin
+          intake_page[bank][entry] <= refused_page[bank];
+          intake_size[bank][entry] <= refused_size[bank];
+        end else if (intake_merge[bank][entry] && (refused_size[bank] > intake_size[bank][entry])) begin
+          intake_size[bank][entry] <= refused_size[bank];
+        end
+      end
+    end
+  end
+
+  // SERVE
+  // The bank served and its entry are registers, picked a cycle ahead from the banks that will
+  // still hold a refusal.
+  assign serve_valid = serve_pick != 4'd0;
+  assign serve_mask_next = ~serve_valid ? serve_mask
+                         : serve_pick[3] ? 4'b1111
+                         : ({serve_pick[2:0], 1'b0} | {serve_pick[1:0], 2'b00} | {serve_pick[0], 3'b000});
+  assign serve_pick_next = first_from(intake_remains, serve_mask_next);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      serve_mask <= '1;
+      serve_pick <= '0;
+      serve_entry <= '0;
+    end else begin
+      serve_mask <= serve_mask_next;
+      serve_pick <= serve_pick_next;
+      for (int bank = 0; bank < 4; bank++) begin
+        serve_entry[bank] <= intake_head_next[bank] & {INTAKE_DEPTH{serve_pick_next[bank]}};
+      end
+    end
+  end
+
+  always_comb begin
+    serve_page = '0;
+    serve_size = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int entry = 0; entry < INTAKE_DEPTH; entry++) begin
+        serve_page = serve_page | (intake_page[bank][entry] & {34{serve_entry[bank][entry]}});
+        serve_size = serve_size | (intake_size[bank][entry] & {7{serve_entry[bank][entry]}});
       end
     end
   end
@@ -486,6 +531,7 @@ module ptu_rc_ctrl
   logic sizes_owed_none;
   logic write_open;
   logic [7:0] write_left;
+  logic [7:0] write_left_less;          // write_left - 1, so that rc_wd_ready only selects
   logic [1:0] page_writes_unacked;
   logic record_write_unacked;
   logic commit_beat;
@@ -878,6 +924,7 @@ module ptu_rc_ctrl
       sizes_owed_none <= 1'b1;
       write_open <= 1'b0;
       write_left <= '0;
+      write_left_less <= '1;
       page_writes_unacked <= '0;
       record_write_unacked <= 1'b0;
       commit_beat <= 1'b0;
@@ -908,9 +955,11 @@ module ptu_rc_ctrl
       if (mr_accept_q && (request_kind == K_PAGE_WRITE)) begin
         write_open <= 1'b1;
         write_left <= rc_mr_beats;
+        write_left_less <= rc_mr_beats - 8'd1;
         engine_write_go <= ~dropping;
       end else if (data_beat_taken && write_open) begin
-        write_left <= write_left - 8'd1;
+        write_left <= write_left_less;
+        write_left_less <= write_left_less - 8'd1;
         if (write_left == 8'd1) begin
           write_open <= 1'b0;
         end
@@ -943,7 +992,7 @@ module ptu_rc_ctrl
   // Page-read beats of an aborted job are taken and dropped while the engine is held.
   always_comb begin
     rc_rd_ready = 1'b1;
-    if ((rc_rd_id == ID_PAGE_READ) && !dropping) begin
+    if ((rc_rd_id == ID_PAGE_READ) && !dropping_port) begin
       rc_rd_ready = engine_read_ready;
     end
   end
@@ -952,7 +1001,7 @@ module ptu_rc_ctrl
 
   // WRITE DATA
   // An aborted page write is finished with zero beats, since its frame is never committed.
-  assign rc_wd_valid = commit_beat | (write_open & (dropping | engine_data_valid));
+  assign rc_wd_valid = commit_beat | (write_open & (dropping_port | engine_data_valid));
   assign rc_wd_last = commit_beat | (write_left == 8'd1);
   assign rc_wd_data = commit_beat ? {128'd0, commit_entry} : ((write_open & ~dropping & engine_data_valid) ? engine_data : 256'd0);
   assign engine_data_ready = rc_wd_ready & write_open & ~dropping & ~commit_beat;

@@ -28,6 +28,7 @@ module ptu_regfile (
   input  logic [3:0]       ev_miss,
   input  logic [3:0]       ev_retry,
   input  logic             commit_event,
+  input  logic [3:0]       refusals_lost,
 
   // TO RECOMPACTION CONTROL
   output logic [39:5]      mdt_base,
@@ -69,6 +70,7 @@ module ptu_regfile (
   localparam logic [5:0] A_RECOMPACTIONS = 6'h13;
   localparam logic [5:0] A_IRQ_STATUS = 6'h14;
   localparam logic [5:0] A_IRQ_ENABLE = 6'h15;
+  localparam logic [5:0] A_REFUSALS_LOST = 6'h16;
 
   function automatic logic mapped(input logic [15:2] address);
     logic [5:0] word;
@@ -79,7 +81,7 @@ module ptu_regfile (
     case (word)
       A_ID, A_STATUS, A_MDT_BASE_LO, A_MDT_BASE_HI, A_FREE_FRAME, A_FREE_COUNT, A_RELEASE,
       A_PAGE_HI, A_PAGE_LOCK, A_PAGE_UNLOCK, A_LOG_COUNT, A_LOG_PAGE, A_LOG_INFO,
-      A_HITS, A_MISSES, A_RETRIES, A_RECOMPACTIONS, A_IRQ_STATUS, A_IRQ_ENABLE: return 1'b1;
+      A_HITS, A_MISSES, A_RETRIES, A_RECOMPACTIONS, A_IRQ_STATUS, A_IRQ_ENABLE, A_REFUSALS_LOST: return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -115,8 +117,9 @@ module ptu_regfile (
   localparam int W_MISSES = 7;
   localparam int W_RETRIES = 8;
   localparam int W_RECOMPACTIONS = 9;
-  localparam int W_IRQ_STATUS = 10;
-  localparam int W_IRQ_ENABLE = 11;
+  localparam int W_REFUSALS_LOST = 10;
+  localparam int W_IRQ_STATUS = 11;
+  localparam int W_IRQ_ENABLE = 12;
 
   // A transfer starts only out of the AXI reset, as seen through a copy of it a cycle late. The
   // slave clears its toggles, address and data only at the next clk_axi edge, so a transfer that
@@ -135,8 +138,8 @@ module ptu_regfile (
   logic [5:0] write_word;
   logic write_mapped;
   logic write_mapped_q;
-  logic [11:0] write_hit;
-  logic [11:0] write_hit_q;
+  logic [12:0] write_hit;
+  logic [12:0] write_hit_q;
   logic command_start;
   logic command_finish;
   logic free_full;
@@ -159,9 +162,10 @@ module ptu_regfile (
     write_hit[W_MISSES] = write_word == A_MISSES;
     write_hit[W_RETRIES] = write_word == A_RETRIES;
     write_hit[W_RECOMPACTIONS] = write_word == A_RECOMPACTIONS;
+    write_hit[W_REFUSALS_LOST] = write_word == A_REFUSALS_LOST;
     write_hit[W_IRQ_STATUS] = write_word == A_IRQ_STATUS;
     write_hit[W_IRQ_ENABLE] = write_word == A_IRQ_ENABLE;
-    write_hit = write_hit & {12{write_mapped}};
+    write_hit = write_hit & {13{write_mapped}};
   end
 
   assign command_start = write_apply & (write_hit_q[W_PAGE_LOCK] | write_hit_q[W_PAGE_UNLOCK]);
@@ -254,7 +258,7 @@ module ptu_regfile (
   logic [1:0] page_hi;
   logic [2:0] irq_enable;
   logic [2:0] irq_status;
-  logic [3:0] counter_clear;
+  logic [4:0] counter_clear;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -277,7 +281,7 @@ module ptu_regfile (
     end
   end
 
-  assign counter_clear = {4{write_apply}} & write_hit_q[W_RECOMPACTIONS:W_HITS];
+  assign counter_clear = {5{write_apply}} & write_hit_q[W_REFUSALS_LOST:W_HITS];
 
   // RELEASE FIFO
   logic [7:0][30:0] release_entry;
@@ -343,29 +347,29 @@ module ptu_regfile (
   end
 
   // COUNTERS
-  // Hits, misses, retries and recompactions, in that order. Each counter adds at most 4 a cycle
-  // to its low nibble, and a carry out of it moves the upper nibbles on through flags that say a
-  // nibble is all ones. The flags lag their nibble by a cycle, which is safe because two carries
-  // out of the low nibble are at least three cycles apart.
-  logic [3:0][2:0] event_step;
-  logic [3:0][31:0] event_count;
-  logic [3:0][7:1] nibble_full;
-  logic [3:0] rst_count;          // copies of the core reset for the counters, a cycle late
+  // Hits, misses, retries, recompactions and lost refusals, in that order. Each counter adds at
+  // most 4 a cycle to its low nibble, and a carry out of it moves the upper nibbles on through
+  // flags that say a nibble is all ones. The flags lag their nibble by a cycle, which is safe
+  // because two carries out of the low nibble are at least three cycles apart.
+  logic [4:0][2:0] event_step;
+  logic [4:0][31:0] event_count;
+  logic [4:0][7:1] nibble_full;
+  logic [4:0] rst_count;          // copies of the core reset for the counters, a cycle late
 
   always_ff @(posedge clk) begin
-    rst_count <= {4{rst}};
+    rst_count <= {5{rst}};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       event_step <= '0;
     end else begin
-      event_step <= {{2'b00, commit_event}, count_bits(ev_retry), count_bits(ev_miss), count_bits(ev_hit)};
+      event_step <= {count_bits(refusals_lost), {2'b00, commit_event}, count_bits(ev_retry), count_bits(ev_miss), count_bits(ev_hit)};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int counter = 0; counter < 4; counter++) begin
+    for (int counter = 0; counter < 5; counter++) begin
       logic [4:0] low_sum;
       logic [7:1] carry;
       low_sum = {1'b0, event_count[counter][3:0]} + {2'd0, event_step[counter]};
@@ -466,9 +470,9 @@ module ptu_regfile (
   logic [5:0] read_word;
   logic read_mapped;
   logic read_mapped_q;
-  logic [15:0] read_hit;
-  logic [15:0] read_hit_q;
-  logic [15:0][31:0] read_source;
+  logic [16:0] read_hit;
+  logic [16:0] read_hit_q;
+  logic [16:0][31:0] read_source;
   logic [31:0] read_value;
   logic [6:0] status_value;
 
@@ -497,7 +501,8 @@ module ptu_regfile (
     read_hit[13] = read_word == A_RECOMPACTIONS;
     read_hit[14] = read_word == A_IRQ_STATUS;
     read_hit[15] = read_word == A_IRQ_ENABLE;
-    read_hit = read_hit & {16{read_mapped}};
+    read_hit[16] = read_word == A_REFUSALS_LOST;
+    read_hit = read_hit & {17{read_mapped}};
   end
 
   // Write-only registers read as 0.
@@ -518,8 +523,9 @@ module ptu_regfile (
     read_source[13] = event_count[3];
     read_source[14] = {29'd0, irq_status};
     read_source[15] = {29'd0, irq_enable};
+    read_source[16] = event_count[4];
     read_value = '0;
-    for (int source = 0; source < 16; source++) begin
+    for (int source = 0; source < 17; source++) begin
       read_value = read_value | (read_source[source] & {32{read_hit_q[source]}});
     end
   end
