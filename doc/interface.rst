@@ -898,7 +898,11 @@ Rules for the neighbours
 ------------------------
 
 - The DRAM controller performs an accepted dram_trN access before any dram_mr access to the same bytes that it
-  accepts later.
+  accepts later, and performs accesses to the same bytes in the order in which it accepts them, across all its
+  dram_tr ports.
+- The transaction layer never has a write of a line outstanding on one lane together with any other request of
+  that line on another lane. A read that reaches the bank after an exception update of its line goes to the
+  overflow slot, and without this rule it could reach DRAM before the write that fills the slot.
 - It acknowledges each dram_mr write on dram_wack once every beat is performed, so that a later read of any port
   sees the data.
 - It returns read data with the read's id, possibly late and out of order, also after a core reset (the epoch bit

@@ -584,8 +584,48 @@ well below that, aiming at 20%, so that repair in layout has room.
 
 Cells. About 50,000 planned, with a ceiling of 100,000 in the limits; MSHR_ENTRIES sets most of it.
 
+Protocol models
+---------------
+
+The message protocol and the bank pipeline were model-checked before the RTL of the bank, the MSHR and recompaction
+control was written (*Protocol models*, sections "Message model" and "Pipeline model", give sizes, run times and what
+each model leaves out). Their findings are part of this specification:
+
+- Two requests of one line on two lanes can meet an exception update, so the interface adds two rules on the
+  neighbours: the transaction layer keeps a write of a line apart from other requests of that line on other lanes,
+  and the DRAM controller performs accesses to the same bytes in acceptance order.
+- The PAGE_LOCK response waits for the lanes to drain, as the engine lock does, so that no queued translation reaches
+  a frame that software frees.
+- A software lock aborts the page's recompaction job unless its commit was accepted, and no job of a software-locked
+  page is dispatched.
+- A fill and an exception update could reach the SRAM write queue at one edge. In the RTL a fill waits in the bank's
+  one-entry fill buffer and enters the queue only in a cycle in which B3 holds no write, commit or invalidation and
+  the queue has room, so one edge never enqueues two words (a directed unit test shows this, and a copy without the
+  guard loses the update).
+
+The models' writer also settled these points, which the RTL follows:
+
+- The fill hold behind an unacknowledged write-through delays the fill read, not the install.
+- A commit updates every live MSHR entry of the page, one that is replaying included.
+- An aborted job keeps its frame for the restart.
+- Counting from acceptance (lane_accepted against lane_departed) is sound although translations of different pages
+  leave a lane out of order.
+- Everything the DRAM controller accepted before a core reset comes back before the next reset ends, and a core reset
+  loses writes in flight.
+- A pending update retires at the edge of its SRAM write, and a replay reads its entry from the MSHR at B3.
+- An MSHR entry retires when all its targets are granted, its fill is in the SRAM and no lookup of its page is in B2
+  or B3.
+- A fill goes to the way that holds its tag, else the way that a queued SRAM write of the page names, else the
+  not-recently-used way.
+
 Risks
 -----
+
+Known weakness, found by a directed unit test and not yet fixed: under a stream of writes to one bank, a loaded fill
+waits for a cycle in which B3 holds no write, and the DRAM port's read FIFO is head-of-line, so a second fill of that
+bank at its head holds up the other banks' fills and the engine's page reads for as long as the stream lasts (800
+writes delayed an install by 774 cycles). No data is lost. A forced bank cycle for a fill that has waited, within the
+once-in-five budget, would bound it.
 
 - Static IR on VDD at 2.4%, with each rail's bumps about 70 um apart and the notch taking six sites.
 - Routing at the inner corner, where both crossbars turn, and at the RC region's south edge, where 512 data wires
