@@ -93,4 +93,13 @@ equiv-synth: $(SYNTH_DIR)/ptu.v
 ci:
 	bash scripts/ci.sh
 
+# SIGN-OFF, OUTSIDE CI
+# Rebuilds every result to GDS, runs the sign-off command and then the own checks; fails if either fails.
+.PHONY: signoff deps
+deps:
+	python3 -m pip install --quiet matplotlib
+
+signoff: deps layout-final
+	status=0; signoff run signoff/ptu.toml -j 8 || status=1; $(MAKE) -k checks checks-negative || status=1; exit $$status
+
 -include scripts/checks.mk

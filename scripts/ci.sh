@@ -33,9 +33,15 @@ step floorplan-check make check-floorplan
 step equivalence make equiv
 step signoff-early signoff run signoff/ptu.toml --early build/place/placed.def --out build/signoff/ci-early
 
+# OWN SIMULATIONS ON THE PLACED AND SYNTHESIZED NETLISTS
+step scan-shift make scan-shift
+step reset-x make xcheck-reset
+step rail-off-x make xcheck-rcoff
+
 # OWN CHECKS ON BAD INPUTS
 step floorplan-check-refuses make check-floorplan-negative
 step slvt-check-refuses make check-slvt-negative
+step own-checks-refuse make checks-negative
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
