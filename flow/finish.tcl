@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] rc_domain.tcl]
+
+read_db $results/eco.odb
+set final $::env(FINAL_RESULTS)
+file mkdir $final
+
+# FILL
+# Plain fillers of all three flavours close every row, since a gap takes the flavour of its
+# neighbours. Decap cells are left out, because after routing they can break spacing to the
+# wires above them. Fillers in the region take VDD_RC like its other cells.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+puts "RC region adopts [rc_adopt_new_cells] fillers"
+global_connect
+rc_connect_supply $results/final_rc_supply.rpt
+foreach net {VDD VDD_RC VSS} {
+  check_power_grid -net $net -error_file $results/final_grid_$net.rpt
+}
+
+# CHECKS
+check_placement -verbose
+set_thread_count 8
+detailed_route -check_only -output_drc $results/final_drc.rpt
+set_thread_count 4
+set wiring_faults [check_wiring]
+puts "wiring faults: $wiring_faults"
+
+# RESULTS
+# The netlist leaves out taps and fillers, which have no function.
+write_db $final/ptu.odb
+write_def $final/ptu.def
+write_verilog -remove_cells [list TAPCELL_ASAP7_75t_R {*}$fillers] $final/ptu.v
+exit

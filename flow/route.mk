@@ -1,0 +1,69 @@
+# CLOCK TREE, ROUTING AND FINAL DATABASE
+# The same digest scheme as placement: a stage runs again only when an input's content changes.
+
+ROUTE_RESULTS ?= build/route
+FINAL_RESULTS ?= build/final
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# Overflowing gcell edges that global routing may leave to the detailed router
+ROUTE_MAX_OVERFLOW ?= 0
+
+ROUTE_DIGESTS := $(ROUTE_RESULTS)/digests
+route_inputs = $(foreach file,$(1),$(ROUTE_DIGESTS)/$(file).sha256)
+route_run = $(place_run) ROUTE_RESULTS=$(ROUTE_RESULTS) FINAL_RESULTS=$(FINAL_RESULTS) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW)
+ROUTE_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/rc_domain.tcl
+
+.PHONY: cts route finish gds eco clock-report layout-final
+
+cts: $(ROUTE_RESULTS)/cts.odb
+route: $(ROUTE_RESULTS)/routed.odb
+finish: $(FINAL_RESULTS)/ptu.def
+gds: $(FINAL_RESULTS)/ptu.gds
+eco: $(ROUTE_RESULTS)/eco.odb
+clock-report: $(ROUTE_RESULTS)/clock_slow.rpt $(ROUTE_RESULTS)/clock_fast.rpt $(ROUTE_RESULTS)/clock_typical.rpt
+layout-final: gds clock-report
+
+$(ROUTE_DIGESTS)/%.sha256: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+# CLOCK TREE
+$(ROUTE_RESULTS)/cts.odb: $(call route_inputs,flow/cts.tcl flow/clock_common.tcl $(ROUTE_SCRIPTS) $(PLACE_RESULTS)/placed.odb $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
+	@mkdir -p $(ROUTE_RESULTS)
+	$(route_run) $(PNR) flow/cts.tcl > $(ROUTE_RESULTS)/cts.log 2>&1 || (tail -20 $(ROUTE_RESULTS)/cts.log; exit 1)
+	@cat $(ROUTE_RESULTS)/sram_clocks.rpt
+	@grep -E "^(worst slack|tns|RC supply)" $(ROUTE_RESULTS)/cts.log
+
+# GLOBAL AND DETAILED ROUTE
+$(ROUTE_RESULTS)/routed.odb: $(call route_inputs,flow/route.tcl $(ROUTE_SCRIPTS) $(ROUTE_RESULTS)/cts.odb $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
+	$(route_run) $(PNR) flow/route.tcl > $(ROUTE_RESULTS)/route.log 2>&1 || (tail -20 $(ROUTE_RESULTS)/route.log; exit 1)
+	@grep -E "^(worst slack|tns|RC supply)|overflow" $(ROUTE_RESULTS)/route.log | tail -12
+
+# FILL AND FINAL DATABASE
+$(FINAL_RESULTS)/ptu.def: $(call route_inputs,flow/finish.tcl $(ROUTE_SCRIPTS) $(ROUTE_RESULTS)/eco.odb) $(PLACE_SETTINGS)
+	@mkdir -p $(FINAL_RESULTS)
+	$(route_run) $(PNR) flow/finish.tcl > $(ROUTE_RESULTS)/finish.log 2>&1 || (tail -20 $(ROUTE_RESULTS)/finish.log; exit 1)
+	@grep -E "^(RC supply|wiring faults)|DRT-" $(ROUTE_RESULTS)/finish.log | tail -5
+
+# GDS
+# The SRAMs have no layout in the kit and stay black boxes.
+$(FINAL_RESULTS)/ptu.gds: $(call route_inputs,scripts/merge_gds.py $(FINAL_RESULTS)/ptu.def)
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py $(FINAL_RESULTS)/ptu.def $@ \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --cells $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty '^fakeram' > $(ROUTE_RESULTS)/gds.log 2>&1 || (cat $(ROUTE_RESULTS)/gds.log; exit 1)
+	@cat $(ROUTE_RESULTS)/gds.log
+
+# CLOCK REPORT
+# One session a corner, as sign-off times them; the typical one is for the clock slew limit.
+$(ROUTE_RESULTS)/clock_%.rpt: $(call route_inputs,scripts/clock_report.tcl flow/clock_common.tcl $(ROUTE_SCRIPTS) $(FINAL_RESULTS)/ptu.def) $(PLACE_SETTINGS)
+	$(route_run) TIMING_CORNER=$* CLOCK_REPORT=$@ $(PNR) scripts/clock_report.tcl > $(ROUTE_RESULTS)/clock_$*.log 2>&1 || (tail -20 $(ROUTE_RESULTS)/clock_$*.log; exit 1)
+	@cat $@
+
+# ECO
+# A scripted change on the routed database for the last violations. It always runs, and the
+# final database is made from its result.
+$(ROUTE_RESULTS)/eco.odb: $(call route_inputs,flow/eco.tcl $(ROUTE_SCRIPTS) $(ROUTE_RESULTS)/routed.odb $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
+	$(route_run) $(PNR) flow/eco.tcl > $(ROUTE_RESULTS)/eco.log 2>&1 || (tail -20 $(ROUTE_RESULTS)/eco.log; exit 1)
+	@grep -E "^(worst slack|tns|RC supply)" $(ROUTE_RESULTS)/eco.log | tail -6

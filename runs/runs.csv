@@ -1,0 +1,18 @@
+run,date,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area_um2,note
+cts-01,2026-12-22,84bde97,cts,-26.2,-0.123,12.0,,,16563,"one SRAM buffer per bank on a leaf net within 60 um: SRAMs only 13 to 30 ps ahead"
+cts-02,2026-12-22,84bde97,cts,-15.3,-0.060,12.0,,,16560,"buffer at the tap: 51 to 69 ps ahead at slow but 2 to 28 at fast, SRAM clock slew up to 215 ps; way 0 of each bank left unclocked"
+cts-03,2026-12-23,84bde97,cts,-5.1,-0.007,10.9,,,16571,"feed buffer at the tap and a driver at the SRAMs: 51 to 62 ps ahead (slow), 27 to 35 (fast), SRAM slew 57 ps at TT; WNS slow and hold fast from the clock report"
+route-01,2026-12-22,84bde97,global route,,,,42718,,,"adjustments 0.35 M2, 0.30 M3, 0.15 M4-M7: stopped; 0.10 gave 1570 edges, none gave 6 to 10"
+route-02,2026-12-22,84bde97,detailed route,,,,6,,,"DRT-0073: 1600 SRAM pins of six macros off the M4 tracks; macros now moved onto the tracks in the tree stage"
+route-03,2026-12-23,84bde97,detailed route,-36.1,-1.014,10.1,6,174180,17108,"router stops after 445 s, this layout does not close; violations in the bank channels and the middle band of the west arm"
+place-A,2026-12-23,84bde97,placement,-81.5,-4.050,-7.0,22,,,"trial, bank channel 40 um: 23% of the die over what detailed routing can fill (21% before)"
+place-B,2026-12-23,84bde97,placement,-28.8,-0.840,-7.1,3,,,"trial, bank channel 40 um and density 0.55: 26% over"
+place-C,2026-12-23,84bde97,placement,-1.0,-0.002,-5.1,59,,,"trial, utilization 0.42: 17% over"
+place-D,2026-12-23,84bde97,placement,-254.7,-74.065,-7.0,0,,,"trial, utilization 0.42 and density 0.60: nothing over, setup far off after placement repair"
+place-E,2026-12-23,84bde97,placement,18.6,0.000,-6.1,0,,,"trial, utilization 0.46 and density 0.62: nothing over, routed below"
+route-E,2026-12-23,84bde97,finish,-8.5,-0.040,9.7,0,0,,"trial E floorplan taken to fill and GDS: clean route in 1534 s, ECO met setup by the router's figure (+0.1 ps); slow and fast figures from the clock report; skew 69 ps, port registers within 28.7 ps"
+route-F,2026-12-23,e3cb5ea,route,0.1,0.000,12.0,,,,"trial, utilization 0.46 and density 0.62 on a new netlist (23883 registers) with the clamps held on the region edge: tree met setup, but the routability check stopped the route (19% of the die over, crowding at the inner corner)"
+place-G,2026-12-23,e3cb5ea,placement,,,,,,,"trial on the new netlist, utilization 0.42 and density 0.60: routability check says not likely to route, 18% of the die over, tightest at the inner corner"
+place-H,2026-12-23,e3cb5ea,placement,,,,,,,"trial on the new netlist, utilization 0.44 and density 0.62: not likely to route, 18% over, tightest at the inner corner"
+place-I,2026-12-23,e3cb5ea,floorplan,,,,,,,"trial, utilization 0.40: the grid stage stops, a VDD bump finds no strap on the larger die"
+place-J,2026-12-23,e3cb5ea,placement,,,,,,,"trial, settings of E and the placement scripts of E on the new netlist: not likely to route, 20% over, tightest in the middle band"

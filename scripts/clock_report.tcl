@@ -1,0 +1,174 @@
+source flow/corners.tcl
+source flow/clock_common.tcl
+
+if {[info exists ::env(CLOCK_REPORT_DB)]} {
+  read_db $::env(CLOCK_REPORT_DB)
+} else {
+  read_db $::env(FINAL_RESULTS)/ptu.odb
+}
+set ::clock_tree_built 1
+source $::env(PLACE_SDC)
+source $platform/setRC.tcl
+
+# A database before routing is timed on estimated wires.
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] == "SIGNAL" && [$net getWire] != "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+set corner [lindex [dict keys $timing_corners] 0]
+set out [open $::env(CLOCK_REPORT) w]
+
+# Mean of the early and late rising arrival; empty for a pin that no clock reaches.
+proc latency {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+    return ""
+  }
+  return [expr {($late + $early) / 2.0}]
+}
+
+proc summary {values} {
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+# PORT REGISTERS
+# A port register is the scan flop whose D pin the input reaches, or whose QN drives the output,
+# through buffers and inverters alone.
+proc through_buffers {net direction} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$direction == "in" && [$iterm isInputSignal]} {
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] == "D"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      } elseif {$direction == "out" && [$iterm isOutputSignal]} {
+        if {[string match SDF* $master]} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          lappend queue [[$inst findITerm A] getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [regexp {^(clk_|rst_|scan_|test_mode|rc_isolate)} [$bterm getName]]} {
+    continue
+  }
+  set direction [expr {[$bterm getIoType] == "INPUT" ? "in" : "out"}]
+  foreach inst [through_buffers $net $direction] {
+    dict set port_registers [$inst getName] 1
+  }
+}
+
+# REGISTER CLOCK PINS
+set latencies {}
+set slews {}
+set port_latencies {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/CLK"]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    continue
+  }
+  set clock [get_name [lindex $clocks 0]]
+  set value [latency $pin]
+  if {$value == ""} {
+    continue
+  }
+  dict lappend latencies $clock $value
+  dict lappend slews $clock [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {[dict exists $port_registers [$inst getName]]} {
+    dict lappend port_latencies $clock $value
+  }
+}
+
+puts $out "corner $corner"
+puts $out [format "%-9s %9s %9s %9s %9s %9s %9s %9s %9s" clock registers min_ps mean_ps max_ps skew_ps slew_ps port_regs port_off_ps]
+dict for {clock values} $latencies {
+  lassign [summary $values] low mean high
+  set slew [tcl::mathfunc::max {*}[dict get $slews $clock]]
+  set ports 0
+  set port_offset 0.0
+  if {[dict exists $port_latencies $clock]} {
+    set ports [llength [dict get $port_latencies $clock]]
+    foreach value [dict get $port_latencies $clock] {
+      set port_offset [expr {max($port_offset, abs($value - $mean))}]
+    }
+  }
+  puts $out [format "%-9s %9d %9.1f %9.1f %9.1f %9.1f %9.1f %9d %9.1f" $clock [llength $values] $low $mean $high \
+    [expr {$high - $low}] $slew $ports $port_offset]
+  set means($clock) $mean
+}
+
+# SRAM CLOCK PINS
+# Each SRAM against the mean of its bank's registers, or of the RC registers for a page buffer.
+set rc_group [$block findGroup RC]
+puts $out ""
+puts $out [format "%-50s %9s %9s %9s %9s" sram arrival_ps group_ps ahead_ps slew_ps]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set group {}
+  if {[regexp {^g_bank\\\[(\d)\\\]} [$inst getName] -> bank]} {
+    set prefix "g_bank\\\[$bank\\\]."
+    foreach other [$block getInsts] {
+      if {[string first $prefix [$other getName]] == 0} {
+        lappend group $other
+      }
+    }
+  } else {
+    set group [$rc_group getInsts]
+  }
+  set values {}
+  foreach pin [register_clock_pins $group 5] {
+    set value [latency [get_pins $pin]]
+    if {$value != ""} {
+      lappend values $value
+    }
+  }
+  set group_mean [lindex [summary $values] 1]
+  set pin [get_pins "[$inst getName]/clk"]
+  set arrival [latency $pin]
+  puts $out [format "%-50s %9.1f %9.1f %9.1f %9.1f" [$inst getName] $arrival $group_mean [expr {$group_mean - $arrival}] \
+    [get_property $pin slew_max_rise]]
+}
+
+# SLACK
+puts $out ""
+foreach side {max min} {
+  with_output_to_variable text {report_worst_slack -$side}
+  puts $out [string trim $text]
+  with_output_to_variable text {report_tns -$side}
+  puts $out [string trim $text]
+}
+close $out
+exit
