@@ -71,7 +71,8 @@
       "+test=isolate",
       "+test=software",
       "+test=resets"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/ptu_tb_pkg.sv",

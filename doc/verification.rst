@@ -69,7 +69,8 @@ is accepted for op 2 or 3 and for a page whose record is not valid. For RETRY an
 FAULT the address and length must be 0. Tag and op must echo the request.
 
 Within one lane, translations of the same page must leave in acceptance order.
-Translations of different pages may pass each other.
+Translations of different pages may pass each other. A lane must never take a
+request while 12 of its translations have not left.
 
 Line data
 ---------
@@ -100,8 +101,12 @@ stay in order. Write data is taken in the order of the accepted writes, and each
 write is acknowledged on ``dram_wack`` after it is performed. An accepted
 translation is performed before any later ``dram_mr`` access. The model checks
 that fills and record writes use the record address of their page, that page reads
-stay inside the old frame and page writes inside the new frame, and that every id
-is in its range with the current reset epoch.
+stay inside the old frame and page writes inside the new frame, that every id
+is in its range with the current reset epoch, and that no page gets a second fill
+while its first is outstanding, unless software has locked it since.
+
+Frames are handed out at odd multiples of their number across the upper half of
+DRAM, so every address bit of a translation moves during a run.
 
 The compressor keeps one queue of write sizes for each lane, in that lane's order
 of writes, and can present a size before, with or after its request. For a page
@@ -144,42 +149,75 @@ Runs
        ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` around a window in which
        the four lanes hit across the banks while fills return and the engine
        streams a 128-beat page write, which must take one beat a cycle. The window's
-       own figures follow as ``FIGURE peak_hits_per_cycle`` and
-       ``FIGURE peak_write_beats_per_cycle``.
+       own figures follow as ``FIGURE peak_hits_per_cycle``,
+       ``FIGURE peak_fills`` (fills returned in the window, at least one) and
+       ``FIGURE peak_write_beats_per_cycle``. After every round of random traffic
+       the event counters are read: RETRIES must equal the RETRY translations,
+       HITS must reach the bench's own hits, MISSES the fills, RECOMPACTIONS the
+       commits less at most one, and HITS and MISSES together must not exceed
+       the translations.
    * - ``+test=hits``
      - ``four_lanes_one_bank``, ``size_with_request``, ``size_before_request``,
-       ``size_after_request``, ``fill_during_hits``, ``forced_sram_write``
-     - hit latency under bank contention, write-size joins, fills and exception
+       ``size_after_request``, ``output_queue_full``, ``fill_during_hits``,
+       ``forced_sram_write``
+     - hit latency under bank contention, write-size joins, exactly 12 requests
+       taken by a lane whose ``dram_tr`` port is held, fills and exception
        updates written into a bank while every lane hits it
    * - ``+test=misses``
      - ``cold_page_one_lane``, ``cold_page_four_lanes``, ``set_conflict``,
        ``miss_entries_full``, ``fills_out_of_order``, ``unmapped_page``, ``bad_op``
-     - one fill for a page streamed at a 100-cycle fill latency, one tag copy,
-       replies in arrival order, RETRY when the miss entries are used up, FAULT
+     - in every bank: one fill for a page streamed at a 100-cycle fill latency
+       from one lane and from four lanes (96 reads, so that lookups arrive while
+       the chain replays), replies in arrival order, RETRY when the miss entries
+       are used up with the request port stalled, and the same pages read again
+       afterwards. One tag copy in a set, FAULT
    * - ``+test=writes``
-     - ``promote_two_lanes``, ``promote_two_sets``, ``write_then_read``,
-       ``outgrow_one_bank``, ``fill_overtakes_writethrough``, ``write_at_lock``
-     - exception updates from several lanes, forwarding to younger lookups, full
-       update queues answered by RETRY with nothing lost, the record written through
+     - ``promote_two_lanes``, ``promote_past_cap``, ``promote_two_sets``,
+       ``write_then_read``, ``outgrow_one_bank``, ``fill_overtakes_writethrough``,
+       ``fills_held_by_writethroughs``, ``write_at_lock``
+     - in every bank: exception updates from several lanes, forwarding to younger
+       lookups, a write right behind an update that takes the overflow region to
+       its capacity (refused), a read behind a write of its own lane (must see the
+       update), full update queues answered by RETRY with nothing lost, the record
+       written through, fills held by unacknowledged write-throughs in every miss
+       entry, and a lock waiting for a write held in each lane's port
    * - ``+test=recompaction``
      - ``recompact_fit``, ``recompact_same_sizes``, ``recompact_held_port``,
-       ``no_free_frame``, ``job_queue_full``
+       ``no_free_frame``, ``largest_refused_size``, ``drop_unusable_job``,
+       ``job_queue_full``
      - new code and frame, repacked data, old frame released after the queued
-       translations, retried write translated, interrupt and log
+       translations (a translation held in each lane in turn), retried write
+       translated, interrupt and log, a queued page refused at 20, 50 and 30
+       bytes recompacted to code 6 (the last two back to back while the other
+       banks refuse too, so that they meet in the intake), a job of a record with
+       16 exception lines dropped after its record read with no frame taken and
+       the page unlocked, REFUSALS_LOST at 0 with at most three refusals of a
+       bank waiting
    * - ``+test=isolate``
      - ``isolate_size_fetch``, ``isolate_size_fetch_long``, ``isolate_page_read``,
        ``isolate_page_read_long``, ``isolate_page_write``, ``late_wack_aborted``,
-       ``isolate_commit``, ``rail_off_log``
+       ``isolate_commit``, ``isolate_restart_pulses``, ``rail_off_log``,
+       ``retry_log_full``
      - ``rc_isolate`` pulses of one and of 40 cycles in each job phase, with the
        owed size records and page-read beats returned late and the acknowledge of
        an aborted page write 300 cycles late. A 40-cycle pulse before the commit
        must restart the job, and one after it must not. The requeued job's commit
-       is checked like any other. Refused writes are logged while the rail is off
-       and translation goes on.
+       is checked like any other. Pairs of pulses 2 to 17 cycles apart while the
+       engine is idle land in every cycle of its restart, and a job afterwards
+       must still commit. Refused writes are logged while the rail is off and
+       translation goes on. Seventeen pages refused with the rail off leave
+       exactly sixteen log entries, each naming one of them with its size, and
+       nothing lost.
    * - ``+test=software``
      - ``registers``, ``lock_during_fill``, ``lock_update_race``,
-       ``lock_unlock_race``
-     - register map, counters, SLVERR, interrupt, the two-step record change
+       ``lock_unlock_race``, ``unlock_under_load``
+     - register map, counters, SLVERR, interrupt, the two-step record change,
+       the three software entries of the lock table (a second lock of a locked
+       page takes an entry, a lock with all three in use gets SLVERR and has
+       no effect, an unlock frees every entry of its page), and an unlock of a
+       page without a lock, which must still invalidate its cached entry. An
+       unlock in a bank that three lanes keep busy must still be complete at its
+       response: the next read gets the new record
    * - ``+test=resets``
      - ``core_reset_outstanding``, ``core_reset_traffic``, ``axi_reset_traffic``,
        ``minimum_resets``, ``resets_in_axi_transfer``
@@ -196,7 +234,7 @@ Runs
 Every scenario prints its name when it starts. The directed scenarios add their own
 counts to the model's checks, for example exactly one fill for the cold page. A
 run stops after 20 failures, at 400,000 cycles, or when nothing has moved for
-30,000 cycles. Each run takes under a second in Verilator.
+30,000 cycles. The eight runs together take about three seconds in Verilator.
 
 Design review coverage
 ----------------------
@@ -210,7 +248,8 @@ Design review coverage
      - ``misses``: ``cold_page_one_lane``, ``cold_page_four_lanes`` (one fill, one
        tag copy, arrival order)
    * - DR-2
-     - ``writes``: ``promote_two_lanes``, ``promote_two_sets``, ``write_then_read``
+     - ``writes``: ``promote_two_lanes``, ``promote_past_cap``, ``promote_two_sets``,
+       ``write_then_read``
    * - DR-3
      - ``recompaction``: ``recompact_held_port``
    * - DR-4
@@ -228,13 +267,20 @@ Design review coverage
    * - DR-9
      - ``recompaction``: ``recompact_same_sizes``
    * - DR-10
-     - ``software``: ``lock_during_fill``, ``lock_update_race``
+     - ``software``: ``lock_during_fill``, ``lock_update_race``, ``unlock_under_load``
    * - DR-11
      - not a bench item, covered by the four-state power-down simulation
    * - DR-12
      - ``workload``: ``peak_window`` and its FIGURE lines
    * - DR-13
      - not a bench item, covered by the scan shift simulation
+
+Every variable of the bench has an initial value, and no output is judged
+before the reset has acted, which is four core edges after the pin falls (the
+lanes, DRAM model and compressor look from the fifth, the AXI master from the
+fifth AXI edge). ``scan_out`` is never judged, because the scan chains drive it
+in a netlist. So the netlist simulations of sign-off, which start from random
+state and from all ones, judge the same things as the RTL runs.
 
 The bench runs in two states in Verilator. The four-state checks, that no output
 goes unknown after reset or with the rail off, belong to the simulator runs of the

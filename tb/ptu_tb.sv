@@ -181,6 +181,7 @@ module ptu_tb;
   localparam logic [15:0] REG_RECOMPACTIONS = 16'h04C;
   localparam logic [15:0] REG_IRQ_STATUS = 16'h050;
   localparam logic [15:0] REG_IRQ_ENABLE = 16'h054;
+  localparam logic [15:0] REG_REFUSALS_LOST = 16'h058;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 
@@ -188,21 +189,20 @@ module ptu_tb;
   string       test_name;
   int          seed;
   longint      max_cycles;
-  bit          service_on;
-  bit          service_busy;
-  bit          epoch;
+  bit          service_on = 0;
+  bit          service_busy = 0;
+  bit          epoch = 0;
   logic [33:0] pages_by_bank[4][$];             // mapped and cached
   logic [33:0] cold_pages[$];                   // mapped and not yet touched
-  int          count_logged;
-  logic [33:0] first_pages[4];                  // read by each lane as its first access after a core reset
-  longint      ready_rose;
+  int          count_logged = 0;
+  logic [33:0] first_pages[4] = '{default: '0}; // read by each lane as its first access after a core reset
+  longint      ready_rose = -1;
   longint      core_released_at = -1;
 
   // MEASUREMENT WINDOW
-  bit          measuring;
   longint      measure_from = 64'h7fff_ffff;
-  longint      measure_to;
-  int          measured;
+  longint      measure_to = 0;
+  int          measured = 0;
 
   always @(posedge clk_core) begin
     if (cycle >= measure_from && cycle < measure_to) begin
@@ -387,6 +387,15 @@ module ptu_tb;
   endtask
 
 
+  // Pop every entry of the retry log.
+  task automatic drain_log();
+    logic [31:0] info;
+    for (int i = 0; i < 20 + keep_rolled; i++) begin
+      reg_read(REG_LOG_INFO, info);
+      if (!info[31]) break;
+    end
+  endtask
+
   initial begin
     forever begin
       cycles(64);
@@ -457,6 +466,29 @@ module ptu_tb;
     foreach (serials[i]) wait_done(serials[i]);
   endtask
 
+  // EVENT COUNTERS
+  // Read after a drain, with nothing cleared since the reset at power-up. RETRIES counts exactly,
+  // the others are bounded by what the bench can tell: its own hits, the fills and one commit
+  // that may still be on its way to the count.
+  task automatic check_counters();
+    logic [31:0] hits;
+    logic [31:0] misses;
+    logic [31:0] retries;
+    logic [31:0] recompactions;
+    automatic longint translations = count_ok + count_retry + count_fault;
+    reg_read(REG_HITS, hits);
+    reg_read(REG_MISSES, misses);
+    reg_read(REG_RETRIES, retries);
+    reg_read(REG_RECOMPACTIONS, recompactions);
+    if (retries != count_retry) fail($sformatf("RETRIES reads %0d after %0d RETRY translations", retries, count_retry));
+    if (hits < count_hits_ok) fail($sformatf("HITS reads %0d after at least %0d hits", hits, count_hits_ok));
+    if (misses < u_dram.count_fills) fail($sformatf("MISSES reads %0d after %0d fills", misses, u_dram.count_fills));
+    if (longint'(hits) + longint'(misses) > translations)
+      fail($sformatf("HITS %0d and MISSES %0d add up to more than the %0d translations", hits, misses, translations));
+    if (recompactions > u_dram.count_commits || recompactions + 1 < u_dram.count_commits)
+      fail($sformatf("RECOMPACTIONS reads %0d after %0d commits", recompactions, u_dram.count_commits));
+  endtask
+
   // ================================================================
   // WORKLOAD
   // ================================================================
@@ -511,6 +543,7 @@ module ptu_tb;
           else random_request(lane, page, 30, 15, ($urandom % 4 == 0) ? int'($urandom % 3) : 0);
         end
       drain();
+      check_counters();
     end
     check_records();
 
@@ -542,16 +575,22 @@ module ptu_tb;
       automatic longint first = u_dram.job_first_beat[big_page];
       automatic longint last = u_dram.job_last_beat[big_page];
       automatic int hits = 0;
+      automatic int fills = 0;
       if (last - first + 1 != 128)
         fail($sformatf("page write of 128 beats spread over %0d cycles with dram_wd_ready high", last - first + 1));
       $display("FIGURE peak_start_ns %0d", edge_ns(first, 1));
       $display("FIGURE peak_end_ns %0d", edge_ns(last, 0));
       foreach (requests[s])
         if (requests[s].done && requests[s].t_depart >= first && requests[s].t_depart <= last && requests[s].hit) hits++;
+      foreach (u_dram.fill_return_times[i])
+        if (u_dram.fill_return_times[i] >= first && u_dram.fill_return_times[i] <= last) fills++;
       $display("FIGURE peak_hits_per_cycle %0.3f", real'(hits) / real'(last - first + 1));
+      $display("FIGURE peak_fills %0d", fills);
+      if (fills == 0) fail("no fill returned in the peak window");
       $display("FIGURE peak_write_beats_per_cycle %0.3f", 128.0 / real'(last - first + 1));
     end
     check_records();
+    check_counters();
     $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
   endtask
 
@@ -593,6 +632,20 @@ module ptu_tb;
                            int'($urandom % 6)));
       end
     drain();
+
+    scenario("output_queue_full");
+    for (int lane = 0; lane < 4 + keep_rolled; lane++) begin
+      longint waiting[$];
+      automatic int accepted = 0;
+      tr_hold[lane] = 1;
+      for (int i = 0; i < 16 + keep_rolled; i++) waiting.push_back(make_request(lane, bank_pages[$urandom % 8], int'($urandom % 64), OP_READ));
+      cycles(100);
+      foreach (waiting[i]) accepted += int'(requests[waiting[i]].accepted);
+      if (accepted != 12)
+        fail($sformatf("lane %0d accepted %0d requests with dram_tr%0d_ready held low, expected 12", lane, accepted, lane));
+      tr_hold[lane] = 0;
+      drain();
+    end
 
     scenario("fill_during_hits");
     for (int bank = 0; bank < 4 + keep_rolled; bank++) for (int i = 0; i < 6 + keep_rolled; i++) pages_by_bank[bank].push_back(map_random(bank));
@@ -642,27 +695,33 @@ module ptu_tb;
     scenario("cold_page_one_lane");
     u_dram.read_latency_min = 100;
     u_dram.read_latency_max = 100;
-    page = map_random(2);
-    for (int i = 0; i < 16 + keep_rolled; i++) serials.push_back(make_request(0, page, i, OP_READ));
-    foreach (serials[i]) wait_done(serials[i]);
-    if (fill_count[page] != 1) fail($sformatf("%0d fills for one cold page", fill_count[page]));
-    foreach (serials[i]) if (requests[serials[i]].status != ST_OK) fail("cold page read not answered OK");
-    for (int i = 1; i < serials.size() + keep_rolled; i++)
-      if (requests[serials[i]].t_depart <= requests[serials[i-1]].t_depart) fail("cold page replies out of order");
-    drain();
+    for (int bank = 0; bank < 4 + keep_rolled; bank++) begin
+      page = map_random(bank);
+      serials.delete();
+      for (int i = 0; i < 16 + keep_rolled; i++) serials.push_back(make_request(bank, page, i, OP_READ));
+      foreach (serials[i]) wait_done(serials[i]);
+      if (fill_count[page] != 1) fail($sformatf("%0d fills for one cold page of bank %0d", fill_count[page], bank));
+      foreach (serials[i]) if (requests[serials[i]].status != ST_OK) fail("cold page read not answered OK");
+      for (int i = 1; i < serials.size() + keep_rolled; i++)
+        if (requests[serials[i]].t_depart <= requests[serials[i-1]].t_depart) fail("cold page replies out of order");
+      drain();
+    end
 
     scenario("cold_page_four_lanes");
-    page = map_random(3);
-    serials.delete();
-    for (int i = 0; i < 4 + keep_rolled; i++) for (int lane = 0; lane < 4 + keep_rolled; lane++) serials.push_back(make_request(lane, page, 4 * i + lane, OP_READ));
-    foreach (serials[i]) wait_done(serials[i]);
-    if (fill_count[page] != 1) fail($sformatf("%0d fills for one cold page from four lanes", fill_count[page]));
-    foreach (serials[i]) if (requests[serials[i]].status == ST_FAULT) fail("cold page read answered FAULT");
-    resend_retries(serials);
-    serials.delete();
-    for (int i = 0; i < 64 + keep_rolled; i++) serials.push_back(make_request(i % 4, page, i, OP_READ));
-    drain();
-    if (fill_count[page] != 1) fail("a cached page was filled again");
+    for (int bank = 0; bank < 4 + keep_rolled; bank++) begin
+      page = map_random(bank);
+      serials.delete();
+      for (int i = 0; i < 24 + keep_rolled; i++)
+        for (int lane = 0; lane < 4 + keep_rolled; lane++) serials.push_back(make_request(lane, page, (4 * i + lane) % 64, OP_READ));
+      foreach (serials[i]) wait_done(serials[i]);
+      if (fill_count[page] != 1) fail($sformatf("%0d fills for one cold page of bank %0d from four lanes", fill_count[page], bank));
+      foreach (serials[i]) if (requests[serials[i]].status == ST_FAULT) fail("cold page read answered FAULT");
+      resend_retries(serials);
+      serials.delete();
+      for (int i = 0; i < 64 + keep_rolled; i++) serials.push_back(make_request(i % 4, page, i, OP_READ));
+      drain();
+      if (fill_count[page] != 1) fail("a cached page was filled again");
+    end
 
     scenario("set_conflict");
     begin
@@ -693,23 +752,27 @@ module ptu_tb;
       if (fill_count[a] != 2 || fill_count[c] != 1) fail("the two most recent pages of a set are not both cached");
     end
 
+    // Every bank in turn gets more cold pages than it has miss entries, with the request port
+    // stalled so that fills queue up. The pages are read again afterwards, so a fill installed
+    // under the wrong page shows up as a wrong translation.
     scenario("miss_entries_full");
-    u_dram.read_latency_min = 200;
-    u_dram.read_latency_max = 200;
-    pages.delete();
-    serials.delete();
-    for (int i = 0; i < 20 + keep_rolled; i++) pages.push_back(map_random(3));
-    begin
-      automatic logic [33:0] hot = map_random(3);
+    for (int bank = 0; bank < 4 + keep_rolled; bank++) begin
+      automatic logic [33:0] hot = map_random(bank);
       longint hot_serials[$];
+      pages.delete();
+      serials.delete();
+      for (int i = 0; i < 20 + keep_rolled; i++) pages.push_back(map_random(bank));
       u_dram.read_latency_min = 5;
       u_dram.read_latency_max = 5;
       void'(make_request(3, hot, 0, OP_READ));
       drain();
-      u_dram.read_latency_min = 200;
-      u_dram.read_latency_max = 200;
+      u_dram.read_latency_min = 150;
+      u_dram.read_latency_max = 250;
+      u_dram.mr_ready_pct = 0;
       foreach (pages[i]) serials.push_back(make_request(i % 3, pages[i], i, OP_READ));
+      foreach (pages[i]) serials.push_back(make_request((i + 1) % 3, pages[i], i + 20, OP_READ));
       cycles(40);
+      u_dram.mr_ready_pct = 40;
       for (int i = 0; i < 30 + keep_rolled; i++) hot_serials.push_back(make_request(3, hot, i, OP_READ));
       foreach (hot_serials[i]) begin
         wait_done(hot_serials[i]);
@@ -720,8 +783,15 @@ module ptu_tb;
         wait_done(serials[i]);
         if (requests[serials[i]].status == ST_RETRY) retries++;
       end
-      if (retries == 0) fail("20 cold pages of one bank got no RETRY");
+      if (retries == 0) fail($sformatf("20 cold pages of bank %0d got no RETRY", bank));
+      u_dram.mr_ready_pct = 100;
       resend_retries(serials);
+      u_dram.read_latency_min = 20;
+      u_dram.read_latency_max = 60;
+      serials.delete();
+      foreach (pages[i]) serials.push_back(make_request(i % 4, pages[i], 63 - i, OP_READ));
+      resend_retries(serials);
+      drain();
     end
 
     scenario("fills_out_of_order");
@@ -766,46 +836,83 @@ module ptu_tb;
     int promoted_before;
 
     scenario("promote_two_lanes");
-    page = map_layout(1, 2);
-    warm('{page});
-    promoted_before = count_promoted;
-    first = make_request(0, page, 10, OP_WRITE, 40);
-    second = make_request(1, page, 20, OP_WRITE, 40);
-    wait_done(first);
-    wait_done(second);
-    if (count_promoted - promoted_before < 1) fail("neither outgrowing write became an exception");
-    if (requests[first].status == ST_OK && requests[second].status == ST_OK && count_promoted - promoted_before != 2)
-      fail("two OK outgrowing writes but not two exception updates");
-    serials.delete();
-    for (int i = 0; i < 4 + keep_rolled; i++) serials.push_back(make_request(i, page, i == 0 ? 10 : 20, OP_READ));
+    for (int bank = 0; bank < 4 + keep_rolled; bank++) begin
+      page = map_layout(1, bank);
+      warm('{page});
+      promoted_before = count_promoted;
+      first = make_request(bank, page, 10, OP_WRITE, 40);
+      second = make_request((bank + 1) % 4, page, 20, OP_WRITE, 40);
+      wait_done(first);
+      wait_done(second);
+      if (count_promoted - promoted_before < 1) fail("neither outgrowing write became an exception");
+      if (requests[first].status == ST_OK && requests[second].status == ST_OK && count_promoted - promoted_before != 2)
+        fail("two OK outgrowing writes but not two exception updates");
+      serials.delete();
+      for (int i = 0; i < 4 + keep_rolled; i++) serials.push_back(make_request(i, page, i == 0 ? 10 : 20, OP_READ));
+      drain();
+      first = make_request((bank + 2) % 4, page, 30, OP_WRITE, 40);
+      wait_done(first);
+      if (count_promoted - promoted_before == 2 && requests[first].status != ST_RETRY)
+        fail("write past the overflow capacity not refused");
+    end
+
+    // The second write comes right behind the first, so it is checked against the entry that
+    // the first has just updated and queued. Capacity 1 and 3 leave an odd popcount at the limit.
+    // Most pairs are back to back, so that the update is taken from each slot of the write queue.
+    scenario("promote_past_cap");
+    for (int bank = 0; bank < 4 + keep_rolled; bank++)
+      for (int trial = 0; trial < 9 + keep_rolled; trial++) begin
+        automatic int gap = trial < 6 ? 0 : trial - 5;
+        page = map_layout((bank + trial) % 2 == 1 ? 6 : 3, bank);
+        warm('{page});
+        if (trial % 2 == 1) warm('{map_random(bank)});
+        cycles(60);
+        promoted_before = count_promoted;
+        first = make_request(bank, page, 10, OP_WRITE, 48);
+        second = make_request(bank, page, 20, OP_WRITE, 48, gap);
+        wait_done(first);
+        wait_done(second);
+        if (requests[first].status != ST_OK || count_promoted - promoted_before != 1)
+          fail("outgrowing write with room in the overflow region not made an exception");
+        if (requests[second].status != ST_RETRY) fail("outgrowing write past the overflow capacity not refused");
+      end
     drain();
-    first = make_request(2, page, 30, OP_WRITE, 40);
-    wait_done(first);
-    if (count_promoted - promoted_before == 2 && requests[first].status != ST_RETRY) fail("write past the overflow capacity not refused");
 
     scenario("promote_two_sets");
-    page = map_layout(1, 0);
-    other = map_layout(1, 0);
-    warm('{page, other});
-    promoted_before = count_promoted;
-    first = make_request(0, page, 11, OP_WRITE, 48);
-    second = make_request(1, other, 12, OP_WRITE, 48);
-    void'(make_request(2, page, 11, OP_READ));
-    void'(make_request(3, other, 12, OP_READ));
-    drain();
-    if (count_promoted - promoted_before != 2) fail($sformatf("%0d exception updates of two pages in one bank", count_promoted - promoted_before));
+    for (int bank = 0; bank < 4 + keep_rolled; bank++) begin
+      page = map_layout(1, bank);
+      other = map_layout(1, bank);
+      warm('{page, other});
+      promoted_before = count_promoted;
+      first = make_request(0, page, 11, OP_WRITE, 48);
+      second = make_request(1, other, 12, OP_WRITE, 48);
+      void'(make_request(2, page, 11, OP_READ));
+      void'(make_request(3, other, 12, OP_READ));
+      drain();
+      if (count_promoted - promoted_before != 2)
+        fail($sformatf("%0d exception updates of two pages in bank %0d", count_promoted - promoted_before, bank));
+    end
 
+    // A read right behind a write of the same lane is granted after it, so it must see the
+    // write's exception update.
     scenario("write_then_read");
-    page = map_layout(8, 3);
-    warm('{page});
-    for (int i = 0; i < 6 + keep_rolled; i++) begin
-      void'(make_request(0, page, 40 + i, OP_WRITE, 30 + i));
-      void'(make_request(1, page, 40 + i, OP_READ, 8, 1));
-      void'(make_request(2, page, 40 + i, OP_READ, 8, 2));
+    for (int bank = 0; bank < 4 + keep_rolled; bank++) begin
+      page = map_layout(8, bank);
+      warm('{page});
+      for (int i = 0; i < 6 + keep_rolled; i++) begin
+        automatic int lane = (bank + i) % 4;
+        automatic longint write = make_request(lane, page, 40 + i, OP_WRITE, 30 + i);
+        automatic longint behind = make_request(lane, page, 40 + i, OP_READ);
+        void'(make_request((lane + 1) % 4, page, 40 + i, OP_READ, 8, 1));
+        void'(make_request((lane + 2) % 4, page, 40 + i, OP_READ, 8, 2));
+        drain();
+        if (requests[write].status == ST_OK && requests[behind].addr != requests[write].addr)
+          fail($sformatf("read behind a write of its lane at %h, the write at %h", requests[behind].addr,
+                         requests[write].addr));
+      end
+      void'(make_request(3, page, 40, OP_READ));
       drain();
     end
-    void'(make_request(3, page, 40, OP_READ));
-    drain();
 
     scenario("outgrow_one_bank");
     begin
@@ -831,13 +938,19 @@ module ptu_tb;
       check_records();
     end
 
+    // Two pages of the same set evict the page while its write-through waits 400 cycles, so the
+    // next miss of the page must hold its fill until the write is acknowledged.
     scenario("fill_overtakes_writethrough");
-    begin
+    u_dram.write_latency_min = 400;
+    u_dram.write_latency_max = 400;
+    u_dram.read_latency_min = 4;
+    u_dram.read_latency_max = 4;
+    for (int bank = 0; bank < 4 + keep_rolled; bank++) begin
+      automatic md_entry_t entry = '0;
       logic [33:0] a;
       logic [33:0] b;
-      page = map_layout(3, 2);
-      a = map_random(2);
-      b = map_random(2);
+      int sizes[64];
+      page = map_layout(3, bank);
       a = page;
       a[33:10] = page[33:10] ^ 24'h1;
       b = page;
@@ -845,77 +958,97 @@ module ptu_tb;
       if (used_pages.exists(a) || used_pages.exists(b)) fail("set conflict pages collide");
       used_pages[a] = 1;
       used_pages[b] = 1;
-      begin
-        automatic md_entry_t entry = '0;
-        int sizes[64];
-        foreach (sizes[i]) sizes[i] = 8;
-        entry.valid = 1;
-        entry.code = 0;
-        entry.base = new_frame();
-        map_page(a, entry, sizes);
-        entry.base = new_frame();
-        map_page(b, entry, sizes);
-      end
+      foreach (sizes[i]) sizes[i] = 8;
+      entry.valid = 1;
+      entry.base = new_frame();
+      map_page(a, entry, sizes);
+      entry.base = new_frame();
+      map_page(b, entry, sizes);
       warm('{page});
-      u_dram.write_latency_min = 400;
-      u_dram.write_latency_max = 400;
-      u_dram.read_latency_min = 4;
-      u_dram.read_latency_max = 4;
-      first = make_request(0, page, 50, OP_WRITE, 60);
+      first = make_request(bank, page, 50, OP_WRITE, 60);
       wait_done(first);
-      void'(make_request(1, a, 1, OP_READ));
+      void'(make_request((bank + 1) % 4, a, 1, OP_READ));
       drain();
-      void'(make_request(1, b, 1, OP_READ));
+      void'(make_request((bank + 1) % 4, b, 1, OP_READ));
       drain();
-      serials.delete();
-      for (int i = 48; i < 56 + keep_rolled; i++) serials.push_back(make_request(2, page, i, OP_READ));
+      for (int i = 48; i < 56 + keep_rolled; i++) void'(make_request((bank + 2) % 4, page, i, OP_READ));
       drain();
-      u_dram.write_latency_min = 10;
-      u_dram.write_latency_max = 40;
-      u_dram.read_latency_min = 20;
-      u_dram.read_latency_max = 60;
-      check_records();
     end
+    u_dram.write_latency_min = 10;
+    u_dram.write_latency_max = 40;
+    u_dram.read_latency_min = 20;
+    u_dram.read_latency_max = 60;
+    check_records();
+
+    // Misses of pages whose write-through is unacknowledged hold their fills. Other misses keep
+    // the lower miss entries busy first, so that the held fills use every entry in turn. An
+    // unlock without a lock invalidates the cached entry.
+    scenario("fills_held_by_writethroughs");
+    for (int bank = 0; bank < 4 + keep_rolled; bank++)
+      for (int busy = 0; busy < 8 + keep_rolled; busy += 2) begin
+        logic [33:0] written[$];
+        u_dram.read_latency_min = 300;
+        u_dram.read_latency_max = 300;
+        u_dram.write_latency_min = 10;
+        u_dram.write_latency_max = 10;
+        written.delete();
+        for (int i = 0; i < 2 + keep_rolled; i++) written.push_back(map_layout(8, bank));
+        warm(written);
+        for (int i = 0; i < busy + keep_rolled; i++) void'(make_request(i % 4, map_random(bank), i, OP_READ));
+        cycles(20);
+        u_dram.write_latency_min = 400;
+        u_dram.write_latency_max = 400;
+        foreach (written[i]) wait_done(make_request(i, written[i], 30, OP_WRITE, 40));
+        foreach (written[i]) software_unlock(written[i], latest_entry(written[i]));
+        foreach (written[i]) void'(make_request(i + 2, written[i], 30, OP_READ));
+        drain();
+      end
+    u_dram.write_latency_min = 10;
+    u_dram.write_latency_max = 40;
+    u_dram.read_latency_min = 20;
+    u_dram.read_latency_max = 60;
+    check_records();
 
     scenario("write_at_lock");
-    page = map_layout(8, 0);
-    warm('{page});
-    tr_hold[0] = 1;
-    first = make_request(0, page, 5, OP_WRITE, 8);
-    while (!requests[first].accepted) @(posedge clk_core);
-    cycles(12);
-    begin
+    for (int lane = 0; lane < 4 + keep_rolled; lane++) begin
       automatic int ticket;
+      automatic int other_lane = (lane + 1) % 4;
+      page = map_layout(8, lane);
+      warm('{page});
+      tr_hold[lane] = 1;
+      first = make_request(lane, page, 5, OP_WRITE, 8);
+      while (!requests[first].accepted) @(posedge clk_core);
+      cycles(12);
       software_windows[page].push_back('{cycle, FOREVER});
       reg_write(REG_PAGE_HI, {30'd0, page[33:32]});
       ticket = axi_post(1, REG_PAGE_LOCK, page[31:0]);
       cycles(300);
       if (requests[first].done) fail("the held write left while its port was held");
-      if (axi_commands[ticket].done) fail("PAGE_LOCK answered while a write accepted ahead of it is held");
-      tr_hold[0] = 0;
+      if (axi_commands[ticket].done) fail($sformatf("PAGE_LOCK answered while a write accepted ahead of it is held on lane %0d",
+                                                    lane));
+      tr_hold[lane] = 0;
       while (!axi_commands[ticket].done) @(posedge clk_core);
       check_response(ticket, OKAY);
+      if (requests[first].t_depart == 0) fail("PAGE_LOCK answered before a write accepted ahead of it left");
+      if (requests[first].status != ST_OK) fail("a write past its decision was refused by a later lock");
+      second = make_request(other_lane, page, 6, OP_WRITE, 8);
+      wait_done(second);
+      if (requests[second].status != ST_RETRY) fail("write to a software-locked page not refused");
+      software_unlock(page, latest_entry(page));
+      second = make_request(other_lane, page, 6, OP_WRITE, 8);
+      wait_done(second);
+      if (requests[second].status != ST_OK) fail("write after the unlock not translated");
     end
-    if (requests[first].t_depart == 0) fail("PAGE_LOCK answered before a write accepted ahead of it left");
-    if (requests[first].status != ST_OK) fail("a write past its decision was refused by a later lock");
-    second = make_request(1, page, 6, OP_WRITE, 8);
-    wait_done(second);
-    if (requests[second].status != ST_RETRY) fail("write to a software-locked page not refused");
-    software_unlock(page, latest_entry(page));
-    second = make_request(1, page, 6, OP_WRITE, 8);
-    wait_done(second);
-    if (requests[second].status != ST_OK) fail("write after the unlock not translated");
     check_records();
   endtask
 
   // ================================================================
   // SOFTWARE LOCKS
   // ================================================================
-  longint lock_started[logic [33:0]];
-
+  // A lock that is expected to be refused opens no window, so a refused lock that still took effect
+  // shows up as an unexpected RETRY.
   task automatic software_lock(logic [33:0] page, logic [1:0] expect_resp = OKAY);
-    lock_started[page] = cycle;
-    software_windows[page].push_back('{cycle, FOREVER});
+    if (expect_resp == OKAY) software_windows[page].push_back('{cycle, FOREVER});
     wait_axi_idle();
     reg_write(REG_PAGE_HI, {30'd0, page[33:32]});
     reg_write(REG_PAGE_LOCK, page[31:0], expect_resp);
@@ -946,6 +1079,13 @@ module ptu_tb;
     end
   endtask
 
+
+  task automatic expect_status(int lane, logic [33:0] page, logic [1:0] op, logic [1:0] status, string what);
+    automatic longint serial = make_request(lane, page, int'($urandom % 64), op, 8);
+    wait_done(serial);
+    if (requests[serial].status != status)
+      fail($sformatf("%s answered %0d, expected %0d", what, requests[serial].status, status));
+  endtask
 
   task automatic run_software();
     logic [31:0] value;
@@ -1032,23 +1172,59 @@ module ptu_tb;
     wait_engine_idle();
     for (int lane = 0; lane < 4 + keep_rolled; lane++)
       for (int i = 0; i < 300 + keep_rolled; i++) random_request(lane, pages[$urandom % 6], 30, 0, int'($urandom % 4));
-    for (int i = 0; i < 4 + keep_rolled; i++) software_lock(pages[i]);
     software_lock(pages[0]);
+    software_lock(pages[1]);
+    software_lock(pages[0]);
+    software_lock(pages[2], SLVERR);
+    software_lock(pages[3], SLVERR);
+    drain();
+    expect_status(1, pages[0], OP_READ, ST_RETRY, "read of a page locked twice");
+    software_unlock(pages[0], latest_entry(pages[0]));
+    cycles(10);
+    expect_status(0, pages[0], OP_READ, ST_OK, "read after the unlock of a page locked twice");
+    software_lock(pages[2]);
+    software_lock(pages[3]);
     software_lock(pages[4], SLVERR);
+    expect_status(2, pages[1], OP_READ, ST_RETRY, "read of a locked page after another page's unlock");
+    expect_status(3, pages[3], OP_READ, ST_RETRY, "read of a page locked in a freed entry");
+    for (int i = 1; i < 4 + keep_rolled; i++) software_unlock(pages[i], latest_entry(pages[i]));
     begin
-      window_t dropped[$];
-      dropped = software_windows[pages[4]];
-      dropped[dropped.size() - 1].hi = cycle;
-      software_windows[pages[4]] = dropped;
+      int fills;
+      expect_status(1, pages[5], OP_READ, ST_OK, "read of a cached page");
+      fills = fill_count[pages[5]];
+      software_unlock(pages[5], latest_entry(pages[5]));
+      expect_status(1, pages[5], OP_READ, ST_OK, "read after an unlock without a lock");
+      if (fill_count[pages[5]] != fills + 1) fail("PAGE_UNLOCK of a page without a lock left its entry cached");
     end
-    for (int i = 0; i < 4 + keep_rolled; i++) software_unlock(pages[i], latest_entry(pages[i]));
-    software_unlock(pages[5], latest_entry(pages[5]));
     for (int i = 0; i < 4 + keep_rolled; i++) begin
       software_lock(pages[i]);
       cycles(int'($urandom % 50));
       software_unlock(pages[i], moved_entry(pages[i], 5));
     end
     drain();
+
+    // The invalidation of an unlock waits for a free cycle of a busy bank. The first read after
+    // the response must still find the page unlocked and fetch the new record.
+    scenario("unlock_under_load");
+    for (int bank = 0; bank < 4 + keep_rolled; bank++) begin
+      logic [33:0] busy[$];
+      longint serial;
+      page = map_random(bank);
+      for (int i = 0; i < 4 + keep_rolled; i++) busy.push_back(map_random(bank));
+      warm(busy);
+      warm('{page});
+      software_lock(page);
+      for (int lane = 1; lane < 4 + keep_rolled; lane++)
+        for (int i = 0; i < 150 + keep_rolled; i++) void'(make_request(lane, busy[$urandom % 4], int'($urandom % 64), OP_READ));
+      cycles(20);
+      software_unlock(page, moved_entry(page, 5));
+      serial = make_request(0, page, 7, OP_READ);
+      wait_done(serial);
+      if (requests[serial].status != ST_OK || requests[serial].addr != regular_addr(latest_entry(page), 7))
+        fail($sformatf("first read after PAGE_UNLOCK answered %0d at %h, the new record gives %h", requests[serial].status,
+                       requests[serial].addr, regular_addr(latest_entry(page), 7)));
+      drain();
+    end
     check_records();
   endtask
 
@@ -1130,28 +1306,30 @@ module ptu_tb;
     if (latest_entry(page).code < 4) fail("recompaction did not raise the code to fit the refused size");
 
     scenario("recompact_held_port");
-    page = map_layout(0, 3);
-    warm('{page});
-    tr_hold[2] = 1;
-    held_write = make_request(2, page, 3, OP_WRITE, 16);
-    while (!requests[held_write].accepted) @(posedge clk_core);
-    cycles(20);
-    commits = u_dram.count_commits;
-    serial = make_request(0, page, 9, OP_WRITE, 40);
-    wait_done(serial);
-    begin
-      automatic int reads_before = u_dram.count_page_reads;
+    for (int lane = 0; lane < 4 + keep_rolled; lane++) begin
+      automatic int reads_before;
+      page = map_layout(0, 3 - lane);
+      warm('{page});
+      tr_hold[lane] = 1;
+      held_write = make_request(lane, page, 3, OP_WRITE, 16);
+      while (!requests[held_write].accepted) @(posedge clk_core);
+      cycles(20);
+      commits = u_dram.count_commits;
+      serial = make_request((lane + 1) % 4, page, 9, OP_WRITE, 40);
+      wait_done(serial);
+      reads_before = u_dram.count_page_reads;
       cycles(400);
-      if (u_dram.count_page_reads != reads_before) fail("page read started while a translation of the page was held");
-      tr_hold[2] = 0;
+      if (u_dram.count_page_reads != reads_before)
+        fail($sformatf("page read started while a translation of the page was held on lane %0d", lane));
+      tr_hold[lane] = 0;
+      wait_done(held_write);
+      if (requests[held_write].status != ST_OK) fail("held write not translated OK");
+      wait_commits(commits + 1);
+      cycles(100);
+      serial = make_request((lane + 2) % 4, page, 3, OP_READ);
+      wait_done(serial);
+      drain();
     end
-    wait_done(held_write);
-    if (requests[held_write].status != ST_OK) fail("held write not translated OK");
-    wait_commits(commits + 1);
-    cycles(100);
-    serial = make_request(1, page, 3, OP_READ);
-    wait_done(serial);
-    drain();
 
     scenario("no_free_frame");
     wait_engine_idle();
@@ -1183,15 +1361,90 @@ module ptu_tb;
     void'(make_request(1, page, 7, OP_WRITE, 48));
     drain();
 
+    // A blocked job holds the engine, so a second page is queued and refused three times, the
+    // last two back to back while the other banks refuse pages too, so that they meet in the
+    // intake. Its job must take the largest refused size.
+    scenario("largest_refused_size");
+    wait_engine_idle();
+    service_on = 0;
+    wait_axi_idle();
+    use_up_frames();
+    begin
+      automatic logic [33:0] blocker = map_layout(0, 0);
+      automatic int sizes[3] = '{20, 50, 30};
+      page = map_layout(0, 1);
+      warm('{blocker, page});
+      commits = u_dram.count_commits;
+      serial = make_request(0, blocker, 5, OP_WRITE, 20);
+      wait_done(serial);
+      cycles(100);
+      serial = make_request(1, page, 5, OP_WRITE, sizes[0]);
+      wait_done(serial);
+      if (requests[serial].status != ST_RETRY) fail("outgrowing write past the overflow rules not refused");
+      begin
+        logic [33:0] others[$];
+        longint together[$];
+        for (int bank = 0; bank < 4 + keep_rolled; bank++)
+          if (bank != 1) for (int i = 0; i < 2 + keep_rolled; i++) others.push_back(map_layout(0, bank));
+        warm(others);
+        foreach (others[i]) together.push_back(make_request(int'(others[i][1:0]), others[i], 9, OP_WRITE, 40));
+        together.push_back(make_request(1, page, 6, OP_WRITE, sizes[2]));
+        together.push_back(make_request(1, page, 7, OP_WRITE, sizes[1]));
+        foreach (together[i]) begin
+          wait_done(together[i]);
+          if (requests[together[i]].status != ST_RETRY) fail("outgrowing write past the overflow rules not refused");
+        end
+      end
+      service_on = 1;
+      wait_commits(commits + 2);
+      wait_engine_idle();
+      drain_log();
+      if (latest_entry(page).code != 3'd6)
+        fail($sformatf("page refused at 20, 50 and 30 bytes recompacted to code %0d, expected 6", latest_entry(page).code));
+    end
+
+    // A record with 16 exception lines cannot be repacked from its overflow region, so the job is
+    // dropped after its record read, leaving the page unlocked and every frame in the FIFO.
+    scenario("drop_unusable_job");
+    begin
+      logic [31:0] free_before;
+      automatic int reads = u_dram.count_page_reads;
+      automatic int requested = u_compressor.count_requests;
+      longint start;
+      page = map_new(2, 1, 15, 64'h0000_0000_0000_ffff);
+      warm('{page});
+      wait_engine_idle();
+      service_on = 0;
+      wait_axi_idle();
+      reg_read(REG_FREE_COUNT, free_before);
+      commits = u_dram.count_commits;
+      serial = make_request(0, page, 40, OP_WRITE, 30);
+      wait_done(serial);
+      if (requests[serial].status != ST_RETRY) fail("outgrowing write with the overflow region full not refused");
+      start = cycle;
+      while (!u_dram.record_reads.exists(page) && cycle - start < 2000) @(posedge clk_core);
+      if (!u_dram.record_reads.exists(page)) fail("no job read the record of a refused page");
+      cycles(300);
+      reg_read(REG_FREE_COUNT, value);
+      if (value != free_before) fail($sformatf("FREE_COUNT %0d after a dropped job, %0d before it", value, free_before));
+      if (u_dram.count_page_reads != reads || u_dram.count_commits != commits || u_compressor.count_requests != requested)
+        fail("a job with 16 exception lines went past its record read");
+      serial = make_request(1, page, 41, OP_WRITE, 8);
+      wait_done(serial);
+      if (requests[serial].status != ST_OK) fail("fitting write after a dropped job not translated OK");
+      service_on = 1;
+    end
+
     scenario("job_queue_full");
     service_on = 0;
     wait_axi_idle();
+    drain_log();
     pages.delete();
     for (int i = 0; i < 8 + keep_rolled; i++) pages.push_back(map_layout(7, i % 4));
     warm(pages);
     begin
       int logged;
-      int retried;
+      automatic int retried = 0;
       longint refusals[$];
       use_up_frames();
       commits = u_dram.count_commits;
@@ -1222,6 +1475,8 @@ module ptu_tb;
                                                logged, retried));
       reg_read(REG_RECOMPACTIONS, value);
       if (value < 4) fail($sformatf("RECOMPACTIONS reads %0d", value));
+      reg_read(REG_REFUSALS_LOST, value);
+      if (value != 0) fail($sformatf("REFUSALS_LOST reads %0d with at most three refusals of a bank waiting", value));
     end
     foreach (pages[i]) void'(make_request(i % 4, pages[i], 2, OP_WRITE, 20));
     drain();
@@ -1318,6 +1573,18 @@ module ptu_tb;
     isolate_in_phase("late_wack_aborted", 2, 40);
     isolate_in_phase("isolate_commit", 3, 40);
 
+    // Pulses while the engine is idle, the second one landing in each cycle of the restart.
+    scenario("isolate_restart_pulses");
+    page = map_layout(0, 2);
+    warm('{page});
+    for (int gap = 2; gap < 18 + keep_rolled; gap++) begin
+      isolate_pulse(1 + gap % 2);
+      cycles(gap);
+      isolate_pulse(1);
+      cycles(40);
+    end
+    recompact(page, 5, 40);
+
     scenario("rail_off_log");
     pages.delete();
     for (int i = 0; i < 6 + keep_rolled; i++) pages.push_back(map_random(i % 4));
@@ -1351,6 +1618,55 @@ module ptu_tb;
     service_on = 1;
     cycles(200);
     recompact(page, 30, 50);
+
+    // Seventeen pages are refused with the rail off, a few cycles apart so that no intake fills.
+    // The log keeps the first sixteen in any order. Tags with bits [21:0] set make every bit of
+    // page[31:10] a one in each entry.
+    scenario("retry_log_full");
+    begin
+      logic [33:0] refused[$];
+      bit listed[logic [33:0]];
+      longint serials[$];
+      logic [31:0] info;
+      wait_engine_idle();
+      service_on = 0;
+      wait_axi_idle();
+      drain_log();
+      for (int i = 0; i < 17 + keep_rolled; i++)
+        refused.push_back(map_new(i % 4, 1, 0, '0, -1, int'(24'h3F_FFFF | (24'($urandom) & 24'h40_0000))));
+      warm(refused);
+      @(negedge clk_core);
+      rc_isolate = 1;
+      cycles(40);
+      foreach (refused[i]) serials.push_back(make_request(i % 4, refused[i], 20, OP_WRITE, 40, 4));
+      foreach (serials[i]) begin
+        wait_done(serials[i]);
+        if (requests[serials[i]].status != ST_RETRY) fail("refused write with the rail off not RETRY");
+      end
+      cycles(50);
+      reg_read(REG_LOG_COUNT, value);
+      if (value[4:0] != 5'd16) fail($sformatf("LOG_COUNT reads %0d after 17 refusals with the rail off", value[4:0]));
+      for (int i = 0; i < 16 + keep_rolled; i++) begin
+        automatic bit known = 0;
+        reg_read(REG_LOG_PAGE, value);
+        reg_read(REG_LOG_INFO, info);
+        if (!info[31] || info[14:8] != 7'd40) fail($sformatf("LOG_INFO entry %0d reads %h", i, info));
+        foreach (refused[p])
+          if (!known && !listed.exists(refused[p]) && refused[p][31:0] == value && refused[p][33:32] == info[1:0]) begin
+            known = 1;
+            listed[refused[p]] = 1;
+          end
+        if (!known) fail($sformatf("log entry %0d names page %h%h, which was not refused or is listed twice", i, info[1:0],
+                                   value));
+      end
+      reg_read(REG_LOG_INFO, info);
+      if (info[31]) fail($sformatf("LOG_INFO valid after 16 entries were popped: %h", info));
+      reg_read(REG_REFUSALS_LOST, value);
+      if (value != 0) fail($sformatf("REFUSALS_LOST reads %0d after refusals a few cycles apart", value));
+      rc_isolate = 0;
+      service_on = 1;
+      wait_engine_idle();
+    end
   endtask
 
   // ================================================================

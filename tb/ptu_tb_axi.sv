@@ -25,13 +25,13 @@ module ptu_tb_axi (
   import ptu_tb_pkg::*;
 
   int  timeout = 40000;
-  int  count_writes;
-  int  count_reads;
-  int  axi_reset_edges;
-  int  core_reset_edges;
-  bit  busy;
-  bit  aborted;                                 // the last transfer was cut by a reset
-  int  phase;                                   // cycles since the current transfer started
+  int  count_writes = 0;
+  int  count_reads = 0;
+  int  axi_reset_edges = 0;
+  int  core_reset_edges = 0;
+  bit  busy = 0;
+  bit  aborted = 0;                             // the last transfer was cut by a reset
+  int  phase = 0;                               // cycles since the current transfer started
 
   initial begin
     awvalid = 0;
@@ -61,10 +61,10 @@ module ptu_tb_axi (
   // COMMAND SERVER
   // The handshakes are sampled in a clocked block, as the design sees them, and never
   // after a wait inside a task, where a simulator may already show the edge's new values.
-  int          ticket;
-  int          waited;
-  bit          address_done;
-  bit          data_done;
+  int          ticket = 0;
+  int          waited = 0;
+  bit          address_done = 0;
+  bit          data_done = 0;
 
   function automatic void finish(logic [1:0] resp, logic [31:0] data, bit cut);
     axi_commands[ticket].resp = resp;
@@ -147,7 +147,7 @@ module ptu_tb_axi (
   end
 
   // Outside a transfer every response must stay low.
-  int idle_edges;
+  int idle_edges = 0;
 
   always @(posedge clk) begin
     idle_edges = (busy || axi_reset) ? 0 : idle_edges + 1;

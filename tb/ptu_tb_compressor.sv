@@ -17,8 +17,8 @@ module ptu_tb_compressor (
   int rreq_ready_pct = 100;
   int rsize_gap_pct = 10;
   int first_delay = 4;
-  bit hold_sizes;
-  bit in_order;
+  bit hold_sizes = 0;
+  bit in_order = 0;
 
   typedef struct {
     logic [5:0] line;
@@ -26,11 +26,11 @@ module ptu_tb_compressor (
   } record_t;
 
   record_t     owed[$];
-  longint      start_at;
-  int          count_requests;
-  int          count_sizes;
+  longint      start_at = 0;
+  int          count_requests = 0;
+  int          count_sizes = 0;
   logic [33:0] last_page;
-  int          reset_edges;
+  int          reset_edges = 0;
 
   initial begin
     rreq_ready = 0;

@@ -34,13 +34,13 @@ module ptu_tb_dram (
   int  wack_delay_min = 1;
   int  wack_delay_max = 8;
   int  page_write_wack_extra = 0;               // added to the acknowledge of id 1F writes
-  bit  hold_reads;                              // return no page-read data
-  bit  hold_fills;                              // return no fill data, with keep_across_reset only the stale ones
-  bit  keep_across_reset;                       // a late controller: reads survive a core reset
-  bit  oldest_first;                            // return reads in the order they were accepted
-  bit  write_order;                             // perform writes of one address in the order accepted
-  bit  expected_epoch;
-  bit  epoch_known;
+  bit  hold_reads = 0;                          // return no page-read data
+  bit  hold_fills = 0;                          // return no fill data, with keep_across_reset only the stale ones
+  bit  keep_across_reset = 0;                   // a late controller: reads survive a core reset
+  bit  oldest_first = 0;                        // return reads in the order they were accepted
+  bit  write_order = 0;                         // perform writes of one address in the order accepted
+  bit  expected_epoch = 0;
+  bit  epoch_known = 0;
 
   // ACCESSES
   typedef struct {
@@ -70,26 +70,28 @@ module ptu_tb_dram (
   } wack_t;
   wack_t        wacks[$];
 
-  bit           streaming;
+  bit           streaming = 0;
   access_t      stream;
-  int           stream_beat;
+  int           stream_beat = 0;
   int           reset_edges;
-  int           fills_open_bank[4];
+  int           fills_open_bank[4] = '{default: 0};
+  int           fills_now[logic [33:0]];         // fills of this reset epoch not yet returned
   bit           id_open[logic [5:0]];           // bank ids in flight
   int           writethrough_open[logic [33:0]];
 
   // ENGINE TRACKING
-  longint       job_start;
+  longint       job_start = 0;
   int           record_reads[logic [33:0]];     // jobs started for each page
   bit           reopen[logic [33:0]];           // a refusal may have queued the page again
   int           frame_unacked[logic [30:0]];
-  int           count_page_reads;
-  int           count_page_writes;
-  int           count_commits;
-  int           count_fills;
-  int           count_writethroughs;
-  int           count_stale_wacks;
+  int           count_page_reads = 0;
+  int           count_page_writes = 0;
+  int           count_commits = 0;
+  int           count_fills = 0;
+  int           count_writethroughs = 0;
+  int           count_stale_wacks = 0;
   longint       commit_times[$];
+  longint       fill_return_times[$];
   int           job_beats[logic [33:0]];        // page-write beats of each page's jobs
   longint       job_first_beat[logic [33:0]];
   longint       job_last_beat[logic [33:0]];
@@ -139,6 +141,7 @@ module ptu_tb_dram (
       for (int b = 0; b < 4 + keep_rolled; b++) fills_open_bank[b] = 0;
       foreach (fill_open[page]) fill_open[page] = 0;
     end
+    fills_now.delete();
     writes_waiting.delete();
     writes_done.delete();
     beat_buffer.delete();
@@ -182,6 +185,9 @@ module ptu_tb_dram (
         if (k > 12) fail($sformatf("fill with write-through id %h", id));
         if (writethrough_open.exists(page) && writethrough_open[page] > 0)
           fail($sformatf("fill of page %h sent while its write-through is unacknowledged", page));
+        if (fills_now.exists(page) && fills_now[page] > 0 && !software_windows.exists(page))
+          fail($sformatf("second fill of page %h while its first is outstanding", page));
+        fills_now[page] = fills_now.exists(page) ? fills_now[page] + 1 : 1;
         if (!fill_open.exists(page)) fill_open[page] = 0;
         fill_open[page]++;
         fill_last_issue[page] = cycle;
@@ -333,9 +339,13 @@ module ptu_tb_dram (
       stream_beat++;
       if (stream_beat == stream.beats) begin
         if (int'(stream.id[3:0]) != 15 && stream.id[6] == expected_epoch) id_open[stream.id[5:0]] = 0;
+        if (int'(stream.id[3:0]) != 15 && stream.id[6] == expected_epoch && fills_now.exists(stream.page) &&
+            fills_now[stream.page] > 0)
+          fills_now[stream.page]--;
         if (int'(stream.id[3:0]) != 15 && !core_reset) begin
           if (fill_open.exists(stream.page) && fill_open[stream.page] > 0) fill_open[stream.page]--;
           fill_last_return[stream.page] = cycle;
+          fill_return_times.push_back(cycle);
           if (fills_open_bank[stream.id[5:4]] > 0) fills_open_bank[stream.id[5:4]]--;
         end
         streaming = 0;

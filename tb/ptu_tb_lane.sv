@@ -92,6 +92,8 @@ module ptu_tb_lane #(
 
       // REQUEST ACCEPTED
       if (req_valid && req_ready && current != 0) begin
+        if (out_queue[LANE].size() - int'(tr_valid && tr_ready) >= 12)
+          fail($sformatf("req%0d accepted with 12 translations of the lane not yet left", LANE));
         requests[current].accepted = 1;
         requests[current].t_accept = cycle;
         requests[current].fill_at_accept = fill_active(requests[current].page);
@@ -199,6 +201,7 @@ module ptu_tb_lane #(
           if (counts_as_hit(r, start)) begin
             requests[serial].hit = 1;
             count_hits++;
+            if (tr_status == ST_OK) count_hits_ok++;
             if (r.t_load != last_depart) begin
               assert (r.t_load - start <= 8)
               else fail($sformatf("hit latency %0d cycles: %s", r.t_load - start, describe(r)));

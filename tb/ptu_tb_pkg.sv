@@ -4,13 +4,13 @@ package ptu_tb_pkg;
 
   // Every loop bound adds this variable, which stays 0. A bound that is not a constant keeps the
   // loops of the runs rolled when the bench is compiled to C++, which otherwise grew past 400 MB.
-  int keep_rolled;
+  int keep_rolled = 0;
 
   // TIME AND RESULT
-  longint cycle;                                // core edges so far
-  int     errors;
-  longint last_progress;
-  bit     verbose;
+  longint cycle = 0;                            // core edges so far
+  int     errors = 0;
+  longint last_progress = 0;
+  bit     verbose = 0;
   string  scenario_name = "none";
   localparam longint FOREVER = 64'h3fff_ffff_ffff_ffff;
 
@@ -45,7 +45,7 @@ package ptu_tb_pkg;
 
   window_t engine_windows[logic [33:0]][$];
   window_t software_windows[logic [33:0]][$];
-  longint  bank_busy_until[4];                   // last cycle a fill of the bank was in flight, with a margin
+  longint  bank_busy_until[4] = '{default: -1}; // last cycle a fill of the bank was in flight, with a margin
 
   // REQUESTS
   typedef struct {
@@ -87,15 +87,16 @@ package ptu_tb_pkg;
 
   // LANE AND PORT KNOBS
   int tr_ready_pct[4] = '{100, 100, 100, 100};
-  bit tr_hold[4];
+  bit tr_hold[4] = '{default: 0};
 
   // COUNTS
-  int count_ok;
-  int count_retry;
-  int count_fault;
-  int count_hits;
-  int max_hit_latency;
-  int count_promoted;
+  int count_ok = 0;
+  int count_retry = 0;
+  int count_fault = 0;
+  int count_hits = 0;
+  int count_hits_ok = 0;
+  int max_hit_latency = 0;
+  int count_promoted = 0;
 
   // FILL ACTIVITY, FOR THE HIT CLASSIFICATION
   longint fill_last_issue[logic [33:0]];
@@ -136,22 +137,22 @@ package ptu_tb_pkg;
 
   axi_command_t axi_commands[int];
   int           axi_queue[$];
-  int           axi_tickets;
+  int           axi_tickets = 0;
   longint       core_reset_at = -1;             // last cycle rst_core_n fell
 
   // FRAMES
   logic [30:0] frames_free[$];                  // owned by the bench, not yet given
   logic [30:0] frames_given[$];                 // pushed into the free-frame FIFO
-  int          frame_count;
+  int          frame_count = 0;
 
   // STATE SHARED WITH THE RUNS
   logic [127:0] layouts[0:15];
   bit           used_pages[logic [33:0]];
   logic [30:0]  release_expected[$];            // old frames of committed pages
   longint       release_after[$];               // cycle of each commit
-  logic [33:0]  job_page;
-  bit           job_known;
-  int           count_released;
+  logic [33:0]  job_page = '0;
+  bit           job_known = 0;
+  int           count_released = 0;
   longint       released_at[logic [30:0]];      // frames popped from the release FIFO, not yet given again
 
   // MODEL
@@ -567,6 +568,13 @@ package ptu_tb_pkg;
     endfunction
 
     // FRAMES AND PAGES
+    // Frame f lies at an odd multiple of f in the upper half of DRAM, so that every address bit
+    // of the translations moves.
+    static function automatic logic [30:0] frame_base(int f);
+      logic [31:0] product = 32'(f) * 32'h9E37_79B1;
+      return FRAME_BASE0 + {1'b0, product[26:0], 3'd0};
+    endfunction
+
     static function automatic logic [30:0] new_frame();
       logic [30:0] base;
       if (frames_free.size() > 0) begin
@@ -574,7 +582,7 @@ package ptu_tb_pkg;
         released_at.delete(base);
         return base;
       end
-      base = FRAME_BASE0 + 31'(8 * frame_count);
+      base = frame_base(frame_count);
       frame_count++;
       return base;
     endfunction
@@ -590,11 +598,12 @@ package ptu_tb_pkg;
       return page;
     endfunction
 
-    static function automatic logic [33:0] map_new(int bank, int code, int cap, logic [63:0] bitmap, int set = -1);
+    static function automatic logic [33:0] map_new(int bank, int code, int cap, logic [63:0] bitmap, int set = -1,
+                                                  int tag = -1);
       md_entry_t entry = '0;
       int sizes[64];
       int slot = slot_bytes(3'(code));
-      logic [33:0] page = fresh_page(bank, set);
+      logic [33:0] page = fresh_page(bank, set, tag);
       entry.valid = 1;
       entry.base = new_frame();
       entry.code = 3'(code);
@@ -693,7 +702,7 @@ package ptu_tb_pkg;
       frames_free.delete();
       frames_given.delete();
       for (int f = 0; f < frame_count + keep_rolled; f++) begin
-        logic [30:0] base = FRAME_BASE0 + 31'(8 * f);
+        logic [30:0] base = frame_base(f);
         if (!referenced.exists(base)) frames_free.push_back(base);
       end
       release_expected.delete();
@@ -879,8 +888,9 @@ package ptu_tb_pkg;
     return ptu_tb_model::fresh_page(bank, set, tag);
   endfunction
 
-  function automatic logic [33:0] map_new(int bank, int code, int cap, logic [63:0] bitmap, int set = -1);
-    return ptu_tb_model::map_new(bank, code, cap, bitmap, set);
+  function automatic logic [33:0] map_new(int bank, int code, int cap, logic [63:0] bitmap, int set = -1,
+                                          int tag = -1);
+    return ptu_tb_model::map_new(bank, code, cap, bitmap, set, tag);
   endfunction
 
   function automatic logic [33:0] map_layout(int which, int bank, int set = -1);
