@@ -109,8 +109,8 @@ edge 5. The arbitration guarantees it:
   in for one register.
 - Each bank grants round-robin over the four lanes, so a request waits for at most three others.
 - A bank's SRAM writes (fills, updates, commits, invalidations) wait in its SRAM write queue and take a bank cycle
-  when no lane requests the bank. When the queue is full, one write is forced ahead of the lanes, at most once in
-  any five consecutive cycles.
+  when no lane requests the bank. When the queue is full, a commit or invalidation waits, or a fill has waited four
+  cycles in the fill buffer, one bank cycle is forced ahead of the lanes, at most once in any five consecutive cycles.
 - A replay for lane l is sent in a slot that lane l leaves empty. The bank asks with hole_req[l], and the lane
   keeps its ready low for that cycle.
 - A lane accepts only with a free slot in its own output queue (12 deep), taken at acceptance and returned when
@@ -621,11 +621,16 @@ The models' writer also settled these points, which the RTL follows:
 Risks
 -----
 
-Known weakness, found by a directed unit test and not yet fixed: under a stream of writes to one bank, a loaded fill
-waits for a cycle in which B3 holds no write, and the DRAM port's read FIFO is head-of-line, so a second fill of that
-bank at its head holds up the other banks' fills and the engine's page reads for as long as the stream lasts (800
-writes delayed an install by 774 cycles). No data is lost. A forced bank cycle for a fill that has waited, within the
-once-in-five budget, would bound it.
+Fill starvation under a write stream, found by a directed unit test. A loaded fill enters the SRAM write queue only in
+a cycle in which B3 holds no write, and under a stream of writes to one bank B3 holds one in every cycle. Because the
+DRAM port's read FIFO is head-of-line, a second fill of that bank at its head then held up the other banks' fills and
+the engine's page reads for as long as the stream lasted (800 writes delayed an install by 774 cycles). A fill that
+has waited four cycles in the fill buffer now asks for a forced bank cycle, within the once-in-five budget, and
+installs when the empty slot of that cycle reaches B3 two cycles later. In the same test the fill installs 6 cycles
+after it was loaded and the largest hit latency stays at 8. The install can still miss the empty slot if the write
+queue is full or a probe is in B2 or B3 at that edge, and it then asks again within the next five cycles. Only
+exception updates and probes refill the queue, and updates are limited by the two write-through slots, so we expect a
+second attempt to be rare, but we have not proved a bound on the number of attempts.
 
 - Static IR on VDD at 2.4%, with each rail's bumps about 70 um apart and the notch taking six sites.
 - Routing at the inner corner, where both crossbars turn, and at the RC region's south edge, where 512 data wires

@@ -258,13 +258,15 @@ module ptu_bank
   assign probe_set = probe_commit ? commit_page[9:2] : inval_page[9:2];
 
   // FORCED BANK CYCLES
-  // A full write queue or a waiting probe may take the bank from the lanes, but only once in any
-  // five cycles, which keeps the worst hit within eight cycles of its acceptance.
+  // A full write queue, a waiting probe or a fill that has waited too long to install may take the
+  // bank from the lanes, but only once in any five cycles, which keeps the worst hit within eight
+  // cycles of its acceptance.
   // The arbitration sees a waiting probe from a flop, a cycle late, and not once the probe has
   // entered B2, so the lanes' ready pins see only flops of the bank.
   logic [2:0] cooldown;
   logic       forced;
   logic       probe_waiting;
+  logic       fill_waiting;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -275,7 +277,7 @@ module ptu_bank
   end
 
   assign forced = !sweep_busy && (cooldown == 3'd0)
-                && (wq_full || (probe_waiting && !b2_commit && !b2_inval));
+                && (wq_full || (probe_waiting && !b2_commit && !b2_inval) || fill_waiting);
   assign bank_busy = sweep_busy || forced;
 
   always_ff @(posedge clk) begin
@@ -458,6 +460,9 @@ module ptu_bank
   logic [OP_W-1:0]                      replay_op_b2;
   logic [REQ_TAG_W-1:0]                 replay_tag_b2;
   logic [6:0]                           replay_wsize_b2;
+  logic [PAGE_W-1:0]                    commit_page_b2;
+  logic [PAGE_W-1:0]                    inval_page_b2;
+  logic [TAG_W-1:0]                     commit_tag_b3;
 
   // Copies of the source choice, each steering at most nine bits of one of the two B2 page copies
   localparam int PAGE_COPIES = 8;
@@ -503,9 +508,13 @@ module ptu_bank
     replay_op_b2 <= replay_op;
     replay_tag_b2 <= replay_tag;
     replay_wsize_b2 <= replay_wsize;
+    commit_page_b2 <= commit_page;
+    inval_page_b2 <= inval_page;
   end
 
-  // A probe's page is still held by the control side in B2, until its ready.
+  // A probe's page comes from the bank's own copy, loaded in every cycle, because the wire from the
+  // control side leaves no time for the B2 compares. The control side holds the page until its
+  // ready, so the copy is exact from the cycle after the probe was granted.
   always_comb begin
     b2_index = field_from_replay[0] ? replay_index_b2 : lookup_index_b2;
     b2_op = field_from_replay[0] ? replay_op_b2 : lookup_op_b2;
@@ -513,12 +522,12 @@ module ptu_bank
     b2_wsize = field_from_replay[1] ? replay_wsize_b2 : lookup_wsize_b2;
     for (int bit_index = 0; bit_index < PAGE_W; bit_index++) begin
       b2_page[bit_index] = (page_from_replay[bit_index / 9] && replay_page_b2[bit_index])
-                         || (page_from_commit[bit_index / 9] && commit_page[bit_index])
-                         || (page_from_inval[bit_index / 9] && inval_page[bit_index])
+                         || (page_from_commit[bit_index / 9] && commit_page_b2[bit_index])
+                         || (page_from_inval[bit_index / 9] && inval_page_b2[bit_index])
                          || (page_from_lookup[bit_index / 9] && lookup_page_b2[bit_index]);
       b2_match_page[bit_index] = (page_from_replay[4 + bit_index / 9] && replay_page_b2[bit_index])
-                               || (page_from_commit[4 + bit_index / 9] && commit_page[bit_index])
-                               || (page_from_inval[4 + bit_index / 9] && inval_page[bit_index])
+                               || (page_from_commit[4 + bit_index / 9] && commit_page_b2[bit_index])
+                               || (page_from_inval[4 + bit_index / 9] && inval_page_b2[bit_index])
                                || (page_from_lookup[4 + bit_index / 9] && lookup_page_b2[bit_index]);
     end
   end
@@ -621,7 +630,7 @@ module ptu_bank
   assign install_offer = (fb_page[9:2] == b2_set) && (fb_way == next_way)
                        && fb_word.valid && (fb_word.tag == b2_tag_page);
   assign commit_offer = (b3_set == b2_set) && (b3_way == next_way)
-                      && commit_entry.valid && (commit_page[33:10] == b2_tag_page);
+                      && commit_entry.valid && (commit_tag_b3 == b2_tag_page);
   assign update_offer = (b3_set == b2_set) && (b3_way == next_way)
                       && entry3.valid && (entry3.tag == b2_tag_page);
   assign late_match = b2_active && next_hit && !wq_valid[wq_tail]
@@ -662,6 +671,7 @@ module ptu_bank
 
   always_ff @(posedge clk) begin
     late_slot <= {COPIES{wq_tail}};
+    commit_tag_b3 <= commit_page_b2[33:10];
     b3_lane <= b2_lane;
     b3_lane_check <= b2_lane;
     b3_page <= b2_page;
@@ -983,6 +993,28 @@ module ptu_bank
   assign install = (fb_state == FB_LOADED) && (fb_mode == MODE_OK) && !head_poison && !install_blocked;
   assign replay_begin = (fb_state == FB_LOADED)
                       && ((fb_mode != MODE_OK) || head_poison || !install_blocked);
+
+  // FILL INSTALL REQUEST
+  // Under a stream of lane writes B3 may hold a write in every cycle. A fill that has waited
+  // FILL_PATIENCE cycles asks for a forced bank cycle, whose empty slot reaches B3 two cycles later.
+  localparam logic [2:0] FILL_PATIENCE = 3'd4;
+
+  logic [2:0] fill_age;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_age <= '0;
+      fill_waiting <= 1'b0;
+    end else if ((fb_state != FB_LOADED) || replay_begin) begin
+      fill_age <= '0;
+      fill_waiting <= 1'b0;
+    end else begin
+      if (fill_age != FILL_PATIENCE) begin
+        fill_age <= fill_age + 3'd1;
+      end
+      fill_waiting <= (fill_age >= FILL_PATIENCE - 3'd1);
+    end
+  end
 
   logic [1:0] fb_state_next;
 
