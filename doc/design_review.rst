@@ -72,7 +72,7 @@ First review
      - high
      - dram_rd_ready, low in reset; 7-bit ids with a range for each bank and one for the engine and an epoch bit;
        the compressor's and controller's queues reset with rst_core_n; MSHR_ENTRIES at most 13
-     - resets: core_reset_outstanding, first_access
+     - resets: core_reset_outstanding, minimum_resets (first request after each reset)
    * - DR-8
      - The west half stacked 84 + 29 + 84 um of macros and band into a 197 um height with no halos, and the RC
        region had 86 um for 84 um buffers and their halos.
