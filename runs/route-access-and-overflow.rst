@@ -8,10 +8,8 @@ Global route capacity
 
 With a third of the M2 and M3 tracks and a sixth of M4 to M7 held back, the global route ended
 with overflow on tens of thousands of gcell edges, most of them in the middle band and the bank
-channels of the west arm::
-
-    [INFO GRT-9038] Overflow: 55332 tracks on 42718 gcell edges, 759 edges short of tracks.
-    [ERROR GRT-0116] Global routing finished with congestion.
+channels of the west arm: 55,332 tracks of overflow on 42,718 gcell edges, and the global router
+ended with congestion (the log lines are in tools/logs/route.txt).
 
 =======================  ====================  ====================
 Adjustment, M2 to M7     overflowing edges     total congestion
@@ -27,10 +25,8 @@ columns, and the stage stops when more than ``ROUTE_MAX_OVERFLOW`` edges overflo
 SRAM pin access
 ---------------
 
-The first detailed route stopped before routing anything::
-
-    [ERROR DRT-0073] No access point for g_bank\[2\].u_bank.u_way1.u_macro/rd_out[0] (fakeram_256x128).
-    1600 pins have none (... FN: 2, ... N: 4) ... 1600 pins of blocks lie on no track of their layer
+The first detailed route stopped before routing anything: 1,600 SRAM pins of six macros had no access
+point, starting with g_bank[2].u_bank.u_way1.u_macro/rd_out[0] (log lines in tools/logs/route.txt).
 
 The SRAM pins are 24 nm squares on M4, whose tracks run at 48 nm from 12 nm. The south macro row
 (y = 1.08 um) had its pins half a track off, and the page buffers (y = 25.38 um) three quarters.

@@ -3,14 +3,11 @@ Routing congestion in the west arm
 
 The first complete route, on the placement of commit 84bde97 (53% utilization of the L, global
 placement density 0.72), did not close. Global routing with every track left 6 overflowing
-edges, but the router's own estimate already warned::
+edges, but the router's own estimate already warned that 22% of the die asked for more than detailed
+routing can fill, up to 144% near (136.8, 85.5) um.
 
-    [WARNING GRT-9012] 22% of the die asks for more than detailed routing can fill, up to 144%
-    near (136.8, 85.5) um.
-
-Detailed routing stopped itself after 445 s on eight threads::
-
-    [WARNING DRT-9910] 174180 violations are left after 9 rounds; this layout does not close.
+Detailed routing stopped itself after 445 s on eight threads, with 174,180 violations left after
+nine rounds (log lines in tools/logs/route.txt).
 
 Cause
 -----

@@ -3,7 +3,7 @@ cts-01,2026-12-22,84bde97,cts,-26.2,-0.123,12.0,,,16563,"one SRAM buffer per ban
 cts-02,2026-12-22,84bde97,cts,-15.3,-0.060,12.0,,,16560,"buffer at the tap: 51 to 69 ps ahead at slow but 2 to 28 at fast, SRAM clock slew up to 215 ps; way 0 of each bank left unclocked"
 cts-03,2026-12-23,84bde97,cts,-5.1,-0.007,10.9,,,16571,"feed buffer at the tap and a driver at the SRAMs: 51 to 62 ps ahead (slow), 27 to 35 (fast), SRAM slew 57 ps at TT; WNS slow and hold fast from the clock report"
 route-01,2026-12-22,84bde97,global route,,,,42718,,,"adjustments 0.35 M2, 0.30 M3, 0.15 M4-M7: stopped; 0.10 gave 1570 edges, none gave 6 to 10"
-route-02,2026-12-22,84bde97,detailed route,,,,6,,,"DRT-0073: 1600 SRAM pins of six macros off the M4 tracks; macros now moved onto the tracks in the tree stage"
+route-02,2026-12-22,84bde97,detailed route,,,,6,,,"no access point for 1600 SRAM pins of six macros off the M4 tracks; macros now moved onto the tracks in the tree stage"
 route-03,2026-12-23,84bde97,detailed route,-36.1,-1.014,10.1,6,174180,17108,"router stops after 445 s, this layout does not close; violations in the bank channels and the middle band of the west arm"
 place-A,2026-12-23,84bde97,placement,-81.5,-4.050,-7.0,22,,,"trial, bank channel 40 um: 23% of the die over what detailed routing can fill (21% before)"
 place-B,2026-12-23,84bde97,placement,-28.8,-0.840,-7.1,3,,,"trial, bank channel 40 um and density 0.55: 26% over"
