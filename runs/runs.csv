@@ -16,3 +16,7 @@ place-G,2026-12-23,e3cb5ea,placement,,,,,,,"trial on the new netlist, utilizatio
 place-H,2026-12-23,e3cb5ea,placement,,,,,,,"trial on the new netlist, utilization 0.44 and density 0.62: not likely to route, 18% over, tightest at the inner corner"
 place-I,2026-12-23,e3cb5ea,floorplan,,,,,,,"trial, utilization 0.40: the grid stage stops, a VDD bump finds no strap on the larger die"
 place-J,2026-12-23,e3cb5ea,placement,,,,,,,"trial, settings of E and the placement scripts of E on the new netlist: not likely to route, 20% over, tightest in the middle band"
+synth-01,2026-12-22,1529cce,synthesis,,,,,,26802,"first full synthesis, MSHR_ENTRIES 8: 82,484 cells (83,815 at medium effort), about 20,700 of them in control and recompaction"
+synth-02,2026-12-23,1529cce,synthesis,,,,,,24854,"MSHR_ENTRIES 4: 69,872 cells; 6: 73,306; 8: 78,345; 13: 86,727 (missed by 22 ps); 4 chosen as nearest 50,000"
+place-01,2026-12-23,e3cb5ea,placement,15.2,0.000,-7.0,,,,"53% of the L, density 0.72, repair after stitching; ideal clocks, func, SS"
+place-02,2026-12-23,372b272,placement,20.8,0.000,-7.0,,,29078,"after the RTL timing fixes, 78,441 cells synthesized; 52.81% of the L at the floorplan; ideal clocks, func, SS"
