@@ -101,7 +101,7 @@ power-window:
 # A window in which the page write runs at 0.73 beats a cycle, and fewer than 3.5 hits a cycle leave.
 power-window-negative:
 	@mkdir -p $(CHECKS_DIR)
-	! $(call power_window,tests/cases/peak_window_slow.log,tests/cases/power_instances.tsv,tests/cases/power_groups.def) \
+	! $(call power_window,tests/cases/peak_window_slow.txt,tests/cases/power_instances.tsv,tests/cases/power_groups_def.txt) \
 	  > $(CHECKS_DIR)/power_window_bad.rpt
 	grep -q '^FAIL: FIGURE peak_write_beats_per_cycle' $(CHECKS_DIR)/power_window_bad.rpt
 	grep -q '^| VDD_RC | 2 |' $(CHECKS_DIR)/power_window_bad.rpt
