@@ -10,6 +10,8 @@ EQUIV_REFERENCE = $(SYNTH) ref --top ptu $(if $(MSHR_ENTRIES),-G MSHR_ENTRIES=$(
 
 # PLACE AND ROUTE
 PNR := laypnr
+# Procedures of the flow that use the router's own commands
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # SIMULATION
 SIM := poppy

@@ -1,0 +1,46 @@
+# Layout hooks: the steps of the layout flow that use commands or options of laypnr that
+# OpenROAD does not have. The flow's scripts in flow/ and scripts/ call these procedures and
+# keep to OpenROAD's commands themselves. tools.mk passes this file's path as LAYOUT_HOOKS.
+
+# Extraction rules for extracted parasitics on routed wires.
+proc hook_extraction_rules {} {
+  set_extraction_rules_file $::platform/rcx_patterns.rules
+}
+
+# Parasitics of the routed wires for timing.
+proc hook_extract {} {
+  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+}
+
+# Routes a copy without timing and returns 1 when the placement is likely to route clean.
+# The crowded places go to report_file, the worst first.
+proc hook_check_routability {report_file} {
+  return [check_routability -report_file $report_file]
+}
+
+# Detailed routing, stopped after time_limit seconds if it has not converged.
+proc hook_detailed_route {drc_report time_limit} {
+  detailed_route -output_drc $drc_report -droute_time_limit $time_limit -verbose 1
+}
+
+# Timing repair on extracted wires: each round repairs, routes the touched nets again and
+# is taken back if it loses.
+proc hook_repair_routed {rounds hold_margin route_time_limit} {
+  repair_routed_timing -rounds $rounds -hold_margin $hold_margin \
+    -route_args [list -droute_time_limit $route_time_limit]
+}
+
+# Opens, dangling wires and unrouted nets; returns their count.
+proc hook_check_wiring {} {
+  return [check_wiring]
+}
+
+# Clears the router's last markers on the routed database; returns how many are left.
+proc hook_finish_route {} {
+  return [finish_route]
+}
+
+# Design-rule check of the routed wires without routing.
+proc hook_check_drc {drc_report} {
+  detailed_route -check_only -output_drc $drc_report
+}
