@@ -21,3 +21,6 @@ read_liberty $platform/lib/NLDM/$macro_master.lib
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 set results $::env(PLACE_RESULTS)
+
+# Steps that need the router's own commands are procedures of the hooks file (LAYOUT_HOOKS).
+source $::env(LAYOUT_HOOKS)

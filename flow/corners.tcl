@@ -32,3 +32,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # RESULTS
 set results $::env(ROUTE_RESULTS)
 file mkdir $results
+
+# Steps that need the router's own commands are procedures of the hooks file (LAYOUT_HOOKS).
+source $::env(LAYOUT_HOOKS)

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 source $::env(PLACE_SDC)
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+hook_extraction_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count 8
 
@@ -17,7 +17,7 @@ proc worst_slack {side} {
 }
 
 proc report_state {label} {
-  extract_parasitics -for_timing
+  hook_extract
   puts "$label:"
   report_worst_slack -max
   report_tns -max
@@ -33,11 +33,11 @@ report_state "routed"
 set setup [worst_slack max]
 set hold [worst_slack min]
 if {$setup < 0 || $hold < 0} {
-  repair_routed_timing -rounds 3 -hold_margin 3 -route_args {-droute_time_limit 1800}
+  hook_repair_routed 3 3 1800
 }
 
 # ROUTING MARKERS
-set markers [finish_route]
+set markers [hook_finish_route]
 puts "router markers left: $markers"
 
 # CHECKS

@@ -24,9 +24,9 @@ foreach net {VDD VDD_RC VSS} {
 # CHECKS
 check_placement -verbose
 set_thread_count 8
-detailed_route -check_only -output_drc $results/final_drc.rpt
+hook_check_drc $results/final_drc.rpt
 set_thread_count 4
-set wiring_faults [check_wiring]
+set wiring_faults [hook_check_wiring]
 puts "wiring faults: $wiring_faults"
 
 # RESULTS

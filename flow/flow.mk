@@ -12,9 +12,9 @@ PYTHON ?= python3
 PLACE_DIGESTS := $(PLACE_RESULTS)/digests
 place_inputs = $(foreach file,$(1),$(PLACE_DIGESTS)/$(file).sha256)
 place_run = PLATFORM_DIR=$(PLATFORM_DIR) PLACE_NETLIST=$(PLACE_NETLIST) PLACE_SDC=$(PLACE_SDC) \
-  PLACE_RESULTS=$(PLACE_RESULTS)
+  PLACE_RESULTS=$(PLACE_RESULTS) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-PLACE_SCRIPTS := flow/common.tcl flow/settings.tcl
+PLACE_SCRIPTS := flow/common.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 PLACE_CONSTRAINTS = $(sort $(PLACE_SDC) $(wildcard $(dir $(PLACE_SDC))*.sdc))
 PLACE_SETTINGS := $(PLACE_RESULTS)/settings.txt
 

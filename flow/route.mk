@@ -10,7 +10,7 @@ ROUTE_MAX_OVERFLOW ?= 0
 ROUTE_DIGESTS := $(ROUTE_RESULTS)/digests
 route_inputs = $(foreach file,$(1),$(ROUTE_DIGESTS)/$(file).sha256)
 route_run = $(place_run) ROUTE_RESULTS=$(ROUTE_RESULTS) FINAL_RESULTS=$(FINAL_RESULTS) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW)
-ROUTE_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/rc_domain.tcl
+ROUTE_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/rc_domain.tcl $(LAYOUT_HOOKS)
 
 .PHONY: cts route finish gds eco clock-report layout-final
 

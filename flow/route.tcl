@@ -7,7 +7,7 @@ source $::env(PLACE_SDC)
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set_extraction_rules_file $platform/rcx_patterns.rules
+hook_extraction_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 proc legalize {} {
@@ -18,7 +18,7 @@ proc legalize {} {
 # ROUTABILITY
 # A trial route of a copy judges the placement first. On a die that it calls unlikely to close,
 # detailed routing was seen to stop with over 170,000 violations, so the stage stops here.
-if {![check_routability -report_file $results/routability.rpt]} {
+if {![hook_check_routability $results/routability.rpt]} {
   error "the placement is not likely to route, see $results/routability.rpt"
 }
 
@@ -65,17 +65,17 @@ write_def $results/global.def
 # Eight threads here, since this step is most of the run time. The time limit stops a route
 # that does not converge; its violations are then left for the report.
 set_thread_count 8
-detailed_route -output_drc $results/route_drc.rpt -droute_time_limit 5400 -verbose 1
+hook_detailed_route $results/route_drc.rpt 5400
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed_timing -rounds 2 -hold_margin 5 -route_args {-droute_time_limit 1800}
+hook_repair_routed 2 5 1800
 global_connect
 rc_connect_supply $results/route_rc_supply.rpt
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-check_wiring
+puts "wiring faults: [hook_check_wiring]"
 
 # RESULTS
 write_db $results/routed.odb

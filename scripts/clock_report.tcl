@@ -20,7 +20,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  hook_extract
 } else {
   estimate_parasitics -placement
 }
