@@ -14,35 +14,17 @@ set dbu [[$db getTech] getDbUnitsPerMicron]
 set rc_group [$block findGroup RC]
 
 # MACRO PINS ON TRACKS
-# The SRAM pins are 24 nm squares on M4, which the router reaches only on an M4 track. A macro
-# whose pins fall between tracks moves to the nearer track that keeps it inside the core. Its
-# M4 supply stripes are 96 nm tall, so the grid's vias stay on them.
+# The floorplan puts every SRAM's pins on the M4 tracks; a database without them would not route.
 set track_grid [$block findTrackGrid [[$db getTech] findLayer M4]]
 lassign [lrange [$track_grid getGridY] 0 1] track_origin next_track
 set track_pitch [expr {$next_track - $track_origin}]
-set core [$block getCoreArea]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pin [[$inst findITerm clk] getBBox]
-  set offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_pitch}]
-  if {$offset == 0} {
-    continue
-  }
-  set box [$inst getBBox]
-  set moves [lsort -integer -command {apply {{a b} {expr {abs($a) - abs($b)}}}} [list [expr {-$offset}] [expr {$track_pitch - $offset}]]]
-  foreach move $moves {
-    if {[$box yMin] + $move >= [$core yMin] && [$box yMax] + $move <= [$core yMax]} {
-      break
+  if {[[$inst getMaster] isBlock]} {
+    set pin [[$inst findITerm clk] getBBox]
+    if {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_pitch != 0} {
+      error "[$inst getName] has its pins between the M4 tracks"
     }
   }
-  lassign [$inst getLocation] x y
-  set status [$inst getPlacementStatus]
-  $inst setPlacementStatus PLACED
-  $inst setLocation $x [expr {$y + $move}]
-  $inst setPlacementStatus $status
-  puts [format "macro %s moved by %.3f um onto the M4 tracks" [$inst getName] [expr {$move / double($dbu)}]]
 }
 
 # RC CLOCK GATE

@@ -201,17 +201,23 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 # MACROS
 # Each bank is a pair of ways facing each other across its logic channel: way 0 is flipped
 # (FN) so that its west-edge pins face east, way 1 is unflipped (N). Banks 0 and 1 stand
-# along the north core edge west of the notch, banks 2 and 3 below them along the south edge.
+# along the north core edge west of the notch, banks 2 and 3 along the south edge.
 set bank_width [expr {2 * $macro_width + $bank_channel}]
 set arm_free [expr {$notch_x - $core_llx - 2 * $bank_width}]
 if {$arm_free < 4 * $macro_halo} {
   error "the west arm is too narrow for two banks"
 }
-# The widest gap is left at the west edge, for the register file and the AXI4-Lite slave.
-set bank_x(0) [expr {$core_llx + 0.45 * $arm_free}]
-set bank_x(1) [expr {$bank_x(0) + $bank_width + 0.35 * $arm_free}]
-set bank_x(2) $bank_x(0)
-set bank_x(3) $bank_x(1)
+# The south row stands half a bank east of the north row, so that no two channels open into the
+# middle band at the same place. With the rows aligned, the logic of a north and a south bank met
+# in the band at each channel mouth and asked for up to 147% of what routing can fill. Bank 3
+# then reaches under the inner corner, and the dram_tr pins stand east of it.
+set bank_x(0) [expr {$core_llx + 0.25 * $arm_free}]
+set bank_x(1) [expr {$bank_x(0) + $bank_width + 0.5 * $arm_free}]
+set bank_x(2) [expr {$bank_x(0) + 0.5 * $bank_width + 0.25 * $arm_free}]
+set bank_x(3) [expr {$bank_x(1) + 0.5 * $bank_width + 0.25 * $arm_free}]
+if {$bank_x(3) + $bank_width + 30.0 > $rc_x0} {
+  error "bank 3 leaves less than 30 um for the dram_tr pins"
+}
 set north_y [expr {$core_lly + floor(($core_ury - $macro_height - $core_lly) / $row_height) * $row_height}]
 set south_y $core_lly
 
@@ -249,6 +255,33 @@ set east_x [snap_x [expr {$rc_x1 - $macro_width}]]
 set west_x [snap_x [expr {$east_x - $page_buffer_channel - $macro_width}]]
 place_macro -macro_name [[lindex $page_buffers 0] getName] -location [list $west_x $buffer_y] -orientation R0 -exact
 place_macro -macro_name [[lindex $page_buffers 1] getName] -location [list $east_x $buffer_y] -orientation R0 -exact
+
+# MACRO PINS ON TRACKS
+# The SRAM pins are 24 nm squares on M4, which the router reaches only on an M4 track. A macro
+# whose pins fall between tracks moves to the nearer track that keeps it inside the core, before
+# the grid and the placement are built around it.
+set track_grid [$block findTrackGrid [$tech findLayer M4]]
+lassign [lrange [$track_grid getGridY] 0 1] track_origin next_track
+set track_pitch [expr {$next_track - $track_origin}]
+set core [$block getCoreArea]
+foreach inst $macros {
+  set pin [[$inst findITerm clk] getBBox]
+  set offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_pitch}]
+  if {$offset == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set moves [lsort -integer -command {apply {{a b} {expr {abs($a) - abs($b)}}}} [list [expr {-$offset}] [expr {$track_pitch - $offset}]]]
+  foreach move $moves {
+    if {[$box yMin] + $move >= [$core yMin] && [$box yMax] + $move <= [$core yMax]} {
+      break
+    }
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + $move}]
+  puts [format "macro %s moved by %.3f um onto the M4 tracks" [$inst getName] [expr {$move / double($dbu)}]]
+}
 foreach inst $macros {
   $inst setPlacementStatus FIRM
 }
@@ -326,7 +359,7 @@ set_io_pin_constraint -pin_names $scan_out_pins -region [format "left:%.2f-%.2f"
 
 set tr_pins [port_names {^dram_tr}]
 set memory_pins [port_names {^dram_(mr|rd|wd|wack)}]
-set_io_pin_constraint -pin_names $tr_pins -region [format "bottom:%.2f-%.2f" [expr {$notch_x - 50.0}] [expr {$rc_x0 - 2.0}]]
+set_io_pin_constraint -pin_names $tr_pins -region [format "bottom:%.2f-%.2f" [expr {$bank_x(3) + $bank_width + 2.0}] [expr {$rc_x0 - 2.0}]]
 set_io_pin_constraint -pin_names $memory_pins -region [format "bottom:%.2f-%.2f" [expr {$rc_x0 - 2.0}] [expr {$die_width - 2.0}]]
 
 set control_port_pins [port_names {^(axi_|irq$)}]

@@ -65,9 +65,14 @@ check-floorplan: $(PLACE_RESULTS)/placed.odb
 	  --floorplan $(PLACE_RESULTS)/floorplan.def --settings flow/settings.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/utilization.py $(PLACE_RESULTS)/placed.def
 
-# The check must refuse a copy of the placed design with the N ways turned to S.
+# The check must refuse a copy of the placed design with the N ways turned to S, and one with a macro
+# moved 12 nm off the M4 tracks.
 check-floorplan-negative: $(PLACE_RESULTS)/placed.odb
 	sed -E '/u_macro fakeram_256x128 /s/\) N ;/) S ;/' $(PLACE_RESULTS)/placed.def > $(PLACE_RESULTS)/placed_bad.def
 	! PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py $(PLACE_RESULTS)/placed_bad.def \
 	  --floorplan $(PLACE_RESULTS)/floorplan.def --settings flow/settings.tcl
+	awk '/u_way0.u_macro fakeram_256x128 / && !done { $$(NF-3) += 12; done = 1 } { print }' $(PLACE_RESULTS)/placed.def \
+	  > $(PLACE_RESULTS)/placed_off_track.def
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py $(PLACE_RESULTS)/placed_off_track.def \
+	  --floorplan $(PLACE_RESULTS)/floorplan.def --settings flow/settings.tcl | grep -q 'pins between the M4 tracks'
 -include flow/route.mk

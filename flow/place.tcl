@@ -176,7 +176,10 @@ global_connect
 # GLOBAL PLACEMENT
 # Global placement leaves some always-on cells inside the fence and the notch, which legalization
 # moves out by up to 100 um, so the chains and the repair follow legalization.
-global_placement -timing_driven -density $place_density
+# Placement looks at its global routes and swells cells where they crowd, towards a density of
+# place_density. At 0.72 without that, the bank channels and their mouths in the middle band
+# asked for up to 147% of what detailed routing can fill (runs/route-congestion.rst).
+global_placement -timing_driven -routability_driven -density $place_density
 rc_adopt_new_cells
 
 # CLAMPS ALONG THE REGION EDGE
@@ -186,7 +189,7 @@ lassign [rc_place_clamps] south west
 puts "clamps on the region edge: $south south, $west west"
 detailed_placement
 rc_hold_clamps
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 rc_adopt_new_cells
 detailed_placement
 

@@ -85,3 +85,39 @@ toward the empty south-east part, which the floorplan owns.
 The floorplan settings belong to the placement stage, so the repository's flow still uses
 53% and 0.72. Trial E's layout is not the project's database. The figures after routing are
 the router's own on extracted wires. Sign-off was not run on trial E.
+
+Staggered bank rows at 53%
+--------------------------
+
+The placement picture of run place-02 and a map of the estimated routing demand (RUDY) drawn from
+its DEF showed where the crowding came from. Each bank channel was hot along its whole length and
+hottest where it opens into the middle band. Banks 0 and 2, and banks 1 and 3, stood at the same x,
+so two channels opened into the band face to face and both banks' logic met there. The west 20 um
+of the arm and the part of the south-east quarter west of the RC region were nearly empty.
+
+Two changes came out of that. The south row stands half a bank east of the north row, so each
+channel opens opposite a macro of the other row, and bank 3 reaches under the inner corner with the
+dram_tr pins east of it. Placement is routability-driven and spreads to a lower density. All
+trials kept the specification's 53% and were judged by the router's routability check on the
+placed database. The floorplan now also puts the SRAM pins on the M4 tracks (they had been moved in
+the tree stage), since the check found no access point for any of the 2,670 SRAM pins otherwise.
+
+=====  ========  =======  =======  ================  ===========  ==========================
+Run    rows      channel  density  estimated first   tightest     setup after placement
+                                   pass violations   area
+=====  ========  =======  =======  ================  ===========  ==========================
+K      aligned   25 um    0.72     not likely        143%         +24.0 ps
+L      aligned   25 um    0.60     70,253            130%         +28.1 ps
+M      staggered 25 um    0.72     339,977           139%         +29.5 ps
+N      staggered 25 um    0.60     48,061            122%         +21.5 ps
+O      staggered 25 um    0.55     42,507            121%         +25.0 ps
+P      staggered 30 um    0.60     43,506            121%         +24.7 ps
+R      staggered 30 um    0.55     37,993            120%         +25.1 ps
+S      staggered 30 um    0.50     8,313             121%         +26.1 ps
+=====  ========  =======  =======  ================  ===========  ==========================
+
+L and N were taken through the tree and routing. L's detailed routing stalled near 6,000
+violations and N's near 650, both at the channel mouths (N: around (120..140, 100..140) um at the
+mouth of bank 1 and (80..100, 60..100) um at bank 2), and both were stopped. A partial placement
+blockage over each mouth (trial Q) broke the detailed placement check and was dropped. S went into
+the flow: staggered rows, 30 um channels, routability-driven placement at a density of 0.50.

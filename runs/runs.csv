@@ -20,3 +20,14 @@ synth-01,2026-12-22,1529cce,synthesis,,,,,,26802,"first full synthesis, MSHR_ENT
 synth-02,2026-12-23,1529cce,synthesis,,,,,,24854,"MSHR_ENTRIES 4: 69,872 cells; 6: 73,306; 8: 78,345; 13: 86,727 (missed by 22 ps); 4 chosen as nearest 50,000"
 place-01,2026-12-23,e3cb5ea,placement,15.2,0.000,-7.0,,,,"53% of the L, density 0.72, repair after stitching; ideal clocks, func, SS"
 place-02,2026-12-23,372b272,placement,20.8,0.000,-7.0,,,29078,"after the RTL timing fixes, 78,441 cells synthesized; 52.81% of the L at the floorplan; ideal clocks, func, SS"
+place-K,2026-12-23,85b74f2,placement,24.0,0.000,-7.1,,,,"trial, floorplan of place-02, routability-driven placement at 0.72: not likely to route, 20% of the die over, tightest 143% at (112.9, 83.2)"
+place-L,2026-12-23,85b74f2,placement,28.1,0.000,-7.1,,,,"trial, routability-driven at 0.60: will route but crowded, an estimated 70,253 first-pass violations, tightest 130%"
+place-M,2026-12-23,85b74f2,placement,29.5,0.000,-7.0,,,,"trial, south row half a bank east, density 0.72: will not route, 339,977 estimated violations"
+place-N,2026-12-23,85b74f2,placement,21.5,0.000,-7.0,,,,"trial, south row half a bank east, routability-driven at 0.60: will route, 48,061 estimated violations, tightest 122%"
+place-O,2026-12-23,85b74f2,placement,25.0,0.000,-7.1,,,,"trial, as place-N at 0.55: 42,507 estimated violations, tightest 121%"
+place-P,2026-12-23,85b74f2,placement,24.7,0.000,-7.1,,,,"trial, as place-N with 30 um bank channels: 43,506 estimated violations, tightest 121%"
+place-Q,2026-12-23,85b74f2,placement,,,,,,,"trial, as place-N with partial blockages (40%) over the channel mouths: detailed placement check failed, dropped"
+place-R,2026-12-23,85b74f2,placement,25.1,0.000,-7.1,,,,"trial, 30 um channels at 0.55: 37,993 estimated violations, tightest 120%"
+place-S,2026-12-23,85b74f2,placement,26.1,0.000,-7.0,,,,"trial, 30 um channels at 0.50: 8,313 estimated violations, tightest 121% at (196.1, 75.2); taken into the flow"
+route-G,2026-12-23,4d5dc9b,detailed route,-28.2,-0.135,10.1,0,6130,,"floorplan of place-L through the tree and routing: global route clean, setup -28.2 ps after repair on global routes; detailed routing stalled near 6,000 violations after 11 rounds and was stopped"
+route-H,2026-12-23,85b74f2,detailed route,10.1,0.000,10.9,0,647,,"floorplan of place-N through the tree and routing: setup +10.1 ps after repair on global routes; detailed routing stalled near 650 violations at the mouths of the bank 1 and bank 2 channels and was stopped"

@@ -143,8 +143,24 @@ def check_pins(design, notch, check):
     print("pins by side: " + ", ".join(f"{side} {count}" for side, count in sorted(counts.items())))
 
 
-def check_macros(design, masters, notch, check):
+def macro_pin_y(platform, master, pin):
+    """Centre height of a macro pin's first shape in its LEF, in microns from the macro's origin."""
+    path = os.path.join(platform, "lef", f"{master}.lef")
+    inside = False
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:2] == ["PIN", pin]:
+                inside = True
+            elif inside and words[:1] == ["RECT"]:
+                return (float(words[2]) + float(words[4])) / 2
+    raise SystemExit(f"check_floorplan: no shape of pin {pin} in {path}")
+
+
+def check_macros(design, masters, notch, check, clock_pin_y):
     dbu = design["dbu"]
+    track_start, track_step = design["m4_tracks"]
+    clock_pin = round(clock_pin_y * dbu)
     rows = design["rows"]
     core_x0 = min(row[0] for row in rows)
     core_y0 = min(row[1] for row in rows)
@@ -164,18 +180,23 @@ def check_macros(design, masters, notch, check):
         label = plain(name)
         check.expect(macro["orient"] in ("N", "FN"), f"{label} is turned {macro['orient']}")
         check.expect(macro["status"] in ("FIXED", "FIRM"), f"{label} is not fixed")
-        check.expect((macro["x"] - core_x0) % site_width == 0 and (macro["y"] - core_y0) % row_height == 0,
+        # The SRAM pins are reached only on M4 tracks, so a macro may stand up to one track off a row.
+        row_offset = (macro["y"] - core_y0) % row_height
+        check.expect((macro["x"] - core_x0) % site_width == 0 and min(row_offset, row_height - row_offset) < track_step,
                      f"{label} is off the placement grid")
+        check.expect((macro["y"] + clock_pin - track_start) % track_step == 0,
+                     f"{label} has its pins between the M4 tracks")
         match = re.search(r"bank\[(\d)\].*u_way\[?(\d)", label)
         if match:
             bank, way = int(match.group(1)), int(match.group(2))
             banks[(bank, way)] = macro
             check.expect(macro["orient"] == ("FN" if way == 0 else "N"), f"{label} faces the wrong way")
-            check.expect(macro["x"] + width <= notch[0], f"{label} is not west of the notch")
             if bank < 2:
+                check.expect(macro["x"] + width <= notch[0], f"{label} is not west of the notch")
                 check.expect(core_y1 - (macro["y"] + height) < row_height, f"{label} is not on the north core edge")
             else:
-                check.expect(macro["y"] == core_y0, f"{label} is not on the south core edge")
+                check.expect(rc_box is not None and macro["x"] + width <= rc_box[0], f"{label} is not west of the RC region")
+                check.expect(macro["y"] - core_y0 < track_step, f"{label} is not on the south core edge")
         else:
             check.expect(rc_box is not None and rc_box[0] <= macro["x"] and macro["x"] + width <= rc_box[2]
                          and rc_box[1] <= macro["y"] and macro["y"] + height <= rc_box[3],
@@ -349,6 +370,11 @@ def main():
     settings = read_settings(args.settings)
     masters = read_lef(platform_lefs(args.platform))
     design = read_def(args.def_file)
+    with open(args.def_file) as handle:
+        tracks = re.search(r"TRACKS Y (\d+) DO \d+ STEP (\d+) LAYER M4 ;", handle.read())
+    if not tracks:
+        sys.exit("check_floorplan: the DEF has no horizontal M4 tracks")
+    design["m4_tracks"] = (int(tracks.group(1)), int(tracks.group(2)))
     floorplan = read_def(args.floorplan) if args.floorplan else design
     check = Check()
 
@@ -356,7 +382,7 @@ def main():
     notch = check_notch(design, check)
     if notch is not None:
         check_pins(design, notch, check)
-        check_macros(design, masters, notch, check)
+        check_macros(design, masters, notch, check, macro_pin_y(args.platform, MACRO_MASTER, "clk"))
     check_layers(settings, check)
     check_scan(design, masters, settings, check)
 
