@@ -9,7 +9,7 @@ PLACE_RESULTS ?= build/place
 SIGNOFF_DIR ?= build/signoff/ptu
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-checks: scan-shift xcheck-reset xcheck-rcoff power-window ir-maps
+checks: scan-shift xcheck-reset xcheck-rcoff power-window ir-maps slvt-final utilization-final
 checks-negative: scan-shift-negative xcheck-reset-negative xcheck-rcoff-negative power-window-negative ir-maps-negative
 
 # CELL MODELS
@@ -120,3 +120,17 @@ ir-maps-negative:
 	@mkdir -p $(CHECKS_DIR)
 	! $(call ir_maps,tests/cases/ir_no_vdd_rc,$(CHECKS_DIR)/ir_maps_bad) > $(CHECKS_DIR)/ir_maps_bad.rpt
 	grep -q 'VDD_RC.voltage.csv' $(CHECKS_DIR)/ir_maps_bad.rpt
+
+# FINAL LAYOUT
+# The SLVT share of the routed netlist against the specification's 35%, and the utilization of the L
+# with every cell that the tree, the repairs and the ECO added. Their refusals are check-slvt-negative
+# and check-floorplan-negative.
+FINAL_RESULTS ?= build/final
+.PHONY: slvt-final utilization-final
+slvt-final: $(FINAL_RESULTS)/ptu.def
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/slvt_share.py --max-percent 35 $(FINAL_RESULTS)/ptu.def | tee $(CHECKS_DIR)/slvt_final.rpt
+
+utilization-final: $(FINAL_RESULTS)/ptu.def
+	@mkdir -p $(CHECKS_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/utilization.py $(FINAL_RESULTS)/ptu.def | tee $(CHECKS_DIR)/utilization_final.rpt

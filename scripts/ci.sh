@@ -23,8 +23,8 @@ step() {
   fi
 }
 
-# FUNCTION: lock, design.json, the bench on the RTL, mutants
-step signoff-function signoff run signoff/ptu.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+# FUNCTION: lock, design.json, the bench on the RTL, line and branch coverage (90%), mutants
+step signoff-function signoff run signoff/ptu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step synthesis make synth
