@@ -64,6 +64,8 @@ check-floorplan: $(PLACE_RESULTS)/placed.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py $(PLACE_RESULTS)/placed.def \
 	  --floorplan $(PLACE_RESULTS)/floorplan.def --settings flow/settings.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/utilization.py $(PLACE_RESULTS)/placed.def
+	@grep -v '^#' signoff/ptu.sources.toml | cmp -s - $(PLACE_RESULTS)/power_sources.toml \
+	  || { echo "signoff/ptu.sources.toml differs from $(PLACE_RESULTS)/power_sources.toml"; exit 1; }
 
 # The check must refuse a copy of the placed design with the N ways turned to S, and one with a macro
 # moved 12 nm off the M4 tracks.
