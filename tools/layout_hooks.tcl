@@ -25,8 +25,8 @@ proc hook_detailed_route {drc_report time_limit} {
 
 # Timing repair on extracted wires: each round repairs, routes the touched nets again and
 # is taken back if it loses.
-proc hook_repair_routed {rounds hold_margin route_time_limit} {
-  repair_routed_timing -rounds $rounds -hold_margin $hold_margin \
+proc hook_repair_routed {rounds hold_margin route_time_limit {setup_margin 0}} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -route_args [list -droute_time_limit $route_time_limit]
 }
 
