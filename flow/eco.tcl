@@ -26,14 +26,91 @@ proc report_state {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# PORT BUFFERS
+# Every input must meet only buffers or inverters, and every output must be driven by one, so
+# that the block's ports show the same cells to the integrator. Placement left 82 ports on
+# logic (sign-off's electrical check, run signoff-01). Each gets a buffer at its pin, legalized
+# with every other cell locked, and its two nets are routed again.
+proc buffer_like {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc port_on_logic {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$bterm getIoType] == "INPUT" && [$iterm isInputSignal] && ![buffer_like [$iterm getInst]]} {
+      return 1
+    }
+    if {[$bterm getIoType] == "OUTPUT" && [$iterm isOutputSignal] && ![buffer_like [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set port_buffers {}
+set touched_nets {}
+global_route -start_incremental
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] != "SIGNAL" || ![port_on_logic $bterm]} {
+    continue
+  }
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {[$bterm getIoType] == "INPUT"} {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports $name]] \
+      -buffer_name port_buffer -net_name port_net -location $location]
+  } else {
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports $name] \
+      -buffer_name port_buffer -net_name port_net -location $location]
+  }
+  lappend port_buffers [$block findInst [get_full_name $buffer]]
+}
+foreach inst $port_buffers {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL"} {
+      lappend touched_nets [$iterm getNet]
+    }
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $port_buffers $inst] < 0 && [$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
+}
+foreach net [lsort -unique $touched_nets] {
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+hook_detailed_route $results/eco_drc.rpt 1800
+puts "port buffers: [llength $port_buffers] inserted, [llength [lsort -unique $touched_nets]] nets routed again"
+
 # TIMING
 # Each round repairs on extracted wires, routes the touched nets again and is undone if it
-# loses. Nothing is changed where setup and hold already meet their margins.
+# loses. Nothing is changed where setup and hold already meet their margins. The setup margin
+# covers the few picoseconds by which sign-off's timing has differed from the router's.
+set setup_margin 10
+set hold_margin 3
 report_state "routed"
 set setup [worst_slack max]
 set hold [worst_slack min]
-if {$setup < 0 || $hold < 0} {
-  hook_repair_routed 3 3 1800
+if {$setup < $setup_margin || $hold < $hold_margin} {
+  hook_repair_routed 3 $hold_margin 1800 $setup_margin
 }
 
 # ROUTING MARKERS

@@ -12,7 +12,7 @@ route_inputs = $(foreach file,$(1),$(ROUTE_DIGESTS)/$(file).sha256)
 route_run = $(place_run) ROUTE_RESULTS=$(ROUTE_RESULTS) FINAL_RESULTS=$(FINAL_RESULTS) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW)
 ROUTE_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/rc_domain.tcl $(LAYOUT_HOOKS)
 
-.PHONY: cts route finish gds eco clock-report layout-final
+.PHONY: cts route finish gds eco clock-report layout-final final-picture
 
 cts: $(ROUTE_RESULTS)/cts.odb
 route: $(ROUTE_RESULTS)/routed.odb
@@ -20,7 +20,8 @@ finish: $(FINAL_RESULTS)/ptu.def
 gds: $(FINAL_RESULTS)/ptu.gds
 eco: $(ROUTE_RESULTS)/eco.odb
 clock-report: $(ROUTE_RESULTS)/clock_slow.rpt $(ROUTE_RESULTS)/clock_fast.rpt $(ROUTE_RESULTS)/clock_typical.rpt
-layout-final: gds clock-report
+layout-final: gds clock-report final-picture
+final-picture: $(FINAL_RESULTS)/ptu.png
 
 $(ROUTE_DIGESTS)/%.sha256: % FORCE
 	@mkdir -p $(dir $@)
@@ -67,3 +68,8 @@ $(ROUTE_RESULTS)/clock_%.rpt: $(call route_inputs,scripts/clock_report.tcl flow/
 $(ROUTE_RESULTS)/eco.odb: $(call route_inputs,flow/eco.tcl $(ROUTE_SCRIPTS) $(ROUTE_RESULTS)/routed.odb $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
 	$(route_run) $(PNR) flow/eco.tcl > $(ROUTE_RESULTS)/eco.log 2>&1 || (tail -20 $(ROUTE_RESULTS)/eco.log; exit 1)
 	@grep -E "^(worst slack|tns|RC supply)" $(ROUTE_RESULTS)/eco.log | tail -6
+
+# PICTURE OF THE FINAL LAYOUT
+$(FINAL_RESULTS)/ptu.png: $(call route_inputs,flow/picture.tcl $(FINAL_RESULTS)/ptu.def)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_RESULTS)/ptu.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) flow/picture.tcl > $(ROUTE_RESULTS)/picture.log 2>&1 || (tail -20 $(ROUTE_RESULTS)/picture.log; exit 1)

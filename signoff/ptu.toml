@@ -38,6 +38,25 @@ modes = ["func", "func_rcoff"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# INPUTS THAT THE DESIGN DOES NOT READ
+[[allow]]
+what = "unread_input"
+names = ["req0_addr[0]", "req0_addr[1]", "req0_addr[2]", "req0_addr[3]", "req0_addr[4]", "req0_addr[5]",
+         "req1_addr[0]", "req1_addr[1]", "req1_addr[2]", "req1_addr[3]", "req1_addr[4]", "req1_addr[5]",
+         "req2_addr[0]", "req2_addr[1]", "req2_addr[2]", "req2_addr[3]", "req2_addr[4]", "req2_addr[5]",
+         "req3_addr[0]", "req3_addr[1]", "req3_addr[2]", "req3_addr[3]", "req3_addr[4]", "req3_addr[5]"]
+reason = "requests are for whole 64-byte lines, so the byte offset addr[5:0] is ignored, as the interface description states"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is 32 bits wide and word-aligned, so AXI address bits [1:0] are ignored, as the register map states"
+
+[[allow]]
+what = "unread_input"
+names = ["dram_rd_last"]
+reason = "fills are one-beat reads and the recompaction engine counts the beats of each page read from its own request, so the last flag is carried to recompaction control but not read there"
+
 # MEMORIES
 [[macro]]
 name = "fakeram_256x128"
