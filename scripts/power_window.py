@@ -46,7 +46,8 @@ def main():
     parser.add_argument("--instances", required=True, help="sign-off's power/instances.tsv")
     parser.add_argument("--def", dest="layout", required=True, help="the final DEF, for its RC group")
     parser.add_argument("--macro", default="fakeram_256x128")
-    parser.add_argument("--macro-mw", type=float, default=3.0, help="added to each SRAM, as sign-off does")
+    # Sign-off's instance report already carries power.macro_mw in each SRAM's internal power.
+    parser.add_argument("--macro-mw", type=float, default=0.0, help="added to each SRAM's reported power")
     parser.add_argument("--estimate", action="append", default=[], help="RAIL=MW, the plan's estimate")
     parser.add_argument("--period-ns", type=float, default=0.909)
     # One request in 16 of each lane goes to a cold page in the window, so four lanes give at most 3.75 hits a cycle.
@@ -98,12 +99,12 @@ def main():
         if cell == args.macro:
             rail[2] += 1
             rail[3] += milliwatts + args.macro_mw
-        else:
+        elif milliwatts > 0:
             rail[0] += 1
             rail[1] += milliwatts
 
     print()
-    print("| rail | cells | cells (mW) | SRAMs | SRAMs (mW) | window (mW) | plan estimate (mW) |")
+    print("| rail | instances | cells (mW) | SRAMs | SRAMs (mW) | window (mW) | plan estimate (mW) |")
     print("|---|---|---|---|---|---|---|")
     for rail, (cells, cell_mw, macros, macro_mw) in rails.items():
         print(f"| {rail} | {cells} | {cell_mw:.2f} | {macros} | {macro_mw:.2f} | {cell_mw + macro_mw:.2f} | "
