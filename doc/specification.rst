@@ -438,19 +438,20 @@ netlist at the floorplan) reads 53%.
      - contents
    * - NW arm
      - north edge, x < W / 2
-     - banks 0 and 1: each bank's two ways face each other (way 0 FN, way 1 N) across a 25 um logic channel;
+     - banks 0 and 1: each bank's two ways face each other (way 0 FN, way 1 N) across a 30 um logic channel;
        register file and AXI4-Lite slave in the NW corner with their pins
    * - middle band
      - between the macro rows, west edge to the inner corner
      - lane registers at the west pins, request crossbar near the middle of the bank rows, response crossbar
        running east around the inner corner
-   * - SW
-     - south edge, x < W / 2
-     - banks 2 and 3, arranged as banks 0 and 1
+   * - south row
+     - south edge, west of the RC region
+     - banks 2 and 3, arranged as banks 0 and 1 but half a bank further east, so bank 3 reaches under the inner
+       corner
    * - SE, west part
      - south of the inner corner
      - cmp pins and their AO registers on the notch edge next to the inner corner; address generators, output
-       queues and dram_tr pins toward the south edge; the clamps on the RC region's west edge
+       queues and dram_tr pins toward the south edge, east of bank 3; the clamps on the RC region's west edge
    * - SE, east part
      - under the notch
      - RC region (page buffers facing the engine) up to the notch edge; below it an AO strip about 10 um tall with
@@ -463,8 +464,9 @@ Sizes and margins, with 2 um halos (estimate until the first floorplan):
   runs over the macros, whose obstructions stop at M4 (1,312 tracks over each 84 um row). The response path is about
   4 x 150 = 600 wires and the request path about 4 x 60 = 240, so they fit with M6 over the macros as reserve. The
   first floorplan reports the band height and its tracks.
-- Bank rows. A bank is 2 x 16.72 + 25 = 58.4 um wide, two banks 116.9 um, leaving about 30 um of the 147.5 um arm
-  for the gap between banks and, in the north row, the register file and AXI slave corner.
+- Bank rows. A bank is 2 x 16.74 + 30 = 63.5 um wide. In the north row two banks take 127 um of the 166 um arm,
+  leaving 39 um for the gap between them and the register file and AXI slave corner. The south row starts half a
+  bank further east and ends at about x = 199 um, which leaves 53 um up to the RC region for the dram_tr pins.
 - SE column. The RC region needs 84 um of page buffer plus two halos, 88 um, and the AO strip 10 um: 98 um against
   H / 2 = 98.3 um. This is the tightest margin of the floorplan. If synthesis comes in under the estimate, H stays
   at about 197 um and utilization falls below 53%, because both the west half (2 x 84 + band) and the SE column
@@ -489,9 +491,9 @@ Pins. Pins on a horizontal edge use M5 and M7, those on a vertical edge M4 and M
      - 4%
    * - south, dram_tr
      - 232
-     - about 70 um, SE west part
-     - 2,550
-     - 9%
+     - about 50 um, east of bank 3
+     - 1,820
+     - 13%
    * - south, dram_mr, dram_rd, dram_wd, dram_wack
      - 586
      - about 75 um, under the RC region
@@ -511,7 +513,14 @@ Pins. Pins on a horizontal edge use M5 and M7, those on a vertical edge M4 and M
 That is 1,291 signal pins, 818 of them on the south edge. Every port register is an AO flop next to its pin, and
 the clock tree keeps the port registers within 30 ps of their mean arrival.
 
-Macros are placed N or FN only, on the placement grid, with halos that keep each bank channel free of other logic.
+Macros are placed N or FN only, on the site grid, with halos that keep each bank channel free of other logic. In y
+each SRAM stands on the M4 tracks, up to 24 nm off a row, because the router reaches its 24 nm pins only on a
+track.
+
+The south row is offset from the north row by half a bank. With the rows aligned, two bank channels opened into the
+middle band face to face, the logic of a north and a south bank met at each mouth, and the router's estimate
+asked for up to 147% of what detailed routing can fill there. With the offset, 30 um channels and
+routability-driven placement at a density of 0.50, the block routes at 53% (runs/route-congestion.rst).
 The request path runs west to east along the middle band, the banks sit above and below it, and the response path
 wraps the inner corner to the address generators and the south edge. The size registers at the notch pins feed the
 crossbar about 100 um away.

@@ -31,3 +31,7 @@ place-R,2026-12-23,85b74f2,placement,25.1,0.000,-7.1,,,,"trial, 30 um channels a
 place-S,2026-12-23,85b74f2,placement,26.1,0.000,-7.0,,,,"trial, 30 um channels at 0.50: 8,313 estimated violations, tightest 121% at (196.1, 75.2); taken into the flow"
 route-G,2026-12-23,4d5dc9b,detailed route,-28.2,-0.135,10.1,0,6130,,"floorplan of place-L through the tree and routing: global route clean, setup -28.2 ps after repair on global routes; detailed routing stalled near 6,000 violations after 11 rounds and was stopped"
 route-H,2026-12-23,85b74f2,detailed route,10.1,0.000,10.9,0,647,,"floorplan of place-N through the tree and routing: setup +10.1 ps after repair on global routes; detailed routing stalled near 650 violations at the mouths of the bank 1 and bank 2 channels and was stopped"
+route-I,2026-12-23,137e5e5,detailed route,27.7,0.000,6.5,0,0,18010,"staggered rows, 30 um channels, density 0.50 at 53%: global route without overflow, detailed route clean in 80 s; router's two-corner timing"
+eco-01,2026-12-23,137e5e5,eco,1.1,0.000,3.4,0,0,,"trial, one corner a session (slow, then fast): the router read -13.2 ps setup and -8.6 ps output hold at the slow corner, which sign-off did not confirm; taken back"
+signoff-01,2026-12-23,137e5e5,signoff,25.6,0.000,7.4,0,,18010,"whole run on route-I: timing met in every mode and corner; open: 29 unread inputs, 82 unbuffered ports, VDD drop 3.75% in the always-on strip under the RC region; the rest stale pending rows"
+eco-02,2026-12-23,ef10409,eco,11.5,0.000,6.5,0,0,,"82 port buffers at their pins, 164 nets routed again, one repair round at a 10 ps setup margin; router's two-corner timing"
