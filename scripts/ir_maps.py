@@ -52,14 +52,6 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    try:
-        import matplotlib
-        matplotlib.use("Agg")
-        from matplotlib import pyplot
-    except ImportError:
-        print("ir maps: matplotlib is not installed (pip install matplotlib)")
-        return 2
-
     supplies = {net: float(volts) for net, volts in (item.split("=", 1) for item in args.supply)}
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -70,6 +62,14 @@ def main():
     except (OSError, InputError) as error:
         print(f"ir maps: {error}")
         return 1
+
+    try:
+        import matplotlib
+        matplotlib.use("Agg")
+        from matplotlib import pyplot
+    except ImportError:
+        print("ir maps: matplotlib is not installed (pip install matplotlib)")
+        return 2
 
     print("| rail | points | worst drop (mV) | of 0.7 V | at (um) | instance |")
     print("|---|---|---|---|---|---|")
