@@ -3,14 +3,13 @@ Integration notes
 
 The PTU is a flat hard block for one DDR5 channel. It is L-shaped and fits around the compression engine, which
 the top-level owner places in the block's notch. These notes give what the top needs to place, power, clock and
-check it. Figures marked (from the runs) are filled in from the run records when the layout is final, and until
-then the values here are the specification's estimates.
+check it. Sizes come from the routed database of run route-I, which is not yet signed off.
 
 Placement
 ---------
 
-- The block is a 1.5:1 rectangle, about 299 x 201 um (from the runs), with its northeast quarter, about
-  148 x 98 um, notched out. It is placed in orientation N only, because each interface has its own edge and the
+- The block is a 1.5:1 rectangle of 334.584 x 223.020 um with its northeast quarter notched out: the notch runs
+  from (167.292, 111.510) um to the die's northeast corner, 167.292 x 111.510 um. It is placed in orientation N only, because each interface has its own edge and the
   notch must face the compression engine.
 - The hand-off LEF gives the bounding rectangle and the L as the block's outline, with obstructions over the L on
   M1 to M9. The notch holds no cell, pin, wire or bump of the block on any layer, so the compression engine can
@@ -32,8 +31,8 @@ Pins
        scan_out
      - M4, M6
    * - south
-     - translations (dram_trN_*) to the west, PTU memory port (dram_mr, dram_rd, dram_wd, dram_wack) under the
-       notch
+     - translations (dram_trN_*) from x = 201 to 252 um, PTU memory port (dram_mr, dram_rd, dram_wd, dram_wack)
+       under the notch, from x = 252 um to the east edge
      - M5, M7
    * - notch inner edges, by the inner corner
      - cmp_wsize, cmp_rreq, cmp_rsize
@@ -70,7 +69,8 @@ Supplies and bumps
 
 The block is fed from bumps on a 50 um grid whose first site is 25 um in from the die's lower-left corner. Of the
 24 sites the notch removes 6. The four sites over the RC region are two VDD_RC and two VSS, the other 14 are VDD and
-VSS in a checkerboard. The bump list with net and position is written by the power-grid stage (from the runs).
+VSS in a checkerboard. The power-grid stage writes the bump list with net and position (bumps.csv in its build
+folder), and signoff/ptu.sources.toml gives the feed points that sign-off uses.
 
 There is no power switch on the die. The chip's power manager switches VDD_RC and drives rc_isolate, and must keep
 rc_isolate high for at least 32 clk_core cycles before VDD_RC falls and raise VDD_RC before it lowers rc_isolate.
