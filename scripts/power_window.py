@@ -46,8 +46,8 @@ def main():
     parser.add_argument("--instances", required=True, help="sign-off's power/instances.tsv")
     parser.add_argument("--def", dest="layout", required=True, help="the final DEF, for its RC group")
     parser.add_argument("--macro", default="fakeram_256x128")
-    # Sign-off's instance report already carries power.macro_mw in each SRAM's internal power.
-    parser.add_argument("--macro-mw", type=float, default=0.0, help="added to each SRAM's reported power")
+    # Sign-off adds power.macro_mw to each SRAM on top of the Liberty power in its instance report.
+    parser.add_argument("--macro-mw", type=float, default=3.0, help="added to each SRAM, as sign-off does")
     parser.add_argument("--estimate", action="append", default=[], help="RAIL=MW, the plan's estimate")
     parser.add_argument("--period-ns", type=float, default=0.909)
     # One request in 16 of each lane goes to a cold page in the window, so four lanes give at most 3.75 hits a cycle.
