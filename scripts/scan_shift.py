@@ -9,8 +9,9 @@ from simulate import SimulationError, run_simulation
 
 CHAINS = 16
 CHAIN_LINE = re.compile(r"^chain (\d+) domain (\S+) length (\d+) from scan_in\[(\d+)\] to scan_out\[(\d+)\]")
-PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV)")
-INVERTING = re.compile(r"^INV")
+# Repair also strings the kit's clock inverters (CKINVDC) into data paths.
+PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV|CKINVDC)")
+INVERTING = re.compile(r"^(INV|CKINVDC)")
 
 
 def read_chain_file(path):
