@@ -101,7 +101,7 @@ deps:
 
 # The scan shift runs on the routed netlist, whose chains are those stitched at placement.
 signoff: deps layout-final
-	status=0; signoff run signoff/ptu.toml -j 4 || status=1; \
+	status=0; signoff run signoff/ptu.toml -j 8 || status=1; \
 	  $(MAKE) -k checks checks-negative SCAN_NETLIST=$(FINAL_RESULTS)/ptu.v || status=1; exit $$status
 
 -include scripts/checks.mk

@@ -165,3 +165,21 @@ Second review
      - high
      - at most one forced write in any five cycles
      - hits: forced_sram_write; the hit-latency assertion; the pipeline model
+
+Layout findings after the first sign-off
+----------------------------------------
+
+The rows that name a layout run were judged on the first routed database (runs route-I and signoff-01, described
+in the run record *First routed database and whole sign-off*).
+
+- DR-5. Sign-off's gate-level runs of the bench on the synthesized and the final netlist pass from three random
+  starts and from all ones.
+- DR-8. The floorplan check passes on the placed design, and the block routes clean at 53% of the L, after the
+  south bank row was moved half a bank east of the north row (*Routing congestion in the west arm*, section
+  Staggered bank rows at 53%).
+- DR-11 and DR-13. The power-down simulation of the placed netlist and the scan shift through all 16 chains pass
+  in CI.
+- DR-12. Sign-off's power and IR checks ran on the peak window. VDD_RC and VSS stay within 2.4%. VDD drops 3.75%
+  in the 10 um always-on strip under the RC region, which draws its VDD along the M8 straps from the nearest VDD
+  bump 30 to 110 um away. This is open.
+- R2-4. The reqN_ready paths, now behind port buffers, meet their budget in sign-off timing at every corner.

@@ -302,3 +302,43 @@ The mutant check passes (27 of 30 caught over all modules, 16 of 20 in control l
 - u_mshr.fill_direct, every fill through the fill queue: only the latency changes, by one cycle.
 
 These are weaknesses of the bench, not proofs: a sharper test for each would need an internal view or a four-state run.
+
+Checks on the netlists and the layout
+-------------------------------------
+
+Our own scripts judge what sign-off does not trace. CI runs them on the placed scan netlist, and ``make signoff``
+runs them again on the routed netlist and on sign-off's own files. Each one has a refusal target that feeds it a
+bad input and must see it fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check (make target)
+     - what it judges
+     - bad input of its refusal
+   * - scan shift (``scan-shift``)
+     - a pattern flushed through each of the 16 chains arrives at its scan-out after as many cycles as the chain has
+       flops, with the chain's inversion
+     - a chain list that claims one flop more for chain 5
+   * - four-state reset (``xcheck-reset``)
+     - on the RTL and the synthesized netlist, no control output is unknown once each reset has acted
+     - a netlist whose irq driver has an unknown input
+   * - power-down (``xcheck-rcoff``)
+     - with VDD_RC down and every RC-region output forced unknown, no always-on flop and no output port goes unknown,
+       and translation goes on (sign-off's final netlist and DEF once they exist)
+     - a DEF that puts the rc_isolate synchronizer into the RC group
+   * - SLVT share (``vt_share.rpt``, ``slvt-final``)
+     - at most 20% of cells at synthesis and the specification's 35% in the final database
+     - a netlist that is mostly SLVT
+   * - floorplan (``check-floorplan``, ``utilization-final``)
+     - utilization of the L, pin sides, macro orientation and tracks, keep-outs, chains, routing layers, and the
+       committed power sources against the grid stage's
+     - the N ways turned to S, and a macro moved 12 nm off the M4 tracks
+   * - power window (``power-window``)
+     - from the workload's FIGURE lines, the window holds four hits a cycle, returning fills and one page-write beat
+       a cycle; each rail's window power from sign-off's instance report beside the plan's estimate
+     - a window whose page write runs at 0.73 beats a cycle
+   * - IR maps (``ir-maps``)
+     - a map and the worst point of each rail from sign-off's voltage files
+     - a folder without the VDD_RC voltages
