@@ -75,6 +75,9 @@ Open, with its figure in signoff/pending:
   their mean arrival at the slow corner, where sign-off's clocks check passes the 30 ps limit. The two measure the
   spread differently, and we have not yet found which port register the report counts that sign-off does not.
 - No hand-off views (LEF, Liberty per corner, SPEF) are written yet.
+- `make signoff` has not yet been run as one command from a clean checkout. Its parts were run one by one in the
+  build folder for runs eco-02 and signoff-02: the layout stages, the sign-off command, then
+  `make -k checks checks-negative` on the routed netlist, which passed.
 
 ![VDD drop of run signoff-02, worst in the always-on strip under the RC region](doc/images/ir_vdd.png)
 
