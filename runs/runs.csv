@@ -37,3 +37,4 @@ signoff-01,2026-12-23,137e5e5,signoff,25.6,0.000,7.4,0,,18010,"whole run on rout
 eco-02,2026-12-23,ef10409,eco,11.5,0.000,6.5,0,0,,"82 port buffers at their pins, 164 nets routed again, one repair round at a 10 ps setup margin; router's two-corner timing"
 signoff-02,2026-12-23,ef10409,signoff,15.5,0.000,7.4,0,,18017,"whole run on eco-02: SIGNOFF OPEN, 27 checks pass, open: VDD drop 3.75% in the always-on strip under the RC region"
 pdn-01,2026-12-23,19732f1,power grid,,,,,,,"trial, VDD as a second supply of the RC region's grid on every other M8 and M9 power line: the grid tool also laid VDD on M5 to M7 in the region, the straps did not meet the always-on grid's (no bridge found) and the VDD connectivity check stopped the stage; not pursued in this pass"
+signoff-03,2026-12-23,9c80dd6,signoff,15.5,0.000,7.4,0,,18017,"make signoff on a clean clone: final DEF and netlist byte-identical to eco-02's; SIGNOFF OPEN, 28 checks pass (record included), open: ir; own checks and refusals pass"

@@ -75,9 +75,10 @@ Open, with its figure in signoff/pending:
   their mean arrival at the slow corner, where sign-off's clocks check passes the 30 ps limit. The two measure the
   spread differently, and we have not yet found which port register the report counts that sign-off does not.
 - No hand-off views (LEF, Liberty per corner, SPEF) are written yet.
-- `make signoff` has not yet been run as one command from a clean checkout. Its parts were run one by one in the
-  build folder for runs eco-02 and signoff-02: the layout stages, the sign-off command, then
-  `make -k checks checks-negative` on the routed netlist, which passed.
+Reproducibility: `make signoff` on a clean clone of commit 9c80dd6, with an empty build folder (run signoff-03),
+rebuilt a final DEF and netlist byte for byte equal to those of run eco-02, ended with "SIGNOFF OPEN ptu (not
+signed off): 28 passed; open: ir" (the record check now also passes against runs/signoff.csv), and passed every
+own check and every refusal, in 70 minutes.
 
 ![VDD drop of run signoff-02, worst in the always-on strip under the RC region](doc/images/ir_vdd.png)
 
