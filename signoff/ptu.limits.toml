@@ -87,3 +87,8 @@ min = 4.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# OUTLINE (RTL freeze: the 1.5:1 die of 334.584 x 223.020 um, notch from (167.292, 111.510) um, 53% of the L)
+[[goal]]
+figure = "die_area_um2"
+max = 74620
