@@ -41,7 +41,7 @@ $(PLACE_RESULTS)/floorplan.odb: $(call place_inputs,flow/floorplan.tcl $(PLACE_S
 	@grep -E "^(scan flops|clock gates|cells|die|RC region|middle band)" $(PLACE_RESULTS)/floorplan.log
 
 # POWER GRID
-$(PLACE_RESULTS)/pdn.odb: $(call place_inputs,flow/pdn.tcl flow/rc_domain.tcl $(PLACE_SCRIPTS) $(PLACE_RESULTS)/floorplan.odb) $(PLACE_SETTINGS)
+$(PLACE_RESULTS)/pdn.odb: $(call place_inputs,flow/pdn.tcl flow/pdn_rc_vdd.tcl flow/rc_domain.tcl $(PLACE_SCRIPTS) $(PLACE_RESULTS)/floorplan.odb) $(PLACE_SETTINGS)
 	$(place_run) $(PNR) flow/pdn.tcl > $(PLACE_RESULTS)/pdn.log 2>&1 || (tail -20 $(PLACE_RESULTS)/pdn.log; exit 1)
 	@grep -E "^(RC supply|VSS bridges|bump)" $(PLACE_RESULTS)/pdn.log
 

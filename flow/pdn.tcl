@@ -68,6 +68,9 @@ add_pdn_connect -grid core_macros -layers {M4 M5}
 
 pdngen
 
+# VDD OVER THE RC REGION
+source [file join [file dirname [info script]] pdn_rc_vdd.tcl]
+
 # VSS ACROSS THE REGION EDGE
 # The two grids stop short of each other. Where a VSS strap of one continues as a VSS strap of
 # the other on the same line, the gap between them is filled on M8 and M9.
