@@ -17,8 +17,9 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $platform/lib/NLDM/$macro_master.lib
 
 # Repairs take no fractional-drive cells, which crowd the pins, nor scan flops or clock gates,
-# which only the scan and clock steps place.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# which only the scan and clock steps place, nor the kit's clock inverters, which belong to clock
+# nets only.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* CKINVDC*}
 
 set results $::env(PLACE_RESULTS)
 

@@ -26,8 +26,9 @@ dict for {corner kit_corner} $timing_corners {
   read_liberty -corner $corner $platform/lib/NLDM/$macro_master.lib
 }
 
-# Repairs take no fractional-drive cells, which crowd the pins, nor scan flops or clock gates.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# Repairs take no fractional-drive cells, which crowd the pins, nor scan flops, clock gates or
+# the kit's clock inverters.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* CKINVDC*}
 
 # RESULTS
 set results $::env(ROUTE_RESULTS)
