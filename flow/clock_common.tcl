@@ -82,3 +82,68 @@ proc mean_arrival {pins corner clock} {
   }
   return [expr {$count ? $sum / $count : ""}]
 }
+
+# PORT REGISTERS
+# A port register is a register that a path from an input port ends at (its D pin), or that a
+# path to an output port starts from, through any logic, as sign-off counts them.
+proc sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]}]
+}
+
+proc port_cone {net direction} {
+  set found {}
+  set seen [dict create [$net getName] 1]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set next {}
+      if {$direction == "in" && [$iterm isInputSignal]} {
+        if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] == "D"} {
+          lappend found $inst
+        } elseif {![sequential $inst]} {
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] != "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      } elseif {$direction == "out" && [$iterm isOutputSignal]} {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+          lappend found $inst
+        } elseif {![sequential $inst]} {
+          foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [$other getNet] != "NULL" && [[$other getNet] getSigType] == "SIGNAL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      foreach other $next {
+        if {![dict exists $seen [$other getName]]} {
+          dict set seen [$other getName] 1
+          lappend queue $other
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc port_registers {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [regexp {^(clk_|rst_|scan_|test_mode|rc_isolate)} [$bterm getName]]} {
+      continue
+    }
+    set direction [expr {[$bterm getIoType] == "INPUT" ? "in" : "out"}]
+    foreach inst [port_cone $net $direction] {
+      dict set found [$inst getName] $inst
+    }
+  }
+  return [dict values $found]
+}

@@ -261,6 +261,47 @@ foreach inst [$block getInsts] {
     error "the clock pin of [$inst getName] is left open"
   }
 }
+# PORT REGISTER CLOCKS
+# Port budgets count from the mean clock arrival, and the port registers must stay within 30 ps
+# of it. The tree left its latest registers, port registers among them, on long branches ending
+# in small leaf buffers, up to 40 ps late once routed (run grid-1). Every clock buffer that drives
+# a port register estimated more than port_clock_margin late, and the two buffers above it, go up
+# one size.
+set port_clock_margin 8.0
+set clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+estimate_parasitics -placement
+set clock_mean [mean_arrival [register_clock_pins [$block getInsts] 10] slow clk_core]
+set late_registers 0
+set raised [dict create]
+foreach inst [port_registers $block] {
+  set pin [$inst findITerm CLK]
+  set arrival [clock_arrival [iterm_name $pin] slow clk_core]
+  if {$arrival == "" || $arrival - $clock_mean <= $port_clock_margin} {
+    continue
+  }
+  incr late_registers
+  set net [$pin getNet]
+  for {set level 0} {$level < 3} {incr level} {
+    set driver [net_driver_iterm $net]
+    if {$driver == "" || ![is_clock_buffer [$driver getInst]] || [string match sram_* [[$driver getInst] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    dict set raised [$buffer getName] $buffer
+    set net [[$buffer findITerm A] getNet]
+  }
+}
+set raised_count 0
+foreach buffer [dict values $raised] {
+  set size [lsearch -exact $clock_buffer_sizes [[$buffer getMaster] getName]]
+  if {$size >= 0 && $size < [llength $clock_buffer_sizes] - 1} {
+    $buffer swapMaster [$db findMaster [lindex $clock_buffer_sizes [expr {$size + 1}]]]
+    incr raised_count
+  }
+}
+puts [format "port register clocks: mean %.1f ps, %d port registers over %.0f ps late, %d clock buffers one size up" \
+  $clock_mean $late_registers $port_clock_margin $raised_count]
+
 estimate_parasitics -placement
 legalize
 

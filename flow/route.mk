@@ -32,7 +32,7 @@ $(ROUTE_RESULTS)/cts.odb: $(call route_inputs,flow/cts.tcl flow/clock_common.tcl
 	@mkdir -p $(ROUTE_RESULTS)
 	$(route_run) $(PNR) flow/cts.tcl > $(ROUTE_RESULTS)/cts.log 2>&1 || (tail -20 $(ROUTE_RESULTS)/cts.log; exit 1)
 	@cat $(ROUTE_RESULTS)/sram_clocks.rpt
-	@grep -E "^(worst slack|tns|RC supply)" $(ROUTE_RESULTS)/cts.log
+	@grep -E "^(worst slack|tns|RC supply|port register clocks)" $(ROUTE_RESULTS)/cts.log
 
 # GLOBAL AND DETAILED ROUTE
 $(ROUTE_RESULTS)/routed.odb: $(call route_inputs,flow/route.tcl $(ROUTE_SCRIPTS) $(ROUTE_RESULTS)/cts.odb $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)

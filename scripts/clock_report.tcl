@@ -20,7 +20,11 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  hook_extract
+  if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
+    read_spef $::env(CLOCK_REPORT_SPEF)
+  } else {
+    hook_extract
+  }
 } else {
   estimate_parasitics -placement
 }
@@ -44,45 +48,10 @@ proc summary {values} {
 }
 
 # PORT REGISTERS
-# A port register is the scan flop whose D pin the input reaches, or whose QN drives the output,
-# through buffers and inverters alone.
-proc through_buffers {net direction} {
-  set found {}
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {$direction == "in" && [$iterm isInputSignal]} {
-        if {[string match SDF* $master] && [[$iterm getMTerm] getName] == "D"} {
-          lappend found $inst
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-          lappend queue [[$inst findITerm Y] getNet]
-        }
-      } elseif {$direction == "out" && [$iterm isOutputSignal]} {
-        if {[string match SDF* $master]} {
-          lappend found $inst
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-          lappend queue [[$inst findITerm A] getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
+# Each is read against the mean arrival of all the clock's registers, as sign-off reads port skew.
 set port_registers {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [regexp {^(clk_|rst_|scan_|test_mode|rc_isolate)} [$bterm getName]]} {
-    continue
-  }
-  set direction [expr {[$bterm getIoType] == "INPUT" ? "in" : "out"}]
-  foreach inst [through_buffers $net $direction] {
-    dict set port_registers [$inst getName] 1
-  }
+foreach inst [port_registers $block] {
+  dict set port_registers [$inst getName] 1
 }
 
 # REGISTER CLOCK PINS
@@ -106,26 +75,42 @@ foreach inst [$block getInsts] {
   dict lappend latencies $clock $value
   dict lappend slews $clock [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   if {[dict exists $port_registers [$inst getName]]} {
-    dict lappend port_latencies $clock $value
+    dict lappend port_latencies $clock [list [$inst getName] $value]
   }
 }
 
 puts $out "corner $corner"
-puts $out [format "%-9s %9s %9s %9s %9s %9s %9s %9s %9s" clock registers min_ps mean_ps max_ps skew_ps slew_ps port_regs port_off_ps]
+puts $out [format "%-9s %9s %9s %9s %9s %9s %9s %9s %9s %9s" clock registers min_ps mean_ps max_ps skew_ps slew_ps \
+  port_regs port_off_ps over_30ps]
+set late_ports {}
 dict for {clock values} $latencies {
   lassign [summary $values] low mean high
   set slew [tcl::mathfunc::max {*}[dict get $slews $clock]]
   set ports 0
   set port_offset 0.0
+  set over 0
   if {[dict exists $port_latencies $clock]} {
-    set ports [llength [dict get $port_latencies $clock]]
-    foreach value [dict get $port_latencies $clock] {
-      set port_offset [expr {max($port_offset, abs($value - $mean))}]
+    set entries [dict get $port_latencies $clock]
+    set ports [llength $entries]
+    foreach entry $entries {
+      lassign $entry name value
+      set offset [expr {$value - $mean}]
+      set port_offset [expr {max($port_offset, abs($offset))}]
+      if {abs($offset) > 30.0} {
+        incr over
+      }
+      lappend late_ports [list $clock $name $value $offset]
     }
   }
-  puts $out [format "%-9s %9d %9.1f %9.1f %9.1f %9.1f %9.1f %9d %9.1f" $clock [llength $values] $low $mean $high \
-    [expr {$high - $low}] $slew $ports $port_offset]
+  puts $out [format "%-9s %9d %9.1f %9.1f %9.1f %9.1f %9.1f %9d %9.1f %9d" $clock [llength $values] $low $mean $high \
+    [expr {$high - $low}] $slew $ports $port_offset $over]
   set means($clock) $mean
+}
+puts $out ""
+puts $out [format "%-9s %-60s %10s %9s" clock "port register furthest from the mean" arrival_ps offset_ps]
+foreach entry [lrange [lsort -real -decreasing -index 3 [lmap entry $late_ports {lreplace $entry 3 3 [expr {abs([lindex $entry 3])}]}]] 0 9] {
+  lassign $entry clock name value offset
+  puts $out [format "%-9s %-60s %10.1f %9.1f" $clock $name $value [expr {$value - $means($clock)}]]
 }
 
 # SRAM CLOCK PINS
