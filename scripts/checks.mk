@@ -9,8 +9,9 @@ PLACE_RESULTS ?= build/place
 SIGNOFF_DIR ?= build/signoff/ptu
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-checks: scan-shift xcheck-reset xcheck-rcoff power-window ir-maps slvt-final utilization-final
-checks-negative: scan-shift-negative xcheck-reset-negative xcheck-rcoff-negative power-window-negative ir-maps-negative
+checks: scan-shift xcheck-reset xcheck-rcoff power-window ir-maps slvt-final utilization-final clock-cells
+checks-negative: scan-shift-negative xcheck-reset-negative xcheck-rcoff-negative power-window-negative ir-maps-negative \
+  clock-cells-negative
 
 # CELL MODELS
 # The kit ships Verilog for its RVT cells only. The LVT and SLVT cells have the same function, so their
@@ -129,8 +130,28 @@ FINAL_RESULTS ?= build/final
 .PHONY: slvt-final utilization-final
 slvt-final: $(FINAL_RESULTS)/ptu.def
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/slvt_share.py --max-percent 35 $(FINAL_RESULTS)/ptu.def | tee $(CHECKS_DIR)/slvt_final.rpt
+	python3 scripts/slvt_share.py --max-percent 35 $(FINAL_RESULTS)/ptu.def > $(CHECKS_DIR)/slvt_final.rpt \
+	  || { cat $(CHECKS_DIR)/slvt_final.rpt; exit 1; }
+	@cat $(CHECKS_DIR)/slvt_final.rpt
 
 utilization-final: $(FINAL_RESULTS)/ptu.def
 	@mkdir -p $(CHECKS_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/utilization.py $(FINAL_RESULTS)/ptu.def | tee $(CHECKS_DIR)/utilization_final.rpt
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/utilization.py $(FINAL_RESULTS)/ptu.def > $(CHECKS_DIR)/utilization_final.rpt \
+	  || { cat $(CHECKS_DIR)/utilization_final.rpt; exit 1; }
+	@cat $(CHECKS_DIR)/utilization_final.rpt
+
+# CLOCK CELLS
+# No clock inverter of the kit in the routed netlist. The refusal turns one plain inverter into one.
+.PHONY: clock-cells clock-cells-negative
+clock-cells: $(FINAL_RESULTS)/ptu.v
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/clock_cells.py $(FINAL_RESULTS)/ptu.v > $(CHECKS_DIR)/clock_cells.rpt \
+	  || { cat $(CHECKS_DIR)/clock_cells.rpt; exit 1; }
+	@cat $(CHECKS_DIR)/clock_cells.rpt
+
+clock-cells-negative: $(FINAL_RESULTS)/ptu.v
+	@mkdir -p $(CHECKS_DIR)
+	awk '!done && /^ *INVx[0-9]+_ASAP7_75t_[LR] / { sub(/INVx[0-9]+_ASAP7_75t_/, "CKINVDCx20_ASAP7_75t_"); done = 1 } { print }' \
+	  $(FINAL_RESULTS)/ptu.v > $(CHECKS_DIR)/ptu_clock_inverter.v
+	! python3 scripts/clock_cells.py $(CHECKS_DIR)/ptu_clock_inverter.v > $(CHECKS_DIR)/clock_cells_bad.rpt
+	grep -q '^FAIL: clock inverter .* (CKINVDCx20_ASAP7_75t_' $(CHECKS_DIR)/clock_cells_bad.rpt

@@ -9,7 +9,7 @@ from simulate import SimulationError, run_simulation
 
 CHAINS = 16
 CHAIN_LINE = re.compile(r"^chain (\d+) domain (\S+) length (\d+) from scan_in\[(\d+)\] to scan_out\[(\d+)\]")
-# Repair also strings the kit's clock inverters (CKINVDC) into data paths.
+# The kit's clock inverters (CKINVDC) count as inverters too, should one reach a chain.
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV|CKINVDC)")
 INVERTING = re.compile(r"^(INV|CKINVDC)")
 
