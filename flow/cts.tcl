@@ -264,7 +264,7 @@ foreach inst [$block getInsts] {
 # PORT REGISTER CLOCKS
 # Port budgets count from the mean clock arrival, and the port registers must stay within 30 ps
 # of it. The tree left its latest registers, port registers among them, on long branches ending
-# in small leaf buffers, up to 40 ps late once routed (run grid-1). Every clock buffer that drives
+# in small leaf buffers, up to 40 ps late once routed (run route-J). Every clock buffer that drives
 # a port register estimated more than port_clock_margin late, and the two buffers above it, go up
 # one size.
 set port_clock_margin 8.0
