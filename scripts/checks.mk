@@ -1,7 +1,8 @@
 # OWN CHECKS
 
 .PHONY: checks checks-negative scan-shift scan-shift-negative xcheck-reset xcheck-reset-negative \
-  xcheck-rcoff xcheck-rcoff-negative power-window power-window-negative ir-maps ir-maps-negative
+  xcheck-rcoff xcheck-rcoff-negative power-window power-window-negative ir-maps ir-maps-negative \
+  power-split power-split-negative cell-count cell-count-negative pin-table pin-table-negative
 
 CHECKS_DIR ?= build/checks
 CHECKS_PYTHON ?= python3
@@ -9,8 +10,9 @@ PLACE_RESULTS ?= build/place
 SIGNOFF_DIR ?= build/signoff/ptu
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-checks: scan-shift xcheck-reset xcheck-rcoff power-window ir-maps slvt-final utilization-final
-checks-negative: scan-shift-negative xcheck-reset-negative xcheck-rcoff-negative power-window-negative ir-maps-negative
+checks: scan-shift xcheck-reset xcheck-rcoff power-window power-split ir-maps slvt-final utilization-final
+checks-negative: scan-shift-negative xcheck-reset-negative xcheck-rcoff-negative power-window-negative \
+  power-split-negative ir-maps-negative cell-count-negative pin-table-negative
 
 # CELL MODELS
 # The kit ships Verilog for its RVT cells only. The LVT and SLVT cells have the same function, so their
@@ -106,6 +108,25 @@ power-window-negative:
 	grep -q '^FAIL: FIGURE peak_write_beats_per_cycle' $(CHECKS_DIR)/power_window_bad.rpt
 	grep -q '^| VDD_RC | 2 |' $(CHECKS_DIR)/power_window_bad.rpt
 
+# POWER SPLIT AND GRID BUDGET
+# Each rail's window power by function and by place, with the resistance that the bumps may have
+# to the cells at the specification's limit.
+BUMPS ?= $(PLACE_RESULTS)/bumps.csv
+power_split = $(CHECKS_PYTHON) scripts/power_split.py --instances $(1) --def $(2) --bumps $(3)
+
+power-split:
+	@mkdir -p $(CHECKS_DIR)
+	$(call power_split,$(POWER_INSTANCES),$(POWER_DEF),$(BUMPS)) --ir $(IR_DIR) > $(CHECKS_DIR)/power_split.rpt \
+	  || { cat $(CHECKS_DIR)/power_split.rpt; exit 1; }
+	@cat $(CHECKS_DIR)/power_split.rpt
+
+# A DEF that lacks one of the power report's instances.
+power-split-negative:
+	@mkdir -p $(CHECKS_DIR)
+	! $(call power_split,tests/cases/power_instances.tsv,tests/cases/power_split_def.txt,tests/cases/power_split_bumps.csv) \
+	  > $(CHECKS_DIR)/power_split_bad.rpt
+	grep -q "^power split: the DEF lacks 1 of the power report's instances, such as _120002_" $(CHECKS_DIR)/power_split_bad.rpt
+
 # IR MAPS
 IR_DIR ?= $(SIGNOFF_DIR)/ir
 IR_MAP_DIR ?= $(CHECKS_DIR)/ir_maps
@@ -134,3 +155,30 @@ slvt-final: $(FINAL_RESULTS)/ptu.def
 utilization-final: $(FINAL_RESULTS)/ptu.def
 	@mkdir -p $(CHECKS_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/utilization.py $(FINAL_RESULTS)/ptu.def | tee $(CHECKS_DIR)/utilization_final.rpt
+
+# CELLS BY UNIT
+# The synthesized netlist by unit, against an older synthesis when CELL_COUNT_BEFORE names its netlist
+CELL_COUNT_BEFORE ?=
+cell-count: $(SYNTH_DIR)/ptu.v
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/cell_count.py $< $(if $(CELL_COUNT_BEFORE),--before $(CELL_COUNT_BEFORE)) | tee $(CHECKS_DIR)/cell_count.rpt
+
+# A netlist whose synthesis results claim a cell more than it holds.
+cell-count-negative:
+	@mkdir -p $(CHECKS_DIR)
+	! python3 scripts/cell_count.py tests/cases/cell_count_bad/ptu.v > $(CHECKS_DIR)/cell_count_bad.rpt
+	grep -q 'results.rpt: cells 3, the units add up to 2' $(CHECKS_DIR)/cell_count_bad.rpt
+
+# PIN TABLE
+# Regenerate the committed table after a change of pin placement; PIN_TABLE_RUN names the run.
+PIN_TABLE_RUN ?= run eco-02 (commit ef10409)
+PIN_TABLE_DEF ?= $(FINAL_RESULTS)/ptu.def
+pin-table:
+	python3 scripts/pin_table.py $(PIN_TABLE_DEF) --run '$(PIN_TABLE_RUN)' -o doc/pins.rst
+
+# A DEF with a signal pin that has no place.
+pin-table-negative:
+	@mkdir -p $(CHECKS_DIR)
+	! python3 scripts/pin_table.py tests/cases/pins_unplaced.def --run test -o $(CHECKS_DIR)/pins_bad.rst \
+	  > $(CHECKS_DIR)/pins_bad.rpt
+	grep -q 'read 1 of 2 signal pins' $(CHECKS_DIR)/pins_bad.rpt
