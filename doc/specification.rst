@@ -68,8 +68,9 @@ Units
 
 MSHR_ENTRIES is the sizing parameter, 8 as planned and legal from 4 to 13. The upper limit comes from the 6-bit
 internal id {b, k}: k = 0 to 14 belong to bank b, fills take the first MSHR_ENTRIES values and write-throughs the
-rest, which must be at least two, and k = 15 belongs to the engine. The first full synthesis sets it to the value
-that comes nearest 50,000 cells.
+rest, which must be at least two, and k = 15 belongs to the engine. The first full synthesis set it to 4, the value
+that came nearest the first estimate of 50,000 cells. The miss-tracking entries turned out to set a small part of
+the area (see Cells under Budgets).
 
 Hit pipeline
 ------------
@@ -391,8 +392,8 @@ balanced within a domain. The RTL ties scan_out to 0. The kit's scan flops have 
 chains invert between flops. RC chains leave the region through a clamp, and test_mode holds every clamp open, so
 shift is not cut by a clamp enable that is itself being shifted. No chain ends on a synchronizer's first stage.
 scan_en drives every ICG's test enable and has its own buffer tree. The chains are divided between clk_core AO,
-clk_axi and the RC domain in proportion to their flop counts after synthesis. At about 12,000 flops (estimate) a
-chain is about 750 flops long, 7.5 us of shift at 100 MHz.
+clk_axi and the RC domain in proportion to their flop counts after synthesis. With the 24,269 flops of the frozen
+RTL a chain is about 1,520 flops long on average, 15.2 us of shift at 100 MHz.
 
 Floorplan
 ---------
@@ -409,7 +410,8 @@ engine. The L's core area is 0.75 x W x H = 1.125 x H^2.
      - basis
    * - standard cells
      - 9,000 um2
-     - about 50,000 cells with scan flops (estimate until synthesis)
+     - about 50,000 cells with scan flops (the first estimate; synthesis gave 78,441 cells, see Cells under
+       Budgets)
    * - SRAM macros
      - 14,045 um2
      - 10 x 16.72 x 84.00 um
@@ -427,7 +429,10 @@ engine. The L's core area is 0.75 x W x H = 1.125 x H^2.
      - the hand-off LEF states the L outline
 
 The die is placed so that the utilization script (standard-cell and macro area over the L-shaped core, on the scan
-netlist at the floorplan) reads 53%.
+netlist at the floorplan) reads 53%. The table's sizes rest on the first estimate. At RTL freeze the synthesized
+cells, 15,033 um2 with scan flops, set the die at 334.584 x 223.020 um with the core from (1.080, 1.080) to
+(333.504, 221.940) um and the notch from (167.292, 111.510) um, 52.81% of the L (run place-02). The margins below
+are those of the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -591,7 +596,114 @@ together.
 Vt mix. At most 35% of cells may be SLVT, counted by our own script on the routed netlist. Synthesis holds SLVT
 well below that, aiming at 20%, so that repair in layout has room.
 
-Cells. About 50,000 planned, with a ceiling of 100,000 in the limits; MSHR_ENTRIES sets most of it.
+Cells. The first estimate was about 50,000 cells, with the ceiling of 100,000 in the limits. Synthesis of the
+frozen RTL (commit 372b272) at MSHR_ENTRIES = 4 gives 78,441 cells, the ten SRAMs included, and 24,269 registers
+(run synth-03), so about 78,000 is the estimate from here on. Layout adds the clock tree, repair, hold and port
+buffers, up to 112,347 cells in the final netlist of run eco-02. The miss-tracking entries set a small part of it,
+about 1,700 cells for each step of four entries over the four banks (run synth-02).
+
+Registers keep their unit's path in the flat netlist and are counted by name. Every other cell counts with the unit
+that most of its loads belong to, and the engine, which synthesis keeps as a module of its own, holds exactly the
+10,016 cells that synthesis reports for it (``make cell-count``, scripts/cell_count.py). The first synthesis (commit
+1529cce) was synthesized again with the present scripts for the comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 18 18
+
+   * - unit
+     - cells
+     - registers
+     - registers at 1529cce
+     - added
+   * - lanes (4)
+     - 872
+     - 332
+     - 320
+     - 12
+   * - address generators (4)
+     - 11,430
+     - 3,736
+     - 3,076
+     - 660
+   * - request crossbar
+     - 210
+     - 64
+     - 8
+     - 56
+   * - banks outside their MSHRs (4, with the 8 way SRAMs)
+     - 30,425
+     - 9,104
+     - 5,656
+     - 3,448
+   * - MSHRs (4)
+     - 8,274
+     - 2,652
+     - 2,416
+     - 236
+   * - DRAM port adapter
+     - 4,487
+     - 1,509
+     - 1,444
+     - 65
+   * - recompaction control
+     - 8,341
+     - 2,151
+     - 1,163
+     - 988
+   * - clamps
+     - 265
+     - 0
+     - 0
+     - 0
+   * - register file
+     - 3,751
+     - 1,637
+     - 1,445
+     - 192
+   * - AXI4-Lite slave
+     - 337
+     - 115
+     - 115
+     - 0
+   * - reset and isolate synchronizers, RC clock gate
+     - 17
+     - 8
+     - 8
+     - 0
+   * - aligner (RC)
+     - 9,454
+     - 2,839
+     - 1,947
+     - 892
+   * - rest of the engine (RC, with the 2 page-buffer SRAMs)
+     - 562
+     - 122
+     - 617
+     - -495
+   * - scan-out ties
+     - 16
+     - 0
+     - 0
+     - 0
+   * - total
+     - 78,441
+     - 24,269
+     - 18,215
+     - 6,054
+
+The response crossbar has no registers of its own, and its selects count with the address generators that they
+feed.
+
+Of the 6,054 added registers, the timing fixes of the lanes and DRAM port (b8fb179), of the banks, MSHRs and
+request crossbar (38e4581) and of recompaction and the register file (e48a438), with the banks' own copies of the
+commit and invalidate pages (372b272), added 5,404. Functional fixes added 650, nearly all for the four-entry
+refusal intake of recompaction control (962580b). Most went to the banks (3,448): the registered SRAM words of
+both ways at B3 (1,024 bits, in place of a 512-bit registered entry), copies of the page, tag, index and size for
+the compares that moved to B2, the overflow rule's popcount and above-index check split across B2 and B3 (688),
+and the fill queue. The address generators gained the registered bitmap and below-index mask (512) and the late
+part of the entry (224), and the aligner the output entry that left the rest of the engine (512) and its walk
+registers. The commit-by-commit figures are in the run record of synth-03.
 
 Protocol models
 ---------------

@@ -38,3 +38,4 @@ eco-02,2026-12-23,ef10409,eco,11.5,0.000,6.5,0,0,,"82 port buffers at their pins
 signoff-02,2026-12-23,ef10409,signoff,15.5,0.000,7.4,0,,18017,"whole run on eco-02: SIGNOFF OPEN, 27 checks pass, open: VDD drop 3.75% in the always-on strip under the RC region"
 pdn-01,2026-12-23,19732f1,power grid,,,,,,,"trial, VDD as a second supply of the RC region's grid on every other M8 and M9 power line: the grid tool also laid VDD on M5 to M7 in the region, the straps did not meet the always-on grid's (no bridge found) and the VDD connectivity check stopped the stage; not pursued in this pass"
 signoff-03,2026-12-23,9c80dd6,signoff,15.5,0.000,7.4,0,,18017,"make signoff on a clean clone: final DEF and netlist byte-identical to eco-02's; SIGNOFF OPEN, 28 checks pass (record included), open: ir; own checks and refusals pass"
+synth-03,2026-12-23,372b272,synthesis,,,,,,27024,"cells and registers by unit of the frozen RTL (78,441 and 24,269, reproduced in a scratch tree); the RTL of 1529cce, b8fb179, 38e4581, 48cf098, e48a438 and 962580b synthesized again with the scripts of 3aec044 at MSHR_ENTRIES 4: the fixes added 6,054 registers, 5,404 of them for timing"

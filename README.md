@@ -29,7 +29,7 @@ signoff-02, unless the row names another run.
 | SRAM clock pins ahead of the bank registers | about 60 ps | 58 to 63 ps (slow corner, tree stage) | route-I |
 | hit translations per cycle (four lanes on four banks) | 4 | 4.0 | bench, workload run |
 | hit latency, acceptance to valid | <= 8 cycles | 7 cycles at most | bench, every run |
-| standard cells | about 50,000 (limit 100,000 synthesized) | 78,441 synthesized (MSHR_ENTRIES = 4), 112,347 in the final netlist | synth-02, eco-02 |
+| standard cells | about 78,000 at MSHR_ENTRIES = 4, corrected from the first estimate of 50,000 (limit 100,000 synthesized) | 78,441 synthesized (24,269 registers), 112,347 in the final netlist | synth-03, eco-02 |
 | utilization of the L-shaped core at the floorplan | 53% | 52.81% (58.23% with every cell of the final netlist) | `make check-floorplan`, eco-02 |
 | SLVT share of cells | <= 35% | 4.8% in the final netlist | `make slvt-final` |
 | routing on M1 to M7, no overflow, no DRC | clean | global route without overflow, detailed route clean, DRC and LVS pass | route-I, signoff-02 |
@@ -59,6 +59,9 @@ the power grid with the VDD_RC region and its bump sites, scan in 16 chains, pla
 early SRAM clocks, routing at the specification's 53%, the ECO stage (port buffers and timing repair on the routed
 database), fill and the GDS with the SRAMs as black boxes, and the whole sign-off in every mode at every corner,
 in which timing, DRC, LVS, equivalence, gate-level simulation, crossings, the grid and the electrical rules pass.
+The cell estimate is corrected to the 78,441 cells that synthesis gives for the frozen RTL (run synth-03). The banks
+outside their miss-tracking entries, the address generators and recompaction set most of it, and the RTL timing
+fixes added about 5,400 registers (see the specification, section Budgets).
 Our own checks run in `make signoff` on the final netlist and on sign-off's files.
 
 Open, with its figure in signoff/pending:
@@ -67,7 +70,6 @@ Open, with its figure in signoff/pending:
   its VDD sideways along M8 from the nearest VDD bump, 30 to 110 um away, and the peak window draws 120.7 mW on
   VDD against the plan's estimate of 60 mW. The rest of the die stays under 11 mV on VDD, and VDD_RC and VSS meet
   the limit. The next grid change and its candidates are in runs/signoff-first-pass.rst.
-- The cell count is 78,441 at synthesis against the plan's estimate of 50,000 (run synth-02), within the limit.
 - Mutants: 27 of 30 and 16 of 20 in control logic caught; the seven survivors are listed in doc/verification.rst. A
   fill can still wait several forced cycles under a stream of writes to its bank (the specification's Risks
   section).
