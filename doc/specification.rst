@@ -536,11 +536,151 @@ Power grid and bumps
 M1 rails, M2 to M7 straps as the tracks allow, and M8 and M9 as a dense mesh for power only; signals use M1 to M7.
 The RC region has its own VDD_RC straps on every grid layer, and its VSS joins the AO VSS on M8 and M9.
 
-Bumps lie on a 50 um grid with the first site 25 um in from the die's lower-left corner. A die of about
-299 x 201 um holds 6 x 4 = 24 sites (x = 25 to 275, y = 25 to 175). The notch (x above about 149, y above about
-100) removes the six sites at x = 175, 225, 275 and y = 125, 175, leaving 18. The four sites over the RC region
-(x = 225, 275, y = 25, 75) are two VDD_RC and two VSS, and the other 14 are VDD and VSS in a checkerboard, 7 each.
-Sign-off feeds each rail at its bump sites only, as 16 um squares on the M9 straps.
+Bumps lie on a 50 um grid with the first site 25 um in from the die's lower-left corner. The die of
+334.584 x 223.020 um holds 7 x 4 = 28 sites (x = 25 to 325, y = 25 to 175). The notch removes the eight sites at
+x = 175 to 325 and y = 125, 175, leaving 20. The four sites over the RC region (x = 275, 325, y = 25, 75) are two
+VDD_RC and two VSS. The other 16 are VDD and VSS in a checkerboard, so VDD has 8 bumps, VDD_RC 2 and VSS 10. The map
+is in *Integration notes*, section Supplies and bumps. Sign-off feeds each rail at its bump sites only, as 16 um
+squares on the M9 straps, with 15 feed points a site (20 where a pad covers four straps).
+
+Peak power
+~~~~~~~~~~
+
+VDD peaks with all four lanes hitting while misses fill, and VDD_RC with the engine streaming a page write at one
+beat a cycle. The workload's peak window holds both at once. We estimated 60 mW on VDD (8 SRAMs at 3 mW and the
+logic) and 16 mW on VDD_RC (2 SRAMs at 3 mW and the engine). In run signoff-02 (final database of run eco-02, commit
+ef10409, typical corner) the window draws 120.7 mW on VDD and 20.7 mW on VDD_RC.
+
+The split below is taken from sign-off's instance report of that run, with 3 mW added to each SRAM as sign-off does
+(``make power-split``, scripts/power_split.py, run on the files of signoff-02). A flop's internal power includes the
+power of its clock pin, and the report does not separate the two, so that row is an upper bound of the flops'
+clock power. Logic that synthesis or layout named freely counts with the unit that most of its loads belong to. The
+strip is the always-on strip under the RC region, the cells with their origin at x >= 254.2 um and y < 11.07 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - part
+     - VDD (mW)
+     - of which in the strip
+     - VDD_RC (mW)
+   * - SRAMs (Liberty 3.1 to 3.3 mW each, plus 3 mW)
+     - 49.4
+     - 0
+     - 12.5
+   * - clock buffers and inverters
+     - 22.7
+     - 0.73
+     - 3.3
+   * - clock gates
+     - 2.7
+     - 0.12
+     - 0.6
+   * - flops, internal power
+     - 22.1
+     - 0.68
+     - 2.4
+   * - lanes: lane logic and address generators
+     - 4.7
+     - 0
+     -
+   * - banks: bank logic, MSHRs and request crossbar
+     - 15.3
+     - 0.05
+     -
+   * - DRAM port adapter
+     - 1.4
+     - 0.67
+     -
+   * - the rest: recompaction control, clamps, register file, AXI4-Lite slave, synchronizers
+     - 2.5
+     - 0.10
+     -
+   * - aligner
+     -
+     -
+     - 1.6
+   * - rest of the engine
+     -
+     -
+     - 0.4
+   * - total
+     - 120.7
+     - 2.4
+     - 20.7
+   * - current at 0.7 V
+     - 172.4 mA
+     - 3.4 mA
+     - 29.5 mA
+
+The SRAMs draw twice the estimate, because their Liberty view already gives each about 3.2 mW in the window,
+nearly all of it internal power, and sign-off adds the 3 mW of the estimate on top. Of the remaining 71.3 mW on
+VDD, the clock network (tree, gates and the flops' internal power) takes 47.6 mW and the logic 23.7 mW. VDD_RC
+follows the same pattern: 12.5 mW of SRAM, 6.3 mW of clock and 1.9 mW of engine logic. VSS carries both rails,
+201.9 mA.
+
+Resistance budget
+~~~~~~~~~~~~~~~~~
+
+The limit is 3% at 1.25 times the peak, and static drop is linear in current, so it is 2.4% (16.8 mV) at the peak
+on each rail. Divided by the rail's peak current, that gives the effective resistance that the grid may have from
+the rail's bumps, all together, to its worst cell. With the current shared evenly between the bumps, it also gives
+the resistance from one bump to the farthest cell that it feeds, over the 50 um pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 14 16 16 16
+
+   * - rail
+     - peak current
+     - bumps
+     - per bump
+     - from all bumps
+     - from one bump
+     - present (signoff-02)
+   * - VDD
+     - 172.4 mA
+     - 8
+     - 21.5 mA
+     - 97 mohm
+     - 0.78 ohm
+     - 153 mohm (26.3 mV)
+   * - VDD_RC
+     - 29.5 mA
+     - 2
+     - 14.8 mA
+     - 569 mohm
+     - 1.14 ohm
+     - 254 mohm (7.5 mV)
+   * - VSS
+     - 201.9 mA
+     - 10
+     - 20.2 mA
+     - 83 mohm
+     - 0.83 ohm
+     - 52 mohm (10.5 mV)
+
+The first estimate allowed about 0.2 ohm on VDD, and the measured peak halves that. Away from the strip VDD drops at
+most 11.4 mV, 66 mohm over the rail's current, so the mesh over the rest of the die meets the budget. VDD_RC and VSS
+meet it with room.
+
+The always-on strip. The strip draws only 3.4 mA, but its VDD comes sideways along the strip from the VDD bump at
+(225, 25) um, because the sites over the RC region are VDD_RC and VSS. The drop is 12.3 mV at the strip's west end
+(x = 254.2 um) and rises along it to 26.3 mV at (312.8, 4.1) um, so the strip's own current sees 13.9 mV / 3.4 mA =
+4.1 ohm. A hand estimate agrees: the two 1.6 um M8 straps (0.401 ohm per square, as sign-off takes it), the M6
+straps and the rails give about 0.10 ohm/um along the strip, and 79 um of strip fed at one end with its load spread
+evenly has r L / 2 = 4.0 ohm to its far end. With 12.3 mV at its west end, the strip may add 4.5 mV, so its feed
+may have 1.3 ohm, a third of the present.
+
+- Fed from one end, the strip needs three times its present conductance, about seven M8 straps in place of two,
+  where the 10 um strip holds two VDD straps on the 5.2 um M8 pitch.
+- A second feed at the strip's east end, at about the same drop as the west end, makes it r L / 8, about 1.0 ohm
+  or 3.4 mV, which meets the budget (about 15.7 mV).
+- Fed from the west end alone with the present strip, the west end's drop would have to come down from 12.3 mV to
+  below 2.9 mV.
+
+Which of these the grid takes is open (signoff/pending).
 
 Budgets
 -------
@@ -585,13 +725,8 @@ SRAM input hold then needs delay cells.
 Hit latency. 4 cycles uncontended, 8 at most, with three arbitration waits and one forced SRAM write in the five
 cycles (see Hit pipeline). The bench asserts the bound on every hit, contended or not.
 
-Power and IR drop. VDD peaks with all four lanes hitting while misses fill: 8 SRAMs at 3 mW and the logic, about
-60 mW (estimate), 86 mA at 0.7 V, about 12 mA for each of the 7 VDD bumps. VDD_RC peaks with the engine streaming
-at one beat a cycle: 2 SRAMs at 3 mW and the engine, about 16 mW (estimate), 23 mA, about 11 mA for each of its
-2 bumps. VSS carries both, 109 mA over 9 bumps. The limit is 3% at 1.25 times the peak, and static drop is linear
-in current, so it is 2.4% (16.8 mV) at the peak on each rail. For VDD that allows about 0.2 ohm from the bumps to
-the worst cell. Sign-off judges the drop over the workload's peak window, in which both rails are at their peak
-together.
+Power and IR drop. The peak power of each rail and the grid's resistance budget are derived under Power grid and
+bumps. Sign-off judges the drop over the workload's peak window, in which both rails are at their peak together.
 
 Vt mix. At most 35% of cells may be SLVT, counted by our own script on the routed netlist. Synthesis holds SLVT
 well below that, aiming at 20%, so that repair in layout has room.
