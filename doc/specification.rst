@@ -581,11 +581,11 @@ strip is the always-on strip under the RC region, the cells with their origin at
      - 22.1
      - 0.68
      - 2.4
-   * - lanes: lane logic and address generators
+   * - lanes (lane logic and address generators)
      - 4.7
      - 0
      -
-   * - banks: bank logic, MSHRs and request crossbar
+   * - banks (bank logic, MSHRs and request crossbar)
      - 15.3
      - 0.05
      -
@@ -593,7 +593,7 @@ strip is the always-on strip under the RC region, the cells with their origin at
      - 1.4
      - 0.67
      -
-   * - the rest: recompaction control, clamps, register file, AXI4-Lite slave, synchronizers
+   * - the rest (recompaction control, clamps, register file, AXI4-Lite slave, synchronizers)
      - 2.5
      - 0.10
      -

@@ -49,22 +49,22 @@ clamp cells are now kept.
 commit   change                                       cells   registers  added registers
 =======  ===========================================  ======  =========  =================================
 1529cce  full-size RTL                                70,055  18,215
-b8fb179  lane, address-generator and DRAM-port paths  70,959  18,952     +737: address generators +660,
-                                                                         DRAM port +65, lanes +12
-38e4581  bank, MSHR and request-crossbar paths        74,605  22,292     +3,340: banks +3,048, MSHRs +236,
-                                                                         request crossbar +56
-48cf098  one write-through of a record at a time      74,850  22,308     +16: banks
-e48a438  recompaction and register-file paths         75,174  23,267     +959: aligner +892, engine -495,
+b8fb179  lane, address-generator and DRAM-port paths  70,959  18,952     +737 (address generators +660,
+                                                                         DRAM port +65, lanes +12)
+38e4581  bank, MSHR and request-crossbar paths        74,605  22,292     +3,340 (banks +3,048, MSHRs +236,
+                                                                         request crossbar +56)
+48cf098  one write-through of a record at a time      74,850  22,308     +16 (banks)
+e48a438  recompaction and register-file paths         75,174  23,267     +959 (aligner +892, engine -495,
                                                                          recompaction control +414,
-                                                                         register file +148
-962580b  four-entry refusal intake                    77,037  23,885     +618: recompaction control +574,
-                                                                         register file +44
-372b272  fill wait bound, commit and invalidate       78,441  24,269     +384: banks (368 page copies,
-         pages registered in the bank                                    16 fill wait)
+                                                                         register file +148)
+962580b  four-entry refusal intake                    77,037  23,885     +618 (recompaction control +574,
+                                                                         register file +44)
+372b272  fill wait bound, commit and invalidate       78,441  24,269     +384 (banks, 368 of them page
+         pages registered in the bank                                    copies and 16 for the fill wait)
 =======  ===========================================  ======  =========  =================================
 
 The three path commits and the page copies of 372b272 added 5,404 registers, the functional
-fixes 650. The largest single groups: the registered SRAM words of both ways at B3 in every bank
+fixes 650. The largest single groups are the registered SRAM words of both ways at B3 in every bank
 (1,024 bits, replacing the 512-bit registered entry), the banks' split of the overflow rule's
 popcount and above-index check (688), the four-entry intake's pages and sizes (656), the
 aligner's output entry moved out of the engine (512 on each side), and the address generators'
