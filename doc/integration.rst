@@ -3,14 +3,34 @@ Integration notes
 
 The PTU is a flat hard block for one DDR5 channel. It is L-shaped and fits around the compression engine, which
 the top-level owner places in the block's notch. These notes give what the top needs to place, power, clock and
-check it. Sizes come from the routed database of run route-I, which is not yet signed off.
+check it. Positions and figures come from the final database of run eco-02 (commit ef10409) and its whole sign-off,
+run signoff-02, which is open on the VDD drop only.
 
-Placement
----------
+Outline and placement
+---------------------
 
-- The block is a 1.5:1 rectangle of 334.584 x 223.020 um with its northeast quarter notched out: the notch runs
-  from (167.292, 111.510) um to the die's northeast corner, 167.292 x 111.510 um. It is placed in orientation N only, because each interface has its own edge and the
-  notch must face the compression engine.
+The block is a 1.5:1 rectangle with its northeast quarter notched out. All coordinates are in um from the die's
+lower-left corner, in orientation N.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - coordinates
+   * - die (bounding rectangle)
+     - (0, 0) to (334.584, 223.020)
+   * - L outline, counter-clockwise
+     - (0, 0), (334.584, 0), (334.584, 111.510), (167.292, 111.510), (167.292, 223.020), (0, 223.020)
+   * - notch
+     - (167.292, 111.510) to (334.584, 223.020), 167.292 x 111.510
+   * - core (rows)
+     - (1.080, 1.080) to (333.504, 221.940)
+   * - RC region (VDD_RC)
+     - (254.232, 10.370) to (333.504, 111.510)
+
+- The block is placed in orientation N only, because each interface has its own edge and the notch must face the
+  compression engine.
 - The hand-off LEF gives the bounding rectangle and the L as the block's outline, with obstructions over the L on
   M1 to M9. The notch holds no cell, pin, wire or bump of the block on any layer, so the compression engine can
   fill it.
@@ -20,33 +40,46 @@ Placement
 Pins
 ----
 
+The block has 1,291 signal pins. Each edge carries one group of interfaces, and the table gives the stretch that
+each group takes. *Pin positions of the page-translation unit* lists every port with its layers and its stretch
+along the edge, generated from the final DEF by ``make pin-table``, and the LEF gives each bit's place.
+
 .. list-table::
    :header-rows: 1
+   :widths: 22 54 12 12
 
    * - edge
-     - interfaces
+     - interfaces and stretch (um)
      - layers
-   * - west
-     - request lanes (reqN_*), clk_core, clk_axi, rst_core_n, rst_axi_n, rc_isolate, scan_en, test_mode, scan_in,
-       scan_out
+     - pins
+   * - west, x = 0
+     - - scan_in at y = 8.9 to 9.7
+       - clk_core, clk_axi, rst_core_n, rst_axi_n, rc_isolate, scan_en and test_mode at y = 39.7 to 49.0
+       - request lanes (reqN_*) at y = 49.1 to 109.8
+       - scan_out at y = 178.4 to 180.3
      - M4, M6
-   * - south
-     - translations (dram_trN_*) from x = 201 to 252 um, PTU memory port (dram_mr, dram_rd, dram_wd, dram_wack)
-       under the notch, from x = 252 um to the east edge
+     - 271
+   * - south, y = 0
+     - - translations (dram_trN_*) at x = 201.0 to 225.7
+       - PTU memory port (dram_mr, dram_rd, dram_wd, dram_wack) at x = 252.3 to 315.7
+       - dram_rd_last, which the block does not read, at x = 331.7
      - M5, M7
-   * - notch inner edges, by the inner corner
-     - cmp_wsize, cmp_rreq, cmp_rsize
-     - M4 to M7
-   * - north (NW arm)
-     - AXI4-Lite (axi_*) and irq
+     - 818
+   * - notch west edge, x = 167.292
+     - cmp_wsize at y = 112.0 to 118.8, by the inner corner
+     - M4
+     - 36
+   * - notch south edge, y = 111.510
+     - cmp_rreq and cmp_rsize at x = 167.8 to 177.4, by the inner corner
+     - M5
+     - 51
+   * - north, y = 223.020
+     - AXI4-Lite (axi_*) and irq at x = 2.0 to 165.2
      - M5, M7
+     - 115
 
-The ports, their widths, clocks and budgets are listed in *Interface of the page-translation unit*, section Ports.
-Exact pin positions come from the floorplan's pin placement (from the runs). Every port except reqN_ready and
-cmp_wsize_ready has a register next to its pin, and its budget counts from the mean clock arrival at those
-registers. The top must meet the budgets on its side: 360 ps for the request lanes, 455 ps for the DRAM ports, 320
-ps for the compressor ports and 820 ps for AXI4-Lite. reqN_ready and cmp_wsize_ready are combinational inside the
-block and are delivered within the same budgets.
+Pins are 24 nm wide on M4 and M5 and 32 nm wide on M6 and M7. On the die edges they are 84 nm (M4, M5) or 69 nm
+(M6, M7) long and reach the edge. The notch pins are 0.4 um long and end 0.1 um inside the notch edge.
 
 Supplies and bumps
 ------------------
@@ -62,76 +95,326 @@ Supplies and bumps
      - everything but the recompaction engine, clamps included
    * - VDD_RC
      - 0.7 V, switched off the die
-     - the recompaction engine and its two page buffers (instance u_ctrl.u_rc_engine)
+     - the recompaction engine and its two page buffers (instance u_ctrl.u_rc_engine), in the RC region
    * - VSS
      - 0 V
      - ground of both, joined in metal inside the block
 
 The block is fed from bumps on a 50 um grid whose first site is 25 um in from the die's lower-left corner. Of the
-24 sites the notch removes 6. The four sites over the RC region are two VDD_RC and two VSS, the other 14 are VDD and
-VSS in a checkerboard. The power-grid stage writes the bump list with net and position (bumps.csv in its build
-folder), and signoff/ptu.sources.toml gives the feed points that sign-off uses.
+28 sites the notch removes 8. The map below is that of the power-grid stage (its bumps.csv), and
+signoff/ptu.sources.toml gives the same sites as sign-off's feed points. Each pad is a 16 um square on the block's
+M9 straps, centred on its site.
 
-There is no power switch on the die. The chip's power manager switches VDD_RC and drives rc_isolate, and must keep
-rc_isolate high for at least 32 clk_core cycles before VDD_RC falls and raise VDD_RC before it lowers rc_isolate.
-Translation continues with VDD_RC off.
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
 
-IR drop. The limit is 3% of each rail at 1.25 times its peak, that is 2.4% at the peak, and the block takes all of
-it from its bump sites down to its cells. Drop in the package and bumps is outside the block. If the top feeds the
-block through a chip-level grid instead, the limit must be divided between the two levels, since their drops add,
-and the block's part will be smaller. Peak currents (estimate): VDD about 86 mA, VDD_RC about 23 mA; the per-rail
-IR maps give the measured figures (from the runs).
+   * - y \\ x
+     - 25
+     - 75
+     - 125
+     - 175
+     - 225
+     - 275
+     - 325
+   * - 175
+     - VSS
+     - VDD
+     - VSS
+     - notch
+     - notch
+     - notch
+     - notch
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+     - notch
+     - notch
+     - notch
+     - notch
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD_RC
+     - VSS
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD_RC
 
-Clocks and resets
------------------
+VDD has 8 bumps, VDD_RC 2 (the sites over the RC region) and VSS 10. There is no power switch on the die.
 
-- clk_core is 909 ps. clk_axi is 1818 ps, divided by two from clk_core at the source with rising edges aligned,
-  and it reaches its own port. The crossing inside the block is timed as synchronous, so the top must deliver the
-  two clocks to the block's pins with the relative arrival that the block's timing model assumes (from the runs).
-- In scan shift both clock pins run at 10 ns.
-- rst_core_n and rst_axi_n are asynchronous and active low, and both clocks must run while either is low. The
-  minimum lengths are derived in *Interface of the page-translation unit*, section Resets: rst_core_n 8 clk_core
-  cycles, rst_axi_n 3 clk_axi cycles, both together 8 clk_core cycles. At power-up both are low together.
-- The DRAM controller's PTU queues and the compressor's size channels must be reset by rst_core_n, and the
-  AXI4-Lite master by rst_axi_n.
+Power intent and the recompaction rail
+--------------------------------------
+
+The block's UPF describes two domains: PD_AO, the whole block on VDD and VSS, and PD_RC, the instance
+u_ctrl.u_rc_engine, on VDD_RC and VSS. VDD_RC is a supply port that the top connects to its switched supply. The
+power states are both rails on (both_on) and VDD_RC off with VDD on (rc_off). The top loads the block's UPF at the
+block's instance and connects VDD, VDD_RC and VSS to its own supply nets.
+
+Every output of the RC domain passes a clamp in PD_AO before it reaches any always-on logic. The library has no
+isolation cells, so each clamp bit is one of the kit's AND2 cells (the RTL's ptu_clamp), and the UPF describes
+them as isolation at the parent with clamp_open_q as the control, active low. No port is driven from the RC domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - clamped signal
+     - bits
+     - value while clamped
+   * - size_ready
+     - 1
+     - 0, so the engine takes no size record
+   * - read_ready
+     - 1
+     - 0, so the engine takes no read beat
+   * - write_request
+     - 1
+     - 0, so no page write is asked for
+   * - new_code
+     - 3
+     - 0
+   * - data_valid
+     - 1
+     - 0, so no write beat is offered
+   * - data
+     - 256
+     - 0
+
+A clamp passes its data when clamp_open_q or test_mode is high. test_mode therefore opens every clamp, and it must
+be low whenever VDD_RC is off.
+
+rc_isolate is asynchronous and goes through a two-stage synchronizer in clk_core. The chip's power manager switches
+VDD_RC and drives rc_isolate in this order.
+
+Power-down:
+
+#. Raise rc_isolate. Within 4 clk_core cycles the block stops dispatching jobs and closes the clamps. It aborts a
+   job whose commit has not been accepted, gates the engine's clock and holds its reset. A commit already accepted
+   completes in the always-on domain.
+#. Keep rc_isolate high for at least 32 clk_core cycles before VDD_RC starts to fall.
+#. Switch VDD_RC off. Translation continues, a write that needs recompaction is answered RETRY and logged, and
+   STATUS[1] reads 1.
+
+Power-up:
+
+#. Raise VDD_RC with rc_isolate still high, and wait until the rail is within its range. The block has no
+   power-good input.
+#. Lower rc_isolate.
+#. The block waits until every read beat, size record and write acknowledgement still owed to an aborted job is
+   in, then runs the engine's clock with its reset held for 8 cycles, releases the reset and opens the clamps one
+   cycle later. The clamps open 12 clk_core cycles after rc_isolate falls at the earliest.
+
+rc_isolate needs no minimum pulse: a pulse of any length, or one that the synchronizer misses, leaves the same
+state. At chip power-up, rc_isolate must already be high when the core reset ends unless VDD_RC is up, because
+the block starts the engine after the core reset whenever it sees rc_isolate low. While the core is in reset the engine
+is held in reset and the clamps are closed, whatever rc_isolate is.
+
+Resets
+------
+
+rst_core_n and rst_axi_n are asynchronous and active low. Each goes through a three-stage synchronizer in its own
+clock, and the logic behind it is reset synchronously, so both clocks must run while either pin is low. What each
+reset clears is given in *Interface of the page-translation unit*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - reset
+     - minimum length
+     - note
+   * - rst_core_n alone
+     - 8 clk_core cycles
+     - the AXI slave must see the core reset through its synchronizer and withdraw a pending transfer
+   * - rst_axi_n alone
+     - 3 clk_axi cycles
+     - the register file must drop its side of a handshake with the reset slave
+   * - both together
+     - 8 clk_core cycles
+     - at power-up both pins are low together
+
+- After a core reset the cache sweeps its sets, and reqN_ready rises 256 to 300 clk_core cycles after the reset
+  ends. Every ready output is low while the logic behind it is in reset.
+- The DRAM controller's PTU queues and the compressor's size channels must be reset by rst_core_n, with the same
+  minimum length, and the AXI4-Lite master by rst_axi_n.
 - In functional use scan_en and test_mode are tied or driven to 0.
 
-Power intent
-------------
+Clocks at the ports
+-------------------
 
-The block's UPF describes two domains: the top domain on VDD and VSS, and the RC domain, the instance
-u_ctrl.u_rc_engine, on VDD_RC and VSS. It has no power switch, and VDD_RC is a supply port that the top connects to
-its switched supply. Every output of the RC domain passes a clamp built from standard AND cells in the top domain,
-described as isolation at the parent with clamp value 0 and the clamp enable as its control, because the library has
-no isolation cells. The top loads the block's UPF at the block's instance and connects VDD, VDD_RC and VSS to its
-own supply nets. The power states are both rails on, and VDD_RC off with VDD on.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
 
-Hand-off views
---------------
+   * - port
+     - period
+     - what the block expects
+   * - clk_core
+     - 909 ps
+     - the core clock, 1.1 GHz
+   * - clk_axi
+     - 1818 ps
+     - clk_core divided by two at the source and in phase, so that every rising edge of clk_axi arrives at its pin
+       together with a rising edge of clk_core at its pin
+   * - both, in shift
+     - 10 ns
+     - scan shift, with scan_en and test_mode high
+
+The block's constraints create both clocks at their pins with coincident rising edges, and the crossing between
+them is timed as synchronous, with no synchronizer. A skew between the two pins therefore comes out of the crossing
+paths' slack, which signoff-02 does not report apart from the other paths. The skew that the crossing tolerates is
+not yet measured, so the top must deliver the two clocks from one divider and balance their arrival at the pins.
+
+Insertion delay from each clock pin to the mean arrival at its port registers, run signoff-02 (the port registers
+lie within 33.5 ps of that mean for clk_core and 2.4 ps for clk_axi at SS):
 
 .. list-table::
    :header-rows: 1
 
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - clk_core
+     - 418.4 ps
+     - 309.3 ps
+     - 247.0 ps
+   * - clk_axi
+     - 321.9 ps
+     - 241.7 ps
+     - 196.2 ps
+
+Port budgets
+------------
+
+A budget is the input or output delay that the top may take outside the block, counted from the mean clock
+arrival at the block's port registers, that is from the top's clock edge at the pin plus the insertion delay above.
+The minimum delay is 0 on every port. Sign-off drives every input with a BUFx2_ASAP7_75t_R and loads every output
+with 4 fF, and the top must not present a weaker driver or a larger load without timing the block's Liberty model
+with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 14 28
+
+   * - interface
+     - ports
+     - clock
+     - budget (input and output)
+   * - request lanes
+     - reqN_*
+     - clk_core
+     - 360 ps
+   * - DRAM ports
+     - dram_tr*, dram_mr_*, dram_rd_*, dram_wd_*, dram_wack_*
+     - clk_core
+     - 455 ps
+   * - compressor
+     - cmp_wsize_*, cmp_rreq_*, cmp_rsize_*
+     - clk_core
+     - 320 ps
+   * - AXI4-Lite and interrupt
+     - axi_*, irq
+     - clk_axi
+     - 820 ps
+   * - scan data in the functional modes
+     - scan_in, scan_out
+     - clk_core
+     - 360 ps
+   * - every port in shift
+     - all
+     - both, 10 ns
+     - 3 ns
+   * - clocks, resets, rc_isolate
+     - clk_*, rst_*, rc_isolate
+     - none
+     - asynchronous
+
+Every port except reqN_ready and cmp_wsize_ready has a register next to its pin. Those two are combinational from
+registers inside the block (never from an input pin) and are delivered within the same budgets.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the final database. The LEF and the Liberty models are kept in views/, and
+the rest in build/handoff/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
    * - view
      - content
-   * - GDS
+   * - views/ptu.lef
+     - abstract: the L outline, pins with layers, obstructions on M1 to M9 over the L, power pins
+   * - views/ptu_func_SS.lib, views/ptu_func_TT.lib, views/ptu_func_FF.lib
+     - timing model at the ports with both rails up
+   * - views/ptu_func_rcoff_SS.lib, views/ptu_func_rcoff_TT.lib, views/ptu_func_rcoff_FF.lib
+     - timing model at the ports with VDD_RC off and the clamps closed
+   * - build/handoff/ptu.gds
      - the routed block merged with the kit's cell and macro layouts
-   * - LEF
-     - abstract: L outline, pins with layers, obstructions on M1 to M9 over the L, power pins
-   * - Liberty
-     - timing model of the block at its ports, for the slow and the fast corner, in mode func
-   * - netlist
-     - the routed netlist with scan chains stitched and the ten SRAM macros as instances
-   * - SPEF
+   * - build/handoff/ptu.v
+     - the routed netlist, scan chains stitched, the ten SRAMs as instances
+   * - build/handoff/ptu_phys.v
+     - the routed netlist with its physical cells
+   * - build/handoff/ptu_SS.spef, ptu_TT.spef, ptu_FF.spef
      - parasitics of the routed block at each corner
-   * - SDC
-     - the block's constraints by mode (func, func_rcoff, shift), with the port budgets
-   * - UPF
+   * - build/handoff/ptu_func.sdc, ptu_func_rcoff.sdc, ptu_shift.sdc
+     - the block's constraints by mode, with the port budgets
+   * - build/handoff/ptu.upf
      - the two domains and the clamps as isolation at the parent
-   * - IR maps
-     - static drop on VDD, VDD_RC and VSS over the peak window
+   * - build/handoff/ IR maps
+     - static drop of VDD, VDD_RC and VSS over the peak window, one map a rail
 
-The Makefile builds every view from a clean checkout. The views are not kept in the repository.
+The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C.
+Setup and hold are signed off at all three corners, and power and IR drop at TT. The Liberty models cover the two
+functional modes only. Scan shift is timed flat, from the netlist, the SPEF and ptu_shift.sdc. Sign-off read the
+same wire capacitance at every corner, because one set of RC rules serves them all. The SRAMs have typical timing
+views only, so every path through them is an estimate with a 10% derate.
 
-Figures still to come from the runs: die size and pin positions, clock insertion delays at the pins, the Liberty
-timing arcs, the bump list, the peak power of each rail from the workload, and the IR maps.
+IR drop shared with the chip
+----------------------------
+
+The specification's limit is 3% of each rail at 1.25 times that rail's peak, which is 2.4% at the peak. The block's
+own analysis is static and takes ideal supplies at its bump sites (the feed points of each pad on M9), so it covers
+the drop from the bump sites to the cells only. The drop in the package, the bumps and any chip-level grid adds to
+it. The chip's drop from its supply to the block's bump sites, at 1.25 times the block's peak current, must
+therefore stay within what the block leaves of the 3% on each rail, as the table gives it.
+
+.. list-table:: Run signoff-02 (commit ef10409), peak window at TT
+   :header-rows: 1
+   :widths: 12 16 20 16 36
+
+   * - rail
+     - peak current
+     - block's drop at the peak
+     - at 1.25 x peak
+     - left to the chip of the 3%
+   * - VDD
+     - 172.4 mA
+     - 26.3 mV, 3.75%
+     - 4.69%
+     - none, over by 1.69% (open)
+   * - VDD_RC
+     - 29.5 mA
+     - 7.5 mV, 1.07%
+     - 1.34%
+     - 1.66%, 11.6 mV
+   * - VSS
+     - 201.9 mA
+     - 10.5 mV, 1.51%
+     - 1.88%
+     - 1.12%, 7.8 mV
+
+The per-rail IR maps show where the block's drop lies. The VDD figure is set by the always-on strip under the RC
+region, and the grid change that brings it under 2.4% is open.
