@@ -2,9 +2,8 @@ Integration notes
 =================
 
 The PTU is a flat hard block for one DDR5 channel. It is L-shaped and fits around the compression engine, which
-the top-level owner places in the block's notch. These notes give what the top needs to place, power, clock and
-check it. Positions and figures come from the final database of run eco-02 (commit ef10409) and its whole sign-off,
-run signoff-02, which is open on the VDD drop only.
+the top-level owner places in the block's notch. Positions and figures come from the final database of run eco-02
+(commit ef10409) and its whole sign-off, run signoff-02, which is open on the VDD drop only.
 
 Outline and placement
 ---------------------
@@ -214,10 +213,10 @@ Power-up:
    in, then runs the engine's clock with its reset held for 8 cycles, releases the reset and opens the clamps one
    cycle later. The clamps open 12 clk_core cycles after rc_isolate falls at the earliest.
 
-rc_isolate needs no minimum pulse: a pulse of any length, or one that the synchronizer misses, leaves the same
-state. At chip power-up, rc_isolate must already be high when the core reset ends unless VDD_RC is up, because
-the block starts the engine after the core reset whenever it sees rc_isolate low. While the core is in reset the engine
-is held in reset and the clamps are closed, whatever rc_isolate is.
+rc_isolate needs no minimum pulse. A pulse of any length, or one that the synchronizer misses, leaves the same
+state. At chip power-up, rc_isolate must already be high when the core reset ends unless VDD_RC is up, because the
+block starts the engine after the core reset whenever it sees rc_isolate low. While the core is in reset, the
+engine is held in reset and the clamps are closed, whatever rc_isolate is.
 
 Resets
 ------
@@ -416,5 +415,6 @@ therefore stay within what the block leaves of the 3% on each rail, as the table
      - 1.88%
      - 1.12%, 7.8 mV
 
-The per-rail IR maps show where the block's drop lies. The VDD figure is set by the always-on strip under the RC
+If the chip needs a larger share of a rail, the specification's limit for the block on that rail must come down
+by as much. The per-rail IR maps show where the block's drop lies. The VDD figure is set by the always-on strip under the RC
 region, and the grid change that brings it under 2.4% is open.

@@ -888,7 +888,7 @@ queue is full or a probe is in B2 or B3 at that edge, and it then asks again wit
 exception updates and probes refill the queue, and updates are limited by the two write-through slots, so we expect a
 second attempt to be rare, but we have not proved a bound on the number of attempts.
 
-- Static IR on VDD at 2.4%, with each rail's bumps about 70 um apart and the notch taking six sites.
+- Static IR on VDD at 2.4%, with each rail's bumps about 70 um apart and the notch taking eight sites.
 - Routing at the inner corner, where both crossbars turn, and at the RC region's south edge, where 512 data wires
   meet their clamps.
 - The SE column, with under 1 um of margin in height at the estimated size.
