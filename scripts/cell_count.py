@@ -48,7 +48,8 @@ def check_totals(path, table):
     engine = ENGINE_MODULE.search((folder / "cells.rpt").read_text())
     switched = sum(table[unit][0] for unit in SWITCHED_UNITS)
     if engine and int(engine.group(1)) != switched:
-        raise NetlistError(f"{folder}/cells.rpt: ptu_rc_engine has {engine.group(1)} cells, the engine's units {switched}")
+        raise NetlistError(f"{folder}/cells.rpt: ptu_rc_engine has {engine.group(1)} cells, "
+                           f"the engine's units {switched}")
 
 
 def main():

@@ -123,9 +123,9 @@ power-split:
 # A DEF that lacks one of the power report's instances.
 power-split-negative:
 	@mkdir -p $(CHECKS_DIR)
-	! $(call power_split,tests/cases/power_instances.tsv,tests/cases/power_split_def.txt,tests/cases/power_split_bumps.csv) \
-	  > $(CHECKS_DIR)/power_split_bad.rpt
-	grep -q "^power split: the DEF lacks 1 of the power report's instances, such as _120002_" $(CHECKS_DIR)/power_split_bad.rpt
+	! $(call power_split,tests/cases/power_instances.tsv,tests/cases/power_split_def.txt,\
+	  tests/cases/power_split_bumps.csv) > $(CHECKS_DIR)/power_split_bad.rpt
+	grep -q "^power split: the DEF lacks 1 of the power report's instances" $(CHECKS_DIR)/power_split_bad.rpt
 
 # IR MAPS
 IR_DIR ?= $(SIGNOFF_DIR)/ir

@@ -94,7 +94,8 @@ def read_def(path):
     if not group:
         raise InputError(f"{path}: no RC group")
     places = {name: (cell, x / scale, y / scale) for name, (cell, x, y) in places.items()}
-    cells = {name: (inputs.get(name, []), outputs.get(name, [])) for name in places if name in inputs or name in outputs}
+    cells = {name: (inputs.get(name, []), outputs.get(name, []))
+             for name in places if name in inputs or name in outputs}
     return places, group, cells, loads, drivers, clock_drivers
 
 
@@ -244,7 +245,8 @@ def main():
     order = ["SRAMs", "clock buffers and inverters", "clock gates", "flops, internal power"] + UNIT_NAMES
     print(f"power split of {args.instances} on {args.layout}, {args.macro_mw} mW added to each SRAM")
     print()
-    print(f"The strip holds the always-on cells with their origin at x >= {args.strip_x} um and y < {args.strip_y} um.")
+    print(f"The strip holds the always-on cells with their origin at x >= {args.strip_x} um "
+          f"and y < {args.strip_y} um.")
     print("Unit rows hold the logic, and the switching and leakage power of the unit's flops.")
     print()
     totals = {}
@@ -299,6 +301,9 @@ def main():
                             entry = max(entry, drop)
                     else:
                         outside = max(outside, drop)
+                if not profile:
+                    print("power split: no VDD voltage in the strip")
+                    return 1
                 print(f"  VDD outside the strip: worst {outside:.1f} mV")
                 print(f"  VDD at the strip's west end (2 um): worst {entry:.1f} mV, so the strip adds "
                       f"{max(profile.values()) - entry:.1f} mV with {strip_current:.2f} mA, "
