@@ -734,8 +734,8 @@ well below that, aiming at 20%, so that repair in layout has room.
 Cells. The first estimate was about 50,000 cells, with the ceiling of 100,000 in the limits. Synthesis of the
 frozen RTL (commit 372b272) at MSHR_ENTRIES = 4 gives 78,441 cells, the ten SRAMs included, and 24,269 registers
 (run synth-03), so about 78,000 is the estimate from here on. Layout adds the clock tree, repair, hold and port
-buffers, up to 112,347 cells in the final netlist of run eco-02. The miss-tracking entries set a small part of it,
-about 1,700 cells for each step of four entries over the four banks (run synth-02).
+buffers, up to 112,347 cells in the final netlist of run eco-02. The four MSHRs take about a tenth of the
+synthesized cells, and each entry added to every bank's MSHR costs about 1,700 cells (run synth-02).
 
 Registers keep their unit's path in the flat netlist and are counted by name. Every other cell counts with the unit
 that most of its loads belong to, and the engine, which synthesis keeps as a module of its own, holds exactly the
