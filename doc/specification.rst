@@ -68,8 +68,9 @@ Units
 
 MSHR_ENTRIES is the sizing parameter, 8 as planned and legal from 4 to 13. The upper limit comes from the 6-bit
 internal id {b, k}: k = 0 to 14 belong to bank b, fills take the first MSHR_ENTRIES values and write-throughs the
-rest, which must be at least two, and k = 15 belongs to the engine. The first full synthesis sets it to the value
-that comes nearest 50,000 cells.
+rest, which must be at least two, and k = 15 belongs to the engine. The first full synthesis set it to 4, the value
+that came nearest the first estimate of 50,000 cells. The miss-tracking entries turned out to set a small part of
+the area (see Cells under Budgets).
 
 Hit pipeline
 ------------
@@ -391,8 +392,8 @@ balanced within a domain. The RTL ties scan_out to 0. The kit's scan flops have 
 chains invert between flops. RC chains leave the region through a clamp, and test_mode holds every clamp open, so
 shift is not cut by a clamp enable that is itself being shifted. No chain ends on a synchronizer's first stage.
 scan_en drives every ICG's test enable and has its own buffer tree. The chains are divided between clk_core AO,
-clk_axi and the RC domain in proportion to their flop counts after synthesis. At about 12,000 flops (estimate) a
-chain is about 750 flops long, 7.5 us of shift at 100 MHz.
+clk_axi and the RC domain in proportion to their flop counts after synthesis. With the 24,269 flops of the frozen
+RTL a chain is about 1,520 flops long on average, 15.2 us of shift at 100 MHz.
 
 Floorplan
 ---------
@@ -409,7 +410,8 @@ engine. The L's core area is 0.75 x W x H = 1.125 x H^2.
      - basis
    * - standard cells
      - 9,000 um2
-     - about 50,000 cells with scan flops (estimate until synthesis)
+     - about 50,000 cells with scan flops (the first estimate; synthesis gave 78,441 cells, see Cells under
+       Budgets)
    * - SRAM macros
      - 14,045 um2
      - 10 x 16.72 x 84.00 um
@@ -427,7 +429,10 @@ engine. The L's core area is 0.75 x W x H = 1.125 x H^2.
      - the hand-off LEF states the L outline
 
 The die is placed so that the utilization script (standard-cell and macro area over the L-shaped core, on the scan
-netlist at the floorplan) reads 53%.
+netlist at the floorplan) reads 53%. The table's sizes rest on the first estimate. At RTL freeze the synthesized
+cells, 15,033 um2 with scan flops, set the die at 334.584 x 223.020 um with the core from (1.080, 1.080) to
+(333.504, 221.940) um and the notch from (167.292, 111.510) um, 52.81% of the L (run place-02). The margins below
+are those of the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -531,11 +536,151 @@ Power grid and bumps
 M1 rails, M2 to M7 straps as the tracks allow, and M8 and M9 as a dense mesh for power only; signals use M1 to M7.
 The RC region has its own VDD_RC straps on every grid layer, and its VSS joins the AO VSS on M8 and M9.
 
-Bumps lie on a 50 um grid with the first site 25 um in from the die's lower-left corner. A die of about
-299 x 201 um holds 6 x 4 = 24 sites (x = 25 to 275, y = 25 to 175). The notch (x above about 149, y above about
-100) removes the six sites at x = 175, 225, 275 and y = 125, 175, leaving 18. The four sites over the RC region
-(x = 225, 275, y = 25, 75) are two VDD_RC and two VSS, and the other 14 are VDD and VSS in a checkerboard, 7 each.
-Sign-off feeds each rail at its bump sites only, as 16 um squares on the M9 straps.
+Bumps lie on a 50 um grid with the first site 25 um in from the die's lower-left corner. The die of
+334.584 x 223.020 um holds 7 x 4 = 28 sites (x = 25 to 325, y = 25 to 175). The notch removes the eight sites at
+x = 175 to 325 and y = 125, 175, leaving 20. The four sites over the RC region (x = 275, 325, y = 25, 75) are two
+VDD_RC and two VSS. The other 16 are VDD and VSS in a checkerboard, so VDD has 8 bumps, VDD_RC 2 and VSS 10. The map
+is in *Integration notes*, section Supplies and bumps. Sign-off feeds each rail at its bump sites only, as 16 um
+squares on the M9 straps, with 15 feed points a site (20 where a pad covers four straps).
+
+Peak power
+~~~~~~~~~~
+
+VDD peaks with all four lanes hitting while misses fill, and VDD_RC with the engine streaming a page write at one
+beat a cycle. The workload's peak window holds both at once. We estimated 60 mW on VDD (8 SRAMs at 3 mW and the
+logic) and 16 mW on VDD_RC (2 SRAMs at 3 mW and the engine). In run signoff-02 (final database of run eco-02, commit
+ef10409, typical corner) the window draws 120.7 mW on VDD and 20.7 mW on VDD_RC.
+
+The split below is taken from sign-off's instance report of that run, with 3 mW added to each SRAM as sign-off does
+(``make power-split``, scripts/power_split.py, run on the files of signoff-02). A flop's internal power includes the
+power of its clock pin, and the report does not separate the two, so that row is an upper bound of the flops'
+clock power. Logic that synthesis or layout named freely counts with the unit that most of its loads belong to. The
+strip is the always-on strip under the RC region, the cells with their origin at x >= 254.2 um and y < 11.07 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - part
+     - VDD (mW)
+     - of which in the strip
+     - VDD_RC (mW)
+   * - SRAMs (Liberty 3.1 to 3.3 mW each, plus 3 mW)
+     - 49.4
+     - 0
+     - 12.5
+   * - clock buffers and inverters
+     - 22.7
+     - 0.73
+     - 3.3
+   * - clock gates
+     - 2.7
+     - 0.12
+     - 0.6
+   * - flops, internal power
+     - 22.1
+     - 0.68
+     - 2.4
+   * - lanes (lane logic and address generators)
+     - 4.7
+     - 0
+     -
+   * - banks (bank logic, MSHRs and request crossbar)
+     - 15.3
+     - 0.05
+     -
+   * - DRAM port adapter
+     - 1.4
+     - 0.67
+     -
+   * - the rest (recompaction control, clamps, register file, AXI4-Lite slave, synchronizers)
+     - 2.5
+     - 0.10
+     -
+   * - aligner
+     -
+     -
+     - 1.6
+   * - rest of the engine
+     -
+     -
+     - 0.4
+   * - total
+     - 120.7
+     - 2.4
+     - 20.7
+   * - current at 0.7 V
+     - 172.4 mA
+     - 3.4 mA
+     - 29.5 mA
+
+The SRAMs draw twice the estimate, because their Liberty view already gives each about 3.2 mW in the window,
+nearly all of it internal power, and sign-off adds the 3 mW of the estimate on top. Of the remaining 71.3 mW on
+VDD, the clock network (tree, gates and the flops' internal power) takes 47.6 mW and the logic 23.7 mW. VDD_RC
+follows the same pattern: 12.5 mW of SRAM, 6.3 mW of clock and 1.9 mW of engine logic. VSS carries both rails,
+201.9 mA.
+
+Resistance budget
+~~~~~~~~~~~~~~~~~
+
+The limit is 3% at 1.25 times the peak, and static drop is linear in current, so it is 2.4% (16.8 mV) at the peak
+on each rail. Divided by the rail's peak current, that gives the effective resistance that the grid may have from
+the rail's bumps, all together, to its worst cell. With the current shared evenly between the bumps, it also gives
+the resistance from one bump to the farthest cell that it feeds, over the 50 um pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 14 16 16 16
+
+   * - rail
+     - peak current
+     - bumps
+     - per bump
+     - from all bumps
+     - from one bump
+     - present (signoff-02)
+   * - VDD
+     - 172.4 mA
+     - 8
+     - 21.5 mA
+     - 97 mohm
+     - 0.78 ohm
+     - 153 mohm (26.3 mV)
+   * - VDD_RC
+     - 29.5 mA
+     - 2
+     - 14.8 mA
+     - 569 mohm
+     - 1.14 ohm
+     - 254 mohm (7.5 mV)
+   * - VSS
+     - 201.9 mA
+     - 10
+     - 20.2 mA
+     - 83 mohm
+     - 0.83 ohm
+     - 52 mohm (10.5 mV)
+
+The first estimate allowed about 0.2 ohm on VDD, and the measured peak halves that. Away from the strip VDD drops at
+most 11.4 mV, 66 mohm over the rail's current, so the mesh over the rest of the die meets the budget. VDD_RC and VSS
+meet it with room.
+
+The always-on strip. The strip draws only 3.4 mA, but its VDD comes sideways along the strip from the VDD bump at
+(225, 25) um, because the sites over the RC region are VDD_RC and VSS. The drop is 12.3 mV at the strip's west end
+(x = 254.2 um) and rises along it to 26.3 mV at (312.8, 4.1) um, so the strip's own current sees 13.9 mV / 3.4 mA =
+4.1 ohm. A hand estimate agrees: the two 1.6 um M8 straps (0.401 ohm per square, as sign-off takes it), the M6
+straps and the rails give about 0.10 ohm/um along the strip, and 79 um of strip fed at one end with its load spread
+evenly has r L / 2 = 4.0 ohm to its far end. With 12.3 mV at its west end, the strip may add 4.5 mV, so its feed
+may have 1.3 ohm, a third of the present.
+
+- Fed from one end, the strip needs three times its present conductance, about seven M8 straps in place of two,
+  where the 10 um strip holds two VDD straps on the 5.2 um M8 pitch.
+- A second feed at the strip's east end, at about the same drop as the west end, makes it r L / 8, about 1.0 ohm
+  or 3.4 mV, which meets the budget (about 15.7 mV).
+- Fed from the west end alone with the present strip, the west end's drop would have to come down from 12.3 mV to
+  below 2.9 mV.
+
+Which of these the grid takes is open (signoff/pending).
 
 Budgets
 -------
@@ -580,18 +725,120 @@ SRAM input hold then needs delay cells.
 Hit latency. 4 cycles uncontended, 8 at most, with three arbitration waits and one forced SRAM write in the five
 cycles (see Hit pipeline). The bench asserts the bound on every hit, contended or not.
 
-Power and IR drop. VDD peaks with all four lanes hitting while misses fill: 8 SRAMs at 3 mW and the logic, about
-60 mW (estimate), 86 mA at 0.7 V, about 12 mA for each of the 7 VDD bumps. VDD_RC peaks with the engine streaming
-at one beat a cycle: 2 SRAMs at 3 mW and the engine, about 16 mW (estimate), 23 mA, about 11 mA for each of its
-2 bumps. VSS carries both, 109 mA over 9 bumps. The limit is 3% at 1.25 times the peak, and static drop is linear
-in current, so it is 2.4% (16.8 mV) at the peak on each rail. For VDD that allows about 0.2 ohm from the bumps to
-the worst cell. Sign-off judges the drop over the workload's peak window, in which both rails are at their peak
-together.
+Power and IR drop. The peak power of each rail and the grid's resistance budget are derived under Power grid and
+bumps. Sign-off judges the drop over the workload's peak window, in which both rails are at their peak together.
 
 Vt mix. At most 35% of cells may be SLVT, counted by our own script on the routed netlist. Synthesis holds SLVT
 well below that, aiming at 20%, so that repair in layout has room.
 
-Cells. About 50,000 planned, with a ceiling of 100,000 in the limits; MSHR_ENTRIES sets most of it.
+Cells. The first estimate was about 50,000 cells, with the ceiling of 100,000 in the limits. Synthesis of the
+frozen RTL (commit 372b272) at MSHR_ENTRIES = 4 gives 78,441 cells, the ten SRAMs included, and 24,269 registers
+(run synth-03), so about 78,000 is the estimate from here on. Layout adds the clock tree, repair, hold and port
+buffers, up to 112,347 cells in the final netlist of run eco-02. The four MSHRs take about a tenth of the
+synthesized cells, and each entry added to every bank's MSHR costs about 1,700 cells (run synth-02).
+
+Registers keep their unit's path in the flat netlist and are counted by name. Every other cell counts with the unit
+that most of its loads belong to, and the engine, which synthesis keeps as a module of its own, holds exactly the
+10,016 cells that synthesis reports for it (``make cell-count``, scripts/cell_count.py). The first synthesis (commit
+1529cce) was synthesized again with the present scripts for the comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 18 18
+
+   * - unit
+     - cells
+     - registers
+     - registers at 1529cce
+     - added
+   * - lanes (4)
+     - 872
+     - 332
+     - 320
+     - 12
+   * - address generators (4)
+     - 11,430
+     - 3,736
+     - 3,076
+     - 660
+   * - request crossbar
+     - 210
+     - 64
+     - 8
+     - 56
+   * - banks outside their MSHRs (4, with the 8 way SRAMs)
+     - 30,425
+     - 9,104
+     - 5,656
+     - 3,448
+   * - MSHRs (4)
+     - 8,274
+     - 2,652
+     - 2,416
+     - 236
+   * - DRAM port adapter
+     - 4,487
+     - 1,509
+     - 1,444
+     - 65
+   * - recompaction control
+     - 8,341
+     - 2,151
+     - 1,163
+     - 988
+   * - clamps
+     - 265
+     - 0
+     - 0
+     - 0
+   * - register file
+     - 3,751
+     - 1,637
+     - 1,445
+     - 192
+   * - AXI4-Lite slave
+     - 337
+     - 115
+     - 115
+     - 0
+   * - reset and isolate synchronizers, RC clock gate
+     - 17
+     - 8
+     - 8
+     - 0
+   * - aligner (RC)
+     - 9,454
+     - 2,839
+     - 1,947
+     - 892
+   * - rest of the engine (RC, with the 2 page-buffer SRAMs)
+     - 562
+     - 122
+     - 617
+     - -495
+   * - scan-out ties
+     - 16
+     - 0
+     - 0
+     - 0
+   * - total
+     - 78,441
+     - 24,269
+     - 18,215
+     - 6,054
+
+The response crossbar has no registers of its own, and its selects count with the address generators that they
+feed.
+
+Of the 6,054 added registers, the timing fixes of the lanes and DRAM port (b8fb179), of the banks, MSHRs and
+request crossbar (38e4581) and of recompaction and the register file (e48a438), with the banks' own copies of the
+commit and invalidate pages (372b272), added 5,404. Functional fixes added 650, nearly all for the four-entry
+refusal intake of recompaction control (962580b). Most went to the banks (3,448): the registered SRAM words of
+both ways at B3 (1,024 bits, in place of a 512-bit registered entry), copies of the page, tag, index and size for
+the compares that moved to B2, the overflow rule's popcount and above-index check split across B2 and B3 (688),
+and the fill queue. The address generators gained the registered bitmap and below-index mask (512) and the late
+part of the entry (224), and the aligner the output entry that left the rest of the engine (512) and its walk
+registers. The commit-by-commit figures are in the run record of synth-03.
 
 Protocol models
 ---------------
@@ -641,7 +888,7 @@ queue is full or a probe is in B2 or B3 at that edge, and it then asks again wit
 exception updates and probes refill the queue, and updates are limited by the two write-through slots, so we expect a
 second attempt to be rare, but we have not proved a bound on the number of attempts.
 
-- Static IR on VDD at 2.4%, with each rail's bumps about 70 um apart and the notch taking six sites.
+- Static IR on VDD at 2.4%, with each rail's bumps about 70 um apart and the notch taking eight sites.
 - Routing at the inner corner, where both crossbars turn, and at the RC region's south edge, where 512 data wires
   meet their clamps.
 - The SE column, with under 1 um of margin in height at the estimated size.
