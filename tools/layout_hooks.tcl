@@ -44,3 +44,20 @@ proc hook_finish_route {} {
 proc hook_check_drc {drc_report} {
   detailed_route -check_only -output_drc $drc_report
 }
+
+# Timing model of the block at its ports, as one Liberty cell ptu in library_name. laypnr heads the
+# file with a comment that names itself and its build; that line gives way to comment, so that a
+# committed view names the project's script that wrote it and stays equal across tool builds.
+proc hook_write_timing_model {file library_name comment} {
+  write_timing_model -library_name $library_name -cell_name ptu $file.raw
+  set raw [open $file.raw r]
+  set text [read $raw]
+  close $raw
+  if {![regsub {^/\* generated-by: [^\n]*\*/\n} $text "/* $comment */\n" text]} {
+    error "write_timing_model wrote no generated-by line at the head of $file.raw"
+  }
+  set model [open $file w]
+  puts -nonewline $model $text
+  close $model
+  file delete $file.raw
+}
