@@ -105,3 +105,4 @@ signoff: deps layout-final
 	  $(MAKE) -k checks checks-negative SCAN_NETLIST=$(FINAL_RESULTS)/ptu.v || status=1; exit $$status
 
 -include scripts/checks.mk
+-include flow/handoff.mk

@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--nominal", type=float, default=0.7, help="supply that the percentages refer to")
     parser.add_argument("--def", dest="layout", help="DEF whose die outline is drawn")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--prefix", default="", help="put in front of each picture's name")
     args = parser.parse_args()
 
     supplies = {net: float(volts) for net, volts in (item.split("=", 1) for item in args.supply)}
@@ -94,12 +95,12 @@ def main():
         axes.set_aspect("equal")
         figure.colorbar(shown, ax=axes, label="drop (mV)", shrink=0.8)
         figure.tight_layout()
-        picture = out / f"{net}.png"
+        picture = out / f"{args.prefix}{net}.png"
         figure.savefig(picture)
         pyplot.close(figure)
         print(f"| {net} | {len(points)} | {drops[worst]:.2f} | {share:.2f}% | ({x:.1f}, {y:.1f}) | {name} |")
 
-    print(f"ir maps: {', '.join(str(out / f'{net}.png') for net in rails)}")
+    print(f"ir maps: {', '.join(str(out / f'{args.prefix}{net}.png') for net in rails)}")
     return 0
 
 

@@ -1,0 +1,98 @@
+# HAND-OFF VIEWS
+# Everything that the chip's owner takes, written from the final database in FINAL_RESULTS. The LEF
+# and the timing models are also kept under views/, and sign-off compares the two ([[rebuilt]]).
+
+HANDOFF_DIR ?= build/handoff
+BUMPS ?= $(PLACE_RESULTS)/bumps.csv
+HANDOFF_MODES := func func_rcoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SDC_MODES := func func_rcoff shift
+HANDOFF_RAILS := VDD VDD_RC VSS
+corner_SS := slow
+corner_TT := typical
+corner_FF := fast
+
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ptu_$(mode)_$(corner).lib))
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ptu_$(corner).spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_DIR)/ptu_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/ptu.gds $(HANDOFF_DIR)/ptu.lef $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
+  $(HANDOFF_DIR)/ptu.v $(HANDOFF_DIR)/ptu_phys.v $(HANDOFF_DIR)/ptu.upf
+HANDOFF_IR := $(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_DIR)/ir_$(rail).png $(HANDOFF_DIR)/$(rail).voltage.csv)
+MODEL_SDC_DIR := $(HANDOFF_DIR)/model_sdc
+MODEL_SDCS := $(patsubst constraints/%,$(MODEL_SDC_DIR)/%,$(wildcard constraints/*.sdc))
+
+# The final database's DEF is written last, with the .odb beside it, and stands for both.
+FINAL_DATABASE := $(FINAL_RESULTS)/ptu.def
+handoff_run = PLATFORM_DIR=$(PLATFORM_DIR) FINAL_RESULTS=$(FINAL_RESULTS) ROUTE_RESULTS=$(HANDOFF_DIR) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+HANDOFF_SCRIPTS := flow/corners.tcl flow/settings.tcl $(LAYOUT_HOOKS)
+
+.PHONY: handoff handoff-views handoff-ir
+handoff: handoff-views handoff-ir
+handoff-views: $(HANDOFF_VIEWS)
+handoff-ir: $(HANDOFF_IR)
+
+# GDS
+# The kit has no layout for the SRAM, so fakeram_256x128 stays a black box, and nothing else may.
+$(HANDOFF_DIR)/ptu.gds: $(FINAL_RESULTS)/ptu.gds scripts/gds_black_boxes.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/gds_black_boxes.py $< --allow '^fakeram_256x128$$'
+	cp $< $@
+
+# LEF
+$(HANDOFF_DIR)/ptu.lef: $(FINAL_DATABASE) $(BUMPS) flow/handoff_lef.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	FINAL_RESULTS=$(FINAL_RESULTS) BUMPS=$(BUMPS) HANDOFF_LEF=$@ $(PNR) -threads 1 flow/handoff_lef.tcl \
+	  > $(HANDOFF_DIR)/lef.log 2>&1 || (tail -20 $(HANDOFF_DIR)/lef.log; exit 1)
+	@tail -1 $(HANDOFF_DIR)/lef.log
+
+# PARASITICS
+# One extraction a corner. ASAP7 has one set of rules, so the three files agree but for rounding.
+$(HANDOFF_DIR)/ptu_%.spef: $(FINAL_DATABASE) flow/handoff_spef.tcl $(HANDOFF_SCRIPTS)
+	@mkdir -p $(@D)
+	$(handoff_run) TIMING_CORNER=$(corner_$*) HANDOFF_SPEF=$@ $(PNR) flow/handoff_spef.tcl \
+	  > $(HANDOFF_DIR)/spef_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/spef_$*.log; exit 1)
+
+# TIMING MODELS
+# One session a corner, because with several corners loaded the fast model gets the slow delays. The
+# constraints leave out set_driving_cell, which the model would count into every arc from a clock.
+$(MODEL_SDC_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+define handoff_model
+$(HANDOFF_DIR)/ptu_$(1)_$(2).lib: $(HANDOFF_DIR)/ptu_$(2).spef $(MODEL_SDCS) flow/handoff_model.tcl $(HANDOFF_SCRIPTS)
+	$$(handoff_run) TIMING_CORNER=$(corner_$(2)) PTU_SDC_DIR=$(MODEL_SDC_DIR) HANDOFF_SDC=$(MODEL_SDC_DIR)/ptu_$(1).sdc \
+	  HANDOFF_SPEF=$$< HANDOFF_LIBERTY=$$@ $$(PNR) flow/handoff_model.tcl > $(HANDOFF_DIR)/model_$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(HANDOFF_DIR)/model_$(1)_$(2).log; exit 1)
+	@grep '^mean register arrival' $(HANDOFF_DIR)/model_$(1)_$(2).log | sed 's/^/$(1) $(2), /'
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
+
+# CONSTRAINTS
+# Each mode's SDC as the block is timed, with the reference pins of its port budgets resolved on the
+# slow corner's tree.
+$(HANDOFF_DIR)/ptu_%.sdc: $(HANDOFF_DIR)/ptu_SS.spef constraints/ptu_%.sdc $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl $(HANDOFF_SCRIPTS)
+	$(handoff_run) TIMING_CORNER=slow HANDOFF_MODE_SDC=constraints/ptu_$*.sdc HANDOFF_SPEF=$< HANDOFF_OUT_SDC=$@ \
+	  $(PNR) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 || (tail -20 $(HANDOFF_DIR)/sdc_$*.log; exit 1)
+
+# NETLISTS AND POWER INTENT
+$(HANDOFF_DIR)/ptu.v: $(FINAL_DATABASE)
+	@mkdir -p $(@D)
+	cp $(FINAL_RESULTS)/ptu.v $@
+
+$(HANDOFF_DIR)/ptu_phys.v: $(FINAL_DATABASE) flow/handoff_netlist.tcl
+	@mkdir -p $(@D)
+	FINAL_RESULTS=$(FINAL_RESULTS) HANDOFF_NETLIST=$@ $(PNR) -threads 1 flow/handoff_netlist.tcl \
+	  > $(HANDOFF_DIR)/netlist.log 2>&1 || (tail -20 $(HANDOFF_DIR)/netlist.log; exit 1)
+
+$(HANDOFF_DIR)/ptu.upf: upf/ptu.upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+# IR MAPS
+# From the voltage files of the last sign-off run, which writes them after the views above.
+$(HANDOFF_IR) &: $(foreach rail,$(HANDOFF_RAILS),$(IR_DIR)/$(rail).voltage.csv) scripts/ir_maps.py
+	@mkdir -p $(HANDOFF_DIR)
+	$(call ir_maps,$(IR_DIR),$(HANDOFF_DIR)) --def $(FINAL_DATABASE) --prefix ir_
+	cp $(foreach rail,$(HANDOFF_RAILS),$(IR_DIR)/$(rail).voltage.csv) $(HANDOFF_DIR)
