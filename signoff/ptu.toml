@@ -57,6 +57,16 @@ what = "unread_input"
 names = ["dram_rd_last"]
 reason = "fills are one-beat reads and the recompaction engine counts the beats of each page read from its own request, so the last flag is carried to recompaction control but not read there"
 
+# HAND-OFF VIEWS
+# make handoff writes them from the final database, and the committed copies must equal them.
+[[rebuilt]]
+committed = "views/ptu.lef"
+built = "build/handoff/ptu.lef"
+
+[[rebuilt]]
+committed = "views/ptu_*.lib"
+built = "build/handoff/ptu_*.lib"
+
 # MEMORIES
 [[macro]]
 name = "fakeram_256x128"
