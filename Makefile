@@ -99,10 +99,14 @@ ci:
 deps:
 	python3 -m pip install --quiet matplotlib
 
-# The scan shift runs on the routed netlist, whose chains are those stitched at placement.
+# The scan shift runs on the routed netlist, whose chains are those stitched at placement. The hand-off
+# views come before the sign-off command, which compares them with the committed ones. The IR maps and
+# the integration trial on the new views come after it.
 signoff: deps layout-final
-	status=0; signoff run signoff/ptu.toml -j 8 || status=1; \
-	  $(MAKE) -k checks checks-negative SCAN_NETLIST=$(FINAL_RESULTS)/ptu.v || status=1; exit $$status
+	status=0; $(MAKE) handoff-views || status=1; \
+	  signoff run signoff/ptu.toml -j 8 || status=1; \
+	  $(MAKE) -k checks checks-negative handoff-ir integration-trial integration-trial-negative \
+	    SCAN_NETLIST=$(FINAL_RESULTS)/ptu.v TRIAL_VIEWS=$(HANDOFF_DIR) || status=1; exit $$status
 
 -include scripts/checks.mk
 -include flow/handoff.mk

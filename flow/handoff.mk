@@ -96,3 +96,59 @@ $(HANDOFF_IR) &: $(foreach rail,$(HANDOFF_RAILS),$(IR_DIR)/$(rail).voltage.csv) 
 	@mkdir -p $(HANDOFF_DIR)
 	$(call ir_maps,$(IR_DIR),$(HANDOFF_DIR)) --def $(FINAL_DATABASE) --prefix ir_
 	cp $(foreach rail,$(HANDOFF_RAILS),$(IR_DIR)/$(rail).voltage.csv) $(HANDOFF_DIR)
+
+# INTEGRATION TRIAL
+# The chip owner's first look at the block. Its LEF is placed in a chip die with a stand-in for the
+# compression engine in its notch, and its ports are timed through each timing model against the
+# specification's budgets. The trial reads the committed views unless TRIAL_VIEWS names another folder.
+TRIAL_VIEWS ?= views
+TRIAL_DIR ?= build/trial
+TRIAL_LIMITS := signoff/ptu.limits.toml
+# The notch of the specification's outline, in the block's coordinates (um)
+TRIAL_NOTCH := 167.292 111.510 334.584 223.020
+TRIAL_VIEWER ?= openroad -threads 1 -exit
+trial_driver = $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_*.lib*))
+# Inputs that the block does not read, which therefore have no arc in the models
+TRIAL_UNREAD = $(shell python3 -c 'import tomllib; allow = tomllib.load(open("signoff/ptu.toml", "rb")).get("allow", []); \
+  print(" ".join(name for entry in allow if entry["what"] == "unread_input" for name in entry["names"]))')
+TRIAL_REPORT := ^(chip|outline|pins|clk_|ports|[a-z_*]+ +(input|output)|func|FAIL|integration)
+trial_run = TRIAL_TECH_LEF=$(TRIAL_DIR)/tech.lef TRIAL_NOTCH='$(TRIAL_NOTCH)' TRIAL_LIMITS=$(TRIAL_LIMITS) \
+  TRIAL_UNREAD='$(TRIAL_UNREAD)'
+
+.PHONY: integration-trial integration-trial-negative
+
+# The kit's technology LEF has its OVERLAP layer commented out. A copy with the layer lets the
+# block's outline be read. Without it the reader drops the L and warns (ODB-0176).
+$(TRIAL_DIR)/tech.lef: $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	@mkdir -p $(@D)
+	sed -e 's/^#LAYER OVERLAP/LAYER OVERLAP/' -e 's/^#  TYPE OVERLAP ;/  TYPE OVERLAP ;/' -e 's/^#END OVERLAP/END OVERLAP/' $< > $@
+	grep -q '^  TYPE OVERLAP ;' $@
+
+# Arguments: the LEF, the folder of the models, the work folder and the report lines to show. The
+# outline and the pins are checked once, then the ports through each model.
+define integration_trial
+	$(trial_run) TRIAL_LEF=$(1) TRIAL_WORK=$(3)/outline $(TRIAL_VIEWER) scripts/integration_trial.tcl \
+	  > $(3)/outline.rpt 2>&1 || status=1; \
+	echo "== outline and pins"; grep -E '$(4)' $(3)/outline.rpt; \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(trial_run) TRIAL_LEF=$(1) TRIAL_WORK=$(3)/$(mode)_$(corner) TRIAL_MODE=$(mode) \
+	    TRIAL_LIBERTY=$(2)/ptu_$(mode)_$(corner).lib TRIAL_DRIVER_LIBERTY=$(call trial_driver,$(corner)) \
+	    $(TRIAL_VIEWER) scripts/integration_trial.tcl > $(3)/$(mode)_$(corner).rpt 2>&1 || status=1; \
+	  echo "== $(mode) $(corner)"; grep -E '$(4)' $(3)/$(mode)_$(corner).rpt;))
+endef
+
+integration-trial: $(TRIAL_DIR)/tech.lef
+	@mkdir -p $(TRIAL_DIR)/good
+	@status=0; $(call integration_trial,$(TRIAL_VIEWS)/ptu.lef,$(TRIAL_VIEWS),$(TRIAL_DIR)/good,$(TRIAL_REPORT)) exit $$status
+
+# A LEF whose M5 obstruction covers the notch, and a slow model in which dram_mr_valid leaves 200 ps
+# late at SS. Both must fail the trial.
+integration-trial-negative: $(TRIAL_DIR)/tech.lef
+	@rm -rf $(TRIAL_DIR)/bad && mkdir -p $(TRIAL_DIR)/bad/views
+	sed '/^    LAYER M5 ;$$/{n;s/^      .*/      RECT 0.000 0.000 334.584 223.020 ;/}' $(TRIAL_VIEWS)/ptu.lef > $(TRIAL_DIR)/bad/views/ptu.lef
+	cp $(TRIAL_VIEWS)/ptu_*.lib $(TRIAL_DIR)/bad/views
+	python3 scripts/liberty_slow_pin.py $(TRIAL_VIEWS)/ptu_func_SS.lib dram_mr_valid 200 $(TRIAL_DIR)/bad/views/ptu_func_SS.lib
+	@status=0; $(call integration_trial,$(TRIAL_DIR)/bad/views/ptu.lef,$(TRIAL_DIR)/bad/views,$(TRIAL_DIR)/bad,^integration) \
+	  test $$status -ne 0
+	grep '^FAIL: obstruction on M5 reaches into the stand-in' $(TRIAL_DIR)/bad/outline.rpt
+	grep '^FAIL: func: dram_mr_valid misses its setup budget' $(TRIAL_DIR)/bad/func_SS.rpt
