@@ -12,7 +12,7 @@ route_inputs = $(foreach file,$(1),$(ROUTE_DIGESTS)/$(file).sha256)
 route_run = $(place_run) ROUTE_RESULTS=$(ROUTE_RESULTS) FINAL_RESULTS=$(FINAL_RESULTS) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW)
 ROUTE_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/rc_domain.tcl $(LAYOUT_HOOKS)
 
-.PHONY: cts route finish gds eco clock-report layout-final final-picture
+.PHONY: cts route finish gds eco clock-report layout-final final-picture final-overview
 
 cts: $(ROUTE_RESULTS)/cts.odb
 route: $(ROUTE_RESULTS)/routed.odb
@@ -21,7 +21,7 @@ gds: $(FINAL_RESULTS)/ptu.gds
 eco: $(ROUTE_RESULTS)/eco.odb
 clock-report: $(ROUTE_RESULTS)/clock_slow.rpt $(ROUTE_RESULTS)/clock_fast.rpt $(ROUTE_RESULTS)/clock_typical.rpt
 layout-final: gds clock-report final-picture
-final-picture: $(FINAL_RESULTS)/ptu.png
+final-picture: $(FINAL_RESULTS)/ptu.png final-overview
 
 $(ROUTE_DIGESTS)/%.sha256: % FORCE
 	@mkdir -p $(dir $@)
@@ -73,3 +73,25 @@ $(ROUTE_RESULTS)/eco.odb: $(call route_inputs,flow/eco.tcl $(ROUTE_SCRIPTS) $(RO
 $(FINAL_RESULTS)/ptu.png: $(call route_inputs,flow/picture.tcl $(FINAL_RESULTS)/ptu.def)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_RESULTS)/ptu.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) flow/picture.tcl > $(ROUTE_RESULTS)/picture.log 2>&1 || (tail -20 $(ROUTE_RESULTS)/picture.log; exit 1)
+
+# PICTURES FOR THE INTEGRATOR
+# The macros, the RC region, the notch and the clock tree, and the M9 straps with the bump sites,
+# with the interfaces named. FINAL_RUN goes into the titles.
+FINAL_RUN ?= commit $(shell git rev-parse --short HEAD)
+FINAL_PICTURES := $(FINAL_RESULTS)/ptu_overview.png $(FINAL_RESULTS)/ptu_supplies.png
+bump_setting = $(shell awk '$$2 == "$(1)" { print $$3 }' flow/settings.tcl)
+final-overview: $(FINAL_PICTURES)
+
+$(FINAL_PICTURES) &: $(call route_inputs,flow/picture_final.tcl scripts/picture_labels.py $(FINAL_RESULTS)/ptu.def) \
+    $(PLACE_RESULTS)/bumps.csv
+	@mkdir -p $(ROUTE_RESULTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_RESULTS)/ptu.def PICTURE_LABELS=$(ROUTE_RESULTS)/picture_labels.txt \
+	  PICTURE_OVERVIEW=$(ROUTE_RESULTS)/overview_raw.png PICTURE_SUPPLIES=$(ROUTE_RESULTS)/supplies_raw.png \
+	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/picture_final.tcl > $(ROUTE_RESULTS)/picture_final.log 2>&1 \
+	  || (tail -20 $(ROUTE_RESULTS)/picture_final.log; exit 1)
+	$(PYTHON) scripts/picture_labels.py --image $(ROUTE_RESULTS)/overview_raw.png --labels $(ROUTE_RESULTS)/picture_labels.txt \
+	  --title "ptu, final database ($(FINAL_RUN)): macros, RC region, notch and clock tree" --out $(FINAL_RESULTS)/ptu_overview.png
+	$(PYTHON) scripts/picture_labels.py --image $(ROUTE_RESULTS)/supplies_raw.png --labels $(ROUTE_RESULTS)/picture_labels.txt \
+	  --bumps $(PLACE_RESULTS)/bumps.csv --pitch $(call bump_setting,bump_pitch) --offset $(call bump_setting,bump_offset) \
+	  --pad $(call bump_setting,bump_pad) \
+	  --title "ptu, final database ($(FINAL_RUN)): M9 supply straps and bump sites" --out $(FINAL_RESULTS)/ptu_supplies.png
