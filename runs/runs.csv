@@ -38,3 +38,4 @@ eco-02,2026-12-23,ef10409,eco,11.5,0.000,6.5,0,0,,"82 port buffers at their pins
 signoff-02,2026-12-23,ef10409,signoff,15.5,0.000,7.4,0,,18017,"whole run on eco-02: SIGNOFF OPEN, 27 checks pass, open: VDD drop 3.75% in the always-on strip under the RC region"
 pdn-01,2026-12-23,19732f1,power grid,,,,,,,"trial, VDD as a second supply of the RC region's grid on every other M8 and M9 power line: the grid tool also laid VDD on M5 to M7 in the region, the straps did not meet the always-on grid's (no bridge found) and the VDD connectivity check stopped the stage; not pursued in this pass"
 signoff-03,2026-12-23,9c80dd6,signoff,15.5,0.000,7.4,0,,18017,"make signoff on a clean clone: final DEF and netlist byte-identical to eco-02's; SIGNOFF OPEN, 28 checks pass (record included), open: ir; own checks and refusals pass"
+handoff-01,2026-12-23,d1c5158,hand-off,,,,,,,"views from the final database of eco-02 and the IR maps of signoff-02: LEF and six models rebuild byte-identical; integration trial passes (worst port slack +39.7 ps setup at SS, +28.3 ps hold at FF) and refuses a notch obstruction and a 200 ps slow output"
