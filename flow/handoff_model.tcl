@@ -8,7 +8,7 @@ report_clock_latency -include_internal_latency
 
 # The port budgets count from the registers' mean clock arrival, early and late averaged, which
 # the model's arcs cannot show. The model's first line states it for each clock. mean_clock_arrival
-# comes with the helper file that the SDC sources.
+# comes with the sign-off command's SDC file that the constraints source.
 set arrivals {}
 foreach clock {clk_core clk_axi} {
   lappend arrivals [format "%s %.1f ps" $clock [mean_clock_arrival $clock]]

@@ -4,7 +4,7 @@ read_db $::env(FINAL_RESULTS)/ptu.odb
 read_spef $::env(HANDOFF_SPEF)
 
 # The reference pins of the port budgets are resolved here from the routed clock tree, so the
-# written SDC needs none of the project's helper files. The SPEF is read again because the SDC's
+# written SDC needs none of the files that the project's SDC sources. The SPEF is read again because the SDC's
 # loads come after it.
 set ::clock_tree_built 1
 source $::env(HANDOFF_MODE_SDC)
