@@ -30,9 +30,12 @@ lower-left corner, in orientation N.
 
 - The block is placed in orientation N only, because each interface has its own edge and the notch must face the
   compression engine.
-- The hand-off LEF gives the bounding rectangle and the L as the block's outline, with obstructions over the L on
-  M1 to M9. The notch holds no cell, pin, wire or bump of the block on any layer, so the compression engine can
-  fill it.
+- The hand-off LEF gives the bounding rectangle as SIZE and states the L as an OVERLAP polygon, so that a placer
+  sees the notch free, with obstructions over the L on M1 to M9. The notch holds no cell, pin, wire, obstruction
+  or bump of the block on any layer, so the compression engine can fill it.
+- The chip's technology LEF must define the OVERLAP layer. The kit's ASAP7 technology LEF carries that definition
+  commented out, and OpenROAD then drops the polygon (warning ODB-0176) and sees the whole rectangle. The
+  integration trial uncomments the three lines in a run-time copy.
 - Signals inside the block use M1 to M7, and M8 and M9 carry its power mesh. The top may route over the L on M8 and
   M9 only where its own grid leaves room, and must not cut the block's bump landing straps.
 
@@ -79,6 +82,11 @@ along the edge, generated from the final DEF by ``make pin-table``, and the LEF 
 
 Pins are 24 nm wide on M4 and M5 and 32 nm wide on M6 and M7. On the die edges they are 84 nm (M4, M5) or 69 nm
 (M6, M7) long and reach the edge. The notch pins are 0.4 um long and end 0.1 um inside the notch edge.
+
+The 87 pins on the notch edges end 0.1 um inside the L, because a pin that touches the notch blockage breaks
+spacing inside the block. The LEF therefore leaves a slot in the obstruction of the pin's layer from each of them
+to the notch edge, as wide as the pin and the layer's spacing on both sides, and the chip's wire reaches the pin
+through it. Every pin on the outer edges touches the die edge.
 
 Supplies and bumps
 ------------------
@@ -339,47 +347,110 @@ with them.
      - none
      - asynchronous
 
+No Liberty arc carries that mean, so the first comment line of each timing model states it, early and late
+arrival averaged, after the block's clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk_core (ps)
+     - clk_axi (ps)
+   * - SS
+     - 417.7
+     - 288.0
+   * - TT
+     - 308.6
+     - 219.5
+   * - FF
+     - 246.4
+     - 180.2
+
 Every port except reqN_ready and cmp_wsize_ready has a register next to its pin. Those two are combinational from
 registers inside the block (never from an input pin) and are delivered within the same budgets.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the final database. The LEF and the Liberty models are kept in views/, and
-the rest in build/handoff/.
+``make handoff`` writes every view into build/handoff from the final database in ``FINAL_RESULTS``
+(build/final). The LEF and the timing models are also kept under views/, and sign-off fails when they differ from
+the rebuilt ones ([[rebuilt]] in signoff/ptu.toml).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
 
-   * - view
+   * - file
      - content
-   * - views/ptu.lef
-     - abstract: the L outline, pins with layers, obstructions on M1 to M9 over the L, power pins
-   * - views/ptu_func_SS.lib, views/ptu_func_TT.lib, views/ptu_func_FF.lib
-     - timing model at the ports with both rails up
-   * - views/ptu_func_rcoff_SS.lib, views/ptu_func_rcoff_TT.lib, views/ptu_func_rcoff_FF.lib
-     - timing model at the ports with VDD_RC off and the clamps closed
-   * - build/handoff/ptu.gds
-     - the routed block merged with the kit's cell and macro layouts
-   * - build/handoff/ptu.v
-     - the routed netlist, scan chains stitched, the ten SRAMs as instances
-   * - build/handoff/ptu_phys.v
-     - the routed netlist with its physical cells
-   * - build/handoff/ptu_SS.spef, ptu_TT.spef, ptu_FF.spef
-     - parasitics of the routed block at each corner
-   * - build/handoff/ptu_func.sdc, ptu_func_rcoff.sdc, ptu_shift.sdc
-     - the block's constraints by mode, with the port budgets
-   * - build/handoff/ptu.upf
+     - kept in views/
+   * - ptu.gds
+     - the routed block merged with the kit's cell layouts. The ten fakeram_256x128 SRAMs stay black boxes, since
+       the kit has no layout for them, and no other cell may be empty.
+     - no
+   * - ptu.lef
+     - abstract: the L as OVERLAP polygon, M1 to M9 obstructed over the L with slots to the notch pins, 1,291
+       signal pins, VDD, VDD_RC and VSS on M9 at the 20 bump sites
+     - yes
+   * - ptu_func_SS.lib, _TT, _FF and ptu_func_rcoff_SS.lib, _TT, _FF
+     - timing model of the block at its ports for each mode and corner: setup and hold at the inputs, early and
+       late clock-to-output arcs, clock tree paths, pin loads and limits. Each is written in a session with its
+       corner alone, from the mode's SDC without driving cells, on the parasitics of the routed wires.
+     - yes
+   * - ptu_SS.spef, ptu_TT.spef, ptu_FF.spef
+     - parasitics of the routed block, one extraction a corner (ASAP7 has one set of rules)
+     - no
+   * - ptu_func.sdc, ptu_func_rcoff.sdc, ptu_shift.sdc
+     - the block's constraints by mode as it is timed, with the reference pins of the port budgets resolved
+     - no
+   * - ptu.v, ptu_phys.v
+     - the routed netlist with scan chains and the ten SRAM instances, without and with taps, fillers and supply
+       pins
+     - no
+   * - ptu.upf
      - the two domains and the clamps as isolation at the parent
-   * - build/handoff/ IR maps
-     - static drop of VDD, VDD_RC and VSS over the peak window, one map a rail
+     - no
+   * - ir_VDD.png, ir_VDD_RC.png, ir_VSS.png and NET.voltage.csv
+     - static drop of each rail over the peak window, from the last sign-off run (``make handoff-ir``)
+     - pictures in doc/images
 
 The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C.
 Setup and hold are signed off at all three corners, and power and IR drop at TT. The Liberty models cover the two
 functional modes only. Scan shift is timed flat, from the netlist, the SPEF and ptu_shift.sdc. Sign-off read the
 same wire capacitance at every corner, because one set of RC rules serves them all. The SRAMs have typical timing
 views only, so every path through them is an estimate with a 10% derate.
+
+Integration trial
+-----------------
+
+``make integration-trial`` reads the LEF and the six models as the chip's owner would, in OpenROAD. It places
+the block 50 um into a chip die, with a rectangular stand-in for the compression engine that fills the
+notch, and fails when an obstruction or pin of the block reaches into the stand-in, when the OVERLAP shapes do
+not cover exactly the L, or when a signal pin does not reach its interface's edge along its own layer. It then
+times every budgeted port through each model against the specification's budgets, with the top's registers at
+the mean register arrival that the model states. ``make integration-trial-negative`` feeds a LEF whose M5
+obstruction covers the notch and a model in which dram_mr_valid leaves 200 ps late, and passes only when the
+trial refuses both. ``make signoff`` runs both on the rebuilt views.
+
+On the views of run eco-02 the trial passed. func_rcoff gave the same slacks as func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - worst setup slack at a port
+     - worst hold slack at a port
+   * - SS
+     - +39.7 ps (dram_tr0_ready)
+     - +68.3 ps (cmp_rreq_page[18])
+   * - TT
+     - +156.0 ps (dram_tr0_ready)
+     - +46.6 ps (cmp_rreq_page[18])
+   * - FF
+     - +222.0 ps (dram_tr1_ready)
+     - +28.3 ps (req2_op[0])
+
+These slacks rest on the models, which carry no clock reconvergence pessimism removal across the block's
+edge. Flat timing of the chip with ptu.v and the SPEF is the final word. No chip-level route to the pins was
+tried.
 
 IR drop shared with the chip
 ----------------------------

@@ -39,3 +39,10 @@ signoff-02,2026-12-23,ef10409,signoff,15.5,0.000,7.4,0,,18017,"whole run on eco-
 pdn-01,2026-12-23,19732f1,power grid,,,,,,,"trial, VDD as a second supply of the RC region's grid on every other M8 and M9 power line: the grid tool also laid VDD on M5 to M7 in the region, the straps did not meet the always-on grid's (no bridge found) and the VDD connectivity check stopped the stage; not pursued in this pass"
 signoff-03,2026-12-23,9c80dd6,signoff,15.5,0.000,7.4,0,,18017,"make signoff on a clean clone: final DEF and netlist byte-identical to eco-02's; SIGNOFF OPEN, 28 checks pass (record included), open: ir; own checks and refusals pass"
 synth-03,2026-12-23,372b272,synthesis,,,,,,27024,"cells and registers by unit of the frozen RTL (78,441 and 24,269, reproduced in a scratch tree); the RTL of 1529cce, b8fb179, 38e4581, 48cf098, e48a438 and 962580b synthesized again with the scripts of 3aec044 at MSHR_ENTRIES 4: the fixes added 6,054 registers, 5,404 of them for timing"
+handoff-01,2026-12-23,d1c5158,hand-off,,,,,,,"views from the final database of eco-02 and the IR maps of signoff-02: LEF and six models rebuild byte-identical; integration trial passes (worst port slack +39.7 ps setup at SS, +28.3 ps hold at FF) and refuses a notch obstruction and a 200 ps slow output"
+grid-1,2026-12-23,03141ce,power grid,,,,,,,"trial, flow/pdn_rc_vdd.tcl applied to the final database of eco-02 and sign-off's ir check alone: VDD 1.88% (13.2 mV, was 3.75%), VDD_RC 1.46% (was 1.07%), VSS 1.51%; taken into the flow"
+route-J,2026-12-23,9f0eb9c,detailed route,11.2,0.000,10.2,0,0,,"whole flow with the grid change and the clock inverters barred from repair; router's two-corner timing; port registers up to 40.3 ps after the mean at SS (our extraction; the commit message of 1972670 calls this run grid-1)"
+route-K,2026-12-23,1972670,detailed route,,,,,0,,"as route-J with the clock buffers above port registers estimated over 12 ps late raised a size (26 buffers, two levels): 31.5 ps at SS"
+route-L,2026-12-23,1972670,detailed route,12.0,0.000,9.7,0,0,,"margin 8 ps and three levels: the same 26 buffers, 31.5 ps; database of signoff-04"
+route-M,2026-12-23,1972670,detailed route,,,,,0,,"trial, as route-L with BUFx16f allowed: 44 buffers raised, 36.4 ps and 80.3 ps spread over all registers; dropped"
+signoff-04,2026-12-23,8bd648a,signoff,27.9,0.000,5.9,0,,,"whole run on route-L: SIGNOFF PASS, 29 checks pass; IR VDD 1.96%, VDD_RC 1.62%, VSS 1.59%; port registers 28.4 ps from the mean at SS; hold +5.9 ps at FF (was +7.4)"
