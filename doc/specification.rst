@@ -665,22 +665,19 @@ The first estimate allowed about 0.2 ohm on VDD, and the measured peak halves th
 most 11.4 mV, 66 mohm over the rail's current, so the mesh over the rest of the die meets the budget. VDD_RC and VSS
 meet it with room.
 
-The always-on strip. The strip draws only 3.4 mA, but its VDD comes sideways along the strip from the VDD bump at
-(225, 25) um, because the sites over the RC region are VDD_RC and VSS. The drop is 12.3 mV at the strip's west end
-(x = 254.2 um) and rises along it to 26.3 mV at (312.8, 4.1) um, so the strip's own current sees 13.9 mV / 3.4 mA =
-4.1 ohm. A hand estimate agrees: the two 1.6 um M8 straps (0.401 ohm per square, as sign-off takes it), the M6
-straps and the rails give about 0.10 ohm/um along the strip, and 79 um of strip fed at one end with its load spread
-evenly has r L / 2 = 4.0 ohm to its far end. With 12.3 mV at its west end, the strip may add 4.5 mV, so its feed
-may have 1.3 ohm, a third of the present.
+The always-on strip. The strip draws only 3.4 mA, but in signoff-02 its VDD came sideways along the strip from the
+VDD bump at (225, 25) um, because the sites over the RC region are VDD_RC and VSS. The drop was 12.3 mV at the
+strip's west end (x = 254.2 um) and rose along it to 26.3 mV at (312.8, 4.1) um, so the strip's own current saw
+13.9 mV / 3.4 mA = 4.1 ohm. Only one 1.6 um M8 strap ran the strip's length (the second one, at y = 9.88 um, stopped
+at x = 251.7 um where the always-on grid keeps clear of the region), beside two 0.288 um M6 straps: about 0.18 ohm/um,
+or 6 ohm over the strip for a load spread evenly (r L / 2), of the order of the 4.1 ohm read. With 12.3 mV at its
+west end, the strip could add 4.5 mV, so its feed could have 1.3 ohm.
 
-- Fed from one end, the strip needs three times its present conductance, about seven M8 straps in place of two,
-  where the 10 um strip holds two VDD straps on the 5.2 um M8 pitch.
-- A second feed at the strip's east end, at about the same drop as the west end, makes it r L / 8, about 1.0 ohm
-  or 3.4 mV, which meets the budget (about 15.7 mV).
-- Fed from the west end alone with the present strip, the west end's drop would have to come down from 12.3 mV to
-  below 2.9 mV.
-
-Which of these the grid takes is open (signoff/pending).
+The grid now gives the strip feeds along its length. Every other M8 line over the RC region and every other M9 line
+clear of its bump pads are VDD, joined to the always-on mesh at the region's west edge and to the strip at
+x = 264.7, 290.7, 301.1 and 311.5 um, so no part of the strip is more than 26 um from a feed. VDD_RC keeps the
+other M8 lines, the M9 lines under its pads and every strap below M8 (runs/ir-drop.rst). On the database of eco-02
+with this grid, sign-off read 13.2 mV (1.88%) on VDD and 10.2 mV (1.46%) on VDD_RC (run grid-1).
 
 Budgets
 -------

@@ -48,5 +48,8 @@ port registers over 30 ps                  89           56           56
 all registers, spread                      77.1 ps      72.6 ps      72.6 ps
 =========================================  ===========  ===========  ===========
 
-A third level changed nothing, since the buffers above the leaves are BUFx12 already. The
-remaining lateness is the depth of the western branches rather than their drive.
+A third level changed nothing, since the buffers above the leaves are BUFx12 already. A trial
+that let those go on to BUFx16f (run route-M, not kept) raised 44 buffers and read 36.4 ps, with
+229 port registers over 30 ps and 80.3 ps of spread over all registers: the larger buffers load
+the branches above them. The remaining lateness is the depth of the western branches rather
+than their drive.
