@@ -101,10 +101,11 @@ deps:
 
 # The scan shift runs on the routed netlist, whose chains are those stitched at placement. The hand-off
 # views come before the sign-off command, which compares them with the committed ones. The IR maps and
-# the integration trial on the new views come after it.
+# the integration trial on the new views come after it. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: deps layout-final
 	status=0; $(MAKE) handoff-views || status=1; \
-	  signoff run signoff/ptu.toml -j 8 || status=1; \
+	  signoff run signoff/ptu.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) -k checks checks-negative handoff-ir integration-trial integration-trial-negative \
 	    SCAN_NETLIST=$(FINAL_RESULTS)/ptu.v TRIAL_VIEWS=$(HANDOFF_DIR) || status=1; exit $$status
 

@@ -357,14 +357,14 @@ arrival averaged, after the block's clock pin:
      - clk_core (ps)
      - clk_axi (ps)
    * - SS
-     - 417.7
-     - 288.0
+     - 424.6
+     - 290.8
    * - TT
-     - 308.6
-     - 219.5
+     - 315.9
+     - 223.3
    * - FF
-     - 246.4
-     - 180.2
+     - 253.6
+     - 184.3
 
 Every port except reqN_ready and cmp_wsize_ready has a register next to its pin. Those two are combinational from
 registers inside the block (never from an input pin) and are delivered within the same budgets.

@@ -102,10 +102,11 @@ puts "port buffers: [llength $port_buffers] inserted, [llength [lsort -unique $t
 
 # TIMING
 # Each round repairs on extracted wires, routes the touched nets again and is undone if it
-# loses. Nothing is changed where setup and hold already meet their margins. The setup margin
-# covers the few picoseconds by which sign-off's timing has differed from the router's.
+# loses. Nothing is changed where setup and hold already meet their margins. The margins cover
+# the few picoseconds by which sign-off's timing has differed from the router's: on the grid of
+# run route-L the router read hold +9.7 ps where sign-off read +5.9 ps at FF (signoff-04).
 set setup_margin 10
-set hold_margin 3
+set hold_margin 12
 report_state "routed"
 set setup [worst_slack max]
 set hold [worst_slack min]

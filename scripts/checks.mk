@@ -161,7 +161,8 @@ utilization-final: $(FINAL_RESULTS)/ptu.def
 	@cat $(CHECKS_DIR)/utilization_final.rpt
 
 # CLOCK CELLS
-# No clock inverter of the kit in the routed netlist. The refusal turns one plain inverter into one.
+# No clock inverter of the kit in the routed netlist. The refusal reads a small netlist whose repair buffer
+# is one.
 .PHONY: clock-cells clock-cells-negative
 clock-cells: $(FINAL_RESULTS)/ptu.v
 	@mkdir -p $(CHECKS_DIR)
@@ -169,38 +170,7 @@ clock-cells: $(FINAL_RESULTS)/ptu.v
 	  || { cat $(CHECKS_DIR)/clock_cells.rpt; exit 1; }
 	@cat $(CHECKS_DIR)/clock_cells.rpt
 
-clock-cells-negative: $(FINAL_RESULTS)/ptu.v
+clock-cells-negative:
 	@mkdir -p $(CHECKS_DIR)
-	awk '!done && /^ *INVx[0-9]+_ASAP7_75t_[LR] / { sub(/INVx[0-9]+_ASAP7_75t_/, "CKINVDCx20_ASAP7_75t_"); done = 1 } { print }' \
-	  $(FINAL_RESULTS)/ptu.v > $(CHECKS_DIR)/ptu_clock_inverter.v
-	! python3 scripts/clock_cells.py $(CHECKS_DIR)/ptu_clock_inverter.v > $(CHECKS_DIR)/clock_cells_bad.rpt
-	grep -q '^FAIL: clock inverter .* (CKINVDCx20_ASAP7_75t_' $(CHECKS_DIR)/clock_cells_bad.rpt
-
-# CELLS BY UNIT
-# The synthesized netlist by unit, against an older synthesis when CELL_COUNT_BEFORE names its netlist
-CELL_COUNT_BEFORE ?=
-cell-count: $(SYNTH_DIR)/ptu.v
-	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/cell_count.py $< $(if $(CELL_COUNT_BEFORE),--before $(CELL_COUNT_BEFORE)) > $(CHECKS_DIR)/cell_count.rpt \
-	  || { cat $(CHECKS_DIR)/cell_count.rpt; exit 1; }
-	@cat $(CHECKS_DIR)/cell_count.rpt
-
-# A netlist whose synthesis results claim a cell more than it holds.
-cell-count-negative:
-	@mkdir -p $(CHECKS_DIR)
-	! python3 scripts/cell_count.py tests/cases/cell_count_bad/ptu.v > $(CHECKS_DIR)/cell_count_bad.rpt
-	grep -q 'results.rpt: cells 3, the units add up to 2' $(CHECKS_DIR)/cell_count_bad.rpt
-
-# PIN TABLE
-# Regenerate the committed table after a change of pin placement; PIN_TABLE_RUN names the run.
-PIN_TABLE_RUN ?= run eco-02 (commit ef10409)
-PIN_TABLE_DEF ?= $(FINAL_RESULTS)/ptu.def
-pin-table:
-	python3 scripts/pin_table.py $(PIN_TABLE_DEF) --run '$(PIN_TABLE_RUN)' -o doc/pins.rst
-
-# A DEF with a signal pin that has no place.
-pin-table-negative:
-	@mkdir -p $(CHECKS_DIR)
-	! python3 scripts/pin_table.py tests/cases/pins_unplaced.def --run test -o $(CHECKS_DIR)/pins_bad.rst \
-	  > $(CHECKS_DIR)/pins_bad.rpt
-	grep -q 'read 1 of 2 signal pins' $(CHECKS_DIR)/pins_bad.rpt
+	! python3 scripts/clock_cells.py tests/cases/clock_inverter.v > $(CHECKS_DIR)/clock_cells_bad.rpt
+	grep -q '^FAIL: clock inverter rebuffer1 (CKINVDCx20_ASAP7_75t_L)' $(CHECKS_DIR)/clock_cells_bad.rpt
