@@ -185,6 +185,10 @@ module ptu_tb;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 
+  // LATENCIES OF THE INTERFACE DESCRIPTION
+  localparam int FILL_ISSUE_EDGE = 5;            // a lone miss's fill on dram_mr, edges after acceptance
+  localparam int UNLOCK_RESPONSE_AXI_CYCLES = 7; // PAGE_UNLOCK's W transfer to its B transfer, quiet bank
+
   // RUN STATE
   string       test_name;
   int          seed;
@@ -247,8 +251,11 @@ module ptu_tb;
   endtask
 
   // REGISTER ACCESS
+  int last_ticket = 0;
+
   task automatic reg_write(logic [15:0] addr, logic [31:0] data, logic [1:0] expect_resp = OKAY);
     automatic int ticket = axi_post(1, addr, data);
+    last_ticket = ticket;
     while (!axi_commands[ticket].done) @(posedge clk_core);
     check_response(ticket, expect_resp);
   endtask
@@ -821,8 +828,119 @@ module ptu_tb;
       wait_done(serials[i]);
       if (requests[serials[i]].status != ST_FAULT) fail("op 2 or 3 not answered FAULT");
     end
+
+    // One miss at a time in a quiet block, with dram_mr_ready high throughout.
+    scenario("fill_issue_latency");
+    wait_engine_idle();
+    drain();
+    u_dram.mr_ready_pct = 100;
+    u_dram.read_latency_min = 20;
+    u_dram.read_latency_max = 20;
+    for (int bank = 0; bank < 4 + keep_rolled; bank++)
+      for (int lane = 0; lane < 4 + keep_rolled; lane++) begin
+        longint serial;
+        page = map_random(bank);
+        cycles(50);
+        serial = make_request(lane, page, 8 * lane, OP_READ);
+        wait_done(serial);
+        if (fill_count[page] != 1 || fill_last_issue[page] - 1 - requests[serial].t_accept != FILL_ISSUE_EDGE)
+          fail($sformatf("fill of a lone miss in bank %0d on dram_mr from edge %0d after acceptance, expected %0d", bank,
+                         fill_last_issue[page] - 1 - requests[serial].t_accept, FILL_ISSUE_EDGE));
+      end
+
+    // Lane 1 fills the entry of page p with four misses, a miss of page q takes the next entry and
+    // lane 0's miss of p is chained into the entry after that, two entries from the head. While the
+    // head replays, lanes 2 and 3 keep the bank busy with hits and lane 0 asks for p again. Lane 0
+    // still has a target to replay, so its new request must wait and leave after that target.
+    scenario("chained_entry_order");
+    u_dram.read_latency_min = 80;
+    u_dram.read_latency_max = 80;
+    for (int bank = 0; bank < 4 + keep_rolled; bank++)
+      for (int delay = 0; delay < 8 + keep_rolled; delay += 2) begin
+        automatic logic [33:0] p = map_random(bank);
+        automatic logic [33:0] q = map_random(bank);
+        automatic logic [33:0] hot = map_random(bank);
+        automatic longint start;
+        longint serial;
+        longint late;
+        warm('{hot});
+        start = cycle;
+        serial = make_request(1, p, 0, OP_READ);
+        wait_accepted(serial, 4);
+        serial = make_request(2, q, 0, OP_READ);
+        wait_accepted(serial, 4);
+        for (int i = 1; i < 4 + keep_rolled; i++) serial = make_request(1, p, i, OP_READ);
+        wait_accepted(serial, 4);
+        serial = make_request(0, p, 4, OP_READ);
+        wait_accepted(serial, 0);
+        while (!(fill_last_return.exists(p) && fill_last_return[p] > start) && cycle - start < 2000) @(posedge clk_core);
+        for (int lane = 2; lane < 4 + keep_rolled; lane++)
+          for (int i = 0; i < 30 + keep_rolled; i++) void'(make_request(lane, hot, i, OP_READ));
+        cycles(delay);
+        late = make_request(0, p, 5, OP_READ);
+        drain();
+        if (fill_count[p] != 1) fail($sformatf("%0d fills for page p of a chain in bank %0d", fill_count[p], bank));
+        if (requests[late].status != ST_OK) fail("read behind a chained target not answered OK");
+      end
+
+    // Set s holds pages a and b, and a was read last, so the miss of c must take b's way. During
+    // the fill the other lanes hit set t, whose not-recently-used way is the other one.
+    scenario("victim_under_traffic");
+    for (int bank = 0; bank < 4 + keep_rolled; bank++) begin
+      automatic int set_s = unused_set(bank);
+      automatic int set_t = unused_set(bank, set_s);
+      automatic logic [33:0] a = map_new(bank, 1, 2, '0, set_s);
+      automatic logic [33:0] b = map_new(bank, 2, 3, '0, set_s);
+      automatic logic [33:0] c = map_new(bank, 3, 2, '0, set_s);
+      automatic logic [33:0] d = map_new(bank, 1, 2, '0, set_t);
+      automatic logic [33:0] e = map_new(bank, 2, 3, '0, set_t);
+      u_dram.read_latency_min = 10;
+      u_dram.read_latency_max = 20;
+      warm('{a});
+      warm('{b});
+      warm('{d});
+      warm('{e});
+      warm('{a});
+      warm('{e});
+      u_dram.read_latency_min = 60;
+      u_dram.read_latency_max = 60;
+      void'(make_request(0, c, 1, OP_READ));
+      for (int lane = 1; lane < 4 + keep_rolled; lane++)
+        for (int i = 0; i < 40 + keep_rolled; i++) void'(make_request(lane, e, i, OP_READ));
+      drain();
+      u_dram.read_latency_min = 10;
+      u_dram.read_latency_max = 20;
+      void'(make_request(0, a, 2, OP_READ));
+      void'(make_request(1, c, 3, OP_READ));
+      drain();
+      if (fill_count[a] != 1 || fill_count[c] != 1)
+        fail($sformatf("miss of c in bank %0d evicted the page read last: fills a %0d c %0d", bank, fill_count[a],
+                       fill_count[c]));
+    end
+    u_dram.read_latency_min = 20;
+    u_dram.read_latency_max = 60;
     check_records();
   endtask
+
+  task automatic wait_accepted(longint serial, int settle);
+    automatic longint start = cycle;
+    while (!requests[serial].accepted && cycle - start < 2000) @(posedge clk_core);
+    if (!requests[serial].accepted) fail($sformatf("not accepted: %s", describe(requests[serial])));
+    cycles(settle);
+  endtask
+
+  // A set of the bank that holds none of the pages mapped so far, so both its ways are empty.
+  function automatic int unused_set(int bank, int other = -1);
+    bit taken[int];
+    automatic int first = int'($urandom % 256);
+    foreach (used_pages[page]) if (int'(page[1:0]) == bank) taken[int'(page[9:2])] = 1;
+    for (int step = 0; step < 256 + keep_rolled; step++) begin
+      automatic int set = (first + step) % 256;
+      if (!taken.exists(set) && set != other) return set;
+    end
+    fail($sformatf("no empty set left in bank %0d", bank));
+    return 0;
+  endfunction
 
   // ================================================================
   // WRITES
@@ -1225,6 +1343,30 @@ module ptu_tb;
                        requests[serial].addr, regular_addr(latest_entry(page), 7)));
       drain();
     end
+
+    // The invalidation takes a forced bank cycle when the lanes hold the bank, so the response time
+    // is the same with and without load.
+    scenario("unlock_latency");
+    for (int bank = 0; bank < 4 + keep_rolled; bank++)
+      for (int load = 0; load < 5 + keep_rolled; load += 2)
+        for (int offset = 0; offset < 2 + keep_rolled; offset++) begin
+          logic [33:0] busy[$];
+          longint taken;
+          page = map_random(bank);
+          for (int i = 0; i < 4 + keep_rolled; i++) busy.push_back(map_random(bank));
+          warm(busy);
+          warm('{page});
+          software_lock(page);
+          for (int lane = 0; lane < load + keep_rolled; lane++)
+            for (int i = 0; i < 40 + keep_rolled; i++) void'(make_request(lane, busy[$urandom % 4], int'($urandom % 64), OP_READ));
+          cycles(10 + offset);
+          software_unlock(page, latest_entry(page));
+          taken = axi_commands[last_ticket].t_response - axi_commands[last_ticket].t_request;
+          if (taken > 2 * UNLOCK_RESPONSE_AXI_CYCLES)
+            fail($sformatf("PAGE_UNLOCK in bank %0d with %0d lanes busy answered %0d core cycles after W, limit %0d", bank,
+                           load, taken, 2 * UNLOCK_RESPONSE_AXI_CYCLES));
+          drain();
+        end
     check_records();
   endtask
 

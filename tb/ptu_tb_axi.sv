@@ -94,24 +94,29 @@ module ptu_tb_axi (
         if (awvalid && awready) begin
           address_done = 1;
           awvalid <= 0;
+          axi_commands[ticket].t_request = cycle;
         end
         if (wvalid && wready) begin
           data_done = 1;
           wvalid <= 0;
+          axi_commands[ticket].t_request = cycle;
         end
         if (bvalid && bready) begin
           if (!address_done || !data_done) fail("AXI write response before its address and data");
           bready <= 0;
+          axi_commands[ticket].t_response = cycle;
           finish(bresp, '0, 0);
         end
       end else begin
         if (arvalid && arready) begin
           address_done = 1;
           arvalid <= 0;
+          axi_commands[ticket].t_request = cycle;
         end
         if (rvalid && rready) begin
           if (!address_done) fail("AXI read data before its address");
           rready <= 0;
+          axi_commands[ticket].t_response = cycle;
           finish(rresp, rdata, 0);
         end
       end

@@ -133,6 +133,8 @@ package ptu_tb_pkg;
     bit          done;
     bit          aborted;
     longint      posted;
+    longint      t_request;                     // core cycle of the later of AW and W, or of AR
+    longint      t_response;                    // core cycle of the B or R transfer
   } axi_command_t;
 
   axi_command_t axi_commands[int];
@@ -561,7 +563,7 @@ package ptu_tb_pkg;
     // AXI4-LITE COMMANDS
     static function automatic int axi_post(bit write, logic [15:0] addr, logic [31:0] data);
       axi_command_t command;
-      command = '{write, addr, data, 2'b11, 0, 0, cycle};
+      command = '{write, addr, data, 2'b11, 0, 0, cycle, 0, 0};
       axi_commands[++axi_tickets] = command;
       axi_queue.push_back(axi_tickets);
       return axi_tickets;
