@@ -450,6 +450,12 @@ lane's output queue at edge 4 when uncontended and at edge 8 at the latest. It i
 edge when the output queue is empty, so the bound is measured with dram_trN_ready high. A translation that waits in
 an MSHR entry has no bound.
 
+The fill read of a miss has a fixed latency when nothing else waits for it. A read that allocates an MSHR entry,
+in a bank with no other fill queued and no unacknowledged write-through of its page, is granted at edge 1 and
+decided at edge 3, where it goes straight into the bank's fill queue. The bank's request ring takes it at edge 4,
+and dram_mr_valid is high with the fill from edge 5 when the adapter has no other request and dram_mr_ready is high.
+A fill that waits behind another fill, a write-through or a busy dram_mr port is sent later.
+
 - The translations of one lane for one page leave in acceptance order, unless one of them is RETRY.
 - Translations of one lane for different pages may leave in any order (a miss is overtaken by later hits).
 - Across lanes, translations of one page are ordered by the bank's grant order, which is free.
@@ -703,6 +709,11 @@ changes a page's record in two steps:
    before the lock took effect has left its port.
 #. Software writes the record in DRAM itself, and then writes the page number to PAGE_UNLOCK. The PTU invalidates
    the cached entry, drops the lock and then responds. The next request of the page fetches the new record.
+
+The invalidation of a PAGE_UNLOCK takes one bank cycle. When no SRAM write, fill or other probe has waited for the
+page's bank in the five cycles before, the bank takes it in the cycle that recompaction control raises inval_valid
+if no lane is granted then, and otherwise forces the next cycle ahead of the lanes. With BREADY high the write response then transfers at most 7
+clk_axi cycles after the W transfer, with or without lanes holding the bank.
 
 A PAGE_LOCK with the three software entries in use gets SLVERR. A second PAGE_LOCK of a page that is locked
 already takes another entry, and a PAGE_UNLOCK frees every entry of the page. A PAGE_UNLOCK of a page without a
