@@ -852,11 +852,14 @@ module ptu_tb;
     // lane 0's miss of p is chained into the entry after that, two entries from the head. While the
     // head replays, lanes 2 and 3 keep the bank busy with hits and lane 0 asks for p again. Lane 0
     // still has a target to replay, so its new request must wait and leave after that target.
+    // A miss of another page ahead of p moves the head from entry 0 to entry 1.
     scenario("chained_entry_order");
     u_dram.read_latency_min = 80;
     u_dram.read_latency_max = 80;
     for (int bank = 0; bank < 4 + keep_rolled; bank++)
-      for (int delay = 0; delay < 8 + keep_rolled; delay += 2) begin
+      for (int trial = 0; trial < 6 + keep_rolled; trial++) begin
+        automatic int ahead = trial % 2;
+        automatic int delay = 3 * (trial / 2);
         automatic logic [33:0] p = map_random(bank);
         automatic logic [33:0] q = map_random(bank);
         automatic logic [33:0] hot = map_random(bank);
@@ -865,6 +868,10 @@ module ptu_tb;
         longint late;
         warm('{hot});
         start = cycle;
+        if (ahead == 1) begin
+          serial = make_request(3, map_random(bank), 0, OP_READ);
+          wait_accepted(serial, 4);
+        end
         serial = make_request(1, p, 0, OP_READ);
         wait_accepted(serial, 4);
         serial = make_request(2, q, 0, OP_READ);
