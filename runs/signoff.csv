@@ -7,16 +7,16 @@ ptu,bench_peak_fills,7
 ptu,bench_peak_hits_per_cycle,3.5
 ptu,bench_peak_start_ns,6446
 ptu,bench_peak_write_beats_per_cycle,1
-ptu,cell_area_um2,18016.6
+ptu,cell_area_um2,18131.5
 ptu,core_area_um2,73419.2
 ptu,die_area_um2,74618.9
 ptu,excepted_endpoints,18
 ptu,exceptions,11
-ptu,hold_slack_ns,0.007386
+ptu,hold_slack_ns,0.00841
 ptu,max_delays_ns,2.727
 ptu,period_ns,0.909
-ptu,power_mw,141.334
-ptu,setup_slack_ns,0.015481
+ptu,power_mw,141.523
+ptu,setup_slack_ns,0.027949
 ptu,synth_cells,78431
 ptu,timed_endpoints,160935
-ptu,wire_length_um,1.94229e+06
+ptu,wire_length_um,1.92573e+06
