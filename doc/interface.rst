@@ -343,6 +343,7 @@ Instead the lane is ready when all of these hold:
 - it is in service (out of core reset and the reset sweep of the cache is done),
 - its output queue has a free slot (credit, below),
 - no replay hole is asked for by the cache,
+- the lane has no miss still to be answered of a page whose replay has begun,
 - the lane register is empty, or its request is granted in this cycle.
 
 cmp_wsize_ready[N] is high when lane N is in service and its size register is empty or its write is granted in
@@ -352,6 +353,11 @@ to cmp_wsize_ready has 909 - 320 - 27 = 562 ps.
 
 A replay hole is a single cycle in which reqN_ready is low so that a miss of that lane can be answered in the slot
 that the lane leaves empty. Such cycles come while the lane has misses outstanding.
+
+Once a page's fill is in, its misses are answered from the fill in arrival order. A lane with a miss of that page
+still to be answered takes nothing new, so that lanes which keep asking for the page cannot keep its miss entries
+alive. With dram_trN_ready high, such a lane accepts no request at the edges from two before the first of the page's
+answers is loaded into its port register until two before its own last answer of the page is loaded.
 
 Credit. Each lane owns 12 output slots. A slot is taken when a request is accepted and given back when its
 translation transfers on dram_trN, so a lane never holds more than 12 requests that have not left, and a stalled

@@ -848,46 +848,49 @@ module ptu_tb;
                          fill_last_issue[page] - 1 - requests[serial].t_accept, FILL_ISSUE_EDGE));
       end
 
-    // Lane 1 fills the entry of page p with four misses, a miss of page q takes the next entry and
-    // lane 0's miss of p is chained into the entry after that, two entries from the head. While the
-    // head replays, lanes 2 and 3 keep the bank busy with hits and lane 0 asks for p again. Lane 0
-    // still has a target to replay, so its new request must wait and leave after that target.
-    // A miss of another page ahead of p moves the head from entry 0 to entry 1.
+    // Lane 1 fills the entry of page p with four misses and a miss of page q takes the next entry.
+    // Four more misses of p are chained into the entry after that, two entries from the head, the
+    // last from lane 0. A few cycles after the fill returns, lane 0 asks for another page. Once the
+    // replay has begun, lane 0 must take nothing until its chained miss is answered. A miss of
+    // another page ahead of p moves the head from entry 0 to entry 1 in every other trial.
     scenario("chained_entry_order");
     u_dram.read_latency_min = 80;
     u_dram.read_latency_max = 80;
     for (int bank = 0; bank < 4 + keep_rolled; bank++)
-      for (int trial = 0; trial < 6 + keep_rolled; trial++) begin
+      for (int trial = 0; trial < 8 + keep_rolled; trial++) begin
         automatic int ahead = trial % 2;
-        automatic int delay = 3 * (trial / 2);
         automatic logic [33:0] p = map_random(bank);
         automatic logic [33:0] q = map_random(bank);
-        automatic logic [33:0] hot = map_random(bank);
-        automatic longint start;
+        automatic logic [33:0] hot = map_random(trial % 4 < 2 ? bank : (bank + 1) % 4);
+        longint first;
         longint serial;
+        longint chained;
         longint late;
         warm('{hot});
-        start = cycle;
         if (ahead == 1) begin
           serial = make_request(3, map_random(bank), 0, OP_READ);
           wait_accepted(serial, 4);
         end
-        serial = make_request(1, p, 0, OP_READ);
-        wait_accepted(serial, 4);
+        first = make_request(1, p, 0, OP_READ);
+        wait_accepted(first, 4);
         serial = make_request(2, q, 0, OP_READ);
         wait_accepted(serial, 4);
         for (int i = 1; i < 4 + keep_rolled; i++) serial = make_request(1, p, i, OP_READ);
         wait_accepted(serial, 4);
-        serial = make_request(0, p, 4, OP_READ);
-        wait_accepted(serial, 0);
-        while (!(fill_last_return.exists(p) && fill_last_return[p] > start) && cycle - start < 2000) @(posedge clk_core);
-        for (int lane = 2; lane < 4 + keep_rolled; lane++)
-          for (int i = 0; i < 30 + keep_rolled; i++) void'(make_request(lane, hot, i, OP_READ));
-        cycles(delay);
-        late = make_request(0, p, 5, OP_READ);
+        for (int lane = 1; lane < 4 + keep_rolled; lane++) begin
+          serial = make_request(lane, p, 3 + lane, OP_READ);
+          wait_accepted(serial, 4);
+        end
+        chained = make_request(0, p, 7, OP_READ);
+        wait_accepted(chained, 0);
+        while (!(fill_last_return.exists(p) && fill_last_return[p] > requests[first].t_accept)) @(posedge clk_core);
+        cycles(trial);
+        late = make_request(0, hot, 8, OP_READ);
         drain();
         if (fill_count[p] != 1) fail($sformatf("%0d fills for page p of a chain in bank %0d", fill_count[p], bank));
-        if (requests[late].status != ST_OK) fail("read behind a chained target not answered OK");
+        if (requests[late].t_accept >= requests[first].t_load - 2 && requests[late].t_accept < requests[chained].t_load - 1)
+          fail($sformatf("lane 0 took a request %0d cycles after the replay of page p began, %0d before its own miss of p",
+                         requests[late].t_accept - requests[first].t_load, requests[chained].t_load - requests[late].t_accept));
       end
 
     // Set s holds pages a and b, and a was read last, so the miss of c must take b's way. During
