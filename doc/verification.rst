@@ -131,6 +131,21 @@ cycles after that, or on the cycle the translation ahead of it in the same lane
 left the port, whichever is later. The check is an immediate assertion that fails
 the run.
 
+Fill and unlock latency
+-----------------------
+
+Two more latencies of the interface description are checked in directed scenarios,
+where the bench knows that nothing else waits for the bank or the port:
+
+- A lone miss in a quiet block, with ``dram_mr_ready`` high, must have its fill on
+  ``dram_mr`` from edge 5 after its acceptance (``misses``: ``fill_issue_latency``,
+  every lane on every bank).
+- A PAGE_UNLOCK of a page whose bank takes only hits of cached pages must transfer
+  its write response at most 7 ``clk_axi`` cycles after its W transfer, with no
+  lane, two or all four lanes requesting that bank (``software``:
+  ``unlock_latency``). The AXI master records the core cycle of each request and
+  response transfer for this.
+
 Runs
 ----
 
@@ -165,12 +180,19 @@ Runs
        updates written into a bank while every lane hits it
    * - ``+test=misses``
      - ``cold_page_one_lane``, ``cold_page_four_lanes``, ``set_conflict``,
-       ``miss_entries_full``, ``fills_out_of_order``, ``unmapped_page``, ``bad_op``
+       ``miss_entries_full``, ``fills_out_of_order``, ``unmapped_page``, ``bad_op``,
+       ``fill_issue_latency``, ``chained_entry_order``, ``victim_under_traffic``
      - in every bank: one fill for a page streamed at a 100-cycle fill latency
        from one lane and from four lanes (96 reads, so that lookups arrive while
        the chain replays), replies in arrival order, RETRY when the miss entries
        are used up with the request port stalled, and the same pages read again
-       afterwards. One tag copy in a set, FAULT
+       afterwards. One tag copy in a set, FAULT. The fill latency of a lone miss.
+       A lane whose last miss of a page sits in the last slot of a chained entry
+       two places behind the head (another page's entry in between, the head in
+       entry 0 or 1) must take no new request from the start of the page's
+       replay until that miss is answered. A miss in a set whose other page was
+       read last must evict the older page, while other lanes hit a set whose
+       not-recently-used way is the other one
    * - ``+test=writes``
      - ``promote_two_lanes``, ``promote_past_cap``, ``promote_two_sets``,
        ``write_then_read``, ``outgrow_one_bank``, ``fill_overtakes_writethrough``,
@@ -210,14 +232,15 @@ Runs
        nothing lost.
    * - ``+test=software``
      - ``registers``, ``lock_during_fill``, ``lock_update_race``,
-       ``lock_unlock_race``, ``unlock_under_load``
+       ``lock_unlock_race``, ``unlock_under_load``, ``unlock_latency``
      - register map, counters, SLVERR, interrupt, the two-step record change,
        the three software entries of the lock table (a second lock of a locked
        page takes an entry, a lock with all three in use gets SLVERR and has
        no effect, an unlock frees every entry of its page), and an unlock of a
        page without a lock, which must still invalidate its cached entry. An
        unlock in a bank that three lanes keep busy must still be complete at its
-       response: the next read gets the new record
+       response: the next read gets the new record. The PAGE_UNLOCK response
+       time with zero, two and four lanes holding the bank
    * - ``+test=resets``
      - ``core_reset_outstanding``, ``core_reset_traffic``, ``axi_reset_traffic``,
        ``minimum_resets``, ``resets_in_axi_transfer``
@@ -289,19 +312,107 @@ same bench and to the power-down simulation.
 Surviving mutants
 -----------------
 
-The mutant check passes (27 of 30 caught over all modules, 16 of 20 in control logic, on the bench of commit
-39688ae). These survivors remain; each is listed with the reason we found no port-level test for it:
+Sign-off draws 30 mutants over all modules and 20 in control logic. On the bench of commit 39688ae (whole run
+signoff-02) it caught 27 of 30 and 16 of 20, and left seven survivors. We applied each of them by hand to a copy of
+the RTL outside the repository, in its own bank only where it sits in one bank, built the bench on the copy and ran
+all eight runs. Four of them change what the ports show, and each now has a directed scenario that fails on its
+mutant and passes on the RTL. The other three change nothing at the ports, in latency or in SRAM activity, and the
+reasons are given below.
 
-- u_ctrl.u_rc_ctrl, a record load during an abort (``!abort_job`` stuck at 1): the record is always reloaded before use.
-- u_ctrl.clamp_pass stuck at 1 (clamps open): the engine is held in reset while isolated, so its outputs are idle in
-  a two-state run. Only the four-state power-down check sees an open clamp.
-- u_mshr.chain_lanes, one entry index bit of a compare inverted: it needs one chain position that no scenario reaches.
-- u_bank.word_read stuck at 1 (an SRAM word loaded every cycle): visible only as unknowns in a four-state run.
-- u_mshr.way, a free entry's page and way reloaded while live: the reload happens only in cycles where the values agree.
-- u_rc_ctrl.command_state, an unlock that restarts instead of waiting: the outcome at the ports is the same.
-- u_mshr.fill_direct, every fill through the fill queue: only the latency changes, by one cycle.
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 30 30
 
-These are weaknesses of the bench, not proofs: a sharper test for each would need an internal view or a four-state run.
+   * - mutant
+     - change and its effect
+     - scenario
+     - on the mutated copy
+   * - 28
+     - ``u_mshr.chain_lanes`` of bank 1: the compare of entry 3, slot 3 with the head uses entry 1. With the head in
+       entry 1 and entry 3 chained behind it, the lane of entry 3's last target is released for a cycle when the
+       head retires, and with the head in entry 3 it is held a cycle too long
+     - ``misses``: ``chained_entry_order``
+     - ``lane 0 took a request 2 cycles after the replay of page p began, 6 before its own miss of p``, twice
+   * - 101
+     - ``u_mshr.way`` of bank 3: a live entry's way follows the victim of whatever lookup is in B3, so the fill takes
+       the way that another set's not-recently-used bit names and evicts the page read last
+     - ``misses``: ``victim_under_traffic``
+     - ``miss of c in bank 3 evicted the page read last: fills a 2 c 1``
+   * - 105
+     - ``command_state`` in S_UNLOCK: without inval_ready the state goes to the unused code 7, then S_IDLE, and the
+       unlock starts again with inval_valid still high. In an idle bank the repeated state meets the first
+       inval_ready, but in a busy bank it misses it and the bank runs a second invalidation
+     - ``software``: ``unlock_latency``
+     - answered 20 core cycles after W instead of 14, in 16 of the 24 unlocks (every one with lanes busy)
+   * - 109
+     - ``u_mshr.fill_direct`` of bank 2: every fill goes through the fill queue's round robin, a cycle later
+     - ``misses``: ``fill_issue_latency``
+     - ``fill of a lone miss in bank 2 on dram_mr from edge 6 after acceptance, expected 5``, on all four lanes
+
+Our first copy of mutant 28 flipped the compare of every entry, and the first form of ``chained_entry_order``
+caught it through the order of lane 0's translations. Sign-off's mutant flips the compare of entry 3, slot 3 alone,
+whose only effect is a cycle of reqN_ready, and the mutant check of commit 6d20af5 still left it. The scenario now
+puts lane 0's miss into that slot with the head in entry 1, and checks the rule of the interface description that a
+lane with a miss still to be answered takes no new request once the page's replay has begun.
+
+Mutant 3, ``'!abort_job'`` stuck at 1 in the load of old_valid, old_base, old_code and old_bitmap, adds loads in the
+cycle of an abort in J_RECORD_WAIT, after which the job is in J_IDLE. The registers are read in J_CHECK (exception
+count), J_USABLE, J_FRAME (page-read size and address), J_RELEASE (the released frame) and, as old_code and bitmap,
+by the engine. J_CHECK is entered only from J_RECORD_WAIT when the record arrives, and at that edge both designs load
+the record. From there to the next J_RECORD_WAIT neither design loads, so in every state that reads them the
+registers are equal. Before J_CHECK only the engine sees them. It is idle then (it starts in J_START), its
+handshake outputs are registers of its own sequence, its write data is masked by writing and write_open, and the
+aligner's buffer reads need its active flag. The aligner's idle registers follow old_code and bitmap in every cycle
+and are equal again well before the engine starts.
+
+Mutant 15, clamp_pass stuck at 1 (clamps open), cannot be seen because recompaction control ignores every clamped
+signal while the clamps are closed. dropping and dropping_port reset to 1 with clamp_open_q at 0, and every branch
+of the power sequence that writes one of them writes the others (P_RELEASE to P_RUN opens the clamps and clears
+both, P_RUN to P_HOLD closes them and sets both), so both equal the inverse of clamp_open_q in every state. The six
+clamped signals go to recompaction control alone, where size_ready is read only as ``dropping | size_ready``,
+read_ready drives rc_rd_ready only when dropping_port is low, write_request and new_code are read only in J_RUN
+without an abort (J_RUN is abortable, so a set dropping aborts the job instead), data_valid is read as
+``dropping_port | data_valid`` and ``~dropping & data_valid``, and data only under ``~dropping``. The isolate run
+already freezes the engine with its outputs active in the size fetch, the page read and the page write (the RC clock
+stops at the edge that closes the clamps, so rst_rc is not taken before the restart), and the mutant passes it. The
+clamps keep an unpowered region's outputs from the always-on logic, which no simulation of this RTL models.
+
+Mutant 91, word_read[0] stuck at 1 as the load of b3_word[0] in bank 0, loads valid and tag[14:0] of way 0's word
+in every cycle. word_read and the B3 op flags load at the same edge from the same grant, and a replay loads the fill
+buffer word first, so whenever B3 holds a lookup, replay, commit or invalidation the word is the same in both designs.
+With B3 empty the word reaches only these readers, and none of them passes it on:
+
+- resp_entry, which the response crossbar masks with resp_slot (address generation reads only base, code and
+  bitmap in any case),
+- the update offer, which B3 uses only together with a write queued at the same edge. With B3 empty the only such
+  write is a fill install, which uses the install offer instead,
+- the free slots of the write-through and SRAM write queues, which load in every cycle but become valid only at an
+  edge where B3 holds an op, and hold from then on.
+
+The room check reads ovf_cap, outside these bits. The SRAM enables and write data come from the grant, the probes
+and the write queue, not from word_read, so the SRAM activity is the same too.
+
+Every run passes on the copies with mutants 3, 15 and 91, in two states and in the simulator's four states.
+
+Sign-off's mutant check alone (``--only mutants,bench``) on commit 6d20af5 caught 27 of 30 and 19 of 20, with
+mutant 28 left. After the change to ``chained_entry_order`` the same check on commit 5f45b9f gave the figures
+below, and the CI function step (lock, design, bench, coverage and mutants) passed on that commit as well, with 99.3%
+of lines and 99.0% of branches covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - signoff-02 (bench of 39688ae)
+     - commit 5f45b9f
+   * - all modules
+     - 27 of 30 (survivors 3, 15, 28)
+     - 28 of 30 (survivors 3, 15)
+   * - control logic
+     - 16 of 20 (survivors 91, 101, 105, 109)
+     - 19 of 20 (survivor 91)
+
+The draw is the same 50 mutants in both runs, since the RTL did not change.
 
 Checks on the netlists and the layout
 -------------------------------------

@@ -68,9 +68,9 @@ Open, with its figure in signoff/pending:
   VDD against the plan's estimate of 60 mW. The rest of the die stays under 11 mV on VDD, and VDD_RC and VSS meet
   the limit. The next grid change and its candidates are in runs/signoff-first-pass.rst.
 - The cell count is 78,441 at synthesis against the plan's estimate of 50,000 (run synth-02), within the limit.
-- Mutants: 27 of 30 and 16 of 20 in control logic caught; the seven survivors are listed in doc/verification.rst. A
-  fill can still wait several forced cycles under a stream of writes to its bank (the specification's Risks
-  section).
+- Mutants: 28 of 30 and 19 of 20 in control logic caught on commit 5f45b9f (27 and 16 in run signoff-02). The
+  three survivors change nothing at the ports, as doc/verification.rst shows for each. A fill can still wait
+  several forced cycles under a stream of writes to its bank (the specification's Risks section).
 - Our own clock report (scripts/clock_report.tcl, `make clock-report`) reads the port registers up to 31.0 ps from
   their mean arrival at the slow corner, where sign-off's clocks check passes the 30 ps limit. The two measure the
   spread differently, and we have not yet found which port register the report counts that sign-off does not.
