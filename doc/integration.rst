@@ -2,8 +2,9 @@ Integration notes
 =================
 
 The PTU is a flat hard block for one DDR5 channel. It is L-shaped and fits around the compression engine, which
-the top-level owner places in the block's notch. Positions and figures come from the final database of run eco-02
-(commit ef10409) and its whole sign-off, run signoff-02, which is open on the VDD drop only.
+the top-level owner places in the block's notch. The supply figures and the views come from the signed-off run
+signoff-05 (commit acde71c). Where a section names run signoff-02 (eco-02, commit ef10409), its figure was read
+before the grid and clock changes and has not been read again.
 
 Outline and placement
 ---------------------
@@ -461,7 +462,7 @@ the drop from the bump sites to the cells only. The drop in the package, the bum
 it. The chip's drop from its supply to the block's bump sites, at 1.25 times the block's peak current, must
 therefore stay within what the block leaves of the 3% on each rail, as the table gives it.
 
-.. list-table:: Run signoff-02 (commit ef10409), peak window at TT
+.. list-table:: Run signoff-05 (commit acde71c), peak window at TT
    :header-rows: 1
    :widths: 12 16 20 16 36
 
@@ -471,21 +472,21 @@ therefore stay within what the block leaves of the 3% on each rail, as the table
      - at 1.25 x peak
      - left to the chip of the 3%
    * - VDD
-     - 172.4 mA
-     - 26.3 mV, 3.75%
-     - 4.69%
-     - none, over by 1.69% (open)
+     - 172.3 mA
+     - 13.8 mV, 1.97%
+     - 2.46%
+     - 0.54%, 3.8 mV
    * - VDD_RC
      - 29.5 mA
-     - 7.5 mV, 1.07%
-     - 1.34%
-     - 1.66%, 11.6 mV
+     - 11.3 mV, 1.62%
+     - 2.02%
+     - 0.98%, 6.8 mV
    * - VSS
      - 201.9 mA
-     - 10.5 mV, 1.51%
-     - 1.88%
-     - 1.12%, 7.8 mV
+     - 11.1 mV, 1.59%
+     - 1.98%
+     - 1.02%, 7.1 mV
 
 If the chip needs a larger share of a rail, the specification's limit for the block on that rail must come down
 by as much. The per-rail IR maps show where the block's drop lies. The VDD figure is set by the always-on strip under the RC
-region, and the grid change that brings it under 2.4% is open.
+region, which takes its VDD from the lines over the region (runs/ir-drop.rst).

@@ -78,3 +78,8 @@ VSS         1.51% (10.5 mV)     1.51% (10.5 mV)     rebuffer4492 (158.9, 144.7) 
 Both the VDD and the VDD_RC figures fell within the estimates. The pending row for the VDD drop
 was removed. The grid change then went into the flow's grid stage, and the whole flow ran again
 from the floorplan.
+
+On the whole flow with the new grid (runs route-L and eco-03), sign-off read VDD 1.96% (signoff-04) and then
+1.97% (13.8 mV at clkbuf_leaf_209_clk_core, (300.5, 5.1) um) in the closing run signoff-05, VDD_RC 1.62%
+(11.3 mV) and VSS 1.59% (11.1 mV). Along the strip the worst drop now lies between 10.8 and 13.8 mV in every
+10 um of x (power split report of signoff-05). The first attempt met the limit, so no second one was made.

@@ -9,38 +9,50 @@ overflow region is full, the recompaction engine, on the externally switched VDD
 buffer, rewrites the page at a larger slot size. Control is AXI4-Lite. The block is flat, in ASAP7, at 1.1 GHz, and is
 placed in an L-shaped slot around the compression engine.
 
-![Placed layout: banks 0 and 1 along the north edge, banks 2 and 3 half a bank further east along the south edge,
-the VDD_RC region with its page buffers under the notch](doc/images/ptu_placed.png)
+![Final layout: SRAM macros, the RC region, the notch for the compression engine and the clock tree, with the
+pin stretches of each interface](doc/images/ptu_overview.png)
 
-The picture is the placed design of run route-I (commit 137e5e5, the same floorplan and placement as now), drawn by
-`make place-picture` (flow/picture.tcl) without the supply mesh, and scaled down.
+The picture is the final database of run signoff-05 (commit acde71c), drawn by `make final-picture`
+(flow/picture_final.tcl). doc/images/ptu_supplies.png shows the M9 supply straps and the bump sites of the same
+database.
+
+## Status
+
+The design is signed off. `make signoff` on a clean clone of commit acde71c with an empty build folder
+(run signoff-05) rebuilt everything from the committed files and ended "SIGNOFF PASS ptu: 29 passed; not
+applicable: frozen, antenna, levels, faults, record", with every own check, every refusal and the integration
+trial passing. The bench's sharper tests for the surviving mutants landed after that run (commit 6200dc6); the
+release run below judges them.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (run records in runs/). The layout figures are those of the
-final database of run eco-02 (commit ef10409, the flow that is committed now), judged by the whole sign-off run
-signoff-02, unless the row names another run.
+Every figure comes from `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit acde71c with an
+empty build folder (run signoff-05), unless the last column names another run. Run records are in runs/, and
+runs/signoff.csv is sign-off's record of that run.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| core clock 1.1 GHz, setup at SS with the specification's derate and uncertainty | WNS >= 0 | +15.5 ps in func and func_rcoff, +822 ps in shift | signoff-02 |
-| hold, every mode, at SS, TT and FF | >= 0 | +7.4 ps (FF), +13.0 ps (TT), +23.3 ps (SS) | signoff-02 |
-| port registers near the mean clock arrival | within 30 ps | met (sign-off's clocks check) | signoff-02 |
-| SRAM clock pins ahead of the bank registers | about 60 ps | 58 to 63 ps (slow corner, tree stage) | route-I |
-| hit translations per cycle (four lanes on four banks) | 4 | 4.0 | bench, workload run |
-| hit latency, acceptance to valid | <= 8 cycles | 7 cycles at most | bench, every run |
-| standard cells | about 78,000 at MSHR_ENTRIES = 4, corrected from the first estimate of 50,000 (limit 100,000 synthesized) | 78,441 synthesized (24,269 registers), 112,347 in the final netlist | synth-03, eco-02 |
-| utilization of the L-shaped core at the floorplan | 53% | 52.81% (58.23% with every cell of the final netlist) | `make check-floorplan`, eco-02 |
-| SLVT share of cells | <= 35% | 4.8% in the final netlist | `make slvt-final` |
-| routing on M1 to M7, no overflow, no DRC | clean | global route without overflow, detailed route clean, DRC and LVS pass | route-I, signoff-02 |
-| static IR drop at the peak window, each rail | <= 2.4% (3% at 1.25 x peak) | VDD 3.75% (open), VDD_RC 1.07%, VSS 1.51% | signoff-02 |
-| bench, mutants, coverage | pass; 26/30 and 14/20 mutants; 90% lines and branches | 8 of 8 runs; 27/30 and 16/20; 99.3% / 99.0% | signoff-02 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, the VDD drop is open | signoff-02 |
+| core clock 1.1 GHz, setup at SS with the specification's derate and uncertainty | WNS >= 0 | +27.9 ps in func and func_rcoff | signoff-05 |
+| hold, every mode, at SS, TT and FF | >= 0 | +8.4 ps (FF), +16.1 ps (TT), +23.7 ps (SS) | signoff-05, hold-1 |
+| port registers near the mean clock arrival | within 30 ps | 28.4 ps at SS (sign-off's reading; limit of its check 45.5 ps) | signoff-04, same tree |
+| SRAM clock pins ahead of the bank registers | about 60 ps | 56 to 62 ps (slow corner, tree stage) | signoff-05 |
+| hit translations per cycle (four lanes on four banks) | 4 | 4 | signoff-05, workload run |
+| hit latency, acceptance to valid | <= 8 cycles | 7 cycles at most | signoff-05 |
+| standard cells | about 78,000 at MSHR_ENTRIES = 4, limit 100,000 synthesized | 78,431 synthesized (24,269 registers), 114,271 in the final netlist | signoff-05 |
+| die area (locked goal) | <= 74,620 um2 | 74,619 um2 | signoff-05 |
+| utilization of the L-shaped core at the floorplan | 53% | 52.81% (58.43% with every cell of the final netlist) | signoff-05 |
+| SLVT share of cells | <= 35% | 4.1% | signoff-05 (`make slvt-final`) |
+| routing on M1 to M7, no overflow, no DRC | clean | global route without overflow, detailed route clean; DRC and LVS pass | signoff-05 |
+| static IR drop at the peak window, each rail | <= 2.4% (3% at 1.25 x peak) | VDD 1.97% (13.8 mV), VDD_RC 1.62% (11.3 mV), VSS 1.59% (11.1 mV) | signoff-05 |
+| power in the peak window (TT) | estimate 60 mW VDD, 16 mW VDD_RC | 141.5 mW in all | signoff-05 |
+| bench, mutants, coverage | pass; 85% and 70% mutants; 90% lines and branches | 8 of 8 runs; 27/30 and 19/20 (28/30 with the bench of 6200dc6); 99.3% / 99.0% | signoff-05 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-05 |
 
 ## RTL freeze
 
 The RTL is frozen at commit 372b272. Every run since then (placement, routing, ECO and sign-off) uses that RTL,
-and a later RTL change needs a reason from a report, a review or a failing test.
+and a later RTL change needs a reason from a report, a review or a failing test. The locked limits carry the
+outline as a goal (die area at most 74,620 um2).
 
 | outline | value |
 |---|---|
@@ -49,44 +61,57 @@ and a later RTL change needs a reason from a report, a review or a failing test.
 | notch | from (167.292, 111.510) um to the die's northeast corner, 167.292 x 111.510 um, blocked on M1 to M9 |
 | L-shaped core area | 55,064.4 um2 |
 | utilization of the L at the floorplan | 52.81% (15,033.4 um2 of cells, 14,044.8 um2 of SRAM), the specification's 53% |
-| utilization of the L in the final database | 58.23% |
 
 ## What is closed and what is open
 
-Closed: the full-size RTL (frozen), the top-level bench and reference model with coverage and mutants in CI,
-constraints for the modes func, func_rcoff and shift, synthesis, the L-shaped floorplan with staggered bank rows,
-the power grid with the VDD_RC region and its bump sites, scan in 16 chains, placement, the clock tree with the
-early SRAM clocks, routing at the specification's 53%, the ECO stage (port buffers and timing repair on the routed
-database), fill and the GDS with the SRAMs as black boxes, and the whole sign-off in every mode at every corner,
-in which timing, DRC, LVS, equivalence, gate-level simulation, crossings, the grid and the electrical rules pass.
-The cell estimate is corrected to the 78,441 cells that synthesis gives for the frozen RTL (run synth-03). The banks
-outside their miss-tracking entries, the address generators and recompaction set most of it, and the RTL timing
-fixes added about 5,400 registers (see the specification, section Budgets).
-Our own checks run in `make signoff` on the final netlist and on sign-off's files.
+Closed:
 
-Open, with its figure in signoff/pending:
+- The full-size RTL (frozen), the bench and reference model with coverage and mutants in CI, constraints for the
+  modes func, func_rcoff and shift, synthesis, the L-shaped floorplan with staggered bank rows, the power grid
+  with the VDD_RC region and its bump sites, scan in 16 chains, placement, the clock tree with the early SRAM
+  clocks, routing at the specification's 53%, the ECO stage, fill and GDS, and the whole sign-off.
+- The VDD drop in the always-on strip under the RC region, 3.75% in signoff-02. Every other VDD_RC line of the
+  region's M8 mesh and every other free M9 line now carry VDD, joined to the always-on mesh and to the strip
+  (flow/pdn_rc_vdd.tcl). The first attempt met the limit: 1.88% on the old database (run grid-1), 1.97% in
+  signoff-05. The record with the hand estimates is runs/ir-drop.rst.
+- The clock spread at the port registers. Our clock report missed registers that reach a port through logic,
+  and read 31.0 ps where sign-off read 33.5 ps. The report now counts them as sign-off does, and the tree stage
+  raises the clock buffers above late port registers: 28.4 ps in sign-off's reading (runs/clock-port-skew.rst).
+- The kit's clock inverters are kept out of repair (six were in data paths), and `make clock-cells` checks the
+  routed netlist.
+- Hold at FF kept above its earlier margin: the ECO repairs hold to 12 ps in the router's reading, which gives
+  +8.4 ps in sign-off's (+7.4 ps in signoff-02).
+- The surviving mutants: four of seven now fail a directed scenario of the bench; for the other three
+  (a record reload during an abort, the open clamps, the extra SRAM word loads) doc/verification.rst gives the
+  argument why no port shows them.
+- The cell estimate in the specification is corrected to the 78,441 cells of the frozen RTL, with the split by
+  unit and the registers that the timing fixes added (run synth-03).
+- Hand-off views by `make handoff`: GDS, a LEF abstract of the L with an OVERLAP outline, Liberty at SS, TT and
+  FF for func and func_rcoff (one corner a session), SPEF, netlists, SDC, UPF and IR maps. The LEF and Liberty
+  files are kept in views/ and pass sign-off's rebuilt check. The integration trial places the block beside a
+  stand-in for the compression engine and times its ports against the budgets; it passes, and refuses a LEF with
+  an obstruction in the notch and a late output (runs/handoff-01.rst).
 
-- Static IR drop on VDD in the 10 um always-on strip under the RC region (3.75% against 2.4%). That strip takes
-  its VDD sideways along M8 from the nearest VDD bump, 30 to 110 um away, and the peak window draws 120.7 mW on
-  VDD against the plan's estimate of 60 mW. The rest of the die stays under 11 mV on VDD, and VDD_RC and VSS meet
-  the limit. The next grid change and its candidates are in runs/signoff-first-pass.rst.
-- Mutants: 27 of 30 and 16 of 20 in control logic caught; the seven survivors are listed in doc/verification.rst. A
-  fill can still wait several forced cycles under a stream of writes to its bank (the specification's Risks
-  section).
-- Our own clock report (scripts/clock_report.tcl, `make clock-report`) reads the port registers up to 31.0 ps from
-  their mean arrival at the slow corner, where sign-off's clocks check passes the 30 ps limit. The two measure the
-  spread differently, and we have not yet found which port register the report counts that sign-off does not.
-- No hand-off views (LEF, Liberty per corner, SPEF) are written yet.
-Reproducibility: `make signoff` on a clean clone of commit 9c80dd6, with an empty build folder (run signoff-03),
-rebuilt a final DEF and netlist byte for byte equal to those of run eco-02, ended with "SIGNOFF OPEN ptu (not
-signed off): 28 passed; open: ir" (the record check now also passes against runs/signoff.csv), and passed every
-own check and every refusal, in 70 minutes.
+Open:
 
-![VDD drop of run signoff-02, worst in the always-on strip under the RC region](doc/images/ir_vdd.png)
+- The spec's power estimate: the peak window draws 120.7 mW on VDD against the 60 mW estimate, because sign-off
+  adds 3 mW to each SRAM on top of the 3.2 mW of its Liberty view and the clock network takes 48 mW. The grid
+  budget was derived again from the measured split (the specification, Peak power and Resistance budget). The
+  double count of SRAM power is kept, since it errs on the safe side.
+- No chip-level route to the block's pins was tried; the integration trial judges pin access by geometry.
+- The port-register window holds with 1.6 ps to spare in sign-off's reading; our own extraction reads 31.5 ps.
 
-The map is drawn by `make ir-maps` from the voltage files of run signoff-02.
+![VDD static drop of run signoff-05, worst 13.8 mV in the always-on strip](doc/images/ir_VDD.png)
 
-The routed layout of the final database (run eco-02, drawn by `make final-picture`) is in doc/images/ptu_routed.png.
+The maps of the three rails (doc/images/ir_VDD.png, ir_VDD_RC.png, ir_VSS.png) are drawn by `make handoff-ir`
+from the voltage files of run signoff-05.
+
+## Release 1.0
+
+Release 1.0 is commit 6200dc6 (tagged v1.0): the database of run signoff-05 with the bench's sharper mutant
+tests. `signoff run signoff/ptu.toml --release` on the clean clone of signoff-05, pulled to 6200dc6 (the build
+folder unchanged, since that commit changes only the bench and documents), is run release-1; its verdict is
+recorded in runs/release-1.rst.
 
 ## Using it
 
@@ -98,11 +123,14 @@ simulation and equivalence tools, their versions and which step each one runs ar
                        # placement, equivalence, early sign-off, own checks and their refusals)
     make synth         # synthesis into build/synth
     make layout-place  # floorplan, power grid, scan, placement, placed timing, picture and floorplan check
-    make layout-final  # clock tree, routing, ECO, fill, GDS, clock reports and the final picture
-    make signoff       # everything to GDS, then the sign-off command and the own checks (about 1.5 hours)
+    make layout-final  # clock tree, routing, ECO, fill, GDS, clock reports and the final pictures
+    make handoff       # the hand-off views into build/handoff (LEF, Liberty, SPEF, netlists, SDC, UPF, IR maps)
+    make signoff       # everything to GDS, the views, the sign-off command, the own checks and the integration
+                       # trial (about 1.5 hours); SIGNOFF_FLAGS=--record rewrites runs/signoff.csv
     make equiv         # the placed scan netlist against the RTL
     make model         # the protocol models (outside CI; needs the rumur package)
 
 build/ is a link to a folder outside the checkout; every result is rebuilt from the committed files. The documents
 are in doc/: the specification, the interface description, the verification plan, the review table and the
-integration notes. Run records are in runs/.
+integration notes. The hand-off LEF and timing models are kept in views/, and sign-off compares them with the
+rebuilt ones. Run records are in runs/.
