@@ -108,8 +108,8 @@ inverters.
 Open: VDD in the always-on strip
 --------------------------------
 
-The map of ``make ir-maps`` (drawn from run signoff-02's; the committed maps are now those of signoff-05
-voltage files) shows the drop rising steadily from x = 250 um to the east edge inside the strip
+The map of ``make ir-maps`` (drawn from run signoff-02's voltage files; the committed maps are now those of
+signoff-05) shows the drop rising steadily from x = 250 um to the east edge inside the strip
 and nowhere else. The current there comes in sideways over one 1.6 um M8 strap pair per 5.2 um,
 so the lateral resistance of the strip sets the drop. Widening the M8 straps gains little,
 because straps of 1 um and more need 1 um of spacing. The candidates for the next pass are VDD
