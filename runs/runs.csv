@@ -49,3 +49,4 @@ signoff-04,2026-12-23,8bd648a,signoff,27.9,0.000,5.9,0,,,"whole run on route-L: 
 eco-03,2026-12-23,f34698d,eco,12.0,0.000,12.0,0,0,,"as route-L with the ECO's hold margin at 12 ps (was 3): router hold +12.0 ps; sign-off's slack check alone (run hold-1): setup +27.9 ps at SS, hold +8.4 ps at FF, +16.1 at TT, +23.7 at SS"
 hold-1,2026-12-23,ef7aa55,signoff,27.9,0.000,8.4,0,,,"sign-off's slack check alone on the database of eco-03: hold +8.4 ps at FF, +16.1 at TT, +23.7 at SS; setup +27.9 ps at SS"
 signoff-05,2026-12-23,acde71c,signoff,27.9,0.000,8.4,0,,18132,"make signoff SIGNOFF_FLAGS=--record on a clean clone with an empty build folder: final DEF and netlist byte-identical to eco-03's; SIGNOFF PASS, 29 checks; IR VDD 1.97%, VDD_RC 1.62%, VSS 1.59%; 141.5 mW; every own check, refusal and the integration trial pass"
+release-1,2026-12-23,6200dc6,signoff,27.9,0.000,8.4,0,,18132,"signoff run --release on the clone of signoff-05 pulled to 6200dc6 (bench only): SIGNOFF PASS, 30 checks with record; mutants 28/30 and 19/20; tagged v1.0"

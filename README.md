@@ -22,7 +22,7 @@ The design is signed off. `make signoff` on a clean clone of commit acde71c with
 (run signoff-05) rebuilt everything from the committed files and ended "SIGNOFF PASS ptu: 29 passed; not
 applicable: frozen, antenna, levels, faults, record", with every own check, every refusal and the integration
 trial passing. The bench's sharper tests for the surviving mutants landed after that run (commit 6200dc6); the
-release run below judges them.
+release run judged them: "SIGNOFF PASS ptu: 30 passed" with --release (run release-1, commit 6200dc6).
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ runs/signoff.csv is sign-off's record of that run.
 | routing on M1 to M7, no overflow, no DRC | clean | global route without overflow, detailed route clean; DRC and LVS pass | signoff-05 |
 | static IR drop at the peak window, each rail | <= 2.4% (3% at 1.25 x peak) | VDD 1.97% (13.8 mV), VDD_RC 1.62% (11.3 mV), VSS 1.59% (11.1 mV) | signoff-05 |
 | power in the peak window (TT) | estimate 60 mW VDD, 16 mW VDD_RC | 141.5 mW in all | signoff-05 |
-| bench, mutants, coverage | pass; 85% and 70% mutants; 90% lines and branches | 8 of 8 runs; 27/30 and 19/20 (28/30 with the bench of 6200dc6); 99.3% / 99.0% | signoff-05 |
+| bench, mutants, coverage | pass; 85% and 70% mutants; 90% lines and branches | 8 of 8 runs; 27/30 and 19/20; 28/30 and 19/20 with the bench of 6200dc6 (release-1); 99.3% / 99.0% | signoff-05 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | signoff-05 |
 
 ## RTL freeze
@@ -110,8 +110,9 @@ from the voltage files of run signoff-05.
 
 Release 1.0 is commit 6200dc6 (tagged v1.0): the database of run signoff-05 with the bench's sharper mutant
 tests. `signoff run signoff/ptu.toml --release` on the clean clone of signoff-05, pulled to 6200dc6 (the build
-folder unchanged, since that commit changes only the bench and documents), is run release-1; its verdict is
-recorded in runs/release-1.rst.
+folder unchanged, since that commit changes only the bench and documents), is run release-1. It ended
+"SIGNOFF PASS ptu: 30 passed; not applicable: frozen, antenna, levels, faults", with 28 of 30 mutants caught
+(19 of 20 in control logic) and the same timing and drop figures as signoff-05 (runs/release-1.rst).
 
 ## Using it
 
