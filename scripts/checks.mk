@@ -160,6 +160,35 @@ utilization-final: $(FINAL_RESULTS)/ptu.def
 	  || { cat $(CHECKS_DIR)/utilization_final.rpt; exit 1; }
 	@cat $(CHECKS_DIR)/utilization_final.rpt
 
+# CELLS BY UNIT
+# The synthesized netlist by unit, against an older synthesis when CELL_COUNT_BEFORE names its netlist
+CELL_COUNT_BEFORE ?=
+cell-count: $(SYNTH_DIR)/ptu.v
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/cell_count.py $< $(if $(CELL_COUNT_BEFORE),--before $(CELL_COUNT_BEFORE)) > $(CHECKS_DIR)/cell_count.rpt \
+	  || { cat $(CHECKS_DIR)/cell_count.rpt; exit 1; }
+	@cat $(CHECKS_DIR)/cell_count.rpt
+
+# A netlist whose synthesis results claim a cell more than it holds.
+cell-count-negative:
+	@mkdir -p $(CHECKS_DIR)
+	! python3 scripts/cell_count.py tests/cases/cell_count_bad/ptu.v > $(CHECKS_DIR)/cell_count_bad.rpt
+	grep -q 'results.rpt: cells 3, the units add up to 2' $(CHECKS_DIR)/cell_count_bad.rpt
+
+# PIN TABLE
+# Regenerate the committed table after a change of pin placement; PIN_TABLE_RUN names the run.
+PIN_TABLE_RUN ?= run eco-02 (commit ef10409)
+PIN_TABLE_DEF ?= $(FINAL_RESULTS)/ptu.def
+pin-table:
+	python3 scripts/pin_table.py $(PIN_TABLE_DEF) --run '$(PIN_TABLE_RUN)' -o doc/pins.rst
+
+# A DEF with a signal pin that has no place.
+pin-table-negative:
+	@mkdir -p $(CHECKS_DIR)
+	! python3 scripts/pin_table.py tests/cases/pins_unplaced_def.txt --run test -o $(CHECKS_DIR)/pins_bad.rst \
+	  > $(CHECKS_DIR)/pins_bad.rpt
+	grep -q 'read 1 of 2 signal pins' $(CHECKS_DIR)/pins_bad.rpt
+
 # CLOCK CELLS
 # No clock inverter of the kit in the routed netlist. The refusal reads a small netlist whose repair buffer
 # is one.
