@@ -34,3 +34,7 @@ input fail. The IR figures per rail are from the power split report, which reads
 The release run then emptied this run's report folder, so the excerpts here are from the command's log and
 our checks' reports (build/checks). The bench commits that followed (sharper tests for the surviving mutants)
 were not judged by this run.
+
+Not run: the refusals of the cell-count and pin-table scripts. An edit of scripts/checks.mk in ef7aa55 had cut
+their rules, and make took the declared phony targets as done. They were restored in db27433, where both saw
+their bad inputs fail.

@@ -98,6 +98,9 @@ Open:
   adds 3 mW to each SRAM on top of the 3.2 mW of its Liberty view and the clock network takes 48 mW. The grid
   budget was derived again from the measured split (the specification, Peak power and Resistance budget). The
   double count of SRAM power is kept, since it errs on the safe side.
+- The refusals of the cell-count and pin-table scripts were cut from scripts/checks.mk by an edit in ef7aa55 and
+  skipped without a failure in signoff-05 and release-1 (make took the declared phony targets as done). They are
+  restored in db27433 and were seen to refuse their bad inputs; no whole run has included them since.
 - No chip-level route to the block's pins was tried; the integration trial judges pin access by geometry.
 - The port-register window holds with 1.6 ps to spare in sign-off's reading; our own extraction reads 31.5 ps.
 
