@@ -111,3 +111,4 @@ signoff: deps layout-final
 
 -include scripts/checks.mk
 -include flow/handoff.mk
+-include eco/eco1.mk
