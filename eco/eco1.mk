@@ -27,3 +27,75 @@ $(ECO1_SRC)/design.json: $(ECO1_DIR)/sources.sha256
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
 	  d["files"] = [prefix + f for f in d["files"]]; d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
 	  d["model"] = prefix + d["model"]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ $(ECO1_SRC)
+
+# SYNTHESIS OF THE PATCHED RTL
+# 1.0's script and settings, on the copy.
+ECO1_SYNTH := $(ECO1_DIR)/synth
+ECO1_SYNTH_INPUTS := $(filter-out $(RTL_FILES),$(SYNTH_INPUTS))
+
+eco1-synth: $(ECO1_SYNTH)/ptu.v
+
+$(ECO1_SYNTH)/inputs.sha256: $(ECO1_SRC)/design.json FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO1_RTL_FILES) $(ECO1_SYNTH_INPUTS); echo '$(SYNTH_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_SYNTH)/ptu.v: $(ECO1_SYNTH)/inputs.sha256
+	@echo "synthesis of the patched ptu, log in $(ECO1_SYNTH)/synth.log"
+	@rm -rf $(ECO1_SYNTH)/hints
+	@SYNTH_DIR=$(ECO1_SYNTH) SYNTH_THREADS=$(THREADS) SYNTH_LIBERTY='$(SS_LIBERTY)' \
+	  SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_SLVT_CELLS='$(SYNTH_SLVT_CELLS)' SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  MSHR_ENTRIES=$(MSHR_ENTRIES) RTL_FILES='$(ECO1_RTL_FILES)' SYNTH_SDC=$(SYNTH_SDC) \
+	  $(SYNTH_RUN) > $(ECO1_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH)/synth.log; exit 1; }
+
+# NETLIST DIFFERENCE AND PATCH
+# The registers whose logic differs between the two syntheses, and the cells of their cones that
+# 1.0's database lacks. The difference table goes into the run record.
+ECO1_DIFF := $(ECO1_DIR)/diff
+ECO1_LAYOUT := $(ECO1_DIR)/layout
+ECO1_FINAL := $(ECO1_DIR)/final
+ECO1_LIBERTY := $(foreach flavour,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA, \
+  $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))
+
+.PHONY: eco1-patch eco1-layout eco1-gds
+
+eco1-patch: $(ECO1_DIFF)/patch.tcl
+eco1-layout: $(ECO1_FINAL)/ptu.def
+eco1-gds: $(ECO1_FINAL)/ptu.gds
+
+$(ECO1_DIFF)/patch.tcl: $(call route_inputs,scripts/eco_cones.py scripts/netlist.py $(SYNTH_DIR)/ptu.v $(ECO1_SYNTH)/ptu.v $(FINAL_RESULTS)/ptu.v)
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py $(SYNTH_DIR)/ptu.v $(ECO1_SYNTH)/ptu.v --layout $(FINAL_RESULTS)/ptu.v \
+	  --liberty $(ECO1_LIBERTY) --patch $@ --report $(ECO1_DIFF)/difference.rst > $(ECO1_DIFF)/eco_cones.log 2>&1 \
+	  || { cat $(ECO1_DIFF)/eco_cones.log; exit 1; }
+	@head -12 $(ECO1_DIFF)/difference.rst
+
+# ECO ON THE DATABASE OF 1.0
+# Patch, dead gates, placement, scan and routing in one session, with a database after each step;
+# then repair with the start cells held; then 1.0's own finish stage and GDS on the result.
+eco1_run = $(place_run) ROUTE_RESULTS=$(ECO1_LAYOUT) FINAL_RESULTS=$(ECO1_FINAL) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW)
+
+$(ECO1_LAYOUT)/eco1_5_routed.odb: $(call route_inputs,flow/eco1_change.tcl $(ROUTE_SCRIPTS) $(ECO1_DIFF)/patch.tcl \
+    $(FINAL_RESULTS)/ptu.odb $(PLACE_RESULTS)/scan_chains.txt $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
+	@mkdir -p $(ECO1_LAYOUT)
+	$(eco1_run) ECO_START=$(FINAL_RESULTS)/ptu.odb ECO_PATCH=$(ECO1_DIFF)/patch.tcl ECO_CHAINS_IN=$(PLACE_RESULTS)/scan_chains.txt \
+	  $(PNR) flow/eco1_change.tcl > $(ECO1_LAYOUT)/change.log 2>&1 || (tail -20 $(ECO1_LAYOUT)/change.log; exit 1)
+	@grep -E "^(start|patch|new flop|dead gates|placement|scan|routing|saved)" $(ECO1_LAYOUT)/change.log
+
+$(ECO1_LAYOUT)/eco.odb: $(call route_inputs,flow/eco1_repair.tcl $(ROUTE_SCRIPTS) $(ECO1_LAYOUT)/eco1_5_routed.odb $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
+	$(eco1_run) $(PNR) flow/eco1_repair.tcl > $(ECO1_LAYOUT)/repair.log 2>&1 || (tail -20 $(ECO1_LAYOUT)/repair.log; exit 1)
+	@grep -E "^(held|worst slack|tns|RC supply|router markers)" $(ECO1_LAYOUT)/repair.log | tail -8
+
+$(ECO1_FINAL)/ptu.def: $(call route_inputs,flow/finish.tcl $(ROUTE_SCRIPTS) $(ECO1_LAYOUT)/eco.odb) $(PLACE_SETTINGS)
+	@mkdir -p $(ECO1_FINAL)
+	$(eco1_run) $(PNR) flow/finish.tcl > $(ECO1_LAYOUT)/finish.log 2>&1 || (tail -20 $(ECO1_LAYOUT)/finish.log; exit 1)
+	@grep -E "^(RC supply|wiring faults)|DRT-" $(ECO1_LAYOUT)/finish.log | tail -5
+
+$(ECO1_FINAL)/ptu.gds: $(call route_inputs,scripts/merge_gds.py $(ECO1_FINAL)/ptu.def)
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py $(ECO1_FINAL)/ptu.def $@ \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --cells $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty '^fakeram' > $(ECO1_LAYOUT)/gds.log 2>&1 || (cat $(ECO1_LAYOUT)/gds.log; exit 1)
+	@cat $(ECO1_LAYOUT)/gds.log

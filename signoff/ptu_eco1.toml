@@ -96,3 +96,26 @@ workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 macro_mw.fakeram_256x128 = 3.0
+
+# RELEASE 1.1 AS AN ECO ON 1.0
+# Only the removed gates of the old cones and the two new flops may differ from 1.0's final database,
+# read from its DEF, since the sign-off command reads no database of the router's newer schema.
+# build/eco1/layout/eco1_removed.txt lists the gates that the ECO removed.
+[frozen]
+start = "build/final/ptu.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ctrl.u_regs.irq_enable[3]$_SDFFE_PP0P_", "u_ctrl.u_regs.irq_status[3]$_SDFF_PP0_"]
+reason = "the two new flops of IRQ_STATUS[3] and IRQ_ENABLE[3] join clock leaves, and the gates that fed only the old logic of irq_level and read_data[0], [1] and [3] are removed"
+
+# About twice the netlist difference's estimates: 34 cells added, 22 removed, 146 nets routed again
+[[goal]]
+figure = "cells_added"
+max = 70
+
+[[goal]]
+figure = "cells_removed"
+max = 45
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
