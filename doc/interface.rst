@@ -593,7 +593,7 @@ write-only registers return 0. Every register resets to 0 with rst_core_n, excep
    * - 0x000
      - ID
      - RO
-     - 0x50540001
+     - release identifier (see Releases)
    * - 0x004
      - STATUS
      - RO
@@ -664,19 +664,56 @@ write-only registers return 0. Every register resets to 0 with rst_core_n, excep
    * - 0x050
      - IRQ_STATUS
      - RW1C
-     - [0] release FIFO not empty, [1] retry log not empty, [2] a job waits for a frame
+     - [0] release FIFO not empty, [1] retry log not empty, [2] a job waits for a frame, [3] refusal lost
    * - 0x054
      - IRQ_ENABLE
      - RW
-     - the same bits
+     - the same bits, each enabling its IRQ_STATUS bit into irq
    * - 0x058
      - REFUSALS_LOST
      - RO, write clears
      - refusals that found their bank's intake full (see Recompaction as seen at the ports)
 
-Bits not listed read 0. The counters are 32 bits and wrap. An IRQ_STATUS bit is set in every cycle in which its
-condition holds, so a write of 1 clears it only once the condition has gone. irq is a register on clk_axi that
-holds the OR of IRQ_STATUS AND IRQ_ENABLE, and it follows a change within three clk_axi cycles.
+Bits not listed read 0. The counters are 32 bits and wrap.
+
+Interrupts
+~~~~~~~~~~
+
+irq is a register on clk_axi that holds the OR of IRQ_STATUS AND IRQ_ENABLE, and it follows a change of either
+register within three clk_axi cycles.
+
+IRQ_STATUS bits 0 to 2 are set in every cycle in which their condition holds, so a write of 1 clears one only once
+its condition has gone.
+
+IRQ_STATUS[3] records an event. It is set in the cycle after a refusal is lost, which is either a refusal that finds
+its bank's intake full (counted in REFUSALS_LOST) or a push into the retry log while the log holds 16 entries. The
+bit then stays set until software writes 1 to it, however long ago the loss was. A write of 1 to bits 0 to 2 leaves
+it as it is. When a refusal is lost in the cycle in which the clearing write takes effect, the bit stays set, so no
+loss goes unseen.
+
+IRQ_STATUS[3] and IRQ_ENABLE[3] reset to 0 with rst_core_n like the other bits, so a core reset alone clears a
+recorded loss and its enable and takes irq low. An AXI reset alone takes irq low until it ends and leaves both bits
+as they are, and irq then follows them again.
+
+Releases
+~~~~~~~~
+
+Release 1.1 is release 1.0 with the refusal-lost interrupt added. Ports, pins, budgets, clocks, modes, reset lengths
+and power intent are the same in both, and software tells them apart by ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - release
+     - ID
+     - IRQ_STATUS and IRQ_ENABLE
+   * - 1.0
+     - 0x50540001
+     - bits 0 to 2 (bit 3 reads 0 and ignores writes)
+   * - 1.1
+     - 0x50540002
+     - bits 0 to 3
 
 Free-frame and release FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -850,6 +887,8 @@ Where requests meet
      - free order; the count stays exact
    * - a counter clear and an event in the same cycle
      - free; the event may be lost
+   * - a lost refusal and a write of 1 to IRQ_STATUS[3] in the same cycle
+     - IRQ_STATUS[3] stays set
    * - refusals from several banks in one cycle
      - passed on one a cycle, the banks in turn; their order in the job queue and the retry log is free
    * - a record write of the commit and a fill of the page
