@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, by reviewers who had only the requirements and the plan. Each row
-gives the failing case they worked through, its severity, the fix now in the specification, and the test or run that
+The plan was reviewed twice before design work, by reviewers who had only the requirements and the plan, and its
+release 1.1 section was reviewed once more before the ECO. Each row gives the failing case they worked through, its severity, the fix now in the specification, and the test or run that
 covers it. Runs and scenarios are those of *Verification*, section Runs, written as run: scenario.
 
 First review
@@ -165,6 +165,58 @@ Second review
      - high
      - at most one forced write in any five cycles
      - hits: forced_sram_write; the hit-latency assertion; the pipeline model
+
+Release 1.1 review
+------------------
+
+Release 1.1 adds IRQ_STATUS[3] and IRQ_ENABLE[3] as an ECO on the routed database of release 1.0. The reviewer had
+the requirements, the plan's release 1.1 section and the released RTL and flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - A cone taken from the patched netlist by register name carries no clock. With irq_enable[3] on an ungated
+       leaf, every register write loads its data bit 3, so software that masks bit 3 and clears IRQ_STATUS with
+       0x8 enables it, and the next loss raises irq while masked. With irq_status[3] behind IRQ_ENABLE's write
+       gate, the bit loads only on IRQ_ENABLE writes and never records a loss. Equivalence fails in both cases.
+     - high
+     - each new flop takes its clock pin as the patched netlist gives it, beside its sibling bit (irq_enable[3]
+       behind IRQ_ENABLE's write gate, irq_status[3] on the ungated leaf of irq_status[0])
+     - lost_refusals: masked_refusal_irq, lost_refusal_each_bank, refusal_irq_enable; the gate-level runs and
+       equivalence of sign-off on the ECO configuration
+   * - ECO-2
+     - Both new flops stitched into the nearest chain. That chain can be the clk_axi chain of the NW corner, which
+       then crosses clock domains, or one clk_core chain grows by two and breaks the balance rule. The committed
+       chain list no longer matches and the scan shift simulation fails.
+     - medium
+     - one new flop in each of two different shortest clk_core chains, and the chain list written again from the
+       ECO database
+     - the ECO run's chain check and scan shift
+   * - ECO-3
+     - The new cones load nets driven by start cells. Setup repair upsizes such a driver, legalization moves it,
+       and the frozen placement check flags a moved start cell, or a locked cell overlaps and placement fails.
+     - medium
+     - start cells held in place during repair, so only new buffers and new cells change. A start cell that must
+       be resized is listed under except with its reason.
+     - sign-off's frozen check on the ECO configuration
+   * - ECO-4
+     - Claimed that the ECO configuration needs a locked limits file of its own name. This does not hold, because a
+       configuration that includes the locked limits of release 1.0 passes sign-off's lock check.
+     - none
+     - none needed. The ECO configuration includes those limits and keeps its own default name, which keeps its
+       report folder apart.
+     - sign-off's lock check on the ECO configuration
+
+The reviewer also checked the set, clear and same-cycle behaviour of the new bit against the RTL, that both sources
+of a loss are always-on and on clk_core, that the irq path to clk_axi is unchanged, and that the LEF abstract
+obstructs the whole L, so the LEF of 1.1 equals that of 1.0.
 
 Layout findings after the first sign-off
 ----------------------------------------
