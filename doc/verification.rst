@@ -297,6 +297,12 @@ Design review coverage
      - ``workload``: ``peak_window`` and its FIGURE lines
    * - DR-13
      - not a bench item, covered by the scan shift simulation
+   * - ECO-1
+     - ``lost_refusals``: ``masked_refusal_irq``, ``lost_refusal_each_bank``,
+       ``refusal_irq_enable`` (release 1.1 bench)
+   * - ECO-2, ECO-3, ECO-4
+     - not bench items, covered by the ECO run's chain check and scan shift and by
+       sign-off's frozen and lock checks on the ECO configuration
 
 Every variable of the bench has an initial value, and no output is judged
 before the reset has acted, which is four core edges after the pin falls (the
@@ -413,6 +419,130 @@ of lines and 99.0% of branches covered.
      - 19 of 20 (survivor 91)
 
 The draw is the same 50 mutants in both runs, since the RTL did not change.
+
+Release 1.1
+-----------
+
+Release 1.1 adds IRQ_STATUS[3] (refusal lost) and IRQ_ENABLE[3], and ID reads 0x50540002. Its bench is the bench
+above with one patch, which the build applies after the RTL patch to a copy of the sources (``make eco1-sources``).
+The patch was written from the interface description, section Interrupts, and not from the RTL patch. It changes
+the bench in three ways:
+
+- The reference model holds the ID of release 1.1, the width of the interrupt registers and the update rule of
+  IRQ_STATUS, and keeps IRQ_STATUS[3] as far as the bench knows it. A known loss sets the model's bit, a clearing
+  write clears it unless a loss lands in the same cycle, and a core reset clears it.
+- The ID checks of ``software`` and ``resets`` follow the new ID, and ``registers`` writes all ones to IRQ_ENABLE
+  and expects 0xF back.
+- A ninth run, ``+test=lost_refusals``, holds the scenarios below. It watches irq at every clk_axi edge.
+
+A loss is made in two ways. Ten refusals in a row at one bank, while each other bank takes three, overflow the
+crowded bank's intake. No other bank holds more than three, so every count in REFUSALS_LOST is the crowded bank's.
+With the rail isolated, sixteen refusals fill the retry log and the next push finds it full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - scenario
+     - what is checked
+   * - ``refusal_bits_at_reset``
+     - ID reads 0x50540002, and IRQ_STATUS[3] and IRQ_ENABLE read 0 after power-up
+   * - ``lost_refusal_each_bank``
+     - at each of the four banks, IRQ_STATUS[3] is 0 before the burst and 1 after its loss. It still reads 1 500
+       cycles later and after a write of 0x7, and a write of 0x8 clears it
+   * - ``log_full_push``
+     - with sixteen log entries and no loss the bit reads 0. The seventeenth refusal leaves LOG_COUNT at 16 and
+       REFUSALS_LOST at 0, and sets the bit
+   * - ``loss_at_clear``
+     - with the log full and bit 3 enabled, a write of 0x8 while a refusal is lost in every cycle. irq must not fall
+       at any clk_axi edge, and the bit reads 1 afterwards
+   * - ``masked_refusal_irq``
+     - with IRQ_ENABLE at 0, writes of 0x8 to IRQ_STATUS and of a frame base with bit 3 set to FREE_FRAME, then a
+       loss. IRQ_ENABLE must still read 0, the bit must record the loss, and irq must stay low throughout
+   * - ``refusal_irq_enable``
+     - a write of 0x8 to IRQ_ENABLE with the bit set raises irq after the W transfer and at most three clk_axi
+       cycles after the B transfer. A write of 0x8 to IRQ_STATUS takes it down within the same bound, and it stays
+       low for 100 cycles
+   * - ``core_reset_refusal_irq``
+     - bit 3 set and IRQ_ENABLE at 0xF with irq high, then a core reset alone of 8 cycles in random traffic. After
+       it IRQ_STATUS[3] and IRQ_ENABLE read 0 and irq is low
+
+The same-cycle case cannot be placed from the ports to one cycle, because neither the cycle of a loss nor the
+cycle in which a write takes effect is visible there. ``loss_at_clear`` makes a loss in every cycle instead. Each
+lane refuses one page of its own bank in every cycle with the rail isolated, so every bank's intake holds a refusal
+and one is pushed into the full log in every cycle. The register file applies the clearing write after its W
+transfer and before its B transfer, and the scenario fails unless all four lanes had a refusal leave their port in
+every cycle from 40 before the W transfer to 40 after the B transfer. Some cycle in that span is the cycle of the
+write, and a loss lands in it.
+
+Failing on bad input
+~~~~~~~~~~~~~~~~~~~~
+
+We ran the nine runs of the patched bench on the RTL of release 1.0 and on six copies of the patched RTL, each with
+one change to the register file, in a scratch folder outside the repository. Every run not listed passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - RTL
+     - failing scenarios
+     - first message
+   * - release 1.0
+     - ``software``: ``registers``, ``resets``: ``axi_reset_traffic``, ``lost_refusals``: every scenario up to
+       ``refusal_irq_enable``, where the run stopped at 20 failures
+     - ``ID reads 50540001, expected 50540002``, ``IRQ_STATUS[3] reads 0 after a lost refusal at bank 0``
+   * - irq_enable[3] loaded on every register write (ECO-1, first case)
+     - ``refusal_bits_at_reset``, ``masked_refusal_irq``, ``refusal_irq_enable``
+     - ``IRQ_ENABLE reads 00000008 after writes of IRQ_STATUS and FREE_FRAME``, ``irq high with IRQ_ENABLE
+       clear``
+   * - irq_status[3] loaded only on IRQ_ENABLE writes (ECO-1, second case)
+     - ``lost_refusal_each_bank``, ``log_full_push``, ``loss_at_clear``, ``masked_refusal_irq``,
+       ``refusal_irq_enable``, ``core_reset_refusal_irq``
+     - ``IRQ_STATUS[3] reads 0 after a lost refusal at bank 0, expected 1``
+   * - bit 3 a level that follows its condition
+     - the same six scenarios
+     - ``IRQ_STATUS[3] reads 0 after a lost refusal at bank 0, expected 1``
+   * - the clearing write wins over a loss in the same cycle
+     - ``loss_at_clear``
+     - ``irq low while a refusal is lost in every cycle``
+   * - irq_status[3] not reset by a core reset
+     - ``core_reset_refusal_irq``
+     - ``IRQ_STATUS[3] reads 1 after a core reset alone, expected 0``
+   * - irq_enable[3] not reset by a core reset
+     - ``core_reset_refusal_irq``
+     - ``IRQ_ENABLE reads 00000008 after a core reset alone``
+
+Every new scenario failed on at least one of these, and the ID checks failed on release 1.0. No scenario fails on
+the patched RTL.
+
+The mutant of the same-cycle rule is seen only through irq. Its IRQ_STATUS[3] is clear for one core cycle and set
+again by the next loss, and the clk_axi register of irq samples that cycle, because the write takes effect in the
+core cycle before a clk_axi edge. A write that took effect in the other phase would hide a one-cycle gap from irq,
+and the scenario would then miss this mutant.
+
+Sign-off on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's design, bench, coverage and mutant checks on the ECO configuration, with the patched RTL and bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - nine runs pass, 5.1 s of simulation together
+   * - coverage
+     - 99.3% of lines (2452 of 2469), 99.0% of branches (882 of 891)
+   * - mutants, all modules
+     - 28 of 30 (survivors 3, 15)
+   * - mutants, control logic
+     - 19 of 20 (survivor 91)
+
+The survivors are those of release 1.0, explained above. None of the mutants drawn lies in the logic that the
+RTL patch adds, so the hand-made copies above are what tests the new bits. The gate-level runs of the patched
+netlists and the four-state runs in the simulator were not run for this patch.
 
 Checks on the netlists and the layout
 -------------------------------------
