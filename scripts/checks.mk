@@ -10,9 +10,10 @@ PLACE_RESULTS ?= build/place
 SIGNOFF_DIR ?= build/signoff/ptu
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-checks: scan-shift xcheck-reset xcheck-rcoff power-window power-split ir-maps slvt-final utilization-final clock-cells
+checks: scan-shift chain-check xcheck-reset xcheck-rcoff power-window power-split ir-maps slvt-final utilization-final clock-cells
 checks-negative: scan-shift-negative xcheck-reset-negative xcheck-rcoff-negative power-window-negative \
-  power-split-negative ir-maps-negative cell-count-negative pin-table-negative clock-cells-negative
+  power-split-negative ir-maps-negative cell-count-negative pin-table-negative clock-cells-negative \
+  chain-check-negative
 
 # CELL MODELS
 # The kit ships Verilog for its RVT cells only. The LVT and SLVT cells have the same function, so their
@@ -147,12 +148,29 @@ ir-maps-negative:
 # with every cell that the tree, the repairs and the ECO added. Their refusals are check-slvt-negative
 # and check-floorplan-negative.
 FINAL_RESULTS ?= build/final
-.PHONY: slvt-final utilization-final
+.PHONY: slvt-final utilization-final chain-check chain-check-negative
 slvt-final: $(FINAL_RESULTS)/ptu.def
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/slvt_share.py --max-percent 35 $(FINAL_RESULTS)/ptu.def > $(CHECKS_DIR)/slvt_final.rpt \
 	  || { cat $(CHECKS_DIR)/slvt_final.rpt; exit 1; }
 	@cat $(CHECKS_DIR)/slvt_final.rpt
+
+# The chains, floorplan and pins of the final layout, as the placed one is checked
+chain-check: $(FINAL_RESULTS)/ptu.def
+	@mkdir -p $(CHECKS_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py $(FINAL_RESULTS)/ptu.def \
+	  --floorplan $(PLACE_RESULTS)/floorplan.def --settings flow/settings.tcl > $(CHECKS_DIR)/chain_check.rpt \
+	  || { cat $(CHECKS_DIR)/chain_check.rpt; exit 1; }
+	@grep -E '^(scan|check_floorplan)' $(CHECKS_DIR)/chain_check.rpt
+
+# A final layout in which the first scan link found no longer reaches its flop's SI pin.
+chain-check-negative: $(FINAL_RESULTS)/ptu.def
+	@mkdir -p $(CHECKS_DIR)
+	awk '!done && /^    - / && / SI \)/ { sub(/ \( [^()]+ SI \)/, ""); done = 1 } { print }' $(FINAL_RESULTS)/ptu.def \
+	  > $(CHECKS_DIR)/chain_cut.def
+	! PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py $(CHECKS_DIR)/chain_cut.def \
+	  --floorplan $(PLACE_RESULTS)/floorplan.def --settings flow/settings.tcl > $(CHECKS_DIR)/chain_cut.rpt
+	grep -q 'forks or breaks' $(CHECKS_DIR)/chain_cut.rpt
 
 utilization-final: $(FINAL_RESULTS)/ptu.def
 	@mkdir -p $(CHECKS_DIR)

@@ -26,6 +26,10 @@ step() {
 # FUNCTION: lock, design.json, the bench on the RTL, line and branch coverage (90%), mutants
 step signoff-function signoff run signoff/ptu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
+# RELEASE 1.1: the patches apply to a copy of the sources, and its bench passes on the patched RTL
+step eco1-patch make eco1-sources
+step eco1-signoff-function signoff run signoff/ptu_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1
+
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step synthesis make synth
 step placement make place place-report

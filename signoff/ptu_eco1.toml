@@ -64,8 +64,8 @@ committed = "views/ptu.lef"
 built = "build/eco1/handoff/ptu.lef"
 
 [[rebuilt]]
-committed = "views/eco1/ptu_*.lib"
-built = "build/eco1/handoff/ptu_*.lib"
+committed = "views/ptu11_*.lib"
+built = "build/eco1/handoff/ptu11_*.lib"
 
 # MEMORIES
 [[macro]]
@@ -100,11 +100,14 @@ macro_mw.fakeram_256x128 = 3.0
 # RELEASE 1.1 AS AN ECO ON 1.0
 # Only the removed gates of the old cones and the two new flops may differ from 1.0's final database,
 # read from its DEF, since the sign-off command reads no database of the router's newer schema.
-# build/eco1/layout/eco1_removed.txt lists the gates that the ECO removed.
+# The removed gates are those that the ECO's sweep writes to build/eco1/layout/eco1_removed.txt.
 [frozen]
 start = "build/final/ptu.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ctrl.u_regs.irq_enable[3]$_SDFFE_PP0P_", "u_ctrl.u_regs.irq_status[3]$_SDFF_PP0_"]
+except = ["u_ctrl.u_regs.irq_enable[3]$_SDFFE_PP0P_", "u_ctrl.u_regs.irq_status[3]$_SDFF_PP0_",
+          "_080604_", "_092096_", "_092240_", "_092241_", "_092242_", "_092243_", "_092244_", "_092246_",
+          "_092247_", "_092248_", "_092249_", "_092253_", "_092255_", "_092256_", "_092855_", "_093088_",
+          "_100103_", "_100104_", "_100171_", "_100172_", "rebuffer1068", "rebuffer43224"]
 reason = "the two new flops of IRQ_STATUS[3] and IRQ_ENABLE[3] join clock leaves, and the gates that fed only the old logic of irq_level and read_data[0], [1] and [3] are removed"
 
 # About twice the netlist difference's estimates: 34 cells added, 22 removed, 146 nets routed again
