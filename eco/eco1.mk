@@ -4,8 +4,8 @@
 
 ECO1_DIR ?= build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/bench.patch)
-ECO1_COPIED := design.json $(RTL_FILES) $(BENCH_FILES)
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch eco/eco1/tests.patch
+ECO1_COPIED := design.json $(RTL_FILES) $(BENCH_FILES) $(wildcard tests/*.sv tests/*.svh)
 ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 
 .PHONY: eco1-sources eco1-synth
@@ -71,16 +71,47 @@ $(ECO1_DIFF)/patch.tcl: $(call route_inputs,scripts/eco_cones.py scripts/netlist
 	@head -12 $(ECO1_DIFF)/difference.rst
 
 # ECO ON THE DATABASE OF 1.0
-# Patch, dead gates, placement, scan and routing in one session, with a database after each step;
-# then repair with the start cells held; then 1.0's own finish stage and GDS on the result.
+# Patch, dead gates, placement and scan in one session, with a database after each step. The touched
+# nets are then routed in a scratch design in which every other net is held as fixed shapes, since the
+# router otherwise routes the neighbours of a touched net again. Where markers remain, the nets near
+# them are routed too, in up to three rounds. Repair with the start cells held, 1.0's own finish
+# stage and the GDS follow.
 eco1_run = $(place_run) ROUTE_RESULTS=$(ECO1_LAYOUT) FINAL_RESULTS=$(ECO1_FINAL) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW)
+ECO1_HOLD := $(ECO1_LAYOUT)/hold
 
-$(ECO1_LAYOUT)/eco1_5_routed.odb: $(call route_inputs,flow/eco1_change.tcl $(ROUTE_SCRIPTS) $(ECO1_DIFF)/patch.tcl \
+$(ECO1_LAYOUT)/eco1_4_scan.odb: $(call route_inputs,flow/eco1_change.tcl $(ROUTE_SCRIPTS) $(ECO1_DIFF)/patch.tcl \
     $(FINAL_RESULTS)/ptu.odb $(PLACE_RESULTS)/scan_chains.txt $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
 	@mkdir -p $(ECO1_LAYOUT)
 	$(eco1_run) ECO_START=$(FINAL_RESULTS)/ptu.odb ECO_PATCH=$(ECO1_DIFF)/patch.tcl ECO_CHAINS_IN=$(PLACE_RESULTS)/scan_chains.txt \
 	  $(PNR) flow/eco1_change.tcl > $(ECO1_LAYOUT)/change.log 2>&1 || (tail -20 $(ECO1_LAYOUT)/change.log; exit 1)
 	@grep -E "^(start|patch|new flop|dead gates|placement|scan|routing|saved)" $(ECO1_LAYOUT)/change.log
+
+# Rounds of held routing. Arguments: the DEF, the options that choose the nets, the work folder. Each
+# round routes the chosen nets and, after the first, those near the markers of the rounds before.
+define held_routing
+	rm -rf $(3) && mkdir -p $(3)
+	reports=""; for round in 1 2 3; do \
+	  python3 scripts/eco_hold_wires.py $(1) $(2) --held $(3)/held_$$round.def --routed-list $(3)/routed_$$round.txt \
+	    $$(test -n "$$reports" && echo --margin 0.3 --release-near $$reports) || exit 1; \
+	  $(eco1_run) HOLD_DEF=$(3)/held_$$round.def HOLD_DRC=$(3)/drc_$$round.rpt \
+	    HOLD_ROUTED=$(3)/routed_$$round.def $(PNR) flow/eco1_hold_route.tcl > $(3)/route_$$round.log 2>&1 \
+	    || { tail -20 $(3)/route_$$round.log; exit 1; }; \
+	  markers=$$(grep -c '^violation type' $(3)/drc_$$round.rpt); \
+	  echo "held routing, round $$round: $$(grep -c . $(3)/routed_$$round.txt) nets routed, $$markers markers"; \
+	  if [ $$markers -eq 0 ]; then \
+	    cp $(3)/routed_$$round.def $(3)/routed.def; cp $(3)/routed_$$round.txt $(3)/routed.txt; break; \
+	  fi; \
+	  reports="$$reports $(3)/drc_$$round.rpt"; \
+	done; test -f $(3)/routed.def || { echo "held routing leaves markers after three rounds"; exit 1; }
+endef
+HELD_SCRIPTS := scripts/eco_hold_wires.py flow/eco1_hold_route.tcl flow/eco1_import.tcl flow/eco1_wire_import.tcl
+
+$(ECO1_LAYOUT)/eco1_5_routed.odb: $(call route_inputs,$(HELD_SCRIPTS) $(ROUTE_SCRIPTS) $(ECO1_LAYOUT)/eco1_4_scan.odb) $(PLACE_SETTINGS)
+	$(call held_routing,$(ECO1_LAYOUT)/eco1_4_scan.def,--route $(ECO1_LAYOUT)/eco1_touched.txt,$(ECO1_LAYOUT)/hold)
+	$(eco1_run) ECO_IMPORT_DB=$(ECO1_LAYOUT)/eco1_4_scan.odb ECO_IMPORT_DEF=$(ECO1_LAYOUT)/hold/routed.def \
+	  ECO_IMPORT_NETS=$(ECO1_LAYOUT)/hold/routed.txt ECO_IMPORT_OUT=$@ $(PNR) flow/eco1_import.tcl > $(ECO1_LAYOUT)/import.log 2>&1 \
+	  || (tail -20 $(ECO1_LAYOUT)/import.log; exit 1)
+	@grep -E "^(routing|wiring faults)" $(ECO1_LAYOUT)/import.log
 
 $(ECO1_LAYOUT)/eco.odb: $(call route_inputs,flow/eco1_repair.tcl $(ROUTE_SCRIPTS) $(ECO1_LAYOUT)/eco1_5_routed.odb $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
 	$(eco1_run) $(PNR) flow/eco1_repair.tcl > $(ECO1_LAYOUT)/repair.log 2>&1 || (tail -20 $(ECO1_LAYOUT)/repair.log; exit 1)

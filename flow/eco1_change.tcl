@@ -43,10 +43,10 @@ proc save {name} {
   puts "saved $::results/$name.odb"
 }
 
-# Every net whose pins change is routed again at the end.
+# Every net whose pins change is routed again at the end, clock leaves included.
 set touched {}
 proc touch {net} {
-  if {$net != "NULL" && [$net getSigType] == "SIGNAL"} {
+  if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
     lappend ::touched $net
   }
 }
@@ -57,8 +57,6 @@ foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 puts "start: [dict size $start_insts] cells"
-
-global_route -start_incremental
 
 # PATCH
 # scripts/eco_cones.py gives the cells of the changed registers' cones that the database lacks, with
@@ -434,17 +432,20 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $chain_file
 puts "scan chains written again to $results/scan_chains.txt"
-save eco1_4_scan
 
-# ROUTING
-# The touched nets lose their wires and are routed again, globally and then in detail.
+# NETS TO ROUTE
+# The touched nets lose their wires. The routing stage routes them with every other net held.
 set touched [lsort -unique $touched]
 foreach net $touched {
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "routing: [llength $touched] nets routed again"
+set touched_file [open $results/eco1_touched.txt w]
+foreach net $touched {
+  puts $touched_file [$net getName]
+}
+close $touched_file
 set new_file [open $results/eco1_new_cells.txt w]
 foreach inst [$block getInsts] {
   if {![dict exists $start_insts [$inst getName]]} {
@@ -452,12 +453,7 @@ foreach inst [$block getInsts] {
   }
 }
 close $new_file
-set touched_file [open $results/eco1_touched.txt w]
-foreach net $touched {
-  puts $touched_file [$net getName]
-}
-close $touched_file
-global_route -end_incremental
-hook_detailed_route $results/eco1_drc.rpt 1800
-save eco1_5_routed
+puts "routing: [llength $touched] nets to route again"
+save eco1_4_scan
+write_def $results/eco1_4_scan.def
 exit

@@ -8,9 +8,11 @@ CHECKS_DIR ?= build/checks
 CHECKS_PYTHON ?= python3
 PLACE_RESULTS ?= build/place
 SIGNOFF_DIR ?= build/signoff/ptu
+# The own checks' benches; a release's patched copy may name another folder
+TEST_BENCH_DIR ?= tests
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-checks: scan-shift chain-check xcheck-reset xcheck-rcoff power-window power-split ir-maps slvt-final utilization-final clock-cells
+checks: scan-shift chain-check xcheck-reset xcheck-reset-final xcheck-rcoff power-window power-split ir-maps slvt-final utilization-final clock-cells
 checks-negative: scan-shift-negative xcheck-reset-negative xcheck-rcoff-negative power-window-negative \
   power-split-negative ir-maps-negative cell-count-negative pin-table-negative clock-cells-negative \
   chain-check-negative
@@ -40,7 +42,7 @@ $(MODEL_LIST): $(CELL_MODELS) tb/models/fakeram_256x128.v
 SCAN_NETLIST ?= $(PLACE_RESULTS)/ptu_placed.v
 SCAN_CHAINS ?= $(PLACE_RESULTS)/scan_chains.txt
 scan_shift = $(CHECKS_PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --chains $(1) --files $(MODEL_LIST) \
-  --bench tests/ptu_scan_shift_tb.sv --simulator '$(SIM_COMMAND)' --work $(2)
+  --bench $(TEST_BENCH_DIR)/ptu_scan_shift_tb.sv --simulator '$(SIM_COMMAND)' --work $(2)
 
 scan-shift: $(PLACE_RESULTS)/placed.odb $(MODEL_LIST)
 	$(call scan_shift,$(SCAN_CHAINS),$(CHECKS_DIR)/scan_shift) > $(CHECKS_DIR)/scan_shift.rpt \
@@ -54,12 +56,17 @@ scan-shift-negative: $(PLACE_RESULTS)/placed.odb $(MODEL_LIST)
 	grep -E '^chain 5: length [0-9]+ inverting [01], mismatch' $(CHECKS_DIR)/scan_shift_bad.rpt
 
 # FOUR-STATE RESET
-reset_x = $(CHECKS_PYTHON) scripts/reset_x.py $(1) --files $(MODEL_LIST) --bench tests/ptu_reset_x_tb.sv \
+reset_x = $(CHECKS_PYTHON) scripts/reset_x.py $(1) --files $(MODEL_LIST) --bench $(TEST_BENCH_DIR)/ptu_reset_x_tb.sv \
   --simulator '$(SIM_COMMAND)' --work $(2)
 
 xcheck-reset: $(SYNTH_DIR)/ptu.v $(MODEL_LIST)
 	$(call reset_x,$(RTL_FILES),$(CHECKS_DIR)/reset_x_rtl)
 	$(call reset_x,$(SYNTH_DIR)/ptu.v,$(CHECKS_DIR)/reset_x_synth)
+
+# The routed netlist, scan and repair cells included, with scan_en held low
+.PHONY: xcheck-reset-final
+xcheck-reset-final: $(FINAL_RESULTS)/ptu.v $(MODEL_LIST)
+	$(call reset_x,$(FINAL_RESULTS)/ptu.v,$(CHECKS_DIR)/reset_x_final)
 
 # The cell that drives irq gets an unknown input, so irq stays unknown through every reset.
 xcheck-reset-negative: $(SYNTH_DIR)/ptu.v $(MODEL_LIST)
@@ -74,7 +81,7 @@ RAIL_OFF_FINAL := $(wildcard $(SIGNOFF_DIR)/layout/final.v)
 RAIL_OFF_NETLIST ?= $(if $(RAIL_OFF_FINAL),$(SIGNOFF_DIR)/layout/final.v,$(PLACE_RESULTS)/ptu_placed.v)
 RAIL_OFF_DEF ?= $(if $(RAIL_OFF_FINAL),$(SIGNOFF_DIR)/layout/final.def,$(PLACE_RESULTS)/placed.def)
 rail_off = $(CHECKS_PYTHON) scripts/rail_off.py $(RAIL_OFF_NETLIST) --def $(1) --files $(MODEL_LIST) \
-  --bench rtl/ptu_pkg.sv $(BENCH_FILES) --top-bench tests/ptu_rail_off_tb.sv \
+  --bench rtl/ptu_pkg.sv $(BENCH_FILES) --top-bench $(TEST_BENCH_DIR)/ptu_rail_off_tb.sv \
   --simulator '$(SIM_COMMAND) $(SIM_RANDOM_START)' --work $(2)
 
 xcheck-rcoff: $(if $(RAIL_OFF_FINAL),,$(PLACE_RESULTS)/placed.odb) $(MODEL_LIST)

@@ -238,11 +238,20 @@ class Patch:
         self.reused = {}
         self.outputs = {}
 
+    # Of equal nets, buffered copies come first and the least loaded first among them, so that a new
+    # load lands on a leaf of a buffer tree and not on the register or gate that drives its root.
+    def preferred(self, nets):
+        def rank(net):
+            instance, _ = self.layout.driver(net)
+            buffered = re.match(r"^(BUF|HB\d)", self.layout.netlist.cell_type(instance)) is not None
+            return (not buffered, len(self.layout.netlist.loads.get(net, [])), net)
+        return sorted(nets, key=rank)
+
     def source(self, net):
         # A net of equal signature is taken only when it reads the same registers and ports. A
         # redundant term elsewhere can match the signature and would bring in a long path.
         value = self.new.value(net)
-        for found in self.layout_nets.get(value, []):
+        for found in self.preferred(self.layout_nets.get(value, [])):
             if self.layout.support(found) == self.new.support(net):
                 self.reused[found] = self.reused.get(found, 0) + 1
                 return ("old", found)
@@ -379,22 +388,22 @@ def main():
         if kind != "added":
             for net in old.data_pins(register).values():
                 old_synth_cone |= old.cone(net)
-    lines = [
-        "==========================================  ========",
-        "figure                                      count",
-        "==========================================  ========",
-        f"registers added                             {kinds['added']}",
-        f"registers with changed logic                {kinds['logic']}",
-        f"cone cells, patched synthesis               {len(new_cone)}",
-        f"cone cells, 1.0 synthesis                   {len(old_synth_cone)}",
-        f"cells to create in the database             {len(patch.cells)}",
-        f"layout nets reused at the cone's edge       {len(patch.reused)}",
-        f"layout cells in the changed registers' cones {len(old_cone)}",
-        f"estimate: cells added                       {estimate_added}",
-        f"estimate: cells removed                     {len(dead)}",
-        f"estimate: nets routed again                 {estimate_nets}",
-        "==========================================  ========",
-        "",
+    figures = [
+        ("registers added", kinds["added"]),
+        ("registers with changed logic", kinds["logic"]),
+        ("cone cells, patched synthesis", len(new_cone)),
+        ("cone cells, 1.0 synthesis", len(old_synth_cone)),
+        ("cells to create in the database", len(patch.cells)),
+        ("layout nets reused at the cone's edge", len(patch.reused)),
+        ("layout cells in the changed registers' cones", len(old_cone)),
+        ("estimate: cells added", estimate_added),
+        ("estimate: cells removed", len(dead)),
+        ("estimate: nets routed again", estimate_nets),
+    ]
+    rule = "=" * 46 + "  " + "=" * 8
+    lines = [rule, f"{'figure':<46}  count", rule]
+    lines += [f"{name:<46}  {value}" for name, value in figures]
+    lines += [rule, "",
         "=================================================  ========  ==========",
         "register                                           change    cone cells",
         "=================================================  ========  ==========",

@@ -110,7 +110,7 @@ except = ["u_ctrl.u_regs.irq_enable[3]$_SDFFE_PP0P_", "u_ctrl.u_regs.irq_status[
           "_100103_", "_100104_", "_100171_", "_100172_", "rebuffer1068", "rebuffer43224"]
 reason = "the two new flops of IRQ_STATUS[3] and IRQ_ENABLE[3] join clock leaves, and the gates that fed only the old logic of irq_level and read_data[0], [1] and [3] are removed"
 
-# About twice the netlist difference's estimates: 34 cells added, 22 removed, 146 nets routed again
+# About twice the netlist difference's estimates: 34 cells added, 22 removed, 146 to 154 nets routed again
 [[goal]]
 figure = "cells_added"
 max = 70
