@@ -24,5 +24,5 @@ rebuilt views                       LEF and six timing models equal to the commi
 ==================================  =========================================================
 
 Our own checks and the integration trial ran in signoff-05; after the pull, the four-state power-down check
-and its refusal, the only own check that reads the bench's files, ran again and passed. Commit 6200dc6 is
-tagged v1.0.
+and its refusal, the only own check that reads the bench's files, ran again and passed. Release 1.0 is commit 6200dc6. A tag v1.0
+was made on it then, but it did not reach the landed repository, so the documents name the commit alone.

@@ -62,7 +62,7 @@ The items that failed, from the report:
 - every other failure was a pending row with nothing left under it, which sign-off fails as
   stale; signoff/pending now holds only what still fails.
 
-The laypnr session of the ECO, timed one corner alone, read setup -13.2 ps (clock-gate
+The router session of the ECO, timed one corner alone, read setup -13.2 ps (clock-gate
 enables from dram_tr3_ready) and hold -8.6 ps on cmp_rreq_page[18] at the slow corner, where
 sign-off read +25.6 and +23.3 on the same database. A two-session ECO built on that reading
 (one round at the slow and one at the fast corner, run eco-01) was taken back, since sign-off
