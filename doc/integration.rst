@@ -3,8 +3,20 @@ Integration notes
 
 The PTU is a flat hard block for one DDR5 channel. It is L-shaped and fits around the compression engine, which
 the top-level owner places in the block's notch. The supply figures and the views come from the signed-off run
-signoff-05 (commit acde71c). Where a section names run signoff-02 (eco-02, commit ef10409), its figure was read
-before the grid and clock changes and has not been read again.
+signoff-05 (commit acde71c) for release 1.0, and the clock arrivals of release 1.1 from its ECO run eco1-01.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the database of 1.0. It adds an interrupt for lost refusals: IRQ_STATUS[3] records a
+refusal lost at a full intake or a retry-log push that found the log full, IRQ_ENABLE[3] gates it into irq, and ID
+reads 0x50540002 (the interface description, Registers). For the chip, only software sees the change.
+
+The pins, the outline, the LEF abstract, the port budgets, the clocks, the modes, the reset lengths and the power
+intent are those of 1.0. The LEF that the ECO's database gives equals views/ptu.lef byte for byte, so the slot in
+the chip stays as it is. 1.1's timing models are views/ptu11_*.lib, beside 1.0's views/ptu_*.lib, with the
+library named ptu11_MODE_CORNER and the cell named ptu. The netlists, SPEF, SDC, UPF and IR maps of 1.1 come from
+``make -f eco/eco1_signoff.mk views handoff-ir`` into build/eco1/handoff.
 
 Outline and placement
 ---------------------
@@ -280,27 +292,42 @@ Clocks at the ports
 
 The block's constraints create both clocks at their pins with coincident rising edges, and the crossing between
 them is timed as synchronous, with no synchronizer. A skew between the two pins therefore comes out of the crossing
-paths' slack, which signoff-02 does not report apart from the other paths. The skew that the crossing tolerates is
+paths' slack, which sign-off does not report apart from the other paths. The skew that the crossing tolerates is
 not yet measured, so the top must deliver the two clocks from one divider and balance their arrival at the pins.
 
-Insertion delay from each clock pin to the mean arrival at its port registers, run signoff-02 (the port registers
-lie within 33.5 ps of that mean for clk_core and 2.4 ps for clk_axi at SS):
+The port budgets count from the mean clock arrival at the registers. Each timing model states it on its first
+line, and the two releases give it as below (the models of 1.0 from run signoff-05, those of 1.1 from the ECO's
+database of run eco1-01). The port registers lie within 28.4 ps of that mean for clk_core at SS in 1.0
+(sign-off's reading, run signoff-04 on the same tree).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
+     - release
      - SS
      - TT
      - FF
    * - clk_core
-     - 418.4 ps
-     - 309.3 ps
-     - 247.0 ps
+     - 1.0
+     - 424.6 ps
+     - 315.9 ps
+     - 253.6 ps
+   * - clk_core
+     - 1.1
+     - 424.6 ps
+     - 315.9 ps
+     - 253.6 ps
    * - clk_axi
-     - 321.9 ps
-     - 241.7 ps
-     - 196.2 ps
+     - 1.0
+     - 290.8 ps
+     - 223.3 ps
+     - 184.3 ps
+   * - clk_axi
+     - 1.1
+     - 290.5 ps
+     - 223.1 ps
+     - 184.0 ps
 
 Port budgets
 ------------
@@ -486,6 +513,9 @@ therefore stay within what the block leaves of the 3% on each rail, as the table
      - 11.1 mV, 1.59%
      - 1.98%
      - 1.02%, 7.1 mV
+
+Release 1.1 draws the same peak power, and its drop is 1.94% on VDD, 1.61% on VDD_RC and 1.57% on VSS (run
+eco1-01), so the shares above hold for both releases.
 
 If the chip needs a larger share of a rail, the specification's limit for the block on that rail must come down
 by as much. The per-rail IR maps show where the block's drop lies. The VDD figure is set by the always-on strip under the RC

@@ -50,3 +50,5 @@ eco-03,2026-12-23,f34698d,eco,12.0,0.000,12.0,0,0,,"as route-L with the ECO's ho
 hold-1,2026-12-23,ef7aa55,signoff,27.9,0.000,8.4,0,,,"sign-off's slack check alone on the database of eco-03: hold +8.4 ps at FF, +16.1 at TT, +23.7 at SS; setup +27.9 ps at SS"
 signoff-05,2026-12-23,acde71c,signoff,27.9,0.000,8.4,0,,18132,"make signoff SIGNOFF_FLAGS=--record on a clean clone with an empty build folder: final DEF and netlist byte-identical to eco-03's; SIGNOFF PASS, 29 checks; IR VDD 1.97%, VDD_RC 1.62%, VSS 1.59%; 141.5 mW; every own check, refusal and the integration trial pass"
 release-1,2026-12-23,6200dc6,signoff,27.9,0.000,8.4,0,,18132,"signoff run --release on the clone of signoff-05 pulled to 6200dc6 (bench only): SIGNOFF PASS, 30 checks with record; mutants 28/30 and 19/20; tagged v1.0"
+eco1-a,2026-12-23,85230ba,signoff,27.8,0.000,8.0,0,0,18134,"release 1.1 ECO with the router's incremental pass, whole sign-off of ptu_eco1 in the working build: 28 checks pass; goals fail (nets_rerouted 953 against 300) and record has no rows; cells added 40, removed 22, moved 0"
+eco1-01,2026-12-24,0f779fc,signoff,27.7,0.000,8.0,0,0,18135,"release 1.1 ECO with held routing, whole sign-off of ptu_eco1 with --record in the working build: SIGNOFF OPEN, 29 pass, only nets_rerouted open (596 against 300); cells added 50, removed 22, moved 0, resized 0; IR VDD 1.94%, VDD_RC 1.61%, VSS 1.57%; 141.5 mW; mutants 28/30 and 19/20"

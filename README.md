@@ -18,7 +18,9 @@ database.
 
 ## Status
 
-The design is signed off. `make signoff` on a clean clone of commit acde71c with an empty build folder
+Release 1.0 is signed off. Release 1.1 (an ECO that adds an interrupt for lost refusals) is laid out and passes
+every sign-off check but one of its own ECO goals (nets routed again), so it is not signed off yet; see Release 1.1.
+For 1.0: `make signoff` on a clean clone of commit acde71c with an empty build folder
 (run signoff-05) rebuilt everything from the committed files and ended "SIGNOFF PASS ptu: 29 passed; not
 applicable: frozen, antenna, levels, faults, record", with every own check, every refusal and the integration
 trial passing. The bench's sharper tests for the surviving mutants landed after that run (commit 6200dc6); the
@@ -100,7 +102,8 @@ Open:
   double count of SRAM power is kept, since it errs on the safe side.
 - The refusals of the cell-count and pin-table scripts were cut from scripts/checks.mk by an edit in ef7aa55 and
   skipped without a failure in signoff-05 and release-1 (make took the declared phony targets as done). They are
-  restored in db27433 and were seen to refuse their bad inputs; no whole run has included them since.
+  restored in db27433 and were seen to refuse their bad inputs. A whole `make signoff` from a clean clone of
+  dc3e013, which is not among the runs recorded in runs/, passed with both included.
 - No chip-level route to the block's pins was tried; the integration trial judges pin access by geometry.
 - The port-register window holds with 1.6 ps to spare in sign-off's reading; our own extraction reads 31.5 ps.
 
@@ -111,11 +114,63 @@ from the voltage files of run signoff-05.
 
 ## Release 1.0
 
-Release 1.0 is commit 6200dc6 (tagged v1.0): the database of run signoff-05 with the bench's sharper mutant
+Release 1.0 is commit 6200dc6: the database of run signoff-05 with the bench's sharper mutant
 tests. `signoff run signoff/ptu.toml --release` on the clean clone of signoff-05, pulled to 6200dc6 (the build
 folder unchanged, since that commit changes only the bench and documents), is run release-1. It ended
 "SIGNOFF PASS ptu: 30 passed; not applicable: frozen, antenna, levels, faults", with 28 of 30 mutants caught
 (19 of 20 in control logic) and the same timing and drop figures as signoff-05 (runs/release-1.rst).
+
+## Release 1.1
+
+Release 1.1 adds an interrupt for lost refusals (IRQ_STATUS[3] and IRQ_ENABLE[3]) and reads ID 0x50540002, as an
+ECO on the final database of 1.0. The RTL, reference-model and bench changes are patches in eco/eco1/, which make
+applies to a copy of the sources in build/eco1/src; 1.0's sources, scripts, views and signoff/ptu.toml are
+unchanged, and make still rebuilds 1.0's database: this session's rebuild gave the final DEF sha256 8cd552f4...,
+and its LEF and six timing models equal the committed views of signoff-05 byte for byte.
+
+The ECO (`make eco1-gds`, scripts/eco_cones.py, flow/eco1_*.tcl) synthesizes the patched RTL with 1.0's settings,
+finds the six registers whose logic differs by simulating both syntheses, copies the cells that the database
+lacks, removes the dead gates, places the new cells with every start cell locked, stitches the two new scan
+flops into two of the shortest clk_core chains, and routes the touched nets with every other net held as fixed
+shapes. signoff/ptu_eco1.toml signs it off with the same locked limits and a [frozen] table against 1.0's DEF.
+The views of 1.1 are built by `make -f eco/eco1_signoff.mk views`: the LEF equals views/ptu.lef byte for byte,
+and the timing models are views/ptu11_*.lib. runs/eco1-01.rst records the ECO.
+
+Targets of 1.0 and 1.1 side by side. The 1.0 column is run signoff-05 (clean clone of acde71c); the 1.1 column is
+run eco1-01, a whole `signoff run signoff/ptu_eco1.toml --record` in the working build on the ECO database that
+commit 0f779fc rebuilds byte for byte (checked by a second ECO run in an empty folder).
+
+| target (the specification's) | limit | 1.0 (signoff-05) | 1.1 (eco1-01) |
+|---|---|---|---|
+| setup at SS, every mode | WNS >= 0 | +27.9 ps | +27.7 ps |
+| hold at FF, every mode | >= 0 | +8.4 ps | +8.0 ps |
+| port registers from the mean clock arrival, clk_core at SS | within 30 ps (the check's limit 45.5 ps) | 28.4 ps (signoff-04) | 28.5 ps |
+| static IR drop VDD, VDD_RC, VSS | <= 2.4% | 1.97%, 1.62%, 1.59% | 1.94%, 1.61%, 1.57% |
+| power in the peak window (TT) | estimate 60 mW VDD, 16 mW VDD_RC | 141.5 mW | 141.5 mW |
+| synthesized cells | limit 100,000 | 78,431 | 77,895 (patched RTL) |
+| die area (locked goal) | <= 74,620 um2 | 74,619 um2 | 74,619 um2 |
+| bench runs, mutants, coverage | pass; 85% and 70%; 90% | 8 runs; 27/30 and 19/20; 99.3% / 99.0% | 9 runs; 28/30 and 19/20; 99.3% / 99.0% |
+| LEF abstract | equal to 1.0's | views/ptu.lef | equal byte for byte |
+| ECO: cells added, removed, moved, resized | goals 70, 45 | | 50, 22, 0, 0 |
+| ECO: nets routed again | goal 300 | | 596 (open) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, goals open |
+
+Own checks on the 1.1 netlist in the same build: scan shift through all 16 chains, the chain check, four-state
+reset on the patched RTL, its synthesis and the final netlist, four-state power-down, SLVT 4.1%, utilization
+58.44%, power window, power split, IR maps, clock cells, the LEF comparison and the integration trial on 1.1's
+views: all pass, and so do their refusals (`make -f eco/eco1_signoff.mk eco-checks eco-checks-negative
+handoff-ir integration-trial`, after run eco1-01).
+
+Open in 1.1:
+
+- nets_rerouted: 596 nets routed again against the ECO's goal of 300, so ptu_eco1 is not signed off (signoff/pending).
+  The held routing keeps the ECO's own routing to 240 nets; the repair stage, which still routes with the router's
+  incremental pass, changes 326 untouched neighbours. Holding the wires through the repair was tried and lost
+  129 ps at read_data[3] (runs/eco1-01.rst).
+- No clean-clone `make signoff` and no release run of 1.1 has been made yet; 1.0's whole sign-off was not run
+  again in this build, whose 1.0 views equal signoff-05's byte for byte.
+- The hold margin moved from +8.4 ps to +8.0 ps at FF, on an input path of lane 1 (req1_addr[14]) that the ECO
+  did not touch; the cause (two new sinks on clock leaves, rerouted neighbours) was not traced further.
 
 ## Using it
 
@@ -129,8 +184,10 @@ simulation and equivalence tools, their versions and which step each one runs ar
     make layout-place  # floorplan, power grid, scan, placement, placed timing, picture and floorplan check
     make layout-final  # clock tree, routing, ECO, fill, GDS, clock reports and the final pictures
     make handoff       # the hand-off views into build/handoff (LEF, Liberty, SPEF, netlists, SDC, UPF, IR maps)
-    make signoff       # everything to GDS, the views, the sign-off command, the own checks and the integration
-                       # trial (about 1.5 hours); SIGNOFF_FLAGS=--record rewrites runs/signoff.csv
+    make eco1-gds      # release 1.1: the patched copy, its synthesis, the ECO on 1.0's database, fill and GDS
+    make -f eco/eco1_signoff.mk views eco-checks   # 1.1's views and own checks (after its sign-off run)
+    make signoff       # 1.0 to GDS, its views, sign-off and own checks, then the same for the 1.1 ECO
+                       # (about 3 hours); SIGNOFF_FLAGS=--record rewrites runs/signoff.csv
     make equiv         # the placed scan netlist against the RTL
     make model         # the protocol models (outside CI; needs the rumur package)
 
