@@ -125,8 +125,9 @@ folder unchanged, since that commit changes only the bench and documents), is ru
 Release 1.1 adds an interrupt for lost refusals (IRQ_STATUS[3] and IRQ_ENABLE[3]) and reads ID 0x50540002, as an
 ECO on the final database of 1.0. The RTL, reference-model and bench changes are patches in eco/eco1/, which make
 applies to a copy of the sources in build/eco1/src; 1.0's sources, scripts, views and signoff/ptu.toml are
-unchanged, and make still rebuilds 1.0's database: this session's rebuild gave the final DEF sha256 8cd552f4...,
-and its LEF and six timing models equal the committed views of signoff-05 byte for byte.
+unchanged, and make still rebuilds 1.0's database: the rebuild under run eco1-01 gave the final DEF sha256
+8cd552f4..., and its LEF and six timing models equal the committed views of signoff-05 byte for byte (the DEF's
+checksum was not recorded in signoff-05, so the views stand for it).
 
 The ECO (`make eco1-gds`, scripts/eco_cones.py, flow/eco1_*.tcl) synthesizes the patched RTL with 1.0's settings,
 finds the six registers whose logic differs by simulating both syntheses, copies the cells that the database
@@ -158,8 +159,9 @@ commit 0f779fc rebuilds byte for byte (checked by a second ECO run in an empty f
 Own checks on the 1.1 netlist in the same build: scan shift through all 16 chains, the chain check, four-state
 reset on the patched RTL, its synthesis and the final netlist, four-state power-down, SLVT 4.1%, utilization
 58.44%, power window, power split, IR maps, clock cells, the LEF comparison and the integration trial on 1.1's
-views: all pass, and so do their refusals (`make -f eco/eco1_signoff.mk eco-checks eco-checks-negative
-handoff-ir integration-trial`, after run eco1-01).
+views all pass (`make -f eco/eco1_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial`,
+after run eco1-01), and the LEF comparison refuses an abstract with one pin moved. The other checks' refusals are
+the same scripts' and run in CI.
 
 Open in 1.1:
 
