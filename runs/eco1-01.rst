@@ -6,8 +6,7 @@ Release 1.1 adds IRQ_STATUS[3] and IRQ_ENABLE[3] and the ID 0x50540002 as an ECO
 8af0b114...6ce8bc; run signoff-05 recorded no checksum, and the six timing models and the LEF
 rebuilt from it equal its committed views byte for byte). The run is ``make eco1-gds`` and ``make -f eco/eco1_signoff.mk views`` with the flow of commit 0f779fc (a second
 run in an empty ECO folder gave the same final DEF, sha256 0e2f0f5f..., and netlist), followed by
-``signoff run signoff/ptu_eco1.toml --record`` whole in the same build folder. 1.0's views rebuilt in this
-build equal the committed views of signoff-05 byte for byte.
+``signoff run signoff/ptu_eco1.toml --record`` whole in the same build folder.
 
 Netlist difference
 ------------------
