@@ -170,10 +170,11 @@ chain-check: $(FINAL_RESULTS)/ptu.def
 	  || { cat $(CHECKS_DIR)/chain_check.rpt; exit 1; }
 	@grep -E '^(scan|check_floorplan)' $(CHECKS_DIR)/chain_check.rpt
 
-# A final layout in which the first scan link found no longer reaches its flop's SI pin.
-chain-check-negative: $(FINAL_RESULTS)/ptu.def
+# A placed layout in which the first scan link found no longer reaches its flop's SI pin. It reads the
+# placed DEF, so that CI runs it without building the final layout.
+chain-check-negative: $(PLACE_RESULTS)/placed.odb
 	@mkdir -p $(CHECKS_DIR)
-	awk '!done && /^    - / && / SI \)/ { sub(/ \( [^()]+ SI \)/, ""); done = 1 } { print }' $(FINAL_RESULTS)/ptu.def \
+	awk '!done && /^    - / && / SI \)/ { sub(/ \( [^()]+ SI \)/, ""); done = 1 } { print }' $(PLACE_RESULTS)/placed.def \
 	  > $(CHECKS_DIR)/chain_cut.def
 	! PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_floorplan.py $(CHECKS_DIR)/chain_cut.def \
 	  --floorplan $(PLACE_RESULTS)/floorplan.def --settings flow/settings.tcl > $(CHECKS_DIR)/chain_cut.rpt
