@@ -74,8 +74,9 @@ $(ECO1_DIFF)/patch.tcl: $(call route_inputs,scripts/eco_cones.py scripts/netlist
 # Patch, dead gates, placement and scan in one session, with a database after each step. The touched
 # nets are then routed in a scratch design in which every other net is held as fixed shapes, since the
 # router otherwise routes the neighbours of a touched net again. Where markers remain, the nets near
-# them are routed too, in up to three rounds. Repair with the start cells held, 1.0's own finish
-# stage and the GDS follow.
+# them are routed too, in up to three rounds. Slew, load and setup are repaired before that routing,
+# on estimated wires; the repair on extracted wires with the start cells held, 1.0's own finish stage
+# and the GDS follow.
 eco1_run = $(place_run) ROUTE_RESULTS=$(ECO1_LAYOUT) FINAL_RESULTS=$(ECO1_FINAL) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW)
 ECO1_HOLD := $(ECO1_LAYOUT)/hold
 
@@ -106,15 +107,34 @@ define held_routing
 endef
 HELD_SCRIPTS := scripts/eco_hold_wires.py flow/eco1_hold_route.tcl flow/eco1_import.tcl flow/eco1_wire_import.tcl
 
-$(ECO1_LAYOUT)/eco1_5_routed.odb: $(call route_inputs,$(HELD_SCRIPTS) $(ROUTE_SCRIPTS) $(ECO1_LAYOUT)/eco1_4_scan.odb) $(PLACE_SETTINGS)
-	$(call held_routing,$(ECO1_LAYOUT)/eco1_4_scan.def,--route $(ECO1_LAYOUT)/eco1_touched.txt,$(ECO1_LAYOUT)/hold)
-	$(eco1_run) ECO_IMPORT_DB=$(ECO1_LAYOUT)/eco1_4_scan.odb ECO_IMPORT_DEF=$(ECO1_LAYOUT)/hold/routed.def \
+# Slew, load and setup repaired on estimated wires before routing, so that the repair's buffers
+# go into the held rounds with the ECO's own nets.
+$(ECO1_LAYOUT)/eco1_5_repaired.odb: $(call route_inputs,flow/eco1_prerepair.tcl $(ROUTE_SCRIPTS) $(ECO1_LAYOUT)/eco1_4_scan.odb $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
+	$(eco1_run) $(PNR) flow/eco1_prerepair.tcl > $(ECO1_LAYOUT)/prerepair.log 2>&1 || (tail -20 $(ECO1_LAYOUT)/prerepair.log; exit 1)
+	@grep -E "^(held|worst slack|tns|repair|routing|RC region)" $(ECO1_LAYOUT)/prerepair.log
+
+$(ECO1_LAYOUT)/eco1_6_routed.odb: $(call route_inputs,$(HELD_SCRIPTS) $(ROUTE_SCRIPTS) $(ECO1_LAYOUT)/eco1_5_repaired.odb) $(PLACE_SETTINGS)
+	$(call held_routing,$(ECO1_LAYOUT)/eco1_5_repaired.def,--route $(ECO1_LAYOUT)/eco1_5_touched.txt,$(ECO1_LAYOUT)/hold)
+	$(eco1_run) ECO_IMPORT_DB=$(ECO1_LAYOUT)/eco1_5_repaired.odb ECO_IMPORT_DEF=$(ECO1_LAYOUT)/hold/routed.def \
 	  ECO_IMPORT_NETS=$(ECO1_LAYOUT)/hold/routed.txt ECO_IMPORT_OUT=$@ $(PNR) flow/eco1_import.tcl > $(ECO1_LAYOUT)/import.log 2>&1 \
 	  || (tail -20 $(ECO1_LAYOUT)/import.log; exit 1)
 	@grep -E "^(routing|wiring faults)" $(ECO1_LAYOUT)/import.log
 
-$(ECO1_LAYOUT)/eco.odb: $(call route_inputs,flow/eco1_repair.tcl $(ROUTE_SCRIPTS) $(ECO1_LAYOUT)/eco1_5_routed.odb $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
-	$(eco1_run) $(PNR) flow/eco1_repair.tcl > $(ECO1_LAYOUT)/repair.log 2>&1 || (tail -20 $(ECO1_LAYOUT)/repair.log; exit 1)
+# Repair on the extracted wires, with 1.0's cells and nets held; the nets that it changes are
+# routed again held.
+$(ECO1_LAYOUT)/eco1_7_fixed.odb: $(call route_inputs,flow/eco1_fix.tcl flow/eco1_sizing.tcl $(ROUTE_SCRIPTS) $(ECO1_LAYOUT)/eco1_6_routed.odb $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
+	$(eco1_run) ECO_FREE_NETS=$(ECO1_LAYOUT)/hold/routed.txt $(PNR) flow/eco1_fix.tcl > $(ECO1_LAYOUT)/fix.log 2>&1 || (tail -20 $(ECO1_LAYOUT)/fix.log; exit 1)
+	@grep -E "^(held|worst slack|tns|sizing|hold|repair|routing|RC region)" $(ECO1_LAYOUT)/fix.log
+
+$(ECO1_LAYOUT)/eco1_8_routed.odb: $(call route_inputs,$(HELD_SCRIPTS) $(ROUTE_SCRIPTS) $(ECO1_LAYOUT)/eco1_7_fixed.odb) $(PLACE_SETTINGS)
+	$(call held_routing,$(ECO1_LAYOUT)/eco1_7_fixed.def,--route $(ECO1_LAYOUT)/eco1_7_touched.txt,$(ECO1_LAYOUT)/hold_fixed)
+	$(eco1_run) ECO_IMPORT_DB=$(ECO1_LAYOUT)/eco1_7_fixed.odb ECO_IMPORT_DEF=$(ECO1_LAYOUT)/hold_fixed/routed.def \
+	  ECO_IMPORT_NETS=$(ECO1_LAYOUT)/hold_fixed/routed.txt ECO_IMPORT_OUT=$@ $(PNR) flow/eco1_import.tcl > $(ECO1_LAYOUT)/import_fixed.log 2>&1 \
+	  || (tail -20 $(ECO1_LAYOUT)/import_fixed.log; exit 1)
+	@grep -E "^(routing|wiring faults)" $(ECO1_LAYOUT)/import_fixed.log
+
+$(ECO1_LAYOUT)/eco.odb: $(call route_inputs,flow/eco1_repair.tcl $(ROUTE_SCRIPTS) $(ECO1_LAYOUT)/eco1_8_routed.odb $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
+	$(eco1_run) ECO_FREE_NETS="$(ECO1_LAYOUT)/hold/routed.txt $(ECO1_LAYOUT)/hold_fixed/routed.txt" $(PNR) flow/eco1_repair.tcl > $(ECO1_LAYOUT)/repair.log 2>&1 || (tail -20 $(ECO1_LAYOUT)/repair.log; exit 1)
 	@grep -E "^(held|worst slack|tns|RC supply|router markers)" $(ECO1_LAYOUT)/repair.log | tail -8
 
 $(ECO1_FINAL)/ptu.def: $(call route_inputs,flow/finish.tcl $(ROUTE_SCRIPTS) $(ECO1_LAYOUT)/eco.odb) $(PLACE_SETTINGS)

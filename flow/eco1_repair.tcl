@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] rc_domain.tcl]
 
-read_db $results/eco1_5_routed.odb
+read_db $results/eco1_8_routed.odb
 set ::clock_tree_built 1
 source $::env(PLACE_SDC)
 unset_case_analysis [get_ports scan_en]
@@ -31,7 +31,7 @@ proc report_state {label} {
 # and kept from resizing and removal, and gets its old state back afterwards.
 set block [ord::get_db_block]
 set new_cells [dict create]
-set list [open $results/eco1_new_cells.txt]
+set list [open $results/eco1_7_new_cells.txt]
 foreach name [split [string trim [read $list]] "\n"] {
   dict set new_cells $name 1
 }
@@ -47,11 +47,38 @@ foreach inst [$block getInsts] {
   }
   $inst setDoNotTouch 1
 }
-puts "held: [llength $held] start cells, [dict size $new_cells] new"
+# The nets that the ECO did not route are held as well, so that no wire of 1.0 is routed again
+# for a repair: a path of 1.0 keeps what 1.0 signed off.
+set free [dict create]
+foreach file [concat $::env(ECO_FREE_NETS)] {
+  set list [open $file]
+  foreach name [split [string trim [read $list]] "\n"] {
+    dict set free $name 1
+  }
+  close $list
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_cells [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] != "NULL"} {
+        dict set free [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] == "SIGNAL" && ![dict exists $free [$net getName]]} {
+    lappend held_nets [list $net [$net isDoNotTouch]]
+    $net setDoNotTouch 1
+  }
+}
+puts "held: [llength $held] start cells and [llength $held_nets] nets; [dict size $new_cells] new cells"
 
 # TIMING
 # As in 1.0's ECO stage: each round repairs on extracted wires, routes the touched nets again and is
-# undone if it loses, with the same margins over sign-off's differences.
+# undone if it loses, with the same margins over sign-off's differences. After the repair on the
+# routed wires before it, this stage has found nothing that it may change (run eco1-02).
 set setup_margin 10
 set hold_margin 12
 report_state "routed"
@@ -64,6 +91,10 @@ foreach entry $held {
   lassign $entry inst status untouchable
   $inst setPlacementStatus $status
   $inst setDoNotTouch $untouchable
+}
+foreach entry $held_nets {
+  lassign $entry net untouchable
+  $net setDoNotTouch $untouchable
 }
 
 # ROUTING MARKERS
