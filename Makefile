@@ -101,18 +101,20 @@ deps:
 
 # The scan shift runs on the routed netlist, whose chains are those stitched at placement. The hand-off
 # views come before the sign-off command, which compares them with the committed ones. The IR maps and
-# the integration trial on the new views come after it. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# the integration trial on the new views come after it. SIGNOFF_FLAGS=--record writes runs/signoff.csv;
+# SIGNOFF_JOBS sets the cores that each sign-off run uses.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 # Release 1.1 follows on 1.0's final database: the ECO to GDS, its views, its own sign-off and the
 # same own checks on its netlist, with its LEF held equal to 1.0's.
 signoff: deps layout-final
 	status=0; $(MAKE) handoff-views || status=1; \
-	  signoff run signoff/ptu.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/ptu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) -k checks checks-negative handoff-ir integration-trial integration-trial-negative \
 	    SCAN_NETLIST=$(FINAL_RESULTS)/ptu.v TRIAL_VIEWS=$(HANDOFF_DIR) || status=1; \
 	  $(MAKE) eco1-gds || status=1; \
 	  $(MAKE) -f eco/eco1_signoff.mk views || status=1; \
-	  signoff run signoff/ptu_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/ptu_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) -k -f eco/eco1_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial || status=1; \
 	  exit $$status
 

@@ -18,8 +18,9 @@ database.
 
 ## Status
 
-Release 1.0 is signed off. Release 1.1 (an ECO that adds an interrupt for lost refusals) is laid out and passes
-every sign-off check but one of its own ECO goals (nets routed again), so it is not signed off yet; see Release 1.1.
+Release 1.0 is signed off. Release 1.1 (an ECO that adds an interrupt for lost refusals) is laid out but not signed
+off yet: run eco1-01 passed every sign-off check but the ECO's goal on nets routed again (596 against 300), and the
+ECO flow of commit b5d9114 brings that figure to 265 (run eco1-02, sign-off's frozen check alone); see Release 1.1.
 For 1.0: `make signoff` on a clean clone of commit acde71c with an empty build folder
 (run signoff-05) rebuilt everything from the committed files and ended "SIGNOFF PASS ptu: 29 passed; not
 applicable: frozen, antenna, levels, faults, record", with every own check, every refusal and the integration
@@ -165,10 +166,12 @@ the same scripts' and run in CI.
 
 Open in 1.1:
 
-- nets_rerouted: 596 nets routed again against the ECO's goal of 300, so ptu_eco1 is not signed off (signoff/pending).
-  The held routing keeps the ECO's own routing to 240 nets; the repair stage, which still routes with the router's
-  incremental pass, changes 326 untouched neighbours. Holding the wires through the repair was tried and lost
-  129 ps at read_data[3] (runs/eco1-01.rst).
+- nets_rerouted: run eco1-01 left 596 nets routed again against the ECO's goal of 300: its repair stage routed
+  with the router's incremental pass and changed 326 untouched neighbours. The flow of commit b5d9114 repairs
+  slew before routing and timing on the routed wires, and routes every change held; on its database sign-off's
+  frozen check reads 265 nets routed again, 43 cells added, 22 removed, none moved or resized (run eco1-02,
+  `--only frozen`; runs/eco1-02.rst). The whole sign-off of that database has not been run yet, so the 1.1
+  column above is still eco1-01's, and the views of 1.1 in views/ are those of the new database.
 - No clean-clone `make signoff` and no release run of 1.1 has been made yet; 1.0's whole sign-off was not run
   again in this build, whose 1.0 views equal signoff-05's byte for byte.
 - The hold margin moved from +8.4 ps to +8.0 ps at FF, on an input path of lane 1 (req1_addr[14]) that the ECO
