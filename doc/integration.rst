@@ -3,7 +3,8 @@ Integration notes
 
 The PTU is a flat hard block for one DDR5 channel. It is L-shaped and fits around the compression engine, which
 the top-level owner places in the block's notch. The supply figures and the views come from the signed-off run
-signoff-05 (commit acde71c) for release 1.0, and the clock arrivals of release 1.1 from its ECO run eco1-01.
+signoff-05 (commit acde71c) for release 1.0, and the clock arrivals of release 1.1 from the timing models of its
+ECO database (flow of commit b5d9114, run eco1-02).
 
 Release 1.1
 -----------
@@ -297,7 +298,9 @@ not yet measured, so the top must deliver the two clocks from one divider and ba
 
 The port budgets count from the mean clock arrival at the registers. Each timing model states it on its first
 line, and the two releases give it as below (the models of 1.0 from run signoff-05, those of 1.1 from the ECO's
-database of run eco1-01). The port registers lie within 28.4 ps of that mean for clk_core at SS in 1.0
+database of run eco1-02, views/ptu11_*.lib). The 1.1 arrivals are 0.4 to 0.8 ps later than 1.0's. On the one clk_core
+path traced (runs/eco1-02.rst) the delay grows from the root buffer down, which fits the new flops' load on the
+tree; clk_axi has no new sink, and the cause of its shift was not traced. The port registers lie within 28.4 ps of that mean for clk_core at SS in 1.0
 (sign-off's reading, run signoff-04 on the same tree).
 
 .. list-table::
@@ -315,9 +318,9 @@ database of run eco1-01). The port registers lie within 28.4 ps of that mean for
      - 253.6 ps
    * - clk_core
      - 1.1
-     - 424.6 ps
-     - 315.9 ps
-     - 253.6 ps
+     - 425.2 ps
+     - 316.5 ps
+     - 254.0 ps
    * - clk_axi
      - 1.0
      - 290.8 ps
@@ -325,9 +328,9 @@ database of run eco1-01). The port registers lie within 28.4 ps of that mean for
      - 184.3 ps
    * - clk_axi
      - 1.1
-     - 290.5 ps
-     - 223.1 ps
-     - 184.0 ps
+     - 291.3 ps
+     - 223.7 ps
+     - 184.6 ps
 
 Port budgets
 ------------
@@ -515,7 +518,7 @@ therefore stay within what the block leaves of the 3% on each rail, as the table
      - 1.02%, 7.1 mV
 
 Release 1.1 draws the same peak power, and its drop is 1.94% on VDD, 1.61% on VDD_RC and 1.57% on VSS (run
-eco1-01), so the shares above hold for both releases.
+release-2), so the shares above hold for both releases.
 
 If the chip needs a larger share of a rail, the specification's limit for the block on that rail must come down
 by as much. The per-rail IR maps show where the block's drop lies. The VDD figure is set by the always-on strip under the RC

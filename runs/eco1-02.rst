@@ -62,5 +62,5 @@ What failed on the way
   (free_entry[39] to old_base[29], 412 ps of slew after its detour) to buffer with the router's pass. The nets that
   the held routing has already routed are now free in the repair on wires.
 
-Not run in this record: the whole sign-off of this database. It is to come from the clean-clone ``make signoff``
-of the release commit.
+The whole sign-off of this database ran in the clean clone of the release commit 591c77f, whose ECO gave the same
+final DEF (sha256 325016f2...): runs signoff-06 and release-2 (runs/release-2.rst), SIGNOFF PASS.

@@ -28,16 +28,16 @@ ptu_eco1,bench_peak_fills,7
 ptu_eco1,bench_peak_hits_per_cycle,3.5
 ptu_eco1,bench_peak_start_ns,6446
 ptu_eco1,bench_peak_write_beats_per_cycle,1
-ptu_eco1,cell_area_um2,18134.7
+ptu_eco1,cell_area_um2,18134.1
 ptu_eco1,core_area_um2,73419.2
 ptu_eco1,die_area_um2,74618.9
 ptu_eco1,excepted_endpoints,18
 ptu_eco1,exceptions,11
-ptu_eco1,hold_slack_ns,0.007995
+ptu_eco1,hold_slack_ns,0.008467
 ptu_eco1,max_delays_ns,2.727
 ptu_eco1,period_ns,0.909
-ptu_eco1,power_mw,141.521
-ptu_eco1,setup_slack_ns,0.027722
+ptu_eco1,power_mw,141.52
+ptu_eco1,setup_slack_ns,0.027731
 ptu_eco1,synth_cells,77895
 ptu_eco1,timed_endpoints,160947
-ptu_eco1,wire_length_um,1.92813e+06
+ptu_eco1,wire_length_um,1.92794e+06

@@ -18,14 +18,19 @@ database.
 
 ## Status
 
-Release 1.0 is signed off. Release 1.1 (an ECO that adds an interrupt for lost refusals) is laid out but not signed
-off yet: run eco1-01 passed every sign-off check but the ECO's goal on nets routed again (596 against 300), and the
-ECO flow of commit b5d9114 brings that figure to 265 (run eco1-02, sign-off's frozen check alone); see Release 1.1.
+Releases 1.0 and 1.1 are signed off. Release 1.1 (an ECO on 1.0's database that adds an interrupt for lost
+refusals) is commit 591c77f: `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` on a clean clone of it with
+an empty build folder (run signoff-06) rebuilt 1.0 and the ECO from the committed files and ended "SIGNOFF PASS
+ptu: 29 passed" and "SIGNOFF PASS ptu_eco1: 30 passed", with every own check, every refusal and both
+integration trials passing; in that clone, with no pull, `signoff run signoff/ptu_eco1.toml --release` ended
+"SIGNOFF PASS ptu_eco1: 31 passed" and `signoff run signoff/ptu.toml --release` ended "SIGNOFF PASS ptu: 30 passed"
+(run release-2, runs/release-2.rst). See Release 1.1.
 For 1.0: `make signoff` on a clean clone of commit acde71c with an empty build folder
 (run signoff-05) rebuilt everything from the committed files and ended "SIGNOFF PASS ptu: 29 passed; not
 applicable: frozen, antenna, levels, faults, record", with every own check, every refusal and the integration
 trial passing. The bench's sharper tests for the surviving mutants landed after that run (commit 6200dc6); the
-release run judged them: "SIGNOFF PASS ptu: 30 passed" with --release (run release-1, commit 6200dc6).
+release run judged them: "SIGNOFF PASS ptu: 30 passed" with --release (run release-1, commit 6200dc6). Run
+signoff-06 rebuilt 1.0's final DEF byte for byte (sha256 8cd552f4...) and gave the same figures.
 
 ## Targets and results
 
@@ -95,6 +100,10 @@ Closed:
   stand-in for the compression engine and times its ports against the budgets; it passes, and refuses a LEF with
   an obstruction in the notch and a late output (runs/handoff-01.rst).
 
+- Release 1.1, the interrupt for lost refusals, as an ECO on 1.0's database: 265 nets routed again against the
+  ECO's goal of 300, 43 cells added, 22 removed, none of 1.0's moved or resized, the LEF unchanged, setup and
+  hold within 0.3 ps of 1.0's, signed off with --release (run release-2, commit 591c77f).
+
 Open:
 
 - The spec's power estimate: the peak window draws 120.7 mW on VDD against the 60 mW estimate, because sign-off
@@ -124,58 +133,57 @@ folder unchanged, since that commit changes only the bench and documents), is ru
 ## Release 1.1
 
 Release 1.1 adds an interrupt for lost refusals (IRQ_STATUS[3] and IRQ_ENABLE[3]) and reads ID 0x50540002, as an
-ECO on the final database of 1.0. The RTL, reference-model and bench changes are patches in eco/eco1/, which make
-applies to a copy of the sources in build/eco1/src; 1.0's sources, scripts, views and signoff/ptu.toml are
-unchanged, and make still rebuilds 1.0's database: the rebuild under run eco1-01 gave the final DEF sha256
-8cd552f4..., and its LEF and six timing models equal the committed views of signoff-05 byte for byte (the DEF's
-checksum was not recorded in signoff-05, so the views stand for it).
+ECO on the final database of 1.0. Release 1.1 is commit 591c77f. The RTL, reference-model and bench changes are
+patches in eco/eco1/, which make applies to a copy of the sources in build/eco1/src; 1.0's sources, scripts,
+views and signoff/ptu.toml are unchanged, and make still rebuilds 1.0's database byte for byte: its final DEF has
+sha256 8cd552f4...a1853e7 in runs eco1-01 and signoff-06, and its LEF and six timing models equal the committed
+views of signoff-05 (which recorded no checksum, so the views stand for it).
 
 The ECO (`make eco1-gds`, scripts/eco_cones.py, flow/eco1_*.tcl) synthesizes the patched RTL with 1.0's settings,
 finds the six registers whose logic differs by simulating both syntheses, copies the cells that the database
 lacks, removes the dead gates, places the new cells with every start cell locked, stitches the two new scan
-flops into two of the shortest clk_core chains, and routes the touched nets with every other net held as fixed
-shapes. signoff/ptu_eco1.toml signs it off with the same locked limits and a [frozen] table against 1.0's DEF.
-The views of 1.1 are built by `make -f eco/eco1_signoff.mk views`: the LEF equals views/ptu.lef byte for byte,
-and the timing models are views/ptu11_*.lib. runs/eco1-01.rst records the ECO.
+flops into two of the shortest clk_core chains, repairs slew on estimated wires, and routes the touched nets with
+every other net held as fixed shapes. It then repairs on the extracted wires with 1.0's cells and nets held
+(slew buffers, and the ECO's own cells sized, threshold voltage first), routes those changes held again, and
+ends with the router's repair, which finds nothing it may change. signoff/ptu_eco1.toml signs it off with the
+same locked limits and a [frozen] table against 1.0's DEF. The views of 1.1 are built by
+`make -f eco/eco1_signoff.mk views`: the LEF equals views/ptu.lef byte for byte, and the timing models are
+views/ptu11_*.lib. runs/eco1-01.rst and runs/eco1-02.rst record the ECO, runs/release-2.rst the release.
 
-Targets of 1.0 and 1.1 side by side. The 1.0 column is run signoff-05 (clean clone of acde71c); the 1.1 column is
-run eco1-01, a whole `signoff run signoff/ptu_eco1.toml --record` in the working build on the ECO database that
-commit 0f779fc rebuilds byte for byte (checked by a second ECO run in an empty folder).
+Targets of 1.0 and 1.1 side by side. The 1.0 column is run signoff-05 (clean clone of acde71c), which run
+signoff-06 repeated figure for figure; the 1.1 column is run release-2, `signoff run signoff/ptu_eco1.toml
+--release` in the clean clone of commit 591c77f after its `make signoff` (run signoff-06, same figures).
 
-| target (the specification's) | limit | 1.0 (signoff-05) | 1.1 (eco1-01) |
+| target (the specification's) | limit | 1.0 (signoff-05) | 1.1 (release-2) |
 |---|---|---|---|
 | setup at SS, every mode | WNS >= 0 | +27.9 ps | +27.7 ps |
-| hold at FF, every mode | >= 0 | +8.4 ps | +8.0 ps |
-| port registers from the mean clock arrival, clk_core at SS | within 30 ps (the check's limit 45.5 ps) | 28.4 ps (signoff-04) | 28.5 ps |
+| hold at FF, every mode | >= 0 | +8.4 ps | +8.5 ps |
+| port registers from the mean clock arrival, clk_core at SS | within 30 ps (the check's limit 45.5 ps) | 28.4 ps (signoff-04) | 28.4 ps |
 | static IR drop VDD, VDD_RC, VSS | <= 2.4% | 1.97%, 1.62%, 1.59% | 1.94%, 1.61%, 1.57% |
 | power in the peak window (TT) | estimate 60 mW VDD, 16 mW VDD_RC | 141.5 mW | 141.5 mW |
 | synthesized cells | limit 100,000 | 78,431 | 77,895 (patched RTL) |
 | die area (locked goal) | <= 74,620 um2 | 74,619 um2 | 74,619 um2 |
 | bench runs, mutants, coverage | pass; 85% and 70%; 90% | 8 runs; 27/30 and 19/20; 99.3% / 99.0% | 9 runs; 28/30 and 19/20; 99.3% / 99.0% |
 | LEF abstract | equal to 1.0's | views/ptu.lef | equal byte for byte |
-| ECO: cells added, removed, moved, resized | goals 70, 45 | | 50, 22, 0, 0 |
-| ECO: nets routed again | goal 300 | | 596 (open) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, goals open |
+| ECO: cells added, removed, moved, resized | goals 70, 45 | | 43, 22, 0, 0 |
+| ECO: nets routed again | goal 300 | | 265 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, 31 checks, --release |
 
-Own checks on the 1.1 netlist in the same build: scan shift through all 16 chains, the chain check, four-state
-reset on the patched RTL, its synthesis and the final netlist, four-state power-down, SLVT 4.1%, utilization
-58.44%, power window, power split, IR maps, clock cells, the LEF comparison and the integration trial on 1.1's
-views all pass (`make -f eco/eco1_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial`,
-after run eco1-01), and the LEF comparison refuses an abstract with one pin moved. The other checks' refusals are
-the same scripts' and run in CI.
+Setup and hold hold 1.0's margins within 0.3 ps, on the same two input paths as in 1.0 (dram_rd_id[5] to
+u_dram_port.read_head_route_q[2], req1_addr[14] to g_lane[1].u_lane.lr_page[2]), which the ECO does not touch.
+Sign-off counts the port budgets from the registers' mean clock arrival, which the two new flops' load on
+the clk_core tree moves 0.8 ps later at SS (435.8 to 436.6 ps), while each path's own register moves by a different
+amount: setup -0.2 ps, hold +0.06 ps.
 
-Open in 1.1:
+Own checks on the 1.1 netlist in run signoff-06: scan shift through all 16 chains (24,271 flops), the chain
+check, four-state reset on the patched RTL, its synthesis and the final netlist, four-state power-down, SLVT
+4.1%, utilization 58.44%, power window, power split, IR maps, clock cells, the LEF comparison and the
+integration trial on 1.1's views all pass, and the LEF comparison refuses an abstract with one pin moved. The
+other checks' refusals are the same scripts' and ran on 1.0 in the same run.
 
-- nets_rerouted: run eco1-01 left 596 nets routed again against the ECO's goal of 300: its repair stage routed
-  with the router's incremental pass and changed 326 untouched neighbours. The flow of commit b5d9114 repairs
-  slew before routing and timing on the routed wires, and routes every change held; on its database sign-off's
-  frozen check reads 265 nets routed again, 43 cells added, 22 removed, none moved or resized (run eco1-02,
-  `--only frozen`; runs/eco1-02.rst). The whole sign-off of that database has not been run yet, so the 1.1
-  column above is still eco1-01's, and the views of 1.1 in views/ are those of the new database.
-- No clean-clone `make signoff` and no release run of 1.1 has been made yet; 1.0's whole sign-off was not run
-  again in this build, whose 1.0 views equal signoff-05's byte for byte.
-- The hold margin moved from +8.4 ps to +8.0 ps at FF, on an input path of lane 1 (req1_addr[14]) that the ECO
-  did not touch; the cause (two new sinks on clock leaves, rerouted neighbours) was not traced further.
+Open in 1.1: nothing of the ECO's goals or the specification's targets. The earlier flows are kept in the
+records: run eco1-a (router's incremental pass, 953 nets routed again) and run eco1-01 (held routing with the
+router's own repair, 596), against 265 now.
 
 ## Using it
 
