@@ -11,6 +11,10 @@ VIA = re.compile(rf"^(?:\+ ROUTED|NEW)\s+(M\d)\s+{POINT}\s+(\w+)\s*;?$")
 PATCH = re.compile(rf"^(?:\+ ROUTED|NEW)\s+(M\d)\s+{POINT}\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)\s*;?$")
 
 
+# Layers on which a wire can shut in a cell's pins: M1, and M2 with the vias between them
+ACCESS_LAYERS = ("M1", "M2")
+
+
 class HoldError(Exception):
     pass
 
@@ -18,7 +22,7 @@ class HoldError(Exception):
 # Wiring of a regular net as special wiring: each segment with its half-width ends drawn out, since
 # special wires end flush, each patch as a path along whichever side gives an even width, and each
 # via as it stands.
-def special_wiring(lines, name, boxes=()):
+def special_wiring(lines, name, boxes=(), access_boxes=()):
     paths = []
     near = False
     for line in lines:
@@ -31,6 +35,8 @@ def special_wiring(lines, name, boxes=()):
             y2 = y1 if y2 == "*" else int(y2)
             half = WIDTHS[layer] // 2
             near = near or touches(boxes, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+            if layer in ACCESS_LAYERS:
+                near = near or touches(access_boxes, min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
             if y1 == y2:
                 low, high = sorted((x1, x2))
                 paths.append(f"{layer} {WIDTHS[layer]} ( {low - half} {y1} ) ( {high + half} {y1} )")
@@ -46,6 +52,8 @@ def special_wiring(lines, name, boxes=()):
             x, y = int(x), int(y)
             left, bottom, right, top = x + int(left), y + int(bottom), x + int(right), y + int(top)
             width, height = right - left, top - bottom
+            if layer in ACCESS_LAYERS:
+                near = near or touches(access_boxes, left, bottom, right, top)
             if height % 2 == 0:
                 paths.append(f"{layer} {height} ( {left} {(bottom + top) // 2} ) ( {right} {(bottom + top) // 2} )")
             elif width % 2 == 0:
@@ -56,6 +64,8 @@ def special_wiring(lines, name, boxes=()):
         match = VIA.match(text)
         if match:
             layer, x, y, via = match.groups()
+            if layer in ACCESS_LAYERS:
+                near = near or touches(access_boxes, int(x) - 50, int(y) - 50, int(x) + 50, int(y) + 50)
             paths.append(f"{layer} 0 ( {x} {y} ) {via}")
             continue
         raise HoldError(f"net {name}: unread wiring: {text}")
@@ -100,6 +110,8 @@ def main():
     parser.add_argument("--held", required=True, help="DEF in which every other routed net is held as fixed shapes")
     parser.add_argument("--release-near", nargs="*", help="router reports: nets with wires near their markers are routed too")
     parser.add_argument("--margin", type=float, default=2.0, help="um around each marker")
+    parser.add_argument("--release-access", nargs="*",
+                        help="boxes of cells whose pins had no access: nets with M1 or M2 wiring over them are routed too")
     parser.add_argument("--routed-list", required=True, help="every net that the held DEF leaves to route")
     options = parser.parse_args()
 
@@ -120,6 +132,9 @@ def main():
         boxes = []
         for report in options.release_near or []:
             boxes += marker_boxes(report, options.margin * 1000)
+        access_boxes = []
+        for report in options.release_access or []:
+            access_boxes += marker_boxes(report, 0)
         for net in nets:
             plain = net["name"].replace("\\", "")
             if plain in routed:
@@ -128,7 +143,7 @@ def main():
                 head[-1] = head[-1].rstrip().rstrip(";").rstrip() + " ;"
                 kept.append(head)
             elif net["wiring"]:
-                paths, near = special_wiring(net["wiring"], net["name"], boxes)
+                paths, near = special_wiring(net["wiring"], net["name"], boxes, access_boxes)
                 if near:
                     found.add(plain)
                     released.append(plain)
