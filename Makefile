@@ -105,19 +105,37 @@ deps:
 # SIGNOFF_JOBS sets the cores that each sign-off run uses.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-# Release 1.1 follows on 1.0's final database: the ECO to GDS, its views, its own sign-off and the
-# same own checks on its netlist, with its LEF held equal to 1.0's.
-signoff: deps layout-final
-	status=0; $(MAKE) handoff-views || status=1; \
-	  signoff run signoff/ptu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) -k checks checks-negative handoff-ir integration-trial integration-trial-negative \
-	    SCAN_NETLIST=$(FINAL_RESULTS)/ptu.v TRIAL_VIEWS=$(HANDOFF_DIR) || status=1; \
-	  $(MAKE) eco1-gds || status=1; \
-	  $(MAKE) -f eco/eco1_signoff.mk views || status=1; \
-	  signoff run signoff/ptu_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) -k -f eco/eco1_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial || status=1; \
+# Each release after 1.0 works on the previous one's final database: its ECO or insertion to GDS, its
+# views, its own sign-off and the same own checks on its netlist, with its LEF held equal to 1.0's.
+# SIGNOFF_RELEASES picks the releases for a working run. A later release still builds the earlier
+# databases that it starts from, but does not sign them off.
+SIGNOFF_RELEASES ?= 1.0 1.1 1.2
+RELEASES := 1.0 1.1 1.2
+ifneq ($(filter-out $(RELEASES),$(SIGNOFF_RELEASES)),)
+$(error SIGNOFF_RELEASES names $(filter-out $(RELEASES),$(SIGNOFF_RELEASES)); the releases are $(RELEASES))
+endif
+
+signoff_1.0 = $(MAKE) handoff-views || status=1; \
+  signoff run signoff/ptu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+  $(MAKE) -k checks checks-negative handoff-ir integration-trial integration-trial-negative \
+    SCAN_NETLIST=$(FINAL_RESULTS)/ptu.v TRIAL_VIEWS=$(HANDOFF_DIR) || status=1;
+signoff_1.1 = $(MAKE) eco1-gds || status=1; \
+  $(MAKE) -f eco/eco1_signoff.mk views || status=1; \
+  signoff run signoff/ptu_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+  $(MAKE) -k -f eco/eco1_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial || status=1;
+signoff_1.2 = $(MAKE) eco2-gds || status=1; \
+  $(MAKE) -f eco/eco2_signoff.mk views || status=1; \
+  signoff run signoff/ptu_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+  $(MAKE) -k -f eco/eco2_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial || status=1;
+
+signoff: deps $(if $(filter 1.0,$(SIGNOFF_RELEASES)),layout-final)
+	status=0; \
+	  $(foreach release,$(filter $(SIGNOFF_RELEASES),$(RELEASES)),echo "== release $(release)"; $(signoff_$(release))) \
 	  exit $$status
 
 -include scripts/checks.mk
 -include flow/handoff.mk
 -include eco/eco1.mk
+-include eco/eco2.mk
+-include eco/trial13.mk
+-include flow/crossing.mk

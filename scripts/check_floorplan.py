@@ -39,6 +39,48 @@ def plain(name):
     return name.replace("\\", "")
 
 
+SPARE_NAME = re.compile(r"^spare_(c\d+)_([a-z0-9]+)_(\d+)$")
+SUPPLIES = ("VDD", "VDD_RC")
+
+
+def read_spares(path):
+    """Spare list: name cell x_um y_um domain clock_leaf cluster, one cell a line."""
+    spares = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            where = f"{path}:{number}"
+            if len(words) != 7:
+                sys.exit(f"check_floorplan: {where} has {len(words)} fields, not 7")
+            name, cell, x, y, domain, leaf, cluster = words
+            match = SPARE_NAME.match(name)
+            if not match or match.group(1) != cluster:
+                sys.exit(f"check_floorplan: {where}: {name} is not a spare name of cluster {cluster}")
+            if domain not in SUPPLIES:
+                sys.exit(f"check_floorplan: {where}: domain {domain} is neither VDD nor VDD_RC")
+            if name in spares:
+                sys.exit(f"check_floorplan: {where}: {name} is listed twice")
+            spares[name] = {"cell": cell, "x": float(x), "y": float(y), "domain": domain,
+                            "leaf": None if leaf == "-" else leaf, "cluster": cluster, "type": match.group(2)}
+    return spares
+
+
+def read_supplies(text):
+    """Power net of each instance's VDD pin, from the special nets."""
+    start = text.find("\nSPECIALNETS ")
+    end = text.find("\nEND SPECIALNETS", start)
+    supply = {}
+    if start < 0 or end < 0:
+        return supply
+    for match in re.finditer(r"^ *- (\S+)((?:\s+\( [^()]+ \))*)", text[start:end], re.M):
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2)):
+            if pin == "VDD" and inst not in ("PIN", "*"):
+                supply[plain(inst)] = match.group(1)
+    return supply
+
+
 class Check:
     def __init__(self):
         self.failures = []
@@ -216,7 +258,87 @@ def check_layers(settings, check):
         check.expect(layer_number(top) <= SIGNAL_TOP_LAYER, f"{key} reach {top}, above M7")
 
 
-def check_scan(design, masters, settings, check):
+def check_spares(design, masters, spares, supplies, check, pin_net, loads, driver, clock_root):
+    """Each listed spare as the list says, inputs tied low, outputs open, in its own domain."""
+    dbu = design["dbu"]
+    components = {plain(name): (name, c) for name, c in design["components"].items()}
+    rc_members = {plain(name) for name in design["groups"].get("RC", set())}
+    fence = design["regions"].get("RC", {}).get("box")
+    if not check.expect(fence is not None, "no RC region to hold the VDD_RC spares"):
+        return
+
+    def domain_of(inst):
+        name = plain(inst)
+        return supplies.get(name) or ("VDD_RC" if name in rc_members else "VDD")
+
+    counts = {}
+    clusters = set()
+    for name, spare in sorted(spares.items()):
+        if not check.expect(name in components, f"{name} is listed as a spare but is not in the layout"):
+            continue
+        inst, component = components[name]
+        master = component["master"]
+        domain = spare["domain"]
+        clusters.add(spare["cluster"])
+        counts[domain] = counts.get(domain, 0) + 1
+        if not check.expect(master == spare["cell"], f"{name} is a {master}, not the listed {spare['cell']}"):
+            continue
+        x, y = component["x"], component["y"]
+        listed_x, listed_y = round(spare["x"] * dbu), round(spare["y"] * dbu)
+        check.expect(x is not None and abs(x - listed_x) <= 1 and abs(y - listed_y) <= 1,
+                     f"{name} stands at {x and x / dbu} {y and y / dbu}, not at the listed {spare['x']} {spare['y']}")
+
+        # Region, group and supply
+        if x is not None:
+            width, height = (round(size * dbu) for size in masters[master]["size"])
+            inside = fence[0] <= x and fence[1] <= y and x + width <= fence[2] and y + height <= fence[3]
+            apart = x + width <= fence[0] or y + height <= fence[1] or x >= fence[2] or y >= fence[3]
+            if domain == "VDD_RC":
+                check.expect(inside, f"{name} of VDD_RC is outside the RC fence")
+            else:
+                check.expect(apart, f"{name} of VDD reaches into the RC fence")
+        check.expect((name in rc_members) == (domain == "VDD_RC"),
+                     f"{name} of {domain} is {'' if name in rc_members else 'not '}in the RC group")
+        check.expect(supplies.get(name) == domain, f"{name} of {domain} is supplied from {supplies.get(name) or 'no rail'}")
+
+        # Inputs on the cluster's tie-low net, outputs open
+        pins = masters[master]["pins"]
+        tie_net = f"spare_{spare['cluster']}_tielo"
+        if spare["type"] == "tie":
+            check.expect(master.startswith("TIELO"), f"{name} is not a tie-low cell")
+            check.expect(pin_net.get((inst, "L")) == tie_net, f"{name} does not drive {tie_net}")
+            continue
+        for pin, kind in sorted(pins.items()):
+            if pin in ("VDD", "VSS") or (pin == "CLK" and master.startswith("SDF")):
+                continue
+            net = pin_net.get((inst, pin))
+            if kind == "INPUT":
+                source = driver(net) if net else None
+                tied = (net == tie_net and source is not None
+                        and design["components"][source[0]]["master"].startswith("TIELO"))
+                check.expect(tied, f"input {pin} of {name} is on {net or 'no net'}, not on the tie-low net {tie_net}")
+            elif kind == "OUTPUT":
+                check.expect(net is None or len(loads.get(net, [])) == 1, f"{name} drives net {net}")
+
+        # Clock leaf of a spare flop
+        if master.startswith("SDF"):
+            leaf = pin_net.get((inst, "CLK"))
+            if not check.expect(leaf is not None and leaf == spare["leaf"],
+                                f"{name} is clocked by {leaf}, not the listed leaf {spare['leaf']}"):
+                continue
+            root = clock_root(leaf)
+            check.expect(root is not None and root.startswith("clk_"), f"leaf {leaf} of {name} comes from no clock port")
+            source = driver(leaf)
+            leaf_domain = domain_of(source[0]) if source else None
+            check.expect(leaf_domain == domain, f"{name} of {domain} is on leaf {leaf} of {leaf_domain}")
+        else:
+            check.expect(spare["leaf"] is None, f"{name} is not a flop but lists the leaf {spare['leaf']}")
+    flops = sum(1 for spare in spares.values() if spare["cell"].startswith("SDF"))
+    domains = "".join(f", {count} on {domain}" for domain, count in sorted(counts.items()))
+    print(f"spares: {len(spares)} cells in {len(clusters)} clusters, {flops} flops{domains}")
+
+
+def check_scan(design, masters, settings, check, spares, supplies):
     nets = design["nets"]
     components = design["components"]
     rc_members = {plain(name) for name in design["groups"].get("RC", set())}
@@ -281,8 +403,12 @@ def check_scan(design, masters, settings, check):
                         stack.append(output)
         return found
 
+    if spares is not None:
+        check_spares(design, masters, spares, supplies, check, pin_net, loads, driver, clock_root)
+    listed = spares or {}
+
     expected = int(settings["scan_chain_count"])
-    flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
+    flops = {name for name, c in components.items() if c["master"].startswith("SDF") and plain(name) not in listed}
     chained = set()
     by_domain = {}
     for index in range(expected):
@@ -301,6 +427,8 @@ def check_scan(design, masters, settings, check):
             inst, pin = stage[0]
             if inst == "PORT":
                 ended = True
+                break
+            if not check.expect(plain(inst) not in listed, f"{label} meets the spare {plain(inst)}"):
                 break
             if not check.expect(inst not in chained and inst in flops, f"{label} meets {plain(inst)} twice or off a flop"):
                 break
@@ -329,7 +457,11 @@ def check_scan(design, masters, settings, check):
                          and plain(end_gate[0]) not in rc_members,
                          f"{label} leaves the RC region without an always-on clamp")
         by_domain.setdefault(domain, []).append(len(cells))
-    check.expect(chained == flops, f"{len(flops - chained)} scan flops are on no chain")
+    unchained = sorted(plain(name) for name in flops - chained)
+    check.expect(not unchained, f"{len(unchained)} scan flops are on no chain, such as {unchained[:3]}")
+    for name in unchained:
+        if SPARE_NAME.match(name):
+            check.expect(False, f"{name} is named as a spare, is not in the spare list and is on no chain")
     for domain, lengths in sorted(by_domain.items()):
         check.expect(max(lengths) - min(lengths) <= 1, f"chains of {domain} are not balanced: {lengths}")
         print(f"scan {domain}: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
@@ -351,7 +483,10 @@ def check_scan(design, masters, settings, check):
             net = pin_net.get((source[0], "A"))
         return False
 
-    enables = [(name, "SE") for name, c in components.items() if re.match(r"(ICG|SDF)", c["master"])]
+    # Spare flops are left out, because their SE is tied low like every other spare input until a
+    # metal fix stitches one into a chain and moves its SE to the chain's enable.
+    enables = [(name, "SE") for name, c in components.items()
+               if re.match(r"(ICG|SDF)", c["master"]) and plain(name) not in listed]
     loose = [plain(name) for name, pin in enables if not from_scan_enable(pin_net.get((name, pin)))]
     check.expect(not loose, f"{len(loose)} scan or test enables do not come from scan_en, such as {loose[:3]}")
     print(f"scan enables: {len(enables) - len(loose)} of {len(enables)} from scan_en")
@@ -363,6 +498,7 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the scan netlist at the floorplan; default the placed DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"))
+    parser.add_argument("--spares", help="spare list of the layout; its flops are held to it instead of the chains")
     args = parser.parse_args()
     if not args.platform:
         sys.exit("check_floorplan: set PLATFORM_DIR or give --platform")
@@ -371,7 +507,8 @@ def main():
     masters = read_lef(platform_lefs(args.platform))
     design = read_def(args.def_file)
     with open(args.def_file) as handle:
-        tracks = re.search(r"TRACKS Y (\d+) DO \d+ STEP (\d+) LAYER M4 ;", handle.read())
+        text = handle.read()
+    tracks = re.search(r"TRACKS Y (\d+) DO \d+ STEP (\d+) LAYER M4 ;", text)
     if not tracks:
         sys.exit("check_floorplan: the DEF has no horizontal M4 tracks")
     design["m4_tracks"] = (int(tracks.group(1)), int(tracks.group(2)))
@@ -384,7 +521,9 @@ def main():
         check_pins(design, notch, check)
         check_macros(design, masters, notch, check, macro_pin_y(args.platform, MACRO_MASTER, "clk"))
     check_layers(settings, check)
-    check_scan(design, masters, settings, check)
+    spares = read_spares(args.spares) if args.spares else None
+    supplies = read_supplies(text) if args.spares else {}
+    check_scan(design, masters, settings, check, spares, supplies)
 
     for failure in check.failures[:40]:
         print(f"FAIL {failure}")

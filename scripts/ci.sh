@@ -30,6 +30,9 @@ step signoff-function signoff run signoff/ptu.toml --only lock,design,bench,cove
 step eco1-patch make eco1-sources
 step eco1-signoff-function signoff run signoff/ptu_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1
 
+# RELEASE 1.2: its configuration and the locked limits, since its layout is built outside CI
+step eco2-signoff-lock signoff run signoff/ptu_eco2.toml --only lock --out build/signoff/ci-eco2
+
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step synthesis make synth
 step placement make place place-report
@@ -46,6 +49,7 @@ step rail-off-x make xcheck-rcoff
 step floorplan-check-refuses make check-floorplan-negative
 step slvt-check-refuses make check-slvt-negative
 step own-checks-refuse make checks-negative
+step spare-chain-check-refuses make -f eco/eco2_signoff.mk chain-check-spares-negative
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -11,9 +11,11 @@ FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
 DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+SPARE = re.compile(r"^spare_c\d+_")
 
 
-def cell_types(path):
+def instances(path):
+    """Name and cell type of every instance."""
     with open(path) as netlist:
         text = netlist.read()
     if path.endswith(".def"):
@@ -22,8 +24,8 @@ def cell_types(path):
         if start < 0 or end < 0:
             return []
         lines = text[start:end].splitlines()[1:]
-        return [match.group(2) for match in map(DEF_COMPONENT.match, lines) if match]
-    return [match.group(1) for match in map(VERILOG_INSTANCE.match, text.splitlines()) if match]
+        return [(match.group(1), match.group(2)) for match in map(DEF_COMPONENT.match, lines) if match]
+    return [(match.group(2), match.group(1)) for match in map(VERILOG_INSTANCE.match, text.splitlines()) if match]
 
 
 def main():
@@ -33,10 +35,13 @@ def main():
     args = parser.parse_args()
 
     counts = {name: 0 for name in FLAVOURS.values()}
-    for cell in cell_types(args.netlist):
+    spares = {name: 0 for name in FLAVOURS.values()}
+    for name, cell in instances(args.netlist):
         match = CELL.search(cell)
         if match and not PHYSICAL.match(cell):
             counts[FLAVOURS[match.group(1)]] += 1
+            if SPARE.match(name):
+                spares[FLAVOURS[match.group(1)]] += 1
     total = sum(counts.values())
     if total == 0:
         print(f"no standard cells found in {args.netlist}")
@@ -47,6 +52,10 @@ def main():
     for name, count in counts.items():
         print(f"| {name} | {count} | {100.0 * count / total:.1f}% |")
     share = 100.0 * counts["SLVT"] / total
+    # Spare cells count in the share, since a later metal fix may use any of them
+    if sum(spares.values()):
+        print(f"spares: {sum(spares.values())} cells, {spares['SLVT']} of them SLVT "
+              f"({100.0 * spares['SLVT'] / total:.2f}% of all cells)")
     verdict = "PASS" if share <= args.max_percent else "FAIL"
     print(f"SLVT {share:.1f}% of {total} cells, limit {args.max_percent:g}%: {verdict}")
     return 0 if verdict == "PASS" else 1
