@@ -1,9 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, by reviewers who had only the requirements and the plan, and its
-release 1.1 section was reviewed once more before the ECO. Each row gives the failing case they worked through, its severity, the fix now in the specification, and the test or run that
-covers it. Runs and scenarios are those of *Verification*, section Runs, written as run: scenario.
+The plan was reviewed twice before design work, by reviewers who had only the requirements and the plan. Its
+release 1.1 section was reviewed once more before the ECO, and its release 1.2 section before the spare cells were
+inserted. Each row gives the failing case that the reviewers worked through, its severity, the fix now in the
+specification, and the test or run that covers it. Runs and scenarios are those of *Verification*, section Runs,
+written as run: scenario.
 
 First review
 ------------
@@ -187,10 +189,11 @@ the requirements, the plan's release 1.1 section and the released RTL and flow.
        0x8 enables it, and the next loss raises irq while masked. With irq_status[3] behind IRQ_ENABLE's write
        gate, the bit loads only on IRQ_ENABLE writes and never records a loss. Equivalence fails in both cases.
      - high
-     - each new flop takes its clock pin as the patched netlist gives it, beside its sibling bit (irq_enable[3]
-       behind IRQ_ENABLE's write gate, irq_status[3] on the ungated leaf of irq_status[0])
-     - lost_refusals: masked_refusal_irq, lost_refusal_each_bank, refusal_irq_enable; the gate-level runs and
-       equivalence of sign-off on the ECO configuration
+     - each new flop takes its clock pin as the patched netlist gives it, on the leaf of its sibling bit. The
+       patched netlist maps irq_enable[3] as a flop with an enable, not behind a write gate, so run eco1-01 put
+       both new flops on ungated leaves: irq_enable[3] beside irq_enable[0], irq_status[3] beside irq_status[0]
+     - lost_refusals: masked_refusal_irq, lost_refusal_each_bank, refusal_irq_enable; run eco1-01; the
+       gate-level runs and equivalence of sign-off on the ECO configuration
    * - ECO-2
      - Both new flops stitched into the nearest chain. That chain can be the clk_axi chain of the NW corner, which
        then crosses clock domains, or one clk_core chain grows by two and breaks the balance rule. The committed
@@ -217,6 +220,76 @@ the requirements, the plan's release 1.1 section and the released RTL and flow.
 The reviewer also checked the set, clear and same-cycle behaviour of the new bit against the RTL, that both sources
 of a loss are always-on and on clk_core, that the irq path to clk_axi is unchanged, and that the LEF abstract
 obstructs the whole L, so the LEF of 1.1 equals that of 1.0.
+
+Release 1.2 review
+------------------
+
+Release 1.2 adds spare cells to the routed database of release 1.1 and nothing else. The reviewer had the
+requirements, the whole plan and the released RTL, flow and run records, and worked the figures by hand from the
+kit's LEF and Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - Release 1.1's change made again on spares in metal only. 1.1 closed write_strobe[0] to irq_status[3] from
+       -109 ps only with three buffers and five cells moved to SLVT or LVT. A metal-only fix can neither resize a
+       cell nor change its threshold voltage. With RVT spares the path stays near -109 ps, with LVT spares at
+       about -30 ps, and clusters 25 to 50 um away add 25 to 30 ps for every 25 um of wire.
+     - high
+     - LVT gates with SLVT copies of INV, NAND2, NOR2 and BUF in every cluster, counted in the SLVT share; half
+       the pitch over the register file, the AXI slave and recompaction control; release 1.3's change mapped onto
+       the spares of a scratch copy of the 1.2 database, in metal only, before the mix and places are fixed
+     - run trial13-01, the metal-only trial, timed at SS and FF in every mode
+   * - SP-2
+     - Spare flops put on the leaf of the nearest registers. The worst port register (u_req_xbar.ahead[1], 28.4 ps
+       from the mean against the 30 ps window) sits on the crossbar's late branch, and two more clock pins with 5
+       to 10 um of wire on its BUFx8 leaf add about 1 to 3 ps. Every leaf touched is routed again. Sign-off's own
+       bar of 45.5 ps does not see the window break.
+     - medium
+     - no spare flop on a leaf that drives a port register or one of the worst hold endpoints, and the least
+       loaded leaf in reach among the rest; our clock report measures the window and the arrivals before and
+       after the insertion
+     - run eco2-01: the port-register window check and the clock report on the 1.2 database
+   * - SP-3
+     - An RC cluster, a tie cell with its spares, meets none of the conditions under which the flow adopts a new
+       cell into the RC group. Legalization then moves it out of the fence into always-on rows, or the supply
+       connection stops at the misplaced cells. An always-on cluster on the clamp column could take a VDD_RC leaf
+       of the engine's flops 1 to 3 um away, and every RC leaf is gated.
+     - medium
+     - RC clusters join the region's group when they are created, by place, before legalization, and are checked
+       inside the fence afterwards; every spare flop takes a leaf of its cluster's own domain and clock, never a
+       VDD_RC leaf for an always-on cluster
+     - make signoff: the floorplan check's supply and region test on the 1.2 DEF, and the four-state power-down on
+       the 1.2 netlist
+   * - SP-4
+     - The chain check also requires every scan flop's SE to come from scan_en. The SE pins of the spare flops are
+       on tie-low and fail it, although spares were excluded from chain membership only.
+     - low
+     - spares excluded by the spare list from both the membership and the scan-enable test, with the reason in the
+       specification (*Page-translation unit: specification*, section Spare cells)
+     - the chain check on the 1.2 DEF, and its refusal of a functional flop with a spare's name left off its chain
+   * - SP-5
+     - The goal on nets routed again set at twice the tie and leaf nets. Release 1.1 routed 265 nets again for 133
+       touched, and 1.2 places about 40 times as many new cells under existing wires, so the markers and the
+       neighbours freed near them grow with the cells. The goal then passes barely or fails.
+     - low
+     - the estimate counts the tie and leaf nets and as many again for neighbours freed near markers, set before
+       the layout run, and the goal is twice that
+     - sign-off's goals on the ptu_eco2 configuration
+
+The reviewer also found these sound: the four-state power-down (RC spares have open outputs and a tie inside their
+domain, and always-on spares read always-on ties), an always-on spare flop through reset and shift (it holds 0), the
+loads of the tie nets, the frozen keep list with the spare flops excepted from the clock tree, equivalence and
+structure (spare gates and flops need no entry), the area of a cluster (about 1.8 um2), the LEF, DRC, LVS and fill,
+and power and IR drop. The reviewer noted that the flow and the power-down check recognize clamps by instance name,
+so a later change that uses a spare as a clamp must widen those rules.
 
 Layout findings after the first sign-off
 ----------------------------------------

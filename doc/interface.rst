@@ -699,7 +699,9 @@ Releases
 ~~~~~~~~
 
 Release 1.1 is release 1.0 with the refusal-lost interrupt added. Ports, pins, budgets, clocks, modes, reset lengths
-and power intent are the same in both, and software tells them apart by ID.
+and power intent are the same in every release, and software tells 1.0 from 1.1 by ID. Release 1.2 has the
+function, registers and ID of 1.1 and adds only spare cells, which nothing at the pins or in the registers shows, so
+software sees 1.2 as 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -712,6 +714,9 @@ and power intent are the same in both, and software tells them apart by ID.
      - 0x50540001
      - bits 0 to 2 (bit 3 reads 0 and ignores writes)
    * - 1.1
+     - 0x50540002
+     - bits 0 to 3
+   * - 1.2
      - 0x50540002
      - bits 0 to 3
 

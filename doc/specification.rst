@@ -395,6 +395,8 @@ scan_en drives every ICG's test enable and has its own buffer tree. The chains a
 clk_axi and the RC domain in proportion to their flop counts after synthesis. With the 24,269 flops of the frozen
 RTL a chain is about 1,520 flops long on average, 15.2 us of shift at 100 MHz.
 
+The spare flops of release 1.2 are outside the chains (see Spare cells, section Scan of the spares).
+
 Floorplan
 ---------
 
@@ -836,6 +838,242 @@ the compares that moved to B2, the overflow rule's popcount and above-index chec
 and the fill queue. The address generators gained the registered bitmap and below-index mask (512) and the late
 part of the entry (224), and the aligner the output entry that left the rest of the engine (512) and its walk
 registers. The commit-by-commit figures are in the run record of synth-03.
+
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to the final database of release 1.1 and nothing else. Function, ports, pins,
+budgets, clocks, modes, reset lengths and power intent are those of 1.1, the ID stays 0x50540002, the final netlist
+must prove equal to 1.1's patched synthesis, and the LEF must equal that of 1.1. Releases 1.0 and 1.1 hold no
+spares, so any logic change after them needs new base masks. With the spares, a later change can be made in M1 to
+M7 and their vias alone, by rewiring spare cells. That is their only function.
+
+Clusters
+~~~~~~~~
+
+The spares stand in clusters of 16 cells. Each cluster holds the cells below, in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 8 46
+
+   * - type
+     - cells
+     - count
+     - why
+   * - flop
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - new state; it is the scan flop of 24,247 of the 24,271 registers, so a new register times and shifts like
+       its neighbours
+   * - inv
+     - INVx2_ASAP7_75t_L, INVx2_ASAP7_75t_SL
+     - 1 + 1
+     - polarity, and a constant 1 from the tie-low net
+   * - nand2
+     - NAND2xp5_ASAP7_75t_L, NAND2xp5_ASAP7_75t_SL
+     - 2 + 1
+     - address decode and enables, the commonest gates of a small control change
+   * - nor2
+     - NOR2xp33_ASAP7_75t_L, NOR2xp33_ASAP7_75t_SL
+     - 1 + 1
+     - decode and set terms
+   * - and2
+     - AND2x2_ASAP7_75t_L
+     - 1
+     - enables, and the clamp function, since every clamp is an AND2
+   * - aoi22
+     - AOI22xp5_ASAP7_75t_L
+     - 1
+     - a read-data select bit, or the set and clear terms of a status bit
+   * - oai22
+     - OAI22xp5_ASAP7_75t_L
+     - 1
+     - the same in the other polarity
+   * - xnor2
+     - XNOR2xp5_ASAP7_75t_L
+     - 1
+     - compare and parity
+   * - buf
+     - BUFx4f_ASAP7_75t_L, BUFx4f_ASAP7_75t_SL
+     - 1 + 1
+     - drive 4 for a long wire to a cluster further away
+   * - tie
+     - TIELOx1_ASAP7_75t_L
+     - 1
+     - the cluster's tie-low net
+
+The threshold voltages follow from release 1.1's change. Its worst path (write_strobe[0] to irq_status[3], -109 ps
+after routing) closed only with three buffers and five cells moved to SLVT or LVT. A metal-only fix can neither
+resize a cell nor change its threshold voltage. On RVT spares that path would stay near -109 ps and on LVT spares
+it would reach about -30 ps (hand estimate), and the wire to a cluster 25 um away adds another 25 to 30 ps. The
+gates are therefore LVT, and the inverter, NAND2, NOR2 and buffer also come as SLVT copies. These four cells of
+every cluster count in the SLVT share.
+
+Every spare input, a flop's D, SI and SE included, is on the cluster's tie-low net, and every output is open. A
+cluster is 6.70 um of row (1.81 um2), from the cell widths in the kit's LEF.
+
+Placement and reach
+~~~~~~~~~~~~~~~~~~~
+
+Every standard-cell register must lie within 25 um (Manhattan) of a cluster of its own power domain. Clusters are
+placed as follows:
+
+- On a square grid of 25 um over the rows that hold logic. A point is kept only where a register of its domain is
+  within 23 um, which leaves 2 um for legalization to spread the cluster, and a point that falls on a macro moves
+  to the nearest legal place within half a pitch.
+- On a grid of 12.5 um around the control registers of the register file (u_ctrl.u_regs), the AXI slave
+  (u_ctrl.u_axi) and recompaction control (u_ctrl.u_rc_ctrl), where later fixes are likeliest. Points of this grid
+  are added one at a time, each the one that brings most such registers within 12.5 um of a cluster, until every
+  one has a cluster that near. A register that belongs to a vector of 64 bits or more is storage (the retry log,
+  the free-frame and release entries, the counters, the intake and queue pages) and keeps the plain pitch, since a
+  fix changes the control around it and not the storage.
+- Along the clamp column on the RC region's west edge and in the always-on strip under the region, one always-on
+  cluster every 25 um, because a clamp fix needs always-on gates next to the clamps.
+- Where a register is still out of reach, a cluster of its own.
+
+No cluster is placed in the notch, in a macro halo or within 3 um of a core edge, where the pins and port buffers
+need the rows. Grid points also keep 3 um clear of a halo, and only a cluster added for a register out of reach
+may come closer. The cells go into free sites with every cell of 1.1 locked, so no cell of 1.1 moves.
+RC clusters are placed in the region's rows and join the region's group when they are created, before
+legalization, so that legalization keeps them inside the fence. After legalization every RC spare is checked
+inside the fence and every always-on spare outside it.
+
+Count. A square grid of pitch p reaches every point within p (Manhattan), because the far corner of a grid square
+is p / 2 + p / 2 from its centre. The always-on part of the L, less the eight bank macros with their halos
+(12,870 um2) and the RC region (8,018 um2), is 34,177 um2 of the 55,064.4 um2 L-shaped core, which alone would take
+55 points at 25 um. The narrow places take more, because each needs a column of its own: the bank channels (27.8 um
+between halos), the 17.5 um gaps between banks and the 8.8 um row ends beside the macros. The halved pitch serves
+1,397 control registers. Those of recompaction control spread over most of the west arm, because its refusal intake
+and lock table sit beside the four banks, and those of the register file and the AXI slave sit in the NW corner.
+The insertion's plan on 1.1's database (run eco2-01) counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - part
+     - basis
+     - clusters
+   * - always-on grid
+     - 25 um points with an always-on register within 23 um
+     - 81
+   * - RC grid
+     - the same inside the region, around the two page buffers
+     - 12
+   * - halved pitch
+     - 12.5 um points for the control registers not yet within 12.5 um of a cluster
+     - 33
+   * - registers left out of reach
+     - at the channel edges, the row ends beside the macros and the 8.8 um strip west of bank 0, always-on and RC
+     - 16 + 5
+   * - clamp column and strip
+     - 100 um and 79 um, one cluster every 25 um
+     - 4 + 3
+   * - total
+     -
+     - 154
+
+That is 2,464 cells (2,310 spares and 154 ties), 2.1% of the final cells of 1.2 (114,292 in 1.1 and the spares),
+and 278 um2 (1.808 um2 a cluster), 0.51% of the L-shaped core, so the utilization of the final layout rises from
+58.44% to about 58.95%. The 616 SLVT spares raise the SLVT share from 4.1% to 4.5% of 116,756 cells (the chain
+and share checks on the placed spares of run eco2-01). The plan's first estimate was 100 to 130 clusters and about
+1,500 cells; the macros, their channels and the strip west of bank 0 need the 21 clusters for registers out of
+reach, and the control registers of recompaction control spread over the west arm, beside the four banks. After
+legalization every register lies within 22.4 um of a cluster of its domain, and no spare moved more than 6.4 um
+from its cluster's centre.
+
+Clock leaves
+~~~~~~~~~~~~
+
+Each spare flop's clock pin joins an existing leaf net of the clock tree, so a flop that a fix uses already has a
+balanced clock, and no tree cell is added or moved. The leaf is chosen as follows:
+
+- It belongs to the cluster's own domain and to the clock that most registers around the cluster use: clk_core in
+  most of the block, clk_axi beside the AXI slave, and the region's gated leaves in the RC region. An always-on
+  cluster never takes a VDD_RC leaf, although the engine's leaves run 1 to 3 um from the clamp column.
+- It drives no port register and none of the 200 worst hold endpoints at the fast corner.
+- Among the remaining leaves with a sink within 15 um of the cluster, it is the least loaded one. In the always-on
+  domain an ungated leaf is taken first. Both flops of a cluster join the same leaf.
+
+The port budgets count from the mean clock arrival at the port registers, which the tree keeps within 30 ps of that
+mean (28.4 ps in 1.1). Two more clock pins and 5 to 10 um of wire on the leaf of the worst port register
+(u_req_xbar.ahead[1]) would add about 1 to 3 ps, and sign-off's own bar (45.5 ps) would not show the window
+breaking. Our clock report (scripts/clock_report.tcl) therefore measures the window and the arrivals before and
+after the insertion. A fix whose register must sit behind a clock gate moves that flop's clock pin to the gate's
+leaf in metal.
+
+Scan of the spares
+~~~~~~~~~~~~~~~~~~
+
+Spare flops stay outside the 16 chains. Their D, SI and SE are tied low, so each loads 0 at every edge, in shift
+as well, and holds nothing that a test could observe. The chain check therefore leaves out every cell named in the
+spare list, both from chain membership and from its test that every scan flop's SE comes from scan_en, which the
+tied SE pins would fail. It goes by the list, not by the name: a functional flop whose name looks like a spare's
+but which is not in the list must still be on its chain. A fix that uses a spare flop stitches it in metal into a
+neighbouring chain of its clock and domain, keeping the chains of that domain within one flop of each other, and
+writes the chain list again.
+
+Names and the spare list
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spares are named spare_<cluster>_<type>_<n>, with the cluster as c001, c002 and so on, the type token of the table
+above, and n counting from 1 within the cluster and type in the table's order (spare_c017_nand2_3 is the SLVT
+NAND2 of cluster c017). The tie net of a cluster is spare_<cluster>_tielo.
+
+The insertion stage writes the spare list, which is copied into the hand-off views as ptu_spares.txt. Lines that
+start with # are comments, and the first one names the script that wrote the list. Every other line holds one cell
+in seven fields separated by white space:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - field
+     - content
+   * - name
+     - instance name
+   * - cell
+     - library cell
+   * - x_um, y_um
+     - lower-left origin of the cell in um
+   * - domain
+     - VDD or VDD_RC
+   * - clock_leaf
+     - the net on the CLK pin of a flop, - for every other cell
+   * - cluster
+     - c001, c002, ...
+
+Insertion
+~~~~~~~~~
+
+The insertion is a stage on 1.1's final database, saved after each step, as 1.1's change was. Fill is taken out,
+the clusters and their tie cells are placed with every cell of 1.1 locked, and the tie nets and the clock leaves
+that the spare flops join are routed with every other net kept as fixed shapes. Slew and load are checked on the
+touched nets, and 1.0's finish stage adds fill and writes the GDS. Releases 1.0 and 1.1 still rebuild byte for
+byte.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A later logic change uses the spares in these steps:
+
+#. Synthesize the changed RTL with 1.1's settings and find the registers whose logic differs, by simulating the
+   cones of both syntheses on the same random values, as for release 1.1.
+#. Map each changed cone onto the cell types of the clusters. Every gate comes from a cluster within reach of the
+   registers that it serves, the SLVT copies and the buffers go on the paths with the least slack, and a constant 1
+   is a spare inverter on its tie-low net.
+#. Give each new register a spare flop beside its logic. The flop keeps its leaf if the register is ungated, and
+   otherwise its clock pin moves to the clock gate's leaf. Stitch it into a neighbouring chain of its clock and
+   domain and write the chain list again.
+#. Cut the tie wires of every spare pin used and route the new connections on M1 to M7 and their vias, with every
+   other net held as fixed shapes.
+#. Time the result at SS and FF in every mode in the flow's own analysis, then sign it off with a frozen table that
+   starts at 1.2's DEF and keeps every cell where it is, so that no cell is added, removed, moved or resized.
+#. Write the spare list again without the cells used.
+
+The flow and the power-down check recognize clamps by instance name, so a change that uses a spare as a clamp must
+widen those rules first.
 
 Protocol models
 ---------------
