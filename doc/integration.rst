@@ -292,9 +292,87 @@ Clocks at the ports
      - scan shift, with scan_en and test_mode high
 
 The block's constraints create both clocks at their pins with coincident rising edges, and the crossing between
-them is timed as synchronous, with no synchronizer. A skew between the two pins therefore comes out of the crossing
-paths' slack, which sign-off does not report apart from the other paths. The skew that the crossing tolerates is
-not yet measured, so the top must deliver the two clocks from one divider and balance their arrival at the pins.
+them is timed as synchronous, with no synchronizer. The top must deliver the two clocks from one divider. The clk_axi
+pin may arrive at most 22 ps before and at most 27 ps after the clk_core pin, at every corner and in both functional
+modes. This budget is skew beyond the clock uncertainty (27 ps for setup, 8 ps for hold) and the 5% derate, which
+the block's own timing already takes.
+
+The budget comes from the worst slack of the crossing paths. If the clk_axi pin arrives d later than the clk_core pin,
+the paths from clk_core registers to clk_axi registers gain d of setup slack and lose d of hold slack, and the paths
+from clk_axi to clk_core lose d of setup and gain d of hold. The crossing therefore holds while d is at least minus
+the smaller of the core-to-axi setup slack and the axi-to-core hold slack, and at most the smaller of the
+core-to-axi hold slack and the axi-to-core setup slack, each the worst of its direction. The late edge is set at
+SS by setup on the path from the AXI slave's write_strobe[0] to irq_status[3], which release 1.1 added, and the
+early edge at FF by hold on the write data into the register file (write_data[21] to command_page[21]).
+
+.. list-table:: Worst slack of the crossing paths in mode func, in ps (run crossing-1 at fb961d0)
+   :header-rows: 1
+
+   * - release
+     - corner
+     - core to axi, setup
+     - core to axi, hold
+     - axi to core, setup
+     - axi to core, hold
+     - clk_axi pin window
+   * - 1.1
+     - SS
+     - 177.6
+     - 154.9
+     - 27.2
+     - 73.2
+     - -73.2 to +27.2
+   * - 1.1
+     - TT
+     - 389.1
+     - 104.3
+     - 305.0
+     - 43.0
+     - -43.0 to +104.3
+   * - 1.1
+     - FF
+     - 505.4
+     - 71.3
+     - 459.3
+     - 22.9
+     - -22.9 to +71.3
+
+We measured these with ``make crossing-skew``. Each corner is timed in its own session on the final database with the
+hand-off SPEF, which is one extraction rule set for all three corners, so the three files agree but for rounding.
+Only register-to-register paths count (41 clk_axi endpoints from clk_core, 369 clk_core endpoints from clk_axi), and
+the script checks the launch and capture clock of every path. Mode func_rcoff gives the same figures, since the
+clamp enable does not reach the crossing.
+
+Sign-off's timing of 1.1 (run release-2) reads a wider window, 23.8 ps before and 57.2 ps after, as below. Its
+reports keep only the worst path of each endpoint, so they show a crossing path only where it is its endpoint's
+worst (8 of the 41 clk_axi endpoints for hold), and each figure is the worst of those. On the irq_status[3] path
+OpenSTA reads 57.2 ps with sign-off's parasitics and 32.3 ps with the hand-off SPEF, against our 27.2 ps. About
+25 ps of the difference is therefore extraction and 5 ps delay calculation. The budget takes the smaller reading,
+from the hand-off SPEF that the top will time the block with.
+
+.. list-table:: Sign-off's worst slack of the crossing paths in mode func, 1.1, in ps (run release-2)
+   :header-rows: 1
+
+   * - corner
+     - core to axi, setup
+     - core to axi, hold
+     - axi to core, setup
+     - axi to core, hold
+   * - SS
+     - 194.0
+     - 149.5
+     - 57.2
+     - 72.1
+   * - TT
+     - 400.4
+     - 100.5
+     - 324.3
+     - 44.1
+   * - FF
+     - 513.5
+     - 68.6
+     - 473.0
+     - 23.8
 
 The port budgets count from the mean clock arrival at the registers. Each timing model states it on its first
 line, and the two releases give it as below (the models of 1.0 from run signoff-05, those of 1.1 from the ECO's

@@ -107,10 +107,61 @@ dict for {clock values} $latencies {
   set means($clock) $mean
 }
 puts $out ""
-puts $out [format "%-9s %-60s %10s %9s" clock "port register furthest from the mean" arrival_ps offset_ps]
+puts $out [format "%-9s %-60s %10s %9s  %s" clock "port register furthest from the mean" arrival_ps offset_ps leaf]
 foreach entry [lrange [lsort -real -decreasing -index 3 [lmap entry $late_ports {lreplace $entry 3 3 [expr {abs([lindex $entry 3])}]}]] 0 9] {
   lassign $entry clock name value offset
-  puts $out [format "%-9s %-60s %10.1f %9.1f" $clock $name $value [expr {$value - $means($clock)}]]
+  set leaf [[[$block findInst $name] findITerm CLK] getNet]
+  puts $out [format "%-9s %-60s %10.1f %9.1f  %s" $clock $name $value [expr {$value - $means($clock)}] [$leaf getName]]
+}
+
+# LISTED LEAVES
+# Arrivals at the sinks of each leaf net named in CLOCK_REPORT_LEAVES. Spare flops are counted
+# but left out of the arrivals, so that a database with spares compares the same pins as one without.
+if {[info exists ::env(CLOCK_REPORT_LEAVES)]} {
+  set stream [open $::env(CLOCK_REPORT_LEAVES)]
+  set leaf_names [lsort -unique [regexp -all -inline {\S+} [read $stream]]]
+  close $stream
+  if {[llength $leaf_names] == 0} {
+    error "$::env(CLOCK_REPORT_LEAVES) names no leaf net"
+  }
+  puts $out ""
+  puts $out [format "%-4s %-40s %-9s %6s %6s %9s %9s %s" "" leaf_net clock sinks spares mean_ps max_ps port_register]
+  foreach name $leaf_names {
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      error "leaf net $name is not in the database"
+    }
+    set values {}
+    set spares 0
+    set leaf_clocks {}
+    set drives_port no
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+      }
+      set pin [get_pins [iterm_name $iterm]]
+      set value [latency $pin]
+      if {$value == ""} {
+        error "[iterm_name $iterm] on leaf net $name has no clock arrival"
+      }
+      lappend values $value
+      lappend leaf_clocks {*}[lmap clock [get_property $pin clocks] {get_name $clock}]
+      if {[dict exists $port_registers [$inst getName]]} {
+        set drives_port yes
+      }
+    }
+    if {[llength $values] == 0} {
+      error "leaf net $name has no sink but spares"
+    }
+    lassign [summary $values] low mean high
+    puts $out [format "%-4s %-40s %-9s %6d %6d %9.1f %9.1f %s" leaf $name [join [lsort -unique $leaf_clocks] ,] \
+      [llength $values] $spares $mean $high $drives_port]
+  }
 }
 
 # SRAM CLOCK PINS
