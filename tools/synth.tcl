@@ -20,6 +20,14 @@ lappend barred ICG*
 set_dont_use $barred
 unset_dont_use $::env(SYNTH_CLOCK_GATE)
 
+# SPARE CELLS ONLY
+# A trial of a metal-only change names in SYNTH_ONLY_CELLS every cell that it may take, the spare
+# cells' types with the flop and the ties, and every other cell of the kit but the clock gate is barred.
+if {[info exists ::env(SYNTH_ONLY_CELLS)] && $::env(SYNTH_ONLY_CELLS) ne ""} {
+  set_dont_use *_ASAP7_75t_*
+  unset_dont_use [concat $::env(SYNTH_ONLY_CELLS) $::env(SYNTH_CLOCK_GATE)]
+}
+
 # DESIGN
 # The recompaction engine is the switched domain and stays a module of its own, so that its cells
 # carry its path in their names and the layout can fence them by it. No logic may cross its border,
