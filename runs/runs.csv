@@ -57,3 +57,4 @@ signoff-06,2026-12-24,591c77f,signoff,27.7,0.000,8.5,0,0,18134,"make signoff SIG
 release-2,2026-12-24,591c77f,signoff,27.7,0.000,8.5,0,0,18134,"signoff run --release in the clone of signoff-06, no pull: SIGNOFF PASS ptu_eco1 31 checks (nets rerouted 265, cells added 43, removed 22; IR VDD 1.94%, VDD_RC 1.61%, VSS 1.57%; mutants 28/30 and 19/20); then SIGNOFF PASS ptu 30 checks with --release (signoff-05's figures, mutants 28/30 and 19/20)"
 eco2-01,2026-12-24,1100a41,route,,,,,9205,,"spare insertion of 1.2: 154 clusters, 2,464 cells placed with no start cell moved, every register within 22.4 um; held routing stopped on shut-in spare pins in rounds 1 and 2 and left 9,205 markers in round 3; run stopped"
 crossing-1,2026-12-24,fb961d0,sta,,,,,,,"make crossing-skew on 1.1's final database with the hand-off SPEF, one corner a session: worst crossing slack core to axi setup 177.6/389.1/505.4 ps, hold 154.9/104.3/71.3; axi to core setup 27.2/305.0/459.3, hold 73.2/43.0/22.9 at SS/TT/FF (func and func_rcoff equal); the clk_axi pin may arrive 22.9 ps before to 27.2 ps after clk_core"
+trial13-01,2026-12-24,447c84a,map,,,-114.3,,,,"release 1.3 LOST_BANKS mapped onto 1.2's spares on the insertion stage (eco2_3_connected; final database not yet built): 140 gates and 7 flops from 40 clusters, 67 of 147 spares beyond the 25 um reach (worst 87.6 um; NOR2 and OAI22 run out); hold -114.3 ps into the clk_axi address-decode flops on unrouted wires; held routing, extracted timing and frozen check not run"

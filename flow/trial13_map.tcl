@@ -1,0 +1,592 @@
+source [file join [file dirname [info script]] corners.tcl]
+
+# SETTINGS
+set spare_reach 25.0                ;# um, Manhattan, from a spare to the middle of what it connects
+
+read_db $::env(TRIAL_START)
+set ::clock_tree_built 1
+source $::env(PLACE_SDC)
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count 4
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# The database keeps brackets in names escaped, the netlists plain.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst == "NULL"} {
+    set inst [[ord::get_db_block] findInst [escaped $name]]
+  }
+  if {$inst == "NULL"} {
+    error "no cell $name in the database"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net == "NULL"} {
+    set net [[ord::get_db_block] findNet [escaped $name]]
+  }
+  if {$net == "NULL"} {
+    error "no net $name in the database"
+  }
+  return $net
+}
+
+proc save {name} {
+  write_db $::results/$name.odb
+  puts "saved $::results/$name.odb"
+}
+
+set touched {}
+proc touch {net} {
+  if {$net != "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    lappend ::touched $net
+  }
+}
+
+proc read_lines {file} {
+  set channel [open $file]
+  set lines {}
+  while {[gets $channel line] >= 0} {
+    if {![string match "#*" $line] && [string trim $line] != ""} {
+      lappend lines $line
+    }
+  }
+  close $channel
+  return $lines
+}
+
+# Every cell of the start with its place, orientation and master; the trial may change none of them.
+set start_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set start_insts [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+puts "start: [dict size $start_insts] cells"
+
+# SPARES
+# The spare list of 1.2 gives each spare's cluster, domain and clock leaf. A spare is free while its
+# inputs are on its cluster's tie-low net.
+set spares [dict create]
+foreach line [read_lines $::env(TRIAL_SPARES)] {
+  lassign $line name cell x y domain leaf cluster
+  regexp {^spare_c\d+_(\w+)_\d+$} $name -> type
+  if {$type == "tie"} {
+    continue
+  }
+  set inst [find_inst $name]
+  set tie [find_net spare_${cluster}_tielo]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] != "CLK" && [$iterm getNet] != $tie} {
+      error "spare $name has input [[$iterm getMTerm] getName] off its tie net"
+    }
+  }
+  lassign [$inst getLocation] ix iy
+  dict set spares $name [list $type $cell [um $ix] [um $iy] $domain $leaf $cluster]
+}
+puts "spares: [dict size $spares] in the list"
+
+# Spare type of a kit cell, as the spare names spell it
+proc spare_type {master} {
+  foreach {pattern type} {
+    {^INVx}    inv
+    {^NAND2x}  nand2
+    {^NOR2x}   nor2
+    {^AND2x}   and2
+    {^AOI22x}  aoi22
+    {^OAI22x}  oai22
+    {^XNOR2x}  xnor2
+    {^BUFx}    buf
+    {^DFFHQNx} flop
+  } {
+    if {[regexp $pattern $master]} {
+      return $type
+    }
+  }
+  error "no spare type serves $master"
+}
+
+# PATCH
+set cells {}
+set flops {}
+set data {}
+set old_cone {}
+foreach record [read_lines $::env(TRIAL_PATCH)] {
+  switch [lindex $record 0] {
+    cell {
+      lappend cells [lrange $record 1 end]
+    }
+    flop {
+      lappend flops [lrange $record 1 end]
+    }
+    data {
+      lappend data [lrange $record 1 end]
+    }
+    old_cone {
+      lappend old_cone [lindex $record 1]
+    }
+    default {
+      error "unread patch line: $record"
+    }
+  }
+}
+puts "patch: [llength $cells] gates, [llength $flops] flops, [llength $data] data pins"
+
+# Cells named in TRIAL_SLVT take an SLVT spare, where their paths need it.
+set slvt_wanted [dict create]
+if {[info exists ::env(TRIAL_SLVT)]} {
+  foreach name $::env(TRIAL_SLVT) {
+    dict set slvt_wanted $name 1
+  }
+}
+
+# CONNECTIONS OF THE PATCH
+# Every patch cell and flop is an element; each pin names a net of the database ("old") or of the
+# patch ("new"). A new net is driven by one element and read by others and by register data pins.
+set elements [dict create]
+foreach entry $cells {
+  lassign $entry name master source pins
+  dict set elements $name [dict create type [spare_type $master] master $master pins $pins]
+}
+foreach entry $flops {
+  lassign $entry register master sibling output
+  dict set elements $register [dict create type flop master $master sibling $sibling pins [list QN new $output]]
+}
+foreach entry $data {
+  lassign $entry register pin side net
+  if {[dict exists $elements $register]} {
+    dict set elements $register pins [concat [dict get $elements $register pins] [list $pin $side $net]]
+  }
+}
+set new_driver [dict create]
+set new_readers [dict create]
+dict for {name element} $elements {
+  foreach {pin side net} [dict get $element pins] {
+    if {$side != "new"} {
+      continue
+    }
+    if {$pin in {Y QN}} {
+      dict set new_driver $net $name
+    } else {
+      dict lappend new_readers $net $name
+    }
+  }
+}
+set register_loads [dict create]
+foreach entry $data {
+  lassign $entry register pin side net
+  if {![dict exists $elements $register]} {
+    lassign [[find_inst $register] getLocation] x y
+    dict lappend register_loads $net [list [um $x] [um $y]]
+  }
+}
+
+# Places that an element connects to: the driver of each input net, the loads of its output, and
+# for the new nets the places of the other elements, once known. Only the driver counts on an old
+# net, because a register's output also runs to its scan successor, which can be far away.
+proc old_places {net input} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    if {$input != [$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend places [list [um $x] [um $y]]
+  }
+  return $places
+}
+
+proc element_places {name places} {
+  set points {}
+  set element [dict get $::elements $name]
+  foreach {pin side net} [dict get $element pins] {
+    set output [expr {$pin in {Y QN}}]
+    if {$side == "old"} {
+      set points [concat $points [old_places [find_net $net] [expr {!$output}]]]
+      continue
+    }
+    if {$output} {
+      foreach reader [expr {[dict exists $::new_readers $net] ? [dict get $::new_readers $net] : {}}] {
+        if {[dict exists $places $reader]} {
+          lappend points [dict get $places $reader]
+        }
+      }
+      if {[dict exists $::register_loads $net]} {
+        set points [concat $points [dict get $::register_loads $net]]
+      }
+    } elseif {[dict exists $::new_driver $net] && [dict exists $places [dict get $::new_driver $net]]} {
+      lappend points [dict get $places [dict get $::new_driver $net]]
+    }
+  }
+  return $points
+}
+
+proc middle {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# MAPPING
+# The middle of each element's connections is found in passes, since new elements lean on each
+# other. Each element then takes the nearest free spare of its type: LVT within reach first, SLVT
+# where it is named or no LVT spare is in reach. Flops come first, so that the gates between them
+# and the register file follow them.
+set places [dict create]
+for {set pass 0} {$pass < 8} {incr pass} {
+  dict for {name element} $elements {
+    set points [element_places $name $places]
+    if {[llength $points] > 0} {
+      dict set places $name [middle $points]
+    }
+  }
+}
+
+# The clock that a net carries: the port at the root of its tree and the clock gate on the way, if any
+proc clock_source {net} {
+  set gate none
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $gate]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == {}} {
+      return [list none $gate]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate [$inst getName]
+      set input [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
+      set input [$inst findITerm A]
+    } else {
+      return [list [$inst getName] $gate]
+    }
+    set net [$input getNet]
+  }
+  error "clock tree deeper than 40 stages"
+}
+
+set used [dict create]
+set mapping [dict create]
+set ordered [concat [lmap entry $flops {lindex $entry 0}] [lmap entry $cells {lindex $entry 0}]]
+foreach name $ordered {
+  set element [dict get $elements $name]
+  set type [dict get $element type]
+  if {![dict exists $places $name]} {
+    error "patch element $name has no placed connection"
+  }
+  set place [dict get $places $name]
+  if {$type == "flop"} {
+    set wanted_clock [clock_source [[[find_inst [dict get $element sibling]] findITerm CLK] getNet]]
+    if {[lindex $wanted_clock 1] != "none"} {
+      error "$name is clocked behind [lindex $wanted_clock 1] in the patched netlist; a spare flop needs its enable in D"
+    }
+  }
+  set best {}
+  foreach pass {preferred any} {
+    dict for {spare entry} $spares {
+      lassign $entry spare_type cell x y domain leaf cluster
+      if {$spare_type != $type || [dict exists $used $spare] || $domain != "VDD"} {
+        continue
+      }
+      set slvt [string match *_SL $cell]
+      if {$pass == "preferred" && $slvt != [dict exists $slvt_wanted $name]} {
+        continue
+      }
+      if {$type == "flop" && [clock_source [find_net $leaf]] != $wanted_clock} {
+        continue
+      }
+      set reach [distance $place [list $x $y]]
+      if {$best == {} || $reach < [lindex $best 1]} {
+        set best [list $spare $reach]
+      }
+    }
+    if {$best != {} && [lindex $best 1] <= $spare_reach} {
+      break
+    }
+  }
+  if {$best == {}} {
+    error "no free $type spare for $name"
+  }
+  dict set used [lindex $best 0] $name
+  dict set mapping $name [lindex $best 0]
+  lassign [dict get $spares [lindex $best 0]] - - x y
+  dict set places $name [list $x $y]
+}
+puts "mapping: [dict size $mapping] spares taken"
+
+# CONNECTION
+# The spare's inputs leave the tie net for the patch's nets and its output drives the patch net.
+# Register data pins of the patch move to their new nets.
+set new_nets [dict create]
+proc patch_net {side name} {
+  if {$side == "old"} {
+    return [find_net $name]
+  }
+  if {![dict exists $::new_nets $name]} {
+    dict set ::new_nets $name [odb::dbNet_create [ord::get_db_block] $name]
+  }
+  return [dict get $::new_nets $name]
+}
+
+dict for {name spare} $mapping {
+  set inst [find_inst $spare]
+  foreach {pin side net_name} [dict get $elements $name pins] {
+    set iterm [$inst findITerm $pin]
+    if {$iterm == "NULL"} {
+      error "spare $spare has no pin $pin"
+    }
+    touch [$iterm getNet]
+    $iterm disconnect
+    set net [patch_net $side $net_name]
+    $iterm connect $net
+    touch $net
+  }
+}
+foreach entry $data {
+  lassign $entry register pin side net_name
+  if {[dict exists $mapping $register]} {
+    continue
+  }
+  set iterm [[find_inst $register] findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  set net [patch_net $side $net_name]
+  $iterm connect $net
+  touch $net
+}
+
+# Gates of the old cones that now drive nothing stay, since no cell may be removed.
+set unloaded 0
+foreach name $old_cone {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      incr unloaded
+    }
+  }
+}
+puts "connection: [dict size $new_nets] new nets, $unloaded gates of the old cones left without a load"
+save trial13_1_connected
+
+# SCAN
+# Each used spare flop joins a different clk_core chain among the shortest, after the member nearest
+# to it, and takes that member's scan enable. The chain list is then traced again from the database.
+set chains [dict create]
+set domains [dict create]
+set chain_ends [dict create]
+foreach line [read_lines $::env(TRIAL_CHAINS_IN)] {
+  if {[regexp {^chain (\d+) domain (\S+) length (\d+) .* through (\S+)$} $line -> chain domain length end]} {
+    dict set domains $chain $domain
+    dict set chain_ends $chain $end
+    dict set chains $chain {}
+  } else {
+    dict lappend chains $chain [string trim $line]
+  }
+}
+
+set expected $chains
+set chains_used {}
+foreach entry $flops {
+  set flop [find_inst [dict get $mapping [lindex $entry 0]]]
+  set length 1e9
+  set shortest {}
+  dict for {chain members} $expected {
+    if {[dict get $domains $chain] != "clk_core" || $chain in $chains_used} {
+      continue
+    }
+    if {[llength $members] < $length} {
+      set length [llength $members]
+      set shortest [list $chain]
+    } elseif {[llength $members] == $length} {
+      lappend shortest $chain
+    }
+  }
+  lassign [$flop getLocation] fx fy
+  set best {}
+  set best_distance 1e18
+  foreach chain $shortest {
+    set index 0
+    foreach name [dict get $expected $chain] {
+      lassign [[find_inst $name] getLocation] mx my
+      set gap [expr {abs($mx - $fx) + abs($my - $fy)}]
+      if {$gap < $best_distance} {
+        set best_distance $gap
+        set best [list $chain $index]
+      }
+      incr index
+    }
+  }
+  if {$best == {}} {
+    error "no clk_core chain left for [$flop getName]"
+  }
+  # The flop goes in after the nearest member, or before it when that member ends the chain.
+  lassign $best chain index
+  set members [dict get $expected $chain]
+  set member [find_inst [lindex $members $index]]
+  set position [expr {$index + 1 < [llength $members] ? $index + 1 : $index}]
+  set next_si [[find_inst [lindex $members $position]] findITerm SI]
+  set link [$next_si getNet]
+  foreach pin {SI SE} {
+    touch [[$flop findITerm $pin] getNet]
+    [$flop findITerm $pin] disconnect
+  }
+  touch $link
+  $next_si disconnect
+  [$flop findITerm SI] connect $link
+  $next_si connect [[$flop findITerm QN] getNet]
+  set enable [[$member findITerm SE] getNet]
+  [$flop findITerm SE] connect $enable
+  touch $enable
+  dict set expected $chain [linsert $members $position [$flop getName]]
+  lappend chains_used $chain
+  puts [format "scan: %s joins chain %d at place %d, %s %.1f um away" [$flop getName] $chain $position \
+    [$member getName] [um $best_distance]]
+}
+
+# Next chain element behind a net: the flop whose SI it reaches through buffers and inverters, or
+# the scan-out port
+proc chain_step {net chain} {
+  set found {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] == "scan_out\[$chain\]"} {
+        lappend found port
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] == "SI"} {
+        lappend found $inst
+      } elseif {[$iterm isInputSignal] && ([regexp {^(BUF|HB\d|INV)} $master] ||
+                [string match "scan_clamp_*" [$inst getName]])} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] != "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "chain $chain: [llength $found] elements behind net [$net getName]"
+  }
+  return [lindex $found 0]
+}
+
+set chain_file [open $results/scan_chains.txt w]
+foreach chain [lsort -integer [dict keys $chains]] {
+  set members {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {1} {
+    set element [chain_step $net $chain]
+    if {$element == "port"} {
+      break
+    }
+    lappend members [$element getName]
+    set net [[$element findITerm QN] getNet]
+  }
+  if {$members != [dict get $expected $chain]} {
+    error "chain $chain traced from the database differs from the chain list with the spare flops"
+  }
+  puts $chain_file "chain $chain domain [dict get $domains $chain] length [llength $members] from scan_in\[$chain\] to scan_out\[$chain\] through [dict get $chain_ends $chain]"
+  foreach name $members {
+    puts $chain_file "  $name"
+  }
+}
+close $chain_file
+puts "scan chains written again to $results/scan_chains.txt"
+
+# NOTHING MOVED
+# Only connections may differ from the start: the same cells, places, orientations and masters.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_insts $name] || [dict get $start_insts $name] != [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+    incr changed
+  }
+}
+if {$changed > 0 || [llength [$block getInsts]] != [dict size $start_insts]} {
+  error "$changed cells differ from the start"
+}
+puts "cells: [dict size $start_insts] as at the start, none created, removed, moved or resized"
+
+# RESULTS
+# The spares taken, with the distance from each to the middle of what it connects, and the nets
+# whose pins changed, which lose their wires for the held routing.
+set list [open $results/trial13_spares_used.txt w]
+puts $list "# Spares taken by the trial of release 1.3, written by flow/trial13_map.tcl: spare type cell cluster patch_element reach_um"
+set worst_reach 0.0
+set over_reach 0
+foreach name $ordered {
+  set spare [dict get $mapping $name]
+  lassign [dict get $spares $spare] type cell x y domain leaf cluster
+  set reach [distance [middle [element_places $name $places]] [list $x $y]]
+  set worst_reach [expr {max($worst_reach, $reach)}]
+  if {$reach > $spare_reach} {
+    incr over_reach
+  }
+  puts $list [format "%s %s %s %s %s %.1f" $spare $type $cell $cluster $name $reach]
+}
+close $list
+set vt_counts [dict create]
+dict for {name spare} $mapping {
+  set key "[lindex [dict get $spares $spare] 0] [expr {[string match *_SL [lindex [dict get $spares $spare] 1]] ? {SLVT} : {LVT}}]"
+  dict incr vt_counts $key
+}
+puts "spares by type: [lsort [lmap {key count} $vt_counts {string cat $key " " $count}]]"
+puts [format "reach: the farthest spare is %.1f um from the middle of its connections, %d beyond %.1f um" \
+  $worst_reach $over_reach $spare_reach]
+
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set touched_file [open $results/trial13_touched.txt w]
+foreach net $touched {
+  puts $touched_file [$net getName]
+}
+close $touched_file
+puts "routing: [llength $touched] nets to route"
+save trial13_2_scan
+write_def $results/trial13_2_scan.def
+exit
