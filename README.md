@@ -95,9 +95,11 @@ rebuilt ones.
 
 ## Open
 
-- Release 1.2: the spare insertion, the metal-only trial of release 1.3's change on its spares, its sign-off and
-  its release runs. The insertion places 154 clusters (2,464 cells, run eco2-01), but its held routing did not
-  converge (runs/eco2-01.rst).
+- Release 1.2: the insertion places 154 clusters (2,464 cells, run eco2-01), but its held routing did not
+  converge (runs/eco2-01.rst), so 1.2 has no final database, views or sign-off, and `make signoff` fails at 1.2.
+  The metal-only trial of release 1.3's change on the spares (run trial13-01, runs/trial13-01.rst) misses: 67 of
+  147 spares lie beyond the 25 um reach and two decode paths miss hold by up to 114 ps on unrouted wires, so the
+  mix, the pitch near the register file and the way the patch is taken from the netlists must change first.
 - The peak window draws 120.7 mW on VDD against the specification's estimate of 60 mW, because sign-off adds 3 mW to
   each SRAM on top of its Liberty view and the clock network takes 47.6 mW. The grid budget was derived again from
   the measured split (the specification, sections Peak power and Resistance budget).
