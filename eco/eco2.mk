@@ -1,9 +1,9 @@
 # RELEASE 1.2: SPARE CELLS ON THE DATABASE OF 1.1
 # 1.1's sources, synthesis and database stay as they are; the spares are a stage on its final
 # database, saved after each step. Fill goes out, clusters and their tie cells are placed in free
-# sites with every start cell locked, the tie nets and the clock leaves that the spare flops join
-# are routed held (every other net stays as fixed shapes), slew and load are checked on them, and
-# 1.0's finish stage and GDS follow.
+# stretches of row with every start cell locked, the tie nets and the clock leaves that the spare
+# flops join are routed on the routed database, slew and load are checked on them, and 1.0's finish
+# stage and GDS follow.
 
 ECO2_DIR ?= build/eco2
 ECO2_LAYOUT := $(ECO2_DIR)/layout
@@ -17,47 +17,24 @@ eco2-layout: $(ECO2_FINAL)/ptu.def
 eco2-gds: $(ECO2_FINAL)/ptu.gds
 
 # The worst hold endpoints, whose leaves the spare flops avoid, are read at the fast corner alone.
-$(ECO2_LAYOUT)/eco2_3_connected.odb: $(call route_inputs,flow/eco2_spares.tcl flow/clock_common.tcl $(ROUTE_SCRIPTS) \
-    $(ECO1_FINAL)/ptu.def $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
+$(ECO2_LAYOUT)/eco2_3_connected.odb: $(call route_inputs,flow/eco2_spares.tcl flow/clock_common.tcl scripts/spare_windows.py \
+    scripts/eco_hold_wires.py $(ROUTE_SCRIPTS) $(ECO1_FINAL)/ptu.def $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
 	@mkdir -p $(ECO2_LAYOUT)
-	$(eco2_run) TIMING_CORNER=fast ECO_START=$(ECO1_FINAL)/ptu.odb $(PNR) flow/eco2_spares.tcl > $(ECO2_LAYOUT)/spares.log 2>&1 \
+	$(eco2_run) TIMING_CORNER=fast ECO_START=$(ECO1_FINAL)/ptu.odb ECO_START_DEF=$(ECO1_FINAL)/ptu.def \
+	  $(PNR) flow/eco2_spares.tcl > $(ECO2_LAYOUT)/spares.log 2>&1 \
 	  || (tail -20 $(ECO2_LAYOUT)/spares.log; exit 1)
 	@grep -E "^(start|registers|dense|plan|clusters|placement|leaves|routing|saved)" $(ECO2_LAYOUT)/spares.log
 
-# Held routing as for 1.1, with one more reason for another round: a spare whose pins the held wires
-# shut in (the router stops with no access point). The nets with M1 or M2 wiring over every cell of
-# its cluster are then routed too.
-ECO2_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-define held_routing_access
-	rm -rf $(3) && mkdir -p $(3)
-	reports=""; access=""; for round in 1 2 3 4 5 6; do \
-	  python3 scripts/eco_hold_wires.py $(1) $(2) --held $(3)/held_$$round.def --routed-list $(3)/routed_$$round.txt \
-	    $$(test -n "$$reports" && echo --margin 0.3 --release-near $$reports) \
-	    $$(test -n "$$access" && echo --release-access $$access) || exit 1; \
-	  if $(eco2_run) HOLD_DEF=$(3)/held_$$round.def HOLD_DRC=$(3)/drc_$$round.rpt \
-	      HOLD_ROUTED=$(3)/routed_$$round.def $(PNR) flow/eco1_hold_route.tcl > $(3)/route_$$round.log 2>&1; then \
-	    markers=$$(grep -c '^violation type' $(3)/drc_$$round.rpt); \
-	    echo "held routing, round $$round: $$(grep -c . $(3)/routed_$$round.txt) nets routed, $$markers markers"; \
-	    if [ $$markers -eq 0 ]; then \
-	      cp $(3)/routed_$$round.def $(3)/routed.def; cp $(3)/routed_$$round.txt $(3)/routed.txt; break; \
-	    fi; \
-	    reports="$$reports $(3)/drc_$$round.rpt"; \
-	  elif grep -q 'DRT-0073' $(3)/route_$$round.log; then \
-	    python3 scripts/access_boxes.py $(3)/route_$$round.log $(1) --lef $(ECO2_LEFS) --clusters -o $(3)/access_$$round.rpt || exit 1; \
-	    access="$$access $(3)/access_$$round.rpt"; \
-	    echo "held routing, round $$round: no pin access for $$(grep -c . $(3)/access_$$round.rpt) cells of their clusters"; \
-	  else \
-	    tail -20 $(3)/route_$$round.log; exit 1; \
-	  fi; \
-	done; test -f $(3)/routed.def || { echo "held routing leaves markers or shut-in pins after six rounds"; exit 1; }
-endef
-
-$(ECO2_LAYOUT)/eco2_4_routed.odb: $(call route_inputs,$(HELD_SCRIPTS) scripts/access_boxes.py $(ROUTE_SCRIPTS) $(ECO2_LAYOUT)/eco2_3_connected.odb) $(PLACE_SETTINGS)
-	$(call held_routing_access,$(ECO2_LAYOUT)/eco2_3_connected.def,--route $(ECO2_LAYOUT)/eco2_touched.txt,$(ECO2_LAYOUT)/hold)
-	$(eco2_run) ECO_IMPORT_DB=$(ECO2_LAYOUT)/eco2_3_connected.odb ECO_IMPORT_DEF=$(ECO2_LAYOUT)/hold/routed.def \
-	  ECO_IMPORT_NETS=$(ECO2_LAYOUT)/hold/routed.txt ECO_IMPORT_OUT=$@ $(PNR) flow/eco1_import.tcl > $(ECO2_LAYOUT)/import.log 2>&1 \
-	  || (tail -20 $(ECO2_LAYOUT)/import.log; exit 1)
-	@grep -E "^(routing|wiring faults)" $(ECO2_LAYOUT)/import.log
+# The tie nets and the leaves' new branches are routed on the routed database itself, the router
+# moving a neighbour only where a new wire cannot pass otherwise (flow/eco2_route.tcl says why 1.1's
+# held routing does not serve here). The nets whose wires differ from 1.1's final DEF are listed
+# by kind, for the run record and against sign-off's goal.
+$(ECO2_LAYOUT)/eco2_4_routed.odb: $(call route_inputs,flow/eco2_route.tcl scripts/rerouted_nets.py $(ROUTE_SCRIPTS) \
+    $(ECO2_LAYOUT)/eco2_3_connected.odb) $(PLACE_SETTINGS)
+	$(eco2_run) $(PNR) flow/eco2_route.tcl > $(ECO2_LAYOUT)/route.log 2>&1 || (tail -20 $(ECO2_LAYOUT)/route.log; exit 1)
+	@grep -E "^routing" $(ECO2_LAYOUT)/route.log
+	python3 scripts/rerouted_nets.py $(ECO1_FINAL)/ptu.def $(ECO2_LAYOUT)/eco2_4_routed.def --touched $(ECO2_LAYOUT)/eco2_touched.txt \
+	  --spares $(ECO2_LAYOUT)/spares.txt -o $(ECO2_LAYOUT)/rerouted.txt
 
 $(ECO2_LAYOUT)/eco.odb: $(call route_inputs,flow/eco2_check.tcl $(ROUTE_SCRIPTS) $(ECO2_LAYOUT)/eco2_4_routed.odb $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
 	$(eco2_run) $(PNR) flow/eco2_check.tcl > $(ECO2_LAYOUT)/check.log 2>&1 || (tail -20 $(ECO2_LAYOUT)/check.log; exit 1)
@@ -76,3 +53,15 @@ $(ECO2_FINAL)/ptu.gds: $(call route_inputs,scripts/merge_gds.py $(ECO2_FINAL)/pt
 	  --cells $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --allow-empty '^fakeram' > $(ECO2_LAYOUT)/gds.log 2>&1 || (cat $(ECO2_LAYOUT)/gds.log; exit 1)
 	@cat $(ECO2_LAYOUT)/gds.log
+
+# PICTURE OF THE SPARES
+# The clusters by kind over the registers and macros; ECO2_RUN goes into the title.
+ECO2_RUN ?= commit $(shell git rev-parse --short HEAD)
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_FINAL)/ptu_spares.png
+
+$(ECO2_FINAL)/ptu_spares.png: $(call route_inputs,scripts/spare_picture.py $(ECO2_FINAL)/ptu.def $(ECO2_LAYOUT)/spares.txt \
+    $(ECO2_LAYOUT)/clusters.txt)
+	$(PYTHON) scripts/spare_picture.py $(ECO2_FINAL)/ptu.def --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --spares $(ECO2_LAYOUT)/spares.txt --clusters $(ECO2_LAYOUT)/clusters.txt \
+	  --title "ptu release 1.2, spare clusters ($(ECO2_RUN))" -o $@

@@ -11,8 +11,13 @@ set spare_storage_bits 64           ;# a register of this many bits or more is s
 set spare_plan_reach 23.0           ;# planning margin for legalization to spread a cluster
 set spare_edge_band 3.0             ;# um inside each core edge, kept for port buffers and pin access
 set spare_macro_clearance 3.0       ;# um beyond a macro's halo
-set spare_leaf_reach 15.0           ;# um from a cluster to the nearest sink of its leaf
+set spare_leaf_reach 4.0            ;# um from a cluster's flops to the nearest sink of their leaf
 set spare_hold_endpoints 200        ;# worst hold endpoints at the fast corner whose leaves are left alone
+set spare_window_reach 6.0          ;# um from a planned point to the free stretch of row that takes its cluster
+set spare_window_tracks 1           ;# M2 tracks (of six) that must be free of other nets along the stretch
+set spare_window_row_cost 1.0       ;# um by which a window of one row more counts as further
+set spare_window_far 20.0           ;# um to a window for a cluster with none nearer
+set spare_window_keep 24.0          ;# um within which such a window keeps the registers that only it reaches
 
 # Cluster contents: name token, cell, count
 set spare_mix {
@@ -21,7 +26,7 @@ set spare_mix {
   inv   INVx2_ASAP7_75t_SL    1
   nand2 NAND2xp5_ASAP7_75t_L  2
   nand2 NAND2xp5_ASAP7_75t_SL 1
-  nor2  NOR2xp33_ASAP7_75t_L  1
+  nor2  NOR2xp33_ASAP7_75t_L  2
   nor2  NOR2xp33_ASAP7_75t_SL 1
   and2  AND2x2_ASAP7_75t_L    1
   aoi22 AOI22xp5_ASAP7_75t_L  1
@@ -29,6 +34,7 @@ set spare_mix {
   xnor2 XNOR2xp5_ASAP7_75t_L  1
   buf   BUFx4f_ASAP7_75t_L    1
   buf   BUFx4f_ASAP7_75t_SL   1
+  delay HB4xp67_ASAP7_75t_L   1
   tie   TIELOx1_ASAP7_75t_L   1
 }
 
@@ -198,6 +204,18 @@ puts "dense pitch around [llength [dict get $dense_registers VDD]] always-on and
 # Registers still out of reach then get a cluster of their own, the furthest first.
 proc distance {ax ay bx by} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Compares two lists of keys in order
+proc key_before {a b} {
+  foreach x $a y $b {
+    if {$x < $y} {
+      return 1
+    } elseif {$x > $y} {
+      return 0
+    }
+  }
+  return 0
 }
 
 proc in_reach {x y points reach} {
@@ -391,7 +409,233 @@ puts "clusters: [llength $clusters] created, [expr {[llength $clusters] * [lleng
 save eco2_1_created
 
 # PLACEMENT
-# Every start cell is locked while the new cells are legalized.
+# A cluster whose cells are legalized one by one into the scattered free sites of several rows gets
+# a tie net that crosses, and moves, many other nets (run eco2-02: clusters over nine rows or more
+# moved 59 nets each, on average). Each cluster therefore goes side by side into a free stretch of
+# row: the nearest legal one within spare_window_reach of its point that keeps at least
+# spare_window_tracks of the row's six M2 tracks free of other nets along its length
+# (scripts/spare_windows.py reads the start DEF). A cluster with no such stretch in reach is
+# legalized into the free sites around its point. Every start cell is locked.
+set points_file [open $results/eco2_points.txt w]
+puts $points_file "# Planned cluster points in um, written by flow/eco2_spares.tcl"
+foreach entry $plan {
+  lassign $entry domain kind x y
+  puts $points_file [format "%.3f %.3f" $x $y]
+}
+close $points_file
+
+# The cells of a cluster in k rows: the mix in order, cut into k parts of about equal width
+set site_width [um [[lindex [$block getRows] 0] getSpacing]]
+set mix_cells {}
+foreach {type master count} $spare_mix {
+  for {set n 0} {$n < $count} {incr n} {
+    lappend mix_cells [um [[$db findMaster $master] getWidth]]
+  }
+}
+set part_of [dict create]
+set part_widths {}
+foreach k {1 2 3} {
+  set target [expr {$mix_width / $k}]
+  set part 0
+  set filled 0.0
+  set widths [lrepeat $k 0.0]
+  set index 0
+  foreach width $mix_cells {
+    if {$filled > 0 && $filled + $width / 2.0 > $target && $part < $k - 1} {
+      incr part
+      set filled 0.0
+    }
+    dict set part_of $k $index $part
+    set filled [expr {$filled + $width}]
+    lset widths $part [expr {[lindex $widths $part] + $width}]
+    incr index
+  }
+  lappend part_widths [format %.3f [expr {ceil([tcl::mathfunc::max {*}$widths] / $site_width - 1e-6) * $site_width}]]
+}
+set script_dir [file join [file dirname [file normalize [info script]]] .. scripts]
+puts [exec python3 $script_dir/spare_windows.py $::env(ECO_START_DEF) $results/eco2_points.txt \
+  --lef {*}[lsort [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef]] --radius $spare_window_far \
+  --widths {*}$part_widths --free-tracks $spare_window_tracks -o $results/eco2_windows.txt]
+set windows [dict create]
+set window_file [open $results/eco2_windows.txt]
+foreach line [split [read $window_file] "\n"] {
+  if {$line == "" || [string index $line 0] == "#"} {
+    continue
+  }
+  lassign $line wx wy k free
+  dict lappend windows [list [expr {int(floor($wx / 5.0))}] [expr {int(floor($wy / 5.0))}]] [list $wx $wy $k $free]
+}
+close $window_file
+
+proc stretch_in_domain {x0 x1 y domain} {
+  global rc_box rc_region_gap
+  foreach x [list $x0 $x1] {
+    if {$domain == "VDD_RC" && ![in_box $x $y $rc_box -0.5]} {
+      return 0
+    }
+    if {$domain == "VDD" && [in_box $x $y $rc_box [expr {$rc_region_gap + 0.5}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Each cluster in plan order takes the free window nearest its point, a row more counting as
+# spare_window_row_cost um further; windows already taken are skipped. A window must keep the
+# registers in must within spare_window_keep um of its centre.
+proc find_window {px py domain reach must must_dense} {
+  global windows part_widths row_height spare_window_row_cost taken_stretches spare_window_keep spare_dense_pitch
+  set best {}
+  set best_key {}
+  set cells [expr {int(ceil(($reach + 3 * $row_height) / 5.0))}]
+  for {set i [expr {int(floor($px / 5.0)) - $cells}]} {$i <= int(floor($px / 5.0)) + $cells} {incr i} {
+    for {set j [expr {int(floor($py / 5.0)) - $cells}]} {$j <= int(floor($py / 5.0)) + $cells} {incr j} {
+      if {![dict exists $windows [list $i $j]]} {
+        continue
+      }
+      foreach window [dict get $windows [list $i $j]] {
+        lassign $window wx wy k free
+        set width [lindex $part_widths [expr {$k - 1}]]
+        set centre_x [expr {$wx + $width / 2.0}]
+        set centre_y [expr {$wy + $k * $row_height / 2.0}]
+        set d [distance $centre_x $centre_y $px $py]
+        if {$d > $reach} {
+          continue
+        }
+        set key [list [expr {$d + ($k - 1) * $spare_window_row_cost}] [expr {-$free}]]
+        if {$best != {} && ![key_before $key $best_key]} {
+          continue
+        }
+        if {![legal_point $centre_x $centre_y $domain]} {
+          continue
+        }
+        set fits 1
+        foreach reg $must {
+          if {[distance $centre_x $centre_y {*}$reg] > $spare_window_keep} {
+            set fits 0
+            break
+          }
+        }
+        foreach reg $must_dense {
+          if {!$fits || [distance $centre_x $centre_y {*}$reg] > $spare_dense_pitch} {
+            set fits 0
+            break
+          }
+        }
+        for {set n 0} {$n < $k && $fits} {incr n} {
+          set y [expr {$wy + $n * $row_height}]
+          set fits [stretch_in_domain $wx [expr {$wx + $width}] [expr {$y + $row_height / 2.0}] $domain]
+          set row_key [format %.3f $y]
+          if {$fits && [dict exists $taken_stretches $row_key]} {
+            foreach span [dict get $taken_stretches $row_key] {
+              if {$wx < [lindex $span 1] && $wx + $width > [lindex $span 0]} {
+                set fits 0
+                break
+              }
+            }
+          }
+        }
+        if {$fits} {
+          set best $window
+          set best_key $key
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc take_window {window cells} {
+  global part_widths row_height taken_stretches part_of block dbu windowed by_rows
+  lassign $window wx wy k free
+  dict incr by_rows $k
+  set width [lindex $part_widths [expr {$k - 1}]]
+  set lefts {}
+  for {set n 0} {$n < $k} {incr n} {
+    set y [expr {$wy + $n * $row_height}]
+    dict lappend taken_stretches [format %.3f $y] [list $wx [expr {$wx + $width}]]
+    lappend lefts [expr {round($wx * $dbu)}]
+  }
+  set index 0
+  foreach inst $cells {
+    set part [dict get $part_of $k $index]
+    set y [expr {round(($wy + $part * $row_height) * $dbu)}]
+    set orient R0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $y && [$box xMin] <= [lindex $lefts $part] && [$box xMax] > [lindex $lefts $part]} {
+        set orient [$row getOrient]
+        break
+      }
+    }
+    $inst setOrient $orient
+    $inst setLocation [lindex $lefts $part] $y
+    lset lefts $part [expr {[lindex $lefts $part] + [[$inst getMaster] getWidth]}]
+    dict set windowed [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+    incr index
+  }
+  return [list [expr {$wx + $width / 2.0}] [expr {$wy + $k * $row_height / 2.0}]]
+}
+
+# The registers that only this cluster reaches, within spare_window_keep, and the control registers
+# of the halved pitch that only it reaches within that pitch, must stay so from the window.
+proc sole_registers {cluster domain px py} {
+  global registers dense_registers where spare_window_keep spare_window_far spare_dense_pitch
+  set result {}
+  foreach {set keep} [list [dict get $registers $domain] $spare_window_keep [dict get $dense_registers $domain] $spare_dense_pitch] {
+    set must {}
+    foreach reg $set {
+      lassign $reg name rx ry
+      if {[distance $rx $ry $px $py] > $keep + $spare_window_far} {
+        continue
+      }
+      set covered 0
+      dict for {other place} $where {
+        if {$other != $cluster && [lindex $place 0] == $domain && [distance $rx $ry {*}[lrange $place 1 2]] <= $keep} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend must [list $rx $ry]
+      }
+    }
+    lappend result $must
+  }
+  return $result
+}
+
+set taken_stretches [dict create]
+set windowed [dict create]
+set by_rows [dict create 1 0 2 0 3 0]
+set where [dict create]
+foreach entry $clusters plan_entry $plan {
+  lassign $entry cluster domain kind cells
+  lassign $plan_entry - - px py
+  dict set where $cluster [list $domain $px $py]
+}
+# First every cluster within spare_window_reach of its point, then one that found none may take a
+# window further away.
+set far_taken 0
+foreach pass {near far} {
+  foreach entry $clusters plan_entry $plan {
+    lassign $entry cluster domain kind cells
+    if {[dict exists $windowed [[lindex $cells 0] getName]]} {
+      continue
+    }
+    lassign $plan_entry - - px py
+    lassign [sole_registers $cluster $domain $px $py] must must_dense
+    set window [find_window $px $py $domain [expr {$pass == "near" ? $spare_window_reach : $spare_window_far}] $must $must_dense]
+    if {$window != {}} {
+      dict set where $cluster [list $domain {*}[take_window $window $cells]]
+      if {$pass == "far"} {
+        incr far_taken
+      }
+    }
+  }
+}
+puts "placement: clusters side by side in free stretches: [dict get $by_rows 1] in one row, [dict get $by_rows 2] in two,\
+  [dict get $by_rows 3] in three ($far_taken further than $spare_window_reach um); the other [expr {[llength $clusters] - [dict get $by_rows 1] - [dict get $by_rows 2] - [dict get $by_rows 3]}] legalized around their point"
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $start_insts [$inst getName]] && [$inst getPlacementStatus] == "PLACED"} {
@@ -413,6 +657,17 @@ foreach inst [$block getInsts] {
 if {$moved > 0} {
   error "legalization moved $moved start cells"
 }
+set shifted 0
+dict for {name place} $windowed {
+  set inst [$block findInst $name]
+  if {[list [$inst getLocation] [$inst getOrient]] != $place} {
+    incr shifted
+    if {$shifted <= 5} {
+      puts "placement: legalization moved $name from $place to [list [$inst getLocation] [$inst getOrient]]"
+    }
+  }
+}
+puts "placement: $shifted spares in free stretches moved by legalization"
 
 # Every RC spare inside the fence, every other one outside it
 set outside 0
@@ -474,8 +729,31 @@ foreach domain {VDD VDD_RC} {
     }
   }
 }
+set worst_dense 0.0
+set dense_beyond 0
+foreach domain {VDD VDD_RC} {
+  set points {}
+  dict for {cluster centre} $centres {
+    if {[lindex $centre 0] == $domain} {
+      lappend points [lrange $centre 1 2]
+    }
+  }
+  foreach reg [dict get $dense_registers $domain] {
+    lassign $reg name x y
+    set nearest 1e9
+    foreach point $points {
+      set nearest [expr {min($nearest, [distance $x $y {*}$point])}]
+    }
+    set worst_dense [expr {max($worst_dense, $nearest)}]
+    if {$nearest > $spare_dense_pitch} {
+      incr dense_beyond
+    }
+  }
+}
 puts [format "placement: no start cell moved, largest move of a spare from its cluster centre %.1f um, every register within %.1f um of a cluster of its domain" \
   $spread $worst_reach]
+puts [format "placement: control registers of the halved pitch within %.1f um of a cluster, %d of them beyond %.1f um" \
+  $worst_dense $dense_beyond $spare_dense_pitch]
 if {$out_of_reach > 0} {
   error "$out_of_reach registers are further than $spare_reach um from a cluster of their domain"
 }
@@ -549,17 +827,6 @@ proc cluster_clock {domain cx cy} {
   return [expr {[dict get $votes clk_axi] > [dict get $votes clk_core] ? "clk_axi" : "clk_core"}]
 }
 
-proc key_before {a b} {
-  foreach x $a y $b {
-    if {$x < $y} {
-      return 1
-    } elseif {$x > $y} {
-      return 0
-    }
-  }
-  return 0
-}
-
 set spare_leaf [dict create]
 set touched {}
 set gated_taken 0
@@ -567,12 +834,23 @@ foreach entry $clusters {
   lassign $entry cluster domain kind cells
   lassign [dict get $centres $cluster] - cx cy
   set clock [cluster_clock $domain $cx $cy]
+  # The leaf is sought around the flops, so that its new branch stays short: a long branch down
+  # from the leaf's upper layers moves many of the nets that it crosses (run eco2-02: 1,880 um of
+  # branches, median 10.8 um, moved about 1,100 other nets).
+  set fx 0.0
+  set fy 0.0
+  set flops [lsearch -all -inline -glob [lmap inst $cells {$inst getName}] *_flop_*]
+  foreach name $flops {
+    set box [[$block findInst $name] getBBox]
+    set fx [expr {$fx + [um [expr {([$box xMin] + [$box xMax]) / 2}]] / [llength $flops]}]
+    set fy [expr {$fy + [um [expr {([$box yMin] + [$box yMax]) / 2}]] / [llength $flops]}]
+  }
   # Where no leaf is in reach (the clamp column, beside a macro), the reach grows.
   # A clk_axi cluster whose leaves all drive port registers takes clk_core.
   set best {}
   set first_clock $clock
   foreach clock [lsort -unique [list $first_clock clk_core]] {
-  foreach reach [list $spare_leaf_reach [expr {2 * $spare_leaf_reach}] [expr {4 * $spare_leaf_reach}]] {
+  foreach reach [lmap factor {1 2 4 8 16} {expr {$factor * $spare_leaf_reach}}] {
     set best_key {}
     dict for {name leaf} $leaves {
       if {[dict get $leaf domain] != $domain || [dict get $leaf clock] != $clock || [dict get $leaf excluded]} {
@@ -580,7 +858,7 @@ foreach entry $clusters {
       }
       set nearest 1e9
       foreach place [dict get $leaf places] {
-        set nearest [expr {min($nearest, [distance $cx $cy {*}$place])}]
+        set nearest [expr {min($nearest, [distance $fx $fy {*}$place])}]
       }
       if {$nearest > $reach} {
         continue
@@ -668,11 +946,6 @@ foreach entry $clusters {
 }
 close $plan_file
 
-foreach net $touched {
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 set touched_file [open $results/eco2_touched.txt w]
 foreach net $touched {
   puts $touched_file [$net getName]
