@@ -122,16 +122,14 @@ $(TRIAL13_LAYOUT)/trial13_2_scan.odb: $(TRIAL13_DIFF)/patch.tcl $(TRIAL13_LAYOUT
 	  || (tail -20 $(TRIAL13_LAYOUT)/map.log; exit 1)
 	@grep -E "^(start|spares|patch|mapping|connection|scan|cells|reach|routing|saved)" $(TRIAL13_LAYOUT)/map.log
 
-# HELD ROUTING
-# 1.1's rounds and wire import, unchanged, in the trial's folder. Fill stays in place: the held DEF
-# keeps every component, and the import takes only the routed nets' wires.
-$(TRIAL13_LAYOUT)/trial13_3_routed.odb: eco1_run = $(trial13_run)
-$(TRIAL13_LAYOUT)/trial13_3_routed.odb: $(TRIAL13_LAYOUT)/trial13_2_scan.odb $(call trial13_inputs,$(HELD_SCRIPTS) $(ROUTE_SCRIPTS))
-	$(call held_routing,$(TRIAL13_LAYOUT)/trial13_2_scan.def,--route $(TRIAL13_LAYOUT)/trial13_touched.txt,$(TRIAL13_LAYOUT)/hold)
-	$(trial13_run) ECO_IMPORT_DB=$(TRIAL13_LAYOUT)/trial13_2_scan.odb ECO_IMPORT_DEF=$(TRIAL13_LAYOUT)/hold/routed.def \
-	  ECO_IMPORT_NETS=$(TRIAL13_LAYOUT)/hold/routed.txt ECO_IMPORT_OUT=$@ $(PNR) flow/eco1_import.tcl > $(TRIAL13_LAYOUT)/import.log 2>&1 \
-	  || (tail -20 $(TRIAL13_LAYOUT)/import.log; exit 1)
-	@grep -E "^(routing|wiring faults)" $(TRIAL13_LAYOUT)/import.log
+# ROUTING
+# 1.1's held rounds did not close here: the router stopped after its first pass with 2,927 markers,
+# every other net being fixed (run trial13-02), as it did for the spares' own nets. The trial's nets
+# are therefore routed on the routed database as the insertion routed its own; the frozen check
+# below shows that only metal and vias changed.
+$(TRIAL13_LAYOUT)/trial13_3_routed.odb: $(TRIAL13_LAYOUT)/trial13_2_scan.odb $(call trial13_inputs,flow/trial13_route.tcl $(ROUTE_SCRIPTS))
+	$(trial13_run) $(PNR) flow/trial13_route.tcl > $(TRIAL13_LAYOUT)/route.log 2>&1 || (tail -20 $(TRIAL13_LAYOUT)/route.log; exit 1)
+	@grep -E "^routing" $(TRIAL13_LAYOUT)/route.log
 
 # TIMING
 # Each mode in a session of its own, both corners on extracted wires. The first also writes the
@@ -142,7 +140,7 @@ TRIAL13_MODES := func func_rcoff shift
 $(TRIAL13_TIMING)/%.rpt: $(TRIAL13_LAYOUT)/trial13_3_routed.odb $(call trial13_inputs,flow/trial13_timing.tcl $(ROUTE_SCRIPTS) $(PLACE_CONSTRAINTS))
 	@mkdir -p $(@D)
 	$(trial13_run) TRIAL_DB=$< TRIAL_MODE=$* TRIAL_REPORT=$@ TRIAL_SPARES_USED=$(TRIAL13_LAYOUT)/trial13_spares_used.txt \
-	  $(if $(filter func,$*),TRIAL_TOUCHED=$(TRIAL13_LAYOUT)/hold/routed.txt TRIAL_WIRES=$(TRIAL13_TIMING)/wires.txt) \
+	  $(if $(filter func,$*),TRIAL_TOUCHED=$(TRIAL13_LAYOUT)/trial13_touched.txt TRIAL_WIRES=$(TRIAL13_TIMING)/wires.txt) \
 	  $(PNR) flow/trial13_timing.tcl > $(TRIAL13_TIMING)/$*.log 2>&1 || (tail -20 $(TRIAL13_TIMING)/$*.log; exit 1)
 	@grep "^worst slack" $(TRIAL13_TIMING)/$*.log
 
