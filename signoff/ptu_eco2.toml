@@ -58,16 +58,16 @@ names = ["dram_rd_last"]
 reason = "fills are one-beat reads and the recompaction engine counts the beats of each page read from its own request, so the last flag is carried to recompaction control but not read there"
 
 # HAND-OFF VIEWS
-# The abstract of 1.2 must equal 1.0's committed one, since neither pins nor outline change. 1.2 ships
-# 1.1's timing models where its own agree with them within sign-off's tolerance.
-# Sign-off pairs the files by name, so the views step writes copies of 1.2's models under 1.1's names.
+# The abstract of 1.2 must equal 1.0's committed one, since neither pins nor outline change. 1.2's
+# timing models have one table template more than 1.1's (a first run against views/ptu11_*.lib failed
+# on the templates of every model), so 1.2's own are committed as views/ptu12_*.lib.
 [[rebuilt]]
 committed = "views/ptu.lef"
 built = "build/eco2/handoff/ptu.lef"
 
 [[rebuilt]]
-committed = "views/ptu11_*.lib"
-built = "build/eco2/compare/ptu11_*.lib"
+committed = "views/ptu12_*.lib"
+built = "build/eco2/handoff/ptu12_*.lib"
 
 # MEMORIES
 [[macro]]
@@ -109,12 +109,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*_flop_*"]
 reason = "the spare flops of release 1.2 join existing clock leaves of their domain and clock, so that a later metal-only fix that uses one finds it clocked"
 
-# Set from the insertion's plan before the layout run: 154 clusters of 15 spares and a tie cell
-# (2,464 cells). Nets: 154 tie nets and 136 leaves that take spare flops, and as many again for
-# neighbours freed near the router's markers and over shut-in pins (580), goal twice that.
+# Set from the insertion's plan before the routing of the spares' nets: 154 clusters of 17 spares and
+# a tie cell (2,772 cells). Nets: 154 tie nets and 149 leaves that take spare flops (303), and as many
+# again for neighbours that the router moves (606), goal twice that.
 [[goal]]
 figure = "cells_added"
-max = 2464
+max = 2772
 
 [[goal]]
 figure = "cells_removed"
@@ -126,4 +126,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1160
+max = 1212
