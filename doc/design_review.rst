@@ -246,7 +246,11 @@ kit's LEF and Liberty.
      - LVT gates with SLVT copies of INV, NAND2, NOR2 and BUF in every cluster, counted in the SLVT share; half
        the pitch over the register file, the AXI slave and recompaction control; release 1.3's change mapped onto
        the spares of a scratch copy of the 1.2 database, in metal only, before the mix and places are fixed
-     - run trial13-01, the metal-only trial, timed at SS and FF in every mode
+     - runs trial13-01 and trial13-02, the metal-only trial: the first changed the mix (a second LVT NOR2 and
+       an HB4 delay cell); the second, on the final 1.2 database, passes sign-off's frozen check (only metal and
+       vias changed) but still misses, with 51 of 147 spares beyond 25 um and setup -896 ps at SS, because the
+       netlist difference rebuilds read_data's mux and the mapping takes each gate's nearest spare on its own.
+       Open: a hand patch and a path-aware mapping come next
    * - SP-2
      - Spare flops put on the leaf of the nearest registers. The worst port register (u_req_xbar.ahead[1], 28.4 ps
        from the mean against the 30 ps window) sits on the crossbar's late branch, and two more clock pins with 5
@@ -256,7 +260,9 @@ kit's LEF and Liberty.
      - no spare flop on a leaf that drives a port register or one of the worst hold endpoints, and the least
        loaded leaf in reach among the rest; our clock report measures the window and the arrivals before and
        after the insertion
-     - run eco2-01: the port-register window check and the clock report on the 1.2 database
+     - run eco2-02: make clock-window on 1.1's and 1.2's databases (clk_core port-register window 31.4 ps
+       before and 31.2 ps after in our reading, the 149 leaves that took spare flops 1.5 ps later on average and
+       10.6 ps at most, none driving a port register), and sign-off's port window on ptu_eco2
    * - SP-3
      - An RC cluster, a tie cell with its spares, meets none of the conditions under which the flow adopts a new
        cell into the RC group. Legalization then moves it out of the fence into always-on rows, or the supply
@@ -282,7 +288,9 @@ kit's LEF and Liberty.
      - low
      - the estimate counts the tie and leaf nets and as many again for neighbours freed near markers, set before
        the layout run, and the goal is twice that
-     - sign-off's goals on the ptu_eco2 configuration
+     - sign-off's goals on the ptu_eco2 configuration. The held routing did not close (run eco2-01); routed on
+       the routed database, the first placement moved 2,200 nets. With each cluster side by side in a free stretch
+       of row, 1,147 nets differ from 1.1 against the goal of 1,212 (303 tie and leaf nets, run eco2-02)
 
 The reviewer also found these sound: the four-state power-down (RC spares have open outputs and a tie inside their
 domain, and always-on spares read always-on ties), an always-on spare flop through reset and shift (it holds 0), the

@@ -19,6 +19,31 @@ the chip stays as it is. 1.1's timing models are views/ptu11_*.lib, beside 1.0's
 library named ptu11_MODE_CORNER and the cell named ptu. The netlists, SPEF, SDC, UPF and IR maps of 1.1 come from
 ``make -f eco/eco1_signoff.mk views handoff-ir`` into build/eco1/handoff.
 
+Release 1.2
+-----------
+
+Release 1.2 is a base-layer revision of 1.1 that adds spare cells and nothing else: 154 clusters of 17 spares
+and a tie cell, 2,772 cells in all, placed in free sites of 1.1's final database with no cell of 1.1 moved (the
+specification, section Spare cells; run eco2-02). Function, registers, ID (0x50540002), pins, outline, port
+budgets, clocks, modes, reset lengths and power intent are 1.1's. For the chip:
+
+- New masks: every base layer changes (the spare cells' diffusion, gates and contacts), and so do M1 to M7 where
+  the tie nets and the branches of 149 clock leaves run, with 844 other nets moved to make room for them. The GDS
+  is build/eco2/final/ptu.gds. M8, M9 and the bump sites are 1.1's.
+- The LEF abstract equals views/ptu.lef byte for byte, so the slot, the pins and the blockages stay as they are.
+- Timing models: views/ptu12_*.lib, library ptu12_MODE_CORNER, cell ptu. They have one table template more than
+  1.1's, so they are committed of their own; the mean clock arrival that the port budgets count from moved by
+  0.1 ps (clk_core 316.6 ps and clk_axi 223.8 ps at TT, against 316.5 and 223.7 in 1.1).
+- The crossing budget of section Clocks at the ports holds for 1.2 as for 1.1 (23.0 ps before to 27.1 ps after,
+  run crossing-2).
+- The spare list, build/eco2/handoff/ptu_spares.txt, names every spare with its cell, place, domain, clock leaf
+  and cluster, for the team that makes the next metal-only change. The netlists, SPEF, SDC, UPF and IR maps of 1.2
+  come from ``make -f eco/eco2_signoff.mk views handoff-ir`` into build/eco2/handoff.
+- Power and leakage: see the table below; the spares' inputs are tied low and their outputs open, so they leak and
+  their 308 flops load the clock, but nothing switches in them.
+
+doc/images/ptu12_spares.png shows the clusters over the layout (``make eco2-picture``, scripts/spare_picture.py).
+
 Outline and placement
 ---------------------
 
@@ -305,7 +330,7 @@ core-to-axi hold slack and the axi-to-core setup slack, each the worst of its di
 SS by setup on the path from the AXI slave's write_strobe[0] to irq_status[3], which release 1.1 added, and the
 early edge at FF by hold on the write data into the register file (write_data[21] to command_page[21]).
 
-.. list-table:: Worst slack of the crossing paths in mode func, in ps (run crossing-1 at fb961d0)
+.. list-table:: Worst slack of the crossing paths in mode func, in ps (1.1: run crossing-1 at fb961d0; 1.2: run crossing-2 at c2f386a)
    :header-rows: 1
 
    * - release
@@ -336,6 +361,27 @@ early edge at FF by hold on the write data into the register file (write_data[21
      - 459.3
      - 22.9
      - -22.9 to +71.3
+   * - 1.2
+     - SS
+     - 177.5
+     - 154.8
+     - 27.1
+     - 73.3
+     - -73.3 to +27.1
+   * - 1.2
+     - TT
+     - 389.0
+     - 104.2
+     - 305.0
+     - 43.1
+     - -43.1 to +104.2
+   * - 1.2
+     - FF
+     - 505.3
+     - 71.3
+     - 459.3
+     - 23.0
+     - -23.0 to +71.3
 
 We measured these with ``make crossing-skew``. Each corner is timed in its own session on the final database with the
 hand-off SPEF, which is one extraction rule set for all three corners, so the three files agree but for rounding.

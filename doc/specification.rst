@@ -851,7 +851,7 @@ M7 and their vias alone, by rewiring spare cells. That is their only function.
 Clusters
 ~~~~~~~~
 
-The spares stand in clusters of 16 cells. Each cluster holds the cells below, in this order.
+The spares stand in clusters of 18 cells. Each cluster holds the cells below, in this order.
 
 .. list-table::
    :header-rows: 1
@@ -876,8 +876,9 @@ The spares stand in clusters of 16 cells. Each cluster holds the cells below, in
      - address decode and enables, the commonest gates of a small control change
    * - nor2
      - NOR2xp33_ASAP7_75t_L, NOR2xp33_ASAP7_75t_SL
-     - 1 + 1
-     - decode and set terms
+     - 2 + 1
+     - decode and set terms; the second LVT copy because the trial of release 1.3 ran out of NOR2 first
+       (run trial13-01)
    * - and2
      - AND2x2_ASAP7_75t_L
      - 1
@@ -898,6 +899,12 @@ The spares stand in clusters of 16 cells. Each cluster holds the cells below, in
      - BUFx4f_ASAP7_75t_L, BUFx4f_ASAP7_75t_SL
      - 1 + 1
      - drive 4 for a long wire to a cluster further away
+   * - delay
+     - HB4xp67_ASAP7_75t_L
+     - 1
+     - hold: about 29 ps at FF (the kit's Liberty, smallest load), where a new path from clk_axi registers
+       reaches a clk_core register whose leaf arrives later; the trial of release 1.3 missed hold by up to
+       114 ps there with no delay cell in the mix (run trial13-01)
    * - tie
      - TIELOx1_ASAP7_75t_L
      - 1
@@ -911,7 +918,8 @@ gates are therefore LVT, and the inverter, NAND2, NOR2 and buffer also come as S
 every cluster count in the SLVT share.
 
 Every spare input, a flop's D, SI and SE included, is on the cluster's tie-low net, and every output is open. A
-cluster is 6.70 um of row (1.81 um2), from the cell widths in the kit's LEF.
+cluster is 7.29 um of row (1.97 um2), from the cell widths in the kit's LEF. The first mix of run eco2-01 had 16
+cells (one LVT NOR2 and no delay cell); the trial of release 1.3 on it changed the mix as the table says.
 
 Placement and reach
 ~~~~~~~~~~~~~~~~~~~
@@ -935,6 +943,17 @@ placed as follows:
 No cluster is placed in the notch, in a macro halo or within 3 um of a core edge, where the pins and port buffers
 need the rows. Grid points also keep 3 um clear of a halo, and only a cluster added for a register out of reach
 may come closer. The cells go into free sites with every cell of 1.1 locked, so no cell of 1.1 moves.
+
+A cluster stands side by side in one free stretch of row, or in two or three stacked stretches of half or a
+third of its width, because its tie net then runs along the rows over its own cells. Cells legalized one by one
+into the scattered free sites of the routed block spread a cluster over up to 14 rows, and the router then moved
+up to 240 other nets around one cluster (experiments of run eco2-02). A stretch qualifies where at least one of
+the row's six M2 tracks carries no other net along its whole length. Each cluster takes the nearest such
+stretch within 6 um of its point, a row more counting as 1 um further; one with none so near may take one up to
+20 um away, if every register that no other cluster reaches within 24 um, and every control register of the
+halved pitch that no other cluster reaches within 12.5 um, stays so. A cluster with no stretch is legalized into
+the free sites around its point. Legalization may still shift a cell of a stretch by a site or a row, where the
+router's wires leave its pins no way in.
 RC clusters are placed in the region's rows and join the region's group when they are created, before
 legalization, so that legalization keeps them inside the fence. After legalization every RC spare is checked
 inside the fence and every always-on spare outside it.
@@ -974,14 +993,16 @@ The insertion's plan on 1.1's database (run eco2-01) counts:
      -
      - 154
 
-That is 2,464 cells (2,310 spares and 154 ties), 2.1% of the final cells of 1.2 (114,292 in 1.1 and the spares),
-and 278 um2 (1.808 um2 a cluster), 0.51% of the L-shaped core, so the utilization of the final layout rises from
-58.44% to about 58.95%. The 616 SLVT spares raise the SLVT share from 4.1% to 4.5% of 116,756 cells (the chain
-and share checks on the placed spares of run eco2-01). The plan's first estimate was 100 to 130 clusters and about
-1,500 cells; the macros, their channels and the strip west of bank 0 need the 21 clusters for registers out of
-reach, and the control registers of recompaction control spread over the west arm, beside the four banks. After
-legalization every register lies within 22.4 um of a cluster of its domain, and no spare moved more than 6.4 um
-from its cluster's centre.
+That is 2,772 cells (2,618 spares and 154 ties), 2.4% of the final cells of 1.2 (114,292 in 1.1 and the spares),
+and 303 um2 (1.968 um2 a cluster), 0.55% of the L-shaped core, so the utilization of the final layout rises from
+58.44% to about 59.0%. The 616 SLVT spares count in the SLVT share. The plan's first estimate was 100 to 130
+clusters and about 1,500 cells; the macros, their channels and the strip west of bank 0 need the 21 clusters for
+registers out of reach, and the control registers of recompaction control spread over the west arm, beside the
+four banks. In run eco2-02, 128 clusters found a stretch (77 in one row, 42 in two, 9 in three; 45 of them further
+than 6 um) and 26 were legalized around their point. After legalization every register lies within 24.0 um of a
+cluster of its domain, and no spare of a legalized cluster moved more than 5.9 um from its cluster's centre. Eight
+control registers of the halved pitch lie between 12.5 and 13.0 um from a cluster, where legalization moved a
+cluster's centre away from its point.
 
 Clock leaves
 ~~~~~~~~~~~~
@@ -993,8 +1014,10 @@ balanced clock, and no tree cell is added or moved. The leaf is chosen as follow
   most of the block, clk_axi beside the AXI slave, and the region's gated leaves in the RC region. An always-on
   cluster never takes a VDD_RC leaf, although the engine's leaves run 1 to 3 um from the clamp column.
 - It drives no port register and none of the 200 worst hold endpoints at the fast corner.
-- Among the remaining leaves with a sink within 15 um of the cluster, it is the least loaded one. In the always-on
-  domain an ungated leaf is taken first. Both flops of a cluster join the same leaf.
+- Among the remaining leaves with a sink within 4 um of the cluster's two flops, it is the least loaded one; where
+  none is that near, the reach doubles until one is. In the always-on domain an ungated leaf is taken first. Both
+  flops of a cluster join the same leaf. The reach is short because the new branch runs down from the leaf's upper
+  layers: at 15 um the branches came to 1,880 um (median 10.8 um) and moved about 1,100 other nets (run eco2-02).
 
 The port budgets count from the mean clock arrival at the port registers, which the tree keeps within 30 ps of that
 mean (28.4 ps in 1.1). Two more clock pins and 5 to 10 um of wire on the leaf of the worst port register
@@ -1048,10 +1071,13 @@ Insertion
 ~~~~~~~~~
 
 The insertion is a stage on 1.1's final database, saved after each step, as 1.1's change was. Fill is taken out,
-the clusters and their tie cells are placed with every cell of 1.1 locked, and the tie nets and the clock leaves
-that the spare flops join are routed with every other net kept as fixed shapes. Slew and load are checked on the
-touched nets, and 1.0's finish stage adds fill and writes the GDS. Releases 1.0 and 1.1 still rebuild byte for
-byte.
+the clusters and their tie cells are placed with every cell of 1.1 locked, and the tie nets and the branches of
+the clock leaves that the spare flops join are routed on the routed database: the router keeps every existing
+wire and moves one only where a new wire cannot pass otherwise. 1.1's held routing, with every other net as fixed
+shapes, did not close here: the router found spare pins walled in and more nets than tracks at the clusters, and
+stopped (run eco2-01). The nets whose wires differ from 1.1's final DEF are listed by kind, and sign-off's goal
+bounds their number. Slew and load are checked on the touched nets, and 1.0's finish stage adds fill and writes
+the GDS. Releases 1.0 and 1.1 still rebuild byte for byte.
 
 A metal-only change
 ~~~~~~~~~~~~~~~~~~~
@@ -1067,7 +1093,7 @@ A later logic change uses the spares in these steps:
    otherwise its clock pin moves to the clock gate's leaf. Stitch it into a neighbouring chain of its clock and
    domain and write the chain list again.
 #. Cut the tie wires of every spare pin used and route the new connections on M1 to M7 and their vias, with every
-   other net held as fixed shapes.
+   other net held as fixed shapes where that closes, and otherwise on the routed database as the insertion did.
 #. Time the result at SS and FF in every mode in the flow's own analysis, then sign it off with a frozen table that
    starts at 1.2's DEF and keeps every cell where it is, so that no cell is added, removed, moved or resized.
 #. Write the spare list again without the cells used.

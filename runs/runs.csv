@@ -58,3 +58,7 @@ release-2,2026-12-24,591c77f,signoff,27.7,0.000,8.5,0,0,18134,"signoff run --rel
 eco2-01,2026-12-24,1100a41,route,,,,,9205,,"spare insertion of 1.2: 154 clusters, 2,464 cells placed with no start cell moved, every register within 22.4 um; held routing stopped on shut-in spare pins in rounds 1 and 2 and left 9,205 markers in round 3; run stopped"
 crossing-1,2026-12-24,fb961d0,sta,,,,,,,"make crossing-skew on 1.1's final database with the hand-off SPEF, one corner a session: worst crossing slack core to axi setup 177.6/389.1/505.4 ps, hold 154.9/104.3/71.3; axi to core setup 27.2/305.0/459.3, hold 73.2/43.0/22.9 at SS/TT/FF (func and func_rcoff equal); the clk_axi pin may arrive 22.9 ps before to 27.2 ps after clk_core"
 trial13-01,2026-12-24,447c84a,map,,,-114.3,,,,"release 1.3 LOST_BANKS mapped onto 1.2's spares on the insertion stage (eco2_3_connected; final database not yet built): 140 gates and 7 flops from 40 clusters, 67 of 147 spares beyond the 25 um reach (worst 87.6 um; NOR2 and OAI22 run out); hold -114.3 ps into the clk_axi address-decode flops on unrouted wires; held routing, extracted timing and frozen check not run"
+eco2-02,2026-12-24,92c6cd0,route,,,,,0,,"spare insertion of 1.2 on 1.1's final database: 154 clusters of 18 cells (2,772), 128 side by side in free stretches of one to three rows, every register within 24.0 um; 303 tie and leaf nets routed on the routed database with no marker, 1,147 nets differ from 1.1 (goal 1,212); held routing of eco2-01 dropped"
+crossing-2,2026-12-24,c2f386a,sta,,,,,,,"make crossing-skew on 1.2's final database with its hand-off SPEF: axi to core setup 27.1/305.0/459.3, hold 73.3/43.1/23.0 ps; core to axi setup 177.5/389.0/505.3, hold 154.8/104.2/71.3 at SS/TT/FF; the clk_axi pin may arrive 23.0 ps before to 27.1 ps after clk_core"
+trial13-02,2026-12-24,c2f386a,sta,-896.0,,6.1,,0,,"release 1.3 mapped onto 1.2's final database (mix with a second NOR2 and an HB4): 147 spares, 51 beyond 25 um; routed on the routed database with no marker; setup -896.0 ps at SS, hold +6.1 ps at FF; sign-off's frozen check passes (only metal and vias), 3,274 nets differ"
+eco2-signoff-w1,2026-12-24,195cf85,signoff,27.0,,8.0,,,,"signoff run ptu_eco2 in the working tree before views/ptu12_*.lib: 29 passed, rebuilt failed (one table template more than views/ptu11_*.lib; --only rebuilt passes against 1.2's own models) and record failed (no ptu_eco2 row yet); port window 29.8 ps, IR VDD 1.945%, 142.0 mW, nets rerouted 1,147"

@@ -20,7 +20,7 @@ doc/images/ir_VDD.png, ir_VDD_RC.png and ir_VSS.png the static drop of each rail
 |---|---|---|---|---|
 | 1.0 | the block | 6200dc6 | signoff-05, release-1 | signed off |
 | 1.1 | interrupt for lost refusals (IRQ_STATUS[3], IRQ_ENABLE[3], ID 0x50540002), an ECO on 1.0's database | 591c77f | signoff-06, release-2 | signed off |
-| 1.2 | spare cells for metal-only changes, added to 1.1's database, function and ID of 1.1 | | to come | not signed off |
+| 1.2 | 154 clusters of spare cells for metal-only changes, added to 1.1's database, function and ID of 1.1 | 195cf85 (working) | eco2-02, eco2-signoff-w1 | not signed off: the whole make signoff from a clean clone and the release run are to come |
 
 Run signoff-05 was `make signoff` on a clean clone of acde71c with an empty build folder and ended
 "SIGNOFF PASS ptu: 29 passed". Commit 6200dc6 adds only the bench's sharper mutant tests, and
@@ -35,34 +35,43 @@ The refusals of the cell-count and pin-table scripts were skipped in signoff-05 
 db27433 (runs/signoff-closure.rst). A whole `make signoff` from a clean clone of dc3e013, which has no record in
 runs/, passed with both, and signoff-06 ran every refusal.
 
-The records are runs/release-1.rst, runs/release-2.rst, runs/eco1-01.rst and runs/eco1-02.rst, with the table of
-all runs in runs/runs.csv and sign-off's own record in runs/signoff.csv.
+Release 1.2's layout is run eco2-02 (runs/eco2-02.rst). Its sign-off in the working tree (run eco2-signoff-w1, on
+the files of commit 195cf85 but for the [[rebuilt]] pair of timing models, which then named views/ptu11_*.lib) passed
+29 checks and failed two: rebuilt, because 1.2's timing models have one table
+template more than 1.1's (they are now committed as views/ptu12_*.lib, and `--only rebuilt` then passed), and
+record, since runs/signoff.csv has no row for ptu_eco2 before a run with --record. The metal-only trial of release
+1.3 on 1.2's final database is runs/trial13-02.rst.
+
+The records are runs/release-1.rst, runs/release-2.rst, runs/eco1-01.rst, runs/eco1-02.rst, runs/eco2-01.rst,
+runs/eco2-02.rst, runs/trial13-01.rst and runs/trial13-02.rst, with the table of all runs in runs/runs.csv and
+sign-off's own record in runs/signoff.csv.
 
 ## Targets and results
 
 The 1.0 column is run signoff-05 (release-1 for the mutants and the release verdict), the 1.1 column is run
-release-2, whose figures signoff-06 matched. SRAM timing rests on the macro's typical-only view with 10% added, and
+release-2, whose figures signoff-06 matched, and the 1.2 column is run eco2-signoff-w1 in the working tree (not yet
+a release run). SRAM timing rests on the macro's typical-only view with 10% added, and
 sign-off counts 3 mW for every SRAM, so those parts of the timing and power figures are estimates.
 
 | target (the specification's) | limit | 1.0 | 1.1 | 1.2 |
 |---|---|---|---|---|
-| setup at SS, every mode | WNS >= 0 | +27.9 ps | +27.7 ps | pending |
-| hold at FF (TT, SS), every mode | >= 0 | +8.4 ps (+16.1, +23.7) | +8.5 ps (+16.1, +23.7) | pending |
-| port registers from the mean clock arrival, clk_core at SS | within 30 ps (sign-off's bar 45.5 ps) | 28.4 ps (signoff-04, same tree) | 28.4 ps | pending |
-| SRAM clock pins ahead of the bank registers | about 60 ps | 56 to 62 ps (slow corner, tree stage) | tree of 1.0 kept | pending |
-| hit translations per cycle, four lanes on four banks | 4 | 4 | 4 | pending |
-| hit latency, acceptance to valid | <= 8 cycles | 7 | 7 | pending |
-| standard cells, synthesized and final | synthesized <= 100,000 | 78,431 (24,269 registers), 114,271 | 77,895, 114,292 | pending |
-| die area (locked goal) | <= 74,620 um2 | 74,619 um2 | 74,619 um2 | pending |
-| utilization of the L-shaped core | 53% at the floorplan | 52.81% (58.43% final) | 58.44% final | pending |
-| SLVT share of cells | <= 35% | 4.1% | 4.1% | pending |
-| routing on M1 to M7, DRC, LVS | clean | no overflow, DRC and LVS pass | DRC and LVS pass | pending |
-| static IR drop VDD, VDD_RC, VSS | <= 2.4% (3% at 1.25 x peak) | 1.97%, 1.62%, 1.59% | 1.94%, 1.61%, 1.57% | pending |
-| power in the peak window, TT | estimate 60 mW VDD, 16 mW VDD_RC | 141.5 mW | 141.5 mW | pending |
-| bench runs; mutants, all and control; lines and branches | pass; 85%, 70%; 90% | 8 runs; 28/30, 19/20; 99.3%, 99.0% | 9 runs; 28/30, 19/20; 99.3%, 99.0% | pending |
-| LEF abstract | 1.1 and 1.2 equal to 1.0's | views/ptu.lef | equal byte for byte | pending |
-| cells added, removed, moved, resized; nets routed again | the release's goals | | 43, 22, 0, 0; 265 (goals 70, 45, 300) | pending |
-| sign-off | SIGNOFF PASS | 29 checks, 30 with --release | 30 checks, 31 with --release | pending |
+| setup at SS, every mode | WNS >= 0 | +27.9 ps | +27.7 ps | +27.0 ps |
+| hold at FF (TT, SS), every mode | >= 0 | +8.4 ps (+16.1, +23.7) | +8.5 ps (+16.1, +23.7) | +8.0 ps (+16.1, +23.0) |
+| port registers from the mean clock arrival, clk_core at SS | within 30 ps (sign-off's bar 45.5 ps) | 28.4 ps (signoff-04, same tree) | 28.4 ps | 29.8 ps |
+| SRAM clock pins ahead of the bank registers | about 60 ps | 56 to 62 ps (slow corner, tree stage) | tree of 1.0 kept | tree of 1.0 kept |
+| hit translations per cycle, four lanes on four banks | 4 | 4 | 4 | 4 |
+| hit latency, acceptance to valid | <= 8 cycles | 7 | 7 | 7 |
+| standard cells, synthesized and final | synthesized <= 100,000 | 78,431 (24,269 registers), 114,271 | 77,895, 114,292 | 77,895, 117,064 (2,772 spares and ties) |
+| die area (locked goal) | <= 74,620 um2 | 74,619 um2 | 74,619 um2 | 74,619 um2 |
+| utilization of the L-shaped core | 53% at the floorplan | 52.81% (58.43% final) | 58.44% final | about 59.0% final (the specification's count) |
+| SLVT share of cells | <= 35% | 4.1% | 4.1% | pending (own check in make signoff) |
+| routing on M1 to M7, DRC, LVS | clean | no overflow, DRC and LVS pass | DRC and LVS pass | DRC and LVS pass |
+| static IR drop VDD, VDD_RC, VSS | <= 2.4% (3% at 1.25 x peak) | 1.97%, 1.62%, 1.59% | 1.94%, 1.61%, 1.57% | 1.945% on VDD, the worst |
+| power in the peak window, TT | estimate 60 mW VDD, 16 mW VDD_RC | 141.5 mW | 141.5 mW | 142.0 mW (leakage 1.45 mW, 1.44 in 1.1) |
+| bench runs; mutants, all and control; lines and branches | pass; 85%, 70%; 90% | 8 runs; 28/30, 19/20; 99.3%, 99.0% | 9 runs; 28/30, 19/20; 99.3%, 99.0% | 1.1's bench; 28/30, 19/20; 99.3%, 99.0% |
+| LEF abstract | 1.1 and 1.2 equal to 1.0's | views/ptu.lef | equal byte for byte | equal byte for byte (rebuilt) |
+| cells added, removed, moved, resized; nets routed again | the release's goals | | 43, 22, 0, 0; 265 (goals 70, 45, 300) | 2,772, 0, 0, 0; 1,147 (goals 2,772, 0, 0; 1,212) |
+| sign-off | SIGNOFF PASS | 29 checks, 30 with --release | 30 checks, 31 with --release | 29 passed, rebuilt and record failed (see Status) |
 
 ## Using it
 
@@ -95,11 +104,16 @@ rebuilt ones.
 
 ## Open
 
-- Release 1.2: the insertion places 154 clusters (2,464 cells, run eco2-01), but its held routing did not
-  converge (runs/eco2-01.rst), so 1.2 has no final database, views or sign-off, and `make signoff` fails at 1.2.
-  The metal-only trial of release 1.3's change on the spares (run trial13-01, runs/trial13-01.rst) misses: 67 of
-  147 spares lie beyond the 25 um reach and two decode paths miss hold by up to 114 ps on unrouted wires, so the
-  mix, the pitch near the register file and the way the patch is taken from the netlists must change first.
+- Release 1.2 is laid out (run eco2-02) and passed sign-off in the working tree but for the two items in Status;
+  the whole `make signoff` from a clean clone, the release run and its own checks in that run are to come. The
+  port-register window reads 29.8 ps in sign-off (28.4 ps in 1.1), 0.2 ps inside the specification's 30 ps; the
+  mean clock arrival that it counts from moved by 0.6 ps with the 308 spare flops, and the rest is not traced (our
+  own reading of the worst port register did not move). Eight control registers of the halved pitch lie 12.5 to
+  13.0 um from a cluster.
+- The metal-only trial of release 1.3 on 1.2's final database (run trial13-02) passes sign-off's frozen check, so
+  only metal and vias changed, but misses: 51 of 147 spares lie beyond the 25 um reach and setup misses by 896 ps
+  at SS, because the netlist difference rebuilds read_data's whole mux (140 gates where about 60 would do) and the
+  mapping takes each gate's nearest spare on its own. A hand patch and a path-aware mapping come next.
 - The peak window draws 120.7 mW on VDD against the specification's estimate of 60 mW, because sign-off adds 3 mW to
   each SRAM on top of its Liberty view and the clock network takes 47.6 mW. The grid budget was derived again from
   the measured split (the specification, sections Peak power and Resistance budget).
