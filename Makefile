@@ -96,8 +96,11 @@ ci:
 # SIGN-OFF, OUTSIDE CI
 # Rebuilds every result to GDS, runs the sign-off command and then the own checks; fails if either fails.
 .PHONY: signoff deps
+# The pictures and own checks need matplotlib: Debian's package, as CI installs it.
 deps:
-	python3 -m pip install --quiet matplotlib
+	python3 -c 'import matplotlib' 2>/dev/null || apt-get install -y -qq python3-matplotlib
+	python3 -c 'import matplotlib'
+
 
 # The scan shift runs on the routed netlist, whose chains are those stitched at placement. The hand-off
 # views come before the sign-off command, which compares them with the committed ones. The IR maps and
