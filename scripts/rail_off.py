@@ -20,6 +20,16 @@ def reference(name):
     return f"u_bench.dut.\\{name} "
 
 
+# A flop whose output drives no net (a spare of release 1.2) is watched at its cell's output pin.
+def flop_reference(entry):
+    name, net, pin = entry
+    if net is not None:
+        return reference(net)
+    if re.fullmatch(r"[A-Za-z_][\w$]*", name):
+        return f"u_bench.dut.{name}.{pin}"
+    return f"u_bench.dut.\\{name} .{pin}"
+
+
 def write_include(path, forced, flops, ports):
     lines = [f"  localparam int RC_OUTPUTS = {len(forced)};", "", "  task automatic force_rc_outputs();"]
     lines += [f"    force {reference(net)} = 1'bx;" for net in forced]
@@ -29,10 +39,10 @@ def write_include(path, forced, flops, ports):
 
     # Bit 0 of each vector is the first name of its list
     lines.append(f"  wire [{len(flops) - 1}:0] always_on_flops = {{")
-    lines += [f"    {reference(net)}," for _, net in reversed(flops[1:])]
-    lines += [f"    {reference(flops[0][1])}", "  };"]
+    lines += [f"    {flop_reference(entry)}," for entry in reversed(flops[1:])]
+    lines += [f"    {flop_reference(flops[0])}", "  };"]
     lines.append(f"  localparam string ALWAYS_ON_FLOP_NAMES[{len(flops)}] = '{{")
-    lines += [f'    "{name}",' for name, _ in flops[:-1]] + [f'    "{flops[-1][0]}"', "  };", ""]
+    lines += [f'    "{name}",' for name, _, _ in flops[:-1]] + [f'    "{flops[-1][0]}"', "  };", ""]
     lines.append(f"  wire [{len(ports) - 1}:0] output_ports = {{")
     lines += [f"    u_bench.{port}," for port in reversed(ports[1:])] + [f"    u_bench.{ports[0]}", "  };"]
     lines.append(f"  localparam string OUTPUT_PORT_NAMES[{len(ports)}] = '{{")
@@ -89,12 +99,14 @@ def main():
     forced |= {net for net in clamp_inputs if net in netlist.drivers}
     forced = sorted(forced)
 
-    flops = sorted((name, netlist.pin_net(name, "QN") or netlist.pin_net(name, "Q"))
+    flops = sorted((name, netlist.pin_net(name, "QN") or netlist.pin_net(name, "Q"), "QN" if cell.startswith("SDF") else "Q")
                    for name, (cell, _) in netlist.cells.items() if FLOP.match(cell) and name not in rc_cells)
+    open_flops = sum(1 for _, net, _ in flops if net is None)
     ports = sorted((port for port in netlist.outputs if not port.startswith("scan_out")), key=port_order)
     rc_flops = sum(1 for name in rc_cells if FLOP.match(netlist.cell_type(name)))
     print(f"RC domain: {len(rc_cells)} cells, {rc_flops} flops; {len(forced)} nets leave it, "
-          f"{len(clamps)} clamp bits; {len(flops)} always-on flops, {len(ports)} output bits watched")
+          f"{len(clamps)} clamp bits; {len(flops)} always-on flops ({open_flops} with an open output, watched at "
+          f"their pin), {len(ports)} output bits watched")
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
