@@ -129,7 +129,8 @@ signoff_1.1 = $(MAKE) eco1-gds || status=1; \
 signoff_1.2 = $(MAKE) eco2-gds || status=1; \
   $(MAKE) -f eco/eco2_signoff.mk views || status=1; \
   signoff run signoff/ptu_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-  $(MAKE) -k -f eco/eco2_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial || status=1;
+  $(MAKE) -k -f eco/eco2_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial || status=1; \
+  $(MAKE) clock-window || status=1;
 
 signoff: deps $(if $(filter 1.0,$(SIGNOFF_RELEASES)),layout-final)
 	status=0; \

@@ -41,3 +41,24 @@ ptu_eco1,setup_slack_ns,0.027731
 ptu_eco1,synth_cells,77895
 ptu_eco1,timed_endpoints,160947
 ptu_eco1,wire_length_um,1.92794e+06
+ptu_eco2,bench_cycles,9067
+ptu_eco2,bench_hit_latency_cycles,7
+ptu_eco2,bench_hit_translations_per_cycle,4
+ptu_eco2,bench_peak_end_ns,6560
+ptu_eco2,bench_peak_fills,7
+ptu_eco2,bench_peak_hits_per_cycle,3.5
+ptu_eco2,bench_peak_start_ns,6446
+ptu_eco2,bench_peak_write_beats_per_cycle,1
+ptu_eco2,cell_area_um2,18437.2
+ptu_eco2,core_area_um2,73419.2
+ptu_eco2,die_area_um2,74618.9
+ptu_eco2,excepted_endpoints,18
+ptu_eco2,exceptions,11
+ptu_eco2,hold_slack_ns,0.00795
+ptu_eco2,max_delays_ns,2.727
+ptu_eco2,period_ns,0.909
+ptu_eco2,power_mw,141.957
+ptu_eco2,setup_slack_ns,0.027002
+ptu_eco2,synth_cells,77895
+ptu_eco2,timed_endpoints,160947
+ptu_eco2,wire_length_um,1.92996e+06
