@@ -65,3 +65,10 @@ Not in this run
 - The clock window (make clock-window) was not part of make signoff; it is from bf4299c on, and ran in the
   working tree for run eco2-02.
 - A whole make signoff with the fixed power-down check: not run in this session (the next release run).
+
+Release run (run release-3)
+---------------------------
+
+In the same clone, with no pull between: ``signoff run signoff/ptu_eco2.toml --release --out
+build/signoff/ptu_eco2_release`` ended "SIGNOFF PASS ptu_eco2: 31 passed; not applicable: antenna, levels,
+faults" (record 23 of 23 against the rows that signoff-07 wrote into the clone's runs/signoff.csv, goals 7 of 7).

@@ -20,7 +20,7 @@ doc/images/ir_VDD.png, ir_VDD_RC.png and ir_VSS.png the static drop of each rail
 |---|---|---|---|---|
 | 1.0 | the block | 6200dc6 | signoff-05, release-1 | signed off |
 | 1.1 | interrupt for lost refusals (IRQ_STATUS[3], IRQ_ENABLE[3], ID 0x50540002), an ECO on 1.0's database | 591c77f | signoff-06, release-2 | signed off |
-| 1.2 | 154 clusters of spare cells for metal-only changes, added to 1.1's database, function and ID of 1.1 | 195cf85 (working) | eco2-02, eco2-signoff-w1 | not signed off: the whole make signoff from a clean clone and the release run are to come |
+| 1.2 | 154 clusters of spare cells for metal-only changes, added to 1.1's database, function and ID of 1.1 | 546aa57 | eco2-02, signoff-07, release-3 | SIGNOFF PASS in make signoff from a clean clone; one own check of 1.2 crashed there (fixed in d4bd56d, to be run whole again) |
 
 Run signoff-05 was `make signoff` on a clean clone of acde71c with an empty build folder and ended
 "SIGNOFF PASS ptu: 29 passed". Commit 6200dc6 adds only the bench's sharper mutant tests, and
@@ -35,22 +35,24 @@ The refusals of the cell-count and pin-table scripts were skipped in signoff-05 
 db27433 (runs/signoff-closure.rst). A whole `make signoff` from a clean clone of dc3e013, which has no record in
 runs/, passed with both, and signoff-06 ran every refusal.
 
-Release 1.2's layout is run eco2-02 (runs/eco2-02.rst). Its sign-off in the working tree (run eco2-signoff-w1, on
-the files of commit 195cf85 but for the [[rebuilt]] pair of timing models, which then named views/ptu11_*.lib) passed
-29 checks and failed two: rebuilt, because 1.2's timing models have one table
-template more than 1.1's (they are now committed as views/ptu12_*.lib, and `--only rebuilt` then passed), and
-record, since runs/signoff.csv has no row for ptu_eco2 before a run with --record. The metal-only trial of release
+Release 1.2's layout is run eco2-02 (runs/eco2-02.rst). Run signoff-07 (runs/signoff-07.rst) was
+`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` on a clean clone of 546aa57 with an empty build folder: 156
+minutes, "SIGNOFF PASS ptu: 29 passed", "SIGNOFF PASS ptu_eco1: 30 passed" and "SIGNOFF PASS ptu_eco2: 30 passed",
+with 1.0's and 1.1's final DEFs byte-identical to signoff-06's (8cd552f4..., 325016f2...) and 1.2's to eco2-02's
+(93c8a314...). It exited 2, because 1.2's four-state power-down check stopped on the spare flops' open outputs;
+d4bd56d fixes the script, and the check then passed on the same netlist. `signoff run signoff/ptu_eco2.toml --release --out
+build/signoff/ptu_eco2_release` in that clone, with no pull between (run release-3), ended "SIGNOFF PASS ptu_eco2:
+31 passed". The metal-only trial of release
 1.3 on 1.2's final database is runs/trial13-02.rst.
 
 The records are runs/release-1.rst, runs/release-2.rst, runs/eco1-01.rst, runs/eco1-02.rst, runs/eco2-01.rst,
-runs/eco2-02.rst, runs/trial13-01.rst and runs/trial13-02.rst, with the table of all runs in runs/runs.csv and
+runs/eco2-02.rst, runs/signoff-07.rst, runs/trial13-01.rst and runs/trial13-02.rst, with the table of all runs in runs/runs.csv and
 sign-off's own record in runs/signoff.csv.
 
 ## Targets and results
 
 The 1.0 column is run signoff-05 (release-1 for the mutants and the release verdict), the 1.1 column is run
-release-2, whose figures signoff-06 matched, and the 1.2 column is run eco2-signoff-w1 in the working tree (not yet
-a release run). SRAM timing rests on the macro's typical-only view with 10% added, and
+release-2, whose figures signoff-06 matched, and the 1.2 column is run signoff-07 (release-3 for the release verdict). SRAM timing rests on the macro's typical-only view with 10% added, and
 sign-off counts 3 mW for every SRAM, so those parts of the timing and power figures are estimates.
 
 | target (the specification's) | limit | 1.0 | 1.1 | 1.2 |
@@ -63,15 +65,15 @@ sign-off counts 3 mW for every SRAM, so those parts of the timing and power figu
 | hit latency, acceptance to valid | <= 8 cycles | 7 | 7 | 7 |
 | standard cells, synthesized and final | synthesized <= 100,000 | 78,431 (24,269 registers), 114,271 | 77,895, 114,292 | 77,895, 117,064 (2,772 spares and ties) |
 | die area (locked goal) | <= 74,620 um2 | 74,619 um2 | 74,619 um2 | 74,619 um2 |
-| utilization of the L-shaped core | 53% at the floorplan | 52.81% (58.43% final) | 58.44% final | about 59.0% final (the specification's count) |
-| SLVT share of cells | <= 35% | 4.1% | 4.1% | pending (own check in make signoff) |
+| utilization of the L-shaped core | 53% at the floorplan | 52.81% (58.43% final) | 58.44% final | 58.99% final |
+| SLVT share of cells | <= 35% | 4.1% | 4.1% | 4.5% (616 SLVT spares) |
 | routing on M1 to M7, DRC, LVS | clean | no overflow, DRC and LVS pass | DRC and LVS pass | DRC and LVS pass |
-| static IR drop VDD, VDD_RC, VSS | <= 2.4% (3% at 1.25 x peak) | 1.97%, 1.62%, 1.59% | 1.94%, 1.61%, 1.57% | 1.945% on VDD, the worst |
+| static IR drop VDD, VDD_RC, VSS | <= 2.4% (3% at 1.25 x peak) | 1.97%, 1.62%, 1.59% | 1.94%, 1.61%, 1.57% | 1.94%, 1.62%, 1.57% |
 | power in the peak window, TT | estimate 60 mW VDD, 16 mW VDD_RC | 141.5 mW | 141.5 mW | 142.0 mW (leakage 1.45 mW, 1.44 in 1.1) |
 | bench runs; mutants, all and control; lines and branches | pass; 85%, 70%; 90% | 8 runs; 28/30, 19/20; 99.3%, 99.0% | 9 runs; 28/30, 19/20; 99.3%, 99.0% | 1.1's bench; 28/30, 19/20; 99.3%, 99.0% |
 | LEF abstract | 1.1 and 1.2 equal to 1.0's | views/ptu.lef | equal byte for byte | equal byte for byte (rebuilt) |
 | cells added, removed, moved, resized; nets routed again | the release's goals | | 43, 22, 0, 0; 265 (goals 70, 45, 300) | 2,772, 0, 0, 0; 1,147 (goals 2,772, 0, 0; 1,212) |
-| sign-off | SIGNOFF PASS | 29 checks, 30 with --release | 30 checks, 31 with --release | 29 passed, rebuilt and record failed (see Status) |
+| sign-off | SIGNOFF PASS | 29 checks, 30 with --release | 30 checks, 31 with --release | 30 checks, 31 with --release |
 
 ## Using it
 
@@ -88,7 +90,7 @@ and equivalence tools, their versions and the step that each one runs are listed
     make eco1-gds      # release 1.1: the patched copy, its synthesis and the ECO on 1.0's database to GDS
     make eco2-gds      # release 1.2: the spare cells on 1.1's database to GDS
     make signoff       # 1.0 to GDS, its views, sign-off and own checks, then the same for 1.1 and 1.2
-                       # (134 minutes for 1.0 and 1.1 in run signoff-06); SIGNOFF_RELEASES picks the
+                       # (156 minutes for the three in run signoff-07); SIGNOFF_RELEASES picks the
                        # releases, SIGNOFF_FLAGS=--record rewrites runs/signoff.csv
     make equiv         # the placed scan netlist against the RTL
     make model         # the protocol models (outside CI; needs the rumur package)
@@ -104,8 +106,8 @@ rebuilt ones.
 
 ## Open
 
-- Release 1.2 is laid out (run eco2-02) and passed sign-off in the working tree but for the two items in Status;
-  the whole `make signoff` from a clean clone, the release run and its own checks in that run are to come. The
+- Release 1.2: `make signoff` from a clean clone must run whole once more with the fixed power-down check (and
+  the clock window, which it now includes) before 1.2 is signed off by the project's own checks too. The
   port-register window reads 29.8 ps in sign-off (28.4 ps in 1.1), 0.2 ps inside the specification's 30 ps; the
   mean clock arrival that it counts from moved by 0.6 ps with the 308 spare flops, and the rest is not traced (our
   own reading of the worst port register did not move). Eight control registers of the halved pitch lie 12.5 to
