@@ -121,7 +121,7 @@ endif
 signoff_1.0 = $(MAKE) handoff-views || status=1; \
   signoff run signoff/ptu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
   $(MAKE) -k checks checks-negative handoff-ir integration-trial integration-trial-negative \
-    SCAN_NETLIST=$(FINAL_RESULTS)/ptu.v TRIAL_VIEWS=$(HANDOFF_DIR) || status=1;
+    SCAN_NETLIST=$(FINAL_RESULTS)/ptu.v RAIL_OFF_STAGE=final TRIAL_VIEWS=$(HANDOFF_DIR) || status=1;
 signoff_1.1 = $(MAKE) eco1-gds || status=1; \
   $(MAKE) -f eco/eco1_signoff.mk views || status=1; \
   signoff run signoff/ptu_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -75,22 +75,32 @@ xcheck-reset-negative: $(SYNTH_DIR)/ptu.v $(MODEL_LIST)
 	grep -E '^cycle [0-9]+, power-up: irq is x' $(CHECKS_DIR)/reset_x_bad.rpt
 
 # FOUR-STATE POWER-DOWN
-# Sign-off's final netlist and DEF, or the placed ones until sign-off has written them. Registers start
-# from random values, so that every always-on flop is known before the rail goes down.
-RAIL_OFF_FINAL := $(wildcard $(SIGNOFF_DIR)/layout/final.v)
-RAIL_OFF_NETLIST ?= $(if $(RAIL_OFF_FINAL),$(SIGNOFF_DIR)/layout/final.v,$(PLACE_RESULTS)/ptu_placed.v)
-RAIL_OFF_DEF ?= $(if $(RAIL_OFF_FINAL),$(SIGNOFF_DIR)/layout/final.def,$(PLACE_RESULTS)/placed.def)
+# RAIL_OFF_STAGE=final (make signoff) takes sign-off's final netlist and DEF and fails without them;
+# placed (the default, for CI, which runs no sign-off) takes the placed ones. Registers start from
+# random values, so that every always-on flop is known before the rail goes down.
+RAIL_OFF_STAGE ?= placed
+ifeq ($(RAIL_OFF_STAGE),final)
+RAIL_OFF_NETLIST ?= $(SIGNOFF_DIR)/layout/final.v
+RAIL_OFF_DEF ?= $(SIGNOFF_DIR)/layout/final.def
+RAIL_OFF_NEEDS := $(RAIL_OFF_NETLIST) $(RAIL_OFF_DEF)
+else ifeq ($(RAIL_OFF_STAGE),placed)
+RAIL_OFF_NETLIST ?= $(PLACE_RESULTS)/ptu_placed.v
+RAIL_OFF_DEF ?= $(PLACE_RESULTS)/placed.def
+RAIL_OFF_NEEDS := $(PLACE_RESULTS)/placed.odb
+else
+$(error RAIL_OFF_STAGE is '$(RAIL_OFF_STAGE)'; it takes final or placed)
+endif
 rail_off = $(CHECKS_PYTHON) scripts/rail_off.py $(RAIL_OFF_NETLIST) --def $(1) --files $(MODEL_LIST) \
   --bench rtl/ptu_pkg.sv $(BENCH_FILES) --top-bench $(TEST_BENCH_DIR)/ptu_rail_off_tb.sv \
   --simulator '$(SIM_COMMAND) $(SIM_RANDOM_START)' --work $(2)
 
-xcheck-rcoff: $(if $(RAIL_OFF_FINAL),,$(PLACE_RESULTS)/placed.odb) $(MODEL_LIST)
+xcheck-rcoff: $(RAIL_OFF_NEEDS) $(MODEL_LIST)
 	$(call rail_off,$(RAIL_OFF_DEF),$(CHECKS_DIR)/rail_off) > $(CHECKS_DIR)/rail_off.rpt \
 	  || { cat $(CHECKS_DIR)/rail_off.rpt; exit 1; }
 	@cat $(CHECKS_DIR)/rail_off.rpt
 
 # A layout that puts the rc_isolate synchronizer into the RC group, whose output then goes unknown with the rail.
-xcheck-rcoff-negative: $(if $(RAIL_OFF_FINAL),,$(PLACE_RESULTS)/placed.odb) $(MODEL_LIST)
+xcheck-rcoff-negative: $(RAIL_OFF_NEEDS) $(MODEL_LIST)
 	sed -E 's/^( *- RC )/\1u_ctrl.u_isolate_sync.stage2$$_SDFF_PP1_ /' $(RAIL_OFF_DEF) > $(CHECKS_DIR)/rail_off_bad.def
 	! $(call rail_off,$(CHECKS_DIR)/rail_off_bad.def,$(CHECKS_DIR)/rail_off_bad) > $(CHECKS_DIR)/rail_off_bad.rpt
 	grep -E '^cycle [0-9]+: always-on flop u_ctrl\.u_rc_ctrl\.' $(CHECKS_DIR)/rail_off_bad.rpt

@@ -49,6 +49,8 @@ step rail-off-x make xcheck-rcoff
 step floorplan-check-refuses make check-floorplan-negative
 step slvt-check-refuses make check-slvt-negative
 step own-checks-refuse make checks-negative
+# Asked for sign-off's final netlist where there is none, the power-down check must fail, not take another
+step rail-off-needs-final bash -c '! make -n xcheck-rcoff RAIL_OFF_STAGE=final SIGNOFF_DIR=build/signoff/none'
 step spare-chain-check-refuses make -f eco/eco2_signoff.mk chain-check-spares-negative
 
 echo "ci: $passed passed, $failed failed"
