@@ -94,6 +94,12 @@ $(TRIAL13_DIFF)/patch.tcl: $(TRIAL13_SYNTH)/ptu.v $(TRIAL13_BASE_SYNTH)/ptu.v \
 	  > $(TRIAL13_DIFF)/eco_cones.log 2>&1 || { cat $(TRIAL13_DIFF)/eco_cones.log; exit 1; }
 	@head -14 $(TRIAL13_DIFF)/difference.rst
 
+# THE PATCH THAT THE LAYOUT TAKES
+# The hand patch (eco/eco3/hand_patch.tcl), 73 gates, from run trial13-03 on; runs trial13-01 and -02
+# took the netlist difference's 140 (TRIAL13_PATCH=$(TRIAL13_DIFF)/patch.tcl). Either is proved
+# against 1.3's RTL as the logic that it makes of 1.2's final netlist (trial13-equiv).
+TRIAL13_PATCH ?= eco/eco3/hand_patch.tcl
+
 # MAPPING ONTO THE SPARES OF 1.2
 # On a copy of 1.2's final database: each patch cell takes a free spare of its type within reach,
 # the new flops take spare flops on ungated clk_core leaves and join clk_core chains, and no cell is
@@ -114,10 +120,10 @@ $(TRIAL13_LAYOUT)/slvt.txt: FORCE
 	@mkdir -p $(@D)
 	@echo '$(TRIAL13_SLVT)' | cmp -s - $@ || echo '$(TRIAL13_SLVT)' > $@
 
-$(TRIAL13_LAYOUT)/trial13_2_scan.odb: $(TRIAL13_DIFF)/patch.tcl $(TRIAL13_LAYOUT)/slvt.txt \
+$(TRIAL13_LAYOUT)/trial13_2_scan.odb: $(filter $(TRIAL13_DIFF)/%,$(TRIAL13_PATCH)) $(call trial13_inputs,$(TRIAL13_PATCH)) $(TRIAL13_LAYOUT)/slvt.txt \
     $(call trial13_inputs,flow/trial13_map.tcl $(ROUTE_SCRIPTS) $(TRIAL13_BASE)/ptu.odb $(TRIAL13_SPARES) $(TRIAL13_CHAINS) $(PLACE_CONSTRAINTS))
 	@mkdir -p $(@D)
-	$(trial13_run) TRIAL_START=$(TRIAL13_BASE)/ptu.odb TRIAL_PATCH=$(TRIAL13_DIFF)/patch.tcl TRIAL_SPARES=$(TRIAL13_SPARES) \
+	$(trial13_run) TRIAL_START=$(TRIAL13_BASE)/ptu.odb TRIAL_PATCH=$(TRIAL13_PATCH) TRIAL_SPARES=$(TRIAL13_SPARES) \
 	  TRIAL_CHAINS_IN=$(TRIAL13_CHAINS) TRIAL_SLVT='$(TRIAL13_SLVT)' $(PNR) flow/trial13_map.tcl > $(TRIAL13_LAYOUT)/map.log 2>&1 \
 	  || (tail -20 $(TRIAL13_LAYOUT)/map.log; exit 1)
 	@grep -E "^(start|spares|patch|mapping|connection|scan|cells|reach|routing|saved)" $(TRIAL13_LAYOUT)/map.log
@@ -167,3 +173,78 @@ trial13-frozen-negative: $(TRIAL13_FINAL)/ptu.def
 	python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["frozen"]["items"]; \
 	  sys.exit(0 if any(i["name"] == "base_layers" and i["status"] == "fail" for i in items) else "base_layers did not fail")' \
 	  build/signoff/trial13-frozen-negative/report.json
+
+# EQUIVALENCE OF THE PATCH
+# 1.3's RTL against the logic that the patch makes of 1.2's final netlist (scripts/patch_netlist.py).
+# The checker is guided by the stages of 1.3's own synthesis in the full cell set, as make equiv is by
+# 1.0's: with 1.1's stages it was still searching after 11 minutes, and with none after 30.
+TRIAL13_FULL_SYNTH := $(TRIAL13_DIR)/synth13
+TRIAL13_EQUIV := $(TRIAL13_DIR)/equiv
+
+.PHONY: trial13-equiv trial13-equiv-negative
+
+$(TRIAL13_FULL_SYNTH)/inputs.sha256: $(TRIAL13_RTL_FILES) $(ECO1_SYNTH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(TRIAL13_RTL_FILES) $(ECO1_SYNTH_INPUTS); echo '$(SYNTH_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TRIAL13_FULL_SYNTH)/ptu.v: $(TRIAL13_FULL_SYNTH)/inputs.sha256
+	@echo "synthesis of 1.3 for the equivalence check's guide, log in $(@D)/synth.log"
+	@rm -rf $(@D)/hints
+	@SYNTH_DIR=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_LIBERTY='$(SS_LIBERTY)' \
+	  SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_SLVT_CELLS='$(SYNTH_SLVT_CELLS)' SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  MSHR_ENTRIES=$(MSHR_ENTRIES) RTL_FILES='$(TRIAL13_RTL_FILES)' SYNTH_SDC=$(SYNTH_SDC) \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(TRIAL13_DIR)/patched/ptu.v: $(filter $(TRIAL13_DIFF)/%,$(TRIAL13_PATCH)) \
+    $(call trial13_inputs,$(TRIAL13_PATCH) scripts/patch_netlist.py scripts/netlist.py $(TRIAL13_BASE)/ptu.v)
+	@mkdir -p $(@D)
+	python3 scripts/patch_netlist.py $(TRIAL13_BASE)/ptu.v $(TRIAL13_PATCH) $@
+
+# Arguments: the netlist and the folder of the run
+define trial13_equiv_inputs
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	$(EQUIV_REFERENCE) $(addprefix --lib ,$(SS_LIBERTY)) -o $(2)/in/ref.v $(TRIAL13_RTL_FILES) > $(2)/reference.log 2>&1
+	python3 scripts/equiv_netlist.py --drop-output scan_out $(1) $(2)/in/net.v
+	cp -r $(TRIAL13_FULL_SYNTH)/hints $(2)/in/hints
+	sed -e 's|@LIBERTY@|"$(subst $(space),"$(comma) ",$(SS_LIBERTY))"|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(2)/job.yaml
+endef
+
+trial13-equiv: $(TRIAL13_DIR)/patched/ptu.v $(TRIAL13_FULL_SYNTH)/ptu.v
+	$(call trial13_equiv_inputs,$<,$(TRIAL13_EQUIV)/patched)
+	cd $$(realpath $(TRIAL13_EQUIV)/patched) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@$(EQUIV_VERDICT) $(TRIAL13_EQUIV)/patched/run.log
+
+# The patch with read_error's AND2 reading write_lost_q in place of read_lost_q must not pass the same
+# job (with 10 minutes in place of 60). That job frees every register, and with no reset named it finds
+# no relation and ends without an answer (exit 2); named, the resets let it find the difference (exit 1).
+trial13-equiv-negative: $(TRIAL13_DIR)/patched/ptu.v $(TRIAL13_FULL_SYNTH)/ptu.v
+	sed 's/hp_rerr (.A(_005770_), .B(hp_rlq_n)/hp_rerr (.A(_005770_), .B(hp_wlq_n)/' $< > $(TRIAL13_DIR)/patched/ptu_bad.v
+	! cmp -s $< $(TRIAL13_DIR)/patched/ptu_bad.v
+	$(call trial13_equiv_inputs,$(TRIAL13_DIR)/patched/ptu_bad.v,$(TRIAL13_EQUIV)/bad)
+	$(call equiv_job_budget,$(TRIAL13_EQUIV)/bad/job.yaml,600)
+	cd $$(realpath $(TRIAL13_EQUIV)/bad) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; }
+	@$(EQUIV_VERDICT) $(TRIAL13_EQUIV)/bad/run.log
+	test "$$(cat $(TRIAL13_EQUIV)/bad/status)" != 0
+	$(call trial13_equiv_inputs,$(TRIAL13_DIR)/patched/ptu_bad.v,$(TRIAL13_EQUIV)/bad_reset)
+	$(call equiv_job_resets,$(TRIAL13_EQUIV)/bad_reset/job.yaml)
+	cd $$(realpath $(TRIAL13_EQUIV)/bad_reset) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; }
+	@$(EQUIV_VERDICT) $(TRIAL13_EQUIV)/bad_reset/run.log
+	test "$$(cat $(TRIAL13_EQUIV)/bad_reset/status)" = $(EQUIV_DIFFERENCE)
+
+# The routed trial's own netlist, with the taken spare flops under their registers' names, against
+# 1.3's RTL: this covers the mapping and the taps on other nets of a buffer tree as well.
+$(TRIAL13_DIR)/final/ptu.v: $(TRIAL13_LAYOUT)/trial13_3_routed.odb
+	@mkdir -p $(@D)
+	$(trial13_run) TRIAL_DB=$< TRIAL_NETLIST=$@ $(PNR) flow/trial13_timing.tcl > $(TRIAL13_LAYOUT)/netlist.log 2>&1 \
+	  || (tail -20 $(TRIAL13_LAYOUT)/netlist.log; exit 1)
+
+$(TRIAL13_DIR)/final/ptu_registers.v: $(TRIAL13_DIR)/final/ptu.v scripts/spare_register_names.py
+	python3 scripts/spare_register_names.py $< $(TRIAL13_LAYOUT)/trial13_spares_used.txt $@
+
+.PHONY: trial13-equiv-layout
+trial13-equiv-layout: $(TRIAL13_DIR)/final/ptu_registers.v $(TRIAL13_FULL_SYNTH)/ptu.v
+	$(call trial13_equiv_inputs,$<,$(TRIAL13_EQUIV)/layout)
+	cd $$(realpath $(TRIAL13_EQUIV)/layout) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@$(EQUIV_VERDICT) $(TRIAL13_EQUIV)/layout/run.log

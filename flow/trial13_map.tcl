@@ -109,6 +109,7 @@ proc spare_type {master} {
     {^OAI22x}  oai22
     {^XNOR2x}  xnor2
     {^BUFx}    buf
+    {^HB4x}    delay
     {^DFFHQNx} flop
   } {
     if {[regexp $pattern $master]} {
@@ -123,6 +124,7 @@ set cells {}
 set flops {}
 set data {}
 set old_cone {}
+set element_weights [dict create]
 foreach record [read_lines $::env(TRIAL_PATCH)] {
   switch [lindex $record 0] {
     cell {
@@ -136,6 +138,9 @@ foreach record [read_lines $::env(TRIAL_PATCH)] {
     }
     old_cone {
       lappend old_cone [lindex $record 1]
+    }
+    weight {
+      dict set element_weights [lindex $record 1] [lindex $record 2]
     }
     default {
       error "unread patch line: $record"
@@ -218,17 +223,20 @@ proc element_places {name places} {
       set points [concat $points [old_places [find_net $net] [expr {!$output}]]]
       continue
     }
+    # A new net's points count five times, as in the improvement below
     if {$output} {
       foreach reader [expr {[dict exists $::new_readers $net] ? [dict get $::new_readers $net] : {}}] {
         if {[dict exists $places $reader]} {
-          lappend points [dict get $places $reader]
+          lappend points {*}[lrepeat 5 [dict get $places $reader]]
         }
       }
       if {[dict exists $::register_loads $net]} {
-        set points [concat $points [dict get $::register_loads $net]]
+        foreach point [dict get $::register_loads $net] {
+          lappend points {*}[lrepeat 5 $point]
+        }
       }
     } elseif {[dict exists $::new_driver $net] && [dict exists $places [dict get $::new_driver $net]]} {
-      lappend points [dict get $places [dict get $::new_driver $net]]
+      lappend points {*}[lrepeat 5 [dict get $places [dict get $::new_driver $net]]]
     }
   }
   return $points
@@ -254,7 +262,7 @@ proc distance {a b} {
 # where it is named or no LVT spare is in reach. Flops come first, so that the gates between them
 # and the register file follow them.
 set places [dict create]
-for {set pass 0} {$pass < 8} {incr pass} {
+for {set pass 0} {$pass < 30} {incr pass} {
   dict for {name element} $elements {
     set points [element_places $name $places]
     if {[llength $points] > 0} {
@@ -318,7 +326,8 @@ foreach name $ordered {
         continue
       }
       set slvt [string match *_SL $cell]
-      if {$pass == "preferred" && $slvt != [dict exists $slvt_wanted $name]} {
+      set wants_slvt [expr {[dict exists $slvt_wanted $name] || [string match *_SL [dict get $element master]]}]
+      if {$pass == "preferred" && $slvt != $wants_slvt} {
         continue
       }
       if {$type == "flop" && [clock_source [find_net $leaf]] != $wanted_clock} {
@@ -343,6 +352,281 @@ foreach name $ordered {
 }
 puts "mapping: [dict size $mapping] spares taken"
 
+# WIRE-AWARE IMPROVEMENT
+# The nearest spare for each element on its own lets one path zigzag between clusters (run
+# trial13-02). Passes then move each element to a free spare of its type, or swap it with another
+# element of its type, wherever the wire estimate falls: the half perimeter of each new net, over its
+# elements and the existing pins that it reaches, plus the distance from each element to the driver
+# of each existing net that it reads. A flop keeps to spares on its own clock.
+set improve_radius 60.0             ;# um, from an element's spare to the spares it may move to
+set improve_passes 20
+# A new net is driven by a spare of drive 1 or less, an existing net by a buffer of the tree, so a
+# um of new net counts five times a um of the way to an existing net (run trial13-03: unweighted,
+# NOR2xp33 spares drove 70 um wires at 500 ps slew; at three times, one still drove 55 um).
+set new_net_weight 5.0
+
+# An existing net that an element reads may be tapped anywhere on its buffer tree: every net that
+# buffers (BUF, HB) and pairs of inverters (INV) drive from the same root carries the same value. The
+# element reads the member whose driver lies nearest; members whose driver is in another power
+# domain group than the patch's net's own driver are left out.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+# 0 for a plain buffer, 1 for an inverter, -1 for any other cell
+proc tree_stage {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB)} $master]} {
+    return 0
+  }
+  if {[regexp {^INV} $master]} {
+    return 1
+  }
+  return -1
+}
+proc group_name {inst} {
+  set group [$inst getGroup]
+  return [expr {$group == "NULL" ? "none" : [$group getName]}]
+}
+set families [dict create]
+proc family {net_name} {
+  if {[dict exists $::families $net_name]} {
+    return [dict get $::families $net_name]
+  }
+  set net [find_net $net_name]
+  set driver [net_driver $net]
+  if {$driver == "NULL"} {
+    error "existing net $net_name has no driver"
+  }
+  set group [group_name $driver]
+  # Up to the root, counting inversions
+  set root $net
+  set parity 0
+  while {1} {
+    set up [net_driver $root]
+    if {$up == "NULL" || [tree_stage $up] < 0} {
+      break
+    }
+    set parity [expr {$parity ^ [tree_stage $up]}]
+    set root [[$up findITerm A] getNet]
+  }
+  # Down from the root: members of the same parity as the net itself
+  set members {}
+  set pending [list [list $root 0 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] member member_parity depth
+    set pending [lrange $pending 1 end]
+    set inst [net_driver $member]
+    if {$member_parity == $parity && $inst != "NULL" && [group_name $inst] == $group} {
+      lassign [$inst getLocation] x y
+      lappend members [list [$member getName] [list [um $x] [um $y]] $depth]
+    }
+    foreach iterm [$member getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [tree_stage $load] >= 0} {
+        set output [$load findITerm Y]
+        if {[$output getNet] != "NULL"} {
+          lappend pending [list [$output getNet] [expr {$member_parity ^ [tree_stage $load]}] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  dict set ::families $net_name $members
+  return $members
+}
+# Each stage of the tree above a member counts as tap_stage_credit um less of distance, so that a tap
+# keeps the hold buffers that the tree has for the registers it feeds (run trial13-03: taps on an
+# address flop's own output missed hold into read_lost_q by 61 ps at SS).
+set tap_stage_credit 8.0
+proc nearest_member {members point} {
+  set best {}
+  foreach member $members {
+    set gap [expr {max(0.0, [distance $point [lindex $member 1]] - $::tap_stage_credit * [lindex $member 2])}]
+    if {$best == {} || $gap < [lindex $best 1]} {
+      set best [list [lindex $member 0] $gap [lindex $member 2] [distance $point [lindex $member 1]]]
+    }
+  }
+  return $best
+}
+
+set old_inputs [dict create]
+set element_nets [dict create]
+dict for {name element} $elements {
+  set inputs {}
+  set nets {}
+  foreach {pin side net} [dict get $element pins] {
+    if {$side == "old"} {
+      if {$pin ni {Y QN}} {
+        lappend inputs [list $pin [family $net]]
+      }
+    } elseif {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  dict set old_inputs $name $inputs
+  dict set element_nets $name $nets
+}
+set net_members [dict create]
+dict for {name nets} $element_nets {
+  foreach net $nets {
+    dict lappend net_members $net $name
+  }
+}
+
+proc spare_point {name} {
+  lassign [dict get $::spares [dict get $::mapping $name]] - - x y
+  return [list $x $y]
+}
+
+proc net_cost {net} {
+  set points [expr {[dict exists $::register_loads $net] ? [dict get $::register_loads $net] : {}}]
+  foreach member [dict get $::net_members $net] {
+    lappend points [spare_point $member]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# A patch record 'weight ELEMENT FACTOR' multiplies an element's distances to existing nets and
+# the net that it drives, for a gate on a path with little slack.
+proc element_weight {name} {
+  return [expr {[dict exists $::element_weights $name] ? [dict get $::element_weights $name] : 1.0}]
+}
+proc net_weight {net} {
+  if {[dict exists $::new_driver $net]} {
+    return [element_weight [dict get $::new_driver $net]]
+  }
+  return 1.0
+}
+proc elements_cost {names} {
+  set cost 0.0
+  set nets {}
+  foreach name $names {
+    set point [spare_point $name]
+    foreach input [dict get $::old_inputs $name] {
+      set cost [expr {$cost + [element_weight $name] * [lindex [nearest_member [lindex $input 1] $point] 1]}]
+    }
+    foreach net [dict get $::element_nets $name] {
+      if {$net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net $nets {
+    set cost [expr {$cost + $::new_net_weight * [net_weight $net] * [net_cost $net]}]
+  }
+  return $cost
+}
+
+proc total_cost {} {
+  return [elements_cost [dict keys $::mapping]]
+}
+
+# Spares that each element may take: its type, the always-on domain, and for a flop its clock
+set flop_spares_ok [dict create]
+dict for {spare entry} $spares {
+  lassign $entry spare_type cell x y domain leaf cluster
+  if {$spare_type == "flop" && $domain == "VDD"} {
+    dict set flop_spares_ok $spare [clock_source [find_net $leaf]]
+  }
+}
+proc may_take {name spare} {
+  lassign [dict get $::spares $spare] spare_type cell x y domain leaf cluster
+  set element [dict get $::elements $name]
+  if {$spare_type != [dict get $element type] || $domain != "VDD"} {
+    return 0
+  }
+  if {$spare_type == "flop"} {
+    set wanted [clock_source [[[find_inst [dict get $element sibling]] findITerm CLK] getNet]]
+    return [expr {[dict get $::flop_spares_ok $spare] == $wanted}]
+  }
+  # A patch gate of an SLVT master takes an SLVT spare
+  if {[string match *_SL [dict get $element master]] && ![string match *_SL $cell]} {
+    return 0
+  }
+  return 1
+}
+
+set start_cost [total_cost]
+for {set pass 0} {$pass < $improve_passes} {incr pass} {
+  set moves 0
+  foreach name $ordered {
+    set here [spare_point $name]
+    set current [dict get $mapping $name]
+    set best_gain 0.001
+    set best_move {}
+    dict for {spare entry} $spares {
+      lassign $entry - - x y
+      if {$spare == $current || [distance $here [list $x $y]] > $improve_radius || ![may_take $name $spare]} {
+        continue
+      }
+      set other [expr {[dict exists $used $spare] ? [dict get $used $spare] : {}}]
+      if {$other != {} && ![may_take $other $current]} {
+        continue
+      }
+      set names [expr {$other == {} ? [list $name] : [list $name $other]}]
+      set before [elements_cost $names]
+      dict set mapping $name $spare
+      if {$other != {}} {
+        dict set mapping $other $current
+      }
+      set gain [expr {$before - [elements_cost $names]}]
+      dict set mapping $name $current
+      if {$other != {}} {
+        dict set mapping $other $spare
+      }
+      if {$gain > $best_gain} {
+        set best_gain $gain
+        set best_move [list $spare $other]
+      }
+    }
+    if {$best_move != {}} {
+      lassign $best_move spare other
+      dict unset used $current
+      dict set mapping $name $spare
+      dict set used $spare $name
+      if {$other != {}} {
+        dict set mapping $other $current
+        dict set used $current $other
+      }
+      incr moves
+    }
+  }
+  puts [format "improvement pass %d: %d moves, wire estimate %.1f um" $pass $moves [total_cost]]
+  if {$moves == 0} {
+    break
+  }
+}
+puts [format "improvement: wire estimate %.1f um after nearest spares, %.1f um after %d passes" $start_cost [total_cost] $pass]
+dict for {name spare} $mapping {
+  dict set places $name [spare_point $name]
+}
+set taps [dict create]
+set retapped 0
+dict for {name inputs} $old_inputs {
+  foreach input $inputs {
+    lassign $input pin members
+    lassign [nearest_member $members [spare_point $name]] tap - depth gap
+    dict set taps $name $pin $tap
+    puts [format "tap: %s %s reads %s, %d stages down its tree, %.1f um away" $name $pin $tap $depth $gap]
+    set pins {}
+    foreach {element_pin side net} [dict get $elements $name pins] {
+      if {$element_pin == $pin && $net != $tap} {
+        incr retapped
+        set net $tap
+      }
+      lappend pins $element_pin $side $net
+    }
+    dict set elements $name pins $pins
+  }
+}
+puts "taps: $retapped inputs read another net of the same buffer tree than the patch names"
+
 # CONNECTION
 # The spare's inputs leave the tie net for the patch's nets and its output drives the patch net.
 # Register data pins of the patch move to their new nets.
@@ -363,6 +647,9 @@ dict for {name spare} $mapping {
     set iterm [$inst findITerm $pin]
     if {$iterm == "NULL"} {
       error "spare $spare has no pin $pin"
+    }
+    if {$side == "old" && [dict exists $taps $name $pin]} {
+      set net_name [dict get $taps $name $pin]
     }
     touch [$iterm getNet]
     $iterm disconnect
@@ -416,18 +703,14 @@ foreach line [read_lines $::env(TRIAL_CHAINS_IN)] {
 
 set expected $chains
 set chains_used {}
+set scan_delays {}
 foreach entry $flops {
   set flop [find_inst [dict get $mapping [lindex $entry 0]]]
-  set length 1e9
+  # Every clk_core chain not yet lengthened is a candidate, so that the flop's output drives a short
+  # link (run trial13-03: among the shortest chains only, one link ran 110 um from a new register).
   set shortest {}
   dict for {chain members} $expected {
-    if {[dict get $domains $chain] != "clk_core" || $chain in $chains_used} {
-      continue
-    }
-    if {[llength $members] < $length} {
-      set length [llength $members]
-      set shortest [list $chain]
-    } elseif {[llength $members] == $length} {
+    if {[dict get $domains $chain] == "clk_core" && $chain ni $chains_used} {
       lappend shortest $chain
     }
   }
@@ -462,7 +745,39 @@ foreach entry $flops {
   }
   touch $link
   $next_si disconnect
-  [$flop findITerm SI] connect $link
+  # The scan input takes a delay spare of the nearest cluster, or else a buffer spare, for hold in
+  # shift, where the chain's own links have hold buffers (run trial13-03: -1.2 ps at FF into a spare
+  # flop's SI without it). The patch's own delay cells may have taken those of the nearest clusters.
+  lassign [$flop getLocation] fx fy
+  set delay {}
+  foreach wanted {delay buf} {
+    dict for {spare entry} $spares {
+      lassign $entry spare_type cell x y domain leaf cluster
+      if {$spare_type != $wanted || [dict exists $used $spare] || $domain != "VDD"} {
+        continue
+      }
+      set gap [distance [list [um $fx] [um $fy]] [list $x $y]]
+      if {$delay == {} || $gap < [lindex $delay 1]} {
+        set delay [list $spare $gap]
+      }
+    }
+    if {$delay != {} && [lindex $delay 1] <= $spare_reach} {
+      break
+    }
+  }
+  if {$delay == {} || [lindex $delay 1] > $spare_reach} {
+    error "no free delay or buffer spare within $spare_reach um of [$flop getName]"
+  }
+  set delay_inst [find_inst [lindex $delay 0]]
+  dict set used [lindex $delay 0] "scan_delay_[$flop getName]"
+  lappend scan_delays [list [lindex $delay 0] [$flop getName]]
+  touch [[$delay_inst findITerm A] getNet]
+  [$delay_inst findITerm A] disconnect
+  [$delay_inst findITerm A] connect $link
+  set delayed [odb::dbNet_create $block "trial13_scan_[llength $scan_delays]"]
+  [$delay_inst findITerm Y] connect $delayed
+  touch $delayed
+  [$flop findITerm SI] connect $delayed
   $next_si connect [[$flop findITerm QN] getNet]
   set enable [[$member findITerm SE] getNet]
   [$flop findITerm SE] connect $enable
@@ -565,11 +880,22 @@ foreach name $ordered {
   }
   puts $list [format "%s %s %s %s %s %.1f" $spare $type $cell $cluster $name $reach]
 }
+foreach entry $scan_delays {
+  lassign $entry spare flop
+  lassign [dict get $spares $spare] type cell x y domain leaf cluster
+  lassign [[find_inst $flop] getLocation] fx fy
+  puts $list [format "%s %s %s %s scan_delay_of_%s %.1f" $spare $type $cell $cluster $flop \
+    [distance [list [um $fx] [um $fy]] [list $x $y]]]
+}
 close $list
 set vt_counts [dict create]
 dict for {name spare} $mapping {
   set key "[lindex [dict get $spares $spare] 0] [expr {[string match *_SL [lindex [dict get $spares $spare] 1]] ? {SLVT} : {LVT}}]"
   dict incr vt_counts $key
+}
+foreach entry $scan_delays {
+  set cell [lindex [dict get $spares [lindex $entry 0]] 1]
+  dict incr vt_counts "[lindex [dict get $spares [lindex $entry 0]] 0] [expr {[string match *_SL $cell] ? {SLVT} : {LVT}}]"
 }
 puts "spares by type: [lsort [lmap {key count} $vt_counts {string cat $key " " $count}]]"
 puts [format "reach: the farthest spare is %.1f um from the middle of its connections, %d beyond %.1f um" \

@@ -7,6 +7,18 @@ if {[info exists ::env(TRIAL_DEF)]} {
   write_def $::env(TRIAL_DEF)
   exit
 }
+# The routed trial's netlist for the equivalence check, without tap and fill cells
+if {[info exists ::env(TRIAL_NETLIST)]} {
+  set physical {}
+  foreach master [[ord::get_db_block] getInsts] {
+    set name [[$master getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name] && $name ni $physical} {
+      lappend physical $name
+    }
+  }
+  write_verilog -remove_cells $physical $::env(TRIAL_NETLIST)
+  exit
+}
 set ::clock_tree_built 1
 set mode $::env(TRIAL_MODE)
 source constraints/ptu_$mode.sdc
@@ -69,6 +81,20 @@ foreach corner {slow fast} {
     -digits 1 > $::env(TRIAL_REPORT).paths_${corner}_setup
   report_checks -path_delay min -corner $corner -through $spare_pins -format full_clock -fields {slew capacitance fanout} \
     -digits 1 > $::env(TRIAL_REPORT).paths_${corner}_hold
+}
+
+# Every endpoint of a path through the trial's spares with its worst slack, for the run record
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set check [dict get {max setup min hold} $side]
+    set ends [open $::env(TRIAL_REPORT).ends_${corner}_$check w]
+    puts $ends "# Endpoints through the trial's spares, $mode $corner $check, written by flow/trial13_timing.tcl: slack_ps endpoint"
+    foreach path [find_timing_paths -path_delay $side -corner $corner -through $spare_pins -group_path_count 200 \
+                    -endpoint_path_count 1 -sort_by_slack] {
+      puts $ends [format "%.1f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+    close $ends
+  }
 }
 
 # Wire length of each changed net, once, in the first mode's session
