@@ -246,11 +246,14 @@ kit's LEF and Liberty.
      - LVT gates with SLVT copies of INV, NAND2, NOR2 and BUF in every cluster, counted in the SLVT share; half
        the pitch over the register file, the AXI slave and recompaction control; release 1.3's change mapped onto
        the spares of a scratch copy of the 1.2 database, in metal only, before the mix and places are fixed
-     - runs trial13-01 and trial13-02, the metal-only trial: the first changed the mix (a second LVT NOR2 and
-       an HB4 delay cell); the second, on the final 1.2 database, passes sign-off's frozen check (only metal and
-       vias changed) but still misses, with 51 of 147 spares beyond 25 um and setup -896 ps at SS, because the
-       netlist difference rebuilds read_data's mux and the mapping takes each gate's nearest spare on its own.
-       Open: a hand patch and a path-aware mapping come next
+     - runs trial13-01 to trial13-03, the metal-only trial: the first changed the mix (a second LVT NOR2 and
+       an HB4 delay cell); the second, on the final 1.2 database, passed sign-off's frozen check but missed setup
+       by 896 ps at SS, because the netlist difference rebuilt read_data's mux in 140 gates and the mapping took
+       each gate's nearest spare on its own. The third maps a hand patch (64 gates, 9 delay cells, 5 buffers)
+       that proves equal to 1.3's RTL, with wire-aware mapping: 85 spares, 2 beyond 25 um (30.6 at most),
+       setup +26.0 ps at SS and hold +17.2 ps at FF through the spares in every mode, the routed netlist equal to
+       1.3's RTL, and sign-off's frozen check passing. NOR2 and delay spares ran short first around the register
+       file; the mix and the pitch stand
    * - SP-2
      - Spare flops put on the leaf of the nearest registers. The worst port register (u_req_xbar.ahead[1], 28.4 ps
        from the mean against the 30 ps window) sits on the crossbar's late branch, and two more clock pins with 5

@@ -1086,16 +1086,22 @@ A later logic change uses the spares in these steps:
 
 #. Synthesize the changed RTL with 1.1's settings and find the registers whose logic differs, by simulating the
    cones of both syntheses on the same random values, as for release 1.1.
-#. Map each changed cone onto the cell types of the clusters. Every gate comes from a cluster within reach of the
-   registers that it serves, the SLVT copies and the buffers go on the paths with the least slack, and a constant 1
-   is a spare inverter on its tie-low net.
+#. Write the change by hand in the cell types of the clusters, on the nets of 1.2's final netlist (run
+   trial13-03: 64 gates where the netlist difference rebuilt whole cones in 140): a new term goes onto an old
+   cone at the pin that reads the changed register, or into the inputs of the old cone's last gate where the old
+   path has no slack left; a path from a clk_axi register takes delay spares for hold. Prove the patched netlist
+   equal to the new RTL, with the new RTL's own synthesis as the checker's guide, before mapping it.
+#. Map each gate onto a spare of its type by wire: the gates of one path come from neighbouring clusters, new nets
+   driven by weak spares are kept short, an existing net is read from the nearest point of its buffer tree, the
+   SLVT copies go on the paths with the least slack, and a constant 1 is a spare inverter on its tie-low net.
 #. Give each new register a spare flop beside its logic. The flop keeps its leaf if the register is ungated, and
    otherwise its clock pin moves to the clock gate's leaf. Stitch it into a neighbouring chain of its clock and
    domain and write the chain list again.
 #. Cut the tie wires of every spare pin used and route the new connections on M1 to M7 and their vias, with every
    other net held as fixed shapes where that closes, and otherwise on the routed database as the insertion did.
-#. Time the result at SS and FF in every mode in the flow's own analysis, then sign it off with a frozen table that
-   starts at 1.2's DEF and keeps every cell where it is, so that no cell is added, removed, moved or resized.
+#. Time the result at SS and FF in every mode in the flow's own analysis, prove the routed netlist equal to the new
+   RTL, then sign it off with a frozen table that starts at 1.2's DEF and keeps every cell where it is, so that no
+   cell is added, removed, moved or resized.
 #. Write the spare list again without the cells used.
 
 The flow and the power-down check recognize clamps by instance name, so a change that uses a spare as a clamp must

@@ -43,10 +43,10 @@ with 1.0's and 1.1's final DEFs byte-identical to signoff-06's (8cd552f4..., 325
 d4bd56d fixes the script, and the check then passed on the same netlist. `signoff run signoff/ptu_eco2.toml --release --out
 build/signoff/ptu_eco2_release` in that clone, with no pull between (run release-3), ended "SIGNOFF PASS ptu_eco2:
 31 passed". The metal-only trial of release
-1.3 on 1.2's final database is runs/trial13-02.rst.
+1.3 on 1.2's final database is runs/trial13-03.rst (earlier trials: trial13-01, trial13-02).
 
 The records are runs/release-1.rst, runs/release-2.rst, runs/eco1-01.rst, runs/eco1-02.rst, runs/eco2-01.rst,
-runs/eco2-02.rst, runs/signoff-07.rst, runs/trial13-01.rst and runs/trial13-02.rst, with the table of all runs in runs/runs.csv and
+runs/eco2-02.rst, runs/signoff-07.rst, runs/trial13-01.rst, runs/trial13-02.rst and runs/trial13-03.rst, with the table of all runs in runs/runs.csv and
 sign-off's own record in runs/signoff.csv.
 
 ## Targets and results
@@ -112,10 +112,11 @@ rebuilt ones.
   mean clock arrival that it counts from moved by 0.6 ps with the 308 spare flops, and the rest is not traced (our
   own reading of the worst port register did not move). Eight control registers of the halved pitch lie 12.5 to
   13.0 um from a cluster.
-- The metal-only trial of release 1.3 on 1.2's final database (run trial13-02) passes sign-off's frozen check, so
-  only metal and vias changed, but misses: 51 of 147 spares lie beyond the 25 um reach and setup misses by 896 ps
-  at SS, because the netlist difference rebuilds read_data's whole mux (140 gates where about 60 would do) and the
-  mapping takes each gate's nearest spare on its own. A hand patch and a path-aware mapping come next.
+- The metal-only trial of release 1.3 (run trial13-03, commit 31afdc8) meets timing in the flow's own analysis
+  only: a hand patch proved equal to 1.3's RTL, mapped by wire onto 85 spares (2 beyond the 25 um reach, 30.6 um
+  at most), setup +26.0 ps at SS and hold +17.2 ps at FF through the spares, the routed netlist equal to 1.3's RTL
+  and sign-off's frozen check passing. Sign-off's timing was not run on the trial, and 1.3 itself (specification,
+  bench, sign-off) is not begun.
 - The peak window draws 120.7 mW on VDD against the specification's estimate of 60 mW, because sign-off adds 3 mW to
   each SRAM on top of its Liberty view and the clock network takes 47.6 mW. The grid budget was derived again from
   the measured split (the specification, sections Peak power and Resistance budget).
