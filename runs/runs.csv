@@ -65,3 +65,5 @@ eco2-signoff-w1,2026-12-24,195cf85,signoff,27.0,,8.0,,,,"signoff run ptu_eco2 in
 signoff-07,2026-12-24,546aa57,signoff,27.0,0.000,8.0,0,0,18437,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 on a clean clone with an empty build folder, 156 min: SIGNOFF PASS ptu 29, ptu_eco1 30, ptu_eco2 30 (figures here are 1.2's); 1.0 and 1.1 DEFs byte-identical to signoff-06, 1.2's to eco2-02; exit 2 because 1.2's four-state power-down check crashed on the spare flops' open outputs (fixed in d4bd56d, passed on the same netlist)"
 release-3,2026-12-24,546aa57,signoff,27.0,0.000,8.0,0,0,18437,"signoff run signoff/ptu_eco2.toml --release --out build/signoff/ptu_eco2_release in the clone of signoff-07, no pull: SIGNOFF PASS ptu_eco2 31 checks (record 23 of 23, goals 7 of 7: cells added 2,772, nets rerouted 1,147)"
 trial13-03,2026-12-24,31afdc8,sta,10.6,,9.2,,0,,"release 1.3 as a hand patch (7 flops, 64 gates, 9 delay cells, 5 buffers) proved equal to 1.3's RTL, mapped onto 1.2's final database by wire-aware passes with taps on buffer trees: 85 spares, 2 beyond 25 um (30.6 at most); 174 nets routed on the routed database with no marker, 3,958.7 um; setup +26.0 ps at SS and hold +17.2 ps at FF through the spares in every mode (block +10.6 / +9.2); routed netlist proved equal to 1.3's RTL; sign-off's frozen check passes (only metal and vias), 831 nets differ"
+signoff-08,2026-12-24,750045a,signoff,27.0,0.000,8.0,0,0,18437,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 on a clean clone with an empty build folder, 187 min, exit 0: SIGNOFF PASS ptu 29, ptu_eco1 30, ptu_eco2 30 (figures here are 1.2's) with every own check, refusal and integration trial passing; 1.0, 1.1 and 1.2 DEFs byte-identical to signoff-07; runs/signoff.csv unchanged"
+release-4,2026-12-25,750045a,signoff,27.0,0.000,8.0,0,0,18437,"signoff run signoff/ptu_eco2.toml --release -j 12 --out build/signoff/ptu_eco2_release in the clone of signoff-08, no pull, 52 min: SIGNOFF PASS ptu_eco2 31 checks (record 23 of 23, goals 7 of 7)"

@@ -53,7 +53,10 @@ with lost_banks[3] rather than muxed (equal in every reachable state, since LOST
 clear) ended with no answer in this job, which frees every register, so the patch keeps the mux's exact form.
 ``make trial13-equiv-negative`` moves read_error's new AND2 from read_lost_q to write_lost_q: the same job must not
 pass it, and with the resets named it must find the difference. The same job (10 minutes of budget) ended with no
-answer (exit 2), which the check counts as a failure; the run with the resets named is recorded below.
+answer (exit 2), so the wrong patch does not pass. The run with the resets named (held 16 cycles, an hour of
+budget) also ended with no answer: the checker counts reset cycles only where one clock drives every register, and
+this block has two. So make trial13-equiv-negative fails on its second step; it stays in as a listed miss. The
+refusal that stands is the first: the proof that the patch passes is not given to a wrong patch.
 
 Mapping
 -------

@@ -20,7 +20,7 @@ doc/images/ir_VDD.png, ir_VDD_RC.png and ir_VSS.png the static drop of each rail
 |---|---|---|---|---|
 | 1.0 | the block | 6200dc6 | signoff-05, release-1 | signed off |
 | 1.1 | interrupt for lost refusals (IRQ_STATUS[3], IRQ_ENABLE[3], ID 0x50540002), an ECO on 1.0's database | 591c77f | signoff-06, release-2 | signed off |
-| 1.2 | 154 clusters of spare cells for metal-only changes, added to 1.1's database, function and ID of 1.1 | 546aa57 | eco2-02, signoff-07, release-3 | SIGNOFF PASS in make signoff from a clean clone; one own check of 1.2 crashed there (fixed in d4bd56d, to be run whole again) |
+| 1.2 | 154 clusters of spare cells for metal-only changes, added to 1.1's database, function and ID of 1.1 | 750045a | eco2-02, signoff-08, release-4 | signed off |
 
 Run signoff-05 was `make signoff` on a clean clone of acde71c with an empty build folder and ended
 "SIGNOFF PASS ptu: 29 passed". Commit 6200dc6 adds only the bench's sharper mutant tests, and
@@ -35,24 +35,24 @@ The refusals of the cell-count and pin-table scripts were skipped in signoff-05 
 db27433 (runs/signoff-closure.rst). A whole `make signoff` from a clean clone of dc3e013, which has no record in
 runs/, passed with both, and signoff-06 ran every refusal.
 
-Release 1.2's layout is run eco2-02 (runs/eco2-02.rst). Run signoff-07 (runs/signoff-07.rst) was
-`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` on a clean clone of 546aa57 with an empty build folder: 156
-minutes, "SIGNOFF PASS ptu: 29 passed", "SIGNOFF PASS ptu_eco1: 30 passed" and "SIGNOFF PASS ptu_eco2: 30 passed",
-with 1.0's and 1.1's final DEFs byte-identical to signoff-06's (8cd552f4..., 325016f2...) and 1.2's to eco2-02's
-(93c8a314...). It exited 2, because 1.2's four-state power-down check stopped on the spare flops' open outputs;
-d4bd56d fixes the script, and the check then passed on the same netlist. `signoff run signoff/ptu_eco2.toml --release --out
-build/signoff/ptu_eco2_release` in that clone, with no pull between (run release-3), ended "SIGNOFF PASS ptu_eco2:
-31 passed". The metal-only trial of release
+Release 1.2's layout is run eco2-02 (runs/eco2-02.rst). Run signoff-08 (runs/signoff-08.rst) was
+`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12` on a clean clone of 750045a with an empty build folder: 187
+minutes, exit 0, "SIGNOFF PASS ptu: 29 passed", "SIGNOFF PASS ptu_eco1: 30 passed" and "SIGNOFF PASS ptu_eco2: 30
+passed", with every own check, refusal and integration trial of the three releases passing, and 1.0's, 1.1's and
+1.2's final DEFs byte-identical to signoff-07's (8cd552f4..., 325016f2..., 93c8a314...); runs/signoff.csv was
+unchanged. `signoff run signoff/ptu_eco2.toml --release -j 12 --out build/signoff/ptu_eco2_release` in that clone,
+with no pull between (run release-4), ended "SIGNOFF PASS ptu_eco2: 31 passed". Run signoff-07 (runs/signoff-07.rst), on 546aa57, had
+passed sign-off but stopped in 1.2's power-down check, since fixed. The metal-only trial of release
 1.3 on 1.2's final database is runs/trial13-03.rst (earlier trials: trial13-01, trial13-02).
 
 The records are runs/release-1.rst, runs/release-2.rst, runs/eco1-01.rst, runs/eco1-02.rst, runs/eco2-01.rst,
-runs/eco2-02.rst, runs/signoff-07.rst, runs/trial13-01.rst, runs/trial13-02.rst and runs/trial13-03.rst, with the table of all runs in runs/runs.csv and
+runs/eco2-02.rst, runs/signoff-07.rst, runs/signoff-08.rst, runs/trial13-01.rst, runs/trial13-02.rst and runs/trial13-03.rst, with the table of all runs in runs/runs.csv and
 sign-off's own record in runs/signoff.csv.
 
 ## Targets and results
 
 The 1.0 column is run signoff-05 (release-1 for the mutants and the release verdict), the 1.1 column is run
-release-2, whose figures signoff-06 matched, and the 1.2 column is run signoff-07 (release-3 for the release verdict). SRAM timing rests on the macro's typical-only view with 10% added, and
+release-2, whose figures signoff-06 matched, and the 1.2 column is run signoff-08 (release-4 for the release verdict; signoff-07 read the same figures). SRAM timing rests on the macro's typical-only view with 10% added, and
 sign-off counts 3 mW for every SRAM, so those parts of the timing and power figures are estimates.
 
 | target (the specification's) | limit | 1.0 | 1.1 | 1.2 |
@@ -106,17 +106,16 @@ rebuilt ones.
 
 ## Open
 
-- Release 1.2: `make signoff` from a clean clone must run whole once more with the fixed power-down check (and
-  the clock window, which it now includes) before 1.2 is signed off by the project's own checks too. The
-  port-register window reads 29.8 ps in sign-off (28.4 ps in 1.1), 0.2 ps inside the specification's 30 ps; the
-  mean clock arrival that it counts from moved by 0.6 ps with the 308 spare flops, and the rest is not traced (our
-  own reading of the worst port register did not move). Eight control registers of the halved pitch lie 12.5 to
-  13.0 um from a cluster.
+- Release 1.2: the port-register window reads 29.8 ps in sign-off (28.4 ps in 1.1), 0.2 ps inside the
+  specification's 30 ps; the mean clock arrival that it counts from moved by 0.6 ps with the 308 spare flops, and
+  the rest is not traced (our own reading of the worst port register did not move). Eight control registers of the
+  halved pitch lie 12.5 to 13.0 um from a cluster.
 - The metal-only trial of release 1.3 (run trial13-03, commit 31afdc8) meets timing in the flow's own analysis
   only: a hand patch proved equal to 1.3's RTL, mapped by wire onto 85 spares (2 beyond the 25 um reach, 30.6 um
   at most), setup +26.0 ps at SS and hold +17.2 ps at FF through the spares, the routed netlist equal to 1.3's RTL
   and sign-off's frozen check passing. Sign-off's timing was not run on the trial, and 1.3 itself (specification,
-  bench, sign-off) is not begun.
+  bench, sign-off) is not begun. The trial's equivalence refusal finds no answer for a wrong patch rather than a
+  difference when the resets are named (two clocks), a listed miss of make trial13-equiv-negative.
 - The peak window draws 120.7 mW on VDD against the specification's estimate of 60 mW, because sign-off adds 3 mW to
   each SRAM on top of its Liberty view and the clock network takes 47.6 mW. The grid budget was derived again from
   the measured split (the specification, sections Peak power and Resistance budget).
