@@ -142,4 +142,5 @@ signoff: deps $(if $(filter 1.0,$(SIGNOFF_RELEASES)),layout-final)
 -include eco/eco1.mk
 -include eco/eco2.mk
 -include eco/trial13.mk
+-include eco/eco3.mk
 -include flow/crossing.mk

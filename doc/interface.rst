@@ -577,7 +577,8 @@ Registers
 
 The registers are 32 bits wide at byte addresses on AXI4-Lite (16-bit address). The slave takes one write and one
 read at a time. Address bits [1:0] are ignored, and every address from 0x100 up is unmapped. wstrb selects the
-bytes written into MDT_BASE_LO, MDT_BASE_HI, PAGE_HI and IRQ_ENABLE, and the bits cleared in IRQ_STATUS. A write to
+bytes written into MDT_BASE_LO, MDT_BASE_HI, PAGE_HI and IRQ_ENABLE, and the bits cleared in IRQ_STATUS and
+LOST_BANKS (wstrb[0] for LOST_BANKS, whose bits all lie in byte 0). A write to
 FREE_FRAME, PAGE_LOCK, PAGE_UNLOCK or a counter acts whatever wstrb holds. An unmapped address, or a command that
 is refused, gets SLVERR and has no effect. Writes to read-only registers are ignored with OKAY, and reads of
 write-only registers return 0. Every register resets to 0 with rst_core_n, except ID.
@@ -673,6 +674,11 @@ write-only registers return 0. Every register resets to 0 with rst_core_n, excep
      - REFUSALS_LOST
      - RO, write clears
      - refusals that found their bank's intake full (see Recompaction as seen at the ports)
+   * - 0x05C
+     - LOST_BANKS
+     - RW1C
+     - from release 1.3 (SLVERR before): [3:0] bank 0 to 3 lost a refusal at a full intake, [4] a retry-log push
+       found the log holding 16 entries; see Interrupts
 
 Bits not listed read 0. The counters are 32 bits and wrap.
 
@@ -695,30 +701,48 @@ IRQ_STATUS[3] and IRQ_ENABLE[3] reset to 0 with rst_core_n like the other bits, 
 recorded loss and its enable and takes irq low. An AXI reset alone takes irq low until it ends and leaves both bits
 as they are, and irq then follows them again.
 
+LOST_BANKS (release 1.3 on) says where the losses that IRQ_STATUS[3] records came from. Bit N of [3:0] is set in the
+cycle after bank N loses a refusal at a full intake (each such refusal is also counted in REFUSALS_LOST), and bit 4
+in the cycle after a push into the retry log finds the log holding 16 entries. A bit stays set until software
+writes 1 to it with wstrb[0] set; a write with wstrb[0] low, or a write of 0 to a bit, leaves it as it is. When a
+loss comes in the cycle in which the clearing write takes effect, the bit stays set. Bits [31:5] read 0 and ignore
+writes. LOST_BANKS has no interrupt of its own: IRQ_STATUS[3] stays the interrupt for the same events, and clearing
+either register leaves the other as it is. Software reads LOST_BANKS after IRQ_STATUS[3] to learn which bank, or
+the log, lost work. The five bits reset to 0 with rst_core_n and keep their value through an AXI reset alone.
+
 Releases
 ~~~~~~~~
 
 Release 1.1 is release 1.0 with the refusal-lost interrupt added. Ports, pins, budgets, clocks, modes, reset lengths
 and power intent are the same in every release, and software tells 1.0 from 1.1 by ID. Release 1.2 has the
 function, registers and ID of 1.1 and adds only spare cells, which nothing at the pins or in the registers shows, so
-software sees 1.2 as 1.1.
+software sees 1.2 as 1.1. Release 1.3 adds LOST_BANKS at 0x05C, which answered SLVERR in 1.0 to 1.2 and answers
+OKAY in 1.3; nothing else in the registers changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 72
+   :widths: 10 14 40 36
 
    * - release
      - ID
      - IRQ_STATUS and IRQ_ENABLE
+     - 0x05C
    * - 1.0
      - 0x50540001
      - bits 0 to 2 (bit 3 reads 0 and ignores writes)
+     - unmapped (SLVERR)
    * - 1.1
      - 0x50540002
      - bits 0 to 3
+     - unmapped (SLVERR)
    * - 1.2
      - 0x50540002
      - bits 0 to 3
+     - unmapped (SLVERR)
+   * - 1.3
+     - 0x50540003
+     - bits 0 to 3
+     - LOST_BANKS (OKAY)
 
 Free-frame and release FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -894,6 +918,25 @@ Where requests meet
      - free; the event may be lost
    * - a lost refusal and a write of 1 to IRQ_STATUS[3] in the same cycle
      - IRQ_STATUS[3] stays set
+   * - a loss and a write of 1 to its LOST_BANKS bit (wstrb[0] set) taking effect in the same cycle
+     - the bit stays set; the other bits written 1 are cleared
+   * - a write of 1s to LOST_BANKS with wstrb[0] low
+     - OKAY and no effect; every bit stays as it is
+   * - a loss in every bank and a push into a full retry log in one cycle
+     - all five LOST_BANKS bits are set in the next cycle; REFUSALS_LOST counts the four refusals, IRQ_STATUS[3] is
+       set once
+   * - a read of LOST_BANKS while a loss arrives
+     - the read returns the bits as they stand in the cycle that it is carried out; a bit set in that cycle or later
+       shows at the next read. A read clears nothing
+   * - a write of 1 to IRQ_STATUS[3], or to LOST_BANKS
+     - clears only the bits written in that register; the other register keeps its bits
+   * - rst_core_n alone in mid-traffic
+     - LOST_BANKS clears; a LOST_BANKS transfer that the slave passed to the core and that is not complete gets SLVERR
+       (a read returns 0) and clears nothing; the first access after the reset ends gets OKAY and reads 0 unless a
+       loss came since
+   * - rst_axi_n alone in mid-traffic
+     - LOST_BANKS keeps its bits, and a clearing write already handed to the register file takes effect; the first
+       read after the AXI reset ends returns them
    * - refusals from several banks in one cycle
      - passed on one a cycle, the banks in turn; their order in the job queue and the retry log is free
    * - a record write of the commit and a fill of the page
