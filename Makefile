@@ -4,6 +4,8 @@ include tools/tools.mk
 .PHONY: synth equiv equiv-synth check-slvt-negative FORCE
 
 THREADS := 4
+# One interpreter for every script, pictures and checks alike: Debian's, where its matplotlib goes
+PYTHON ?= /usr/bin/python3
 # Empty keeps the RTL's own value; a number overrides it for a size trial
 MSHR_ENTRIES ?=
 
@@ -23,7 +25,7 @@ SS_LIBERTY := $(strip $(foreach flavour,LVT RVT SLVT, \
   $(ASAP7_LIB_DIR)/fakeram_256x128.lib)
 
 # SOURCES
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifeq ($(strip $(RTL_FILES)),)
 $(error design.json gives no RTL files)
 endif
@@ -55,12 +57,12 @@ $(SYNTH_DIR)/ptu.v: $(SYNTH_DIR)/inputs.sha256
 
 # SLVT is held to 20% at synthesis, which leaves repair after placement room under the 35% limit
 $(SYNTH_DIR)/vt_share.rpt: $(SYNTH_DIR)/ptu.v scripts/slvt_share.py
-	python3 scripts/slvt_share.py --max-percent 20 $< > $@ || { cat $@; exit 1; }
+	$(PYTHON) scripts/slvt_share.py --max-percent 20 $< > $@ || { cat $@; exit 1; }
 	@cat $@
 
 # The share check must refuse a netlist that is mostly SLVT
 check-slvt-negative:
-	! python3 scripts/slvt_share.py --max-percent 35 tests/cases/slvt_heavy.v
+	! $(PYTHON) scripts/slvt_share.py --max-percent 35 tests/cases/slvt_heavy.v
 
 # PLACEMENT AND MODELS
 PLACE_SDC ?= $(SYNTH_SDC)
@@ -76,7 +78,7 @@ define run_equiv
 	rm -rf $(2)
 	mkdir -p $(2)/in
 	$(EQUIV_REFERENCE) $(addprefix --lib ,$(SS_LIBERTY)) -o $(2)/in/ref.v $(RTL_FILES) > $(2)/reference.log 2>&1
-	python3 scripts/equiv_netlist.py --drop-output scan_out $(1) $(2)/in/net.v
+	$(PYTHON) scripts/equiv_netlist.py --drop-output scan_out $(1) $(2)/in/net.v
 	cp -r $(SYNTH_DIR)/hints $(2)/in/hints
 	sed -e 's|@LIBERTY@|"$(subst $(space),"$(comma) ",$(SS_LIBERTY))"|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(2)/job.yaml
 	cd $$(realpath $(2)) && $(EQUIV) --config job.yaml
@@ -96,10 +98,11 @@ ci:
 # SIGN-OFF, OUTSIDE CI
 # Rebuilds every result to GDS, runs the sign-off command and then the own checks; fails if either fails.
 .PHONY: signoff deps
-# The pictures and own checks need matplotlib: Debian's package, as CI installs it.
+# The pictures and own checks need matplotlib: Debian's package, as CI installs it, imported by the
+# interpreter that make names, whatever python3 the PATH finds first.
 deps:
-	python3 -c 'import matplotlib' 2>/dev/null || apt-get install -y -qq python3-matplotlib
-	python3 -c 'import matplotlib'
+	$(PYTHON) -c 'import matplotlib' 2>/dev/null || apt-get install -y -qq python3-matplotlib
+	$(PYTHON) -c 'import matplotlib'
 
 
 # The scan shift runs on the routed netlist, whose chains are those stitched at placement. The hand-off
@@ -112,8 +115,8 @@ SIGNOFF_JOBS ?= 8
 # views, its own sign-off and the same own checks on its netlist, with its LEF held equal to 1.0's.
 # SIGNOFF_RELEASES picks the releases for a working run. A later release still builds the earlier
 # databases that it starts from, but does not sign them off.
-SIGNOFF_RELEASES ?= 1.0 1.1 1.2
-RELEASES := 1.0 1.1 1.2
+SIGNOFF_RELEASES ?= 1.0 1.1 1.2 1.3
+RELEASES := 1.0 1.1 1.2 1.3
 ifneq ($(filter-out $(RELEASES),$(SIGNOFF_RELEASES)),)
 $(error SIGNOFF_RELEASES names $(filter-out $(RELEASES),$(SIGNOFF_RELEASES)); the releases are $(RELEASES))
 endif
@@ -131,6 +134,11 @@ signoff_1.2 = $(MAKE) eco2-gds || status=1; \
   signoff run signoff/ptu_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
   $(MAKE) -k -f eco/eco2_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial || status=1; \
   $(MAKE) clock-window || status=1;
+signoff_1.3 = $(MAKE) eco3-gds || status=1; \
+  $(MAKE) -f eco/eco3_signoff.mk views || status=1; \
+  signoff run signoff/ptu_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+  $(MAKE) -k -f eco/eco3_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial || status=1; \
+  $(MAKE) -k eco3-crossing eco3-frozen-negative || status=1;
 
 signoff: deps $(if $(filter 1.0,$(SIGNOFF_RELEASES)),layout-final)
 	status=0; \
@@ -141,6 +149,5 @@ signoff: deps $(if $(filter 1.0,$(SIGNOFF_RELEASES)),layout-final)
 -include flow/handoff.mk
 -include eco/eco1.mk
 -include eco/eco2.mk
--include eco/trial13.mk
 -include eco/eco3.mk
 -include flow/crossing.mk

@@ -24,7 +24,7 @@ $(ECO1_SRC)/design.json: $(ECO1_DIR)/sources.sha256
 	for patch in $(ECO1_PATCHES); do \
 	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO1_SRC) -i $$(realpath $$patch) || exit 1; \
 	done
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
 	  d["files"] = [prefix + f for f in d["files"]]; d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
 	  d["model"] = prefix + d["model"]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ $(ECO1_SRC)
 
@@ -65,7 +65,7 @@ eco1-gds: $(ECO1_FINAL)/ptu.gds
 
 $(ECO1_DIFF)/patch.tcl: $(call route_inputs,scripts/eco_cones.py scripts/netlist.py $(SYNTH_DIR)/ptu.v $(ECO1_SYNTH)/ptu.v $(FINAL_RESULTS)/ptu.v)
 	@mkdir -p $(@D)
-	python3 scripts/eco_cones.py $(SYNTH_DIR)/ptu.v $(ECO1_SYNTH)/ptu.v --layout $(FINAL_RESULTS)/ptu.v \
+	$(PYTHON) scripts/eco_cones.py $(SYNTH_DIR)/ptu.v $(ECO1_SYNTH)/ptu.v --layout $(FINAL_RESULTS)/ptu.v \
 	  --liberty $(ECO1_LIBERTY) --patch $@ --report $(ECO1_DIFF)/difference.rst > $(ECO1_DIFF)/eco_cones.log 2>&1 \
 	  || { cat $(ECO1_DIFF)/eco_cones.log; exit 1; }
 	@head -12 $(ECO1_DIFF)/difference.rst
@@ -92,7 +92,7 @@ $(ECO1_LAYOUT)/eco1_4_scan.odb: $(call route_inputs,flow/eco1_change.tcl $(ROUTE
 define held_routing
 	rm -rf $(3) && mkdir -p $(3)
 	reports=""; for round in 1 2 3; do \
-	  python3 scripts/eco_hold_wires.py $(1) $(2) --held $(3)/held_$$round.def --routed-list $(3)/routed_$$round.txt \
+	  $(PYTHON) scripts/eco_hold_wires.py $(1) $(2) --held $(3)/held_$$round.def --routed-list $(3)/routed_$$round.txt \
 	    $$(test -n "$$reports" && echo --margin 0.3 --release-near $$reports) || exit 1; \
 	  $(eco1_run) HOLD_DEF=$(3)/held_$$round.def HOLD_DRC=$(3)/drc_$$round.rpt \
 	    HOLD_ROUTED=$(3)/routed_$$round.def $(PNR) flow/eco1_hold_route.tcl > $(3)/route_$$round.log 2>&1 \

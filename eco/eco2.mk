@@ -33,7 +33,7 @@ $(ECO2_LAYOUT)/eco2_4_routed.odb: $(call route_inputs,flow/eco2_route.tcl script
     $(ECO2_LAYOUT)/eco2_3_connected.odb) $(PLACE_SETTINGS)
 	$(eco2_run) $(PNR) flow/eco2_route.tcl > $(ECO2_LAYOUT)/route.log 2>&1 || (tail -20 $(ECO2_LAYOUT)/route.log; exit 1)
 	@grep -E "^routing" $(ECO2_LAYOUT)/route.log
-	python3 scripts/rerouted_nets.py $(ECO1_FINAL)/ptu.def $(ECO2_LAYOUT)/eco2_4_routed.def --touched $(ECO2_LAYOUT)/eco2_touched.txt \
+	$(PYTHON) scripts/rerouted_nets.py $(ECO1_FINAL)/ptu.def $(ECO2_LAYOUT)/eco2_4_routed.def --touched $(ECO2_LAYOUT)/eco2_touched.txt \
 	  --spares $(ECO2_LAYOUT)/spares.txt -o $(ECO2_LAYOUT)/rerouted.txt
 
 $(ECO2_LAYOUT)/eco.odb: $(call route_inputs,flow/eco2_check.tcl $(ROUTE_SCRIPTS) $(ECO2_LAYOUT)/eco2_4_routed.odb $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)

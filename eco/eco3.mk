@@ -25,7 +25,200 @@ $(ECO3_SRC)/design.json: $(ECO3_DIR)/sources.sha256
 	for patch in $(ECO3_PATCHES); do \
 	  patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO3_SRC) -i $$(realpath $$patch) || exit 1; \
 	done
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
 	  d["files"] = [prefix + f for f in d["files"]]; d["bench"]["files"] = [prefix + f for f in d["bench"]["files"]]; \
 	  d["model"] = prefix + d["model"]; json.dump(d, open(sys.argv[1], "w"), indent=2)' $@ $(ECO3_SRC)
 $(ECO3_RTL_FILES): $(ECO3_SRC)/design.json
+
+# SYNTHESIS OF THE PATCHED RTL
+# 1.0's script and settings on the copy. This netlist is sign-off's equivalence reference and the
+# guide of the project's own proofs; the layout takes the hand patch below, not this netlist.
+ECO3_SYNTH := $(ECO3_DIR)/synth
+
+.PHONY: eco3-synth
+eco3-synth: $(ECO3_SYNTH)/ptu.v
+
+$(ECO3_SYNTH)/inputs.sha256: $(ECO3_SRC)/design.json FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO3_RTL_FILES) $(ECO1_SYNTH_INPUTS); echo '$(SYNTH_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO3_SYNTH)/ptu.v: $(ECO3_SYNTH)/inputs.sha256
+	@echo "synthesis of 1.3, log in $(@D)/synth.log"
+	@rm -rf $(@D)/hints
+	@SYNTH_DIR=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_LIBERTY='$(SS_LIBERTY)' \
+	  SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_SLVT_CELLS='$(SYNTH_SLVT_CELLS)' SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  MSHR_ENTRIES=$(MSHR_ENTRIES) RTL_FILES='$(ECO3_RTL_FILES)' SYNTH_SDC=$(SYNTH_SDC) \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# THE HAND PATCH ON 1.2'S FINAL NETLIST
+# The change written in the spare cells' types on the nets of 1.2's final netlist
+# (eco/eco3/hand_patch.tcl), proved equal to 1.3's RTL as logic before it is mapped.
+ECO3_BASE ?= build/eco2/final
+ECO3_SPARES ?= build/eco2/layout/spares.txt
+ECO3_PATCH := eco/eco3/hand_patch.tcl
+ECO3_EQUIV := $(ECO3_DIR)/equiv
+ECO3_DIGESTS := $(ECO3_DIR)/digests
+eco3_inputs = $(foreach file,$(1),$(ECO3_DIGESTS)/$(file).sha256)
+
+$(ECO3_DIGESTS)/%.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@test -f $* || { echo "$* is missing"; exit 1; }
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+.PHONY: eco3-equiv-patch eco3-equiv-patch-negative eco3-equiv-patch-negative-reset eco3-equiv-layout
+
+# 1.2's final database is built first where it is missing; its content then decides what runs again.
+$(addprefix $(ECO3_DIGESTS)/,$(addsuffix .sha256,$(ECO3_BASE)/ptu.odb $(ECO3_BASE)/ptu.v $(ECO3_SPARES))): | $(ECO3_BASE)/ptu.def
+
+$(ECO3_DIR)/patched/ptu.v: $(call eco3_inputs,$(ECO3_PATCH) scripts/patch_netlist.py scripts/netlist.py $(ECO3_BASE)/ptu.v)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/patch_netlist.py $(ECO3_BASE)/ptu.v $(ECO3_PATCH) $@
+
+# Arguments: the netlist and the folder of the run
+define eco3_equiv_inputs
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	$(EQUIV_REFERENCE) $(addprefix --lib ,$(SS_LIBERTY)) -o $(2)/in/ref.v $(ECO3_RTL_FILES) > $(2)/reference.log 2>&1
+	$(PYTHON) scripts/equiv_netlist.py --drop-output scan_out $(1) $(2)/in/net.v
+	cp -r $(ECO3_SYNTH)/hints $(2)/in/hints
+	sed -e 's|@LIBERTY@|"$(subst $(space),"$(comma) ",$(SS_LIBERTY))"|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(2)/job.yaml
+endef
+
+eco3-equiv-patch: $(ECO3_DIR)/patched/ptu.v $(ECO3_SYNTH)/ptu.v
+	$(call eco3_equiv_inputs,$<,$(ECO3_EQUIV)/patched)
+	cd $$(realpath $(ECO3_EQUIV)/patched) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@$(EQUIV_VERDICT) $(ECO3_EQUIV)/patched/run.log
+
+# A wrong patch that the checker decides without reasoning over resets: lost_banks[0]'s clear reads
+# write_data[1] in place of write_data[0], which changes that register's next state as a function of
+# the registers and inputs alone. The proof must report the difference.
+eco3-equiv-patch-negative: $(ECO3_DIR)/patched/ptu.v $(ECO3_SYNTH)/ptu.v
+	sed 's/hp_b0_clr (.A(hp_nts), .B(_008194_)/hp_b0_clr (.A(hp_nts), .B(_008195_)/' $< > $(ECO3_DIR)/patched/ptu_bad_clear.v
+	! cmp -s $< $(ECO3_DIR)/patched/ptu_bad_clear.v
+	$(call eco3_equiv_inputs,$(ECO3_DIR)/patched/ptu_bad_clear.v,$(ECO3_EQUIV)/bad_clear)
+	$(call equiv_job_budget,$(ECO3_EQUIV)/bad_clear/job.yaml,1200)
+	cd $$(realpath $(ECO3_EQUIV)/bad_clear) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; }
+	@$(EQUIV_VERDICT) $(ECO3_EQUIV)/bad_clear/run.log
+	test "$$(cat $(ECO3_EQUIV)/bad_clear/status)" = $(EQUIV_DIFFERENCE)
+
+# Listed miss since run trial13-03: read_error's AND2 reading write_lost_q in place of read_lost_q is
+# not passed by the same job (no answer, exit 2), but with the resets named the checker also ends
+# without an answer, because it counts reset cycles under one clock and the block has two.
+eco3-equiv-patch-negative-reset: $(ECO3_DIR)/patched/ptu.v $(ECO3_SYNTH)/ptu.v
+	sed 's/hp_rerr (.A(_005770_), .B(hp_rlq_n)/hp_rerr (.A(_005770_), .B(hp_wlq_n)/' $< > $(ECO3_DIR)/patched/ptu_bad.v
+	! cmp -s $< $(ECO3_DIR)/patched/ptu_bad.v
+	$(call eco3_equiv_inputs,$(ECO3_DIR)/patched/ptu_bad.v,$(ECO3_EQUIV)/bad)
+	$(call equiv_job_budget,$(ECO3_EQUIV)/bad/job.yaml,600)
+	cd $$(realpath $(ECO3_EQUIV)/bad) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; }
+	@$(EQUIV_VERDICT) $(ECO3_EQUIV)/bad/run.log
+	test "$$(cat $(ECO3_EQUIV)/bad/status)" != 0
+	$(call eco3_equiv_inputs,$(ECO3_DIR)/patched/ptu_bad.v,$(ECO3_EQUIV)/bad_reset)
+	$(call equiv_job_resets,$(ECO3_EQUIV)/bad_reset/job.yaml)
+	cd $$(realpath $(ECO3_EQUIV)/bad_reset) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; }
+	@$(EQUIV_VERDICT) $(ECO3_EQUIV)/bad_reset/run.log
+	test "$$(cat $(ECO3_EQUIV)/bad_reset/status)" = $(EQUIV_DIFFERENCE)
+
+# MAPPING ONTO THE SPARES OF 1.2
+# On a copy of 1.2's final database: each patch cell takes a free spare of its type within reach,
+# the new flops take spare flops on ungated clk_core leaves and join the shortest clk_core chains,
+# the tie wires of every used pin are cut, and no cell is created, removed, moved or resized. The
+# chains of 1.2 are 1.1's, since the spare flops stay outside them.
+ECO3_LAYOUT := $(ECO3_DIR)/layout
+ECO3_FINAL := $(ECO3_DIR)/final
+ECO3_CHAINS ?= $(ECO1_LAYOUT)/scan_chains.txt
+eco3_run = $(place_run) ROUTE_RESULTS=$(ECO3_LAYOUT) FINAL_RESULTS=$(ECO3_FINAL) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW)
+
+.PHONY: eco3-map eco3-route eco3-timing eco3-layout eco3-gds eco3-frozen-negative
+
+eco3-map: $(ECO3_LAYOUT)/eco3_2_scan.odb
+eco3-route: $(ECO3_LAYOUT)/eco3_3_routed.odb
+eco3-layout: $(ECO3_FINAL)/ptu.def
+eco3-gds: $(ECO3_FINAL)/ptu.gds
+
+$(ECO3_LAYOUT)/eco3_2_scan.odb: $(call eco3_inputs,$(ECO3_PATCH) flow/eco3_map.tcl $(ROUTE_SCRIPTS) $(ECO3_BASE)/ptu.odb \
+    $(ECO3_SPARES) $(ECO3_CHAINS) $(PLACE_CONSTRAINTS))
+	@mkdir -p $(@D)
+	$(eco3_run) ECO3_START=$(ECO3_BASE)/ptu.odb ECO3_PATCH=$(ECO3_PATCH) ECO3_SPARES=$(ECO3_SPARES) \
+	  ECO3_CHAINS_IN=$(ECO3_CHAINS) $(PNR) flow/eco3_map.tcl > $(ECO3_LAYOUT)/map.log 2>&1 \
+	  || (tail -20 $(ECO3_LAYOUT)/map.log; exit 1)
+	@grep -E "^(start|spares|patch|mapping|connection|scan|cells|reach|routing|saved)" $(ECO3_LAYOUT)/map.log
+
+# ROUTING
+# On the routed database, as the insertion of 1.2 routed its own nets: held routing of 1.1's kind
+# stopped after its first pass with 2,927 markers on the trial's nets (run trial13-02).
+$(ECO3_LAYOUT)/eco3_3_routed.odb: $(ECO3_LAYOUT)/eco3_2_scan.odb $(call eco3_inputs,flow/eco3_route.tcl $(ROUTE_SCRIPTS))
+	$(eco3_run) $(PNR) flow/eco3_route.tcl > $(ECO3_LAYOUT)/route.log 2>&1 || (tail -20 $(ECO3_LAYOUT)/route.log; exit 1)
+	@grep -E "^routing" $(ECO3_LAYOUT)/route.log
+
+# FINAL DATABASE AND GDS
+# 1.2's fill stays where it is, since every spare keeps its place: the stage checks and writes.
+$(ECO3_FINAL)/ptu.def: $(ECO3_LAYOUT)/eco3_3_routed.odb $(call eco3_inputs,flow/eco3_finish.tcl $(ROUTE_SCRIPTS))
+	@mkdir -p $(ECO3_FINAL)
+	$(eco3_run) $(PNR) flow/eco3_finish.tcl > $(ECO3_LAYOUT)/finish.log 2>&1 || (tail -20 $(ECO3_LAYOUT)/finish.log; exit 1)
+	@grep -E "^(wiring faults|markers|cells)" $(ECO3_LAYOUT)/finish.log | tail -5
+
+$(ECO3_FINAL)/ptu.gds: $(ECO3_FINAL)/ptu.def $(call eco3_inputs,scripts/merge_gds.py)
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py $(ECO3_FINAL)/ptu.def $@ \
+	  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --cells $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty '^fakeram' > $(ECO3_LAYOUT)/gds.log 2>&1 || (cat $(ECO3_LAYOUT)/gds.log; exit 1)
+	@cat $(ECO3_LAYOUT)/gds.log
+
+# TIMING IN THE FLOW'S OWN ANALYSIS
+# Each mode and corner in a session of its own, on extracted wires. The first also writes the wire
+# length of every rewired net.
+ECO3_TIMING := $(ECO3_DIR)/timing
+ECO3_MODES := func func_rcoff shift
+
+define eco3_timing_session
+$(ECO3_TIMING)/$(1)_$(2).rpt: $(ECO3_LAYOUT)/eco3_3_routed.odb $(call eco3_inputs,flow/eco3_timing.tcl $(ROUTE_SCRIPTS) $(PLACE_CONSTRAINTS))
+	@mkdir -p $$(@D)
+	$$(eco3_run) TIMING_CORNER=$(corner_$(2)) ECO3_DB=$$< ECO3_MODE=$(1) ECO3_REPORT=$$@ \
+	  ECO3_SPARES_USED=$(ECO3_LAYOUT)/eco3_spares_used.txt \
+	  $(if $(filter func_SS,$(1)_$(2)),ECO3_TOUCHED=$(ECO3_LAYOUT)/eco3_touched.txt ECO3_WIRES=$(ECO3_TIMING)/wires.txt) \
+	  $$(PNR) flow/eco3_timing.tcl > $(ECO3_TIMING)/$(1)_$(2).log 2>&1 || (tail -20 $(ECO3_TIMING)/$(1)_$(2).log; exit 1)
+	@grep "^worst slack" $(ECO3_TIMING)/$(1)_$(2).log
+endef
+$(foreach mode,$(ECO3_MODES),$(foreach corner,SS FF,$(eval $(call eco3_timing_session,$(mode),$(corner)))))
+
+eco3-timing: $(foreach mode,$(ECO3_MODES),$(ECO3_TIMING)/$(mode)_SS.rpt $(ECO3_TIMING)/$(mode)_FF.rpt)
+	@cat $^ | grep -v '^#'
+
+# CROSSING WINDOW
+# The integration notes' window on the routed database: clk_axi-to-clk_core paths keep 22 ps of hold
+# and 27 ps of setup slack, clk_core-to-clk_axi paths 27 ps of hold and 22 ps of setup.
+.PHONY: eco3-crossing
+eco3-crossing: $(ECO3_FINAL)/ptu.def
+	$(MAKE) crossing-skew CROSSING_DB=$(ECO3_FINAL)/ptu.odb CROSSING_SPEF= CROSSING_DIR=build/crossing/eco3 \
+	  CROSSING_EARLY_PS=22 CROSSING_LATE_PS=27
+
+# FROZEN CHECK
+# The refusal moves one spare by a site in a copy of the final DEF, and the check must fail it on
+# the base layers.
+eco3-frozen-negative: $(ECO3_FINAL)/ptu.def
+	@mkdir -p $(ECO3_DIR)/checks
+	awk '/^ *- spare_c[0-9]+_nand2_1 .* (PLACED|FIXED) / && !done { $$(NF-4) += 54; done = 1 } { print }' $< > $(ECO3_DIR)/checks/moved_spare.def
+	! cmp -s $< $(ECO3_DIR)/checks/moved_spare.def
+	! signoff run signoff/ptu_eco3.toml --only frozen -D eco3_def=$(ECO3_DIR)/checks/moved_spare.def \
+	  --out build/signoff/eco3-frozen-negative
+	$(PYTHON) -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["frozen"]["items"]; \
+	  sys.exit(0 if any(i["name"] == "base_layers" and i["status"] == "fail" for i in items) else "base_layers did not fail")' \
+	  build/signoff/eco3-frozen-negative/report.json
+
+# EQUIVALENCE OF THE ROUTED NETLIST
+# The routed netlist, with the taken spare flops under their registers' names, against 1.3's RTL:
+# this covers the mapping, the taps on other nets of a buffer tree and the scan links.
+$(ECO3_LAYOUT)/ptu_routed.v: $(ECO3_LAYOUT)/eco3_3_routed.odb
+	$(eco3_run) ECO3_DB=$< ECO3_NETLIST=$@ $(PNR) flow/eco3_timing.tcl > $(ECO3_LAYOUT)/netlist.log 2>&1 \
+	  || (tail -20 $(ECO3_LAYOUT)/netlist.log; exit 1)
+
+$(ECO3_LAYOUT)/ptu_registers.v: $(ECO3_LAYOUT)/ptu_routed.v scripts/spare_register_names.py
+	$(PYTHON) scripts/spare_register_names.py $< $(ECO3_LAYOUT)/eco3_spares_used.txt $@
+
+eco3-equiv-layout: $(ECO3_LAYOUT)/ptu_registers.v $(ECO3_SYNTH)/ptu.v
+	$(call eco3_equiv_inputs,$<,$(ECO3_EQUIV)/layout)
+	cd $$(realpath $(ECO3_EQUIV)/layout) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	@$(EQUIV_VERDICT) $(ECO3_EQUIV)/layout/run.log

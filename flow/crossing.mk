@@ -10,6 +10,9 @@ CROSSING_MODES ?= func func_rcoff
 CROSSING_CORNERS := SS TT FF
 CROSSING_SCRIPTS := scripts/crossing_skew.tcl flow/corners.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 
+# With CROSSING_EARLY_PS and CROSSING_LATE_PS set, the window must reach that far on each side.
+CROSSING_EARLY_PS ?=
+CROSSING_LATE_PS ?=
 crossing_report = $(CROSSING_DIR)/crossing_$(1)_$(2).rpt
 CROSSING_REPORTS := $(foreach mode,$(CROSSING_MODES),$(foreach corner,$(CROSSING_CORNERS),$(call crossing_report,$(mode),$(corner))))
 crossing_run = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) CROSSING_DB=$(CROSSING_DB)
@@ -24,9 +27,14 @@ crossing-skew: $(subst $(space), .WAIT ,$(strip $(CROSSING_REPORTS)))
 	    BEGIN { print "corner mode        core>axi_setup core>axi_hold axi>core_setup axi>core_hold  early_ps  late_ps" } \
 	    { printf "%-6s %-11s %14.1f %13.1f %14.1f %13.1f %9.1f %8.1f\n", $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9; \
 	      if (NR == 1 || $$8 < early) early = $$8; if (NR == 1 || $$9 < late) late = $$9 } \
-	    END { printf "every corner and mode: clk_axi pin from %.1f ps before to %.1f ps after clk_core\n", early, late }'; \
+	    END { printf "every corner and mode: clk_axi pin from %.1f ps before to %.1f ps after clk_core\n", early, late; \
+	      if ("$(CROSSING_EARLY_PS)" != "" && early < $(or $(CROSSING_EARLY_PS),0)) \
+	        printf "FAIL: the window reaches %.1f ps before clk_core, short of %s ps\n", early, "$(CROSSING_EARLY_PS)"; \
+	      if ("$(CROSSING_LATE_PS)" != "" && late < $(or $(CROSSING_LATE_PS),0)) \
+	        printf "FAIL: the window reaches %.1f ps after clk_core, short of %s ps\n", late, "$(CROSSING_LATE_PS)" }'; \
 	} > $(CROSSING_DIR)/crossing_skew.rpt
 	@cat $(CROSSING_DIR)/crossing_skew.rpt
+	@! grep -q '^FAIL' $(CROSSING_DIR)/crossing_skew.rpt
 
 define crossing_session
 $(call crossing_report,$(1),$(2)): $(CROSSING_DB) $(subst %,$(2),$(CROSSING_SPEF)) constraints/ptu_$(1).sdc \

@@ -7,7 +7,7 @@ PLACE_NETLIST ?= build/synth/ptu.v
 PLACE_SDC ?= constraints/ptu_func.sdc
 PLACE_RESULTS ?= build/place
 LAYOUT_VIEWER ?= openroad -threads 4 -exit
-PYTHON ?= python3
+PYTHON ?= /usr/bin/python3
 
 PLACE_DIGESTS := $(PLACE_RESULTS)/digests
 place_inputs = $(foreach file,$(1),$(PLACE_DIGESTS)/$(file).sha256)

@@ -109,7 +109,7 @@ TRIAL_NOTCH := 167.292 111.510 334.584 223.020
 TRIAL_VIEWER ?= openroad -threads 1 -exit
 trial_driver = $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_*.lib*))
 # Inputs that the block does not read, which therefore have no arc in the models
-TRIAL_UNREAD = $(shell python3 -c 'import tomllib; allow = tomllib.load(open("signoff/ptu.toml", "rb")).get("allow", []); \
+TRIAL_UNREAD = $(shell $(PYTHON) -c 'import tomllib; allow = tomllib.load(open("signoff/ptu.toml", "rb")).get("allow", []); \
   print(" ".join(name for entry in allow if entry["what"] == "unread_input" for name in entry["names"]))')
 TRIAL_REPORT := ^(chip|outline|pins|clk_|ports|[a-z_*]+ +(input|output)|func|FAIL|integration)
 trial_run = TRIAL_TECH_LEF=$(TRIAL_DIR)/tech.lef TRIAL_NOTCH='$(TRIAL_NOTCH)' TRIAL_LIMITS=$(TRIAL_LIMITS) \
@@ -147,7 +147,7 @@ integration-trial-negative: $(TRIAL_DIR)/tech.lef
 	@rm -rf $(TRIAL_DIR)/bad && mkdir -p $(TRIAL_DIR)/bad/views
 	sed '/^    LAYER M5 ;$$/{n;s/^      .*/      RECT 0.000 0.000 334.584 223.020 ;/}' $(TRIAL_VIEWS)/ptu.lef > $(TRIAL_DIR)/bad/views/ptu.lef
 	cp $(TRIAL_VIEWS)/ptu_*.lib $(TRIAL_DIR)/bad/views
-	python3 scripts/liberty_slow_pin.py $(TRIAL_VIEWS)/ptu_func_SS.lib dram_mr_valid 200 $(TRIAL_DIR)/bad/views/ptu_func_SS.lib
+	$(PYTHON) scripts/liberty_slow_pin.py $(TRIAL_VIEWS)/ptu_func_SS.lib dram_mr_valid 200 $(TRIAL_DIR)/bad/views/ptu_func_SS.lib
 	@status=0; $(call integration_trial,$(TRIAL_DIR)/bad/views/ptu.lef,$(TRIAL_DIR)/bad/views,$(TRIAL_DIR)/bad,^integration) \
 	  test $$status -ne 0
 	grep '^FAIL: obstruction on M5 reaches into the stand-in' $(TRIAL_DIR)/bad/outline.rpt

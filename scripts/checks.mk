@@ -5,12 +5,12 @@
   power-split power-split-negative cell-count cell-count-negative pin-table pin-table-negative
 
 CHECKS_DIR ?= build/checks
-CHECKS_PYTHON ?= python3
+CHECKS_PYTHON ?= $(PYTHON)
 PLACE_RESULTS ?= build/place
 SIGNOFF_DIR ?= build/signoff/ptu
 # The own checks' benches; a release's patched copy may name another folder
 TEST_BENCH_DIR ?= tests
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 checks: scan-shift chain-check xcheck-reset xcheck-reset-final xcheck-rcoff power-window power-split ir-maps slvt-final utilization-final clock-cells
 checks-negative: scan-shift-negative xcheck-reset-negative xcheck-rcoff-negative power-window-negative \
@@ -168,7 +168,7 @@ FINAL_RESULTS ?= build/final
 .PHONY: slvt-final utilization-final chain-check chain-check-negative
 slvt-final: $(FINAL_RESULTS)/ptu.def
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/slvt_share.py --max-percent 35 $(FINAL_RESULTS)/ptu.def > $(CHECKS_DIR)/slvt_final.rpt \
+	$(PYTHON) scripts/slvt_share.py --max-percent 35 $(FINAL_RESULTS)/ptu.def > $(CHECKS_DIR)/slvt_final.rpt \
 	  || { cat $(CHECKS_DIR)/slvt_final.rpt; exit 1; }
 	@cat $(CHECKS_DIR)/slvt_final.rpt
 
@@ -201,14 +201,14 @@ utilization-final: $(FINAL_RESULTS)/ptu.def
 CELL_COUNT_BEFORE ?=
 cell-count: $(SYNTH_DIR)/ptu.v
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/cell_count.py $< $(if $(CELL_COUNT_BEFORE),--before $(CELL_COUNT_BEFORE)) > $(CHECKS_DIR)/cell_count.rpt \
+	$(PYTHON) scripts/cell_count.py $< $(if $(CELL_COUNT_BEFORE),--before $(CELL_COUNT_BEFORE)) > $(CHECKS_DIR)/cell_count.rpt \
 	  || { cat $(CHECKS_DIR)/cell_count.rpt; exit 1; }
 	@cat $(CHECKS_DIR)/cell_count.rpt
 
 # A netlist whose synthesis results claim a cell more than it holds.
 cell-count-negative:
 	@mkdir -p $(CHECKS_DIR)
-	! python3 scripts/cell_count.py tests/cases/cell_count_bad/ptu.v > $(CHECKS_DIR)/cell_count_bad.rpt
+	! $(PYTHON) scripts/cell_count.py tests/cases/cell_count_bad/ptu.v > $(CHECKS_DIR)/cell_count_bad.rpt
 	grep -q 'results.rpt: cells 3, the units add up to 2' $(CHECKS_DIR)/cell_count_bad.rpt
 
 # PIN TABLE
@@ -216,12 +216,12 @@ cell-count-negative:
 PIN_TABLE_RUN ?= run eco-02 (commit ef10409)
 PIN_TABLE_DEF ?= $(FINAL_RESULTS)/ptu.def
 pin-table:
-	python3 scripts/pin_table.py $(PIN_TABLE_DEF) --run '$(PIN_TABLE_RUN)' -o doc/pins.rst
+	$(PYTHON) scripts/pin_table.py $(PIN_TABLE_DEF) --run '$(PIN_TABLE_RUN)' -o doc/pins.rst
 
 # A DEF with a signal pin that has no place.
 pin-table-negative:
 	@mkdir -p $(CHECKS_DIR)
-	! python3 scripts/pin_table.py tests/cases/pins_unplaced_def.txt --run test -o $(CHECKS_DIR)/pins_bad.rst \
+	! $(PYTHON) scripts/pin_table.py tests/cases/pins_unplaced_def.txt --run test -o $(CHECKS_DIR)/pins_bad.rst \
 	  > $(CHECKS_DIR)/pins_bad.rpt
 	grep -q 'read 1 of 2 signal pins' $(CHECKS_DIR)/pins_bad.rpt
 
@@ -231,11 +231,11 @@ pin-table-negative:
 .PHONY: clock-cells clock-cells-negative
 clock-cells: $(FINAL_RESULTS)/ptu.v
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/clock_cells.py $(FINAL_RESULTS)/ptu.v > $(CHECKS_DIR)/clock_cells.rpt \
+	$(PYTHON) scripts/clock_cells.py $(FINAL_RESULTS)/ptu.v > $(CHECKS_DIR)/clock_cells.rpt \
 	  || { cat $(CHECKS_DIR)/clock_cells.rpt; exit 1; }
 	@cat $(CHECKS_DIR)/clock_cells.rpt
 
 clock-cells-negative:
 	@mkdir -p $(CHECKS_DIR)
-	! python3 scripts/clock_cells.py tests/cases/clock_inverter.v > $(CHECKS_DIR)/clock_cells_bad.rpt
+	! $(PYTHON) scripts/clock_cells.py tests/cases/clock_inverter.v > $(CHECKS_DIR)/clock_cells_bad.rpt
 	grep -q '^FAIL: clock inverter rebuffer1 (CKINVDCx20_ASAP7_75t_L)' $(CHECKS_DIR)/clock_cells_bad.rpt

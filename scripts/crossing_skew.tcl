@@ -47,10 +47,17 @@ set out [open $::env(CROSSING_REPORT) w]
 puts $out "corner $corner mode $mode"
 puts $out [format "%-18s %-5s %9s %9s %9s  %s" crossing check endpoints ports_out slack_ps "worst path"]
 set worst {}
+set near {}
 foreach {from to} {clk_core clk_axi clk_axi clk_core} {
   foreach {side check} {max setup min hold} {
     set paths [crossing_paths $from $to $side]
     set path [lindex $paths 0]
+    foreach each $paths {
+      if {[get_property $each slack] < 60.0} {
+        lappend near [format "%-18s %-5s %9.1f  %s -> %s" "$from->$to" $check [get_property $each slack] \
+          [get_full_name [get_property $each startpoint]] [get_full_name [get_property $each endpoint]]]
+      }
+    }
     set slack [get_property $path slack]
     dict set worst "$from $check" $slack
     puts $out [format "%-18s %-5s %9d %9d %9.1f  %s -> %s" "$from->$to" $check [llength $paths] $::port_ends $slack \
@@ -67,6 +74,9 @@ set late [expr {min([dict get $worst "clk_core hold"], [dict get $worst "clk_axi
 puts $out ""
 puts $out [format "clk_axi pin from %.1f ps before to %.1f ps after clk_core" $early $late]
 puts $out [format "row %s %s %.1f %.1f %.1f %.1f %.1f %.1f" $corner $mode {*}[dict values $worst] $early $late]
+puts $out ""
+puts $out "endpoints under 60 ps of slack"
+puts $out [join $near "\n"]
 close $out
 if {$early < 0 || $late < 0} {
   puts "the crossing fails with the two pins aligned at $corner in mode $mode"

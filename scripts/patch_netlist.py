@@ -2,7 +2,7 @@
 """Apply a patch in the trial's records (cell, flop, data) to a flat netlist, as logic: each patch gate
 becomes a cell of its master, each new register a flop on its sibling's clock net, and each data record
 moves one input pin to its new net. The result is for the equivalence check; the layout takes the same
-records onto spare cells (flow/trial13_map.tcl)."""
+records onto spare cells (flow/eco3_map.tcl)."""
 
 import argparse
 import re

@@ -1,10 +1,15 @@
 include = ["signoff/ptu.limits.toml", "signoff/ptu.sources.toml"]
 design = "build/eco3/src/design.json"
+
 related_clocks = [["clk_core", "clk_axi"]]
+
+# The frozen check's refusal reads a copy of the final DEF with a spare moved
+[vars]
+eco3_def = "build/eco3/final/ptu.def"
 
 [files]
 synth = "build/eco3/synth/ptu.v"
-def = "build/eco3/final/ptu.def"
+def = "$eco3_def"
 gds = "build/eco3/final/ptu.gds"
 
 # MODES

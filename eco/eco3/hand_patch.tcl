@@ -1,14 +1,13 @@
 # RELEASE 1.3 AS A HAND PATCH ON THE SPARE TYPES OF 1.2
-# Written by hand for the metal-only trial on 1.2's final database, in the records that
-# flow/trial13_map.tcl reads (the netlist difference writes the same records):
+# Written by hand on 1.2's final netlist, in the records that flow/eco3_map.tcl reads:
 #   cell NAME MASTER SOURCE {PIN old|new NET ...}   a gate, to be taken from a spare of MASTER's type
 #   flop REGISTER MASTER SIBLING OUTPUT             a new register on a spare flop, clocked as SIBLING
 #   data INSTANCE PIN old|new NET                   an input pin of an existing cell or a new flop
 #   weight NAME FACTOR                              for the mapping only: wire of this gate counts more
 # "old" nets are nets of 1.2's final netlist, "new" nets are made here. The change is 1.3's RTL patch
-# (LOST_BANKS at 0x05C, ID 0x50540003): 7 flops, 64 gates, 9 delay cells and 5 buffers, against 140 gates from the netlist
-# difference, which rebuilt whole cones. The old nets at the edges were read off 1.2's final netlist;
-# the equivalence check of the patched netlist against 1.3's RTL (make trial13-equiv) is the proof.
+# (LOST_BANKS at 0x05C, ID 0x50540003): 7 flops, 65 gates and 14 delay cells, against 140 gates from the
+# netlist difference, which rebuilt whole cones. The old nets at the edges were read off 1.2's final netlist;
+# the equivalence check of the patched netlist against 1.3's RTL (make eco3-equiv-patch) is the proof.
 # Every register's flop gives QN only, so each new register's output net carries its complement.
 
 # NEW REGISTERS
@@ -66,11 +65,12 @@ cell hp_r13 HB4xp67_ASAP7_75t_L hand {A new {hp_r12} Y new {hp_r13}}
 cell hp_r14 HB4xp67_ASAP7_75t_L hand {A new {hp_r13} Y new {hp_rlq_d}}
 data {u_ctrl.u_regs.read_lost_q$_DFF_P_} D new {hp_rlq_d}
 
-# LOST BANKS (21 gates, 5 delay cells and 5 buffers)
+# LOST BANKS (21 gates and 10 delay cells)
 # lost_banks <= rst ? 0 : (lost_banks & ~lost_clear) | lost_event, bit by bit:
 #   hp_t      write_apply & write_lost_q, from the complements of write_stage (_005441_) and write_lost_q
 #   hp_nts    ~(hp_t & write_strobe[0]), with the strobe's complement from its hold buffers (net29220)
-#   clear_i   hp_t & write_strobe[0] & write_data[i], a NOR2 of hp_nts and write_data[i]'s flop output
+#   clear_i   hp_t & write_strobe[0] & write_data[i], a NOR2 of hp_nts and write_data[i]'s flop output,
+#             delayed
 #   AOI22     ~(~event_i & (~lost_banks[i] | clear_i)), which is event_i | (lost_banks[i] & ~clear_i)
 #   D_i       ~rst & that, an AND2 with ~rst from net7663 of the reset's tree (net13856 carries rst)
 # The complements of the events come straight from refusals_lost[0] to [3]'s flops or their buffers
@@ -79,9 +79,11 @@ data {u_ctrl.u_regs.read_lost_q$_DFF_P_} D new {hp_rlq_d}
 # spilled to clusters 50 um away). The strobe is taken once and not from the true strobe's inverter
 # (_029002_) or write_data & strobe (eco1_net_3): both lie on 1.1's path from write_strobe[0] to
 # irq_status[3], which the extra loads took to -48 ps. write_data and write_strobe come from clk_axi
-# flops, ahead of clk_core, and the shorter bits then missed hold by up to 17 ps at FF: a delay spare
-# and a buffer spare before each D (setup had 107 ps or more at SS on these flops; with the delay
-# alone, hold still missed by 2 ps at FF once write_data came straight from its flops).
+# flops, ahead of clk_core, and the shorter bits then missed hold by up to 17 ps at FF. The crossing
+# window of the integration notes asks 22 ps of hold on every clk_axi-to-clk_core path (run trial13-03:
+# a delay and a buffer before D left 18.3 ps at FF), so two delay spares go on each write_data input.
+# Before D they also delayed the reset and write_stage, both late clk_core paths, which then missed
+# setup at SS by up to 37.8 ps (run eco3-01).
 cell hp_t NOR2xp33_ASAP7_75t_L hand {A new {hp_wlq_n} B old {_005441_} Y new {hp_t}}
 cell hp_nt INVx2_ASAP7_75t_L hand {A new {hp_t} Y new {hp_nt}}
 cell hp_ts NOR2xp33_ASAP7_75t_L hand {A new {hp_nt} B old {net29220} Y new {hp_ts}}
@@ -90,43 +92,52 @@ cell hp_ts NOR2xp33_ASAP7_75t_L hand {A new {hp_nt} B old {net29220} Y new {hp_t
 weight hp_ts 8
 cell hp_nts INVx2_ASAP7_75t_L hand {A new {hp_ts} Y new {hp_nts}}
 
-cell hp_b0_clr NOR2xp33_ASAP7_75t_L hand {A new {hp_nts} B old {_008194_} Y new {hp_b0_clr}}
+# IRQ_STATUS[3]'S LAST STAGE (1 gate)
+# With the strobe tapped, 1.1's path from write_strobe[0] to irq_status[3] kept 15.5 ps of setup at SS
+# (run trial13-03's database), where the crossing window asks 27. An SLVT copy of the path's last
+# inverter (eco1_cell_7, INVx1 RVT, 63 ps into 4.8 fF) drives the flop instead, and the old inverter's
+# input goes to the tie-low net of the nearest cluster, so that it loads the AO221 no longer.
+cell hp_irq3_inv INVx2_ASAP7_75t_SL hand {A old {eco1_net_8} Y new {hp_irq3_d}}
+data {u_ctrl.u_regs.irq_status[3]$_SDFF_PP0_} D new {hp_irq3_d}
+data eco1_cell_7 A old {spare_c050_tielo}
+
+cell hp_b0_wd1 HB4xp67_ASAP7_75t_L hand {A old {_008194_} Y new {hp_b0_wd1}}
+cell hp_b0_wd2 HB4xp67_ASAP7_75t_L hand {A new {hp_b0_wd1} Y new {hp_b0_wd2}}
+cell hp_b0_clr NOR2xp33_ASAP7_75t_L hand {A new {hp_nts} B new {hp_b0_wd2} Y new {hp_b0_clr}}
 cell hp_b0_nx AOI22xp5_ASAP7_75t_L hand {A1 old {net43640} A2 new {hp_lb_n_0} B1 old {net43640} B2 new {hp_b0_clr} Y new {hp_b0_nx}}
-cell hp_b0_d AND2x2_ASAP7_75t_L hand {A old {net7663} B new {hp_b0_nx} Y new {hp_b0_dd}}
-cell hp_b0_dly HB4xp67_ASAP7_75t_L hand {A new {hp_b0_dd} Y new {hp_b0_dly}}
-cell hp_b0_buf BUFx4f_ASAP7_75t_L hand {A new {hp_b0_dly} Y new {hp_lb_d_0}}
+cell hp_b0_d AND2x2_ASAP7_75t_L hand {A old {net7663} B new {hp_b0_nx} Y new {hp_lb_d_0}}
 data {u_ctrl.u_regs.lost_banks[0]$_SDFF_PP0_} D new {hp_lb_d_0}
 
-cell hp_b1_clr NOR2xp33_ASAP7_75t_L hand {A new {hp_nts} B old {_008195_} Y new {hp_b1_clr}}
+cell hp_b1_wd1 HB4xp67_ASAP7_75t_L hand {A old {_008195_} Y new {hp_b1_wd1}}
+cell hp_b1_wd2 HB4xp67_ASAP7_75t_L hand {A new {hp_b1_wd1} Y new {hp_b1_wd2}}
+cell hp_b1_clr NOR2xp33_ASAP7_75t_L hand {A new {hp_nts} B new {hp_b1_wd2} Y new {hp_b1_clr}}
 cell hp_b1_nx AOI22xp5_ASAP7_75t_L hand {A1 old {_001077_} A2 new {hp_lb_n_1} B1 old {_001077_} B2 new {hp_b1_clr} Y new {hp_b1_nx}}
-cell hp_b1_d AND2x2_ASAP7_75t_L hand {A old {net7663} B new {hp_b1_nx} Y new {hp_b1_dd}}
-cell hp_b1_dly HB4xp67_ASAP7_75t_L hand {A new {hp_b1_dd} Y new {hp_b1_dly}}
-cell hp_b1_buf BUFx4f_ASAP7_75t_L hand {A new {hp_b1_dly} Y new {hp_lb_d_1}}
+cell hp_b1_d AND2x2_ASAP7_75t_L hand {A old {net7663} B new {hp_b1_nx} Y new {hp_lb_d_1}}
 data {u_ctrl.u_regs.lost_banks[1]$_SDFF_PP0_} D new {hp_lb_d_1}
 
-cell hp_b2_clr NOR2xp33_ASAP7_75t_L hand {A new {hp_nts} B old {_008196_} Y new {hp_b2_clr}}
+cell hp_b2_wd1 HB4xp67_ASAP7_75t_L hand {A old {_008196_} Y new {hp_b2_wd1}}
+cell hp_b2_wd2 HB4xp67_ASAP7_75t_L hand {A new {hp_b2_wd1} Y new {hp_b2_wd2}}
+cell hp_b2_clr NOR2xp33_ASAP7_75t_L hand {A new {hp_nts} B new {hp_b2_wd2} Y new {hp_b2_clr}}
 cell hp_b2_nx AOI22xp5_ASAP7_75t_L hand {A1 old {_001078_} A2 new {hp_lb_n_2} B1 old {_001078_} B2 new {hp_b2_clr} Y new {hp_b2_nx}}
-cell hp_b2_d AND2x2_ASAP7_75t_L hand {A old {net7663} B new {hp_b2_nx} Y new {hp_b2_dd}}
-cell hp_b2_dly HB4xp67_ASAP7_75t_L hand {A new {hp_b2_dd} Y new {hp_b2_dly}}
-cell hp_b2_buf BUFx4f_ASAP7_75t_L hand {A new {hp_b2_dly} Y new {hp_lb_d_2}}
+cell hp_b2_d AND2x2_ASAP7_75t_L hand {A old {net7663} B new {hp_b2_nx} Y new {hp_lb_d_2}}
 data {u_ctrl.u_regs.lost_banks[2]$_SDFF_PP0_} D new {hp_lb_d_2}
 
-cell hp_b3_clr NOR2xp33_ASAP7_75t_L hand {A new {hp_nts} B old {_008197_} Y new {hp_b3_clr}}
+cell hp_b3_wd1 HB4xp67_ASAP7_75t_L hand {A old {_008197_} Y new {hp_b3_wd1}}
+cell hp_b3_wd2 HB4xp67_ASAP7_75t_L hand {A new {hp_b3_wd1} Y new {hp_b3_wd2}}
+cell hp_b3_clr NOR2xp33_ASAP7_75t_L hand {A new {hp_nts} B new {hp_b3_wd2} Y new {hp_b3_clr}}
 cell hp_b3_nx AOI22xp5_ASAP7_75t_L hand {A1 old {_001079_} A2 new {hp_lb_n_3} B1 old {_001079_} B2 new {hp_b3_clr} Y new {hp_b3_nx}}
-cell hp_b3_d AND2x2_ASAP7_75t_L hand {A old {net7663} B new {hp_b3_nx} Y new {hp_b3_dd}}
-cell hp_b3_dly HB4xp67_ASAP7_75t_L hand {A new {hp_b3_dd} Y new {hp_b3_dly}}
-cell hp_b3_buf BUFx4f_ASAP7_75t_L hand {A new {hp_b3_dly} Y new {hp_lb_d_3}}
+cell hp_b3_d AND2x2_ASAP7_75t_L hand {A old {net7663} B new {hp_b3_nx} Y new {hp_lb_d_3}}
 data {u_ctrl.u_regs.lost_banks[3]$_SDFF_PP0_} D new {hp_lb_d_3}
 
 # Bit 4's event, the log's lost push, is ~(eco1_net_11 | net19163) (release 1.1's logic for
 # IRQ_STATUS bit 3), so its complement takes a NOR2 and an inverter; the rest is as for bits 0 to 3.
 cell hp_b4_ev NOR2xp33_ASAP7_75t_L hand {A old {eco1_net_11} B old {net19163} Y new {hp_b4_ev}}
 cell hp_b4_nev INVx2_ASAP7_75t_L hand {A new {hp_b4_ev} Y new {hp_b4_nev}}
-cell hp_b4_clr NOR2xp33_ASAP7_75t_L hand {A new {hp_nts} B old {_008198_} Y new {hp_b4_clr}}
+cell hp_b4_wd1 HB4xp67_ASAP7_75t_L hand {A old {_008198_} Y new {hp_b4_wd1}}
+cell hp_b4_wd2 HB4xp67_ASAP7_75t_L hand {A new {hp_b4_wd1} Y new {hp_b4_wd2}}
+cell hp_b4_clr NOR2xp33_ASAP7_75t_L hand {A new {hp_nts} B new {hp_b4_wd2} Y new {hp_b4_clr}}
 cell hp_b4_nx AOI22xp5_ASAP7_75t_L hand {A1 new {hp_b4_nev} A2 new {hp_lb_n_4} B1 new {hp_b4_nev} B2 new {hp_b4_clr} Y new {hp_b4_nx}}
-cell hp_b4_d AND2x2_ASAP7_75t_L hand {A old {net7663} B new {hp_b4_nx} Y new {hp_b4_dd}}
-cell hp_b4_dly HB4xp67_ASAP7_75t_L hand {A new {hp_b4_dd} Y new {hp_b4_dly}}
-cell hp_b4_buf BUFx4f_ASAP7_75t_L hand {A new {hp_b4_dly} Y new {hp_lb_d_4}}
+cell hp_b4_d AND2x2_ASAP7_75t_L hand {A old {net7663} B new {hp_b4_nx} Y new {hp_lb_d_4}}
 data {u_ctrl.u_regs.lost_banks[4]$_SDFF_PP0_} D new {hp_lb_d_4}
 
 # READ DATA (15 gates)

@@ -5,12 +5,12 @@ source [file join [file dirname [info script]] corners.tcl]
 # does not close, these nets are routed as the insertion of 1.2 routed its own (flow/eco2_route.tcl):
 # the global routes of the touched nets anew in an incremental session, then the detailed router
 # around the wires that are there, moving a neighbour only where a new wire cannot pass otherwise.
-read_db $results/trial13_2_scan.odb
+read_db $results/eco3_2_scan.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count 8
 
 set block [ord::get_db_block]
-set list [open $results/trial13_touched.txt]
+set list [open $results/eco3_touched.txt]
 set touched [split [string trim [read $list]] "\n"]
 close $list
 
@@ -27,9 +27,9 @@ foreach name $touched {
 global_route -end_incremental -verbose
 puts "routing: [llength $touched] nets"
 
-hook_detailed_route $results/trial13_route_drc.rpt 1800
+hook_detailed_route $results/eco3_route_drc.rpt 1800
 set markers 0
-set report [open $results/trial13_route_drc.rpt]
+set report [open $results/eco3_route_drc.rpt]
 foreach line [split [read $report] "\n"] {
   if {[string match "violation type*" $line]} {
     incr markers
@@ -39,8 +39,8 @@ close $report
 set faults [hook_check_wiring]
 puts "routing: $markers markers, $faults wiring faults"
 if {$markers + $faults > 0} {
-  error "the trial's routing leaves $markers markers and $faults wiring faults"
+  error "the change's routing leaves $markers markers and $faults wiring faults"
 }
-write_db $results/trial13_3_routed.odb
-puts "saved $results/trial13_3_routed.odb"
+write_db $results/eco3_3_routed.odb
+puts "saved $results/eco3_3_routed.odb"
 exit

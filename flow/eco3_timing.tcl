@@ -1,14 +1,14 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-# TIMING OF THE TRIAL IN ONE MODE
-# Both corners in one session, on extracted wires, as the ECO stages of 1.1 time them.
-read_db $::env(TRIAL_DB)
-if {[info exists ::env(TRIAL_DEF)]} {
-  write_def $::env(TRIAL_DEF)
+# TIMING OF RELEASE 1.3 IN ONE MODE AT ONE CORNER
+# One corner a session, as sign-off times them: with both loaded, clock latencies mix the corners.
+read_db $::env(ECO3_DB)
+if {[info exists ::env(ECO3_DEF)]} {
+  write_def $::env(ECO3_DEF)
   exit
 }
-# The routed trial's netlist for the equivalence check, without tap and fill cells
-if {[info exists ::env(TRIAL_NETLIST)]} {
+# The routed netlist for the equivalence check, without tap and fill cells
+if {[info exists ::env(ECO3_NETLIST)]} {
   set physical {}
   foreach master [[ord::get_db_block] getInsts] {
     set name [[$master getMaster] getName]
@@ -16,11 +16,11 @@ if {[info exists ::env(TRIAL_NETLIST)]} {
       lappend physical $name
     }
   }
-  write_verilog -remove_cells $physical $::env(TRIAL_NETLIST)
+  write_verilog -remove_cells $physical $::env(ECO3_NETLIST)
   exit
 }
 set ::clock_tree_built 1
-set mode $::env(TRIAL_MODE)
+set mode $::env(ECO3_MODE)
 source constraints/ptu_$mode.sdc
 source $platform/setRC.tcl
 hook_extraction_rules
@@ -42,9 +42,9 @@ proc read_list {file} {
   return $names
 }
 
-# Pins of the spares that the trial took: a path through one of them is the trial's own.
+# Pins of the spares that the change took: a path through one of them is the change's own.
 set spare_pins {}
-foreach name [read_list $::env(TRIAL_SPARES_USED)] {
+foreach name [read_list $::env(ECO3_SPARES_USED)] {
   foreach iterm [[$block findInst $name] getITerms] {
     if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL"} {
       lappend spare_pins [get_pins $name/[[$iterm getMTerm] getName]]
@@ -61,34 +61,38 @@ proc worst {corner side args} {
   return [list [format "%.1f" [get_property $path slack]] [get_full_name [get_property $path endpoint]]]
 }
 
-set report [open $::env(TRIAL_REPORT) w]
-puts $report "# Timing of the trial of release 1.3 in mode $mode, written by flow/trial13_timing.tcl: mode corner check scope slack_ps endpoint"
-foreach corner {slow fast} {
+set report [open $::env(ECO3_REPORT) w]
+puts $report "# Timing of release 1.3 in mode $mode, written by flow/eco3_timing.tcl: mode corner check scope slack_ps endpoint"
+foreach corner [dict keys $timing_corners] {
   foreach side {max min} {
     set check [dict get {max setup min hold} $side]
     lassign [worst $corner $side] all_slack endpoint
     puts $report "$mode $corner $check all $all_slack $endpoint"
-    lassign [worst $corner $side -through $spare_pins] trial_slack endpoint
-    puts $report "$mode $corner $check trial $trial_slack $endpoint"
-    puts "worst slack, $mode $corner $check: $all_slack ps overall, $trial_slack ps through the trial's spares"
+    lassign [worst $corner $side -through $spare_pins] change_slack endpoint
+    puts $report "$mode $corner $check change $change_slack $endpoint"
+    puts "worst slack, $mode $corner $check: $all_slack ps overall, $change_slack ps through the change's spares"
   }
 }
 close $report
 
-# The trial's worst paths in full, for the run record
-foreach corner {slow fast} {
+# The change's worst paths in full, for the run record
+foreach corner [dict keys $timing_corners] {
   report_checks -path_delay max -corner $corner -through $spare_pins -format full_clock -fields {slew capacitance fanout} \
-    -digits 1 > $::env(TRIAL_REPORT).paths_${corner}_setup
+    -digits 1 > $::env(ECO3_REPORT).paths_${corner}_setup
   report_checks -path_delay min -corner $corner -through $spare_pins -format full_clock -fields {slew capacitance fanout} \
-    -digits 1 > $::env(TRIAL_REPORT).paths_${corner}_hold
+    -digits 1 > $::env(ECO3_REPORT).paths_${corner}_hold
+  report_checks -path_delay max -corner $corner -format full_clock -fields {slew capacitance fanout} \
+    -digits 1 > $::env(ECO3_REPORT).paths_${corner}_setup_all
+  report_checks -path_delay min -corner $corner -format full_clock -fields {slew capacitance fanout} \
+    -digits 1 > $::env(ECO3_REPORT).paths_${corner}_hold_all
 }
 
-# Every endpoint of a path through the trial's spares with its worst slack, for the run record
-foreach corner {slow fast} {
+# Every endpoint of a path through the change's spares with its worst slack, for the run record
+foreach corner [dict keys $timing_corners] {
   foreach side {max min} {
     set check [dict get {max setup min hold} $side]
-    set ends [open $::env(TRIAL_REPORT).ends_${corner}_$check w]
-    puts $ends "# Endpoints through the trial's spares, $mode $corner $check, written by flow/trial13_timing.tcl: slack_ps endpoint"
+    set ends [open $::env(ECO3_REPORT).ends_${corner}_$check w]
+    puts $ends "# Endpoints through the change's spares, $mode $corner $check, written by flow/eco3_timing.tcl: slack_ps endpoint"
     foreach path [find_timing_paths -path_delay $side -corner $corner -through $spare_pins -group_path_count 200 \
                     -endpoint_path_count 1 -sort_by_slack] {
       puts $ends [format "%.1f %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
@@ -98,10 +102,10 @@ foreach corner {slow fast} {
 }
 
 # Wire length of each changed net, once, in the first mode's session
-if {[info exists ::env(TRIAL_WIRES)]} {
-  set wires [open $::env(TRIAL_WIRES) w]
-  puts $wires "# Wire length of the nets that the trial changed, written by flow/trial13_timing.tcl: net um pins"
-  foreach name [read_list $::env(TRIAL_TOUCHED)] {
+if {[info exists ::env(ECO3_WIRES)]} {
+  set wires [open $::env(ECO3_WIRES) w]
+  puts $wires "# Wire length of the nets that the change rewired, written by flow/eco3_timing.tcl: net um pins"
+  foreach name [read_list $::env(ECO3_TOUCHED)] {
     set net [$block findNet $name]
     set length 0.0
     if {[$net getWire] != "NULL"} {

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] corners.tcl]
 # SETTINGS
 set spare_reach 25.0                ;# um, Manhattan, from a spare to the middle of what it connects
 
-read_db $::env(TRIAL_START)
+read_db $::env(ECO3_START)
 set ::clock_tree_built 1
 source $::env(PLACE_SDC)
 unset_case_analysis [get_ports scan_en]
@@ -69,7 +69,7 @@ proc read_lines {file} {
   return $lines
 }
 
-# Every cell of the start with its place, orientation and master; the trial may change none of them.
+# Every cell of the start with its place, orientation and master; the change may alter none of them.
 set start_insts [dict create]
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
@@ -80,7 +80,7 @@ puts "start: [dict size $start_insts] cells"
 # The spare list of 1.2 gives each spare's cluster, domain and clock leaf. A spare is free while its
 # inputs are on its cluster's tie-low net.
 set spares [dict create]
-foreach line [read_lines $::env(TRIAL_SPARES)] {
+foreach line [read_lines $::env(ECO3_SPARES)] {
   lassign $line name cell x y domain leaf cluster
   regexp {^spare_c\d+_(\w+)_\d+$} $name -> type
   if {$type == "tie"} {
@@ -125,7 +125,7 @@ set flops {}
 set data {}
 set old_cone {}
 set element_weights [dict create]
-foreach record [read_lines $::env(TRIAL_PATCH)] {
+foreach record [read_lines $::env(ECO3_PATCH)] {
   switch [lindex $record 0] {
     cell {
       lappend cells [lrange $record 1 end]
@@ -149,10 +149,10 @@ foreach record [read_lines $::env(TRIAL_PATCH)] {
 }
 puts "patch: [llength $cells] gates, [llength $flops] flops, [llength $data] data pins"
 
-# Cells named in TRIAL_SLVT take an SLVT spare, where their paths need it.
+# Cells named in ECO3_SLVT take an SLVT spare, where their paths need it.
 set slvt_wanted [dict create]
-if {[info exists ::env(TRIAL_SLVT)]} {
-  foreach name $::env(TRIAL_SLVT) {
+if {[info exists ::env(ECO3_SLVT)]} {
+  foreach name $::env(ECO3_SLVT) {
     dict set slvt_wanted $name 1
   }
 }
@@ -683,7 +683,7 @@ foreach name $old_cone {
   }
 }
 puts "connection: [dict size $new_nets] new nets, $unloaded gates of the old cones left without a load"
-save trial13_1_connected
+save eco3_1_connected
 
 # SCAN
 # Each used spare flop joins a different clk_core chain among the shortest, after the member nearest
@@ -691,7 +691,7 @@ save trial13_1_connected
 set chains [dict create]
 set domains [dict create]
 set chain_ends [dict create]
-foreach line [read_lines $::env(TRIAL_CHAINS_IN)] {
+foreach line [read_lines $::env(ECO3_CHAINS_IN)] {
   if {[regexp {^chain (\d+) domain (\S+) length (\d+) .* through (\S+)$} $line -> chain domain length end]} {
     dict set domains $chain $domain
     dict set chain_ends $chain $end
@@ -704,13 +704,45 @@ foreach line [read_lines $::env(TRIAL_CHAINS_IN)] {
 set expected $chains
 set chains_used {}
 set scan_delays {}
+
+# Nearest free always-on spare of the first wanted type within reach of a point (um), else of the next
+proc nearest_spare {wanted x y} {
+  foreach type $wanted {
+    set best {}
+    dict for {spare entry} $::spares {
+      lassign $entry spare_type cell sx sy domain leaf cluster
+      if {$spare_type != $type || [dict exists $::used $spare] || $domain != "VDD"} {
+        continue
+      }
+      set gap [distance [list $x $y] [list $sx $sy]]
+      if {$best == {} || $gap < [lindex $best 1]} {
+        set best [list $spare $gap]
+      }
+    }
+    if {$best != {} && [lindex $best 1] <= $::spare_reach} {
+      return $best
+    }
+  }
+  error "no free [join $wanted { or }] spare within $::spare_reach um of ($x, $y)"
+}
+
+# A link longer than this from a new flop to the next element of its chain starts at a buffer
+# spare beside the flop, so that the register's own output net stays short.
+set scan_link_reach 15.0
+
 foreach entry $flops {
   set flop [find_inst [dict get $mapping [lindex $entry 0]]]
-  # Every clk_core chain not yet lengthened is a candidate, so that the flop's output drives a short
-  # link (run trial13-03: among the shortest chains only, one link ran 110 um from a new register).
+  # Only the shortest clk_core chains take a flop, each at most one, so that no two clk_core chains
+  # differ by more than one flop (1.1 left chains 3 and 10 one flop longer than the rest).
+  set shortest_length {}
+  dict for {chain members} $expected {
+    if {[dict get $domains $chain] == "clk_core" && ($shortest_length == {} || [llength $members] < $shortest_length)} {
+      set shortest_length [llength $members]
+    }
+  }
   set shortest {}
   dict for {chain members} $expected {
-    if {[dict get $domains $chain] == "clk_core" && $chain ni $chains_used} {
+    if {[dict get $domains $chain] == "clk_core" && [llength $members] == $shortest_length && $chain ni $chains_used} {
       lappend shortest $chain
     }
   }
@@ -730,14 +762,17 @@ foreach entry $flops {
     }
   }
   if {$best == {}} {
-    error "no clk_core chain left for [$flop getName]"
+    error "no clk_core chain of $shortest_length flops left for [$flop getName]"
   }
+
   # The flop goes in after the nearest member, or before it when that member ends the chain.
   lassign $best chain index
   set members [dict get $expected $chain]
   set member [find_inst [lindex $members $index]]
   set position [expr {$index + 1 < [llength $members] ? $index + 1 : $index}]
-  set next_si [[find_inst [lindex $members $position]] findITerm SI]
+  set previous [find_inst [lindex $members [expr {$position - 1}]]]
+  set next [find_inst [lindex $members $position]]
+  set next_si [$next findITerm SI]
   set link [$next_si getNet]
   foreach pin {SI SE} {
     touch [[$flop findITerm $pin] getNet]
@@ -745,47 +780,52 @@ foreach entry $flops {
   }
   touch $link
   $next_si disconnect
-  # The scan input takes a delay spare of the nearest cluster, or else a buffer spare, for hold in
-  # shift, where the chain's own links have hold buffers (run trial13-03: -1.2 ps at FF into a spare
-  # flop's SI without it). The patch's own delay cells may have taken those of the nearest clusters.
-  lassign [$flop getLocation] fx fy
-  set delay {}
-  foreach wanted {delay buf} {
-    dict for {spare entry} $spares {
-      lassign $entry spare_type cell x y domain leaf cluster
-      if {$spare_type != $wanted || [dict exists $used $spare] || $domain != "VDD"} {
-        continue
-      }
-      set gap [distance [list [um $fx] [um $fy]] [list $x $y]]
-      if {$delay == {} || $gap < [lindex $delay 1]} {
-        set delay [list $spare $gap]
-      }
-    }
-    if {$delay != {} && [lindex $delay 1] <= $spare_reach} {
-      break
-    }
-  }
-  if {$delay == {} || [lindex $delay 1] > $spare_reach} {
-    error "no free delay or buffer spare within $spare_reach um of [$flop getName]"
-  }
-  set delay_inst [find_inst [lindex $delay 0]]
-  dict set used [lindex $delay 0] "scan_delay_[$flop getName]"
-  lappend scan_delays [list [lindex $delay 0] [$flop getName]]
+
+  # The scan input takes a delay spare, or else a buffer spare, beside the element before it, for
+  # hold in shift, where the chain's own links have hold buffers (run trial13-03: -1.2 ps at FF into a
+  # spare flop's SI without it). Placed there, the long wire is the scan link's own.
+  lassign [$previous getLocation] px py
+  lassign [nearest_spare {delay buf} [um $px] [um $py]] delay_spare delay_gap
+  set delay_inst [find_inst $delay_spare]
+  dict set used $delay_spare "scan_delay_[$flop getName]"
+  lappend scan_delays [list $delay_spare [$flop getName] $previous input]
   touch [[$delay_inst findITerm A] getNet]
   [$delay_inst findITerm A] disconnect
   [$delay_inst findITerm A] connect $link
-  set delayed [odb::dbNet_create $block "trial13_scan_[llength $scan_delays]"]
+  set delayed [odb::dbNet_create $block "eco3_scan_[llength $scan_delays]"]
   [$delay_inst findITerm Y] connect $delayed
   touch $delayed
   [$flop findITerm SI] connect $delayed
-  $next_si connect [[$flop findITerm QN] getNet]
+
+  # The scan output goes straight to the next element when it is near, else through a buffer spare
+  # beside the flop.
+  set output [[$flop findITerm QN] getNet]
+  lassign [$next getLocation] nx ny
+  set link_length [um [expr {abs($nx - $fx) + abs($ny - $fy)}]]
+  if {$link_length > $scan_link_reach} {
+    lassign [nearest_spare {buf delay} [um $fx] [um $fy]] buffer_spare buffer_gap
+    set buffer_inst [find_inst $buffer_spare]
+    dict set used $buffer_spare "scan_buffer_[$flop getName]"
+    lappend scan_delays [list $buffer_spare [$flop getName] $flop output]
+    touch [[$buffer_inst findITerm A] getNet]
+    [$buffer_inst findITerm A] disconnect
+    [$buffer_inst findITerm A] connect $output
+    set buffered [odb::dbNet_create $block "eco3_scan_out_[llength $scan_delays]"]
+    [$buffer_inst findITerm Y] connect $buffered
+    touch $buffered
+    $next_si connect $buffered
+  } else {
+    $next_si connect $output
+  }
+  touch $output
   set enable [[$member findITerm SE] getNet]
   [$flop findITerm SE] connect $enable
   touch $enable
   dict set expected $chain [linsert $members $position [$flop getName]]
   lappend chains_used $chain
-  puts [format "scan: %s joins chain %d at place %d, %s %.1f um away" [$flop getName] $chain $position \
-    [$member getName] [um $best_distance]]
+  puts [format "scan: %s joins chain %d (%d flops) at place %d, %s %.1f um away, next element %.1f um%s" \
+    [$flop getName] $chain $shortest_length $position [$member getName] [um $best_distance] $link_length \
+    [expr {$link_length > $scan_link_reach ? " through a buffer spare" : ""}]]
 }
 
 # Next chain element behind a net: the flop whose SI it reaches through buffers and inverters, or
@@ -866,8 +906,8 @@ puts "cells: [dict size $start_insts] as at the start, none created, removed, mo
 # RESULTS
 # The spares taken, with the distance from each to the middle of what it connects, and the nets
 # whose pins changed, which lose their wires for the held routing.
-set list [open $results/trial13_spares_used.txt w]
-puts $list "# Spares taken by the trial of release 1.3, written by flow/trial13_map.tcl: spare type cell cluster patch_element reach_um"
+set list [open $results/eco3_spares_used.txt w]
+puts $list "# Spares taken by release 1.3, written by flow/eco3_map.tcl: spare type cell cluster patch_element reach_um"
 set worst_reach 0.0
 set over_reach 0
 foreach name $ordered {
@@ -881,11 +921,11 @@ foreach name $ordered {
   puts $list [format "%s %s %s %s %s %.1f" $spare $type $cell $cluster $name $reach]
 }
 foreach entry $scan_delays {
-  lassign $entry spare flop
+  lassign $entry spare flop beside side
   lassign [dict get $spares $spare] type cell x y domain leaf cluster
-  lassign [[find_inst $flop] getLocation] fx fy
-  puts $list [format "%s %s %s %s scan_delay_of_%s %.1f" $spare $type $cell $cluster $flop \
-    [distance [list [um $fx] [um $fy]] [list $x $y]]]
+  lassign [$beside getLocation] bx by
+  puts $list [format "%s %s %s %s scan_%s_of_%s %.1f" $spare $type $cell $cluster $side $flop \
+    [distance [list [um $bx] [um $by]] [list $x $y]]]
 }
 close $list
 set vt_counts [dict create]
@@ -907,12 +947,12 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set touched_file [open $results/trial13_touched.txt w]
+set touched_file [open $results/eco3_touched.txt w]
 foreach net $touched {
   puts $touched_file [$net getName]
 }
 close $touched_file
 puts "routing: [llength $touched] nets to route"
-save trial13_2_scan
-write_def $results/trial13_2_scan.def
+save eco3_2_scan
+write_def $results/eco3_2_scan.def
 exit
