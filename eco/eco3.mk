@@ -94,7 +94,7 @@ eco3-equiv-patch: $(ECO3_DIR)/patched/ptu.v $(ECO3_SYNTH)/ptu.v
 # write_data[1] in place of write_data[0], which changes that register's next state as a function of
 # the registers and inputs alone. The proof must report the difference.
 eco3-equiv-patch-negative: $(ECO3_DIR)/patched/ptu.v $(ECO3_SYNTH)/ptu.v
-	sed 's/hp_b0_clr (.A(hp_nts), .B(_008194_)/hp_b0_clr (.A(hp_nts), .B(_008195_)/' $< > $(ECO3_DIR)/patched/ptu_bad_clear.v
+	sed 's/hp_b0_wd1 (.A(_008194_)/hp_b0_wd1 (.A(_008195_)/' $< > $(ECO3_DIR)/patched/ptu_bad_clear.v
 	! cmp -s $< $(ECO3_DIR)/patched/ptu_bad_clear.v
 	$(call eco3_equiv_inputs,$(ECO3_DIR)/patched/ptu_bad_clear.v,$(ECO3_EQUIV)/bad_clear)
 	$(call equiv_job_budget,$(ECO3_EQUIV)/bad_clear/job.yaml,1200)
@@ -222,3 +222,17 @@ eco3-equiv-layout: $(ECO3_LAYOUT)/ptu_registers.v $(ECO3_SYNTH)/ptu.v
 	$(call eco3_equiv_inputs,$<,$(ECO3_EQUIV)/layout)
 	cd $$(realpath $(ECO3_EQUIV)/layout) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@$(EQUIV_VERDICT) $(ECO3_EQUIV)/layout/run.log
+
+# PICTURE
+# The taken spares and the rewired nets' wires over the layout, for doc/images/ptu_eco3.png.
+ECO3_PICTURE_TITLE ?= Release 1.3: spares taken and rewired nets
+.PHONY: eco3-picture
+eco3-picture: $(ECO3_FINAL)/ptu_eco3.png
+
+$(ECO3_FINAL)/ptu_eco3.png: $(ECO3_FINAL)/ptu.def scripts/eco3_picture.py $(ECO3_LAYOUT)/spares.txt
+	$(PYTHON) scripts/eco3_picture.py $< --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --used $(ECO3_LAYOUT)/eco3_spares_used.txt --spares $(ECO3_LAYOUT)/spares.txt --nets $(ECO3_LAYOUT)/eco3_touched.txt \
+	  --title '$(ECO3_PICTURE_TITLE)' -o $@
+
+$(ECO3_LAYOUT)/spares.txt: $(ECO3_FINAL)/ptu.def
+	$(MAKE) -f eco/eco3_signoff.mk $@

@@ -64,15 +64,15 @@ reason = "fills are one-beat reads and the recompaction engine counts the beats 
 
 # HAND-OFF VIEWS
 # The abstract of 1.3 must equal 1.0's committed one, since neither pins nor outline change. 1.3's
-# timing models are compared with 1.2's committed ones; where they differ by more than sign-off's 1%,
-# 1.3's own are committed as views/ptu13_*.lib and this entry names them.
+# timing models have other table templates than 1.2's (a first run against views/ptu12_*.lib failed on
+# every model), so 1.3's own are committed as views/ptu13_*.lib.
 [[rebuilt]]
 committed = "views/ptu.lef"
 built = "build/eco3/handoff/ptu.lef"
 
 [[rebuilt]]
-committed = "views/ptu12_*.lib"
-built = "build/eco3/handoff/ptu12_*.lib"
+committed = "views/ptu13_*.lib"
+built = "build/eco3/handoff/ptu13_*.lib"
 
 # MEMORIES
 [[macro]]
