@@ -138,7 +138,7 @@ signoff_1.3 = $(MAKE) eco3-gds || status=1; \
   $(MAKE) -f eco/eco3_signoff.mk views || status=1; \
   signoff run signoff/ptu_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
   $(MAKE) -k -f eco/eco3_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial || status=1; \
-  $(MAKE) -k eco3-crossing eco3-frozen-negative || status=1;
+  $(MAKE) -k eco3-crossing eco3-crossing-negative eco3-frozen-negative || status=1;
 
 signoff: deps $(if $(filter 1.0,$(SIGNOFF_RELEASES)),layout-final)
 	status=0; \

@@ -302,6 +302,51 @@ structure (spare gates and flops need no entry), the area of a cluster (about 1.
 and power and IR drop. The reviewer noted that the flow and the power-down check recognize clamps by instance name,
 so a later change that uses a spare as a clamp must widen those rules.
 
+Release 1.3 review
+------------------
+
+Release 1.3 makes LOST_BANKS in metal on 1.2's spares. The reviewer had the requirements, the plan with its
+release 1.3 section, release 1.2 as it landed and the trial's run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LB-1
+     - The integration notes let the clk_axi pin arrive 22 ps before to 27 ps after the clk_core pin, from 1.2's
+       worst crossing slacks (clk_axi-to-clk_core hold 23.0 ps at FF, setup 27.1 ps at SS on write_strobe[0] to
+       irq_status[3]). 1.3 adds seven clk_core registers fed from clk_axi registers, and its strobe gate taps the
+       net of that late-edge path. The trial reported neither edge, and the crossing report was not in make
+       signoff, so the chip's window could shrink unseen.
+     - medium
+     - the published window stands and is held on 1.3's final database in func and func_rcoff; delay spares on
+       the write_data inputs and an SLVT copy of the late-edge path's last inverter; the crossing report on 1.3 in
+       make signoff, failing below 22 and 27 ps
+     - ``make eco3-crossing`` (run eco3-01): the trial's database read 18.3 ps of hold at FF (write_data[1] to a
+       LOST_BANKS flop) and 15.5 ps of setup at SS (the strobe path); 1.3's reads 23.8 ps and 42.7 ps, so the
+       window is 23.8 ps before to 42.7 ps after
+   * - LB-2
+     - 1.1 left clk_core chains 3 and 10 at 1,631 flops and the rest at 1,630. The trial let each new flop join
+       any clk_core chain not yet lengthened, chains 3 and 10 included, and ran no chain check.
+     - medium
+     - new flops join only the shortest clk_core chains, one a chain; a link longer than 15 um starts at a buffer
+       spare beside the flop, so that the register's own net stays short; the chain check on the trial's and
+       the release's DEF, with the chain lengths recorded
+     - the chain check on the trial's DEF (run eco3-01) fails with chains of 1,630 to 1,632 flops; on 1.3's final
+       DEF it passes with 1,630 and 1,631 (make -f eco/eco3_signoff.mk chain-check-spares), and the scan shift
+       runs on 1.3's final netlist in make signoff
+
+The reviewer also found these sound: the set-and-clear rule of LOST_BANKS, the address decode from the held AXI
+address, OKAY at 0x05C with zeros in bits [31:5], a read during an event, each reset alone and the first access after
+it, the four-state power-down (every new cell and both event sources are always-on), the hand patch's gate functions
+against the RTL, the trial's cell counts, the frozen table, the goals of 0 cells and twice 831 rerouted nets, and hold
+at SS planned as well as FF.
+
 Layout findings after the first sign-off
 ----------------------------------------
 

@@ -145,11 +145,30 @@ $(ECO3_LAYOUT)/eco3_2_scan.odb: $(call eco3_inputs,$(ECO3_PATCH) flow/eco3_map.t
 	@grep -E "^(start|spares|patch|mapping|connection|scan|cells|reach|routing|saved)" $(ECO3_LAYOUT)/map.log
 
 # ROUTING
-# On the routed database, as the insertion of 1.2 routed its own nets: held routing of 1.1's kind
-# stopped after its first pass with 2,927 markers on the trial's nets (run trial13-02).
-$(ECO3_LAYOUT)/eco3_3_routed.odb: $(ECO3_LAYOUT)/eco3_2_scan.odb $(call eco3_inputs,flow/eco3_route.tcl $(ROUTE_SCRIPTS))
-	$(eco3_run) $(PNR) flow/eco3_route.tcl > $(ECO3_LAYOUT)/route.log 2>&1 || (tail -20 $(ECO3_LAYOUT)/route.log; exit 1)
-	@grep -E "^routing" $(ECO3_LAYOUT)/route.log
+# 1.1's held rounds first, every other net held as fixed shapes, and the routed nets' wires then taken
+# into the database; held routing did not close for 1.2's spares (runs eco2-01, eco2-02) or for the
+# trial (run trial13-02), and closed in its first round for 1.3 (run eco3-01). Should it not close,
+# the nets are routed on the routed database as the insertion of 1.2 routed its own. routing.txt
+# records which way was taken.
+
+$(ECO3_LAYOUT)/hold/routed.def: eco1_run = $(eco3_run)
+$(ECO3_LAYOUT)/hold/routed.def: $(ECO3_LAYOUT)/eco3_2_scan.odb $(call eco3_inputs,$(HELD_SCRIPTS) $(ROUTE_SCRIPTS))
+	$(call held_routing,$(ECO3_LAYOUT)/eco3_2_scan.def,--route $(ECO3_LAYOUT)/eco3_touched.txt,$(ECO3_LAYOUT)/hold)
+
+$(ECO3_LAYOUT)/eco3_3_routed.odb: $(ECO3_LAYOUT)/eco3_2_scan.odb \
+    $(call eco3_inputs,$(HELD_SCRIPTS) flow/eco3_route.tcl $(ROUTE_SCRIPTS))
+	if $(MAKE) $(ECO3_LAYOUT)/hold/routed.def > $(ECO3_LAYOUT)/held.log 2>&1; then \
+	  $(eco3_run) ECO_IMPORT_DB=$< ECO_IMPORT_DEF=$(ECO3_LAYOUT)/hold/routed.def ECO_IMPORT_NETS=$(ECO3_LAYOUT)/hold/routed.txt \
+	    ECO_IMPORT_OUT=$@ $(PNR) flow/eco1_import.tcl > $(ECO3_LAYOUT)/import.log 2>&1 \
+	    || { tail -20 $(ECO3_LAYOUT)/import.log; exit 1; }; \
+	  echo "routing: held, every other net fixed, $$(grep -c . $(ECO3_LAYOUT)/hold/routed.txt) nets routed in" \
+	    "$$(ls $(ECO3_LAYOUT)/hold/drc_*.rpt | wc -l) round(s), 0 markers" > $(ECO3_LAYOUT)/routing.txt; \
+	else \
+	  $(eco3_run) $(PNR) flow/eco3_route.tcl > $(ECO3_LAYOUT)/route.log 2>&1 || { tail -20 $(ECO3_LAYOUT)/route.log; exit 1; }; \
+	  { grep '^held routing' $(ECO3_LAYOUT)/held.log; echo "routing: held rounds did not close, routed on the routed database"; } \
+	    > $(ECO3_LAYOUT)/routing.txt; \
+	fi
+	@cat $(ECO3_LAYOUT)/routing.txt
 
 # FINAL DATABASE AND GDS
 # 1.2's fill stays where it is, since every spare keeps its place: the stage checks and writes.
@@ -188,12 +207,23 @@ eco3-timing: $(foreach mode,$(ECO3_MODES),$(ECO3_TIMING)/$(mode)_SS.rpt $(ECO3_T
 	@cat $^ | grep -v '^#'
 
 # CROSSING WINDOW
-# The integration notes' window on the routed database: clk_axi-to-clk_core paths keep 22 ps of hold
-# and 27 ps of setup slack, clk_core-to-clk_axi paths 27 ps of hold and 22 ps of setup.
+# The integration notes' window on the final database with the hand-off SPEF, as the top will time the
+# block: clk_axi-to-clk_core paths keep 22 ps of hold and 27 ps of setup slack, clk_core-to-clk_axi
+# paths 27 ps of hold and 22 ps of setup. The views come first (make -f eco/eco3_signoff.mk views).
 .PHONY: eco3-crossing
 eco3-crossing: $(ECO3_FINAL)/ptu.def
-	$(MAKE) crossing-skew CROSSING_DB=$(ECO3_FINAL)/ptu.odb CROSSING_SPEF= CROSSING_DIR=build/crossing/eco3 \
-	  CROSSING_EARLY_PS=22 CROSSING_LATE_PS=27
+	$(MAKE) crossing-skew CROSSING_DB=$(ECO3_FINAL)/ptu.odb CROSSING_SPEF=build/eco3/handoff/ptu_%.spef \
+	  CROSSING_DIR=build/crossing/eco3 CROSSING_EARLY_PS=22 CROSSING_LATE_PS=27
+
+# The same reports against a late edge of 1,000 ps must fail.
+.PHONY: eco3-crossing-negative
+eco3-crossing-negative:
+	rm -rf build/crossing/eco3-negative
+	mkdir -p build/crossing/eco3-negative
+	cp build/crossing/eco3/crossing_func*_*.rpt build/crossing/eco3-negative/
+	! $(MAKE) crossing-skew CROSSING_DB=$(ECO3_FINAL)/ptu.odb CROSSING_SPEF=build/eco3/handoff/ptu_%.spef \
+	  CROSSING_DIR=build/crossing/eco3-negative CROSSING_EARLY_PS=22 CROSSING_LATE_PS=1000
+	grep -q '^FAIL: the window reaches .* ps after clk_core, short of 1000 ps' build/crossing/eco3-negative/crossing_skew.rpt
 
 # FROZEN CHECK
 # The refusal moves one spare by a site in a copy of the final DEF, and the check must fail it on
