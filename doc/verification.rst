@@ -544,6 +544,179 @@ The survivors are those of release 1.0, explained above. None of the mutants dra
 RTL patch adds, so the hand-made copies above are what tests the new bits. The gate-level runs of the patched
 netlists and the four-state runs in the simulator were not run for this patch.
 
+Release 1.3
+-----------
+
+Release 1.3 adds LOST_BANKS at 0x05C, which answers OKAY, and ID reads 0x50540003. Its bench is 1.1's with one more
+patch, which the build applies after 1.3's RTL patch (``make eco3-sources``). We wrote the patch from the interface
+description (Registers, Interrupts, Releases, Where requests meet and Resets) and read the RTL patch only afterwards,
+to write the mutants below. The patch changes the bench in these ways:
+
+- The reference model holds the new ID and LOST_BANKS as far as the bench knows it. A known loss sets its bit, a
+  write with wstrb[0] set clears the bits written 1 unless a loss lands in the same cycle, and a core reset clears
+  all five. An AXI reset leaves them.
+- The AXI master takes a write strobe with each command, and a write can carry a read of its own, presented on AR a
+  given number of clk_axi cycles after AW and W.
+- The ID checks of ``software``, ``resets`` and ``lost_refusals`` follow the new ID.
+- A tenth run, ``+test=lost_banks``, holds the scenarios below.
+- The four-state reset bench expects the new ID and reads LOST_BANKS as 0 with OKAY after each reset, so an unknown
+  new flop shows there.
+
+Losses are made as in 1.1: ten refusals in a row at one bank overflow its intake, and with the rail isolated the
+seventeenth refusal finds the retry log full. The resets in this run come in traffic without outgrowing writes, so
+that no loss comes unseen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - scenario
+     - what is checked
+   * - ``lost_banks_at_reset``
+     - ID reads 0x50540003. LOST_BANKS reads 0 after power-up, also at 0x05F, and still 0 after a write of all ones.
+       0x060 and 0x15C answer SLVERR to a read and to a write
+   * - ``lost_bank_each_bank``
+     - at each bank, LOST_BANKS reads exactly that bank's bit after the loss and still after 300 cycles, a write of 0,
+       a write of all ones with wstrb 0xE and a write of 1 to every other bit. Those writes leave REFUSALS_LOST as it
+       was, and a clear of REFUSALS_LOST leaves LOST_BANKS. For even banks a write of 0xF to IRQ_STATUS clears bit 3
+       and leaves LOST_BANKS. For odd banks, with IRQ_ENABLE[3] set, clearing LOST_BANKS leaves IRQ_STATUS[3] and irq
+       high. A write of the bit with wstrb 0x1 and ones in the other bytes then clears it
+   * - ``read_during_loss``
+     - REFUSALS_LOST and LOST_BANKS read back to back while one bank loses refusals. No other bit shows, the bit never
+       falls, and every read after a nonzero REFUSALS_LOST shows it. Two reads afterwards agree
+   * - ``lost_banks_log_full``
+     - with sixteen log entries and no loss LOST_BANKS reads 0. The seventeenth push makes it 0x10, with REFUSALS_LOST
+       at 0
+   * - ``lost_banks_at_clear``
+     - rail isolated and log full, each lane refusing a new page of its own bank in every cycle (32 pages a bank, one
+       a set). All five bits read 1. Eight writes of 0x1F, each with a read 0 to 7 clk_axi cycles after it, must read
+       bit 4 set and at most one bank bit clear, and all five bits are set after the stream
+   * - ``lost_banks_held_clear``
+     - in the same stream, sixteen writes of 0x10, each held in the register file by a PAGE_LOCK whose response an AXI
+       reset dropped. Lane 3's port holds the lock's drain and is released 0 to 15 cycles after the write starts. The
+       write's own read, 11 clk_axi cycles after it, must read 0x1F
+   * - ``core_reset_lost_banks``
+     - a bank's bit set, then a LOST_BANKS read or clearing write 0 to 5 clk_axi cycles into its transfer when
+       rst_core_n falls for 8 cycles. A read answered SLVERR returns 0, one answered OKAY returns the bit or 0, and
+       LOST_BANKS reads 0 after the reset
+   * - ``first_access_after_core_reset``
+     - a read, and then a write of all ones, posted as rst_core_n rises, so that it is taken in the first cycle of
+       ARREADY or AWREADY. Both answer OKAY and the read returns 0
+   * - ``axi_reset_lost_banks``
+     - a bank's bit set and a read in flight when rst_axi_n falls for 3 clk_axi cycles. The read posted as the pin
+       rises returns the bit with OKAY. Then four clearing writes of the bit are cut by an AXI reset 0 to 3 clk_axi
+       cycles into their transfer, and the bit must read either as before or cleared
+
+Three cases of the interface description cannot be made exactly at the ports:
+
+- A bit is set in the cycle after its loss, but neither the cycle of a loss nor that of a read is visible. The
+  bench checks that the bit is set after the loss and no later than REFUSALS_LOST counts it.
+- A loss in every bank in one cycle does not occur. The intake passes one entry on in every cycle in which one
+  waits, and the bank served in the cycle before has room, so at most three banks lose in a cycle. In
+  ``lost_banks_at_clear`` most cycles hold losses at three banks and a push into the full log.
+- The register file carries out reads and applies writes in the same phase of clk_axi, so no read falls in the
+  cycle after a clear. With a loss in every cycle, a clear that wins over the loss shows only in that cycle, which
+  ``lost_banks_at_clear`` cannot reach. A write held by the lock is applied when the drain ends instead, in either
+  phase, and ``lost_banks_held_clear`` sweeps that end past the write's read. On 1.3's RTL the release after 8 cycles
+  meets the cycle, so the sweep still covers a change of up to seven cycles in the drain or the read path.
+
+Mutants of the new lines
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco3-mutants`` writes each mutant below into its own copy of the patched sources and simulates every run of
+the bench on it in the simulator, four copies at a time. The target fails unless every copy fails some run and the
+copy without a mutant passes every run. On commit 58233a9 it took 1 min 4 s on four cores, and every mutant was
+caught. The first failure of each was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 18 34
+
+   * - mutant
+     - change
+     - first failing scenario
+     - first message
+   * - ``clear_wins``
+     - the clearing write wins over a loss in the same cycle
+     - ``lost_banks_held_clear``
+     - ``LOST_BANKS reads 0000000f ... held by a lock until 8 cycles after it started``
+   * - ``write_zero_clears``
+     - a write of 0 clears (data inverted)
+     - ``lost_bank_each_bank``
+     - ``LOST_BANKS reads 00000000 after a write of 0, expected 00000001``
+   * - ``strobe_ignored``
+     - the clear ignores wstrb[0]
+     - ``lost_bank_each_bank``
+     - ``... after a write of all ones with wstrb[0] low, expected 00000001``
+   * - ``core_reset_kept``
+     - the bits not reset by rst_core_n
+     - ``lost_banks_at_reset``
+     - ``LOST_BANKS reads 000000Xx after power-up, expected 00000000``
+   * - ``axi_reset_clears``
+     - the bits reset by the AXI reset as well
+     - ``lost_banks_held_clear``
+     - ``LOST_BANKS reads 00000017 ... held by a lock until 13 cycles after it started``
+   * - ``banks_reversed``
+     - bank 0 sets bit 3 and bank 3 bit 0
+     - ``lost_bank_each_bank``
+     - ``LOST_BANKS reads 00000008 after a lost refusal at bank 0, expected 00000001``
+   * - ``log_bit_any_push``
+     - bit 4 set by every log push
+     - ``lost_bank_each_bank``
+     - ``LOST_BANKS reads 00000011 after a lost refusal at bank 0, expected 00000001``
+   * - ``write_decode_0x058``
+     - the write decode takes REFUSALS_LOST's address
+     - ``lost_banks_at_reset``
+     - ``write of register 005c answered 2, expected 0``
+   * - ``read_decode_aliased``
+     - the read decode ignores address bits [15:8]
+     - ``lost_banks_at_reset``
+     - ``read of register 015c answered 0, expected 2``
+   * - ``read_not_muxed``
+     - the bits never reach the read data
+     - ``lost_bank_each_bank``
+     - ``LOST_BANKS reads 00000000 after a lost refusal at bank 0, expected 00000001``
+   * - ``slverr_as_before``
+     - read and write errors as in 1.2, so 0x05C answers SLVERR
+     - ``lost_banks_at_reset``
+     - ``read of register 005c answered 2, expected 0``
+   * - ``id_unchanged``
+     - ID reads 0x50540002
+     - ``software``: ``registers``
+     - ``ID reads 50540002, expected 50540003``
+
+``clear_wins`` survived the first form of the run, which had only ``lost_banks_at_clear``. It is caught in one trial
+of ``lost_banks_held_clear`` alone, in the simulator and in Verilator. The target itself was seen to fail three
+ways: a mutant that edits only a comment survives (``mutants not caught: comment_only survived``), a mutation that
+no longer matches its line stops the copy, and a model list that names a missing file ends every run without a
+verdict (``error``).
+
+Sign-off on release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's lock, design, bench, coverage and mutant checks on ``signoff/ptu_eco3.toml``, on commit 190ef2b (run
+``h-eco3-function``), all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - ten runs pass, 3.8 s of simulation together
+   * - coverage
+     - 99.6% of lines (2470 of 2481), 99.2% of branches (890 of 897); every new line of the register file is covered
+   * - mutants, all modules
+     - 28 of 30, one more proved equivalent (survivors 3, 15)
+   * - mutants, control logic
+     - 19 of 20 (survivor 91)
+
+The survivors are those of release 1.0, explained above, and none of the mutants drawn lies in the new lines. The
+four-state reset bench passed on 1.3's RTL (1,454 cycles checked) and failed on 1.1's, where LOST_BANKS answers
+SLVERR. The ten runs also pass in the simulator, as the copy without a mutant. Not run for this patch: the gate-level
+runs on 1.3's synthesis and final netlist, the four-state reset bench on those netlists, and every sign-off check
+beyond the five above.
+
 Checks on the netlists and the layout
 -------------------------------------
 
