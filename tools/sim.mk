@@ -6,3 +6,7 @@ SIM_COMMAND = $(SIM) sim --threads $(SIM_THREADS) --seed 1 -nospecify -f {files}
 
 # Sequential primitives (the cells' flops and latches) start from random values instead of unknown.
 SIM_RANDOM_START = -initreg random:1
+
+# Threads of the simulator's own build of a design, for runs that share the machine
+SIM_BUILD_THREADS ?= 4
+SIM_BUILD_LIMIT = --build-threads $(SIM_BUILD_THREADS)
