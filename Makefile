@@ -150,4 +150,5 @@ signoff: deps $(if $(filter 1.0,$(SIGNOFF_RELEASES)),layout-final)
 -include eco/eco1.mk
 -include eco/eco2.mk
 -include eco/eco3.mk
+-include eco/eco3_mutants.mk
 -include flow/crossing.mk

@@ -151,18 +151,46 @@ $(ECO3_LAYOUT)/eco3_2_scan.odb: $(call eco3_inputs,$(ECO3_PATCH) flow/eco3_map.t
 # the nets are routed on the routed database as the insertion of 1.2 routed its own. routing.txt
 # records which way was taken.
 
-$(ECO3_LAYOUT)/hold/routed.def: eco1_run = $(eco3_run)
-$(ECO3_LAYOUT)/hold/routed.def: $(ECO3_LAYOUT)/eco3_2_scan.odb $(call eco3_inputs,$(HELD_SCRIPTS) $(ROUTE_SCRIPTS))
-	$(call held_routing,$(ECO3_LAYOUT)/eco3_2_scan.def,--route $(ECO3_LAYOUT)/eco3_touched.txt,$(ECO3_LAYOUT)/hold)
+# Rounds of held routing as 1.1's, where a round also fails when a rewired wire runs 5 um or more on the
+# track beside a clock wire: the next round blocks that stretch. The coupling of one such run of 20 um
+# beside the clk_core trunk clknet_2_1_0 made a quarter of the tree 1.1 ps later at FF and took a
+# crossing path, untouched by the change, to 21.99 ps of hold (run eco3-01). Arguments: the DEF, the
+# nets to route and the work folder.
+ECO3_HELD_SCRIPTS := $(HELD_SCRIPTS) scripts/clock_neighbours.py scripts/def_add_blockages.py
+define eco3_held_routing
+	rm -rf $(3) && mkdir -p $(3)
+	reports=""; blockages=""; for round in 1 2 3 4 5 6; do \
+	  $(PYTHON) scripts/eco_hold_wires.py $(1) --route $(2) --held $(3)/held_$$round.def --routed-list $(3)/routed_$$round.txt \
+	    $$(test -n "$$reports" && echo --margin 0.3 --release-near $$reports) || exit 1; \
+	  if [ -n "$$blockages" ]; then $(PYTHON) scripts/def_add_blockages.py $(3)/held_$$round.def $$blockages || exit 1; fi; \
+	  $(eco3_run) HOLD_DEF=$(3)/held_$$round.def HOLD_DRC=$(3)/drc_$$round.rpt \
+	    HOLD_ROUTED=$(3)/routed_$$round.def $(PNR) flow/eco1_hold_route.tcl > $(3)/route_$$round.log 2>&1 \
+	    || { tail -20 $(3)/route_$$round.log; exit 1; }; \
+	  markers=$$(grep -c '^violation type' $(3)/drc_$$round.rpt); \
+	  $(PYTHON) scripts/clock_neighbours.py $(1) $(3)/routed_$$round.def --nets $(3)/routed_$$round.txt --min-length 5 \
+	    -o $(3)/clock_$$round.txt > $(3)/clock_$$round.log; neighbours=$$?; \
+	  [ $$neighbours -eq 0 ] || [ $$neighbours -eq 3 ] || { cat $(3)/clock_$$round.log; exit 1; }; \
+	  echo "held routing, round $$round: $$(grep -c . $(3)/routed_$$round.txt) nets routed, $$markers markers," \
+	    "$$(grep -c . $(3)/clock_$$round.txt) stretches beside clock wires"; \
+	  if [ $$markers -eq 0 ] && [ $$neighbours -eq 0 ]; then \
+	    cp $(3)/routed_$$round.def $(3)/routed.def; cp $(3)/routed_$$round.txt $(3)/routed.txt; echo $$round > $(3)/rounds; break; \
+	  fi; \
+	  [ $$markers -eq 0 ] || reports="$$reports $(3)/drc_$$round.rpt"; \
+	  [ $$neighbours -eq 0 ] || blockages="$$blockages $(3)/clock_$$round.txt"; \
+	done; test -f $(3)/routed.def || { echo "held routing leaves markers or clock neighbours after six rounds"; exit 1; }
+endef
+
+$(ECO3_LAYOUT)/hold/routed.def: $(ECO3_LAYOUT)/eco3_2_scan.odb $(call eco3_inputs,$(ECO3_HELD_SCRIPTS) $(ROUTE_SCRIPTS))
+	$(call eco3_held_routing,$(ECO3_LAYOUT)/eco3_2_scan.def,$(ECO3_LAYOUT)/eco3_touched.txt,$(ECO3_LAYOUT)/hold)
 
 $(ECO3_LAYOUT)/eco3_3_routed.odb: $(ECO3_LAYOUT)/eco3_2_scan.odb \
-    $(call eco3_inputs,$(HELD_SCRIPTS) flow/eco3_route.tcl $(ROUTE_SCRIPTS))
+    $(call eco3_inputs,$(ECO3_HELD_SCRIPTS) flow/eco3_route.tcl $(ROUTE_SCRIPTS))
 	if $(MAKE) $(ECO3_LAYOUT)/hold/routed.def > $(ECO3_LAYOUT)/held.log 2>&1; then \
 	  $(eco3_run) ECO_IMPORT_DB=$< ECO_IMPORT_DEF=$(ECO3_LAYOUT)/hold/routed.def ECO_IMPORT_NETS=$(ECO3_LAYOUT)/hold/routed.txt \
 	    ECO_IMPORT_OUT=$@ $(PNR) flow/eco1_import.tcl > $(ECO3_LAYOUT)/import.log 2>&1 \
 	    || { tail -20 $(ECO3_LAYOUT)/import.log; exit 1; }; \
-	  echo "routing: held, every other net fixed, $$(grep -c . $(ECO3_LAYOUT)/hold/routed.txt) nets routed in" \
-	    "$$(ls $(ECO3_LAYOUT)/hold/drc_*.rpt | wc -l) round(s), 0 markers" > $(ECO3_LAYOUT)/routing.txt; \
+	  { grep '^held routing' $(ECO3_LAYOUT)/held.log; echo "routing: held, every other net fixed, $$(grep -c . $(ECO3_LAYOUT)/hold/routed.txt)" \
+	    "nets routed in $$(cat $(ECO3_LAYOUT)/hold/rounds) round(s), 0 markers"; } > $(ECO3_LAYOUT)/routing.txt; \
 	else \
 	  $(eco3_run) $(PNR) flow/eco3_route.tcl > $(ECO3_LAYOUT)/route.log 2>&1 || { tail -20 $(ECO3_LAYOUT)/route.log; exit 1; }; \
 	  { grep '^held routing' $(ECO3_LAYOUT)/held.log; echo "routing: held rounds did not close, routed on the routed database"; } \

@@ -4,6 +4,7 @@
 # on the copy without a fault.
 
 ECO3_MUTANTS_MK := $(lastword $(MAKEFILE_LIST))
+PYTHON ?= /usr/bin/python3
 ECO3_MUTANT_SOURCE ?= build/eco3/src
 ECO3_MUTANTS_DIR ?= build/eco3/mutants
 ECO3_MUTANT_JOBS ?= 4
@@ -41,7 +42,7 @@ $(ECO3_MUTANTS_DIR)/%/verdict:
 	@diff -u $(ECO3_MUTANT_SOURCE)/$(ECO3_MUTANT_FILE) $(@D)/src/$(ECO3_MUTANT_FILE) > $(@D)/mutation.diff; \
 	  test $$? -eq $(if $(filter none,$*),0,1) || { echo "$*: the copy's register file is not as intended"; exit 1; }
 	@printf '`timescale 1ns/1ps\n' > $(@D)/timescale.v
-	@python3 -c 'import json, os, sys; \
+	@$(PYTHON) -c 'import json, os, sys; \
 	  design, source, copy, models, timescale, files, runs = sys.argv[1:]; \
 	  d = json.load(open(design)); source = os.path.abspath(source); copy = os.path.abspath(copy); \
 	  moved = lambda name: copy + os.path.abspath(name)[len(source):] if os.path.abspath(name).startswith(source + "/") else os.path.abspath(name); \

@@ -33,6 +33,11 @@ step eco1-signoff-function signoff run signoff/ptu_eco1.toml --only lock,design,
 # RELEASE 1.2: its configuration and the locked limits, since its layout is built outside CI
 step eco2-signoff-lock signoff run signoff/ptu_eco2.toml --only lock --out build/signoff/ci-eco2
 
+# RELEASE 1.3: its patched copy, its bench on the patched RTL and the hand-made mutants of its new lines
+step eco3-patch make eco3-sources
+step eco3-signoff-function signoff run signoff/ptu_eco3.toml --only lock,design,bench --out build/signoff/ci-eco3
+step eco3-mutants make eco3-mutants
+
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step synthesis make synth
 step placement make place place-report

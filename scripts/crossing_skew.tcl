@@ -73,7 +73,7 @@ set early [expr {min([dict get $worst "clk_core setup"], [dict get $worst "clk_a
 set late [expr {min([dict get $worst "clk_core hold"], [dict get $worst "clk_axi setup"])}]
 puts $out ""
 puts $out [format "clk_axi pin from %.1f ps before to %.1f ps after clk_core" $early $late]
-puts $out [format "row %s %s %.1f %.1f %.1f %.1f %.1f %.1f" $corner $mode {*}[dict values $worst] $early $late]
+puts $out [format "row %s %s %.2f %.2f %.2f %.2f %.2f %.2f" $corner $mode {*}[dict values $worst] $early $late]
 puts $out ""
 puts $out "endpoints under 60 ps of slack"
 puts $out [join $near "\n"]
