@@ -922,10 +922,8 @@ Where requests meet
      - the bit stays set; the other bits written 1 are cleared
    * - a write of 1s to LOST_BANKS with wstrb[0] low
      - OKAY and no effect; every bit stays as it is
-   * - losses in several banks and a push into a full retry log in one cycle
-     - every bit of them is set in the next cycle, REFUSALS_LOST counts each lost refusal, and IRQ_STATUS[3] is set.
-       At most three banks can lose in one cycle, because the intake passed an entry of the fourth on in the
-       cycle before
+   * - losses in several banks, up to every bank, and a push into a full retry log in one cycle
+     - every bit of them is set in the next cycle, REFUSALS_LOST counts each lost refusal, and IRQ_STATUS[3] is set
    * - a read of LOST_BANKS while a loss arrives
      - the read returns the bits as they stand in the cycle that it is carried out; a bit set in that cycle or later
        shows at the next read. A read clears nothing
