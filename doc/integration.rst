@@ -53,8 +53,8 @@ and Releases). 0x05C answered SLVERR up to 1.2 and answers OKAY in 1.3. The chan
 rewires them (the specification, section Release 1.3; run eco3-01). For the chip:
 
 - Masks: the base layers are 1.2's, so the chip keeps 1.2's base masks. M1 to M7 and the vias between them are
-  new where the 188 rewired nets run; every other net keeps 1.2's wires, since they were held as fixed shapes
-  while these were routed (sign-off's frozen check finds every cell, fill included, where 1.2 placed it). V7, M8,
+  new where the 229 rerouted nets run (188 rewired and 41 near the router's markers); every other net keeps 1.2's
+  wires, since they were held as fixed shapes while these were routed (sign-off's frozen check finds every cell, fill included, where 1.2 placed it). V7, M8,
   V8, M9 and the bump sites are 1.2's. The GDS is build/eco3/final/ptu.gds.
 - The LEF abstract equals views/ptu.lef byte for byte.
 - Timing models: views/ptu13_*.lib, library ptu13_MODE_CORNER, cell ptu. Their table templates differ from 1.2's,

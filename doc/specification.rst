@@ -1121,10 +1121,13 @@ the spare list. The steps are those of the procedure above, in eco/eco3.mk, each
 
 - ``eco3-equiv-patch`` proves the patch, applied to 1.2's final netlist as logic, equal to 1.3's RTL.
 - ``eco3-map`` maps it onto spares by wire, cuts the tie wires of the used pins and stitches the new flops.
-- ``eco3-route`` routes the 188 rewired nets with every other net held as fixed shapes, which closed in its first
-  round with 0 markers, and takes their wires into the database, so no other net moves. Held routing had stopped
-  with 2,927 markers on the trial's nets (run trial13-02); where it does not close, the stage routes on the routed
-  database instead and says so.
+- ``eco3-route`` routes the 188 rewired nets with every other net held as fixed shapes and takes their wires into
+  the database. After a round, the nets near the router's markers are routed again with them, and a stretch of new
+  wire that runs 5 um or more on the track beside a clock wire is blocked for the next round, because its coupling
+  moves every register below that clock net (20 um beside the clk_core trunk clknet_2_1_0 made a quarter of the
+  tree 1.1 ps later at FF). It closed in six rounds with 229 nets and 0 markers, and no other net moved. Held
+  routing had stopped with 2,927 markers on the trial's nets (run trial13-02); where it does not close, the stage
+  routes on the routed database instead and says so.
 - ``eco3-layout`` checks the routed database and writes DEF and netlist, and ``eco3-gds`` the GDS.
 - ``eco3-equiv-layout`` proves the routed netlist equal to 1.3's RTL.
 

@@ -147,7 +147,7 @@ $(ECO3_LAYOUT)/eco3_2_scan.odb: $(call eco3_inputs,$(ECO3_PATCH) flow/eco3_map.t
 # ROUTING
 # 1.1's held rounds first, every other net held as fixed shapes, and the routed nets' wires then taken
 # into the database; held routing did not close for 1.2's spares (runs eco2-01, eco2-02) or for the
-# trial (run trial13-02), and closed in its first round for 1.3 (run eco3-01). Should it not close,
+# trial (run trial13-02); for 1.3 it closed in six rounds (run eco3-01). Should it not close,
 # the nets are routed on the routed database as the insertion of 1.2 routed its own. routing.txt
 # records which way was taken.
 
