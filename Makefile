@@ -134,11 +134,12 @@ signoff_1.2 = $(MAKE) eco2-gds || status=1; \
   signoff run signoff/ptu_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
   $(MAKE) -k -f eco/eco2_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial || status=1; \
   $(MAKE) clock-window || status=1;
-signoff_1.3 = $(MAKE) eco3-gds || status=1; \
+signoff_1.3 = $(MAKE) eco3-sources eco3-synth eco3-gds || status=1; \
   $(MAKE) -f eco/eco3_signoff.mk views || status=1; \
   signoff run signoff/ptu_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
   $(MAKE) -k -f eco/eco3_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial || status=1; \
-  $(MAKE) -k eco3-crossing eco3-crossing-negative eco3-frozen-negative || status=1;
+  $(MAKE) -k eco3-equiv-patch eco3-equiv-layout eco3-crossing eco3-crossing-negative \
+    eco3-frozen-negative eco3-picture || status=1;
 
 signoff: deps $(if $(filter 1.0,$(SIGNOFF_RELEASES)),layout-final)
 	status=0; \
