@@ -19,13 +19,15 @@ if {[info exists ::env(ECO3_NETLIST)]} {
   write_verilog -remove_cells $physical $::env(ECO3_NETLIST)
   exit
 }
-set ::clock_tree_built 1
-set mode $::env(ECO3_MODE)
-source constraints/ptu_$mode.sdc
+# Extraction comes before the constraints, because the port budgets take their reference register from
+# the clock arrivals when the SDC is read (run eco3-01: read before extraction, the input paths lost 13.4 ps).
 source $platform/setRC.tcl
 hook_extraction_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 hook_extract
+set ::clock_tree_built 1
+set mode $::env(ECO3_MODE)
+source constraints/ptu_$mode.sdc
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
