@@ -59,11 +59,12 @@ rewires them (the specification, section Release 1.3; run eco3-01). For the chip
 - The LEF abstract equals views/ptu.lef byte for byte.
 - Timing models: views/ptu13_*.lib, library ptu13_MODE_CORNER, cell ptu. Their table templates differ from 1.2's,
   so they are committed on their own. The mean clock arrival that the port budgets count from is clk_core
-  316.8 ps and clk_axi 224.9 ps at TT, against 316.6 and 223.8 in 1.2. No clock net and no clk_axi register
-  changed, and the cause of clk_axi's 1.1 ps was not traced.
-- The crossing budget of section Clocks at the ports stands: ``make eco3-crossing`` reads 23.8 ps before to
-  42.7 ps after on 1.3's final database with its hand-off SPEF (run eco3-01), against the 22 and 27 ps that the
-  chip was given. The late edge moved from 27.1 to 42.7 ps because an SLVT copy now drives irq_status[3].
+  316.6 ps and clk_axi 223.7 ps at TT, against 316.6 and 223.8 in 1.2. No clock net was rerouted, and the held
+  routing keeps new wires off the tracks beside clock wires; routed on the routed database in an earlier pass, the
+  same change had moved clk_axi's mean by 1.1 ps.
+- The crossing budget of section Clocks at the ports stands: ``make eco3-crossing`` reads 22.8 ps before to
+  34.4 ps after on 1.3's final database with its hand-off SPEF (run eco3-01), against the 22 and 27 ps that the
+  chip was given. The late edge moved from 27.1 to 34.4 ps because an SLVT copy now drives irq_status[3].
 - The spare list, build/eco3/handoff/ptu_spares.txt, has the 2,672 spares left. The netlists, SPEF, SDC, UPF and
   IR maps of 1.3 come from ``make -f eco/eco3_signoff.mk views handoff-ir`` into build/eco3/handoff.
 - Pins, outline, port budgets, clocks, modes, reset lengths, power intent and every other register are 1.2's.

@@ -1,0 +1,135 @@
+Release 1.3 on the spares of 1.2 (run eco3-01)
+===============================================
+
+Release 1.3 adds LOST_BANKS at 0x05C and ID 0x50540003 as a metal-only change on 1.2's final database (run eco2-02,
+final DEF 93c8a314...). This run took it from the trial's flow (run trial13-03) to the release at commits 92424ba to
+130d34c, in the working build, with ``make eco3-equiv-patch eco3-gds eco3-timing eco3-crossing eco3-equiv-layout``,
+``make -f eco/eco3_signoff.mk views chain-check-spares lef-equal`` and ``signoff run signoff/ptu_eco3.toml --only
+frozen,goals``. Sign-off's whole run of 1.3 is run signoff-09 (runs/signoff-09.rst).
+
+The patch
+---------
+
+eco/eco3/hand_patch.tcl is the trial's patch with three changes, each proved equal to 1.3's RTL before it was
+mapped (``make eco3-equiv-patch``, under a minute): 7 flops, 65 gates and 14 delay cells.
+
+- The trial's database read 18.3 ps of hold at FF from write_data[1] to a LOST_BANKS flop, where the crossing window
+  of the integration notes asks 22. A second delay cell in place of each bit's buffer, behind the reset's AND2,
+  fixed hold but took the reset path and the path from write_stage through the clear to -37.8 ps of setup at SS
+  (both clk_core paths that arrive late). The two delay cells now sit on each bit's write_data input, where only
+  the clk_axi paths pass.
+- The strobe has no buffer branch off 1.1's path from write_strobe[0] to irq_status[3]: its value runs through a
+  chain of five hold buffers and a rebuffer, every net of which lies on that path, so any tap loads it (the trial's
+  database read 15.5 ps of setup at SS there, 1.2 read 27.1). An SLVT copy of the path's last inverter
+  (eco1_cell_7, INVx1 RVT, 63 ps into 4.8 fF) from cluster c050 now drives irq_status[3], and the old inverter's
+  input moves to c050's tie-low net so that it no longer loads the AO221 before it.
+
+Mapping and chains
+------------------
+
+.. code-block:: text
+
+   patch: 79 gates, 7 flops, 19 data pins
+   mapping: 86 spares taken
+   improvement: wire estimate 10391.5 um after nearest spares, 5941.7 um after 4 passes
+   cells: 838182 as at the start, none created, removed, moved or resized
+   spares by type: {and2 LVT 10} {aoi22 LVT 7} {buf LVT 8} {buf SLVT 1} {delay LVT 19} {flop LVT 7} {inv LVT 5}
+                   {inv SLVT 6} {nand2 LVT 7} {nand2 SLVT 8} {nor2 LVT 14} {nor2 SLVT 6} {oai22 LVT 2}
+   reach: the farthest spare is 34.4 um from the middle of its connections, 1 beyond 25.0 um
+
+Each new flop now joins one of the shortest clk_core chains (1,630 flops), one a chain, where the trial let it join
+any clk_core chain. The nearest members of those chains lie 3.6 to 78.9 um from the flops, and every next element
+lies more than 15 um away (49.9 to 171.1 um), so each flop's scan output drives a buffer spare beside it, and its
+scan input takes a delay spare (or a buffer where the delays ran out) beside the element before it. That is 14
+spares besides the patch's 86; 2,672 are left in the spare list.
+
+The chain check with the spare list (``scripts/check_floorplan.py --spares``):
+
+================================ ================================================ =========
+DEF                              clk_core chains                                  result
+================================ ================================================ =========
+trial13-03's final DEF           1,630 to 1,632 flops                             FAIL
+1.3's final DEF                  1,630 to 1,631 flops (chains 2, 3, 4, 5, 8, 9,   PASS
+                                 10, 11, 12 at 1,631)
+================================ ================================================ =========
+
+Routing
+-------
+
+The held rounds of 1.1, every other net as fixed shapes, closed in their first round for the 188 rewired nets with
+0 markers, where they had stopped with 2,927 markers for the trial's nets (run trial13-02). That database read
+21.99 ps of hold at FF on write_data[21] to command_page[21], a crossing path that the change does not touch (1.2
+read 23.0). The capture clock was 1.1 ps later: clkbuf_2_1_0_clk_core's net, which drives a quarter of the clk_core
+tree, carried 1.4 fF more, because _001078_ (the complement of refusals_lost[2], which the bit-2 AOI22 now reads)
+ran 20.3 um on the M6 track beside it (build/eco3/probe/near.py, then scripts/clock_neighbours.py).
+
+The rounds now also fail on any stretch of a rewired wire of 5 um or more on the track beside a clock wire, and the
+next round blocks that stretch (scripts/clock_neighbours.py, scripts/def_add_blockages.py). The first round found 7
+such stretches, which is the check seen failing, and the rounds closed in the sixth:
+
+.. code-block:: text
+
+   held routing, round 1: 188 nets routed, 0 markers, 7 stretches beside clock wires
+   held routing, round 2: 188 nets routed, 2 markers, 1 stretches beside clock wires
+   held routing, round 3: 229 nets routed, 0 markers, 11 stretches beside clock wires
+   held routing, round 4: 229 nets routed, 0 markers, 3 stretches beside clock wires
+   held routing, round 5: 229 nets routed, 0 markers, 4 stretches beside clock wires
+   held routing, round 6: 229 nets routed, 0 markers, 0 stretches beside clock wires
+   routing: held, every other net fixed, 229 nets routed in 6 round(s), 0 markers
+
+From round 3 on, the 41 nets near round 2's two markers were routed with the rest. Against 1.2's final DEF, 228
+nets differ (188 rewired, 40 of the 41), against 942 when the same nets were routed on the routed database in an
+earlier pass of this run, and against the goal of 1,662. The rewired nets carry 5,167.6 um of wire, 191 to 214 um
+at most (_001078_, eco3_scan_out_8, net43640). The finish stage finds 0 markers and 0 wiring faults on the whole
+database, and the frozen check passes with no cell added, removed, moved or resized.
+
+Crossing window
+---------------
+
+``make eco3-crossing``, on the final database with its hand-off SPEF, each corner and mode in its own session, in ps
+(the window's edges are the smaller of the two slacks that each edge takes from):
+
+========= ========== ========= ========== ========= ============= =============
+corner    core>axi   core>axi  axi>core   axi>core  before        after
+          setup      hold      setup      hold      clk_core      clk_core
+========= ========== ========= ========== ========= ============= =============
+SS        176.1      155.3     34.4       73.2      73.2          34.4
+TT        388.0      104.7     309.0      42.9      42.9          104.7
+FF        504.5      71.6      459.9      22.8      22.8          71.6
+========= ========== ========= ========== ========= ============= =============
+
+func_rcoff gives the same figures. The window is 22.8 ps before to 34.4 ps after clk_core, against the 22 and 27
+that the chip was given, so it stands (1.2: 23.0 and 27.1). The early edge is 1.2's path to command_page[21], 0.2
+ps less than in 1.2; the late edge is the strobe path, 7.3 ps more than in 1.2 through the SLVT copy.
+``make eco3-crossing-negative`` feeds the same reports a late edge of 1,000 ps, and the table fails it.
+
+Flow's analysis of the change
+-----------------------------
+
+``make eco3-timing``: each mode and corner in a session of its own on extracted wires (one corner a session, since
+with both loaded the clock latencies mix), worst slack in ps, "change" for paths through the taken spares:
+
+=========== ============== ============== ==============
+mode        setup SS       hold SS        hold FF
+            all / change   all / change   all / change
+=========== ============== ============== ==============
+func        +3.0 / +34.4   +22.4 / +73.4  +2.9 / +31.6
+func_rcoff  +3.0 / +34.4   +22.4 / +73.4  +2.9 / +31.6
+shift       +813.3 / ...   +22.4 / +73.4  +2.9 / +31.6
+=========== ============== ============== ==============
+
+The same script on 1.2's final database reads +3.0 ps of setup at SS (clockgate$_135/ENA, from req1_valid) and
++2.9 ps of hold at FF (dram_wd_data[35]), so the change moves neither. The routed netlist proves equal to 1.3's RTL
+(``make eco3-equiv-layout``).
+
+Proofs
+------
+
+- ``make eco3-equiv-patch`` and ``make eco3-equiv-layout``: EQUIVALENT, with 1.3's own synthesis as the guide.
+- ``make eco3-equiv-patch-negative``: the patch with bit 0's first delay cell reading write_data[1] in place of
+  write_data[0]. It changes lost_banks[0]'s next state as a function of registers and inputs alone, but the job
+  (registers free, mode replace) ended with no answer after 15 minutes (exit 2), as the trial's refusal did: with
+  free registers the checker finds no relation and does not look for a trace. Paired registers refuse the good patch
+  as well (unmatched registers from synthesis's copies), and a job with the resets named and both clocks counted
+  was not decided either. So the release's own proof is seen not to pass a wrong patch, but no job was found that
+  shows the difference; both refusals stay listed as misses.
