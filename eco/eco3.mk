@@ -90,10 +90,23 @@ eco3-equiv-patch: $(ECO3_DIR)/patched/ptu.v $(ECO3_SYNTH)/ptu.v
 	cd $$(realpath $(ECO3_EQUIV)/patched) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	@$(EQUIV_VERDICT) $(ECO3_EQUIV)/patched/run.log
 
-# A wrong patch that the checker decides without reasoning over resets: lost_banks[0]'s clear reads
-# write_data[1] in place of write_data[0], which changes that register's next state as a function of
-# the registers and inputs alone. The proof must report the difference.
+# A wrong patch that the checker decides without reasoning over resets: axi_rdata[0]'s output inverter
+# reads the patch's read value for bit 0 (hp_d0_x) in place of its register, which changes an output as
+# a function of the registers alone. The proof must report the difference (run eco3-01: in 2 minutes).
+.PHONY: eco3-equiv-patch-negative-clear
 eco3-equiv-patch-negative: $(ECO3_DIR)/patched/ptu.v $(ECO3_SYNTH)/ptu.v
+	sed 's/_079481_ (.A(_009002_)/_079481_ (.A(hp_d0_x)/' $< > $(ECO3_DIR)/patched/ptu_bad_port.v
+	! cmp -s $< $(ECO3_DIR)/patched/ptu_bad_port.v
+	$(call eco3_equiv_inputs,$(ECO3_DIR)/patched/ptu_bad_port.v,$(ECO3_EQUIV)/bad_port)
+	$(call equiv_job_budget,$(ECO3_EQUIV)/bad_port/job.yaml,1200)
+	cd $$(realpath $(ECO3_EQUIV)/bad_port) && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > status; }
+	@$(EQUIV_VERDICT) $(ECO3_EQUIV)/bad_port/run.log
+	test "$$(cat $(ECO3_EQUIV)/bad_port/status)" = $(EQUIV_DIFFERENCE)
+
+# Listed miss of run eco3-01: lost_banks[0]'s clear reading write_data[1] in place of write_data[0]
+# changes that register's next state, but with free registers the job finds no relation and ends
+# without an answer (exit 2) instead of reporting the difference.
+eco3-equiv-patch-negative-clear: $(ECO3_DIR)/patched/ptu.v $(ECO3_SYNTH)/ptu.v
 	sed 's/hp_b0_wd1 (.A(_008194_)/hp_b0_wd1 (.A(_008195_)/' $< > $(ECO3_DIR)/patched/ptu_bad_clear.v
 	! cmp -s $< $(ECO3_DIR)/patched/ptu_bad_clear.v
 	$(call eco3_equiv_inputs,$(ECO3_DIR)/patched/ptu_bad_clear.v,$(ECO3_EQUIV)/bad_clear)

@@ -103,8 +103,8 @@ that the chip was given, so it stands (1.2: 23.0 and 27.1). The early edge is 1.
 ps less than in 1.2; the late edge is the strobe path, 7.3 ps more than in 1.2 through the SLVT copy.
 ``make eco3-crossing-negative`` feeds the same reports a late edge of 1,000 ps, and the table fails it.
 
-Flow's analysis of the change
------------------------------
+Flow's analysis beside sign-off's
+---------------------------------
 
 ``make eco3-timing``: each mode and corner in a session of its own on extracted wires (one corner a session, since
 with both loaded the clock latencies mix), worst slack in ps, "change" for paths through the taken spares:
@@ -113,23 +113,55 @@ with both loaded the clock latencies mix), worst slack in ps, "change" for paths
 mode        setup SS       hold SS        hold FF
             all / change   all / change   all / change
 =========== ============== ============== ==============
-func        +3.0 / +34.4   +22.4 / +73.4  +2.9 / +31.6
-func_rcoff  +3.0 / +34.4   +22.4 / +73.4  +2.9 / +31.6
-shift       +813.3 / ...   +22.4 / +73.4  +2.9 / +31.6
+func        +8.8 / +34.4   +22.4 / +73.4  +9.1 / +31.6
+func_rcoff  +8.8 / +34.4   +22.4 / +73.4  +9.1 / +31.6
+shift       +813.3 / ...   +22.4 / +73.4  +9.1 / +31.6
 =========== ============== ============== ==============
 
-The same script on 1.2's final database reads +3.0 ps of setup at SS (clockgate$_135/ENA, from req1_valid) and
-+2.9 ps of hold at FF (dram_wd_data[35]), so the change moves neither. The routed netlist proves equal to 1.3's RTL
-(``make eco3-equiv-layout``).
+The same script reads 1.2's final database as +8.1 ps of setup at SS and +9.3 ps of hold at FF, so the change
+moves the block's worst paths by less than 1 ps. The trial's reading (+10.6 ps at clockgate$_135/ENA) lay 16 ps
+below sign-off's +27.0 ps for 1.2. We traced the difference on 1.2's final database, timing the same paths in the
+router's own analysis with its own extraction and with the SPEF that sign-off extracted for 1.2 (run
+eco2-signoff-w1):
+
+============================================ ========== ============= ========== =====================
+path (1.2, SS unless named)                  flow,      flow, own     flow,      sign-off
+                                             SDC first  extraction    sign-off's
+                                                                      SPEF
+============================================ ========== ============= ========== =====================
+req1_valid to clockgate$_135/ENA             +3.0       +16.5         +34.5      +33.8
+dram_rd_id[5] to read_head_route_q[2]        ..         +24.9         +27.5      +27.0 (worst setup)
+req1_ready, output                           ..         +8.1          +22.1      +59.3
+FF: target_op[29] to intake_size[61]/SI      ..         +9.3          +9.3       no less than +8.0
+FF: req1_addr[14] to lane 1's lr_page[2]     ..         +9.9          +8.2       +8.0 (worst hold)
+============================================ ========== ============= ========== =====================
+
+- The trial's timing script read the constraints before extracting, and the port budgets take their reference
+  register from the clock arrivals at that moment, so every input path lost 13.4 ps. The stage now extracts first.
+  1.0's to 1.2's repair stages read the constraints in the same order; they are left as they are, so that those
+  releases rebuild byte for byte, and their signed-off figures are sign-off's own.
+- The rest is extraction: 18 ps on the clock-gate path, 2.6 ps on sign-off's worst setup path, 14 ps on req1_ready.
+  Sign-off's output figure is another 37 ps better, because it times the outputs with its own port driver and load
+  ([[timing.port]]), not with the flow's constraints.
+- Hold at FF agrees within 0.1 ps on the path that the flow finds worst. Sign-off's worst hold, +8.0 ps at FF on
+  req1_addr[14] to lane 1's lr_page[2], is an input path that the flow reads 1.7 ps better with its own
+  extraction and 0.2 ps better with sign-off's SPEF: there the flow is the optimistic one.
+
+So the flow's reading, used to judge the mapping between runs, is pessimistic by 2 to 18 ps against sign-off's on
+the setup paths and within 2 ps on hold, and every path through the spares keeps 22 ps or more of slack in it.
 
 Proofs
 ------
 
 - ``make eco3-equiv-patch`` and ``make eco3-equiv-layout``: EQUIVALENT, with 1.3's own synthesis as the guide.
-- ``make eco3-equiv-patch-negative``: the patch with bit 0's first delay cell reading write_data[1] in place of
-  write_data[0]. It changes lost_banks[0]'s next state as a function of registers and inputs alone, but the job
-  (registers free, mode replace) ended with no answer after 15 minutes (exit 2), as the trial's refusal did: with
-  free registers the checker finds no relation and does not look for a trace. Paired registers refuse the good patch
-  as well (unmatched registers from synthesis's copies), and a job with the resets named and both clocks counted
-  was not decided either. So the release's own proof is seen not to pass a wrong patch, but no job was found that
-  shows the difference; both refusals stay listed as misses.
+- ``make eco3-equiv-patch-negative``: the patch with axi_rdata[0]'s output inverter reading the patch's read value
+  for bit 0 (hp_d0_x) in place of its register. The same job reports NOT-EQUIVALENT (exit 1) in under 4 minutes,
+  so the release's own proof is seen to fail on a wrong patch.
+- ``make eco3-equiv-patch-negative-clear``, a listed miss: the patch with bit 0's first delay cell reading
+  write_data[1] in place of write_data[0], which changes lost_banks[0]'s next state. The job (registers free, mode
+  replace) ended with no answer after 15 minutes (exit 2): with free registers the checker finds no relation and
+  does not look for a trace. Two other jobs did not decide it either: registers paired one to one refuse the good
+  patch too (synthesis's copies leave registers without a partner), and mode reset with both resets named and both
+  clocks counted ran out of its 15 minutes.
+- ``make eco3-equiv-patch-negative-reset``, the trial's listed miss, unchanged: read_error's AND2 reading
+  write_lost_q in place of read_lost_q ends with no answer in the same job, and also with the resets named.
