@@ -67,3 +67,4 @@ release-3,2026-12-24,546aa57,signoff,27.0,0.000,8.0,0,0,18437,"signoff run signo
 trial13-03,2026-12-24,31afdc8,sta,10.6,,9.2,,0,,"release 1.3 as a hand patch (7 flops, 64 gates, 9 delay cells, 5 buffers) proved equal to 1.3's RTL, mapped onto 1.2's final database by wire-aware passes with taps on buffer trees: 85 spares, 2 beyond 25 um (30.6 at most); 174 nets routed on the routed database with no marker, 3,958.7 um; setup +26.0 ps at SS and hold +17.2 ps at FF through the spares in every mode (block +10.6 / +9.2); routed netlist proved equal to 1.3's RTL; sign-off's frozen check passes (only metal and vias), 831 nets differ"
 signoff-08,2026-12-24,750045a,signoff,27.0,0.000,8.0,0,0,18437,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 on a clean clone with an empty build folder, 187 min, exit 0: SIGNOFF PASS ptu 29, ptu_eco1 30, ptu_eco2 30 (figures here are 1.2's) with every own check, refusal and integration trial passing; 1.0, 1.1 and 1.2 DEFs byte-identical to signoff-07; runs/signoff.csv unchanged"
 release-4,2026-12-25,750045a,signoff,27.0,0.000,8.0,0,0,18437,"signoff run signoff/ptu_eco2.toml --release -j 12 --out build/signoff/ptu_eco2_release in the clone of signoff-08, no pull, 52 min: SIGNOFF PASS ptu_eco2 31 checks (record 23 of 23, goals 7 of 7)"
+eco3-01,2026-12-25,130d34c,sta,8.8,,9.1,,0,,"release 1.3 on 1.2's spares: hand patch of 7 flops, 65 gates and 14 delay cells proved equal to 1.3's RTL; 100 spares (86 patch, 14 scan links), 1 beyond 25 um (34.4); new flops in 7 of the shortest clk_core chains (1,630 and 1,631 after); held routing with clock-neighbour blockages closed in 6 rounds, 229 nets, 0 markers, 228 nets differ from 1.2; crossing window 22.8 ps before to 34.4 ps after (hand-off SPEF); flow's worst +8.8 SS / +9.1 FF, +34.4 / +31.6 through the spares; routed netlist equal to 1.3's RTL; frozen passes with 0 cells added, removed, moved or resized"
