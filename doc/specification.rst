@@ -1095,10 +1095,12 @@ A later logic change uses the spares in these steps:
    driven by weak spares are kept short, an existing net is read from the nearest point of its buffer tree, the
    SLVT copies go on the paths with the least slack, and a constant 1 is a spare inverter on its tie-low net.
 #. Give each new register a spare flop beside its logic. The flop keeps its leaf if the register is ungated, and
-   otherwise its clock pin moves to the clock gate's leaf. Stitch it into a neighbouring chain of its clock and
-   domain and write the chain list again.
+   otherwise its clock pin moves to the clock gate's leaf. Stitch it into one of the shortest chains of its clock
+   and domain, one new flop a chain, through a buffer spare beside the flop where the chain runs far, and write the
+   chain list again.
 #. Cut the tie wires of every spare pin used and route the new connections on M1 to M7 and their vias, with every
    other net held as fixed shapes where that closes, and otherwise on the routed database as the insertion did.
+   Keep new wires off the tracks beside clock wires, whose coupling moves every register below them.
 #. Time the result at SS and FF in every mode in the flow's own analysis, prove the routed netlist equal to the new
    RTL, then sign it off with a frozen table that starts at 1.2's DEF and keeps every cell where it is, so that no
    cell is added, removed, moved or resized.
