@@ -238,7 +238,7 @@ $(ECO3_TIMING)/$(1)_$(2).rpt: $(ECO3_LAYOUT)/eco3_3_routed.odb $(call eco3_input
 	@mkdir -p $$(@D)
 	$$(eco3_run) TIMING_CORNER=$(corner_$(2)) ECO3_DB=$$< ECO3_MODE=$(1) ECO3_REPORT=$$@ \
 	  ECO3_SPARES_USED=$(ECO3_LAYOUT)/eco3_spares_used.txt \
-	  $(if $(filter func_SS,$(1)_$(2)),ECO3_TOUCHED=$(ECO3_LAYOUT)/eco3_touched.txt ECO3_WIRES=$(ECO3_TIMING)/wires.txt) \
+	  ECO3_TOUCHED=$(ECO3_LAYOUT)/eco3_touched.txt $(if $(filter func_SS,$(1)_$(2)),ECO3_WIRES=$(ECO3_TIMING)/wires.txt) \
 	  $$(PNR) flow/eco3_timing.tcl > $(ECO3_TIMING)/$(1)_$(2).log 2>&1 || (tail -20 $(ECO3_TIMING)/$(1)_$(2).log; exit 1)
 	@grep "^worst slack" $(ECO3_TIMING)/$(1)_$(2).log
 endef

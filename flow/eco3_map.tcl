@@ -125,6 +125,7 @@ set flops {}
 set data {}
 set old_cone {}
 set element_weights [dict create]
+set element_anchors [dict create]
 foreach record [read_lines $::env(ECO3_PATCH)] {
   switch [lindex $record 0] {
     cell {
@@ -141,6 +142,9 @@ foreach record [read_lines $::env(ECO3_PATCH)] {
     }
     weight {
       dict set element_weights [lindex $record 1] [lindex $record 2]
+    }
+    anchor {
+      dict set element_anchors [lindex $record 1] [lindex $record 2]
     }
     default {
       error "unread patch line: $record"
@@ -497,6 +501,11 @@ proc net_cost {net} {
 proc element_weight {name} {
   return [expr {[dict exists $::element_weights $name] ? [dict get $::element_weights $name] : 1.0}]
 }
+# A record 'anchor ELEMENT FACTOR' multiplies only its distance to the existing net that it reads, for a
+# buffer that must sit at that net's driver.
+proc element_anchor {name} {
+  return [expr {[dict exists $::element_anchors $name] ? [dict get $::element_anchors $name] : 1.0}]
+}
 proc net_weight {net} {
   if {[dict exists $::new_driver $net]} {
     return [element_weight [dict get $::new_driver $net]]
@@ -509,7 +518,7 @@ proc elements_cost {names} {
   foreach name $names {
     set point [spare_point $name]
     foreach input [dict get $::old_inputs $name] {
-      set cost [expr {$cost + [element_weight $name] * [lindex [nearest_member [lindex $input 1] $point] 1]}]
+      set cost [expr {$cost + [element_weight $name] * [element_anchor $name] * [lindex [nearest_member [lindex $input 1] $point] 1]}]
     }
     foreach net [dict get $::element_nets $name] {
       if {$net ni $nets} {
@@ -729,6 +738,34 @@ proc nearest_spare {wanted x y} {
 # A link longer than this from a new flop to the next element of its chain starts at a buffer
 # spare beside the flop, so that the register's own output net stays short.
 set scan_link_reach 15.0
+# and a scan link gets another buffer spare every scan_repeat um, so that no spare drives more wire
+# (run eco3-01: one buffer spare drove 171 um at 0.51 ns of slew at SS, against the limit of 0.32 ns).
+set scan_repeat 60.0
+
+# Spares in a row from start to end (points in um) on a scan link: the first of the first kinds
+# beside start, then a buffer every scan_repeat um. Returns the net that reaches end.
+proc scan_path {net start end first_kinds flop side} {
+  lassign $start x1 y1
+  lassign $end x2 y2
+  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set segments [expr {max(1, int(ceil($length / $::scan_repeat)))}]
+  for {set stage 0} {$stage < $segments} {incr stage} {
+    set x [expr {$x1 + ($x2 - $x1) * $stage / double($segments)}]
+    set y [expr {$y1 + ($y2 - $y1) * $stage / double($segments)}]
+    set kinds [expr {$stage == 0 ? $first_kinds : {buf delay}}]
+    lassign [nearest_spare $kinds $x $y] spare gap
+    set inst [find_inst $spare]
+    dict set ::used $spare "scan_${side}_[$flop getName]"
+    lappend ::scan_delays [list $spare [$flop getName] [list $x $y] $side]
+    touch [[$inst findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $::block "eco3_scan_[llength $::scan_delays]"]
+    [$inst findITerm Y] connect $net
+    touch $net
+  }
+  return $net
+}
 
 foreach entry $flops {
   set flop [find_inst [dict get $mapping [lindex $entry 0]]]
@@ -746,31 +783,35 @@ foreach entry $flops {
       lappend shortest $chain
     }
   }
+  # The flop goes between the two neighbouring members whose link it lengthens least, so that both of
+  # its scan links stay short (run eco3-01: after the nearest member, the links to the next one ran 50
+  # to 171 um and broke the slew limit at SS).
   lassign [$flop getLocation] fx fy
   set best {}
-  set best_distance 1e18
+  set best_added 1e18
   foreach chain $shortest {
-    set index 0
-    foreach name [dict get $expected $chain] {
-      lassign [[find_inst $name] getLocation] mx my
-      set gap [expr {abs($mx - $fx) + abs($my - $fy)}]
-      if {$gap < $best_distance} {
-        set best_distance $gap
+    set members [dict get $expected $chain]
+    set chain_places [lmap name $members {[find_inst $name] getLocation}]
+    for {set index 1} {$index < [llength $members]} {incr index} {
+      lassign [lindex $chain_places [expr {$index - 1}]] ax ay
+      lassign [lindex $chain_places $index] bx by
+      set added [expr {abs($ax - $fx) + abs($ay - $fy) + abs($bx - $fx) + abs($by - $fy) - abs($ax - $bx) - abs($ay - $by)}]
+      if {$added < $best_added} {
+        set best_added $added
         set best [list $chain $index]
       }
-      incr index
     }
   }
   if {$best == {}} {
     error "no clk_core chain of $shortest_length flops left for [$flop getName]"
   }
-
-  # The flop goes in after the nearest member, or before it when that member ends the chain.
-  lassign $best chain index
+  lassign $best chain position
   set members [dict get $expected $chain]
-  set member [find_inst [lindex $members $index]]
-  set position [expr {$index + 1 < [llength $members] ? $index + 1 : $index}]
-  set previous [find_inst [lindex $members [expr {$position - 1}]]]
+  set member [find_inst [lindex $members [expr {$position - 1}]]]
+  lassign [$member getLocation] mx my
+  set best_distance [expr {abs($mx - $fx) + abs($my - $fy)}]
+
+  set previous $member
   set next [find_inst [lindex $members $position]]
   set next_si [$next findITerm SI]
   set link [$next_si getNet]
@@ -781,39 +822,24 @@ foreach entry $flops {
   touch $link
   $next_si disconnect
 
-  # The scan input takes a delay spare, or else a buffer spare, beside the element before it, for
+  # The scan input takes a delay spare, or else a buffer spare, beside the driver of the link, for
   # hold in shift, where the chain's own links have hold buffers (run trial13-03: -1.2 ps at FF into a
-  # spare flop's SI without it). Placed there, the long wire is the scan link's own.
-  lassign [$previous getLocation] px py
-  lassign [nearest_spare {delay buf} [um $px] [um $py]] delay_spare delay_gap
-  set delay_inst [find_inst $delay_spare]
-  dict set used $delay_spare "scan_delay_[$flop getName]"
-  lappend scan_delays [list $delay_spare [$flop getName] $previous input]
-  touch [[$delay_inst findITerm A] getNet]
-  [$delay_inst findITerm A] disconnect
-  [$delay_inst findITerm A] connect $link
-  set delayed [odb::dbNet_create $block "eco3_scan_[llength $scan_delays]"]
-  [$delay_inst findITerm Y] connect $delayed
-  touch $delayed
-  [$flop findITerm SI] connect $delayed
+  # spare flop's SI without it). Placed there, the link's own net stays as short as it was.
+  set link_driver [net_driver $link]
+  if {$link_driver == "NULL"} {
+    error "the scan link [$link getName] into [$next getName] has no driver"
+  }
+  lassign [$link_driver getLocation] px py
+  set into [scan_path $link [list [um $px] [um $py]] [list [um $fx] [um $fy]] {delay buf} $flop input]
+  [$flop findITerm SI] connect $into
 
-  # The scan output goes straight to the next element when it is near, else through a buffer spare
-  # beside the flop.
+  # The scan output goes straight to the next element when it is near, else through buffer spares
+  # from beside the flop.
   set output [[$flop findITerm QN] getNet]
   lassign [$next getLocation] nx ny
   set link_length [um [expr {abs($nx - $fx) + abs($ny - $fy)}]]
   if {$link_length > $scan_link_reach} {
-    lassign [nearest_spare {buf delay} [um $fx] [um $fy]] buffer_spare buffer_gap
-    set buffer_inst [find_inst $buffer_spare]
-    dict set used $buffer_spare "scan_buffer_[$flop getName]"
-    lappend scan_delays [list $buffer_spare [$flop getName] $flop output]
-    touch [[$buffer_inst findITerm A] getNet]
-    [$buffer_inst findITerm A] disconnect
-    [$buffer_inst findITerm A] connect $output
-    set buffered [odb::dbNet_create $block "eco3_scan_out_[llength $scan_delays]"]
-    [$buffer_inst findITerm Y] connect $buffered
-    touch $buffered
-    $next_si connect $buffered
+    $next_si connect [scan_path $output [list [um $fx] [um $fy]] [list [um $nx] [um $ny]] {buf delay} $flop output]
   } else {
     $next_si connect $output
   }
@@ -913,7 +939,11 @@ set over_reach 0
 foreach name $ordered {
   set spare [dict get $mapping $name]
   lassign [dict get $spares $spare] type cell x y domain leaf cluster
-  set reach [distance [middle [element_places $name $places]] [list $x $y]]
+  set points [element_places $name $places]
+  if {[llength $points] == 0} {
+    error "element $name has no connection to measure its reach from"
+  }
+  set reach [distance [middle $points] [list $x $y]]
   set worst_reach [expr {max($worst_reach, $reach)}]
   if {$reach > $spare_reach} {
     incr over_reach
@@ -921,11 +951,9 @@ foreach name $ordered {
   puts $list [format "%s %s %s %s %s %.1f" $spare $type $cell $cluster $name $reach]
 }
 foreach entry $scan_delays {
-  lassign $entry spare flop beside side
+  lassign $entry spare flop point side
   lassign [dict get $spares $spare] type cell x y domain leaf cluster
-  lassign [$beside getLocation] bx by
-  puts $list [format "%s %s %s %s scan_%s_of_%s %.1f" $spare $type $cell $cluster $side $flop \
-    [distance [list [um $bx] [um $by]] [list $x $y]]]
+  puts $list [format "%s %s %s %s scan_%s_of_%s %.1f" $spare $type $cell $cluster $side $flop [distance $point [list $x $y]]]
 }
 close $list
 set vt_counts [dict create]

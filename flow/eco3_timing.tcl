@@ -32,6 +32,10 @@ source constraints/ptu_$mode.sdc
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+proc escaped_net {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc read_list {file} {
   set names {}
   set list [open $file]
@@ -75,6 +79,24 @@ foreach corner [dict keys $timing_corners] {
     puts "worst slack, $mode $corner $check: $all_slack ps overall, $change_slack ps through the change's spares"
   }
 }
+# Slew of every pin on the rewired nets against the limit that sign-off holds the block to
+set slew_limit 320.0
+set slew_over 0
+set slew_worst {0.0 -}
+foreach name [read_list $::env(ECO3_TOUCHED)] {
+  foreach pin [get_pins -of_objects [get_nets [escaped_net $name]]] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > [lindex $slew_worst 0]} {
+      set slew_worst [list $slew [get_full_name $pin]]
+    }
+    if {$slew > $slew_limit} {
+      incr slew_over
+    }
+  }
+}
+puts $report [format "%s %s slew change %.1f %s (%d pins over %.0f ps)" $mode [lindex [dict keys $timing_corners] 0] \
+  {*}$slew_worst $slew_over $slew_limit]
+puts [format "worst slew, %s: %.1f ps at %s, %d pins over %.0f ps" $mode {*}$slew_worst $slew_over $slew_limit]
 close $report
 
 # The change's worst paths in full, for the run record

@@ -77,7 +77,7 @@ def main():
             flops.append(words[1:])
         elif kind == "data" and len(words) == 5:
             data.append(words[1:])
-        elif kind in ("old_cone", "weight"):
+        elif kind in ("old_cone", "weight", "anchor"):
             continue
         else:
             print(f"{args.patch}:{number}: unread record {' '.join(words)}", file=sys.stderr)

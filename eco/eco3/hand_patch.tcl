@@ -4,9 +4,10 @@
 #   flop REGISTER MASTER SIBLING OUTPUT             a new register on a spare flop, clocked as SIBLING
 #   data INSTANCE PIN old|new NET                   an input pin of an existing cell or a new flop
 #   weight NAME FACTOR                              for the mapping only: wire of this gate counts more
+#   anchor NAME FACTOR                              for the mapping only: its way to the old net it reads counts more
 # "old" nets are nets of 1.2's final netlist, "new" nets are made here. The change is 1.3's RTL patch
-# (LOST_BANKS at 0x05C, ID 0x50540003): 7 flops, 65 gates and 14 delay cells, against 140 gates from the
-# netlist difference, which rebuilt whole cones. The old nets at the edges were read off 1.2's final netlist;
+# (LOST_BANKS at 0x05C, ID 0x50540003): 7 flops, 65 gates, 14 delay cells and 8 buffers, against 140 gates
+# from the netlist difference, which rebuilt whole cones. The old nets at the edges were read off 1.2's final netlist;
 # the equivalence check of the patched netlist against 1.3's RTL (make eco3-equiv-patch) is the proof.
 # Every register's flop gives QN only, so each new register's output net carries its complement.
 
@@ -65,7 +66,7 @@ cell hp_r13 HB4xp67_ASAP7_75t_L hand {A new {hp_r12} Y new {hp_r13}}
 cell hp_r14 HB4xp67_ASAP7_75t_L hand {A new {hp_r13} Y new {hp_rlq_d}}
 data {u_ctrl.u_regs.read_lost_q$_DFF_P_} D new {hp_rlq_d}
 
-# LOST BANKS (21 gates and 10 delay cells)
+# LOST BANKS (21 gates, 10 delay cells and 8 buffers)
 # lost_banks <= rst ? 0 : (lost_banks & ~lost_clear) | lost_event, bit by bit:
 #   hp_t      write_apply & write_lost_q, from the complements of write_stage (_005441_) and write_lost_q
 #   hp_nts    ~(hp_t & write_strobe[0]), with the strobe's complement from its hold buffers (net29220)
@@ -73,8 +74,10 @@ data {u_ctrl.u_regs.read_lost_q$_DFF_P_} D new {hp_rlq_d}
 #             delayed
 #   AOI22     ~(~event_i & (~lost_banks[i] | clear_i)), which is event_i | (lost_banks[i] & ~clear_i)
 #   D_i       ~rst & that, an AND2 with ~rst from net7663 of the reset's tree (net13856 carries rst)
-# The complements of the events come straight from refusals_lost[0] to [3]'s flops or their buffers
-# (net43640, _001077_, _001078_, _001079_). NOR2 spares are the scarcest near the register file, so
+# The complements of the events come from refusals_lost[0] to [3]'s flops or their buffers (net43640,
+# _001077_, _001078_, _001079_), each through a buffer spare at that net's driver ('anchor') and a
+# second one on the way: taken straight, the flops drove 190 to 214 um more and broke the slew limit at
+# SS by up to 230 ps (run eco3-01). NOR2 spares are the scarcest near the register file, so
 # each bit takes one NOR2, one AOI22 and one AND2 (run trial13-03: with four NOR2 a bit, chains
 # spilled to clusters 50 um away). The strobe is taken once and not from the true strobe's inverter
 # (_029002_) or write_data & strobe (eco1_net_3): both lie on 1.1's path from write_strobe[0] to
@@ -104,28 +107,40 @@ data eco1_cell_7 A old {spare_c050_tielo}
 cell hp_b0_wd1 HB4xp67_ASAP7_75t_L hand {A old {_008194_} Y new {hp_b0_wd1}}
 cell hp_b0_wd2 HB4xp67_ASAP7_75t_L hand {A new {hp_b0_wd1} Y new {hp_b0_wd2}}
 cell hp_b0_clr NOR2xp33_ASAP7_75t_L hand {A new {hp_nts} B new {hp_b0_wd2} Y new {hp_b0_clr}}
-cell hp_b0_nx AOI22xp5_ASAP7_75t_L hand {A1 old {net43640} A2 new {hp_lb_n_0} B1 old {net43640} B2 new {hp_b0_clr} Y new {hp_b0_nx}}
+cell hp_b0_evb BUFx4f_ASAP7_75t_L hand {A old {net43640} Y new {hp_b0_ev}}
+anchor hp_b0_evb 10
+cell hp_b0_evr BUFx4f_ASAP7_75t_L hand {A new {hp_b0_ev} Y new {hp_b0_evr}}
+cell hp_b0_nx AOI22xp5_ASAP7_75t_L hand {A1 new {hp_b0_evr} A2 new {hp_lb_n_0} B1 new {hp_b0_evr} B2 new {hp_b0_clr} Y new {hp_b0_nx}}
 cell hp_b0_d AND2x2_ASAP7_75t_L hand {A old {net7663} B new {hp_b0_nx} Y new {hp_lb_d_0}}
 data {u_ctrl.u_regs.lost_banks[0]$_SDFF_PP0_} D new {hp_lb_d_0}
 
 cell hp_b1_wd1 HB4xp67_ASAP7_75t_L hand {A old {_008195_} Y new {hp_b1_wd1}}
 cell hp_b1_wd2 HB4xp67_ASAP7_75t_L hand {A new {hp_b1_wd1} Y new {hp_b1_wd2}}
 cell hp_b1_clr NOR2xp33_ASAP7_75t_L hand {A new {hp_nts} B new {hp_b1_wd2} Y new {hp_b1_clr}}
-cell hp_b1_nx AOI22xp5_ASAP7_75t_L hand {A1 old {_001077_} A2 new {hp_lb_n_1} B1 old {_001077_} B2 new {hp_b1_clr} Y new {hp_b1_nx}}
+cell hp_b1_evb BUFx4f_ASAP7_75t_L hand {A old {_001077_} Y new {hp_b1_ev}}
+anchor hp_b1_evb 10
+cell hp_b1_evr BUFx4f_ASAP7_75t_L hand {A new {hp_b1_ev} Y new {hp_b1_evr}}
+cell hp_b1_nx AOI22xp5_ASAP7_75t_L hand {A1 new {hp_b1_evr} A2 new {hp_lb_n_1} B1 new {hp_b1_evr} B2 new {hp_b1_clr} Y new {hp_b1_nx}}
 cell hp_b1_d AND2x2_ASAP7_75t_L hand {A old {net7663} B new {hp_b1_nx} Y new {hp_lb_d_1}}
 data {u_ctrl.u_regs.lost_banks[1]$_SDFF_PP0_} D new {hp_lb_d_1}
 
 cell hp_b2_wd1 HB4xp67_ASAP7_75t_L hand {A old {_008196_} Y new {hp_b2_wd1}}
 cell hp_b2_wd2 HB4xp67_ASAP7_75t_L hand {A new {hp_b2_wd1} Y new {hp_b2_wd2}}
 cell hp_b2_clr NOR2xp33_ASAP7_75t_L hand {A new {hp_nts} B new {hp_b2_wd2} Y new {hp_b2_clr}}
-cell hp_b2_nx AOI22xp5_ASAP7_75t_L hand {A1 old {_001078_} A2 new {hp_lb_n_2} B1 old {_001078_} B2 new {hp_b2_clr} Y new {hp_b2_nx}}
+cell hp_b2_evb BUFx4f_ASAP7_75t_L hand {A old {_001078_} Y new {hp_b2_ev}}
+anchor hp_b2_evb 10
+cell hp_b2_evr BUFx4f_ASAP7_75t_L hand {A new {hp_b2_ev} Y new {hp_b2_evr}}
+cell hp_b2_nx AOI22xp5_ASAP7_75t_L hand {A1 new {hp_b2_evr} A2 new {hp_lb_n_2} B1 new {hp_b2_evr} B2 new {hp_b2_clr} Y new {hp_b2_nx}}
 cell hp_b2_d AND2x2_ASAP7_75t_L hand {A old {net7663} B new {hp_b2_nx} Y new {hp_lb_d_2}}
 data {u_ctrl.u_regs.lost_banks[2]$_SDFF_PP0_} D new {hp_lb_d_2}
 
 cell hp_b3_wd1 HB4xp67_ASAP7_75t_L hand {A old {_008197_} Y new {hp_b3_wd1}}
 cell hp_b3_wd2 HB4xp67_ASAP7_75t_L hand {A new {hp_b3_wd1} Y new {hp_b3_wd2}}
 cell hp_b3_clr NOR2xp33_ASAP7_75t_L hand {A new {hp_nts} B new {hp_b3_wd2} Y new {hp_b3_clr}}
-cell hp_b3_nx AOI22xp5_ASAP7_75t_L hand {A1 old {_001079_} A2 new {hp_lb_n_3} B1 old {_001079_} B2 new {hp_b3_clr} Y new {hp_b3_nx}}
+cell hp_b3_evb BUFx4f_ASAP7_75t_L hand {A old {_001079_} Y new {hp_b3_ev}}
+anchor hp_b3_evb 10
+cell hp_b3_evr BUFx4f_ASAP7_75t_L hand {A new {hp_b3_ev} Y new {hp_b3_evr}}
+cell hp_b3_nx AOI22xp5_ASAP7_75t_L hand {A1 new {hp_b3_evr} A2 new {hp_lb_n_3} B1 new {hp_b3_evr} B2 new {hp_b3_clr} Y new {hp_b3_nx}}
 cell hp_b3_d AND2x2_ASAP7_75t_L hand {A old {net7663} B new {hp_b3_nx} Y new {hp_lb_d_3}}
 data {u_ctrl.u_regs.lost_banks[3]$_SDFF_PP0_} D new {hp_lb_d_3}
 
