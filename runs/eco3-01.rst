@@ -3,9 +3,10 @@ Release 1.3 on the spares of 1.2 (run eco3-01)
 
 Release 1.3 adds LOST_BANKS at 0x05C and ID 0x50540003 as a metal-only change on 1.2's final database (run eco2-02,
 final DEF 93c8a314...). This run took it from the trial's flow (run trial13-03) to the release at commits 92424ba to
-130d34c, in the working build, with ``make eco3-equiv-patch eco3-gds eco3-timing eco3-crossing eco3-equiv-layout``,
+cd61a44, in the working build, with ``make eco3-equiv-patch eco3-gds eco3-timing eco3-crossing eco3-equiv-layout``,
 ``make -f eco/eco3_signoff.mk views chain-check-spares lef-equal`` and ``signoff run signoff/ptu_eco3.toml --only
-frozen,goals``. Sign-off's whole run of 1.3 is run signoff-09 (runs/signoff-09.rst).
+frozen,goals``. Sign-off's whole run of 1.3 at 130d34c is part of run signoff-09 (runs/signoff-09.rst), which failed the slew limit;
+the section Slew below gives the fix of cd61a44 and what was run on it.
 
 The patch
 ---------
@@ -165,3 +166,39 @@ Proofs
   clocks counted ran out of its 15 minutes.
 - ``make eco3-equiv-patch-negative-reset``, the trial's listed miss, unchanged: read_error's AND2 reading
   write_lost_q in place of read_lost_q ends with no answer in the same job, and also with the resets named.
+
+Slew
+----
+
+Sign-off's run of 130d34c (run signoff-09) failed its electrical check: 26 pins over the 0.32 ns slew limit at SS,
+up to 0.55 ns, and 11 at TT. The flow had checked no slew. Every pin was on a net that the change lengthened:
+
+- The complements of refusals_lost[0] to [3] (net43640, _001077_, _001078_, _001079_), which the AOI22s near the
+  register file read. Driven by an x1 flop or a BUFx2, each now ran 190 to 214 um, and its own loads failed with it
+  (eco1_cell_9, the scan successor u_req_xbar.ahead[10], the counter's adder).
+- Scan links: a new flop joined its chain after the nearest member, so the link on to the next member ran 50 to 171
+  um from one buffer spare (0.51 ns at g_bank[3].u_bank.nru[132]/SI).
+
+Fixes (commit cd61a44):
+
+- Each event is taken through a buffer spare at the event net's driver (a new patch record, ``anchor``, weights
+  only that element's way to the old net) and a second buffer spare on the way, so that the flop's net gains a stub
+  and the long wire has two strong drivers. The patch is now 7 flops, 65 gates, 14 delay cells and 8 buffers, and
+  proves equal to 1.3's RTL as before.
+- A new flop goes between the two members of a shortest chain whose link it lengthens least, its scan input
+  starts at a delay spare beside the link's driver, and both its links take a buffer spare every 60 um.
+- ``make eco3-timing`` reports the slew of every pin on the rewired nets against 0.32 ns.
+
+.. code-block:: text
+
+   mapping: 94 spares taken
+   reach: the farthest spare is 115.8 um from the middle of its connections, 8 beyond 25.0 um
+   held routing, round 1: 226 nets routed, 0 markers, 11 stretches beside clock wires
+   held routing, round 2: 226 nets routed, 0 markers, 0 stretches beside clock wires
+   func slow slew change 314.6 eco1_cell_9/D (0 pins over 320 ps)
+
+122 spares are taken (94 for the patch, 28 on the scan links), 2,650 stay in the spare list. The eight beyond the
+reach are the four anchored buffers, by design 105 to 116 um from the middle of what they connect, and the gates
+that they pull. The held rounds closed in two rounds with 226 nets, and against 1.2's final DEF exactly those 226
+differ. The flow's extraction reads slew about 20 ps above sign-off's parasitics (eco1_cell_9/D on 1.2: 304 ps
+against 283 ps), so 314.6 ps leaves the rewired nets under the limit in sign-off's reading by our estimate.
