@@ -328,8 +328,9 @@ release 1.3 section, release 1.2 as it landed and the trial's run record.
        the write_data inputs and an SLVT copy of the late-edge path's last inverter; the crossing report on 1.3 in
        make signoff, failing below 22 and 27 ps
      - ``make eco3-crossing`` (run eco3-01): the trial's database read 18.3 ps of hold at FF (write_data[1] to a
-       LOST_BANKS flop) and 15.5 ps of setup at SS (the strobe path); 1.3's reads 22.8 ps and 34.4 ps, so the
-       window is 22.8 ps before to 34.4 ps after
+       LOST_BANKS flop) and 15.5 ps of setup at SS (the strobe path). 1.3's layout of 130d34c read 22.8 and 34.4 ps
+       (run signoff-09); that of cd61a44, with the slew fix, reads 20.9 ps before to 53.8 ps after, a listed
+       miss of 1.1 ps at write_strobe[0] to lost_banks[2]
    * - LB-2
      - 1.1 left clk_core chains 3 and 10 at 1,631 flops and the rest at 1,630. The trial let each new flop join
        any clk_core chain not yet lengthened, chains 3 and 10 included, and ran no chain check.

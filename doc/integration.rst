@@ -49,23 +49,25 @@ Release 1.3
 
 Release 1.3 is a metal-only revision of 1.2. It adds the LOST_BANKS register at 0x05C, which names the bank or the
 retry log behind a loss that IRQ_STATUS[3] records, and ID reads 0x50540003 (the interface description, Registers
-and Releases). 0x05C answered SLVERR up to 1.2 and answers OKAY in 1.3. The change takes 100 of 1.2's spares and
-rewires them (the specification, section Release 1.3; run eco3-01). For the chip:
+and Releases). 0x05C answered SLVERR up to 1.2 and answers OKAY in 1.3. The change takes 122 of 1.2's spares and
+rewires them (the specification, section Release 1.3; run eco3-01, layout of commit cd61a44). 1.3 is not signed off
+yet. For the chip:
 
 - Masks: the base layers are 1.2's, so the chip keeps 1.2's base masks. M1 to M7 and the vias between them are
-  new where the 229 rerouted nets run (188 rewired and 41 near the router's markers); every other net keeps 1.2's
-  wires, since they were held as fixed shapes while these were routed (sign-off's frozen check finds every cell, fill included, where 1.2 placed it). V7, M8,
+  new where the 226 rewired nets run; every other net keeps 1.2's wires, since they were held as fixed shapes
+  while these were routed (sign-off's frozen check finds every cell, fill included, where 1.2 placed it). V7, M8,
   V8, M9 and the bump sites are 1.2's. The GDS is build/eco3/final/ptu.gds.
 - The LEF abstract equals views/ptu.lef byte for byte.
 - Timing models: views/ptu13_*.lib, library ptu13_MODE_CORNER, cell ptu. Their table templates differ from 1.2's,
   so they are committed on their own. The mean clock arrival that the port budgets count from is clk_core
-  316.6 ps and clk_axi 223.7 ps at TT, against 316.6 and 223.8 in 1.2. No clock net was rerouted, and the held
+  316.7 ps and clk_axi 223.8 ps at TT, against 316.6 and 223.8 in 1.2. No clock net was rerouted, and the held
   routing keeps new wires off the tracks beside clock wires; routed on the routed database in an earlier pass, the
   same change had moved clk_axi's mean by 1.1 ps.
-- The crossing budget of section Clocks at the ports stands: ``make eco3-crossing`` reads 22.8 ps before to
-  34.4 ps after on 1.3's final database with its hand-off SPEF (run eco3-01), against the 22 and 27 ps that the
-  chip was given. The late edge moved from 27.1 to 34.4 ps because an SLVT copy now drives irq_status[3].
-- The spare list, build/eco3/handoff/ptu_spares.txt, has the 2,672 spares left. The netlists, SPEF, SDC, UPF and
+- The crossing budget of section Clocks at the ports does not quite stand on this layout: ``make eco3-crossing``
+  reads 20.9 ps before to 53.8 ps after with its hand-off SPEF, against the 22 and 27 ps that the chip was given.
+  The early edge is write_strobe[0] to a LOST_BANKS flop, 21.0 ps of hold at FF. Until it is mended, the chip must
+  keep the clk_axi pin within 20.9 ps before the clk_core pin for 1.3.
+- The spare list, build/eco3/handoff/ptu_spares.txt, has the 2,650 spares left. The netlists, SPEF, SDC, UPF and
   IR maps of 1.3 come from ``make -f eco/eco3_signoff.mk views handoff-ir`` into build/eco3/handoff.
 - Pins, outline, port budgets, clocks, modes, reset lengths, power intent and every other register are 1.2's.
 

@@ -1117,9 +1117,9 @@ Release 1.3 adds LOST_BANKS (*Interface of the page-translation unit*, section R
 same master, and only M1 to M7 and the vias between them (V1 to V6) change. The power layers above M7 (V7, M8, V8, M9), the pins,
 the outline and the abstract are 1.2's, so 1.3's LEF equals 1.0's.
 
-The change is eco/eco3/hand_patch.tcl on 1.2's final netlist: 7 flops, 65 gates and 14 delay cells. It takes 100
-of the 2,772 spares (86 for the patch, and a delay and a buffer spare for each new flop's scan links) and leaves 2,672 in
-the spare list. The steps are those of the procedure above, in eco/eco3.mk, each saving its database:
+The change is eco/eco3/hand_patch.tcl on 1.2's final netlist: 7 flops, 65 gates, 14 delay cells and 8 buffers. It
+takes 122 of the 2,772 spares (94 for the patch and 28 on the new flops' scan links) and leaves 2,650 in the spare
+list. The steps are those of the procedure above, in eco/eco3.mk, each saving its database:
 
 - ``eco3-equiv-patch`` proves the patch, applied to 1.2's final netlist as logic, equal to 1.3's RTL.
 - ``eco3-map`` maps it onto spares by wire, cuts the tie wires of the used pins and stitches the new flops.
@@ -1127,7 +1127,7 @@ the spare list. The steps are those of the procedure above, in eco/eco3.mk, each
   the database. After a round, the nets near the router's markers are routed again with them, and a stretch of new
   wire that runs 5 um or more on the track beside a clock wire is blocked for the next round, because its coupling
   moves every register below that clock net (20 um beside the clk_core trunk clknet_2_1_0 made a quarter of the
-  tree 1.1 ps later at FF). It closed in six rounds with 229 nets and 0 markers, and no other net moved. Held
+  tree 1.1 ps later at FF). It closed in two rounds with 226 nets and 0 markers, and no other net moved. Held
   routing had stopped with 2,927 markers on the trial's nets (run trial13-02); where it does not close, the stage
   routes on the routed database instead and says so.
 - ``eco3-layout`` checks the routed database and writes DEF and netlist, and ``eco3-gds`` the GDS.
@@ -1144,10 +1144,13 @@ Three rules shape the patch and the mapping beyond the procedure:
   database in make signoff and fails below these figures.
 - The new flops keep the ungated clk_core leaves that 1.2 gave their spares, so no clock pin moves and the frozen
   table lists no exception.
-- Each new flop joins one of the shortest clk_core chains (1,630 flops), at most one a chain, so that the chains
-  end at 1,630 and 1,631 flops. A delay spare beside the element before the flop starts its scan input, and a
-  buffer spare beside the flop drives a scan output link longer than 15 um, so that neither register's own net
-  carries the long wire.
+- Each new flop joins one of the shortest clk_core chains (1,630 flops), at most one a chain, between the two
+  members whose link it lengthens least, so that the chains end at 1,630 and 1,631 flops. A delay spare beside the
+  link's driver starts its scan input, a buffer spare beside the flop drives a scan output link longer than 15 um,
+  and both links take a buffer spare every 60 um, so that no register's own net carries the long wire.
+- Wires stay under sign-off's slew limit of 0.32 ns. Each event net that the LOST_BANKS gates read is taken
+  through a buffer spare at its driver and a second on the way, since the event flops drove 190 to 214 um more
+  and broke the limit (run signoff-09).
 
 Port-register window
 ~~~~~~~~~~~~~~~~~~~~

@@ -202,3 +202,43 @@ reach are the four anchored buffers, by design 105 to 116 um from the middle of 
 that they pull. The held rounds closed in two rounds with 226 nets, and against 1.2's final DEF exactly those 226
 differ. The flow's extraction reads slew about 20 ps above sign-off's parasitics (eco1_cell_9/D on 1.2: 304 ps
 against 283 ps), so 314.6 ps leaves the rewired nets under the limit in sign-off's reading by our estimate.
+
+What the final layout reads (commit cd61a44)
+--------------------------------------------
+
+Final DEF sha256 77935c6883975190..., in the working build. ``make eco3-crossing`` on it, with its hand-off SPEF:
+
+========= ========== ========= ========== =========
+corner    core>axi   core>axi  axi>core   axi>core
+          setup      hold      setup      hold
+========= ========== ========= ========== =========
+SS        175.0      155.2     53.8       73.3
+TT        387.2      104.6     321.4      41.6
+FF        504.0      71.6      467.8      20.95
+========= ========== ========= ========== =========
+
+The window is 20.9 ps before to 53.8 ps after clk_core, and the target fails on the early edge: write_strobe[0] to
+lost_banks[2] (spare_c051_flop_2/D) keeps 21.0 ps of hold at FF, 1.0 ps under the 22 ps that the chip was given.
+The strobe reaches the LOST_BANKS bits through the enable NOR2 and inverter with no delay cell, and the new event
+taps moved the gates that it passes. A delay spare after the enable (hp_nts) was tried: the mapping then took
+other spares, a new flop's output net broke the slew limit at six pins in the flow's reading (340.9 ps at
+g_bank[3].u_bank.mq_addr[57]/SI), and the try was reverted. This is a listed miss.
+
+Sign-off on this layout, ``signoff run signoff/ptu_eco3.toml --only electrical,slack,clocks,frozen,goals,crossings``
+(build/signoff/eco3-fix): electrical 19 of 19, slack 54 of 54, frozen 11 of 11 and crossings 6 of 6 passed; clocks
+and goals had not ended when this was written. Sign-off's worst slacks beside 1.2's (run signoff-08):
+
+============ ================================================= ========== ==========
+check        path (1.3)                                        1.3        1.2
+============ ================================================= ========== ==========
+setup SS     dram_rd_id[5] to u_dram_port.read_head_route_q[2] +27.8 ps   +27.0 ps
+hold FF      req1_addr[14] to g_lane[1].u_lane.lr_page[2]      +7.0 ps    +7.95 ps
+hold TT      spare_c112_flop_2/QN to release_entry[172]/SI     +14.4 ps   +16.1 ps
+hold SS      target_op[29] to intake_size[61]/SI               +22.3 ps   +23.0 ps
+============ ================================================= ========== ==========
+
+No path loses more than 5 ps against 1.2. The hold at TT is a new scan link (write_lost_q's flop into the chain),
+and the 0.95 ps at FF is on a lane-1 input path that the change does not touch, which was not traced.
+
+Not run on this layout: a whole sign-off, the release run, and make signoff from a clean clone; the scan shift,
+power-down, reset, IR and power own checks (they ran on 130d34c's layout in run signoff-09).
