@@ -225,8 +225,10 @@ other spares, a new flop's output net broke the slew limit at six pins in the fl
 g_bank[3].u_bank.mq_addr[57]/SI), and the try was reverted. This is a listed miss.
 
 Sign-off on this layout, ``signoff run signoff/ptu_eco3.toml --only electrical,slack,clocks,frozen,goals,crossings``
-(build/signoff/eco3-fix): electrical 19 of 19, slack 54 of 54, frozen 11 of 11 and crossings 6 of 6 passed; clocks
-and goals had not ended when this was written. Sign-off's worst slacks beside 1.2's (run signoff-08):
+(build/signoff/eco3-fix, 50 minutes): electrical 19 of 19, slack 54 of 54, clocks 24 of 24, frozen 11 of 11 and
+crossings 6 of 6 passed, and the release's goals passed (cells added, removed, moved and resized 0; nets routed
+again 226 against 1,662); the locked goals that need other checks' figures could not be judged in this subset. The
+port registers lie within 29.7 ps of their mean clock arrival for clk_core at SS (1.2: 29.8 ps). Sign-off's worst slacks beside 1.2's (run signoff-08):
 
 ============ ================================================= ========== ==========
 check        path (1.3)                                        1.3        1.2

@@ -39,7 +39,7 @@ sign-off counts 3 mW for every SRAM, so those parts of the timing and power figu
 |---|---|---|---|---|---|
 | setup at SS, every mode | WNS >= 0 | +27.9 ps | +27.7 ps | +27.0 ps | +27.8 ps |
 | hold at FF (TT, SS), every mode | >= 0 | +8.4 ps (+16.1, +23.7) | +8.5 ps (+16.1, +23.7) | +8.0 ps (+16.1, +23.0) | +7.0 ps (+14.4, +22.3) |
-| port registers from the mean clock arrival, clk_core at SS | within 30 ps (sign-off's bar 45.5 ps) | 28.4 ps (signoff-04, same tree) | 28.4 ps | 29.8 ps | not run (clocks check unfinished) |
+| port registers from the mean clock arrival, clk_core at SS | within 30 ps (sign-off's bar 45.5 ps) | 28.4 ps (signoff-04, same tree) | 28.4 ps | 29.8 ps | 29.7 ps |
 | SRAM clock pins ahead of the bank registers | about 60 ps | 56 to 62 ps (slow corner, tree stage) | tree of 1.0 kept | tree of 1.0 kept | tree of 1.0 kept |
 | hit translations per cycle, four lanes on four banks | 4 | 4 | 4 | 4 | 4 |
 | hit latency, acceptance to valid | <= 8 cycles | 7 | 7 | 7 | 7 |
@@ -88,8 +88,8 @@ rebuilt ones.
 ## Open
 
 - Release 1.3 is not signed off. Run signoff-09 (clean clone of 130d34c) failed its slew limit at 26 pins; the
-  layout of cd61a44 passes electrical, slack, frozen and crossings in sign-off (run eco3-fix), but no whole
-  sign-off, no clean-clone make signoff and no release run were made on it, and its clocks check had not ended.
+  layout of cd61a44 passes electrical, slack, clocks, frozen, crossings and its own goals in sign-off (run
+  eco3-fix), but no whole sign-off, no clean-clone make signoff and no release run were made on it.
 - On that layout the crossing window misses its early edge: write_strobe[0] to lost_banks[2] keeps 21.0 ps of
   hold at FF against 22 ps (window 20.9 ps before to 53.8 ps after). A delay spare after the strobe's enable was
   tried and reverted, because the remapping then broke the slew limit elsewhere.
