@@ -70,7 +70,9 @@
       "+test=recompaction",
       "+test=isolate",
       "+test=software",
-      "+test=resets"
+      "+test=resets",
+      "+test=lost_refusals",
+      "+test=lost_banks"
     ],
     "timescale": "1ns/1ps"
   },

@@ -48,7 +48,7 @@ module ptu_regfile (
   input  logic             command_error
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h50540001;
+  localparam logic [31:0] ID_VALUE = 32'h50540003;
 
   // REGISTER ADDRESSES, BITS [7:2]
   localparam logic [5:0] A_ID = 6'h00;
@@ -71,6 +71,7 @@ module ptu_regfile (
   localparam logic [5:0] A_IRQ_STATUS = 6'h14;
   localparam logic [5:0] A_IRQ_ENABLE = 6'h15;
   localparam logic [5:0] A_REFUSALS_LOST = 6'h16;
+  localparam logic [5:0] A_LOST_BANKS = 6'h17;
 
   function automatic logic mapped(input logic [15:2] address);
     logic [5:0] word;
@@ -143,6 +144,7 @@ module ptu_regfile (
   logic command_start;
   logic command_finish;
   logic free_full;
+  logic write_lost_q;             // the held address is LOST_BANKS
 
   assign write_pending = (write_request != write_seen) & ~command_valid;
   assign write_word = write_address[7:2];
@@ -193,7 +195,7 @@ module ptu_regfile (
         write_stage <= 1'b0;
         if (!command_start) begin
           write_done <= write_seen;
-          write_error <= ~write_mapped_q | (write_hit_q[W_FREE_FRAME] & free_full);
+          write_error <= ~(write_mapped_q | write_lost_q) | (write_hit_q[W_FREE_FRAME] & free_full);
         end
       end
       if (command_finish) begin
@@ -256,8 +258,8 @@ module ptu_regfile (
 
   // WRITABLE REGISTERS
   logic [1:0] page_hi;
-  logic [2:0] irq_enable;
-  logic [2:0] irq_status;
+  logic [3:0] irq_enable;
+  logic [3:0] irq_status;
   logic [4:0] counter_clear;
 
   always_ff @(posedge clk) begin
@@ -276,7 +278,7 @@ module ptu_regfile (
         page_hi <= (page_hi & ~strobe_mask[1:0]) | (write_data[1:0] & strobe_mask[1:0]);
       end
       if (write_hit_q[W_IRQ_ENABLE]) begin
-        irq_enable <= (irq_enable & ~strobe_mask[2:0]) | (write_data[2:0] & strobe_mask[2:0]);
+        irq_enable <= (irq_enable & ~strobe_mask[3:0]) | (write_data[3:0] & strobe_mask[3:0]);
       end
     end
   end
@@ -394,21 +396,49 @@ module ptu_regfile (
   end
 
   // INTERRUPTS
-  // A status bit is set in every cycle in which its condition holds, so clearing it sticks only
-  // once the condition has gone.
+  // Bits 0 to 2 are set in every cycle in which their condition holds, so clearing one sticks only
+  // once the condition has gone. Bit 3 records an event and holds until it is cleared, and a loss
+  // in the cycle of the clearing write keeps it set.
   logic [2:0] irq_condition;
-  logic [2:0] irq_clear;
+  logic [3:0] irq_clear;
+  logic refusal_lost;
 
   assign irq_condition = {frame_wait, log_count != 5'd0, release_count != 4'd0};
-  assign irq_clear = (write_apply & write_hit_q[W_IRQ_STATUS]) ? (write_data[2:0] & strobe_mask[2:0]) : 3'b000;
+  assign refusal_lost = (refusals_lost != 4'd0) | (log_push & ~log_accept);
+  assign irq_clear = (write_apply & write_hit_q[W_IRQ_STATUS]) ? (write_data[3:0] & strobe_mask[3:0]) : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       irq_status <= '0;
       irq_level <= 1'b0;
     end else begin
-      irq_status <= (irq_status & ~irq_clear) | irq_condition;
+      irq_status[2:0] <= (irq_status[2:0] & ~irq_clear[2:0]) | irq_condition;
+      irq_status[3] <= (irq_status[3] & ~irq_clear[3]) | refusal_lost;
       irq_level <= |(irq_status & irq_enable);
+    end
+  end
+
+  // LOST BANKS
+  // Bits 0 to 3 record a refusal lost at the full intake of bank 0 to 3, bit 4 a log push that found
+  // the log full. LOST_BANKS stays out of mapped() and the hit vectors. Its address is decoded apart
+  // in every cycle from the address that the slave holds, so that the change adds its own flops and
+  // leaves the gates of the existing decode as they are.
+  logic [4:0] lost_event;
+  logic [4:0] lost_clear;
+  logic [4:0] lost_banks;
+
+  always_ff @(posedge clk) begin
+    write_lost_q <= (write_address[15:8] == 8'h00) & (write_word == A_LOST_BANKS);
+  end
+
+  assign lost_event = {log_push & ~log_accept, refusals_lost};
+  assign lost_clear = (write_apply & write_lost_q) ? (write_data[4:0] & strobe_mask[4:0]) : 5'b00000;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_banks <= '0;
+    end else begin
+      lost_banks <= (lost_banks & ~lost_clear) | lost_event;
     end
   end
 
@@ -475,6 +505,7 @@ module ptu_regfile (
   logic [16:0][31:0] read_source;
   logic [31:0] read_value;
   logic [6:0] status_value;
+  logic read_lost_q;              // the held address is LOST_BANKS
 
   assign read_start = (read_request != read_seen) & ~read_stage & ~rst_axi_q[1];
   assign read_apply = read_stage;
@@ -521,12 +552,16 @@ module ptu_regfile (
     read_source[11] = event_count[1];
     read_source[12] = event_count[2];
     read_source[13] = event_count[3];
-    read_source[14] = {29'd0, irq_status};
-    read_source[15] = {29'd0, irq_enable};
+    read_source[14] = {28'd0, irq_status};
+    read_source[15] = {28'd0, irq_enable};
     read_source[16] = event_count[4];
     read_value = '0;
     for (int source = 0; source < 17; source++) begin
       read_value = read_value | (read_source[source] & {32{read_hit_q[source]}});
+    end
+    // No hit bit is set for LOST_BANKS, so its bits can take the value over.
+    if (read_lost_q) begin
+      read_value[4:0] = lost_banks;
     end
   end
 
@@ -535,6 +570,10 @@ module ptu_regfile (
       read_hit_q <= read_hit;
       read_mapped_q <= read_mapped;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_lost_q <= (read_address[15:8] == 8'h00) & (read_word == A_LOST_BANKS);
   end
 
   always_ff @(posedge clk) begin
@@ -551,7 +590,7 @@ module ptu_regfile (
       if (read_apply) begin
         read_stage <= 1'b0;
         read_done <= read_seen;
-        read_error <= ~read_mapped_q;
+        read_error <= ~(read_mapped_q | read_lost_q);
       end
     end
   end

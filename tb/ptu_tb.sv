@@ -182,6 +182,7 @@ module ptu_tb;
   localparam logic [15:0] REG_IRQ_STATUS = 16'h050;
   localparam logic [15:0] REG_IRQ_ENABLE = 16'h054;
   localparam logic [15:0] REG_REFUSALS_LOST = 16'h058;
+  localparam logic [15:0] REG_LOST_BANKS = 16'h05C;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 
@@ -253,8 +254,8 @@ module ptu_tb;
   // REGISTER ACCESS
   int last_ticket = 0;
 
-  task automatic reg_write(logic [15:0] addr, logic [31:0] data, logic [1:0] expect_resp = OKAY);
-    automatic int ticket = axi_post(1, addr, data);
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data, logic [1:0] expect_resp = OKAY, logic [3:0] strobe = 4'hF);
+    automatic int ticket = axi_post(1, addr, data, strobe);
     last_ticket = ticket;
     while (!axi_commands[ticket].done) @(posedge clk_core);
     check_response(ticket, expect_resp);
@@ -277,6 +278,57 @@ module ptu_tb;
 
   task automatic wait_axi_idle();
     while (service_busy || u_axi.busy || axi_queue.size() > 0) @(posedge clk_core);
+  endtask
+
+  // INTERRUPT LINE
+  // irq is judged at clk_axi edges, where a neighbour on that clock samples it.
+  bit     irq_hold_low = 0;
+  bit     irq_hold_high = 0;
+  string  irq_hold_reason = "";
+  logic   irq_seen = 0;
+  longint irq_rose_at = -1;                     // core cycle of the last change seen
+  longint irq_fell_at = -1;
+
+  always @(posedge clk_axi) begin
+    if (irq_hold_low && irq !== 1'b0) begin
+      fail($sformatf("irq high %s", irq_hold_reason));
+      irq_hold_low = 0;
+    end
+    if (irq_hold_high && irq !== 1'b1) begin
+      fail($sformatf("irq low %s", irq_hold_reason));
+      irq_hold_high = 0;
+    end
+    if (irq !== irq_seen) begin
+      if (irq === 1'b1) irq_rose_at = cycle;
+      else irq_fell_at = cycle;
+      irq_seen = irq;
+    end
+  end
+
+  // The register changes before the write response, so irq must have followed three clk_axi
+  // cycles after it, and not before the W transfer.
+  task automatic check_irq_change(bit level, string what);
+    automatic axi_command_t command = axi_commands[last_ticket];
+    automatic longint limit = command.t_response + 2 * IRQ_AXI_CYCLES;
+    automatic longint changed;
+    while (cycle <= limit + 1) @(posedge clk_core);
+    changed = level ? irq_rose_at : irq_fell_at;
+    if (irq_seen !== level || changed < command.t_request || changed > limit)
+      fail($sformatf("irq did not %s %s: W at %0d, B at %0d, irq %0d since %0d", level ? "rise" : "fall", what,
+                     command.t_request, command.t_response, irq_seen, changed));
+  endtask
+
+  task automatic write_irq_status(logic [31:0] data, bit loss_in_cycle = 0);
+    reg_write(REG_IRQ_STATUS, data);
+    note_irq_status_write(data, loss_in_cycle);
+  endtask
+
+  task automatic check_refusal_lost_bit(string what);
+    logic [31:0] value;
+    reg_read(REG_IRQ_STATUS, value);
+    if ((value & ~IRQ_MASK) != 0) fail($sformatf("IRQ_STATUS reads %h %s", value, what));
+    if (value[IRQ_REFUSAL_LOST] !== irq_refusal_lost)
+      fail($sformatf("IRQ_STATUS[3] reads %0d %s, expected %0d", value[IRQ_REFUSAL_LOST], what, irq_refusal_lost));
   endtask
 
   // BRING-UP AFTER A CORE RESET
@@ -1224,12 +1276,12 @@ module ptu_tb;
 
     scenario("registers");
     reg_read(REG_ID, value);
-    if (value !== 32'h5054_0001) fail($sformatf("ID reads %h", value));
+    if (value !== ID_VALUE) fail($sformatf("ID reads %h, expected %h", value, ID_VALUE));
     reg_read(16'h0100, value, SLVERR);
     reg_write(16'h0104, 32'h1, SLVERR);
-    reg_write(REG_IRQ_ENABLE, 32'h7);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
     reg_read(REG_IRQ_ENABLE, value);
-    if (value[2:0] !== 3'h7) fail($sformatf("IRQ_ENABLE reads %h", value));
+    if (value !== IRQ_MASK) fail($sformatf("IRQ_ENABLE reads %h after a write of all ones", value));
     reg_write(REG_IRQ_ENABLE, 32'h0);
     pages.delete();
     for (int i = 0; i < 8 + keep_rolled; i++) pages.push_back(map_random(i % 4));
@@ -1893,7 +1945,7 @@ module ptu_tb;
     end
     service_on = 1;
     reg_read(REG_ID, value);
-    if (value !== 32'h5054_0001) fail("first AXI read after an AXI reset");
+    if (value !== ID_VALUE) fail($sformatf("first AXI read after an AXI reset reads ID %h", value));
     reg_read(REG_MDT_LO, value);
     if (value !== {MDT_ADDR[31:5], 5'd0}) fail("MDT_BASE_LO lost in an AXI reset alone");
     drain();
@@ -1942,6 +1994,628 @@ module ptu_tb;
   endtask
 
   // ================================================================
+  // LOST REFUSALS
+  // ================================================================
+  // Every outgrowing write of such a page is refused, since its overflow region has no room.
+  function automatic logic [33:0] map_refusing(int bank);
+    return map_new(bank, 1, 0, '0);
+  endfunction
+
+  // Ten refusals in a row at one bank, while each other bank takes three, keep the round robin
+  // away from the crowded bank for three cycles in four, so its intake overflows. The other banks
+  // never hold more than three, so every loss counted is the crowded bank's.
+  task automatic lose_refusal_at(int bank);
+    logic [33:0] crowded[$];
+    logic [33:0] others[$];
+    longint serials[$];
+    logic [31:0] value;
+    for (int i = 0; i < 10 + keep_rolled; i++) crowded.push_back(map_refusing(bank));
+    for (int i = 0; i < 9 + keep_rolled; i++) others.push_back(map_refusing((bank + 1 + i / 3) % 4));
+    warm(crowded);
+    warm(others);
+    reg_write(REG_REFUSALS_LOST, 32'h0);
+    foreach (crowded[i]) serials.push_back(make_request(0, crowded[i], i, OP_WRITE, 40));
+    foreach (others[i]) serials.push_back(make_request(1 + i / 3, others[i], i, OP_WRITE, 40));
+    foreach (serials[i]) begin
+      wait_done(serials[i]);
+      if (requests[serials[i]].status != ST_RETRY) fail("outgrowing write past the overflow rules not refused");
+    end
+    cycles(50);
+    reg_read(REG_REFUSALS_LOST, value);
+    if (value == 0) fail($sformatf("no refusal lost after ten in a row at bank %0d", bank));
+    else note_refusal_lost();
+  endtask
+
+  // One refusal with the rail off and the retry log full.
+  task automatic refuse_into_full_log();
+    automatic logic [33:0] page = map_refusing(int'($urandom % 4));
+    longint serial;
+    warm('{page});
+    serial = make_request(int'($urandom % 4), page, 20, OP_WRITE, 40);
+    wait_done(serial);
+    if (requests[serial].status != ST_RETRY) fail("refused write with the rail off not RETRY");
+    cycles(50);
+    note_refusal_lost();
+  endtask
+
+  task automatic run_lost_refusals();
+    logic [31:0] value;
+    logic [33:0] pages[$];
+
+    scenario("refusal_bits_at_reset");
+    reg_read(REG_ID, value);
+    if (value !== ID_VALUE) fail($sformatf("ID reads %h, expected %h", value, ID_VALUE));
+    check_refusal_lost_bit("after power-up");
+    reg_read(REG_IRQ_ENABLE, value);
+    if (value != 0) fail($sformatf("IRQ_ENABLE reads %h after power-up", value));
+    for (int i = 0; i < 16 + keep_rolled; i++) pages.push_back(map_random(i % 4));
+    warm(pages);
+
+    // After each loss the bit must outlast the condition and a clear of bits 0 to 2.
+    scenario("lost_refusal_each_bank");
+    for (int bank = 0; bank < 4 + keep_rolled; bank++) begin
+      wait_engine_idle();
+      drain_log();
+      write_irq_status(32'h8);
+      check_refusal_lost_bit($sformatf("before the refusals at bank %0d", bank));
+      lose_refusal_at(bank);
+      check_refusal_lost_bit($sformatf("after a lost refusal at bank %0d", bank));
+      cycles(500);
+      check_refusal_lost_bit("500 cycles after the loss");
+      write_irq_status(32'h7);
+      check_refusal_lost_bit("after a write of 1 to bits 0 to 2");
+      write_irq_status(32'h8);
+      check_refusal_lost_bit("after a write of 1 to bit 3");
+    end
+
+    // Sixteen refusals with the rail off fill the log. The seventeenth push finds it full.
+    scenario("log_full_push");
+    begin
+      logic [33:0] refused[$];
+      longint serials[$];
+      wait_engine_idle();
+      service_on = 0;
+      wait_axi_idle();
+      drain_log();
+      for (int i = 0; i < 17 + keep_rolled; i++) refused.push_back(map_refusing(i % 4));
+      warm(refused);
+      @(negedge clk_core);
+      rc_isolate = 1;
+      cycles(40);
+      write_irq_status(32'h8);
+      reg_write(REG_REFUSALS_LOST, 32'h0);
+      for (int i = 0; i < 16 + keep_rolled; i++) serials.push_back(make_request(i % 4, refused[i], 20, OP_WRITE, 40, 4));
+      foreach (serials[i]) wait_done(serials[i]);
+      cycles(50);
+      reg_read(REG_LOG_COUNT, value);
+      if (value[4:0] != 5'd16) fail($sformatf("LOG_COUNT reads %0d after 16 refusals with the rail off", value[4:0]));
+      check_refusal_lost_bit("with sixteen log entries and no loss");
+      serials.delete();
+      serials.push_back(make_request(1, refused[16], 20, OP_WRITE, 40));
+      wait_done(serials[0]);
+      if (requests[serials[0]].status != ST_RETRY) fail("refused write with the rail off not RETRY");
+      cycles(50);
+      reg_read(REG_LOG_COUNT, value);
+      if (value[4:0] != 5'd16) fail($sformatf("LOG_COUNT reads %0d after 17 refusals with the rail off", value[4:0]));
+      reg_read(REG_REFUSALS_LOST, value);
+      if (value != 0) fail($sformatf("REFUSALS_LOST reads %0d after refusals four cycles apart", value));
+      note_refusal_lost();
+      check_refusal_lost_bit("after a push into the full log");
+    end
+
+    // Each lane refuses one page of its own bank in every cycle, with the rail off and the log full.
+    // Every bank's intake then holds a refusal in every cycle, one is passed on to the log in every
+    // cycle a few cycles after the first, and every one of those pushes is a loss. The register file
+    // applies the clearing write between its W transfer and its B transfer, and the departures below
+    // show refusals in every cycle from 40 before the one to 40 after the other, so a loss lands in
+    // the cycle of the write. IRQ_STATUS[3] must never fall, so irq stays high throughout.
+    scenario("loss_at_clear");
+    begin
+      logic [33:0] stream[4];
+      longint serials[4][$];
+      bit departed[4][longint];
+      longint from;
+      longint to;
+      for (int lane = 0; lane < 4 + keep_rolled; lane++) stream[lane] = map_refusing(lane);
+      warm('{stream[0], stream[1], stream[2], stream[3]});
+      reg_write(REG_IRQ_ENABLE, 32'h8);
+      check_irq_change(1, "with IRQ_STATUS[3] set and enabled");
+      for (int lane = 0; lane < 4 + keep_rolled; lane++)
+        for (int i = 0; i < 240 + keep_rolled; i++) serials[lane].push_back(make_request(lane, stream[lane], i % 64, OP_WRITE, 40));
+      wait_done(serials[0][60]);
+      irq_hold_reason = "while a refusal is lost in every cycle";
+      irq_hold_high = 1;
+      write_irq_status(32'h8, 1);
+      from = axi_commands[last_ticket].t_request - 40;
+      to = axi_commands[last_ticket].t_response + 40;
+      for (int lane = 0; lane < 4 + keep_rolled; lane++)
+        foreach (serials[lane][i]) begin
+          wait_done(serials[lane][i]);
+          departed[lane][requests[serials[lane][i]].t_depart] = 1;
+          if (requests[serials[lane][i]].status != ST_RETRY) fail("outgrowing write past the overflow rules not refused");
+        end
+      for (int lane = 0; lane < 4 + keep_rolled; lane++)
+        for (longint at = from; at <= to; at++)
+          if (!departed[lane].exists(at)) begin
+            fail($sformatf("lane %0d refused nothing in cycle %0d, inside the clearing write's span %0d to %0d", lane, at,
+                           from, to));
+            break;
+          end
+      cycles(100);
+      irq_hold_high = 0;
+      check_refusal_lost_bit("after a clearing write in a cycle with a loss");
+    end
+
+    // Writes of IRQ_STATUS and FREE_FRAME with bit 3 set must leave IRQ_ENABLE[3] clear, and a loss
+    // while bit 3 is masked is still recorded.
+    scenario("masked_refusal_irq");
+    begin
+      logic [30:0] frame;
+      logic [31:0] count;
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      check_irq_change(0, "after IRQ_ENABLE[3] was cleared");
+      irq_hold_reason = "with IRQ_ENABLE clear";
+      irq_hold_low = 1;
+      write_irq_status(32'h8);
+      check_refusal_lost_bit("after the clearing write");
+      reg_read(REG_FREE_COUNT, count);
+      frame = new_frame_with(31'h8);
+      if (count[3:0] < 8) begin
+        frames_given.push_back(frame);
+        reg_write(REG_FREE_FRAME, {1'b0, frame});
+      end else begin
+        reg_write(REG_FREE_FRAME, {1'b0, frame}, SLVERR);
+      end
+      reg_read(REG_IRQ_ENABLE, value);
+      if (value != 0) fail($sformatf("IRQ_ENABLE reads %h after writes of IRQ_STATUS and FREE_FRAME", value));
+      refuse_into_full_log();
+      check_refusal_lost_bit("after a loss with bit 3 masked");
+      cycles(40);
+      irq_hold_low = 0;
+    end
+
+    scenario("refusal_irq_enable");
+    reg_write(REG_IRQ_ENABLE, 32'h8);
+    check_irq_change(1, "after IRQ_ENABLE[3] was set with IRQ_STATUS[3] set");
+    write_irq_status(32'h8);
+    check_irq_change(0, "after IRQ_STATUS[3] was cleared");
+    irq_hold_reason = "after IRQ_STATUS[3] was cleared with no loss";
+    irq_hold_low = 1;
+    check_refusal_lost_bit("after the clearing write");
+    cycles(100);
+    irq_hold_low = 0;
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    rc_isolate = 0;
+    service_on = 1;
+    cycles(200);
+    drain_log();
+    wait_engine_idle();
+
+    // A core reset alone, in traffic, clears both new bits and so takes irq down.
+    scenario("core_reset_refusal_irq");
+    lose_refusal_at(int'($urandom % 4));
+    reg_write(REG_IRQ_ENABLE, 32'hF);
+    check_refusal_lost_bit("before the core reset");
+    cycles(8);
+    if (!irq_seen) fail("irq low with IRQ_STATUS[3] and IRQ_ENABLE[3] set");
+    traffic_burst(pages, 80);
+    cycles(100 + int'($urandom % 100));
+    apply_reset(8, 0);
+    restart_after_core_reset();
+    check_refusal_lost_bit("after a core reset alone");
+    reg_read(REG_IRQ_ENABLE, value);
+    if (value != 0) fail($sformatf("IRQ_ENABLE reads %h after a core reset alone", value));
+    if (irq_seen) fail("irq high after a core reset alone");
+    traffic_burst(pages, 40);
+    drain();
+    check_records();
+  endtask
+
+  // ================================================================
+  // LOST BANKS
+  // ================================================================
+  task automatic write_lost_banks(logic [31:0] data, logic [3:0] strobe = 4'hF);
+    reg_write(REG_LOST_BANKS, data, OKAY, strobe);
+    note_lost_banks_write(data, strobe);
+  endtask
+
+  task automatic check_lost_banks(string what);
+    logic [31:0] value;
+    reg_read(REG_LOST_BANKS, value);
+    if (value !== {27'd0, lost_banks})
+      fail($sformatf("LOST_BANKS reads %h %s, expected %h", value, what, {27'd0, lost_banks}));
+  endtask
+
+  // What a read may show while banks lose refusals and the full log loses pushes. A bank whose entry
+  // was passed on in the cycle before has room and loses nothing, so a clear in that cycle leaves its
+  // bit at 0 for a cycle. The log loses a push in every cycle, so bit 4 never reads 0.
+  function automatic string stream_value_fault(logic [31:0] value);
+    if ((value & ~LOST_BANKS_MASK) != 0) return "bits [31:5] set";
+    if (!value[LOST_LOG_BIT]) return "bit 4 clear";
+    if ($countones(value[3:0]) < 3) return "more than one bank bit clear";
+    return "";
+  endfunction
+
+  // Traffic with no outgrowing write, so that nothing is refused and nothing lost
+  task automatic fitting_traffic(logic [33:0] pages[$], int per_lane);
+    for (int lane = 0; lane < 4 + keep_rolled; lane++)
+      for (int i = 0; i < per_lane + keep_rolled; i++)
+        random_request(lane, pages[$urandom % pages.size()], 30, 0, int'($urandom % 3));
+  endtask
+
+  // The refusals of lose_refusal_at, sent without waiting for their translations
+  task automatic crowd_bank(int bank, output longint serials[$]);
+    logic [33:0] crowded[$];
+    logic [33:0] others[$];
+    for (int i = 0; i < 10 + keep_rolled; i++) crowded.push_back(map_refusing(bank));
+    for (int i = 0; i < 9 + keep_rolled; i++) others.push_back(map_refusing((bank + 1 + i / 3) % 4));
+    warm(crowded);
+    warm(others);
+    reg_write(REG_REFUSALS_LOST, 32'h0);
+    foreach (crowded[i]) serials.push_back(make_request(0, crowded[i], i, OP_WRITE, 40));
+    foreach (others[i]) serials.push_back(make_request(1 + i / 3, others[i], i, OP_WRITE, 40));
+  endtask
+
+  task automatic run_lost_banks();
+    logic [31:0] value;
+    logic [31:0] count;
+    logic [33:0] pages[$];
+    longint serials[$];
+    int ticket;
+
+    scenario("lost_banks_at_reset");
+    reg_read(REG_ID, value);
+    if (value !== ID_VALUE) fail($sformatf("ID reads %h, expected %h", value, ID_VALUE));
+    check_lost_banks("after power-up");
+    reg_read(REG_LOST_BANKS | 16'h3, value);
+    if (value != 0) fail($sformatf("LOST_BANKS at address %h reads %h after power-up", REG_LOST_BANKS | 16'h3, value));
+    write_lost_banks(32'hFFFF_FFFF);
+    check_lost_banks("after a write of all ones with nothing lost");
+    reg_read(REG_LOST_BANKS + 16'h4, value, SLVERR);
+    reg_write(REG_LOST_BANKS + 16'h4, 32'hFFFF_FFFF, SLVERR);
+    reg_read(REG_LOST_BANKS | 16'h100, value, SLVERR);
+    reg_write(REG_LOST_BANKS | 16'h100, 32'hFFFF_FFFF, SLVERR);
+    for (int i = 0; i < 16 + keep_rolled; i++) pages.push_back(map_random(i % 4));
+    warm(pages);
+
+    // Even banks clear IRQ_STATUS[3] first and odd banks LOST_BANKS first, the latter with irq
+    // enabled, so that each register is cleared while the other one holds its bit.
+    scenario("lost_bank_each_bank");
+    for (int bank = 0; bank < 4 + keep_rolled; bank++) begin
+      wait_engine_idle();
+      drain_log();
+      write_irq_status(32'h8);
+      check_lost_banks($sformatf("before the refusals at bank %0d", bank));
+      lose_refusal_at(bank);
+      note_lost(5'(1 << bank));
+      check_lost_banks($sformatf("after a lost refusal at bank %0d", bank));
+      check_refusal_lost_bit($sformatf("after a lost refusal at bank %0d", bank));
+      cycles(300);
+      check_lost_banks("300 cycles after the loss");
+      reg_read(REG_REFUSALS_LOST, count);
+      write_lost_banks(32'h0);
+      check_lost_banks("after a write of 0");
+      write_lost_banks(32'hFFFF_FFFF, 4'hE);
+      check_lost_banks("after a write of all ones with wstrb[0] low");
+      write_lost_banks(~(32'h1 << bank));
+      check_lost_banks("after a write of 1 to every other bit");
+      reg_read(REG_REFUSALS_LOST, value);
+      if (value != count) fail($sformatf("REFUSALS_LOST reads %0d after writes to LOST_BANKS, %0d before", value, count));
+      reg_write(REG_REFUSALS_LOST, 32'h0);
+      check_lost_banks("after REFUSALS_LOST was cleared");
+      if (bank % 2 == 0) begin
+        write_irq_status(32'hF);
+        check_refusal_lost_bit("after a write of 0xF to IRQ_STATUS");
+        check_lost_banks("after a write of 0xF to IRQ_STATUS");
+        write_lost_banks(32'hFFFF_FF00 | (32'h1 << bank), 4'h1);
+        check_lost_banks("after a write of its bit with wstrb 0001");
+      end else begin
+        reg_write(REG_IRQ_ENABLE, 32'h8);
+        check_irq_change(1, "with IRQ_STATUS[3] set and enabled");
+        irq_hold_reason = "after a write to LOST_BANKS";
+        irq_hold_high = 1;
+        write_lost_banks(32'h1 << bank, 4'h1);
+        check_lost_banks("after a write of its bit with wstrb 0001");
+        check_refusal_lost_bit("after LOST_BANKS was cleared");
+        cycles(8);
+        irq_hold_high = 0;
+        write_irq_status(32'h8);
+        check_irq_change(0, "after IRQ_STATUS[3] was cleared");
+        reg_write(REG_IRQ_ENABLE, 32'h0);
+      end
+    end
+
+    // Reads back to back while one bank loses refusals. A read shows the bits of the cycle it is
+    // carried out in, so REFUSALS_LOST above 0 means that every later read shows the bank's bit.
+    scenario("read_during_loss");
+    begin
+      automatic int bank = int'($urandom % 4);
+      bit counted = 0;
+      bit seen = 0;
+      bit open_requests = 1;
+      wait_engine_idle();
+      drain_log();
+      write_irq_status(32'h8);
+      crowd_bank(bank, serials);
+      for (int i = 0; i < 40 + keep_rolled && (open_requests || !seen); i++) begin
+        reg_read(REG_REFUSALS_LOST, count);
+        reg_read(REG_LOST_BANKS, value);
+        if ((value & ~LOST_BANKS_MASK) != 0 || (value[4:0] & ~(5'd1 << bank)) != 0)
+          fail($sformatf("LOST_BANKS reads %h while only bank %0d loses refusals", value, bank));
+        if (seen && !value[bank]) fail($sformatf("LOST_BANKS[%0d] fell with no clearing write", bank));
+        counted = counted || count != 0;
+        if (counted && !value[bank]) fail($sformatf("LOST_BANKS reads %h after REFUSALS_LOST counted a loss", value));
+        seen = seen || value[bank];
+        open_requests = 0;
+        foreach (serials[s]) if (!requests[serials[s]].done) open_requests = 1;
+      end
+      foreach (serials[s]) wait_done(serials[s]);
+      cycles(50);
+      reg_read(REG_REFUSALS_LOST, count);
+      if (count == 0) fail($sformatf("no refusal lost after ten in a row at bank %0d", bank));
+      note_lost(5'(1 << bank));
+      note_refusal_lost();
+      check_lost_banks("after the reads during a loss");
+      check_lost_banks("in a second read");
+      write_lost_banks(32'h1F);
+      check_lost_banks("after a write of 0x1F");
+    end
+
+    // Sixteen refusals with the rail off fill the log, and the seventeenth push finds it full.
+    scenario("lost_banks_log_full");
+    begin
+      logic [33:0] refused[$];
+      wait_engine_idle();
+      service_on = 0;
+      wait_axi_idle();
+      drain_log();
+      for (int i = 0; i < 17 + keep_rolled; i++) refused.push_back(map_refusing(i % 4));
+      warm(refused);
+      @(negedge clk_core);
+      rc_isolate = 1;
+      cycles(40);
+      reg_write(REG_REFUSALS_LOST, 32'h0);
+      serials.delete();
+      for (int i = 0; i < 16 + keep_rolled; i++) serials.push_back(make_request(i % 4, refused[i], 20, OP_WRITE, 40, 4));
+      foreach (serials[i]) wait_done(serials[i]);
+      cycles(50);
+      reg_read(REG_LOG_COUNT, value);
+      if (value[4:0] != 5'd16) fail($sformatf("LOG_COUNT reads %0d after 16 refusals with the rail off", value[4:0]));
+      check_lost_banks("with sixteen log entries and no loss");
+      serials.delete();
+      serials.push_back(make_request(2, refused[16], 20, OP_WRITE, 40));
+      wait_done(serials[0]);
+      if (requests[serials[0]].status != ST_RETRY) fail("refused write with the rail off not RETRY");
+      cycles(50);
+      reg_read(REG_REFUSALS_LOST, value);
+      if (value != 0) fail($sformatf("REFUSALS_LOST reads %0d after refusals four cycles apart", value));
+      note_lost(5'h10);
+      note_refusal_lost();
+      check_lost_banks("after a push into the full log");
+      write_lost_banks(32'h10, 4'h1);
+      check_lost_banks("after a write of 0x10");
+    end
+
+    // Each lane refuses a new page of its own bank in every cycle, with the rail off and the log
+    // full. Each intake passes one entry on in every cycle, into the full log, and every other bank
+    // is full, so most cycles hold losses at three banks and a push into the full log. Clearing
+    // writes of all five bits go on meanwhile, each with a read of LOST_BANKS that starts 0 to 7
+    // clk_axi cycles after it. Bit 4 must never read 0.
+    scenario("lost_banks_at_clear");
+    begin
+      logic [33:0] stream[4][$];
+      logic [33:0] all[$];
+      longint lanes[4][$];
+      bit departed[4][longint];
+      longint from;
+      longint to;
+      longint held_from;
+      longint held_to;
+      logic [33:0] lock_page;
+      automatic int read_after = 11;
+      // One page a set, so that no page of the stream evicts another
+      for (int bank = 0; bank < 4 + keep_rolled; bank++)
+        for (int i = 0; i < 32 + keep_rolled; i++) begin
+          stream[bank].push_back(map_new(bank, 1, 0, '0, 8 * i + 3));
+          all.push_back(stream[bank][i]);
+        end
+      warm(all);
+      for (int lane = 0; lane < 4 + keep_rolled; lane++)
+        for (int i = 0; i < 400 + keep_rolled; i++)
+          lanes[lane].push_back(make_request(lane, stream[lane][i % 32], i % 64, OP_WRITE, 40));
+      wait_done(lanes[0][60]);
+      reg_read(REG_LOST_BANKS, value);
+      if (value !== LOST_BANKS_MASK) fail($sformatf("LOST_BANKS reads %h with every bank losing refusals", value));
+      from = cycle;
+      for (int offset = 0; offset < 8 + keep_rolled; offset++) begin
+        ticket = axi_post(1, REG_LOST_BANKS, 32'h1F, 4'hF, offset, REG_LOST_BANKS);
+        while (!axi_commands[ticket].done) @(posedge clk_core);
+        check_response(ticket, OKAY);
+        if (axi_commands[ticket].read_resp !== OKAY)
+          fail($sformatf("read of LOST_BANKS during a clearing write answered %0d", axi_commands[ticket].read_resp));
+        else if (stream_value_fault(axi_commands[ticket].read_data) != "")
+          fail($sformatf("LOST_BANKS reads %h (%s) %0d clk_axi cycles after a clearing write, while every cycle has a loss",
+                         axi_commands[ticket].read_data, stream_value_fault(axi_commands[ticket].read_data), offset));
+      end
+      to = cycle;
+
+      // The register file applies a write in a fixed phase of clk_axi, and carries out reads in the
+      // same phase, so the cycle after a clear is never read. A write that waits for a PAGE_LOCK,
+      // whose response an AXI reset dropped, is applied once the lock has drained instead. Lane 3's
+      // port holds the drain, and its release 0 to 15 cycles after the write starts moves the clear
+      // through both phases, so that the write's own read meets the cycle after it. The locked page
+      // lies in bank 3, whose lane stops anyway, since its unlock takes a cycle of the bank.
+      scenario("lost_banks_held_clear");
+      lock_page = map_random(3);
+      held_from = cycle;
+      for (int delay = 0; delay < 16 + keep_rolled; delay++) begin
+        for (int lane = 0; lane < 4 + keep_rolled; lane++)
+          while (send_queue[lane].size() < 200) begin
+            automatic int i = lanes[lane].size();
+            lanes[lane].push_back(make_request(lane, stream[lane][i % 32], i % 64, OP_WRITE, 40));
+          end
+        tr_hold[3] = 1;
+        reg_write(REG_PAGE_HI, {30'd0, lock_page[33:32]});
+        ticket = axi_post(1, REG_PAGE_LOCK, lock_page[31:0]);
+        while (axi_commands[ticket].t_request == 0) @(posedge clk_core);
+        cycles(6);
+        apply_reset(0, 3);
+        while (!axi_commands[ticket].done) @(posedge clk_core);
+        ticket = axi_post(1, REG_LOST_BANKS, 32'h10, 4'h1, read_after, REG_LOST_BANKS);
+        while (!u_axi.busy) @(posedge clk_core);
+        cycles(delay);
+        tr_hold[3] = 0;
+        while (!axi_commands[ticket].done) @(posedge clk_core);
+        note($sformatf("held clear, release %0d cycles after the write starts: B at %0d, read at %0d, %h", delay,
+                       axi_commands[ticket].t_response, axi_commands[ticket].t_read, axi_commands[ticket].read_data));
+        check_response(ticket, OKAY);
+        if (axi_commands[ticket].read_resp !== OKAY || axi_commands[ticket].read_data !== LOST_BANKS_MASK)
+          fail($sformatf("LOST_BANKS reads %h, response %0d, during a write of 0x10 held by a lock until %0d cycles after %s",
+                         axi_commands[ticket].read_data, axi_commands[ticket].read_resp, delay,
+                         "it started, while every cycle has a loss"));
+        reg_write(REG_PAGE_UNLOCK, lock_page[31:0]);
+      end
+      held_to = cycle;
+      for (int lane = 0; lane < 4 + keep_rolled; lane++)
+        foreach (lanes[lane][i]) begin
+          wait_done(lanes[lane][i]);
+          departed[lane][requests[lanes[lane][i]].t_depart] = 1;
+          if (requests[lanes[lane][i]].status != ST_RETRY) fail("outgrowing write past the overflow rules not refused");
+        end
+      for (int lane = 0; lane < 4 + keep_rolled; lane++)
+        for (longint at = from - 20; at <= to; at++)
+          if (!departed[lane].exists(at)) begin
+            fail($sformatf("lane %0d refused nothing in cycle %0d, inside the clearing writes' span %0d to %0d", lane, at,
+                           from, to));
+            break;
+          end
+      for (longint at = held_from; at <= held_to; at++)
+        if (int'(departed[0].exists(at)) + int'(departed[1].exists(at)) + int'(departed[2].exists(at)) < 2) begin
+          fail($sformatf("fewer than two of lanes 0 to 2 refused a write in cycle %0d, inside the held writes' span %0d to %0d",
+                         at, held_from, held_to));
+          break;
+        end
+      cycles(50);
+      note_lost(5'h1F);
+      note_refusal_lost();
+      check_lost_banks("after the stream of losses");
+      write_lost_banks(32'h1F, 4'h1);
+      check_lost_banks("after the stream and a write of 0x1F");
+      rc_isolate = 0;
+      service_on = 1;
+      cycles(200);
+      drain_log();
+      wait_engine_idle();
+    end
+
+    // A LOST_BANKS access from 0 to 5 clk_axi cycles into its transfer when rst_core_n falls, in
+    // traffic. A read answered SLVERR returns 0; one answered OKAY returns the bits or, carried out
+    // after the reset, 0. Every bit reads 0 after the reset.
+    scenario("core_reset_lost_banks");
+    for (int offset = 0; offset < 6 + keep_rolled; offset++) begin
+      automatic int bank = offset % 4;
+      automatic logic [4:0] held_bits;
+      drain_log();
+      lose_refusal_at(bank);
+      note_lost(5'(1 << bank));
+      check_lost_banks("before the core reset");
+      held_bits = lost_banks;
+      fitting_traffic(pages, 40);
+      cycles(int'($urandom % 40));
+      service_on = 0;
+      wait_axi_idle();
+      ticket = (offset % 2 == 0) ? axi_post(0, REG_LOST_BANKS, 0) : axi_post(1, REG_LOST_BANKS, 32'h1F);
+      while (!u_axi.busy) @(posedge clk_core);
+      repeat (offset) @(posedge clk_axi);
+      apply_reset(8, 0);
+      while (!axi_commands[ticket].done) @(posedge clk_core);
+      if (axi_commands[ticket].resp != OKAY && axi_commands[ticket].resp != SLVERR)
+        fail($sformatf("LOST_BANKS access cut by a core reset answered %0d", axi_commands[ticket].resp));
+      if (!axi_commands[ticket].write) begin
+        value = axi_commands[ticket].data;
+        if (axi_commands[ticket].resp == SLVERR && value != 0)
+          fail($sformatf("LOST_BANKS read answered SLVERR in a core reset returns %h", value));
+        if (value != 0 && value != {27'd0, held_bits})
+          fail($sformatf("LOST_BANKS read in a core reset returns %h, expected %h or 0", value, {27'd0, held_bits}));
+      end
+      restart_after_core_reset();
+      check_lost_banks("after a core reset alone");
+      fitting_traffic(pages, 20);
+      drain();
+    end
+
+    // An access presented while the core is in reset is taken in the first cycle of AWREADY or ARREADY.
+    scenario("first_access_after_core_reset");
+    for (int write = 0; write < 2 + keep_rolled; write++) begin
+      automatic int bank = int'($urandom % 4);
+      drain_log();
+      lose_refusal_at(bank);
+      note_lost(5'(1 << bank));
+      check_lost_banks("before the core reset");
+      fitting_traffic(pages, 40);
+      cycles(int'($urandom % 40));
+      apply_reset(8, 0);
+      ticket = write ? axi_post(1, REG_LOST_BANKS, 32'hFFFF_FFFF) : axi_post(0, REG_LOST_BANKS, 0);
+      restart_after_core_reset();
+      if (axi_commands[ticket].resp !== OKAY)
+        fail($sformatf("first LOST_BANKS %s after a core reset answered %0d", write ? "write" : "read",
+                       axi_commands[ticket].resp));
+      if (!write && axi_commands[ticket].data !== 0)
+        fail($sformatf("first LOST_BANKS read after a core reset returns %h", axi_commands[ticket].data));
+      check_lost_banks("after a core reset alone");
+      drain();
+    end
+
+    // An AXI reset alone, in traffic, first with a read of LOST_BANKS in flight and then with
+    // clearing writes in flight. The register file keeps the bits, and a read presented when the
+    // pin rises is taken in the first cycle of ARREADY.
+    scenario("axi_reset_lost_banks");
+    begin
+      automatic int bank = int'($urandom % 4);
+      drain_log();
+      lose_refusal_at(bank);
+      note_lost(5'(1 << bank));
+      fitting_traffic(pages, 150);
+      cycles(50);
+      service_on = 0;
+      wait_axi_idle();
+      ticket = axi_post(0, REG_LOST_BANKS, 0);
+      while (!u_axi.busy) @(posedge clk_core);
+      apply_reset(0, 3);
+      while (!axi_commands[ticket].done) @(posedge clk_core);
+      ticket = axi_post(0, REG_LOST_BANKS, 0);
+      while (!axi_commands[ticket].done) @(posedge clk_core);
+      if (axi_commands[ticket].resp !== OKAY || axi_commands[ticket].data !== {27'd0, lost_banks})
+        fail($sformatf("first LOST_BANKS read after an AXI reset alone returns %h, response %0d, expected %h",
+                       axi_commands[ticket].data, axi_commands[ticket].resp, {27'd0, lost_banks}));
+      for (int offset = 0; offset < 4 + keep_rolled; offset++) begin
+        automatic logic [4:0] held_bits;
+        if (lost_banks == 0) begin
+          drain_log();
+          lose_refusal_at(bank);
+          note_lost(5'(1 << bank));
+        end
+        held_bits = lost_banks;
+        fitting_traffic(pages, 40);
+        cycles(20);
+        ticket = axi_post(1, REG_LOST_BANKS, 32'h1 << bank);
+        while (!u_axi.busy) @(posedge clk_core);
+        repeat (offset) @(posedge clk_axi);
+        apply_reset(0, 3);
+        while (!axi_commands[ticket].done) @(posedge clk_core);
+        reg_read(REG_LOST_BANKS, value);
+        if (value != {27'd0, held_bits} && value != {27'd0, held_bits & ~(5'd1 << bank)})
+          fail($sformatf("LOST_BANKS reads %h after an AXI reset cut a write of %h, expected %h or %h", value,
+                         32'h1 << bank, {27'd0, held_bits}, {27'd0, held_bits & ~(5'd1 << bank)}));
+        lost_banks = value[4:0];
+      end
+      service_on = 1;
+      drain();
+    end
+    check_records();
+  endtask
+
+  // ================================================================
   // RUN
   // ================================================================
   initial begin
@@ -1979,6 +2653,8 @@ module ptu_tb;
       "isolate": run_isolate();
       "software": run_software();
       "resets": run_resets();
+      "lost_refusals": run_lost_refusals();
+      "lost_banks": run_lost_banks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

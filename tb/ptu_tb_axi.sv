@@ -65,6 +65,8 @@ module ptu_tb_axi (
   int          waited = 0;
   bit          address_done = 0;
   bit          data_done = 0;
+  bit          response_done = 0;
+  bit          read_open = 0;                   // a write's own read, presented and not yet answered
 
   function automatic void finish(logic [1:0] resp, logic [31:0] data, bit cut);
     axi_commands[ticket].resp = resp;
@@ -83,6 +85,7 @@ module ptu_tb_axi (
   always @(posedge clk) begin
     if (axi_reset) begin
       if (busy) finish(2'b11, '0, 1);
+      read_open = 0;
       awvalid <= 0;
       wvalid <= 0;
       bready <= 0;
@@ -105,8 +108,27 @@ module ptu_tb_axi (
           if (!address_done || !data_done) fail("AXI write response before its address and data");
           bready <= 0;
           axi_commands[ticket].t_response = cycle;
-          finish(bresp, '0, 0);
+          axi_commands[ticket].resp = bresp;
+          response_done = 1;
         end
+
+        // A read of the write's own, on AR and R while the write goes on
+        if (read_open && arvalid && arready) arvalid <= 0;
+        if (read_open && rvalid && rready) begin
+          rready <= 0;
+          read_open = 0;
+          axi_commands[ticket].read_data = rdata;
+          axi_commands[ticket].read_resp = rresp;
+          axi_commands[ticket].t_read = cycle;
+        end
+        if (axi_commands[ticket].read_after == waited) begin
+          read_open = 1;
+          arvalid <= 1;
+          araddr <= axi_commands[ticket].read_addr;
+          rready <= 1;
+        end
+        if (response_done && !read_open && axi_commands[ticket].read_after < waited)
+          finish(axi_commands[ticket].resp, '0, 0);
       end else begin
         if (arvalid && arready) begin
           address_done = 1;
@@ -122,6 +144,7 @@ module ptu_tb_axi (
       end
       if (busy && waited > timeout) begin
         fail($sformatf("AXI access to %h got no response", axi_commands[ticket].addr));
+        read_open = 0;
         awvalid <= 0;
         wvalid <= 0;
         bready <= 0;
@@ -136,13 +159,20 @@ module ptu_tb_axi (
       waited = 0;
       address_done = 0;
       data_done = 0;
+      response_done = 0;
       if (axi_commands[ticket].write) begin
         awvalid <= 1;
         awaddr <= axi_commands[ticket].addr;
         wvalid <= 1;
         wdata <= axi_commands[ticket].data;
-        wstrb <= 4'hf;
+        wstrb <= axi_commands[ticket].strobe;
         bready <= 1;
+        if (axi_commands[ticket].read_after == 0) begin
+          read_open = 1;
+          arvalid <= 1;
+          araddr <= axi_commands[ticket].read_addr;
+          rready <= 1;
+        end
       end else begin
         arvalid <= 1;
         araddr <= axi_commands[ticket].addr;

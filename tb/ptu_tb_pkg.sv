@@ -124,6 +124,16 @@ package ptu_tb_pkg;
   int read_floor[longint];
   int line_writes_open[logic [39:0]];
 
+  // REGISTERS
+  localparam logic [31:0] ID_VALUE = 32'h5054_0003;
+  localparam logic [31:0] IRQ_MASK = 32'h0000_000F;  // IRQ_STATUS and IRQ_ENABLE bits
+  localparam int          IRQ_REFUSAL_LOST = 3;
+  localparam int          IRQ_AXI_CYCLES = 3;         // irq follows a register change within this
+  bit                     irq_refusal_lost = 0;       // IRQ_STATUS[3] as far as the bench knows it
+  localparam logic [31:0] LOST_BANKS_MASK = 32'h0000_001F;
+  localparam int          LOST_LOG_BIT = 4;           // a push into the full retry log
+  logic [4:0]             lost_banks = '0;            // LOST_BANKS as far as the bench knows it
+
   // AXI4-LITE COMMANDS, SERVED ONE AT A TIME BY THE MASTER
   typedef struct {
     bit          write;
@@ -135,6 +145,12 @@ package ptu_tb_pkg;
     longint      posted;
     longint      t_request;                     // core cycle of the later of AW and W, or of AR
     longint      t_response;                    // core cycle of the B or R transfer
+    logic [3:0]  strobe;
+    int          read_after;                    // a write's own read: clk_axi cycles after AW and W, or -1
+    logic [15:0] read_addr;
+    logic [31:0] read_data;
+    logic [1:0]  read_resp;
+    longint      t_read;                        // core cycle of that read's R transfer
   } axi_command_t;
 
   axi_command_t axi_commands[int];
@@ -561,12 +577,55 @@ package ptu_tb_pkg;
     endfunction
 
     // AXI4-LITE COMMANDS
-    static function automatic int axi_post(bit write, logic [15:0] addr, logic [31:0] data);
+    static function automatic int axi_post(bit write, logic [15:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                                           int read_after = -1, logic [15:0] read_addr = '0);
       axi_command_t command;
-      command = '{write, addr, data, 2'b11, 0, 0, cycle, 0, 0};
+      command = '{write: write, addr: addr, data: data, resp: 2'b11, posted: cycle, strobe: strobe,
+                  read_after: read_after, read_addr: read_addr, read_resp: 2'b11, default: 0};
       axi_commands[++axi_tickets] = command;
       axi_queue.push_back(axi_tickets);
       return axi_tickets;
+    endfunction
+
+    // INTERRUPT STATUS
+    // Bits 0 to 2 follow their conditions, so a write of 1 clears one only once its condition has
+    // gone. Bit 3 is set in the cycle after a lost refusal and held until a write of 1, and a loss
+    // in the cycle of that write keeps it set.
+    static function automatic logic [3:0] irq_status_next(logic [3:0] status, logic [2:0] conditions, bit refusal_lost,
+                                                        logic [3:0] cleared);
+      logic [3:0] next;
+      next[2:0] = (status[2:0] & ~cleared[2:0]) | conditions;
+      next[IRQ_REFUSAL_LOST] = (status[IRQ_REFUSAL_LOST] & ~cleared[IRQ_REFUSAL_LOST]) | refusal_lost;
+      return next;
+    endfunction
+
+    static function automatic void note_refusal_lost();
+      logic [3:0] next = irq_status_next({irq_refusal_lost, 3'b000}, 3'b000, 1, 4'b0000);
+      irq_refusal_lost = next[IRQ_REFUSAL_LOST];
+    endfunction
+
+    // loss_in_cycle: a refusal is lost in the cycle in which the write is applied
+    static function automatic void note_irq_status_write(logic [31:0] data, bit loss_in_cycle);
+      logic [3:0] next = irq_status_next({irq_refusal_lost, 3'b000}, 3'b000, loss_in_cycle, data[3:0]);
+      irq_refusal_lost = next[IRQ_REFUSAL_LOST];
+    endfunction
+
+    // LOST BANKS
+    // Bits 0 to 3 are the banks' losses at a full intake, bit 4 a push into the full log. A bit is
+    // set in the cycle after its event and cleared only by a write of 1 with wstrb[0] set, and an
+    // event in the cycle of that write keeps it set.
+    static function automatic logic [4:0] lost_banks_next(logic [4:0] bits, logic [4:0] events, bit write,
+                                                        logic [31:0] data, logic [3:0] strobe);
+      logic [4:0] cleared = (write && strobe[0]) ? data[4:0] : 5'b00000;
+      return (bits & ~cleared) | events;
+    endfunction
+
+    static function automatic void note_lost(logic [4:0] events);
+      lost_banks = lost_banks_next(lost_banks, events, 0, '0, 4'h0);
+    endfunction
+
+    static function automatic void note_lost_banks_write(logic [31:0] data, logic [3:0] strobe);
+      lost_banks = lost_banks_next(lost_banks, 5'b00000, 1, data, strobe);
     endfunction
 
     // FRAMES AND PAGES
@@ -584,6 +643,22 @@ package ptu_tb_pkg;
         released_at.delete(base);
         return base;
       end
+      base = frame_base(frame_count);
+      frame_count++;
+      return base;
+    endfunction
+
+    // A frame whose base has every one of the given bits set. Fresh frames passed over stay unused.
+    static function automatic logic [30:0] new_frame_with(logic [30:0] bits);
+      logic [30:0] base;
+      foreach (frames_free[i])
+        if ((frames_free[i] & bits) == bits) begin
+          base = frames_free[i];
+          frames_free.delete(i);
+          released_at.delete(base);
+          return base;
+        end
+      while ((frame_base(frame_count) & bits) != bits) frame_count++;
       base = frame_base(frame_count);
       frame_count++;
       return base;
@@ -710,6 +785,8 @@ package ptu_tb_pkg;
       release_expected.delete();
       release_after.delete();
       job_known = 0;
+      irq_refusal_lost = 0;
+      lost_banks = '0;
     endfunction
   endclass
 
@@ -878,12 +955,38 @@ package ptu_tb_pkg;
     ptu_tb_model::translation_left(lane, serial, status, addr, len);
   endfunction
 
-  function automatic int axi_post(bit write, logic [15:0] addr, logic [31:0] data);
-    return ptu_tb_model::axi_post(write, addr, data);
+  function automatic int axi_post(bit write, logic [15:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                                  int read_after = -1, logic [15:0] read_addr = '0);
+    return ptu_tb_model::axi_post(write, addr, data, strobe, read_after, read_addr);
+  endfunction
+
+  function automatic logic [3:0] irq_status_next(logic [3:0] status, logic [2:0] conditions, bit refusal_lost,
+                                               logic [3:0] cleared);
+    return ptu_tb_model::irq_status_next(status, conditions, refusal_lost, cleared);
+  endfunction
+
+  function automatic void note_refusal_lost();
+    ptu_tb_model::note_refusal_lost();
+  endfunction
+
+  function automatic void note_irq_status_write(logic [31:0] data, bit loss_in_cycle);
+    ptu_tb_model::note_irq_status_write(data, loss_in_cycle);
+  endfunction
+
+  function automatic void note_lost(logic [4:0] events);
+    ptu_tb_model::note_lost(events);
+  endfunction
+
+  function automatic void note_lost_banks_write(logic [31:0] data, logic [3:0] strobe);
+    ptu_tb_model::note_lost_banks_write(data, strobe);
   endfunction
 
   function automatic logic [30:0] new_frame();
     return ptu_tb_model::new_frame();
+  endfunction
+
+  function automatic logic [30:0] new_frame_with(logic [30:0] bits);
+    return ptu_tb_model::new_frame_with(bits);
   endfunction
 
   function automatic logic [33:0] fresh_page(int bank, int set = -1, int tag = -1);
