@@ -10,6 +10,7 @@
     "rtl/ptu_clock_gate.sv",
     "rtl/ptu_ctrl.sv",
     "rtl/ptu_dram_port.sv",
+    "rtl/ptu_epoch.sv",
     "rtl/ptu_lane.sv",
     "rtl/ptu_mshr.sv",
     "rtl/ptu_rc_aligner.sv",

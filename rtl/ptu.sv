@@ -152,7 +152,7 @@ module ptu #(
   logic [LANES-1:0]                  req_valid;
   logic [LANES-1:0]                  req_ready;
   logic [LANES-1:0][REQ_ADDR_W-1:0]  req_addr;
-  logic [LANES-1:0][REQ_TAG_W-1:0]   req_tag;
+  logic [LANES-1:0][PIN_TAG_W-1:0]   req_tag;
   logic [LANES-1:0][OP_W-1:0]        req_op;
   logic [LANES-1:0][6:0]             wsize_bytes;
 
@@ -171,7 +171,7 @@ module ptu #(
   logic [LANES-1:0]                  tr_ready;
   logic [LANES-1:0][DRAM_ADDR_W-1:0] tr_addr;
   logic [LANES-1:0][3:0]             tr_len;
-  logic [LANES-1:0][REQ_TAG_W-1:0]   tr_tag;
+  logic [LANES-1:0][PIN_TAG_W-1:0]   tr_tag;
   logic [LANES-1:0][OP_W-1:0]        tr_op;
   logic [LANES-1:0][1:0]             tr_status;
 
@@ -222,10 +222,11 @@ module ptu #(
   logic [LANES-1:0][1:0]             rx_status;
   logic [LANES-1:0]                  rx_exception;
 
-  // LANE COUNTERS AND CREDIT RETURN
+  // CREDIT RETURN AND DRAIN GENERATIONS
   logic [LANES-1:0]                  departed;
-  logic [LANES-1:0][7:0]             lane_accepted;
-  logic [LANES-1:0][7:0]             lane_departed;
+  logic [LANES-1:0]                  departed_gen;
+  logic                              drain_gen;
+  logic [LANES-1:0][1:0]             lane_holds;
 
   // LANES AND ADDRESS GENERATORS
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -250,8 +251,9 @@ module ptu #(
       .lr_grant      (lr_grant[lane]),
       .hole_req      (hole_req[lane]),
       .departed      (departed[lane]),
-      .lane_accepted (lane_accepted[lane]),
-      .lane_departed (lane_departed[lane])
+      .departed_gen  (departed_gen[lane]),
+      .drain_gen     (drain_gen),
+      .lane_holds    (lane_holds[lane])
     );
 
     ptu_addr_gen u_addr_gen (
@@ -272,7 +274,8 @@ module ptu #(
       .tr_tag       (tr_tag[lane]),
       .tr_op        (tr_op[lane]),
       .tr_status    (tr_status[lane]),
-      .departed     (departed[lane])
+      .departed     (departed[lane]),
+      .departed_gen (departed_gen[lane])
     );
   end
 
@@ -474,7 +477,6 @@ module ptu #(
   ptu_dram_port u_dram_port (
     .clk             (clk_core),
     .rst             (rst_core),
-    .rst_axi         (rst_axi),
     .bank_mr_valid   (bank_mr_valid),
     .bank_mr_ready   (bank_mr_ready),
     .bank_mr_write   (bank_mr_write),
@@ -593,8 +595,8 @@ module ptu #(
     .ev_miss         (ev_miss),
     .ev_retry        (ev_retry),
     .sweep_done      (sweep_done),
-    .lane_accepted   (lane_accepted),
-    .lane_departed   (lane_departed)
+    .drain_gen       (drain_gen),
+    .lane_holds      (lane_holds)
   );
 
 endmodule

@@ -22,12 +22,13 @@ module ptu_addr_gen
   input  logic                   tr_ready,
   output logic [DRAM_ADDR_W-1:0] tr_addr,
   output logic [3:0]             tr_len,
-  output logic [REQ_TAG_W-1:0]   tr_tag,
+  output logic [PIN_TAG_W-1:0]   tr_tag,
   output logic [OP_W-1:0]        tr_op,
   output logic [1:0]             tr_status,
 
   // credit return to the lane
-  output logic                   departed
+  output logic                   departed,
+  output logic                   departed_gen
 );
 
   localparam int STORE_SLOTS = OUT_SLOTS - 1;  // the port register holds the twelfth
@@ -349,7 +350,7 @@ module ptu_addr_gen
   assign port_word = port_q;
   assign tr_addr = port_word.addr;
   assign tr_len = port_word.len;
-  assign tr_tag = port_word.tag;
+  assign tr_tag = port_word.tag[PIN_TAG_W-1:0];
   assign tr_op = port_word.op;
   assign tr_status = port_word.status;
 
@@ -360,6 +361,10 @@ module ptu_addr_gen
     end else begin
       departed <= port_fire;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    departed_gen <= port_word.tag[PIN_TAG_W];
   end
 
 endmodule

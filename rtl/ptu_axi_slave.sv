@@ -33,6 +33,7 @@ module ptu_axi_slave (
   input  logic        write_error,
   output logic        read_request,     // toggles once for each read
   output logic [15:0] read_address,
+  output logic        read_open,        // a read is passed on and its response has not transferred
   input  logic        read_done,        // equals read_request when the read data is ready
   input  logic        read_error,
   input  logic [31:0] read_data,
@@ -184,6 +185,8 @@ module ptu_axi_slave (
       end
     end
   end
+
+  assign read_open = read_busy | axi_rvalid;
 
   // INTERRUPT
   always_ff @(posedge clk_axi) begin

@@ -829,7 +829,8 @@ module ptu_bank
   assign do_alloc = direct && !bad_op && !refused && !b3_hit && entry_free;
   assign alloc_retry = direct && !bad_op && !refused && !b3_hit && !entry_free;
 
-  assign fb_fault = b3_replay && (fb_mode == MODE_FAULT);
+  // A lock or the mark of an unlock answers RETRY ahead of an invalid record.
+  assign fb_fault = b3_replay && (fb_mode == MODE_FAULT) && !refused;
   assign fb_retry = b3_replay && (fb_mode == MODE_RETRY);
   assign answer = ((direct && b3_hit) || (b3_replay && (fb_mode == MODE_OK))) && !bad_op && !refused;
 
@@ -1083,15 +1084,15 @@ module ptu_bank
       fb_data <= bank_rd_data;
       fb_data.tag <= read_page[33:10];
       fb_parts <= count_parts(bank_rd_data[126:63]);
-      if (!bank_rd_data[0]) begin
-        fb_mode <= MODE_FAULT;
-      end else if (read_poison) begin
+      if (read_poison) begin
         fb_mode <= MODE_RETRY;
+      end else if (!bank_rd_data[0]) begin
+        fb_mode <= MODE_FAULT;
       end else begin
         fb_mode <= MODE_OK;
       end
     end else begin
-      if (((fb_state == FB_LOADED) && (fb_mode == MODE_OK) && head_poison) || (b3_inval && fb_holds)) begin
+      if (((fb_state == FB_LOADED) && head_poison) || (b3_inval && fb_holds)) begin
         fb_mode <= MODE_RETRY;
       end
       if (b3_commit && !commit_hold && fb_holds) begin

@@ -80,8 +80,8 @@ module ptu_ctrl
   input  logic             sweep_done,
 
   // LANES
-  input  logic [3:0][7:0]  lane_accepted,
-  input  logic [3:0][7:0]  lane_departed
+  output logic            drain_gen,
+  input  logic [3:0][1:0]  lane_holds
 );
 
   // RAIL STATE
@@ -104,6 +104,7 @@ module ptu_ctrl
   logic write_done;
   logic write_error;
   logic read_request;
+  logic read_open;
   logic [15:0] read_address;
   logic read_done;
   logic read_error;
@@ -141,6 +142,7 @@ module ptu_ctrl
     .write_error   (write_error),
     .read_request  (read_request),
     .read_address  (read_address),
+    .read_open     (read_open),
     .read_done     (read_done),
     .read_error    (read_error),
     .read_data     (read_data),
@@ -179,6 +181,7 @@ module ptu_ctrl
     .write_error    (write_error),
     .read_request   (read_request),
     .read_address   (read_address),
+    .read_open      (read_open),
     .read_done      (read_done),
     .read_error     (read_error),
     .read_data      (read_data),
@@ -239,8 +242,8 @@ module ptu_ctrl
     .rst                  (rst_core),
     .rail_isolated        (rail_isolated),
     .mdt_base             (mdt_base),
-    .lane_accepted        (lane_accepted),
-    .lane_departed        (lane_departed),
+    .drain_gen            (drain_gen),
+    .lane_holds           (lane_holds),
     .lock_valid           (lock_valid),
     .lock_page            (lock_page),
     .lock_all             (lock_all),

@@ -4,7 +4,6 @@ module ptu_dram_port
 (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic                   rst_axi,
 
   // banks
   input  logic [BANKS-1:0]        bank_mr_valid,
@@ -83,22 +82,15 @@ module ptu_dram_port
   } read_beat_t;
 
   // EPOCH
-  // A joint reset gives the epoch a known value. The end of a core reset alone flips it, so
-  // read data and acknowledgements that the controller returns late for old ids are dropped.
+  // Read data and acknowledgements that the controller returns late for ids of the last epoch are
+  // dropped.
   logic epoch_q;
-  logic rst_delayed_q;
 
-  always_ff @(posedge clk) begin
-    rst_delayed_q <= rst;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst & rst_axi) begin
-      epoch_q <= 1'b0;
-    end else if (rst_delayed_q & ~rst & ~rst_axi) begin
-      epoch_q <= ~epoch_q;
-    end
-  end
+  ptu_epoch u_epoch (
+    .clk   (clk),
+    .rst   (rst),
+    .epoch (epoch_q)
+  );
 
   // WRITE BOOKKEEPING
   // The room flags are registers, made from the next counts, so the arbiter starts from flops.

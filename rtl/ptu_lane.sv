@@ -10,7 +10,7 @@ module ptu_lane
   input  logic                  req_valid,
   output logic                  req_ready,
   input  logic [REQ_ADDR_W-1:0] req_addr,
-  input  logic [REQ_TAG_W-1:0]  req_tag,
+  input  logic [PIN_TAG_W-1:0]  req_tag,
   input  logic [OP_W-1:0]       req_op,
 
   // notch pins
@@ -30,9 +30,11 @@ module ptu_lane
 
   // translation left the dram_tr port
   input  logic                  departed,
+  input  logic                  departed_gen,
 
-  output logic [7:0]            lane_accepted,
-  output logic [7:0]            lane_departed
+  // drain generations
+  input  logic                  drain_gen,
+  output logic [1:0]            lane_holds
 );
 
   logic                  in_service_q;
@@ -89,7 +91,7 @@ module ptu_lane
       lr_page <= req_addr[45:12];
       lr_index <= req_addr[11:6];
       lr_op <= req_op;
-      lr_tag <= req_tag;
+      lr_tag <= {drain_gen, req_tag};
       lane_write_q <= (req_op == OP_WRITE);
     end
   end
@@ -160,24 +162,20 @@ module ptu_lane
     end
   end
 
-  // COUNTERS
-  logic [7:0] accepted_next;
-
-  assign accepted_next = lane_accepted + 8'd1;
+  // REQUESTS NOT YET LEFT, BY GENERATION
+  logic [1:0][3:0] held_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lane_accepted <= '0;
-    end else if (req_fire) begin
-      lane_accepted <= accepted_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lane_departed <= '0;
-    end else if (departed) begin
-      lane_departed <= lane_departed + 8'd1;
+      held_count <= '0;
+      lane_holds <= '0;
+    end else begin
+      for (int generation = 0; generation < 2; generation++) begin
+        held_count[generation] <= held_count[generation]
+                                + 4'(req_fire && (drain_gen == generation[0]))
+                                - 4'(departed && (departed_gen == generation[0]));
+        lane_holds[generation] <= held_count[generation] != 4'd0;
+      end
     end
   end
 

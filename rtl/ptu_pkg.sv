@@ -11,7 +11,8 @@ package ptu_pkg;
   localparam int PAGE_W = 34;
   localparam int INDEX_W = 6;
   localparam int REQ_ADDR_W = 46;
-  localparam int REQ_TAG_W = 8;
+  localparam int PIN_TAG_W = 8;
+  localparam int REQ_TAG_W = PIN_TAG_W + 1;      // the pins' tag and the drain generation
   localparam int OP_W = 2;
   localparam int DRAM_ADDR_W = 40;
   localparam int BASE_W = 31;

@@ -8,8 +8,8 @@ module ptu_rc_ctrl
   input  logic [39:5]        mdt_base,
 
   // LANE COUNTERS
-  input  logic [3:0][7:0]    lane_accepted,
-  input  logic [3:0][7:0]    lane_departed,
+  output logic               drain_gen,         // generation that the lanes give to requests accepted now
+  input  logic [3:0][1:0]    lane_holds,        // a lane holds a request of that generation that has not left
 
   // BANKS
   output logic [3:0]         lock_valid,
@@ -107,19 +107,6 @@ module ptu_rc_ctrl
   localparam logic [5:0] ID_RECORD = 6'h2F;
   localparam int SETTLE_CYCLES = 4;
 
-  function automatic logic lanes_passed(input logic [3:0][7:0] departed, input logic [3:0][7:0] snapshot);
-    logic [7:0] distance;
-    logic result;
-    result = 1'b1;
-    for (int lane = 0; lane < 4; lane++) begin
-      distance = departed[lane] - snapshot[lane];
-      if (distance >= 8'd128) begin
-        result = 1'b0;
-      end
-    end
-    return result;
-  endfunction
-
   function automatic logic [3:0] overflow_capacity(input logic [2:0] code);
     case (code)
       3'd6: return 4'd8;
@@ -142,24 +129,124 @@ module ptu_rc_ctrl
   endfunction
 
   // DRAIN CONDITIONS
-  // The write-through levels from the banks and the lane compares are registered, so a drain
-  // ends a cycle later. Snapshots are taken a cycle before their settle ends, so the first
-  // registered compare already uses them, and the settle is a cycle longer to cover the lag.
+  // The write-through levels from the banks are registered, so a drain ends a cycle later.
   logic [3:0][3:0] wt_pending_q;
-  logic job_lanes_passed;
-  logic command_lanes_passed;
-  logic [3:0][7:0] accepted_snapshot;
-  logic [3:0][7:0] command_snapshot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       wt_pending_q <= '1;
-      job_lanes_passed <= 1'b0;
-      command_lanes_passed <= 1'b0;
     end else begin
       wt_pending_q <= wt_pending;
-      job_lanes_passed <= lanes_passed(lane_departed, accepted_snapshot);
-      command_lanes_passed <= lanes_passed(lane_departed, command_snapshot);
+    end
+  end
+
+  // DRAIN ROUNDS
+  // A lane's translations can leave out of acceptance order, so a count of departures cannot tell
+  // when the requests accepted before a point have left. Each request carries the generation that
+  // was current when it was accepted. A round flips the generation and ends once no lane holds a
+  // request of the old one. A user that asks during a round joins the next, which starts only after
+  // the old generation has drained, so the two generations never mix.
+  typedef enum logic [1:0] {
+    R_IDLE,
+    R_SETTLE,
+    R_DRAIN
+  } round_state_t;
+
+  round_state_t round_state;
+  logic round_settle;
+  logic [1:0] holds_q;                  // some lane holds a request of the generation
+  logic round_start;
+  logic round_end;
+  logic job_drain_ask;
+  logic job_waiting;
+  logic job_joined;
+  logic job_drained;
+  logic command_drain_ask;
+  logic command_waiting;
+  logic command_joined;
+  logic command_drained;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      holds_q <= '0;
+    end else begin
+      for (int generation = 0; generation < 2; generation++) begin
+        holds_q[generation] <= lane_holds[0][generation] | lane_holds[1][generation]
+                             | lane_holds[2][generation] | lane_holds[3][generation];
+      end
+    end
+  end
+
+  assign round_start = (round_state == R_IDLE) & (job_waiting | command_waiting);
+  assign round_end = (round_state == R_DRAIN) & ~holds_q[~drain_gen];
+
+  // The lanes register their counts and the compare above is registered again, so the old
+  // generation's level is current two cycles after the flip.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      round_state <= R_IDLE;
+      round_settle <= 1'b0;
+      drain_gen <= 1'b0;
+    end else begin
+      case (round_state)
+        R_IDLE: begin
+          if (round_start) begin
+            drain_gen <= ~drain_gen;
+            round_settle <= 1'b0;
+            round_state <= R_SETTLE;
+          end
+        end
+        R_SETTLE: begin
+          round_settle <= 1'b1;
+          if (round_settle) begin
+            round_state <= R_DRAIN;
+          end
+        end
+        R_DRAIN: begin
+          if (round_end) begin
+            round_state <= R_IDLE;
+          end
+        end
+        default: begin
+          round_state <= R_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_waiting <= 1'b0;
+      job_joined <= 1'b0;
+      job_drained <= 1'b0;
+    end else if (job_drain_ask) begin
+      job_waiting <= 1'b1;
+      job_joined <= 1'b0;
+      job_drained <= 1'b0;
+    end else if (round_start & job_waiting) begin
+      job_waiting <= 1'b0;
+      job_joined <= 1'b1;
+    end else if (round_end & job_joined) begin
+      job_joined <= 1'b0;
+      job_drained <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_waiting <= 1'b0;
+      command_joined <= 1'b0;
+      command_drained <= 1'b0;
+    end else if (command_drain_ask) begin
+      command_waiting <= 1'b1;
+      command_joined <= 1'b0;
+      command_drained <= 1'b0;
+    end else if (round_start & command_waiting) begin
+      command_waiting <= 1'b0;
+      command_joined <= 1'b1;
+    end else if (round_end & command_joined) begin
+      command_joined <= 1'b0;
+      command_drained <= 1'b1;
     end
   end
 
@@ -497,6 +584,7 @@ module ptu_rc_ctrl
   logic [7:0] page_beats;
   logic [2:0] new_code;
   logic [1:0] settle_count;
+
   logic spare_valid;
   logic [30:0] spare_base;
   logic abortable;
@@ -631,6 +719,11 @@ module ptu_rc_ctrl
     end
   end
 
+  // JOB
+  // The drains before the record read and before the old frame's push start where the lock's does
+  assign job_drain_ask = ((job_state == J_SETTLE) | (job_state == J_UNLOCK_SETTLE))
+                       & (settle_count == 2'(SETTLE_CYCLES - 2));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       job_state <= J_IDLE;
@@ -647,7 +740,6 @@ module ptu_rc_ctrl
       page_beats <= '0;
       new_code <= '0;
       settle_count <= '0;
-      accepted_snapshot <= '0;
       spare_valid <= 1'b0;
       spare_base <= '0;
       engine_lock_valid <= 1'b0;
@@ -692,16 +784,13 @@ module ptu_rc_ctrl
           end
           J_SETTLE: begin
             settle_count <= settle_count + 2'd1;
-            if (settle_count == 2'(SETTLE_CYCLES - 2)) begin
-              accepted_snapshot <= lane_accepted;
-            end
             if (settle_count == 2'(SETTLE_CYCLES - 1)) begin
               job_state <= J_DRAIN;
             end
           end
           J_DRAIN: begin
             if ((wt_pending_q[0][0] | wt_pending_q[1][0] | wt_pending_q[2][0] | wt_pending_q[3][0]) == 1'b0
-                && job_lanes_passed) begin
+                && job_drained) begin
               job_state <= J_RECORD;
               issue_record_read <= 1'b1;
             end
@@ -791,15 +880,12 @@ module ptu_rc_ctrl
           end
           J_UNLOCK_SETTLE: begin
             settle_count <= settle_count + 2'd1;
-            if (settle_count == 2'(SETTLE_CYCLES - 2)) begin
-              accepted_snapshot <= lane_accepted;
-            end
             if (settle_count == 2'(SETTLE_CYCLES - 1)) begin
               job_state <= J_RELEASE;
             end
           end
           J_RELEASE: begin
-            if (job_lanes_passed && !release_full) begin
+            if (job_drained && !release_full) begin
               release_push <= 1'b1;
               release_base <= old_base;
               job_state <= J_IDLE;
@@ -1079,6 +1165,7 @@ module ptu_rc_ctrl
   logic [1:0] free_lock;
   logic free_lock_found;
   logic job_on_page;
+  logic job_running;
   logic command_wt_pending;
 
   always_comb begin
@@ -1099,13 +1186,14 @@ module ptu_rc_ctrl
     end
   end
 
-  // The page compare is registered. It lags the job by a cycle, which is safe because jobs are
+  // A job that has committed has unlocked its page, so its wait to push the old frame holds no
+  // command of the page. The page compare is registered. It lags the job by a cycle, which is safe because jobs are
   // always parted by an idle cycle and the command waits longer than that after its lock.
   always_ff @(posedge clk) begin
     if (rst) begin
       job_on_page <= 1'b0;
     end else begin
-      job_on_page <= (job_state != J_IDLE) & (job_page == command_page);
+      job_on_page <= job_running & (job_page == command_page);
     end
   end
 
@@ -1119,6 +1207,8 @@ module ptu_rc_ctrl
     end
   end
 
+  assign command_drain_ask = (command_state == S_LOCK_SETTLE) & (command_settle == 2'(SETTLE_CYCLES - 2));
+  assign job_running = (job_state != J_IDLE) & (job_state != J_UNLOCK_SETTLE) & (job_state != J_RELEASE);
   assign engine_cancel = (command_state == S_LOCK_DRAIN) & job_on_page & abortable;
   assign command_done = command_state == S_DONE;
 
@@ -1127,7 +1217,6 @@ module ptu_rc_ctrl
       command_state <= S_IDLE;
       command_lock <= 2'd1;
       command_settle <= '0;
-      command_snapshot <= '0;
       command_error <= 1'b0;
       inval_valid <= 1'b0;
       inval_page <= '0;
@@ -1158,15 +1247,12 @@ module ptu_rc_ctrl
         end
         S_LOCK_SETTLE: begin
           command_settle <= command_settle + 2'd1;
-          if (command_settle == 2'(SETTLE_CYCLES - 2)) begin
-            command_snapshot <= lane_accepted;
-          end
           if (command_settle == 2'(SETTLE_CYCLES - 1)) begin
             command_state <= S_LOCK_DRAIN;
           end
         end
         S_LOCK_DRAIN: begin
-          if (!command_wt_pending && !job_on_page && command_lanes_passed) begin
+          if (!command_wt_pending && !job_on_page && command_drained) begin
             command_state <= S_DONE;
           end
         end

@@ -13,6 +13,7 @@ module ptu_regfile (
   output logic             write_error,
   input  logic             read_request,
   input  logic [15:0]      read_address,
+  input  logic             read_open,        // the slave holds a read whose response has not transferred
   output logic             read_done,
   output logic             read_error,
   output logic [31:0]      read_data,
@@ -48,7 +49,7 @@ module ptu_regfile (
   input  logic             command_error
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h50540003;
+  localparam logic [31:0] ID_VALUE = 32'h50540004;
 
   // REGISTER ADDRESSES, BITS [7:2]
   localparam logic [5:0] A_ID = 6'h00;
@@ -292,8 +293,11 @@ module ptu_regfile (
   logic [3:0] release_count;
   logic release_pop;
   logic release_accept;
+  logic release_held;             // a popped entry whose response has not yet reached the master
+  logic release_restore;
 
-  assign release_full = release_count == 4'd8;
+  // The held entry keeps its place until it is delivered, so a push cannot overwrite it.
+  assign release_full = (release_count == 4'd8) | ((release_count == 4'd7) & release_held);
   assign release_accept = release_push & ~release_full;
 
   always_ff @(posedge clk) begin
@@ -307,8 +311,10 @@ module ptu_regfile (
       end
       if (release_pop) begin
         release_head <= release_head + 3'd1;
+      end else if (release_restore) begin
+        release_head <= release_head - 3'd1;
       end
-      release_count <= release_count + {3'b000, release_accept} - {3'b000, release_pop};
+      release_count <= release_count + {3'b000, release_accept} - {3'b000, release_pop} + {3'b000, release_restore};
     end
   end
 
@@ -326,8 +332,10 @@ module ptu_regfile (
   logic [4:0] log_count;
   logic log_pop;
   logic log_accept;
+  logic log_held;
+  logic log_restore;
 
-  assign log_accept = log_push & (log_count != 5'd16);
+  assign log_accept = log_push & (log_count != 5'd16) & ~((log_count == 5'd15) & log_held);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -337,7 +345,7 @@ module ptu_regfile (
       if (log_accept) begin
         log_tail <= log_tail + 4'd1;
       end
-      log_count <= log_count + {4'd0, log_accept} - {4'd0, log_pop};
+      log_count <= log_count + {4'd0, log_accept} - {4'd0, log_pop} + {4'd0, log_restore};
     end
   end
 
@@ -472,6 +480,8 @@ module ptu_regfile (
       log_head_select <= 16'd1;
     end else if (log_pop) begin
       log_head_select <= {log_head_select[14:0], log_head_select[15]};
+    end else if (log_restore) begin
+      log_head_select <= {log_head_select[0], log_head_select[15:1]};
     end
   end
 
@@ -492,7 +502,6 @@ module ptu_regfile (
 
   // READ HANDSHAKE FROM CLK_AXI
   // Like a write, a read is decoded in the cycle that sees it and its value taken in the next.
-  // A popping read that meets an AXI reset loses its entry, as it would a cycle earlier.
   logic read_seen;
   logic read_start;
   logic read_stage;
@@ -514,6 +523,48 @@ module ptu_regfile (
   assign status_value = {frame_wait, log_count != 5'd0, release_count != 4'd0, free_count == 4'd0, engine_busy, rail_isolated, sweep_done};
   assign release_pop = read_apply & read_hit_q[5] & release_head_valid;
   assign log_pop = read_apply & read_hit_q[9] & log_head_valid;
+
+  // DELIVERY OF POPPED ENTRIES
+  // A popped RELEASE or LOG_INFO entry is held until its response has transferred to a master
+  // that was out of reset, and an AXI reset before that puts it back at the head. The master
+  // resets at the pin, which the slave sees through three stages, so a transfer counts only once
+  // the synchronized reset is still low two clk_axi edges after it. The clocks' edges coincide,
+  // so the slave's level and the reset are sampled here with no synchronizer.
+  logic read_open_q;
+  logic rst_axi_seen_q;
+  logic response_left;
+  logic [3:0] response_age;       // a response left 1, 2, 3 or 4 cycles ago
+  logic delivered;
+
+  assign response_left = read_open_q & ~read_open & ~rst_axi_seen_q;
+  assign delivered = response_age[3] & ~rst_axi;
+  assign release_restore = release_held & rst_axi_seen_q;
+  assign log_restore = log_held & rst_axi_seen_q;
+
+  always_ff @(posedge clk) begin
+    read_open_q <= read_open;
+    rst_axi_seen_q <= rst_axi;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      response_age <= '0;
+      release_held <= 1'b0;
+      log_held <= 1'b0;
+    end else begin
+      response_age <= {response_age[2:0], response_left};
+      if (release_pop) begin
+        release_held <= 1'b1;
+      end else if (delivered | release_restore) begin
+        release_held <= 1'b0;
+      end
+      if (log_pop) begin
+        log_held <= 1'b1;
+      end else if (delivered | log_restore) begin
+        log_held <= 1'b0;
+      end
+    end
+  end
 
   always_comb begin
     read_hit[0] = read_word == A_ID;
