@@ -1,18 +1,18 @@
 # SKEW BETWEEN THE CLOCK PINS
 # The worst setup and hold slack of the crossing paths in each direction, one session a corner and
-# mode, and the clk_axi pin skew that they leave. The defaults time release 1.1 on its hand-off SPEF;
-# an empty CROSSING_SPEF extracts in the session.
+# mode, and the clk_axi pin skew that they leave. The defaults time the final database on its hand-off
+# SPEF against the integration notes' window; an empty CROSSING_SPEF extracts in the session.
 
-CROSSING_DB ?= build/eco1/final/ptu.odb
-CROSSING_SPEF ?= build/eco1/handoff/ptu_%.spef
-CROSSING_DIR ?= build/crossing/eco1
+CROSSING_DB ?= build/final/ptu.odb
+CROSSING_SPEF ?= build/handoff/ptu_%.spef
+CROSSING_DIR ?= build/crossing/final
 CROSSING_MODES ?= func func_rcoff
 CROSSING_CORNERS := SS TT FF
 CROSSING_SCRIPTS := scripts/crossing_skew.tcl flow/corners.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 
 # With CROSSING_EARLY_PS and CROSSING_LATE_PS set, the window must reach that far on each side.
-CROSSING_EARLY_PS ?=
-CROSSING_LATE_PS ?=
+CROSSING_EARLY_PS ?= 22
+CROSSING_LATE_PS ?= 27
 crossing_report = $(CROSSING_DIR)/crossing_$(1)_$(2).rpt
 CROSSING_REPORTS := $(foreach mode,$(CROSSING_MODES),$(foreach corner,$(CROSSING_CORNERS),$(call crossing_report,$(mode),$(corner))))
 crossing_run = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) CROSSING_DB=$(CROSSING_DB)

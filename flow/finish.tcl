@@ -26,8 +26,14 @@ check_placement -verbose
 set_thread_count 8
 hook_check_drc $results/final_drc.rpt
 set_thread_count 4
+set drc_file [open $results/final_drc.rpt]
+set drc_violations [regexp -all -line {^violation type:} [read $drc_file]]
+close $drc_file
 set wiring_faults [hook_check_wiring]
-puts "wiring faults: $wiring_faults"
+puts "design-rule violations: $drc_violations, wiring faults: $wiring_faults"
+if {$drc_violations > 0 || $wiring_faults > 0} {
+  error "the routed layout has $drc_violations design-rule violations and $wiring_faults wiring faults"
+}
 
 # RESULTS
 # The netlist leaves out taps and fillers, which have no function.

@@ -319,10 +319,6 @@ foreach layer {M2 M4 M6} {
 }
 puts [format "middle band: %.2f um between the macro rows, horizontal tracks %s" $band [join $tracks ", "]]
 
-# PINS
-# cmp_wsize sits on the west edge of the notch just above the inner corner, cmp_rreq and
-# cmp_rsize on its south edge just east of it. Both are fixed by hand because place_pins
-# uses only the die edges.
 proc port_names {pattern} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -333,44 +329,50 @@ proc port_names {pattern} {
   return [lsort -dictionary $names]
 }
 
-# Pins end 0.1 um short of the notch, since a pin that touches its blockage breaks spacing.
-set pin_length 0.4
-set pin_offset [expr {$pin_length / 2 + 0.1}]
-set y [expr {0.012 + ceil(($notch_y + 0.5 - 0.012) / 0.048) * 0.048}]
-foreach name [port_names {^cmp_wsize_}] {
-  place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - $pin_offset}] $y] -pin_size [list $pin_length 0.024]
-  set y [expr {$y + $cmp_pin_pitch}]
+# PINS
+# Every signal pin takes the shape that the committed abstract (views/ptu.lef) gives it, so a new
+# layout keeps the chip's slot, pins and routes to them as they are.
+set pin_lef [open views/ptu.lef]
+set pin_shapes [dict create]
+set pin_name ""
+while {[gets $pin_lef line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    PIN { set pin_name [lindex $words 1]; set pin_layer "" }
+    USE { if {[lindex $words 1] ni {SIGNAL CLOCK}} { set pin_name "" } }
+    LAYER { set pin_layer [lindex $words 1] }
+    RECT {
+      if {$pin_name ne ""} {
+        dict lappend pin_shapes $pin_name [list $pin_layer {*}[lrange $words 1 4]]
+      }
+    }
+    END { if {[lindex $words 1] eq $pin_name} { set pin_name "" } }
+  }
 }
-set x [expr {0.012 + ceil(($notch_x + 0.5 - 0.012) / 0.048) * 0.048}]
-foreach name [port_names {^cmp_r}] {
-  place_pin -pin_name $name -layer M5 -location [list $x [expr {$notch_y - $pin_offset}]] -pin_size [list 0.024 $pin_length]
-  set x [expr {$x + $cmp_pin_pitch}]
+close $pin_lef
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set missing [list]
+foreach name [port_names .] {
+  if {![dict exists $pin_shapes $name]} {
+    lappend missing $name
+    continue
+  }
+  set bpin [odb::dbBPin_create [$block findBTerm $name]]
+  foreach shape [dict get $pin_shapes $name] {
+    lassign $shape layer x1 y1 x2 y2
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+  }
+  $bpin setPlacementStatus FIRM
 }
-
-set west_pins [port_names {^(req|clk_|rst_|rc_isolate|scan_|test_mode)}]
-set lane_pins [port_names {^req}]
-set control_pins [port_names {^(clk_|rst_|rc_isolate|test_mode|scan_en)}]
-set scan_in_pins [port_names {^scan_in}]
-set scan_out_pins [port_names {^scan_out}]
-set_io_pin_constraint -pin_names $lane_pins -region [format "left:%.2f-%.2f" [expr {0.22 * $die_height}] [expr {0.78 * $die_height}]]
-set_io_pin_constraint -pin_names $control_pins -region [format "left:%.2f-%.2f" [expr {0.16 * $die_height}] [expr {0.22 * $die_height}]]
-set_io_pin_constraint -pin_names $scan_in_pins -region [format "left:%.2f-%.2f" [expr {0.04 * $die_height}] [expr {0.16 * $die_height}]]
-set_io_pin_constraint -pin_names $scan_out_pins -region [format "left:%.2f-%.2f" [expr {0.80 * $die_height}] [expr {0.96 * $die_height}]]
-
-set tr_pins [port_names {^dram_tr}]
-set memory_pins [port_names {^dram_(mr|rd|wd|wack)}]
-set_io_pin_constraint -pin_names $tr_pins -region [format "bottom:%.2f-%.2f" [expr {$bank_x(3) + $bank_width + 2.0}] [expr {$rc_x0 - 2.0}]]
-set_io_pin_constraint -pin_names $memory_pins -region [format "bottom:%.2f-%.2f" [expr {$rc_x0 - 2.0}] [expr {$die_width - 2.0}]]
-
-set control_port_pins [port_names {^(axi_|irq$)}]
-set_io_pin_constraint -pin_names $control_port_pins -region [format "top:%.2f-%.2f" 2.0 [expr {$notch_x - 2.0}]]
-
-set placed_by_hand [llength [port_names {^cmp_}]]
-set constrained [expr {[llength $west_pins] + [llength $tr_pins] + [llength $memory_pins] + [llength $control_port_pins] + $placed_by_hand}]
-if {$constrained != [llength [port_names .]]} {
-  error "[expr {[llength [port_names .]] - $constrained}] ports have no side"
+if {[llength $missing] > 0} {
+  error "[llength $missing] ports have no pin in views/ptu.lef: [lrange $missing 0 9]"
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+if {[dict size $pin_shapes] != [llength [port_names .]]} {
+  error "views/ptu.lef has [dict size $pin_shapes] signal and clock pins, the netlist [llength [port_names .]] ports"
+}
+puts "pins: [dict size $pin_shapes] placed from views/ptu.lef"
 
 # RESULTS
 set report [open $results/floorplan.rpt w]

@@ -36,9 +36,9 @@ $(PLACE_SETTINGS): FORCE
 	@echo "$(PLATFORM_DIR) $(PLACE_NETLIST) $(PLACE_SDC)" | cmp -s - $@ || echo "$(PLATFORM_DIR) $(PLACE_NETLIST) $(PLACE_SDC)" > $@
 
 # FLOORPLAN
-$(PLACE_RESULTS)/floorplan.odb: $(call place_inputs,flow/floorplan.tcl $(PLACE_SCRIPTS) $(PLACE_NETLIST)) $(PLACE_SETTINGS)
+$(PLACE_RESULTS)/floorplan.odb: $(call place_inputs,flow/floorplan.tcl views/ptu.lef $(PLACE_SCRIPTS) $(PLACE_NETLIST)) $(PLACE_SETTINGS)
 	$(place_run) $(PNR) flow/floorplan.tcl > $(PLACE_RESULTS)/floorplan.log 2>&1 || (tail -20 $(PLACE_RESULTS)/floorplan.log; exit 1)
-	@grep -E "^(scan flops|clock gates|cells|die|RC region|middle band)" $(PLACE_RESULTS)/floorplan.log
+	@grep -E "^(scan flops|clock gates|cells|die|RC region|middle band|pins)" $(PLACE_RESULTS)/floorplan.log
 
 # POWER GRID
 $(PLACE_RESULTS)/pdn.odb: $(call place_inputs,flow/pdn.tcl flow/pdn_rc_vdd.tcl flow/rc_domain.tcl $(PLACE_SCRIPTS) $(PLACE_RESULTS)/floorplan.odb) $(PLACE_SETTINGS)

@@ -43,7 +43,7 @@ $(ROUTE_RESULTS)/routed.odb: $(call route_inputs,flow/route.tcl $(ROUTE_SCRIPTS)
 $(FINAL_RESULTS)/ptu.def: $(call route_inputs,flow/finish.tcl $(ROUTE_SCRIPTS) $(ROUTE_RESULTS)/eco.odb) $(PLACE_SETTINGS)
 	@mkdir -p $(FINAL_RESULTS)
 	$(route_run) $(PNR) flow/finish.tcl > $(ROUTE_RESULTS)/finish.log 2>&1 || (tail -20 $(ROUTE_RESULTS)/finish.log; exit 1)
-	@grep -E "^(RC supply|wiring faults)|DRT-" $(ROUTE_RESULTS)/finish.log | tail -5
+	@grep -E "^(RC supply|design-rule violations)|DRT-" $(ROUTE_RESULTS)/finish.log | tail -5
 
 # GDS
 # The SRAMs have no layout in the kit and stay black boxes.
