@@ -591,7 +591,7 @@ the rebuilt ones ([[rebuilt]] in signoff/ptu.toml).
        pins
      - no
    * - ptu.upf
-     - the two domains and the clamps as isolation at the parent
+     - the two domains and the clamps as isolation at the parent, in the names of the flat netlist
      - no
    * - ir_VDD.png, ir_VDD_RC.png, ir_VSS.png and NET.voltage.csv
      - static drop of each rail over the peak window, from the last sign-off run (``make handoff-ir``)
@@ -602,6 +602,39 @@ Setup and hold are signed off at all three corners, and power and IR drop at TT.
 functional modes only. Scan shift is timed flat, from the netlist, the SPEF and ptu_shift.sdc. Sign-off read the
 same wire capacitance at every corner, because one set of RC rules serves them all. The SRAMs have typical timing
 views only, so every path through them is an estimate with a 10% derate.
+
+upf/ptu.upf stays the power intent of the RTL. It names the engine's instance (u_ctrl/u_rc_engine) as PD_RC and
+the register u_ctrl/u_rc_ctrl/clamp_open_q as the isolation signal, and neither is left in the flat netlists. The
+hand-off ptu.upf is therefore written from the routed netlist (``$(FINAL_RESULTS)/ptu.v``) by
+scripts/handoff_upf.py. It keeps every command of upf/ptu.upf, supplies, port states and the power state table
+included, and rewrites three words:
+
+- PD_RC lists its leaf cells one by one. These are every cell named u_ctrl.u_rc_engine.*, the two page buffers
+  among them, and the cells that the layout put into the RC group of the final DEF (repair and hold buffers,
+  remapped gates and the region's clock buffers), since they are on VDD_RC as well. Brackets are escaped as in
+  SDC and each name is braced, so that ``{u_ctrl.u_rc_engine.code_floor\[0\]$_DFFE_PP_}`` keeps its escape
+  through the list split of a Tcl reader.
+- The isolation signal is the net that reaches pin B of every clamp (u_ctrl.u_clamp_*.g_bit[*].u_and and the
+  scan_clamp_* gates of the RC chains). Synthesis and repair buffer it, and repair may split it with inverter
+  pairs, so each pin is walked back over buffers and inverters to the last net of its own polarity. That net is
+  u_ctrl.u_clamp_data.pass, the OR of clamp_open_q and test_mode. The script fails when the clamps do not come
+  back to one net, or when that net does not come from the clamp_open_q register.
+- The sense stays low, because the AND clamps hold 0 while that net is low.
+
+The same script then checks the written UPF against build/handoff/ptu.v and ptu_phys.v, and the hand-off stops on
+any problem. It gives one line for each (the first 20 of a kind, then their count):
+
+- an element, net or pin that the netlist does not hold
+- a cell named u_ctrl.u_rc_engine.* that is not listed, or a listed count that differs from the netlist's
+- an isolation signal that is not the clamps' enable, or a sense or clamp value that does not match AND clamps
+- a command that differs from upf/ptu.upf in anything but the three words above
+- a netlist that it cannot read to the end
+
+ptu_phys.v also has every cell's supply pins, so there the elements must be exactly the logic cells whose supply
+pin is on VDD_RC. Taps and fillers have no signal pin and are not listed. ``make handoff-upf-negative`` writes
+the UPF of the synthesized netlist and passes only when the check refuses a copy with one element renamed, a copy
+whose isolation signal is test_mode and a netlist with a line that is not Verilog. It runs in CI with the other
+refusals.
 
 Integration trial
 -----------------

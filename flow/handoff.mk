@@ -86,9 +86,38 @@ $(HANDOFF_DIR)/ptu_phys.v: $(FINAL_DATABASE) flow/handoff_netlist.tcl
 	FINAL_RESULTS=$(FINAL_RESULTS) HANDOFF_NETLIST=$@ $(PNR) -threads 1 flow/handoff_netlist.tcl \
 	  > $(HANDOFF_DIR)/netlist.log 2>&1 || (tail -20 $(HANDOFF_DIR)/netlist.log; exit 1)
 
-$(HANDOFF_DIR)/ptu.upf: upf/ptu.upf
+# upf/ptu.upf names the engine's module instance and the clamp register, and neither is left in the
+# flat netlist. The hand-off copy lists the RC domain's cells one by one, the cells that the layout
+# added to the RC group included, and isolates on the net that reaches the clamps' pin B. Both
+# netlists must hold every name in it, and the physical one must put exactly those cells on VDD_RC.
+upf_check = $(PYTHON) scripts/handoff_upf.py check $(1) $(2) --rtl upf/ptu.upf
+
+$(HANDOFF_DIR)/ptu.upf: upf/ptu.upf $(FINAL_DATABASE) $(HANDOFF_DIR)/ptu.v $(HANDOFF_DIR)/ptu_phys.v \
+    scripts/handoff_upf.py scripts/netlist.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(PYTHON) scripts/handoff_upf.py write upf/ptu.upf $(FINAL_RESULTS)/ptu.v --def $(FINAL_DATABASE) -o $@.new
+	$(call upf_check,$@.new,$(HANDOFF_DIR)/ptu.v)
+	$(call upf_check,$@.new,$(HANDOFF_DIR)/ptu_phys.v)
+	mv $@.new $@
+
+# The UPF of the synthesized netlist with one element renamed, and with test_mode, a net that the
+# clamps do not read, as the isolation signal; and a netlist with a line that is not Verilog. The
+# check must refuse all three.
+UPF_BAD_DIR = $(CHECKS_DIR)/handoff_upf
+.PHONY: handoff-upf-negative
+handoff-upf-negative: $(SYNTH_DIR)/ptu.v upf/ptu.upf scripts/handoff_upf.py scripts/netlist.py
+	@mkdir -p $(UPF_BAD_DIR)
+	$(PYTHON) scripts/handoff_upf.py write upf/ptu.upf $(SYNTH_DIR)/ptu.v -o $(UPF_BAD_DIR)/synth.upf
+	sed '0,/^  u_ctrl\.u_rc_engine\./s//  u_ctrl.u_rc_engine.renamed_/' $(UPF_BAD_DIR)/synth.upf > $(UPF_BAD_DIR)/renamed.upf
+	sed 's/-isolation_signal [^ ]*/-isolation_signal test_mode/' $(UPF_BAD_DIR)/synth.upf > $(UPF_BAD_DIR)/wrong_net.upf
+	sed '$$ i\  not verilog (' $(SYNTH_DIR)/ptu.v > $(UPF_BAD_DIR)/garbled.v
+	! $(call upf_check,$(UPF_BAD_DIR)/renamed.upf,$(SYNTH_DIR)/ptu.v) > $(UPF_BAD_DIR)/renamed.rpt
+	grep '^FAIL: element u_ctrl\.u_rc_engine\.renamed_[^ ]* of PD_RC is not an instance' $(UPF_BAD_DIR)/renamed.rpt
+	grep -E '^FAIL: PD_RC lists [0-9]+ cells named u_ctrl\.u_rc_engine\.\*' $(UPF_BAD_DIR)/renamed.rpt
+	! $(call upf_check,$(UPF_BAD_DIR)/wrong_net.upf,$(SYNTH_DIR)/ptu.v) > $(UPF_BAD_DIR)/wrong_net.rpt
+	grep "^FAIL: isolation signal test_mode is not the clamps' enable" $(UPF_BAD_DIR)/wrong_net.rpt
+	! $(call upf_check,$(UPF_BAD_DIR)/synth.upf,$(UPF_BAD_DIR)/garbled.v) > $(UPF_BAD_DIR)/garbled.rpt
+	grep '^FAIL: .*garbled.v: unread text: not verilog' $(UPF_BAD_DIR)/garbled.rpt
 
 # IR MAPS
 # From the voltage files of the last sign-off run, which writes them after the views above.

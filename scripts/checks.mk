@@ -15,7 +15,7 @@ BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 checks: scan-shift chain-check xcheck-reset xcheck-reset-final xcheck-rcoff power-window power-split ir-maps slvt-final utilization-final clock-cells
 checks-negative: scan-shift-negative xcheck-reset-negative xcheck-rcoff-negative power-window-negative \
   power-split-negative ir-maps-negative cell-count-negative pin-table-negative clock-cells-negative \
-  chain-check-negative
+  chain-check-negative handoff-upf-negative
 
 # CELL MODELS
 # The kit ships Verilog for its RVT cells only. The LVT and SLVT cells have the same function, so their
