@@ -138,7 +138,8 @@ Second review
      - A write has passed B3 but not yet reached its output queue when the lock records the queue pointers, so the
        page read starts before the write reaches the controller.
      - high
-     - record lane_accepted when the lock takes effect and wait for lane_departed to pass it
+     - drain the lanes from the point where the lock takes effect, by drain generation, so that every request
+       accepted before it has left, however the lane's translations are reordered
      - writes: write_at_lock; recompaction: recompact_held_port
    * - R2-3
      - Four lanes make outgrowing writes into one bank; the exception updates outrun the SRAM write queue and one is

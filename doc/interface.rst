@@ -357,7 +357,8 @@ that the lane leaves empty. Such cycles come while the lane has misses outstandi
 Once a page's fill is in, its misses are answered from the fill in arrival order. A lane with a miss of that page
 still to be answered takes nothing new, so that lanes which keep asking for the page cannot keep its miss entries
 alive. With dram_trN_ready high, such a lane accepts no request at the edges from two before the first of the page's
-answers is loaded into its port register until two before its own last answer of the page is loaded.
+answers is loaded into its port register until, and not including, the edge two before its own last answer of the
+page is loaded.
 
 Credit. Each lane owns 12 output slots. A slot is taken when a request is accepted and given back when its
 translation transfers on dram_trN, so a lane never holds more than 12 requests that have not left, and a stalled
@@ -367,7 +368,8 @@ Requests and translations
 -------------------------
 
 A request carries a byte address, a tag that is echoed and an op. Op 0 is a read and op 1 a write. Ops 2 and 3 are
-answered FAULT.
+answered FAULT. Where a read of the page would get RETRY, an op 2 or 3 gets FAULT or RETRY, and which of the two it
+gets is free.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +456,8 @@ Edge 0 is the edge at which a request is accepted (for a write, the later of the
 translation decided in the bank without an MSHR entry (a hit, a RETRY or a FAULT for op 2 or 3) is loaded into the
 lane's output queue at edge 4 when uncontended and at edge 8 at the latest. It is seen on dram_trN_valid at that
 edge when the output queue is empty, so the bound is measured with dram_trN_ready high. A translation that waits in
-an MSHR entry has no bound.
+an MSHR entry has no bound. A request that joins a live MSHR entry of its page, whatever its op, waits for that
+entry and has no bound.
 
 The fill read of a miss has a fixed latency when nothing else waits for it. A read that allocates an MSHR entry,
 in a bank with no other fill queued and no unacknowledged write-through of its page, is granted at edge 1 and
@@ -502,7 +505,7 @@ An entry is one 128-bit word.
      - bit i set: line i is an exception line
    * - spare
      - [127]
-     - written 0, ignored
+     - software writes 0, and the PTU ignores it
 
 The record of page P is 32 B at mdt_base + P x 32 (modulo 2^40). Its low 128 bits are the entry, and the upper
 128 bits are written as zero and ignored on reading. A fill is a one-beat read of the record. A write-through or a
@@ -570,18 +573,18 @@ because the compressor's size channels are reset by rst_core_n as well.
 
 For a page under recompaction the PTU raises cmp_rreq with the page number. Once it transfers, the compressor owes
 exactly 64 records on cmp_rsize, one for each line in any order, each giving the line's compressed size (0 to 64
-bytes). The PTU sends the next cmp_rreq only after the 64 records of the last one are in.
+bytes). The PTU raises cmp_rreq_valid for the next page only after the 64 records of the last one are in.
 
 Registers
 ---------
 
 The registers are 32 bits wide at byte addresses on AXI4-Lite (16-bit address). The slave takes one write and one
-read at a time. Address bits [1:0] are ignored, and every address from 0x100 up is unmapped. wstrb selects the
-bytes written into MDT_BASE_LO, MDT_BASE_HI, PAGE_HI and IRQ_ENABLE, and the bits cleared in IRQ_STATUS and
-LOST_BANKS (wstrb[0] for LOST_BANKS, whose bits all lie in byte 0). A write to
-FREE_FRAME, PAGE_LOCK, PAGE_UNLOCK or a counter acts whatever wstrb holds. An unmapped address, or a command that
-is refused, gets SLVERR and has no effect. Writes to read-only registers are ignored with OKAY, and reads of
-write-only registers return 0. Every register resets to 0 with rst_core_n, except ID.
+read at a time. Address bits [1:0] are ignored, and every address that the table does not list is unmapped. wstrb
+selects the bytes written into MDT_BASE_LO, MDT_BASE_HI, PAGE_HI and IRQ_ENABLE, and the bits cleared in IRQ_STATUS
+and LOST_BANKS (wstrb[0] for LOST_BANKS, whose bits all lie in byte 0). A write to FREE_FRAME, PAGE_LOCK,
+PAGE_UNLOCK or a counter acts whatever wstrb holds. An unmapped address, or a command that is refused, gets SLVERR
+and has no effect. Writes to read-only registers are ignored with OKAY, and reads of write-only registers return 0.
+Every register resets to 0 with rst_core_n, except ID.
 
 .. list-table::
    :header-rows: 1
@@ -598,8 +601,9 @@ write-only registers return 0. Every register resets to 0 with rst_core_n, excep
    * - 0x004
      - STATUS
      - RO
-     - [0] sweep done, [1] rail isolated (rc_isolate after its synchronizer), [2] engine busy, [3] free-frame FIFO
-       empty, [4] release FIFO not empty, [5] retry log not empty, [6] a job waits for a frame
+     - [0] sweep done, [1] rail isolated (rc_isolate after its synchronizer), [2] engine busy, from the dispatch
+       of a job until it is dropped or aborted or has pushed its old frame into the release FIFO, [3] free-frame
+       FIFO empty, [4] release FIFO not empty, [5] retry log not empty, [6] a job waits for a frame
    * - 0x008
      - MDT_BASE_LO
      - RW
@@ -682,6 +686,9 @@ write-only registers return 0. Every register resets to 0 with rst_core_n, excep
 
 Bits not listed read 0. The counters are 32 bits and wrap.
 
+MDT_BASE_LO and MDT_BASE_HI may be written only while no fill, write-through or job can be under way, such as after
+a core reset before the first request. A change at any other time leaves the record addresses undefined.
+
 Interrupts
 ~~~~~~~~~~
 
@@ -717,7 +724,11 @@ Release 1.1 is release 1.0 with the refusal-lost interrupt added. Ports, pins, b
 and power intent are the same in every release, and software tells 1.0 from 1.1 by ID. Release 1.2 has the
 function, registers and ID of 1.1 and adds only spare cells, which nothing at the pins or in the registers shows, so
 software sees 1.2 as 1.1. Release 1.3 adds LOST_BANKS at 0x05C, which answered SLVERR in 1.0 to 1.2 and answers
-OKAY in 1.3; nothing else in the registers changes.
+OKAY in 1.3; nothing else in the registers changes. Release 1.4 has the registers of 1.3 and behaves as this
+description states where earlier releases did not: a locked page's requests get RETRY ahead of an invalid record,
+PAGE_LOCK responds only after every earlier translation has left and is not held by a committed job's old frame,
+every core reset changes the epoch bit, and a read of RELEASE or LOG_INFO whose response an AXI reset drops pops
+nothing.
 
 .. list-table::
    :header-rows: 1
@@ -743,6 +754,10 @@ OKAY in 1.3; nothing else in the registers changes.
      - 0x50540003
      - bits 0 to 3
      - LOST_BANKS (OKAY)
+   * - 1.4
+     - 0x50540004
+     - bits 0 to 3
+     - LOST_BANKS (OKAY)
 
 Free-frame and release FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -752,8 +767,10 @@ needs one. When the FIFO is empty the job waits, keeping its page locked, and ST
 
 After a commit the page's old frame is pushed into the release FIFO (8 entries), once every translation that could
 still point into it has left its port. Software pops it by reading RELEASE and may then push it again as a free
-frame. A read of RELEASE or LOG_INFO with nothing stored returns 0 (valid clear). When the release FIFO is full the
-push waits, and no further job is dispatched until it is done. The page itself is already unlocked then.
+frame. A read of RELEASE or LOG_INFO pops its entry only once the read's response has transferred. If an AXI reset
+drops the response, the entry stays at the head and the next read returns it. A read of RELEASE, LOG_PAGE or LOG_INFO with nothing stored returns 0 (valid clear in RELEASE and
+LOG_INFO). When the release FIFO is full the push waits, and no further job is dispatched until it is done. The
+page itself is already unlocked then.
 
 A frame taken by a job that is aborted is kept by the PTU and used by the next job that is dispatched, so it is not
 lost and not taken from the FIFO twice.
@@ -774,11 +791,11 @@ Page locks
 The lock table has four entries. Entry 0 is the engine's lock, and entries 1 to 3 are software locks. Software
 changes a page's record in two steps:
 
-#. A write of the page number to PAGE_LOCK. From the cycle after the lock appears, every request of the page gets
-   RETRY, and a live MSHR entry of the page is marked so that it never installs its fill and answers its targets
-   RETRY. The write response returns when the lock has drained: the page has no exception update and no
-   unacknowledged write-through in any bank, no engine job of the page is running, and every translation accepted
-   before the lock took effect has left its port.
+#. A write of the page number to PAGE_LOCK. Every request of the page accepted from the fourth clk_core edge after
+   the later of the AW and W transfers gets RETRY, and a live MSHR entry of the page is marked so that it never
+   installs its fill and answers its targets RETRY. The write response returns when the lock has drained: the page
+   has no exception update and no unacknowledged write-through in any bank, no engine job of the page is running,
+   and every translation accepted before the lock took effect has left its port.
 #. Software writes the record in DRAM itself, and then writes the page number to PAGE_UNLOCK. The PTU invalidates
    the cached entry, drops the lock and then responds. The next request of the page fetches the new record.
 
@@ -796,9 +813,10 @@ queue and is not dispatched until the unlock, and whether other jobs go ahead of
 Recompaction as seen at the ports
 ---------------------------------
 
-A write refused by the overflow rules queues its page for recompaction (4 pages; a page already queued keeps the
-largest refused size). A refusal of a page whose job is already dispatched is either dropped or queued anew; which
-one is free, and a second job only raises the code further.
+A write refused by the overflow rules queues its page for recompaction. The queue holds 4 pages, a dispatched
+job's page included until its commit or drop, and a page already queued keeps the largest refused size. A refusal
+of a page whose job is already dispatched is either dropped or queued anew; which one is free, and a second job only
+raises the code further.
 
 Refusals reach the job queue through an intake that holds up to four pages for each bank, since all four banks can
 refuse in one cycle and the queue takes one refusal a cycle:
@@ -819,9 +837,9 @@ When the rail is up, the engine is idle and the page has no software lock, a job
 #. The page is locked for the engine: writes of it get RETRY, reads keep the old layout.
 #. The PTU waits until no bank holds an update or an unacknowledged write-through of the page and until every
    translation accepted before the lock took effect has left its port.
-#. The record is read (id 0x2F), the 64 line sizes are fetched over cmp_rreq and cmp_rsize, a frame is taken from
-   the free-frame FIFO, and the old page is read (id 0x0F): 64 x slot + 64 x popcount(bitmap) bytes from
-   base x 512.
+#. The record is read (id 0x2F) and a frame is taken from the free-frame FIFO. Then the old page is read (id 0x0F),
+   64 x slot + 64 x popcount(bitmap) bytes from base x 512, and the 64 line sizes are fetched over cmp_rreq and
+   cmp_rsize.
 #. The page is written to the new frame (id 0x1F), and every write request is acknowledged. The new code is the
    smallest that holds every line's size and the refused size, at least the old code + 1 and at most 7. Line i
    lies at new_base x 512 + i x new_slot, and its first size_i bytes are those of the old line. The rest of a
@@ -832,8 +850,8 @@ When the rail is up, the engine is idle and the page has no software lock, a job
    the release FIFO.
 
 Nothing of the new layout is visible before the commit, and an accepted commit always completes. A job whose record
-is not valid, has code 7, or has more than 15 exception lines is dropped after the record read, with no change and
-no frame taken.
+is not valid, has code 7, or has more than 15 exception lines is dropped after the record read, before any cmp_rreq,
+with no change and no frame taken.
 
 Isolation of the recompaction rail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -851,7 +869,7 @@ within 4 clk_core cycles of rc_isolate rising, well inside the 32.
      - nothing; queued jobs wait for the rail
    * - locked, waiting for the drain
      - abort
-   * - record read, size fetch, page read
+   * - record read, page read, size fetch
      - abort; owed read beats and size records are taken and dropped
    * - page write
      - abort; an open write burst is finished with zero beats, unacknowledged page writes are counted
@@ -899,8 +917,9 @@ Where requests meet
    * - an exception update without room in its queues
      - RETRY, entry unchanged, no recompaction
    * - a lock and a request already accepted
-     - a request that reaches the bank's decision from the cycle after the lock appears is refused as the lock says;
-       one accepted before the lock took effect is waited for
+     - a request of the page accepted from the fourth clk_core edge after the later of PAGE_LOCK's AW and W
+       transfers is refused as the lock says; one accepted earlier is waited for, also where it waits in an MSHR
+       entry
    * - a page under recompaction
      - reads translate with the old layout until the commit and with the new one after it; writes get RETRY until
        the unlock
@@ -966,7 +985,7 @@ reset for at least n - 1 cycles. At power-up both pins are low together.
        answered SLVERR (a read returns 0) and has no effect, and a transfer that it has accepted but not yet passed
        on is carried out after the reset
      - register file, translation, engine; a transfer already handed to the register file completes there, and its
-       response is dropped
+       response is dropped, but a read of RELEASE or LOG_INFO whose response is dropped pops nothing
    * - ports
      - reqN_ready, cmp_wsize_ready, dram_rd_ready, cmp_rsize_ready low; every valid output low; axi_awready,
        axi_wready and axi_arready low from at most three clk_axi edges after the core reset starts until three
@@ -974,12 +993,13 @@ reset for at least n - 1 cycles. At power-up both pins are low together.
      - every AXI ready and valid output low, irq low
    * - after it
      - the epoch bit toggles; the cache sweeps its 256 sets, and reqN_ready rises 256 to 300 clk_core cycles after
-       the reset ends; the engine gets its 8-cycle reset if the rail is up
+       rst_core_n rises; the engine gets its 8-cycle reset if the rail is up
      - the AXI readies rise within three clk_axi edges after the reset ends
 
 Requests accepted and not yet translated when the core reset starts are dropped without a translation. A reset of
-both pins together does both and gives the epoch bit a known value. An AXI reset alone leaves the epoch bit as it
-is.
+both pins together does both. The end of every core reset toggles the epoch bit, whether the AXI reset starts or
+ends with it, overlaps it or is absent. An AXI reset alone leaves the epoch bit as it is. The epoch bit's value at
+power-up is unknown, since nothing is outstanding then.
 
 Minimum lengths. The first synchronizer stage can miss one edge of the pulse.
 

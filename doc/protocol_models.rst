@@ -218,9 +218,9 @@ The models found four rules that the design did not yet have. Each is needed for
   that line outstanding on two different lanes at once. Within one lane the output queue keeps the
   order, provided the DRAM controller performs accesses to the same bytes in the order in which it
   accepts them, across all dram_tr ports.
-- Software lock and the lanes. A PAGE_LOCK write must drain the lanes as the engine lock does: record
-  lane_accepted when the lock takes effect and return the B response only when lane_departed has
-  passed that record, besides wt_pending and any commit. Otherwise a translation of the page that is
+- Software lock and the lanes. A PAGE_LOCK write must drain the lanes as the engine lock does: return
+  the B response only when every request accepted before the lock took effect has left its port,
+  besides wt_pending and any commit. Otherwise a translation of the page that is
   still queued reaches the old frame after software has moved the page and freed the frame
   (mutation 8).
 - Software lock and a running job. A software lock of a page whose recompaction job has no accepted
@@ -247,9 +247,13 @@ These are the choices made while writing the models. The specification should st
   a mark, and removing it changes nothing.
 - An aborted job keeps the frame that it took and uses it when it restarts. Its page writes may still
   be in flight, and a frame handed back at once could be written by them after a new job wrote it.
-- Counting from acceptance is sound although translations of different pages leave a lane out of
-  order. Every answer made before the record is ahead, in the FIFO output queue, of every answer to a
-  request accepted after it, so lane_departed reaching the record means that all of them have left.
+- The models drain a lane by counting its departures against the requests outstanding when the lock
+  took effect. That count is not sound in the design, whose translations of different pages leave a
+  lane out of order (a miss is overtaken by later hits), so a later departure can stand in for a miss
+  that still waits. The design drains by generation instead (the specification, section Locks and
+  software changes). The models still count, and their checks passed with the count, so their
+  small configurations (one or two output slots a lane) did not reach the case. They have not been
+  changed or run again since.
 - One epoch bit is enough only if every read and every write acknowledgement that the DRAM controller
   accepted before a core reset comes back, or is discarded, before the next core reset ends. The
   model assumes this, and that writes accepted before a core reset are performed before the first

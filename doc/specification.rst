@@ -28,7 +28,7 @@ Units
      - u_lane[l]
      - AO
      - lane register at the west pins, size register at the notch pins, write-size join, credit, combinational
-       ready, acceptance and departure counts
+       ready, counts of requests not yet left by drain generation
    * - request crossbar
      - u_req_xbar
      - AO
@@ -180,16 +180,23 @@ lock, entries 1 to 3 are software locks. A lock takes effect at B3
 of every lookup that reaches B3 from the cycle after it appears. An engine lock (lock_all = 0) refuses writes of the
 page, and a software lock (lock_all = 1) refuses every request.
 
-A lookup accepted before the lock took effect may still be between B3 and its port. Control therefore records each
-lane's lane_accepted count in the cycle the lock takes effect and waits until lane_departed has passed it. Counting
-from acceptance matters: a record of the output-queue write pointer would miss a write that has passed B3 but is not
-yet in its output queue, and the page read could then start before that write reaches the DRAM controller.
+A request accepted before the lock took effect may still be anywhere between its lane register and its port,
+waiting in an MSHR entry included. Control therefore drains the lanes. Every request carries a drain generation bit
+from its acceptance to its port (the top bit of the internal tag), and each lane counts the requests of each
+generation that have not left. A drain round flips the generation and ends when no lane holds a request of the old
+one, so every request accepted before the flip has left. A count of departures against a count of acceptances
+would not do, because a miss is overtaken by later hits of other pages on its lane, and their departures would
+stand in for it. A pointer into the output queue would not do either, since a write can have passed B3 without
+being in its output queue yet. The lock, the engine's drain and the release each ask for a round from the point
+where the lock has taken effect. A round that is under way when one asks is not joined, and the next starts only
+once the old generation has drained, so the two generations never mix.
 
 When a software lock takes effect, a bank marks every live MSHR entry of the page. A marked entry never installs its
 fill and answers its targets RETRY, even if the fill returns after the unlock, because that fill may carry the record
 from before software's change. A running job of the page is aborted as for isolation, unless its commit has been
-accepted. The PAGE_LOCK response waits for wt_pending of the entry to clear in every bank, for the job of the page
-to end, and for lane_departed to pass the recorded counts. PAGE_UNLOCK sends an
+accepted. The PAGE_LOCK response waits for wt_pending of the entry to clear in every bank, for a job of the page to
+commit or end, and for a drain round. A job that has committed has unlocked its page, so its wait to push the old
+frame into a full release FIFO does not hold the response. PAGE_UNLOCK sends an
 invalidate to the page's bank (inval_valid until inval_ready), then frees the entry.
 
 Recompaction
@@ -213,23 +220,25 @@ queue is full without the page, the refusal goes into the retry log instead. Whi
 refusal is logged, and queued as well where there is room. A job is dispatched when the rail is up, the page has no
 software lock and the previous job's release is done:
 
-#. Engine lock of the page. Wait until wt_pending of the entry clears in every bank and lane_departed passes the
-   counts recorded when the lock took effect. From then on no translation of the page is on its way to the DRAM
+#. Engine lock of the page. Wait until wt_pending of the entry clears in every bank and a drain round from the
+   point where the lock took effect has ended. From then on no translation of the page is on its way to the DRAM
    controller with a write, and the controller performs the translations that left before any later page read.
 #. Record read (id 0x2F), so that the job works on the record as written through.
-#. Size fetch: cmp_rreq, then 64 records on cmp_rsize into the size table.
-#. A record that is not valid, has code 7 or more than 15 exception lines ends the job here with no change.
-   Otherwise a frame from the free-frame FIFO, or the frame kept from an aborted job.
+#. A record that is not valid, has code 7 or more than 15 exception lines ends the job here with no change, before
+   any cmp_rreq.
+#. Frame from the free-frame FIFO, or the frame kept from an aborted job.
 #. Page read (id 0x0F) of 64 x slot + 64 x popcount(bitmap) bytes into the page buffer at one beat a cycle. The
    largest old page is 64 x 64 + 15 x 64 = 5,056 B, 158 beats, within the 8 KB buffer.
+#. Size fetch, alongside the page read: cmp_rreq, raised at the same edge as the page-read request, then 64 records
+   on cmp_rsize into the size table.
 #. Page write (id 0x1F) to the new frame at one beat a cycle. The new code is the smallest that fits every line and
    the refused size, at least the old code + 1 and at most 7, so a retried write always fits. The aligner builds
    each 32 B output beat from a small window of buffer words at 8 B granularity. Regular lines and exception lines
    are two ascending streams in the buffer, so the window only moves forward. The new page is 16 x (code + 1)
    beats, at most 128.
 #. Commit, in the AO domain, once every page-write request is acknowledged: record write (id 0x2F) and its
-   acknowledgement, commit to the page's bank (commit_valid until commit_ready), record lane_accepted, unlock.
-#. When lane_departed has passed the record, the old frame is pushed into the release FIFO.
+   acknowledgement, commit to the page's bank (commit_valid until commit_ready), unlock.
+#. When a drain round from the unlock has ended, the old frame is pushed into the release FIFO.
 
 Every frame that software gives is 4 KB, so the new overflow capacity is min(15, 64 - 8 x (code + 1)) lines and the
 bitmap is 0. Nothing is visible before the commit, so an aborted job leaves the page as it was, and an accepted
@@ -243,10 +252,15 @@ Bank traffic is one beat a request, so a fill is never starved behind a long pag
 order of the accepted writes, a bank write-through as one beat with the upper 128 bits zero. Read data and
 acknowledgements are routed by id[5:4] and by k = id[3:0] (15 for the engine).
 
-The epoch bit id[6] is a flop in the adapter. A reset of both domains gives it a known value and the end of a core
-reset alone toggles it, so the four-state simulation never sees it unknown after the first reset. Beats and
-acknowledgements of the other epoch are taken with dram_rd_ready and dropped, so a fill that the controller returns
-after a core reset cannot be taken by the miss that reuses its id.
+The epoch bit id[6] is a flop in the adapter (ptu_epoch). The end of every core reset toggles it: a core reset
+alone, a reset of both pins together, and a core reset that an AXI reset overlaps. Beats and acknowledgements of the
+other epoch are taken with dram_rd_ready and dropped, so a fill that the controller returns after a core reset
+cannot be taken by the miss that reuses its id. The flop has no reset term. Any reset value would be given again by
+every reset of both pins, and the epoch would then keep its value across such a reset whenever it held that value
+before. Nothing is outstanding at power-up, so the first value is free. In four-state simulation the flop therefore
+stays unknown until it is given a value, which no reset can do. Our own four-state runs of the bench start this one
+module from a random value, and the reset check, whose runs have no DRAM traffic, shows that it reaches no control
+output.
 
 Memories
 --------
@@ -343,6 +357,13 @@ rst_core through a ptu_sync in clk_axi, and keeps AWREADY, WREADY and ARREADY lo
 A transfer that it has passed to the core when it sees a core reset is answered SLVERR, and its handshake toggle
 returns to its reset value, where the register file side also restarts. The register file clears its side of the
 handshake on rst_axi, so a completion for a slave that has been reset is not taken as the answer to a new transfer.
+
+A read of RELEASE or LOG_INFO takes the entry off the head when the register file carries it out, but the entry
+keeps its place in the FIFO until the response has transferred to a master out of reset. The slave shows a read
+whose response has not transferred as a level (read_open). The register file takes a fall of that level outside the
+AXI reset as a transfer, and counts it once rst_axi is still low two clk_axi edges later, because the master resets
+at the pin and the slave sees the pin three stages later. An AXI reset before that puts the entry back at the head,
+so the next read returns it. A push cannot take the held place meanwhile.
 
 rst_rc is a flop in AO, high while the core is in reset, while the rail is isolated, and for the 8-cycle restart
 reset. The engine's clock runs during the restart reset, so its synchronous reset takes effect.
@@ -1163,6 +1184,16 @@ in the flow's own session and reads the same registers 1.4 to 3.0 ps wider. It s
 another, as make clock-window does before and after a change, and does not measure the window. By its reading the
 window misses 30 ps on 1.1 (31.4 ps) and 1.2 (31.2 ps), both run signoff-08, where sign-off reads 28.4 and 29.8 ps.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the whole block, made by the flow from RTL that holds the registers of 1.1 and 1.3
+and the mends of this release (sections Locks and software changes, DRAM port adapter and Resets). The mends reach
+the lanes, the banks, the register file and recompaction control, far beyond what 1.2's spares can build, so every
+mask changes. The floorplan places each pin where the committed abstract (views/ptu.lef) has it, so the chip's slot,
+pins and routes to them stay as they were. The flow inserts no spare cells, so 1.4 has none. The scripts of the
+earlier ECOs and metal-only changes stay under eco/ and run at commit 666e094.
+
 Protocol models
 ---------------
 
@@ -1187,8 +1218,6 @@ The models' writer also settled these points, which the RTL follows:
 - The fill hold behind an unacknowledged write-through delays the fill read, not the install.
 - A commit updates every live MSHR entry of the page, one that is replaying included.
 - An aborted job keeps its frame for the restart.
-- Counting from acceptance (lane_accepted against lane_departed) is sound although translations of different pages
-  leave a lane out of order.
 - Everything the DRAM controller accepted before a core reset comes back before the next reset ends, and a core reset
   loses writes in flight.
 - A pending update retires at the edge of its SRAM write, and a replay reads its entry from the MSHR at B3.
