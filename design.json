@@ -73,7 +73,9 @@
       "+test=software",
       "+test=resets",
       "+test=lost_refusals",
-      "+test=lost_banks"
+      "+test=lost_banks",
+      "+test=page_locks",
+      "+test=reset_races"
     ],
     "timescale": "1ns/1ps"
   },

@@ -756,3 +756,77 @@ bad input and must see it fail.
    * - IR maps (``ir-maps``)
      - a map and the worst point of each rail from sign-off's voltage files
      - a folder without the VDD_RC voltages
+
+Page locks and reset races
+--------------------------
+
+Two runs cover a page lock that meets a miss, a marked MSHR entry or a job of its page, and resets that meet
+replies or a register read still in flight. We wrote them from the interface description (Page locks, Free-frame
+and release FIFOs, PTU memory port, Resets and Rules for the neighbours). The bench around them changed in these
+ways:
+
+- The DRAM model learns the reset epoch from the first request after each core reset and assumes no value at
+  power-up. That epoch must differ from the epoch of every reply still due from before the reset, and every later
+  request of the epoch must carry it.
+- With ``keep_across_reset`` set, the DRAM model keeps its reads, with the data that DRAM held at the reset, and its
+  write acknowledges across one core reset, and returns them afterwards with their old ids. With
+  ``stale_on_reuse`` it returns each of them only while a request of the new epoch holds the same id, so that the
+  PTU meets both.
+- The DRAM model fails a write-through of a record sent while an earlier write-through of that record is
+  unacknowledged.
+- The AXI master records the AR transfer of a write's own read, so that a run can tell whether the write was
+  answered before that read.
+- The ID checks of the bench and of the four-state reset bench expect 0x50540004.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - run: scenario
+     - what it drives
+     - what it checks
+   * - ``page_locks``: ``lock_invalid_record``
+     - in each bank, a page whose record is not valid and is not cached, read on two lanes so that both reads share
+       one MSHR entry, with fills returned after 150 cycles. PAGE_LOCK once the fill is out, and from then on reads
+       of the page on the other two lanes every few cycles. Then PAGE_UNLOCK with a valid record
+     - both reads of the marked entry, and every read accepted from the fourth clk_core edge after the later of the
+       AW and W transfers, get RETRY (an earlier one may get FAULT). The first read after the unlock is OK at the
+       new record's address
+   * - ``page_locks``: ``lock_waits_for_miss``
+     - on each lane, a miss of an uncached page with fills returned after 60 to 180 cycles, then PAGE_LOCK of the
+       page while the same lane streams hits of a cached page of another bank, which overtake the miss.
+       PAGE_UNLOCK with a new frame and code right after the lock's response
+     - the lock's write response transfers after the miss's translation has left its port, and the first read
+       after the unlock is OK at the new record's address
+   * - ``page_locks``: ``lock_with_release_full``
+     - nine pages without overflow room, refused and recompacted one after another with a free frame for each and
+       no read of RELEASE, so that eight old frames fill the release FIFO and the ninth waits. A retried write of
+       the ninth page, then PAGE_LOCK of it carrying its own read of RELEASE 1,500 clk_axi cycles (3,000 core
+       cycles) after the write starts
+     - the retried write is OK, the lock is answered before the AR transfer of its own read of RELEASE, and
+       RELEASE then returns the nine old frames, each once
+   * - ``reset_races``: ``axi_reset_release_read``
+     - a committed job's old frame alone in the release FIFO, a read of RELEASE, and rst_axi_n low for three
+       clk_axi cycles from 0, 1, 2 or 3 core cycles after the AR transfer
+     - the frame comes back in the cut read's response or in the next read's, and the read after that returns
+       valid clear
+   * - ``reset_races``: ``axi_reset_log_read``
+     - the same with one retry-log entry, refused while the rail is isolated, and a read of LOG_INFO
+     - LOG_PAGE and LOG_INFO return the entry's page and size, and the next read of LOG_INFO returns valid clear
+   * - ``reset_races``: ``late_replies_both_pins``, ``late_replies_both_pins_again``
+     - three cold pages a bank read with fills held 250 to 420 cycles, and an exception update of two cached pages
+       a bank with acknowledges held 200 to 300 cycles. Both pins fall together 10 to 40 cycles later and rise
+       together after 8 to 16 cycles, the first time as the first core reset after power-up. During the sweep
+       MDT_BASE is written again and each cold page gets a new frame and code between PAGE_LOCK and PAGE_UNLOCK.
+       Then reads of the cold pages on every lane and two more exception updates of each updated page
+     - at least eight held replies come back while a new request holds their id, and none is taken: every
+       translation has a request outstanding on its lane and matches the new records, no id is used again before
+       its reply, and no write-through of a record goes out while an earlier one is unacknowledged. The new epoch
+       differs from that of the held replies
+   * - ``reset_races``: ``late_replies_axi_inside``, ``late_replies_axi_inside_again``
+     - the same traffic, with rst_core_n falling, rst_axi_n falling 1 to 4 cycles later for 3 or 4 clk_axi cycles,
+       and rst_core_n rising 2 to 12 cycles after that. The first one follows a core reset alone
+       (``core_reset_alone``)
+     - as above
+
+The twelve runs together take 10.0 s of simulation in sign-off's bench check.

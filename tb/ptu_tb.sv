@@ -196,7 +196,6 @@ module ptu_tb;
   longint      max_cycles;
   bit          service_on = 0;
   bit          service_busy = 0;
-  bit          epoch = 0;
   logic [33:0] pages_by_bank[4][$];             // mapped and cached
   logic [33:0] cold_pages[$];                   // mapped and not yet touched
   int          count_logged = 0;
@@ -399,11 +398,7 @@ module ptu_tb;
         core_released_at = cycle;
       end
     end
-    if (core) begin
-      epoch = axi ? 0 : ~epoch;
-      u_dram.expected_epoch = epoch;
-      rebase_model();
-    end
+    if (core) rebase_model();
   endtask
 
   // Every lane presents a request from the end of the reset, so it is taken on the first ready cycle.
@@ -2616,6 +2611,411 @@ module ptu_tb;
   endtask
 
   // ================================================================
+  // PAGE LOCKS
+  // ================================================================
+  localparam int RELEASE_WAIT_AXI_CYCLES = 1500; // bound on a PAGE_LOCK that no RELEASE read should hold
+
+  // The lines are stored as for a record of code 1, so that software can later give the page a
+  // valid record over them.
+  function automatic logic [33:0] map_invalid(int bank);
+    automatic md_entry_t entry = '0;
+    automatic logic [33:0] page = fresh_page(bank);
+    int sizes[64];
+    foreach (sizes[i]) sizes[i] = 1 + int'($urandom % 16);
+    entry.base = new_frame();
+    entry.code = 3'd1;
+    map_page(page, entry, sizes);
+    return page;
+  endfunction
+
+  task automatic wait_fill_issued(logic [33:0] page);
+    automatic longint start = cycle;
+    while (!fill_active(page) && cycle - start < 500) @(posedge clk_core);
+    if (!fill_active(page)) fail($sformatf("no fill of page %h sent", page));
+  endtask
+
+  task automatic check_first_read_after_unlock(int lane, logic [33:0] page, int index);
+    automatic longint serial = make_request(lane, page, index, OP_READ);
+    automatic logic [39:0] expected = regular_addr(latest_entry(page), index);
+    wait_done(serial);
+    if (requests[serial].status != ST_OK || requests[serial].addr != expected)
+      fail($sformatf("first read after PAGE_UNLOCK answered %0d at %h, the new record gives %h", requests[serial].status,
+                     requests[serial].addr, expected));
+  endtask
+
+  task automatic run_page_locks();
+    logic [31:0] value;
+
+    // Two lanes miss a page whose record is not valid, and share one MSHR entry. PAGE_LOCK comes
+    // while the fill is out, so the lock marks the entry and both misses get RETRY. The other two
+    // lanes read the page every few cycles from the lock on. Those accepted from the fourth edge
+    // after the W transfer get RETRY, and earlier ones may still get FAULT.
+    scenario("lock_invalid_record");
+    for (int trial = 0; trial < 4 + keep_rolled; trial++) begin
+      automatic logic [33:0] page = map_invalid(trial);
+      automatic md_entry_t entry;
+      longint joined[$];
+      longint racing[$];
+      longint effect;
+      int ticket;
+      u_dram.read_latency_min = 150;
+      u_dram.read_latency_max = 150;
+      reg_write(REG_PAGE_HI, {30'd0, page[33:32]});
+      joined.push_back(make_request(trial, page, 1, OP_READ));
+      joined.push_back(make_request((trial + 1) % 4, page, 2, OP_READ));
+      wait_fill_issued(page);
+      software_windows[page].push_back('{cycle, FOREVER});
+      ticket = axi_post(1, REG_PAGE_LOCK, page[31:0]);
+      for (int i = 0; i < 80 + keep_rolled; i++)
+        racing.push_back(make_request((trial + 2 + i % 2) % 4, page, 3 + i % 60, OP_READ, 8, i < 2 ? 0 : 5));
+      while (!axi_commands[ticket].done) @(posedge clk_core);
+      check_response(ticket, OKAY);
+      effect = axi_commands[ticket].t_request + 4;
+      begin
+        automatic int wrong_joined = 0;
+        automatic int wrong_racing = 0;
+        automatic int counted = 0;
+        automatic string first = "";
+        foreach (joined[i]) begin
+          wait_done(joined[i]);
+          if (requests[joined[i]].status != ST_RETRY) begin
+            if (first == "") first = $sformatf("%0d for %s", requests[joined[i]].status, describe(requests[joined[i]]));
+            wrong_joined++;
+          end
+        end
+        foreach (racing[i]) begin
+          wait_done(racing[i]);
+          if (requests[racing[i]].t_accept >= effect) counted++;
+          if (requests[racing[i]].t_accept >= effect && requests[racing[i]].status != ST_RETRY) begin
+            if (first == "") first = $sformatf("%0d for %s", requests[racing[i]].status, describe(requests[racing[i]]));
+            wrong_racing++;
+          end
+        end
+        if (wrong_joined + wrong_racing > 0)
+          fail($sformatf("%0d of 2 misses in the MSHR entry that PAGE_LOCK marked and %0d of %0d reads accepted %s %0d, %s%s",
+                         wrong_joined, wrong_racing, counted, "from the fourth edge after its W transfer at",
+                         axi_commands[ticket].t_request, "answered other than RETRY, first ", first));
+      end
+      u_dram.read_latency_min = 20;
+      u_dram.read_latency_max = 60;
+      entry = moved_entry(page, 2);
+      entry.valid = 1;
+      software_unlock(page, entry);
+      check_first_read_after_unlock(trial, page, 9);
+      drain();
+    end
+
+    // A miss of an uncached page, then PAGE_LOCK of the page while its fill is out. From the lock
+    // on, the miss's lane streams hits of a page in another bank, which overtake the miss. The
+    // lock may answer only after the miss has left, and the first read after the unlock must
+    // fetch the new record.
+    scenario("lock_waits_for_miss");
+    for (int trial = 0; trial < 4 + keep_rolled; trial++) begin
+      automatic int lane = trial;
+      automatic int bank = (trial + 2) % 4;
+      automatic int latency = 60 + 40 * trial;
+      automatic logic [33:0] page = map_random(bank);
+      automatic logic [33:0] hot = map_random((bank + 1 + trial % 3) % 4);
+      longint miss;
+      int ticket;
+      warm('{hot});
+      u_dram.read_latency_min = latency;
+      u_dram.read_latency_max = latency;
+      reg_write(REG_PAGE_HI, {30'd0, page[33:32]});
+      miss = make_request(lane, page, 5, OP_READ);
+      wait_accepted(miss, 0);
+      software_windows[page].push_back('{cycle, FOREVER});
+      ticket = axi_post(1, REG_PAGE_LOCK, page[31:0]);
+      for (int i = 0; i < latency + 60 + keep_rolled; i++) void'(make_request(lane, hot, i % 64, OP_READ));
+      while (!axi_commands[ticket].done) @(posedge clk_core);
+      check_response(ticket, OKAY);
+      software_unlock(page, moved_entry(page, 5));
+      check_first_read_after_unlock((lane + 1) % 4, page, 7);
+      wait_done(miss);
+      if (axi_commands[ticket].t_response <= requests[miss].t_depart)
+        fail($sformatf("PAGE_LOCK answered at %0d, before the miss of its page accepted ahead of it at %0d left lane %0d at %0d",
+                       axi_commands[ticket].t_response, requests[miss].t_accept, lane, requests[miss].t_depart));
+      drain();
+    end
+    u_dram.read_latency_min = 20;
+    u_dram.read_latency_max = 60;
+
+    // Nine pages are recompacted one after another and software reads no RELEASE, so eight old
+    // frames fill the release FIFO and the ninth waits for room with its page already unlocked.
+    // PAGE_LOCK of the ninth page must answer once the page has drained. The write's own read of
+    // RELEASE, 3,000 cycles after it, bounds the wait, and the response must come before it.
+    scenario("lock_with_release_full");
+    begin
+      logic [33:0] refused[$];
+      longint serial;
+      int ticket;
+      int commits;
+      automatic int popped = 0;
+      wait_engine_idle();
+      service_on = 0;
+      wait_axi_idle();
+      do begin
+        reg_read(REG_RELEASE, value);
+        if (value[31]) check_release(value[30:0]);
+      end while (value[31]);
+      for (int i = 0; i < 9 + keep_rolled; i++) refused.push_back(map_refusing(i % 4));
+      warm(refused);
+      foreach (refused[i]) begin
+        reg_read(REG_FREE_COUNT, value);
+        if (value[3:0] == 0) push_frame();
+        commits = u_dram.count_commits;
+        serial = make_request(i % 4, refused[i], 9, OP_WRITE, 40);
+        wait_done(serial);
+        if (requests[serial].status != ST_RETRY) fail("outgrowing write past the overflow rules not refused");
+        wait_commits(commits + 1);
+        cycles(100);
+      end
+      reg_read(REG_STATUS, value);
+      if (!value[4]) fail("STATUS shows the release FIFO empty after nine commits and no read of RELEASE");
+      serial = make_request(1, refused[8], 9, OP_WRITE, 40);
+      wait_done(serial);
+      if (requests[serial].status != ST_OK)
+        fail($sformatf("retried write of the ninth recompacted page answered %0d, expected OK", requests[serial].status));
+      software_windows[refused[8]].push_back('{cycle, FOREVER});
+      reg_write(REG_PAGE_HI, {30'd0, refused[8][33:32]});
+      ticket = axi_post(1, REG_PAGE_LOCK, refused[8][31:0], 4'hF, RELEASE_WAIT_AXI_CYCLES, REG_RELEASE);
+      while (!axi_commands[ticket].done) @(posedge clk_core);
+      check_response(ticket, OKAY);
+      if (axi_commands[ticket].t_response >= axi_commands[ticket].t_read_request)
+        fail($sformatf("PAGE_LOCK of a page whose old frame waits for the full release FIFO answered %0d cycles after its W %s",
+                       axi_commands[ticket].t_response - axi_commands[ticket].t_request,
+                       $sformatf("transfer, only after a read of RELEASE at %0d", axi_commands[ticket].t_read_request)));
+      if (axi_commands[ticket].read_resp !== OKAY || !axi_commands[ticket].read_data[31])
+        fail($sformatf("read of RELEASE with eight frames released reads %h, response %0d", axi_commands[ticket].read_data,
+                       axi_commands[ticket].read_resp));
+      else begin
+        check_release(axi_commands[ticket].read_data[30:0]);
+        popped++;
+      end
+      do begin
+        reg_read(REG_RELEASE, value);
+        if (value[31]) begin
+          check_release(value[30:0]);
+          popped++;
+        end
+      end while (value[31] && popped < 12);
+      if (popped != 9) fail($sformatf("%0d old frames read from RELEASE after nine commits", popped));
+      software_unlock(refused[8], latest_entry(refused[8]));
+      service_on = 1;
+    end
+    drain();
+    check_records();
+  endtask
+
+  // ================================================================
+  // RESET RACES
+  // ================================================================
+  // Three cold pages a bank are read, and two cached pages a bank take an exception update. The
+  // DRAM controller holds the fills and the write acknowledges past a core reset and returns
+  // them afterwards with their old ids, each once a new request has taken its id. After the
+  // reset software moves the cold pages to new frames and codes, and the same pages are read
+  // and updated again. The AXI pin falls and rises with the core pin, or pulses inside it.
+  task automatic late_replies(string name, bit axi_inside);
+    logic [33:0] cold[$];
+    logic [33:0] updated[$];
+    longint start;
+    int fills;
+    int writes;
+    int met;
+    scenario(name);
+
+    // Each page in a set of its own, so that no page evicts another and every fill goes out at once
+    for (int i = 0; i < 12 + keep_rolled; i++) cold.push_back(map_random(i % 4, unused_set(i % 4)));
+    for (int i = 0; i < 8 + keep_rolled; i++) updated.push_back(map_new(i % 4, 1, 4, '0, unused_set(i % 4)));
+    warm(updated);
+
+    // TRAFFIC HELD ACROSS THE RESET
+    u_dram.keep_across_reset = 1;
+    u_dram.stale_on_reuse = 1;
+    u_dram.read_latency_min = 250;
+    u_dram.read_latency_max = 420;
+    u_dram.write_latency_min = 5;
+    u_dram.write_latency_max = 10;
+    u_dram.wack_delay_min = 200;
+    u_dram.wack_delay_max = 300;
+    fills = u_dram.count_fills;
+    writes = u_dram.count_writethroughs;
+    foreach (cold[i]) void'(make_request(i % 4, cold[i], i, OP_READ));
+    foreach (updated[i]) void'(make_request((i + 1) % 4, updated[i], 10, OP_WRITE, 40));
+    start = cycle;
+    while ((u_dram.count_fills < fills + 12 || u_dram.count_writethroughs < writes + 8) && cycle - start < 400)
+      @(posedge clk_core);
+    if (u_dram.count_fills < fills + 12 || u_dram.count_writethroughs < writes + 8)
+      fail($sformatf("%0d fills and %0d write-throughs sent, expected 12 and 8", u_dram.count_fills - fills,
+                     u_dram.count_writethroughs - writes));
+    cycles(10 + int'($urandom % 31));
+    met = u_dram.count_stale_met;
+    if (axi_inside) begin
+      automatic int offset = 1 + int'($urandom % 4);
+      automatic int axi_cycles = 3 + int'($urandom % 2);
+      apply_reset(offset + 2 * axi_cycles + 2 + int'($urandom % 11), axi_cycles, offset);
+    end else begin
+      automatic int length = 8 + 2 * int'($urandom % 5);
+      apply_reset(length, length / 2);
+    end
+    u_dram.read_latency_min = 20;
+    u_dram.read_latency_max = 60;
+    u_dram.write_latency_min = 10;
+    u_dram.write_latency_max = 40;
+    u_dram.wack_delay_min = 1;
+    u_dram.wack_delay_max = 8;
+
+    // NEW RECORDS DURING THE SWEEP
+    program_block();
+    foreach (cold[i]) begin
+      software_lock(cold[i]);
+      software_unlock(cold[i], moved_entry(cold[i], 1 + int'($urandom % 5)));
+    end
+    while (ready_rose < core_released_at) @(posedge clk_core);
+    service_on = 1;
+
+    // NEW TRAFFIC ON THE SAME PAGES
+    foreach (cold[i])
+      for (int lane = 0; lane < 4 + keep_rolled; lane++) void'(make_request(lane, cold[i], int'($urandom % 64), OP_READ));
+    warm(updated);
+    foreach (updated[i]) begin
+      void'(make_request(i % 4, updated[i], 20, OP_WRITE, 40));
+      void'(make_request(i % 4, updated[i], 30, OP_WRITE, 40));
+    end
+    drain();
+    note($sformatf("%0d stale replies met a new request of their id", u_dram.count_stale_met - met));
+    if (u_dram.count_stale_met - met < 8)
+      fail($sformatf("only %0d stale replies returned while a new request held their id", u_dram.count_stale_met - met));
+    u_dram.release_stale = 1;
+    start = cycle;
+    while (u_dram.stale_left() > 0 && cycle - start < 2000) @(posedge clk_core);
+    if (u_dram.stale_left() > 0) fail($sformatf("%0d stale replies not returned", u_dram.stale_left()));
+    u_dram.release_stale = 0;
+    u_dram.stale_on_reuse = 0;
+    u_dram.keep_across_reset = 0;
+    for (int lane = 0; lane < 4 + keep_rolled; lane++)
+      for (int i = 0; i < 20 + keep_rolled; i++) begin
+        automatic logic [33:0] page = i % 2 ? cold[$urandom % 12] : updated[$urandom % 8];
+        void'(make_request(lane, page, int'($urandom % 64), OP_READ));
+      end
+    drain();
+    check_records();
+  endtask
+
+  // rst_axi_n falls the given number of core cycles after the AR transfer of a read and stays low
+  // for three clk_axi cycles.
+  task automatic axi_reset_after_read(int ticket, int delay);
+    while (axi_commands[ticket].t_request == 0 && !axi_commands[ticket].done) begin
+      @(negedge clk_core);
+      #(0.1);
+    end
+    repeat (delay) @(negedge clk_core);
+    #(0.1);
+    rst_axi_n = 0;
+    repeat (6) @(negedge clk_core);
+    rst_axi_n = 1;
+  endtask
+
+  task automatic run_reset_races();
+    logic [31:0] value;
+    longint serial;
+    int ticket;
+
+    // A committed job's old frame is the only entry of the release FIFO. rst_axi_n falls 0 to 3
+    // core cycles after the AR transfer of a read of RELEASE. The frame must reach software in
+    // the response of that read or of the next one, and only once.
+    scenario("axi_reset_release_read");
+    wait_engine_idle();
+    service_on = 0;
+    wait_axi_idle();
+    do begin
+      reg_read(REG_RELEASE, value);
+      if (value[31]) check_release(value[30:0]);
+    end while (value[31]);
+    for (int delay = 0; delay < 4 + keep_rolled; delay++) begin
+      automatic logic [33:0] page = map_refusing(delay);
+      automatic int commits = u_dram.count_commits;
+      automatic int reads = 0;
+      logic [30:0] frame;
+      warm('{page});
+      frame = latest_entry(page).base;
+      reg_read(REG_FREE_COUNT, value);
+      if (value[3:0] == 0) push_frame();
+      serial = make_request(delay, page, 9, OP_WRITE, 40);
+      wait_done(serial);
+      if (requests[serial].status != ST_RETRY) fail("outgrowing write past the overflow rules not refused");
+      wait_commits(commits + 1);
+      do begin
+        reg_read(REG_STATUS, value);
+        reads++;
+      end while (!value[4] && reads < 50);
+      if (!value[4]) fail("STATUS shows the release FIFO empty after a commit");
+      ticket = axi_post(0, REG_RELEASE, 0);
+      axi_reset_after_read(ticket, delay);
+      while (!axi_commands[ticket].done) @(posedge clk_core);
+      value = axi_commands[ticket].data;
+      if (axi_commands[ticket].aborted) reg_read(REG_RELEASE, value);
+      if (!value[31] || value[30:0] != frame)
+        fail($sformatf("RELEASE reads %h after an AXI reset %0d core cycles after the AR transfer of a read of it, %s %h",
+                       value, delay, "which held only the old frame", frame));
+      else check_release(value[30:0]);
+      reg_read(REG_RELEASE, value);
+      if (value[31]) fail($sformatf("RELEASE reads %h after its only frame was read", value));
+    end
+
+    // The same for LOG_INFO, with one refusal in the retry log while the rail is isolated.
+    scenario("axi_reset_log_read");
+    drain_log();
+    @(negedge clk_core);
+    rc_isolate = 1;
+    cycles(40);
+    for (int delay = 0; delay < 4 + keep_rolled; delay++) begin
+      automatic logic [33:0] page = map_refusing(delay);
+      logic [31:0] low;
+      warm('{page});
+      serial = make_request(delay, page, 20, OP_WRITE, 40);
+      wait_done(serial);
+      if (requests[serial].status != ST_RETRY) fail("refused write with the rail off not RETRY");
+      cycles(50);
+      reg_read(REG_LOG_COUNT, value);
+      if (value[4:0] != 5'd1) fail($sformatf("LOG_COUNT reads %0d after one refusal with the rail off", value[4:0]));
+      reg_read(REG_LOG_PAGE, low);
+      ticket = axi_post(0, REG_LOG_INFO, 0);
+      axi_reset_after_read(ticket, delay);
+      while (!axi_commands[ticket].done) @(posedge clk_core);
+      value = axi_commands[ticket].data;
+      if (axi_commands[ticket].aborted) begin
+        reg_read(REG_LOG_PAGE, low);
+        reg_read(REG_LOG_INFO, value);
+      end
+      if (!value[31] || value[14:8] != 7'd40 || value[1:0] != page[33:32] || low != page[31:0])
+        fail($sformatf("LOG_PAGE and LOG_INFO read %h %h after an AXI reset %0d core cycles after the AR transfer %s %h",
+                       low, value, delay, "of a read of LOG_INFO, which held only the refusal of page", page));
+      reg_read(REG_LOG_INFO, value);
+      if (value[31]) fail($sformatf("LOG_INFO reads %h after its only entry was read", value));
+    end
+    rc_isolate = 0;
+    service_on = 1;
+    cycles(200);
+    wait_engine_idle();
+
+    // The first core reset after power-up is this reset of both pins, so the scenarios above
+    // use AXI resets alone.
+    late_replies("late_replies_both_pins", 0);
+
+    scenario("core_reset_alone");
+    apply_reset(8, 0);
+    restart_after_core_reset();
+
+    late_replies("late_replies_axi_inside", 1);
+    late_replies("late_replies_both_pins_again", 0);
+    late_replies("late_replies_axi_inside_again", 1);
+
+    drain();
+    check_records();
+  endtask
+
+  // ================================================================
   // RUN
   // ================================================================
   initial begin
@@ -2639,9 +3039,6 @@ module ptu_tb;
     rst_core_n = 1;
     rst_axi_n = 1;
     core_released_at = cycle;
-    epoch = 0;
-    u_dram.expected_epoch = 0;
-    u_dram.epoch_known = 1;
     restart_after_core_reset();
 
     case (test_name)
@@ -2655,6 +3052,8 @@ module ptu_tb;
       "resets": run_resets();
       "lost_refusals": run_lost_refusals();
       "lost_banks": run_lost_banks();
+      "page_locks": run_page_locks();
+      "reset_races": run_reset_races();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -113,7 +113,10 @@ module ptu_tb_axi (
         end
 
         // A read of the write's own, on AR and R while the write goes on
-        if (read_open && arvalid && arready) arvalid <= 0;
+        if (read_open && arvalid && arready) begin
+          arvalid <= 0;
+          axi_commands[ticket].t_read_request = cycle;
+        end
         if (read_open && rvalid && rready) begin
           rready <= 0;
           read_open = 0;

@@ -36,11 +36,13 @@ module ptu_tb_dram (
   int  page_write_wack_extra = 0;               // added to the acknowledge of id 1F writes
   bit  hold_reads = 0;                          // return no page-read data
   bit  hold_fills = 0;                          // return no fill data, with keep_across_reset only the stale ones
-  bit  keep_across_reset = 0;                   // a late controller: reads survive a core reset
+  bit  keep_across_reset = 0;                   // a late controller: reads and acknowledges survive a core reset
+  bit  stale_on_reuse = 0;                      // a stale reply waits until its id is in use again
+  bit  release_stale = 0;                       // a stale reply goes out when due, whatever stale_on_reuse says
   bit  oldest_first = 0;                        // return reads in the order they were accepted
   bit  write_order = 0;                         // perform writes of one address in the order accepted
-  bit  expected_epoch = 0;
-  bit  epoch_known = 0;
+  bit  expected_epoch = 0;                      // id[6] of the requests since the last core reset
+  bit  epoch_known = 0;                         // set by the first request after a core reset
 
   // ACCESSES
   typedef struct {
@@ -53,6 +55,8 @@ module ptu_tb_dram (
     int           beats_got;
     logic [255:0] data[$];
     logic [33:0]  page;                         // record accesses
+    bit           stale;                        // made before the last core reset
+    bit           captured;                     // read data taken from DRAM at that reset
   } access_t;
 
   access_t      reads[$];
@@ -67,6 +71,7 @@ module ptu_tb_dram (
     logic [33:0] page;
     bit          commit;
     logic [30:0] frame;
+    bit          stale;
   } wack_t;
   wack_t        wacks[$];
 
@@ -78,6 +83,8 @@ module ptu_tb_dram (
   int           fills_now[logic [33:0]];         // fills of this reset epoch not yet returned
   bit           id_open[logic [5:0]];           // bank ids in flight
   int           writethrough_open[logic [33:0]];
+  int           open_by_id[logic [5:0]];        // requests of this epoch not yet answered, every id
+  int           count_stale_met = 0;            // stale replies returned while a new request held their id
 
   // ENGINE TRACKING
   longint       job_start = 0;
@@ -134,23 +141,79 @@ module ptu_tb_dram (
     return 0;
   endfunction
 
+  // A late controller keeps the reads and acknowledges of the epoch that the reset ends, with
+  // their read data as DRAM held it then. Those of the epoch before are gone, since the
+  // controller returns a reply before the next core reset ends or never.
+  function automatic void keep_stale();
+    for (int i = 0; i < reads.size() + keep_rolled; i++)
+      if (reads[i].stale) begin
+        reads.delete(i);
+        i--;
+      end else begin
+        reads[i].stale = 1;
+        reads[i].captured = 1;
+        reads[i].data.delete();
+        for (int beat = 0; beat < reads[i].beats + keep_rolled; beat++) reads[i].data.push_back(read_beat(reads[i], beat));
+      end
+    for (int i = 0; i < wacks.size() + keep_rolled; i++)
+      if (wacks[i].stale) begin
+        wacks.delete(i);
+        i--;
+      end else wacks[i].stale = 1;
+    if (streaming && stream.stale) streaming = 0;
+    stream.stale = 1;
+  endfunction
+
   function automatic void drop_queues();
     if (!keep_across_reset) begin
       reads.delete();
+      wacks.delete();
       streaming = 0;
       for (int b = 0; b < 4 + keep_rolled; b++) fills_open_bank[b] = 0;
       foreach (fill_open[page]) fill_open[page] = 0;
-    end
+    end else if (reset_edges == 1) keep_stale();
+    epoch_known = 0;
     fills_now.delete();
     writes_waiting.delete();
     writes_done.delete();
     beat_buffer.delete();
     beat_last.delete();
     beat_cycle.delete();
-    wacks.delete();
     id_open.delete();
+    open_by_id.delete();
     writethrough_open.delete();
     frame_unacked.delete();
+  endfunction
+
+  function automatic int stale_count(bit epoch);
+    automatic int count = 0;
+    foreach (reads[i]) count += int'(reads[i].stale && reads[i].id[6] == epoch);
+    foreach (wacks[i]) count += int'(wacks[i].stale && wacks[i].id[6] == epoch);
+    if (streaming && stream.stale && stream.id[6] == epoch) count++;
+    return count;
+  endfunction
+
+  function automatic int stale_left();
+    return stale_count(0) + stale_count(1);
+  endfunction
+
+  // A stale reply is returned once it is due and, with stale_on_reuse, once a request of the
+  // new epoch has taken its id, so that the PTU meets both.
+  function automatic bit id_in_use(logic [6:0] id);
+    return open_by_id.exists(id[5:0]) && open_by_id[id[5:0]] > 0;
+  endfunction
+
+  function automatic bit stale_may_go(logic [6:0] id);
+    if (core_reset) return 0;
+    if (release_stale || !stale_on_reuse) return 1;
+    return id_in_use(id);
+  endfunction
+
+  function automatic logic [255:0] read_beat(access_t a, int beat);
+    logic [255:0] word;
+    for (int w = 0; w < 4 + keep_rolled; w++) word[64*w +: 64] = mem_read(a.addr + 40'(32 * beat + 8 * w));
+    if (int'(a.id[3:0]) != 15 || a.id[5:4] == 2'd2) word[255:128] = '0;
+    return word;
   endfunction
 
   // ACCEPT ONE REQUEST
@@ -167,18 +230,34 @@ module ptu_tb_dram (
     a.t_accept = cycle;
     a.beats_got = 0;
     a.page = page;
+    a.stale = 0;
+    a.captured = 0;
     a.due = cycle + (write ? pick(write_latency_min, write_latency_max) : pick(read_latency_min, read_latency_max));
 
     if (id_open.exists(id[5:0]) && id_open[id[5:0]] && k != 15)
       fail($sformatf("id %h used again before its data or acknowledgement came back", id));
     if (k != 15) id_open[id[5:0]] = 1;
-    if (epoch_known && id[6] != expected_epoch) fail($sformatf("dram_mr id %h has epoch %0d, expected %0d", id, id[6], expected_epoch));
+    open_by_id[id[5:0]] = open_by_id.exists(id[5:0]) ? open_by_id[id[5:0]] + 1 : 1;
+
+    // The epoch is learnt from the first request after a reset. It must differ from the epoch of
+    // every reply still due from before the reset, or the PTU could not tell them apart.
+    if (!epoch_known) begin
+      automatic int due = stale_count(id[6]);
+      epoch_known = 1;
+      expected_epoch = id[6];
+      if (due > 0)
+        fail($sformatf("dram_mr id %h, the first request after a core reset, has the epoch of %0d replies still due from before it",
+                       id, due));
+    end else if (id[6] != expected_epoch) fail($sformatf("dram_mr id %h has epoch %0d, expected %0d", id, id[6], expected_epoch));
 
     if (k != 15) begin
       if (!is_record) fail($sformatf("bank access id %h to %h, not a record address", id, addr));
       else if (page[1:0] != 2'(b)) fail($sformatf("bank %0d id %h for page %h of bank %0d", b, id, page, page[1:0]));
       if (beats != 1) fail($sformatf("bank access id %h with %0d beats", id, beats));
       if (write) begin
+        if (writethrough_open.exists(page) && writethrough_open[page] > 0)
+          fail($sformatf("write-through of page %h, id %h, sent while an earlier write-through of it is unacknowledged", page,
+                         id));
         writethrough_open[page] = writethrough_open.exists(page) ? writethrough_open[page] + 1 : 1;
         if (k < 2) fail($sformatf("write-through with fill id %h", id));
       end else begin
@@ -338,9 +417,10 @@ module ptu_tb_dram (
     if (rd_valid && rd_ready) begin
       stream_beat++;
       if (stream_beat == stream.beats) begin
-        if (int'(stream.id[3:0]) != 15 && stream.id[6] == expected_epoch) id_open[stream.id[5:0]] = 0;
-        if (int'(stream.id[3:0]) != 15 && stream.id[6] == expected_epoch && fills_now.exists(stream.page) &&
-            fills_now[stream.page] > 0)
+        if (stream.stale) count_stale_met += int'(id_in_use(stream.id));
+        if (!stream.stale && open_by_id.exists(stream.id[5:0]) && open_by_id[stream.id[5:0]] > 0) open_by_id[stream.id[5:0]]--;
+        if (int'(stream.id[3:0]) != 15 && !stream.stale) id_open[stream.id[5:0]] = 0;
+        if (int'(stream.id[3:0]) != 15 && !stream.stale && fills_now.exists(stream.page) && fills_now[stream.page] > 0)
           fills_now[stream.page]--;
         if (int'(stream.id[3:0]) != 15 && !core_reset) begin
           if (fill_open.exists(stream.page) && fill_open[stream.page] > 0) fill_open[stream.page]--;
@@ -404,7 +484,7 @@ module ptu_tb_dram (
         i--;
         perform_write(a, commit);
         if (a.id[5:0] == 6'h1F) delay += page_write_wack_extra;
-        wacks.push_back('{a.id, cycle + delay, a.page, commit, {a.addr[39:12], 3'd0}});
+        wacks.push_back('{a.id, cycle + delay, a.page, commit, {a.addr[39:12], 3'd0}, 0});
       end
     end
 
@@ -412,18 +492,24 @@ module ptu_tb_dram (
     wack_valid <= 0;
     begin
       automatic int chosen = -1;
-      foreach (wacks[i]) if (chosen < 0 && wacks[i].due <= cycle) chosen = i;
+      foreach (wacks[i])
+        if (chosen < 0 && wacks[i].due <= cycle && (!wacks[i].stale || stale_may_go(wacks[i].id))) chosen = i;
       if (chosen >= 0) begin
         automatic wack_t w = wacks[chosen];
         wacks.delete(chosen);
         wack_valid <= 1;
         wack_id <= w.id;
-        if (int'(w.id[3:0]) != 15) begin
-          id_open[w.id[5:0]] = 0;
-          if (writethrough_open.exists(w.page) && writethrough_open[w.page] > 0) writethrough_open[w.page]--;
+        if (w.stale) begin
+          note($sformatf("stale acknowledge id %h returned", w.id));
+          count_stale_met += int'(id_in_use(w.id));
+        end else begin
+          if (open_by_id.exists(w.id[5:0]) && open_by_id[w.id[5:0]] > 0) open_by_id[w.id[5:0]]--;
+          if (int'(w.id[3:0]) != 15) id_open[w.id[5:0]] = 0;
+          if (int'(w.id[3:0]) != 15 && writethrough_open.exists(w.page) && writethrough_open[w.page] > 0)
+            writethrough_open[w.page]--;
+          if (w.id[5:0] == 6'h1F && frame_unacked.exists(w.frame)) frame_unacked[w.frame]--;
         end
-        if (w.id[5:0] == 6'h1F && frame_unacked.exists(w.frame)) frame_unacked[w.frame]--;
-        if (w.commit) begin
+        if (w.commit && !w.stale) begin
           automatic int n = versions[w.page].size();
           if (n >= 2 && versions[w.page][n-2].end_hi > cycle + 40) versions[w.page][n-2].end_hi = cycle + 40;
           close_engine_window(w.page, cycle + 40);
@@ -455,19 +541,17 @@ module ptu_tb_dram (
       automatic int eligible[$];
       foreach (reads[i])
         if (reads[i].due <= cycle && !(hold_reads && reads[i].id[5:0] == 6'h0F) &&
-            !(hold_fills && int'(reads[i].id[3:0]) != 15 && (!epoch_known || reads[i].id[6] != expected_epoch ||
-                            !keep_across_reset))) eligible.push_back(i);
+            !(hold_fills && int'(reads[i].id[3:0]) != 15 && (reads[i].stale || !keep_across_reset)) &&
+            (!reads[i].stale || stale_may_go(reads[i].id))) eligible.push_back(i);
       if (eligible.size() > 0) begin
         automatic int chosen = eligible[oldest_first ? 0 : $urandom % eligible.size()];
         stream = reads[chosen];
         reads.delete(chosen);
-        stream.data.delete();
-        for (int beat = 0; beat < stream.beats + keep_rolled; beat++) begin
-          logic [255:0] word;
-          for (int w = 0; w < 4 + keep_rolled; w++) word[64*w +: 64] = mem_read(stream.addr + 40'(32 * beat + 8 * w));
-          if (int'(stream.id[3:0]) != 15 || stream.id[5:4] == 2'd2) word[255:128] = '0;
-          stream.data.push_back(word);
+        if (!stream.captured) begin
+          stream.data.delete();
+          for (int beat = 0; beat < stream.beats + keep_rolled; beat++) stream.data.push_back(read_beat(stream, beat));
         end
+        if (stream.stale) note($sformatf("stale read id %h returned", stream.id));
         stream_beat = 0;
         streaming = 1;
       end

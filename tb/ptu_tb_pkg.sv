@@ -125,7 +125,7 @@ package ptu_tb_pkg;
   int line_writes_open[logic [39:0]];
 
   // REGISTERS
-  localparam logic [31:0] ID_VALUE = 32'h5054_0003;
+  localparam logic [31:0] ID_VALUE = 32'h5054_0004;
   localparam logic [31:0] IRQ_MASK = 32'h0000_000F;  // IRQ_STATUS and IRQ_ENABLE bits
   localparam int          IRQ_REFUSAL_LOST = 3;
   localparam int          IRQ_AXI_CYCLES = 3;         // irq follows a register change within this
@@ -150,6 +150,7 @@ package ptu_tb_pkg;
     logic [15:0] read_addr;
     logic [31:0] read_data;
     logic [1:0]  read_resp;
+    longint      t_read_request;                // core cycle of that read's AR transfer
     longint      t_read;                        // core cycle of that read's R transfer
   } axi_command_t;
 
