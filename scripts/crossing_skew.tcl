@@ -68,9 +68,10 @@ foreach {from to} {clk_core clk_axi clk_axi clk_core} {
 # TOLERATED SKEW
 # A clk_axi pin d later than clk_core's adds d to setup and takes d from hold on the paths into
 # clk_axi, and the opposite on the paths out of it. Each window edge is therefore the smaller of
-# two slacks.
-set early [expr {min([dict get $worst "clk_core setup"], [dict get $worst "clk_axi hold"])}]
-set late [expr {min([dict get $worst "clk_core hold"], [dict get $worst "clk_axi setup"])}]
+# two slacks, plus the skew that the constraints already charge the crossings (axi_early and
+# axi_late).
+set early [expr {min([dict get $worst "clk_core setup"], [dict get $worst "clk_axi hold"]) + $axi_early}]
+set late [expr {min([dict get $worst "clk_core hold"], [dict get $worst "clk_axi setup"]) + $axi_late}]
 puts $out ""
 puts $out [format "clk_axi pin from %.1f ps before to %.1f ps after clk_core" $early $late]
 puts $out [format "row %s %s %.2f %.2f %.2f %.2f %.2f %.2f" $corner $mode {*}[dict values $worst] $early $late]
