@@ -104,52 +104,23 @@ deps:
 	$(PYTHON) -c 'import matplotlib' 2>/dev/null || apt-get install -y -qq python3-matplotlib
 	$(PYTHON) -c 'import matplotlib'
 
-
 # The scan shift runs on the routed netlist, whose chains are those stitched at placement. The hand-off
-# views come before the sign-off command, which compares them with the committed ones. The IR maps and
-# the integration trial on the new views come after it. SIGNOFF_FLAGS=--record writes runs/signoff.csv;
-# SIGNOFF_JOBS sets the cores that each sign-off run uses.
+# views come before the sign-off command, which compares them with the committed ones. The IR maps,
+# the integration trial on the new views and the crossing window come after it. SIGNOFF_FLAGS=--record
+# writes runs/signoff.csv; SIGNOFF_JOBS sets the cores of the sign-off run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-# Each release after 1.0 works on the previous one's final database: its ECO or insertion to GDS, its
-# views, its own sign-off and the same own checks on its netlist, with its LEF held equal to 1.0's.
-# SIGNOFF_RELEASES picks the releases for a working run. A later release still builds the earlier
-# databases that it starts from, but does not sign them off.
-SIGNOFF_RELEASES ?= 1.0 1.1 1.2 1.3
-RELEASES := 1.0 1.1 1.2 1.3
-ifneq ($(filter-out $(RELEASES),$(SIGNOFF_RELEASES)),)
-$(error SIGNOFF_RELEASES names $(filter-out $(RELEASES),$(SIGNOFF_RELEASES)); the releases are $(RELEASES))
-endif
 
-signoff_1.0 = $(MAKE) handoff-views || status=1; \
-  signoff run signoff/ptu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-  $(MAKE) -k checks checks-negative handoff-ir integration-trial integration-trial-negative \
-    SCAN_NETLIST=$(FINAL_RESULTS)/ptu.v RAIL_OFF_STAGE=final TRIAL_VIEWS=$(HANDOFF_DIR) || status=1;
-signoff_1.1 = $(MAKE) eco1-gds || status=1; \
-  $(MAKE) -f eco/eco1_signoff.mk views || status=1; \
-  signoff run signoff/ptu_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-  $(MAKE) -k -f eco/eco1_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial || status=1;
-signoff_1.2 = $(MAKE) eco2-gds || status=1; \
-  $(MAKE) -f eco/eco2_signoff.mk views || status=1; \
-  signoff run signoff/ptu_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-  $(MAKE) -k -f eco/eco2_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial || status=1; \
-  $(MAKE) clock-window || status=1;
-signoff_1.3 = $(MAKE) eco3-sources eco3-synth eco3-gds || status=1; \
-  $(MAKE) -f eco/eco3_signoff.mk views || status=1; \
-  signoff run signoff/ptu_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-  $(MAKE) -k -f eco/eco3_signoff.mk eco-checks eco-checks-negative handoff-ir integration-trial || status=1; \
-  $(MAKE) -k eco3-equiv-patch eco3-equiv-layout eco3-crossing eco3-crossing-negative \
-    eco3-frozen-negative eco3-picture || status=1;
-
-signoff: deps $(if $(filter 1.0,$(SIGNOFF_RELEASES)),layout-final)
+signoff: deps layout-final
 	status=0; \
-	  $(foreach release,$(filter $(SIGNOFF_RELEASES),$(RELEASES)),echo "== release $(release)"; $(signoff_$(release))) \
+	  $(MAKE) handoff-views || status=1; \
+	  signoff run signoff/ptu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) -k checks checks-negative handoff-ir integration-trial integration-trial-negative \
+	    SCAN_NETLIST=$(FINAL_RESULTS)/ptu.v RAIL_OFF_STAGE=final TRIAL_VIEWS=$(HANDOFF_DIR) || status=1; \
+	  $(MAKE) -k crossing-skew crossing-skew-negative || status=1; \
 	  exit $$status
 
 -include scripts/checks.mk
 -include flow/handoff.mk
--include eco/eco1.mk
--include eco/eco2.mk
--include eco/eco3.mk
--include eco/eco3_mutants.mk
 -include flow/crossing.mk
+-include scripts/mutants.mk

@@ -25,18 +25,8 @@ step() {
 
 # FUNCTION: lock, design.json, the bench on the RTL, line and branch coverage (90%), mutants
 step signoff-function signoff run signoff/ptu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-
-# RELEASE 1.1: the patches apply to a copy of the sources, and its bench passes on the patched RTL
-step eco1-patch make eco1-sources
-step eco1-signoff-function signoff run signoff/ptu_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1
-
-# RELEASE 1.2: its configuration and the locked limits, since its layout is built outside CI
-step eco2-signoff-lock signoff run signoff/ptu_eco2.toml --only lock --out build/signoff/ci-eco2
-
-# RELEASE 1.3: its patched copy, its bench on the patched RTL and the hand-made mutants of its new lines
-step eco3-patch make eco3-sources
-step eco3-signoff-function signoff run signoff/ptu_eco3.toml --only lock,design,bench --out build/signoff/ci-eco3
-step eco3-mutants make eco3-mutants
+# Hand-made faults in the lines of release 1.4's mends and of LOST_BANKS
+step hand-mutants make mutants
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step synthesis make synth
@@ -56,7 +46,6 @@ step slvt-check-refuses make check-slvt-negative
 step own-checks-refuse make checks-negative
 # Asked for sign-off's final netlist where there is none, the power-down check must fail, not take another
 step rail-off-needs-final bash -c '! make -n xcheck-rcoff RAIL_OFF_STAGE=final SIGNOFF_DIR=build/signoff/none'
-step spare-chain-check-refuses make -f eco/eco2_signoff.mk chain-check-spares-negative
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
