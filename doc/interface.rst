@@ -795,7 +795,9 @@ changes a page's record in two steps:
    the later of the AW and W transfers gets RETRY, and a live MSHR entry of the page is marked so that it never
    installs its fill and answers its targets RETRY. The write response returns when the lock has drained: the page
    has no exception update and no unacknowledged write-through in any bank, no engine job of the page is running,
-   and every translation accepted before the lock took effect has left its port.
+   and every translation accepted before the lock took effect has left its port. The drain counts translations of
+   every page, up to those accepted at the ninth clk_core edge after the later of the AW and W transfers, so a
+   lane whose dram_trN_ready stays low holds the response.
 #. Software writes the record in DRAM itself, and then writes the page number to PAGE_UNLOCK. The PTU invalidates
    the cached entry, drops the lock and then responds. The next request of the page fetches the new record.
 

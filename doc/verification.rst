@@ -776,6 +776,8 @@ ways:
   unacknowledged.
 - The AXI master records the AR transfer of a write's own read, so that a run can tell whether the write was
   answered before that read.
+- The AXI master can hold RREADY high through its own reset, which AXI allows. It takes nothing while rst_axi_n is
+  low, so a response that the slave offers then is lost to software.
 - The ID checks of the bench and of the four-state reset bench expect 0x50540004.
 
 .. list-table::
@@ -806,13 +808,16 @@ ways:
      - the retried write is OK, the lock is answered before the AR transfer of its own read of RELEASE, and
        RELEASE then returns the nine old frames, each once
    * - ``reset_races``: ``axi_reset_release_read``
-     - a committed job's old frame alone in the release FIFO, a read of RELEASE, and rst_axi_n low for three
-       clk_axi cycles from 0, 1, 2 or 3 core cycles after the AR transfer
-     - the frame comes back in the cut read's response or in the next read's, and the read after that returns
-       valid clear
+     - a committed job's old frame alone in the release FIFO and a read of RELEASE, with rst_axi_n low for three
+       clk_axi cycles from each core cycle after the AR transfer up to five after the R transfer of an undisturbed
+       read (0 to 13 cycles at its 8-cycle turnaround). The master holds RREADY high through its reset. A new job
+       is run only once the frame has been read
+     - the frame reaches software exactly once, in a response that the master took out of reset. That response
+       carries the frame and the next read returns valid clear, and after a cut read STATUS[4] still shows it
    * - ``reset_races``: ``axi_reset_log_read``
-     - the same with one retry-log entry, refused while the rail is isolated, and a read of LOG_INFO
-     - LOG_PAGE and LOG_INFO return the entry's page and size, and the next read of LOG_INFO returns valid clear
+     - the same with one retry-log entry, refused while the rail is isolated, read as LOG_PAGE and then LOG_INFO
+     - LOG_PAGE names the entry's page before each read, the response taken out of reset carries its size and
+       page[33:32], the next read of LOG_INFO returns valid clear, and after a cut read LOG_COUNT still reads 1
    * - ``reset_races``: ``late_replies_both_pins``, ``late_replies_both_pins_again``
      - three cold pages a bank read with fills held 250 to 420 cycles, and an exception update of two cached pages
        a bank with acknowledges held 200 to 300 cycles. Both pins fall together 10 to 40 cycles later and rise
@@ -829,4 +834,28 @@ ways:
        (``core_reset_alone``)
      - as above
 
-The twelve runs together take 10.0 s of simulation in sign-off's bench check.
+``make mutants`` catches every hand-made mutant of these mends but two, ``invalid_before_mark`` (a fill of an
+invalid record is answered FAULT even when its entry is marked) and ``mark_only_valid`` (a mark that comes while a
+fill is loaded turns only an OK fill into RETRY). Either one shows only in an answer given after the lock has gone,
+because until then the lock alone answers RETRY, and we found no input that reaches such an answer:
+
+- A marked entry was live when the lock took effect, so it holds a translation accepted before the lock. PAGE_LOCK
+  responds only after that translation has left, and it is answered from the fill, so the fill is always in before
+  PAGE_UNLOCK can be written.
+- The entry then answers its targets at about one a cycle, at most 16 of them with MSHR_ENTRIES = 4. With all 16
+  taken, a fill latency of 200 cycles and the unlock written at the first clk_axi edge after the lock's response,
+  the last answer still came a few cycles before the unlock took effect.
+- An AXI reset that cuts the lock's response lets software write PAGE_UNLOCK at once. The register file then holds
+  the unlock until the lock has drained, which puts it inside the replay, but requests that joined the marked entry
+  after it were answered RETRY on both mutants as well.
+
+The same probes found a livelock that no test of the bench covers, because such a test fails on the RTL. A page
+whose record is not valid has one miss with a fill of 200 cycles. PAGE_LOCK of it is cut by rst_axi_n low for three
+clk_axi cycles from four cycles after its W transfer, 15 reads of the page are accepted from ten cycles after the W,
+the new valid record is written and PAGE_UNLOCK follows as soon as the master is out of reset, and all four lanes
+then ask for the page back to back. Every request got RETRY for more than 115 cycles after the unlock's response, and
+no fill of the page was sent until the lanes stopped asking. The marked entry outlives the lock, and new lookups of
+the page keep joining it. This breaks the interface's rules that the next request of the page fetches the new
+record and that lanes which keep asking cannot keep a miss entry alive. It is listed as open in the README.
+
+The twelve runs together take 8.5 s of simulation in sign-off's bench check, 0.4 s of it ``reset_races``.

@@ -2916,14 +2916,26 @@ module ptu_tb;
     rst_axi_n = 1;
   endtask
 
+  // Core cycles from the AR transfer to the R transfer of a read with no reset near it
+  task automatic read_turnaround(logic [15:0] addr, output int turnaround);
+    automatic int ticket = axi_post(0, addr, 0);
+    while (!axi_commands[ticket].done) @(posedge clk_core);
+    check_response(ticket, OKAY);
+    turnaround = int'(axi_commands[ticket].t_response - axi_commands[ticket].t_request);
+  endtask
+
   task automatic run_reset_races();
     logic [31:0] value;
     longint serial;
     int ticket;
+    int turnaround;
+    bit held;
 
-    // A committed job's old frame is the only entry of the release FIFO. rst_axi_n falls 0 to 3
-    // core cycles after the AR transfer of a read of RELEASE. The frame must reach software in
-    // the response of that read or of the next one, and only once.
+    // A committed job's old frame is the only entry of the release FIFO. rst_axi_n falls in each
+    // core cycle from the AR transfer of a read of RELEASE to five cycles after its R transfer
+    // would have come, while the master holds RREADY high through its reset. The frame must reach
+    // software exactly once, in a response that the master took out of reset. A cut read leaves
+    // the frame for the next delay's read, so a new job is needed only after a delivery.
     scenario("axi_reset_release_read");
     wait_engine_idle();
     service_on = 0;
@@ -2932,36 +2944,62 @@ module ptu_tb;
       reg_read(REG_RELEASE, value);
       if (value[31]) check_release(value[30:0]);
     end while (value[31]);
-    for (int delay = 0; delay < 4 + keep_rolled; delay++) begin
-      automatic logic [33:0] page = map_refusing(delay);
-      automatic int commits = u_dram.count_commits;
-      automatic int reads = 0;
+    read_turnaround(REG_RELEASE, turnaround);
+    u_axi.rready_in_reset = 1;
+    held = 0;
+    begin
       logic [30:0] frame;
-      warm('{page});
-      frame = latest_entry(page).base;
-      reg_read(REG_FREE_COUNT, value);
-      if (value[3:0] == 0) push_frame();
-      serial = make_request(delay, page, 9, OP_WRITE, 40);
-      wait_done(serial);
-      if (requests[serial].status != ST_RETRY) fail("outgrowing write past the overflow rules not refused");
-      wait_commits(commits + 1);
-      do begin
-        reg_read(REG_STATUS, value);
-        reads++;
-      end while (!value[4] && reads < 50);
-      if (!value[4]) fail("STATUS shows the release FIFO empty after a commit");
-      ticket = axi_post(0, REG_RELEASE, 0);
-      axi_reset_after_read(ticket, delay);
-      while (!axi_commands[ticket].done) @(posedge clk_core);
-      value = axi_commands[ticket].data;
-      if (axi_commands[ticket].aborted) reg_read(REG_RELEASE, value);
-      if (!value[31] || value[30:0] != frame)
-        fail($sformatf("RELEASE reads %h after an AXI reset %0d core cycles after the AR transfer of a read of it, %s %h",
-                       value, delay, "which held only the old frame", frame));
-      else check_release(value[30:0]);
-      reg_read(REG_RELEASE, value);
-      if (value[31]) fail($sformatf("RELEASE reads %h after its only frame was read", value));
+      for (int delay = 0; delay <= turnaround + 5 + keep_rolled; delay++) begin
+        if (!held) begin
+          automatic logic [33:0] page = map_refusing(delay % 4);
+          automatic int commits = u_dram.count_commits;
+          automatic int reads = 0;
+          warm('{page});
+          frame = latest_entry(page).base;
+          reg_read(REG_FREE_COUNT, value);
+          if (value[3:0] == 0) push_frame();
+          serial = make_request(delay % 4, page, 9, OP_WRITE, 40);
+          wait_done(serial);
+          if (requests[serial].status != ST_RETRY) fail("outgrowing write past the overflow rules not refused");
+          wait_commits(commits + 1);
+          do begin
+            reg_read(REG_STATUS, value);
+            reads++;
+          end while (!value[4] && reads < 50);
+          if (!value[4]) fail("STATUS shows the release FIFO empty after a commit");
+          held = 1;
+        end
+        ticket = axi_post(0, REG_RELEASE, 0);
+        axi_reset_after_read(ticket, delay);
+        while (!axi_commands[ticket].done) @(posedge clk_core);
+        if (!axi_commands[ticket].aborted) begin
+          value = axi_commands[ticket].data;
+          if (axi_commands[ticket].resp !== OKAY || value[31] !== 1'b1 || value[30:0] !== frame)
+            fail($sformatf("read of RELEASE taken out of reset, with rst_axi_n falling %0d core cycles after its AR %s %h, %s %h",
+                           delay, "transfer, reads", value, "while the FIFO held only the old frame", frame));
+          else check_release(frame);
+          held = 0;
+          reg_read(REG_RELEASE, value);
+          if (value[31] !== 1'b0)
+            fail($sformatf("RELEASE reads %h after its only frame was taken in a read with rst_axi_n falling %0d %s", value,
+                           delay, "core cycles after the AR transfer"));
+        end else begin
+          reg_read(REG_STATUS, value);
+          if (value[4] !== 1'b1) begin
+            fail($sformatf("STATUS shows the release FIFO empty after the only read of frame %h was cut by rst_axi_n %s %0d %s",
+                           frame, "falling", delay, "core cycles after its AR transfer"));
+            held = 0;
+          end
+        end
+      end
+      if (held) begin
+        reg_read(REG_RELEASE, value);
+        if (value[31] !== 1'b1 || value[30:0] !== frame)
+          fail($sformatf("RELEASE reads %h after cut reads, expected the old frame %h", value, frame));
+        else check_release(frame);
+      end
     end
+    u_axi.rready_in_reset = 0;
 
     // The same for LOG_INFO, with one refusal in the retry log while the rail is isolated.
     scenario("axi_reset_log_read");
@@ -2969,31 +3007,56 @@ module ptu_tb;
     @(negedge clk_core);
     rc_isolate = 1;
     cycles(40);
-    for (int delay = 0; delay < 4 + keep_rolled; delay++) begin
-      automatic logic [33:0] page = map_refusing(delay);
+    read_turnaround(REG_LOG_INFO, turnaround);
+    u_axi.rready_in_reset = 1;
+    held = 0;
+    begin
+      logic [33:0] page;
       logic [31:0] low;
-      warm('{page});
-      serial = make_request(delay, page, 20, OP_WRITE, 40);
-      wait_done(serial);
-      if (requests[serial].status != ST_RETRY) fail("refused write with the rail off not RETRY");
-      cycles(50);
-      reg_read(REG_LOG_COUNT, value);
-      if (value[4:0] != 5'd1) fail($sformatf("LOG_COUNT reads %0d after one refusal with the rail off", value[4:0]));
-      reg_read(REG_LOG_PAGE, low);
-      ticket = axi_post(0, REG_LOG_INFO, 0);
-      axi_reset_after_read(ticket, delay);
-      while (!axi_commands[ticket].done) @(posedge clk_core);
-      value = axi_commands[ticket].data;
-      if (axi_commands[ticket].aborted) begin
+      for (int delay = 0; delay <= turnaround + 5 + keep_rolled; delay++) begin
+        if (!held) begin
+          page = map_refusing(delay % 4);
+          warm('{page});
+          serial = make_request(delay % 4, page, 20, OP_WRITE, 40);
+          wait_done(serial);
+          if (requests[serial].status != ST_RETRY) fail("refused write with the rail off not RETRY");
+          cycles(50);
+          reg_read(REG_LOG_COUNT, value);
+          if (value[4:0] != 5'd1) fail($sformatf("LOG_COUNT reads %0d after one refusal with the rail off", value[4:0]));
+          held = 1;
+        end
         reg_read(REG_LOG_PAGE, low);
-        reg_read(REG_LOG_INFO, value);
+        if (low !== page[31:0])
+          fail($sformatf("LOG_PAGE reads %h, while the log held only the refusal of page %h", low, page));
+        ticket = axi_post(0, REG_LOG_INFO, 0);
+        axi_reset_after_read(ticket, delay);
+        while (!axi_commands[ticket].done) @(posedge clk_core);
+        if (!axi_commands[ticket].aborted) begin
+          value = axi_commands[ticket].data;
+          if (axi_commands[ticket].resp !== OKAY || value[31] !== 1'b1 || value[14:8] !== 7'd40 || value[1:0] !== page[33:32])
+            fail($sformatf("read of LOG_INFO taken out of reset, with rst_axi_n falling %0d core cycles after its AR %s %h, %s %h",
+                           delay, "transfer, reads", value, "while the log held only the refusal of page", page));
+          held = 0;
+          reg_read(REG_LOG_INFO, value);
+          if (value[31] !== 1'b0)
+            fail($sformatf("LOG_INFO reads %h after its only entry was taken in a read with rst_axi_n falling %0d %s", value,
+                           delay, "core cycles after the AR transfer"));
+        end else begin
+          reg_read(REG_LOG_COUNT, value);
+          if (value[4:0] !== 5'd1) begin
+            fail($sformatf("LOG_COUNT reads %0d after the only read of the refusal of page %h was cut by rst_axi_n %s %0d %s",
+                           value[4:0], page, "falling", delay, "core cycles after its AR transfer"));
+            held = 0;
+          end
+        end
       end
-      if (!value[31] || value[14:8] != 7'd40 || value[1:0] != page[33:32] || low != page[31:0])
-        fail($sformatf("LOG_PAGE and LOG_INFO read %h %h after an AXI reset %0d core cycles after the AR transfer %s %h",
-                       low, value, delay, "of a read of LOG_INFO, which held only the refusal of page", page));
-      reg_read(REG_LOG_INFO, value);
-      if (value[31]) fail($sformatf("LOG_INFO reads %h after its only entry was read", value));
+      if (held) begin
+        reg_read(REG_LOG_INFO, value);
+        if (value[31] !== 1'b1 || value[14:8] !== 7'd40 || value[1:0] !== page[33:32])
+          fail($sformatf("LOG_INFO reads %h after cut reads, expected the refusal of page %h", value, page));
+      end
     end
+    u_axi.rready_in_reset = 0;
     rc_isolate = 0;
     service_on = 1;
     cycles(200);

@@ -31,6 +31,7 @@ module ptu_tb_axi (
   int  core_reset_edges = 0;
   bit  busy = 0;
   bit  aborted = 0;                             // the last transfer was cut by a reset
+  bit  rready_in_reset = 0;                     // drive RREADY high while rst_axi_n is low
   int  phase = 0;                               // cycles since the current transfer started
 
   initial begin
@@ -82,6 +83,8 @@ module ptu_tb_axi (
                    axi_commands[ticket].addr, axi_commands[ticket].data, resp, cut ? " cut by a reset" : ""));
   endfunction
 
+  // A master in reset takes nothing, whatever RREADY shows, so a response offered at an edge at
+  // which rst_axi_n is low is lost.
   always @(posedge clk) begin
     if (axi_reset) begin
       if (busy) finish(2'b11, '0, 1);
@@ -90,7 +93,7 @@ module ptu_tb_axi (
       wvalid <= 0;
       bready <= 0;
       arvalid <= 0;
-      rready <= 0;
+      rready <= rready_in_reset;
     end else if (busy) begin
       waited++;
       if (axi_commands[ticket].write) begin
@@ -163,6 +166,7 @@ module ptu_tb_axi (
       address_done = 0;
       data_done = 0;
       response_done = 0;
+      rready <= 0;
       if (axi_commands[ticket].write) begin
         awvalid <= 1;
         awaddr <= axi_commands[ticket].addr;
@@ -181,7 +185,7 @@ module ptu_tb_axi (
         araddr <= axi_commands[ticket].addr;
         rready <= 1;
       end
-    end
+    end else rready <= 0;
   end
 
   // Outside a transfer every response must stay low.
