@@ -6,6 +6,29 @@ the top-level owner places in the block's notch. The supply figures and the view
 signoff-05 (commit acde71c) for release 1.0, and the clock arrivals of release 1.1 from the timing models of its
 ECO database (flow of commit b5d9114, run eco1-02).
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the whole block, from RTL that holds the registers of 1.3 and mends five
+behaviours that broke the interface description (its section Releases; the specification, section Release 1.4).
+ID reads 0x50540004. For the chip:
+
+- Masks: every layer is new, since the flow placed and routed the block again. 1.4 holds no spare cells.
+- The pins keep the shapes of views/ptu.lef, and the LEF that 1.4 gives equals views/ptu.lef byte for byte, so the
+  slot, the pins and the blockages stay as they are.
+- Timing models: views/ptu_*.lib, library ptu_MODE_CORNER, cell ptu, replaced by 1.4's. The mean clock arrival that
+  the port budgets count from is clk_core 316.0 ps and clk_axi 206.7 ps at TT (run layout14-05).
+- The crossing budget of section Clocks at the ports is now part of the block's constraints, so sign-off holds
+  the block to it. ``make crossing-skew`` reads 40.4 ps before to 54.4 ps after on 1.4 (run layout14-05).
+- The reset epoch's flop (instance ``u_dram_port.u_epoch.epoch$_DFFE_PP_`` in the netlists) has no reset, by
+  design. Four-state simulations of the block
+  with DRAM traffic must give it a value first (0 or 1), as a deposit on the flop; otherwise the DRAM ids and every
+  fill after them stay unknown.
+- The hand-off UPF names the flat netlist's cells and the clamps' enable net (section Hand-off views).
+- Supplies, bumps, port budgets, clocks, modes and reset lengths are those of 1.0 to 1.3.
+
+Releases 1.1 to 1.3 below were made on 1.0's database with the flows under eco/, which run at commit 666e094.
+
 Release 1.1
 -----------
 
@@ -50,8 +73,8 @@ Release 1.3
 Release 1.3 is a metal-only revision of 1.2. It adds the LOST_BANKS register at 0x05C, which names the bank or the
 retry log behind a loss that IRQ_STATUS[3] records, and ID reads 0x50540003 (the interface description, Registers
 and Releases). 0x05C answered SLVERR up to 1.2 and answers OKAY in 1.3. The change takes 122 of 1.2's spares and
-rewires them (the specification, section Release 1.3; run eco3-01, layout of commit cd61a44). 1.3 is not signed off
-yet. For the chip:
+rewires them (the specification, section Release 1.3; run eco3-01, layout of commit cd61a44). 1.3 was not signed
+off, and 1.4 replaces it. For the chip it would have meant:
 
 - Masks: the base layers are 1.2's, so the chip keeps 1.2's base masks. M1 to M7 and the vias between them are
   new where the 226 rewired nets run; every other net keeps 1.2's wires, since they were held as fixed shapes
@@ -349,8 +372,10 @@ Clocks at the ports
 The block's constraints create both clocks at their pins with coincident rising edges, and the crossing between
 them is timed as synchronous, with no synchronizer. The top must deliver the two clocks from one divider. The clk_axi
 pin may arrive at most 22 ps before and at most 27 ps after the clk_core pin, at every corner and in both functional
-modes. This budget is skew beyond the clock uncertainty (27 ps for setup, 8 ps for hold) and the 5% derate, which
-the block's own timing already takes.
+modes. This budget is skew beyond the clock uncertainty (27 ps for setup, 8 ps for hold) and the 5% derate. From
+release 1.4 on, the block's constraints charge every crossing path the side of the budget that hurts it, as
+inter-clock uncertainty, so the flow repairs for the budget and sign-off's timing holds the block to it. In 1.0 to
+1.3 it was only measured.
 
 The budget comes from the worst slack of the crossing paths. If the clk_axi pin arrives d later than the clk_core pin,
 the paths from clk_core registers to clk_axi registers gain d of setup slack and lose d of hold slack, and the paths

@@ -1,0 +1,47 @@
+Release 1.4: the mended RTL laid out again
+===========================================
+
+Release 1.3's RTL broke five rules of the interface description: a lock lost to an invalid record, PAGE_LOCK
+answered before a miss that hits of other pages had overtaken, PAGE_LOCK held by a committed job's old frame, the
+reset epoch kept across a reset of both pins or overlapping resets, and a RELEASE or LOG_INFO entry lost to an AXI
+reset. The mends reach the lanes, the banks, recompaction control and the register file, so release 1.4 is a new
+run of the whole flow rather than a change on 1.2's spares. The runs below took the RTL of 5d7abff onwards.
+
+Layout runs
+-----------
+
+Each layout ran ``make layout-final`` (and ``make handoff-views`` after it) on four threads; the flow took 12 to 15
+minutes to the GDS and the hand-off 3.5 minutes. The figures are the router's own, on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 34
+
+   * - run
+     - commit
+     - change
+     - result
+   * - layout14-01
+     - 5d7abff, before the epoch module
+     - first run of the mended RTL, SRAM check margin not yet in the constraints
+     - routed clean, setup +17.3 ps, hold +8.9 ps; 78,073 cells synthesized (24,348 registers)
+   * - layout14-02
+     - 5d7abff
+     - ptu_epoch module, SRAM setup and hold checks at 55 ps
+     - routed clean, setup +20.3 ps, hold +8.8 ps; the pin placer had moved the pins, so the LEF differed from
+       views/ptu.lef
+   * - layout14-03
+     - c8a07a7, pins PLACED
+     - pins from views/ptu.lef
+     - six M5 violations at the notch: the power grid did not cut its straps around pins that were only PLACED, and
+       the flow went on to the GDS; the extraction of the hand-off refused the layout (RCX-0577)
+   * - layout14-04
+     - c8a07a7
+     - pins FIRM, and the finish stage fails on any design-rule or wiring fault
+     - routed clean, setup +22.2 ps, hold +5.5 ps, LEF equal to views/ptu.lef; crossing window 13.9 ps before to
+       40.5 ps after, which misses the 22 ps that the chip was given (write_data[31] to command_page[31], hold at FF)
+   * - layout14-05
+     - 6df1f6a, clean clone
+     - the crossing window as inter-clock uncertainty in the constraints
+     - routed clean, setup +11.0 ps and hold +12.1 ps after the ECO stage, LEF equal to views/ptu.lef, final DEF
+       sha256 514ca05d4d7896bc...; crossing window 40.4 ps before to 54.4 ps after
