@@ -2,9 +2,10 @@ Integration notes
 =================
 
 The PTU is a flat hard block for one DDR5 channel. It is L-shaped and fits around the compression engine, which
-the top-level owner places in the block's notch. The supply figures and the views come from the signed-off run
-signoff-05 (commit acde71c) for release 1.0, and the clock arrivals of release 1.1 from the timing models of its
-ECO database (flow of commit b5d9114, run eco1-02).
+the top-level owner places in the block's notch. The views in views/ are release 1.4's, from run signoff-11 (a clean
+clone of commit 7e6a916), whose LEF equals 1.0's. The supply figures below come from release 1.0's run signoff-05
+(commit acde71c) unless a table names another run; 1.4's static drop is 1.94%, 1.55% and 1.69% on VDD, VDD_RC and
+VSS (run signoff-11).
 
 Release 1.4
 -----------

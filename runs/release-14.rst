@@ -45,3 +45,50 @@ minutes to the GDS and the hand-off 3.5 minutes. The figures are the router's ow
      - the crossing window as inter-clock uncertainty in the constraints
      - routed clean, setup +11.0 ps and hold +12.1 ps after the ECO stage, LEF equal to views/ptu.lef, final DEF
        sha256 514ca05d4d7896bc...; crossing window 40.4 ps before to 54.4 ps after
+
+Sign-off
+--------
+
+Run signoff-11 was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on a clean clone of 7e6a916 with an
+empty build folder and an empty HOME. It took 84 minutes and exited 0. The final DEF is byte-identical to that of
+layout14-05 (sha256 514ca05d4d7896bc...), and the LEF that the hand-off wrote equals views/ptu.lef.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  ir           3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS ptu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table:: Worst slack in mode func (func_rcoff reads the same), from sign-off's report
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - worst hold path
+   * - SS
+     - +22.5 ps (write_address[7] to write_hit_q[4])
+     - +22.0 ps
+     - dram_rd_id[0] to the DRAM port's read buffer
+   * - TT
+     - +153.8 ps
+     - +11.0 ps
+     - dram_tr3_ready to a lane's valid copy
+   * - FF
+     - +216.3 ps
+     - +3.7 ps
+     - dram_rd_id[3] to the DRAM port's read buffer
+
+Every own check, refusal and integration trial passed: scan shift of 16 chains and 24,348 flops, chain check,
+four-state reset check on the RTL, synthesized and final netlists (1,454 cycles, no unknown control output),
+power-down check, power window and split, IR maps, SLVT 3.7%, utilization 58.29%, clock cells, the hand-off UPF
+check on both netlists and its refusals, and ``make crossing-skew`` (40.4 ps before to 54.4 ps after, limits 22 and
+27 ps) with its refusal. Sign-off's port-register window reads 34.3 ps for clk_core at SS, which passes its bar of
+45.5 ps but misses the specification's 30 ps; it is listed as open in the README.
+
+CI (.ci/run) on a clean clone of 7e6a916 passed 14 of 14 steps in 15.5 minutes, the hand-made mutants included.

@@ -70,3 +70,9 @@ release-4,2026-12-25,750045a,signoff,27.0,0.000,8.0,0,0,18437,"signoff run signo
 eco3-01,2026-12-25,130d34c,sta,8.8,,9.1,,0,,"release 1.3 on 1.2's spares: hand patch of 7 flops, 65 gates and 14 delay cells proved equal to 1.3's RTL; 100 spares (86 patch, 14 scan links), 1 beyond 25 um (34.4); new flops in 7 of the shortest clk_core chains (1,630 and 1,631 after); held routing with clock-neighbour blockages closed in 6 rounds, 229 nets, 0 markers, 228 nets differ from 1.2; crossing window 22.8 ps before to 34.4 ps after (hand-off SPEF); flow's worst +8.8 SS / +9.1 FF, +34.4 / +31.6 through the spares; routed netlist equal to 1.3's RTL; frozen passes with 0 cells added, removed, moved or resized"
 signoff-09,2026-12-25,130d34c,signoff,27.0,0.000,8.0,0,0,18437,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 on a clean clone with an empty build folder, 246 min, exit 2: SIGNOFF PASS ptu 29, ptu_eco1 30, ptu_eco2 30 with 1.0, 1.1 and 1.2 DEFs byte-identical to signoff-08; SIGNOFF FAIL ptu_eco3 29 passed, electrical failed (26 pins over the 0.32 ns slew limit at SS); every own check of the four releases passed (figures here are 1.2s)"
 eco3-fix,2026-12-25,cd61a44,signoff,27.8,,7.0,,,,"signoff run signoff/ptu_eco3.toml --only electrical,slack,clocks,frozen,goals,crossings on the slew fix (event taps through two buffer spares, scan links at the least added wire with a buffer every 60 um): electrical 19/19, slack 54/54, clocks 24/24 (port window 29.7 ps), frozen 11/11, crossings 6/6, goals of the release pass (226 nets rerouted); own crossing window 20.9 ps before (miss, limit 22) to 53.8 ps after"
+layout14-01,2026-12-25,5d7abff,route,17.3,0.000,8.9,0,0,,"release 1.4 trial: mended RTL before the epoch module, SRAM check margin not yet in the constraints; router's figures; 78,073 cells synthesized"
+layout14-02,2026-12-25,5d7abff,route,20.3,0.000,8.8,0,0,,"epoch module and SRAM checks at 55 ps; the pin placer moved the pins, LEF differs from views/ptu.lef"
+layout14-03,2026-12-25,c8a07a7,route,11.5,0.000,7.8,0,6,,"pins from views/ptu.lef as PLACED: the grid kept M5 straps under the notch pins, six M5 violations, and the flow went on to GDS; hand-off extraction refused the layout"
+layout14-04,2026-12-25,c8a07a7,eco,22.2,0.000,5.5,0,0,,"pins FIRM, finish fails on any violation; LEF equal to views/ptu.lef; crossing window 13.9 ps before (miss, limit 22) to 40.5 ps after"
+layout14-05,2026-12-25,6df1f6a,eco,11.0,0.000,12.1,0,0,,"clean clone; crossing window as inter-clock uncertainty in the constraints: window 40.4 ps before to 54.4 ps after; final DEF 514ca05d; LEF equal to views/ptu.lef"
+signoff-11,2026-12-25,7e6a916,signoff,22.5,0.000,3.7,0,0,18053,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 on a clean clone with an empty build folder, 84 min, exit 0: SIGNOFF PASS ptu 29; DEF equal to layout14-05; every own check and refusal passed; port-register window 34.3 ps at SS (specification 30 ps, a miss; sign-off bar 45.5 ps)"

@@ -7,12 +7,12 @@ and a line that has outgrown its slot sits in the page's overflow region. Four m
 at a larger slot when its overflow region is full. Control is AXI4-Lite. The block is flat, in ASAP7, at 1.1 GHz,
 and fits an L-shaped slot around the compression engine.
 
-![Final layout: SRAM macros, the RC region, the notch for the compression engine and the clock tree, with the
-pin stretches of each interface](doc/images/ptu_overview.png)
+![Final layout of release 1.4: SRAM macros, the RC region, the notch for the compression engine and the clock tree,
+with the pin stretches of each interface](doc/images/ptu_overview.png)
 
-The picture is the final database of run signoff-05 (commit acde71c), drawn by `make final-picture`.
-doc/images/ptu_supplies.png shows the M9 supply straps and bump sites of the same database, and
-doc/images/ir_VDD.png, ir_VDD_RC.png and ir_VSS.png the static drop of each rail in that run (`make handoff-ir`).
+The picture is the final database of release 1.4, from run signoff-11 (a clean clone of 7e6a916), drawn by
+`make final-picture`. doc/images/ptu_supplies.png shows the M9 supply straps and bump sites of the same database,
+and doc/images/ir_VDD.png, ir_VDD_RC.png and ir_VSS.png the static drop of each rail in that run (`make handoff-ir`).
 
 ## Status
 
@@ -21,39 +21,49 @@ doc/images/ir_VDD.png, ir_VDD_RC.png and ir_VSS.png the static drop of each rail
 | 1.0 | the block | 6200dc6 | signoff-05, release-1, signoff-09 | signed off |
 | 1.1 | interrupt for lost refusals (IRQ_STATUS[3], IRQ_ENABLE[3], ID 0x50540002), an ECO on 1.0's database | 591c77f | signoff-06, release-2, signoff-09 | signed off |
 | 1.2 | 154 clusters of spare cells for metal-only changes, added to 1.1's database, function and ID of 1.1 | 750045a | eco2-02, signoff-08, release-4, signoff-09 | signed off |
-| 1.3 | LOST_BANKS (ID 0x50540003) in metal and vias on 1.2's spares, 1.2's base masks kept | cd61a44 | eco3-01, signoff-09, eco3-fix | open: not signed off |
+| 1.3 | LOST_BANKS (ID 0x50540003) in metal and vias on 1.2's spares, 1.2's base masks kept | cd61a44 | eco3-01, signoff-09, eco3-fix | not signed off; replaced by 1.4 |
+| 1.4 | 1.3's registers with five mends (page locks, lock drain, release wait, reset epoch, RELEASE and LOG_INFO pop; ID 0x50540004), the SRAM check margin and a hand-off UPF of the flat netlist; a new layout of the whole block with 1.0's pins and LEF | 7e6a916 | layout14-01 to 05, signoff-11, release-5 | signed off |
 
-The runs are recorded in runs/ (runs/history.rst keeps what this section said of each release as it was signed
-off), with the table of all runs in runs/runs.csv and sign-off's own record in runs/signoff.csv. Run signoff-09,
-make signoff from a clean clone of 130d34c, passed 1.0, 1.1 and 1.2 again on byte-identical DEFs with every own
-check, and failed 1.3 on sign-off's slew limit; the layout of cd61a44 mends that (run eco3-fix) but has not been
-signed off whole.
+The runs are recorded in runs/ (runs/release-14.rst for 1.4; runs/history.rst keeps what this section said of each
+release as it was signed off), with the table of all runs in runs/runs.csv and sign-off's own record in
+runs/signoff.csv, whose ptu rows are now 1.4's. Run signoff-11 was `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=12` on a clean clone of 7e6a916 with an empty build folder: 84 minutes, "SIGNOFF PASS ptu: 29 passed",
+every own check, refusal, integration trial and the crossing window passing. Its final DEF (sha256 514ca05d...)
+equals that of run layout14-05.
+
+From 97f7e89 on, the sources hold the patches of 1.1 and 1.3, so the ECO and metal-only flows under eco/ and
+signoff/ptu_eco*.toml are no longer part of make or CI. They run at commit 666e094.
 
 ## Targets and results
 
 The 1.0 column is run signoff-05 (release-1 for the mutants and the release verdict), the 1.1 column is run
-release-2, whose figures signoff-06 matched, and the 1.2 column is run signoff-08 (release-4 for the release verdict; signoff-07 read the same figures). The 1.3 column is the layout of cd61a44 (runs eco3-01 and eco3-fix, parts of a sign-off only) with the bench figures of the function checks on 359e19f. SRAM timing rests on the macro's typical-only view with 10% added, and
-sign-off counts 3 mW for every SRAM, so those parts of the timing and power figures are estimates.
+release-2, whose figures signoff-06 matched, and the 1.2 column is run signoff-08 (release-4 for the release
+verdict). The 1.4 column is run signoff-11 at 7e6a916, with the crossing window from its `make crossing-skew` and
+the release verdict from run release-5 in the same clone. Release 1.3's partial figures are in runs/eco3-01.rst and
+runs/history.rst. SRAM timing rests on the macro's typical-only view with 10% added, and sign-off counts 3 mW for
+every SRAM, so those parts of the timing and power figures are estimates.
 
-| target (the specification's) | limit | 1.0 | 1.1 | 1.2 | 1.3 (open) |
+| target (the specification's) | limit | 1.0 | 1.1 | 1.2 | 1.4 |
 |---|---|---|---|---|---|
-| setup at SS, every mode | WNS >= 0 | +27.9 ps | +27.7 ps | +27.0 ps | +27.8 ps |
-| hold at FF (TT, SS), every mode | >= 0 | +8.4 ps (+16.1, +23.7) | +8.5 ps (+16.1, +23.7) | +8.0 ps (+16.1, +23.0) | +7.0 ps (+14.4, +22.3) |
-| port registers from the mean clock arrival, clk_core at SS | within 30 ps (sign-off's bar 45.5 ps) | 28.4 ps (signoff-04, same tree) | 28.4 ps | 29.8 ps | 29.7 ps |
-| SRAM clock pins ahead of the bank registers | about 60 ps | 56 to 62 ps (slow corner, tree stage) | tree of 1.0 kept | tree of 1.0 kept | tree of 1.0 kept |
+| setup at SS, every mode | WNS >= 0 | +27.9 ps | +27.7 ps | +27.0 ps | +22.5 ps |
+| hold at FF (TT, SS), every mode | >= 0 | +8.4 ps (+16.1, +23.7) | +8.5 ps (+16.1, +23.7) | +8.0 ps (+16.1, +23.0) | +3.7 ps (+11.0, +22.0) |
+| SRAM setup and hold checks with the 10% margin | 55 ps each | not applied (50 ps) | not applied | not applied | applied, inside the slack above |
+| clk_axi pin window against clk_core | 22 ps before, 27 ps after | not measured | 22.9, 27.2 (crossing-1) | 23.0, 27.1 (crossing-2) | 40.4, 54.4 (held by the constraints) |
+| port registers from the mean clock arrival, clk_core at SS | within 30 ps (sign-off's bar 45.5 ps) | 28.4 ps (signoff-04, same tree) | 28.4 ps | 29.8 ps | 34.3 ps, a miss (24.1 ps at TT) |
+| SRAM clock pins ahead of the bank registers | about 60 ps | 56 to 62 ps (slow corner, tree stage) | tree of 1.0 kept | tree of 1.0 kept | 56.6 to 62.7 ps (slow corner, tree stage) |
 | hit translations per cycle, four lanes on four banks | 4 | 4 | 4 | 4 | 4 |
-| hit latency, acceptance to valid | <= 8 cycles | 7 | 7 | 7 | 7 |
-| standard cells, synthesized and final | synthesized <= 100,000 | 78,431 (24,269 registers), 114,271 | 77,895, 114,292 | 77,895, 117,064 (2,772 spares and ties) | 1.2's cells, 122 spares rewired |
+| hit latency, acceptance to valid, largest in the bench's workload run (the other runs assert the limit on every hit and print no figure) | <= 8 cycles | 7 | 7 | 7 | 7 |
+| standard cells, synthesized and final | synthesized <= 100,000 | 78,431 (24,269 registers), 114,271 | 77,895, 114,292 | 77,895, 117,064 (2,772 spares and ties) | 78,143 (24,348 registers), 112,197 |
 | die area (locked goal) | <= 74,620 um2 | 74,619 um2 | 74,619 um2 | 74,619 um2 | 74,619 um2 |
-| utilization of the L-shaped core | 53% at the floorplan | 52.81% (58.43% final) | 58.44% final | 58.99% final | 1.2's placement |
-| SLVT share of cells | <= 35% | 4.1% | 4.1% | 4.5% (616 SLVT spares) | 1.2's cells |
-| routing on M1 to M7, DRC, LVS | clean | no overflow, DRC and LVS pass | DRC and LVS pass | DRC and LVS pass | not run on cd61a44 (passed on 130d34c) |
-| static IR drop VDD, VDD_RC, VSS | <= 2.4% (3% at 1.25 x peak) | 1.97%, 1.62%, 1.59% | 1.94%, 1.61%, 1.57% | 1.94%, 1.62%, 1.57% | not run on cd61a44 |
-| power in the peak window, TT | estimate 60 mW VDD, 16 mW VDD_RC | 141.5 mW | 141.5 mW | 142.0 mW (leakage 1.45 mW, 1.44 in 1.1) | not run on cd61a44 |
-| bench runs; mutants, all and control; lines and branches | pass; 85%, 70%; 90% | 8 runs; 28/30, 19/20; 99.3%, 99.0% | 9 runs; 28/30, 19/20; 99.3%, 99.0% | 1.1's bench; 28/30, 19/20; 99.3%, 99.0% | 10 runs; 28/30, 19/20; 99.6%, 99.2%; 12 of 12 own mutants |
-| LEF abstract | 1.1 and 1.2 equal to 1.0's | views/ptu.lef | equal byte for byte | equal byte for byte (rebuilt) | equal byte for byte |
-| cells added, removed, moved, resized; nets routed again | the release's goals | | 43, 22, 0, 0; 265 (goals 70, 45, 300) | 2,772, 0, 0, 0; 1,147 (goals 2,772, 0, 0; 1,212) | 0, 0, 0, 0; 226 (goals 0, 0, 0, 0; 1,662) |
-| sign-off | SIGNOFF PASS | 29 checks, 30 with --release | 30 checks, 31 with --release | 30 checks, 31 with --release | FAIL on 130d34c (electrical); cd61a44 not run whole |
+| utilization of the L-shaped core | 53% at the floorplan | 52.81% (58.43% final) | 58.44% final | 58.99% final | 58.29% final |
+| SLVT share of cells | <= 35% | 4.1% | 4.1% | 4.5% (616 SLVT spares) | 3.7% |
+| routing on M1 to M7, DRC, LVS | clean | no overflow, DRC and LVS pass | DRC and LVS pass | DRC and LVS pass | no overflow, DRC and LVS pass |
+| static IR drop VDD, VDD_RC, VSS | <= 2.4% (3% at 1.25 x peak) | 1.97%, 1.62%, 1.59% | 1.94%, 1.61%, 1.57% | 1.94%, 1.62%, 1.57% | 1.94%, 1.55%, 1.69% |
+| power in the peak window, TT | estimate 60 mW VDD, 16 mW VDD_RC | 141.5 mW | 141.5 mW | 142.0 mW (leakage 1.45 mW, 1.44 in 1.1) | 142.0 mW (leakage 1.43 mW) |
+| bench runs; mutants, all and control; lines and branches | pass; 85%, 70%; 90% | 8 runs; 28/30, 19/20; 99.3%, 99.0% | 9 runs; 28/30, 19/20; 99.3%, 99.0% | 1.1's bench; 28/30, 19/20; 99.3%, 99.0% | 12 runs; 28/30, 19/20; 99.5%, 99.1%; own mutants 13 of 15, 2 listed survivors |
+| LEF abstract | equal to 1.0's | views/ptu.lef | equal byte for byte | equal byte for byte (rebuilt) | equal byte for byte (rebuilt) |
+| cells added, removed, moved, resized; nets routed again | the release's goals | | 43, 22, 0, 0; 265 (goals 70, 45, 300) | 2,772, 0, 0, 0; 1,147 (goals 2,772, 0, 0; 1,212) | a new layout |
+| sign-off | SIGNOFF PASS | 29 checks, 30 with --release | 30 checks, 31 with --release | 30 checks, 31 with --release | 29 checks; --release: RELEASE_VERDICT |
 
 ## Using it
 
@@ -67,18 +77,15 @@ and equivalence tools, their versions and the step that each one runs are listed
     make layout-place  # floorplan, power grid, scan, placement, placed timing, picture and floorplan check
     make layout-final  # clock tree, routing, ECO, fill, GDS, clock reports and the final pictures
     make handoff       # hand-off views into build/handoff (LEF, Liberty, SPEF, netlists, SDC, UPF, IR maps)
-    make eco1-gds      # release 1.1: the patched copy, its synthesis and the ECO on 1.0's database to GDS
-    make eco2-gds      # release 1.2: the spare cells on 1.1's database to GDS
-    make eco3-gds      # release 1.3: the hand patch mapped onto 1.2's spares, routed held, to GDS
-    make signoff       # 1.0 to GDS, its views, sign-off and own checks, then the same for 1.1, 1.2
-                       # and 1.3 (246 minutes for the four in run signoff-09); SIGNOFF_RELEASES picks
-                       # the releases, SIGNOFF_FLAGS=--record rewrites runs/signoff.csv
+    make signoff       # the layout to GDS, its views, sign-off, own checks and refusals, integration
+                       # trial and crossing window (84 minutes in run signoff-11); SIGNOFF_FLAGS=--record
+                       # rewrites runs/signoff.csv
+    make mutants       # hand-made faults in the mends and LOST_BANKS, the bench in the four-state simulator
     make equiv         # the placed scan netlist against the RTL
     make model         # the protocol models (outside CI; needs the rumur package)
 
 Give every release run its own `--out` folder (for example `signoff run signoff/ptu.toml --release --out
-build/signoff/ptu_release`). A release run empties its configuration's report folder, and run release-2 emptied
-that of make signoff's ptu_eco1 run in this way.
+build/signoff/ptu_release`), since a run empties its report folder.
 
 build/ is a link to a folder outside the checkout, and every result is rebuilt from the committed files. The
 documents are in doc/: the specification, the interface description, the verification plan, the review table and
@@ -87,20 +94,34 @@ rebuilt ones.
 
 ## Open
 
-- Release 1.3 is not signed off. Run signoff-09 (clean clone of 130d34c) failed its slew limit at 26 pins; the
-  layout of cd61a44 passes electrical, slack, clocks, frozen, crossings and its own goals in sign-off (run
-  eco3-fix), but no whole sign-off, no clean-clone make signoff and no release run were made on it.
-- On that layout the crossing window misses its early edge: write_strobe[0] to lost_banks[2] keeps 21.0 ps of
-  hold at FF against 22 ps (window 20.9 ps before to 53.8 ps after). A delay spare after the strobe's enable was
-  tried and reverted, because the remapping then broke the slew limit elsewhere.
-- The port-register window is 30 ps in sign-off's reading (the specification, section Port-register window), which
-  read 28.4 ps on 1.1 and 29.8 ps on 1.2. Our own clock report reads it wider and misses 30 ps: 31.4 ps on 1.1 and
-  31.2 ps on 1.2 (run signoff-08). Eight control registers of the halved pitch
-  lie 12.5 to 13.0 um from a cluster.
-- Equivalence refusals: the release's proof fails a wrong patch at an output (make eco3-equiv-patch-negative), but
-  two wrong patches of the LOST_BANKS logic end with no answer instead of a difference (make
-  eco3-equiv-patch-negative-clear and eco3-equiv-patch-negative-reset), listed misses.
-- The peak window draws 120.7 mW on VDD against the specification's estimate of 60 mW, because sign-off adds 3 mW to
-  each SRAM on top of its Liberty view and the clock network takes 47.6 mW. The grid budget was derived again from
-  the measured split (the specification, sections Peak power and Resistance budget).
+- The port-register window of clk_core at SS is 34.3 ps in sign-off's reading on 1.4 (run signoff-11), against the
+  specification's 30 ps (sign-off's own bar, 45.5 ps, passes). The furthest register is
+  u_dram_port.port_request_q[25] at 457.5 ps against a mean of 423.2 ps. 1.0 to 1.2 read 28.4 to 29.8 ps on 1.0's
+  tree. The flow's tree stage was not changed for 1.4, and no run has tried to pull the port registers in.
+- Hold at FF is +3.7 ps on 1.4 (dram_rd_id[3] into the DRAM port's read buffer), against +8.0 to +8.5 ps in 1.0 to
+  1.2. It meets the limit; the SRAM hold check now takes 55 ps.
+- A livelock found by probing the bench, with no test in the bench because it fails on the RTL: when an AXI reset
+  cuts PAGE_LOCK's response, software can write PAGE_UNLOCK at once, the marked MSHR entry of the page outlives the
+  lock, and while four lanes ask for the page back to back every request gets RETRY and no new fill is sent
+  (doc/verification.rst, section Page locks and reset races). It breaks the interface's rule that the next request
+  after an unlock fetches the new record.
+- Two hand-made mutants of the mends survive, listed in scripts/mutants.mk with the reasoning in
+  doc/verification.rst: a marked entry whose record is invalid answering FAULT after the unlock (invalid_before_mark,
+  mark_only_valid). No input was found that reaches that answer, and sign-off's coverage shows the four mended lines
+  of the fill buffer (rtl/ptu_bank.sv, lines 1087, 1088, 1095, 1096) never run.
+- The reset epoch's flop has no reset by design, so a four-state simulation of the block with DRAM traffic must
+  give it a value; our own four-state bench runs start its module from a random value (doc/integration.rst,
+  Release 1.4). The four-state reset check passes because its runs have no DRAM traffic.
+- The lock's drain counts translations of every page accepted up to the ninth clk_core edge after PAGE_LOCK's AW
+  and W, five edges more than the lock itself refuses (the interface, Page locks).
+- The defects were run only with the RTL's MSHR_ENTRIES of 4; the bench does not override parameters.
+- 1.4 has no spare cells: the flow of 1.2's spare insertion (eco/eco2.mk at 666e094) was not run on it.
+- The protocol models still drain by counting departures (doc/protocol_models.rst, Decisions); they were not
+  changed or run again.
+- Our own clock report read the port-register window wider than sign-off on 1.1 and 1.2 (31.4 and 31.2 ps, run
+  signoff-08); it was not run on 1.4.
+- The peak window draws 120.7 mW on VDD in 1.0 against the specification's estimate of 60 mW, because sign-off adds
+  3 mW to each SRAM on top of its Liberty view and the clock network takes 47.6 mW; 1.4 draws 142.0 mW in all. The
+  grid budget was derived again from the measured split (the specification, sections Peak power and Resistance
+  budget).
 - No chip-level route to the block's pins was tried; the integration trial judges pin access by geometry.
