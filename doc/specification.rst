@@ -1183,6 +1183,8 @@ parasitics, so the budget that a neighbour sees moves with it. Our clock report 
 in the flow's own session and reads the same registers 1.4 to 3.0 ps wider. It serves to compare one database with
 another, as make clock-window does before and after a change, and does not measure the window. By its reading the
 window misses 30 ps on 1.1 (31.4 ps) and 1.2 (31.2 ps), both run signoff-08, where sign-off reads 28.4 and 29.8 ps.
+On release 1.4's new tree sign-off itself reads 34.3 ps for clk_core at SS (run signoff-11), so 1.4 misses the
+window. The register furthest from the mean is u_dram_port.port_request_q[25], 34.3 ps late.
 
 Release 1.4
 -----------
