@@ -46,3 +46,12 @@ The metal-only trials of release 1.3 on 1.2's final database are runs/trial13-01
 trial13-03.rst (commit 31afdc8): a hand patch proved equal to 1.3's RTL, mapped by wire onto 85 spares, setup
 +26.0 ps at SS and hold +17.2 ps at FF through the spares in the flow's own analysis, and sign-off's frozen check
 passing.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the whole block from RTL that holds 1.3's registers and five mends (runs
+layout14-01 to layout14-05, runs/release-14.rst). Run signoff-11 was ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=12`` on a clean clone of 7e6a916 with an empty build folder: 84 minutes, exit 0, "SIGNOFF PASS ptu: 29
+passed", every own check passing, the LEF equal to views/ptu.lef. The release run in that clone (run release-5)
+ended "SIGNOFF PASS ptu: 30 passed". Release 1.3 was never signed off; 1.4 replaces it.

@@ -92,3 +92,7 @@ check on both netlists and its refusals, and ``make crossing-skew`` (40.4 ps bef
 45.5 ps but misses the specification's 30 ps; it is listed as open in the README.
 
 CI (.ci/run) on a clean clone of 7e6a916 passed 14 of 14 steps in 15.5 minutes, the hand-made mutants included.
+
+Run release-5 was ``signoff run signoff/ptu.toml --release -j 12 --out build/signoff/ptu_release`` in the clone of
+signoff-11, with no pull between. It took 58 minutes and ended "SIGNOFF PASS ptu: 30 passed; not applicable: frozen,
+antenna, levels, faults", the record check comparing runs/signoff.csv with signoff-11's figures (23 of 23).

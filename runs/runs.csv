@@ -76,3 +76,4 @@ layout14-03,2026-12-25,c8a07a7,route,11.5,0.000,7.8,0,6,,"pins from views/ptu.le
 layout14-04,2026-12-25,c8a07a7,eco,22.2,0.000,5.5,0,0,,"pins FIRM, finish fails on any violation; LEF equal to views/ptu.lef; crossing window 13.9 ps before (miss, limit 22) to 40.5 ps after"
 layout14-05,2026-12-25,6df1f6a,eco,11.0,0.000,12.1,0,0,,"clean clone; crossing window as inter-clock uncertainty in the constraints: window 40.4 ps before to 54.4 ps after; final DEF 514ca05d; LEF equal to views/ptu.lef"
 signoff-11,2026-12-25,7e6a916,signoff,22.5,0.000,3.7,0,0,18053,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 on a clean clone with an empty build folder, 84 min, exit 0: SIGNOFF PASS ptu 29; DEF equal to layout14-05; every own check and refusal passed; port-register window 34.3 ps at SS (specification 30 ps, a miss; sign-off bar 45.5 ps)"
+release-5,2026-12-25,7e6a916,signoff,22.5,0.000,3.7,0,0,18053,"signoff run signoff/ptu.toml --release -j 12 in the clone of signoff-11, no pull between, 58 min: SIGNOFF PASS ptu 30 (record 23 of 23 against signoff-11)"

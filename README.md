@@ -29,7 +29,9 @@ release as it was signed off), with the table of all runs in runs/runs.csv and s
 runs/signoff.csv, whose ptu rows are now 1.4's. Run signoff-11 was `make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_JOBS=12` on a clean clone of 7e6a916 with an empty build folder: 84 minutes, "SIGNOFF PASS ptu: 29 passed",
 every own check, refusal, integration trial and the crossing window passing. Its final DEF (sha256 514ca05d...)
-equals that of run layout14-05.
+equals that of run layout14-05. Run release-5, `signoff run signoff/ptu.toml --release` in the same clone with its
+own --out, ended "SIGNOFF PASS ptu: 30 passed". CI (.ci/run) passed 14 of 14 on clean clones of 7e6a916 and of
+the specification's last commit before the README's final figures.
 
 From 97f7e89 on, the sources hold the patches of 1.1 and 1.3, so the ECO and metal-only flows under eco/ and
 signoff/ptu_eco*.toml are no longer part of make or CI. They run at commit 666e094.
@@ -63,7 +65,7 @@ every SRAM, so those parts of the timing and power figures are estimates.
 | bench runs; mutants, all and control; lines and branches | pass; 85%, 70%; 90% | 8 runs; 28/30, 19/20; 99.3%, 99.0% | 9 runs; 28/30, 19/20; 99.3%, 99.0% | 1.1's bench; 28/30, 19/20; 99.3%, 99.0% | 12 runs; 28/30, 19/20; 99.5%, 99.1%; own mutants 13 of 15, 2 listed survivors |
 | LEF abstract | equal to 1.0's | views/ptu.lef | equal byte for byte | equal byte for byte (rebuilt) | equal byte for byte (rebuilt) |
 | cells added, removed, moved, resized; nets routed again | the release's goals | | 43, 22, 0, 0; 265 (goals 70, 45, 300) | 2,772, 0, 0, 0; 1,147 (goals 2,772, 0, 0; 1,212) | a new layout |
-| sign-off | SIGNOFF PASS | 29 checks, 30 with --release | 30 checks, 31 with --release | 30 checks, 31 with --release | 29 checks; --release: RELEASE_VERDICT |
+| sign-off | SIGNOFF PASS | 29 checks, 30 with --release | 30 checks, 31 with --release | 30 checks, 31 with --release | 29 checks, 30 with --release |
 
 ## Using it
 
