@@ -30,8 +30,8 @@ runs/signoff.csv, whose ptu rows are now 1.4's. Run signoff-11 was `make signoff
 SIGNOFF_JOBS=12` on a clean clone of 7e6a916 with an empty build folder: 84 minutes, "SIGNOFF PASS ptu: 29 passed",
 every own check, refusal, integration trial and the crossing window passing. Its final DEF (sha256 514ca05d...)
 equals that of run layout14-05. Run release-5, `signoff run signoff/ptu.toml --release` in the same clone with its
-own --out, ended "SIGNOFF PASS ptu: 30 passed". CI (.ci/run) passed 14 of 14 on clean clones of 7e6a916 and of
-the specification's last commit before the README's final figures.
+own --out, ended "SIGNOFF PASS ptu: 30 passed". CI (.ci/run) passed 14 of 14 on clean clones of 7e6a916 (15.5
+minutes) and 359f66e (13.2 minutes); the commits after 359f66e change only the README and runs/.
 
 From 97f7e89 on, the sources hold the patches of 1.1 and 1.3, so the ECO and metal-only flows under eco/ and
 signoff/ptu_eco*.toml are no longer part of make or CI. They run at commit 666e094.
