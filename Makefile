@@ -106,8 +106,9 @@ deps:
 
 # The scan shift runs on the routed netlist, whose chains are those stitched at placement. The hand-off
 # views come before the sign-off command, which compares them with the committed ones. The IR maps,
-# the integration trial on the new views and the crossing window come after it. SIGNOFF_FLAGS=--record
-# writes runs/signoff.csv; SIGNOFF_JOBS sets the cores of the sign-off run.
+# the integration trial on the new views, the crossing window and the ECO stage's refusal of a late port
+# register come after it. SIGNOFF_FLAGS=--record writes runs/signoff.csv; SIGNOFF_JOBS sets the cores of
+# the sign-off run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 
@@ -117,7 +118,7 @@ signoff: deps layout-final
 	  signoff run signoff/ptu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) -k checks checks-negative handoff-ir integration-trial integration-trial-negative \
 	    SCAN_NETLIST=$(FINAL_RESULTS)/ptu.v RAIL_OFF_STAGE=final TRIAL_VIEWS=$(HANDOFF_DIR) || status=1; \
-	  $(MAKE) -k crossing-skew crossing-skew-negative || status=1; \
+	  $(MAKE) -k crossing-skew crossing-skew-negative eco-negative || status=1; \
 	  exit $$status
 
 -include scripts/checks.mk

@@ -12,7 +12,7 @@ route_inputs = $(foreach file,$(1),$(ROUTE_DIGESTS)/$(file).sha256)
 route_run = $(place_run) ROUTE_RESULTS=$(ROUTE_RESULTS) FINAL_RESULTS=$(FINAL_RESULTS) ROUTE_MAX_OVERFLOW=$(ROUTE_MAX_OVERFLOW)
 ROUTE_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/rc_domain.tcl $(LAYOUT_HOOKS)
 
-.PHONY: cts route finish gds eco clock-report layout-final final-picture final-overview
+.PHONY: cts route finish gds eco eco-negative clock-report layout-final final-picture final-overview
 
 cts: $(ROUTE_RESULTS)/cts.odb
 route: $(ROUTE_RESULTS)/routed.odb
@@ -68,6 +68,21 @@ $(ROUTE_RESULTS)/clock_%.rpt: $(call route_inputs,scripts/clock_report.tcl flow/
 $(ROUTE_RESULTS)/eco.odb: $(call route_inputs,flow/eco.tcl $(ROUTE_SCRIPTS) $(ROUTE_RESULTS)/routed.odb $(PLACE_CONSTRAINTS)) $(PLACE_SETTINGS)
 	$(route_run) $(PNR) flow/eco.tcl > $(ROUTE_RESULTS)/eco.log 2>&1 || (tail -20 $(ROUTE_RESULTS)/eco.log; exit 1)
 	@grep -E "^(worst slack|tns|RC supply)" $(ROUTE_RESULTS)/eco.log | tail -6
+
+# The ECO stage must stop on a port register that one lift cannot bring inside the window: here four
+# buffers in front of one port register's clock pin on a copy of the routed database.
+ECO_NEGATIVE := $(ROUTE_RESULTS)/eco-negative
+eco-negative: $(ROUTE_RESULTS)/routed.odb
+	@rm -rf $(ECO_NEGATIVE) && mkdir -p $(ECO_NEGATIVE)
+	$(route_run) ROUTE_RESULTS=$(ECO_NEGATIVE) LATE_SOURCE_DB=$(ROUTE_RESULTS)/routed.odb LATE_BUFFERS=4 \
+	  $(PNR) scripts/late_port_branch.tcl > $(ECO_NEGATIVE)/late.log 2>&1 || { tail -20 $(ECO_NEGATIVE)/late.log; exit 1; }
+	@grep '^late branch' $(ECO_NEGATIVE)/late.log
+	@if $(route_run) ROUTE_RESULTS=$(ECO_NEGATIVE) $(PNR) flow/eco.tcl > $(ECO_NEGATIVE)/eco.log 2>&1; then \
+	  echo "the ECO stage passed a port register far outside the window"; exit 1; fi
+	@grep -E '^port register window' $(ECO_NEGATIVE)/eco.log
+	@grep -q 'port registers of clk_core stay more than' $(ECO_NEGATIVE)/eco.log || \
+	  { echo "the ECO stage failed for another reason:"; tail -5 $(ECO_NEGATIVE)/eco.log; exit 1; }
+	@echo "the ECO stage refused the late branch, as it should"
 
 # PICTURE OF THE FINAL LAYOUT
 $(FINAL_RESULTS)/ptu.png: $(call route_inputs,flow/picture.tcl $(FINAL_RESULTS)/ptu.def)
