@@ -104,20 +104,88 @@ puts "port buffers: [llength $port_buffers] inserted, [llength [lsort -unique $t
 # PORT REGISTER CLOCKS
 # The specification keeps the port registers of clk_core within 30 ps of the mean clock arrival
 # at SS. The tree stage raises the buffers above a late port register one size, but stops at a
-# clock gate, and cannot speed a branch whose buffers are already the largest; the gated branches
-# of the DRAM port and recompaction control, an x1 clock gate behind a leaf buffer with an x12
-# buffer after it, come out late.
-# Here, on extracted wires at the slow corner, a branch that holds a port register more than
-# port_window_aim late is lifted one level: the cell that heads it (its clock gate, or its leaf
-# buffer where there is none) takes its clock from the input net of the buffer that drove it, and
-# so skips that buffer's delay. A lift that would bring the branch more than port_window_aim early
-# is not made, and a buffer left without loads is removed. The nets that changed are routed
-# again. The stage stops when a port register stays outside the window.
+# clock gate, so the gated branches of the DRAM port, recompaction control and the banks (an x1
+# clock gate behind a leaf buffer, with an x12 buffer after the gate) come out up to 35 ps late.
+# Here, on extracted wires at the slow corner, each branch that holds a port register more than
+# port_window_aim late loses one buffer stage:
+# - a gated branch whose gate drives one buffer: the buffer is taken out and the gate, made the
+#   kit's x8 (ICGx8DC), drives the branch's registers itself. With an x4 one branch, whose
+#   registers lie 60 um apart, had 50 ps clock edges at TT; with the x8 the block's worst stays
+#   at 35 ps;
+# - any other branch is lifted: the cell that heads it takes its clock from the input net of the
+#   buffer that drove it. A lift loads the net above, whose other branches then come later, so it
+#   is kept for the few branches without a gate.
+# No change is made that would bring a branch more than port_window_aim early. Changed cells are
+# legalized with every other cell locked, and the nets on them are routed again. The stage stops
+# when a port register stays outside the window.
+# Port registers are counted as sign-off counts them in mode func: the registers on a path from or
+# to any port but the clocks and the two that func holds constant (scan_en, test_mode), so the scan
+# chains' first and last registers and the reset synchronizers' first stages count too.
 set port_window 30.0
 set port_window_aim 25.0
+set merged_gate ICGx8DC_ASAP7_75t_L
 
 proc clk_core_arrival {pin_name} {
   return [clock_arrival $pin_name slow clk_core]
+}
+
+proc window_cone {net direction} {
+  set found {}
+  set seen [dict create [$net getName] 1]
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set register [string match SDF* [[$inst getMaster] getName]]
+      set next {}
+      if {$direction == "in" && [$iterm isInputSignal]} {
+        if {$register && [[$iterm getMTerm] getName] in {D SI}} {
+          lappend found $inst
+        } elseif {![sequential $inst]} {
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] != "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      } elseif {$direction == "out" && [$iterm isOutputSignal]} {
+        if {$register} {
+          lappend found $inst
+        } elseif {![sequential $inst]} {
+          foreach other [$inst getITerms] {
+            if {[$other isInputSignal] && [$other getNet] != "NULL" && [[$other getNet] getSigType] == "SIGNAL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      foreach other $next {
+        if {![dict exists $seen [$other getName]]} {
+          dict set seen [$other getName] 1
+          lappend queue $other
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc window_registers {} {
+  global block
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$net getSigType] in {POWER GROUND} || [regexp {^(clk_|scan_en$|test_mode$)} [$bterm getName]]} {
+      continue
+    }
+    set direction [expr {[$bterm getIoType] == "INPUT" ? "in" : "out"}]
+    foreach inst [window_cone $net $direction] {
+      dict set found [$inst getName] $inst
+    }
+  }
+  return [dict values $found]
 }
 
 # Port registers of clk_core with their offset from the mean arrival at every register of clk_core.
@@ -125,7 +193,7 @@ proc port_register_offsets {} {
   global block
   set mean [mean_arrival [register_clock_pins [$block getInsts]] slow clk_core]
   set offsets {}
-  foreach inst [port_registers $block] {
+  foreach inst [window_registers] {
     set arrival [clk_core_arrival "[$inst getName]/CLK"]
     if {$arrival != ""} {
       lappend offsets [list $inst [expr {$arrival - $mean}]]
@@ -147,7 +215,7 @@ proc report_port_window {label} {
   return [list $offsets $over]
 }
 
-# The cell that heads a register's clock branch, and its clock input.
+# The cell that heads a register's clock branch: its clock gate, or its leaf buffer.
 proc branch_head {inst} {
   set leaf [net_driver_iterm [[$inst findITerm CLK] getNet]]
   if {$leaf == ""} {
@@ -170,6 +238,26 @@ proc clock_input {inst} {
   return [$inst findITerm A]
 }
 
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# The buffer after a clock gate that drives it alone, or nothing.
+proc gate_buffer {gate} {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    return ""
+  }
+  set loads [input_loads [[$gate findITerm GCLK] getNet]]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![is_clock_buffer $buffer] || [string match sram_* [$buffer getName]] || [$buffer getGroup] != [$gate getGroup]} {
+    return ""
+  }
+  return $buffer
+}
+
 hook_extract
 lassign [report_port_window "on the routed database"] offsets over_before
 set branches [dict create]
@@ -187,12 +275,39 @@ foreach entry $offsets {
   }
 }
 global_route -start_incremental
+set merged 0
 set lifted 0
-set lift_nets {}
+set changed_cells {}
+set reroute_nets {}
 set removed_buffers 0
 dict for {name branch} $branches {
   set head [dict get $branch head]
   set offset [dict get $branch offset]
+  set buffer [gate_buffer $head]
+  if {$buffer != ""} {
+    set gain [expr {[clk_core_arrival "[$buffer getName]/Y"] - [clk_core_arrival "[$buffer getName]/A"]}]
+    if {$offset - $gain < -$port_window_aim} {
+      puts [format "port register clocks: %s is not changed, as %+.1f ps less %.1f ps would be too early" $name $offset $gain]
+      continue
+    }
+    set buffer_name [$buffer getName]
+    set gate_net [[$head findITerm GCLK] getNet]
+    set branch_net [[$buffer findITerm Y] getNet]
+    foreach iterm [input_loads $branch_net] {
+      $iterm disconnect
+      $iterm connect $gate_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $branch_net
+    incr removed_buffers
+    set old_master [[$head getMaster] getName]
+    $head swapMaster [[ord::get_db] findMaster $merged_gate]
+    lappend changed_cells $head
+    incr merged
+    puts [format "port register clocks: %s (%s, now %s) drives its branch without %s, %+.1f ps less about %.1f ps" \
+      $name $old_master $merged_gate $buffer_name $offset $gain]
+    continue
+  }
   set input [clock_input $head]
   set lower_net [$input getNet]
   set driver_iterm [net_driver_iterm $lower_net]
@@ -204,44 +319,58 @@ dict for {name branch} $branches {
   set upper_driver [expr {$upper_net == "NULL" ? "" : [net_driver_iterm $upper_net]}]
   if {![is_clock_buffer $driver] || [string match sram_* [$driver getName]] || $upper_driver == ""
       || [$driver getGroup] != [$head getGroup] || [[$upper_driver getInst] getGroup] != [$head getGroup]} {
-    puts "port register clocks: $name is not lifted, as its driver [$driver getName] heads no clock buffer of its domain"
+    puts "port register clocks: $name is not changed, as its driver [$driver getName] heads no clock buffer of its domain"
     continue
   }
   set gain [expr {[clk_core_arrival [iterm_name $driver_iterm]] - [clk_core_arrival "[$driver getName]/A"]}]
   if {$offset - $gain < -$port_window_aim} {
-    puts [format "port register clocks: %s is not lifted, as %+.1f ps less %.1f ps would be too early" $name $offset $gain]
+    puts [format "port register clocks: %s is not changed, as %+.1f ps less %.1f ps would be too early" $name $offset $gain]
     continue
   }
   $input disconnect
   $input connect $upper_net
-  lappend lift_nets $lower_net $upper_net
+  lappend reroute_nets $upper_net
   incr lifted
   puts [format "port register clocks: %s lifted from %s to %s, %+.1f ps less about %.1f ps" \
     $name [$lower_net getName] [$upper_net getName] $offset $gain]
-  set loads 0
-  foreach iterm [$lower_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads == 0} {
+  if {[llength [input_loads $lower_net]] == 0} {
     puts "port register clocks: [$driver getName] has no load left and is removed"
-    set lift_nets [lsearch -all -inline -not -exact $lift_nets $lower_net]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $lower_net
     incr removed_buffers
+  } else {
+    lappend reroute_nets $lower_net
   }
 }
-foreach net [lsort -unique $lift_nets] {
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed_cells $inst] < 0 && [$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+      lappend reroute_nets [$iterm getNet]
+    }
+  }
+}
+set reroute_nets [lsort -unique $reroute_nets]
+foreach net $reroute_nets {
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
 hook_detailed_route $results/eco_clock_drc.rpt 1800
-puts "port register clocks: [dict size $branches] late branches, $lifted lifted, $removed_buffers buffers removed, [llength [lsort -unique $lift_nets]] clock nets routed again"
+puts "port register clocks: [dict size $branches] late branches, $merged gates drive their branch, $lifted lifted, $removed_buffers buffers removed, [llength $reroute_nets] nets routed again"
 hook_extract
-lassign [report_port_window "after the lifts"] offsets over_after
+lassign [report_port_window "after the change"] offsets over_after
 if {$over_after > 0} {
   error "$over_after port registers of clk_core stay more than $port_window ps from the mean arrival at SS"
 }
