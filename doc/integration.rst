@@ -14,13 +14,18 @@ Release 1.4 is a new layout of the whole block, from RTL that holds the register
 behaviours that broke the interface description (its section Releases; the specification, section Release 1.4).
 ID reads 0x50540004. For the chip:
 
-- Masks: every layer is new, since the flow placed and routed the block again. 1.4 holds no spare cells.
+- Masks: every layer is new, since the flow placed and routed the block again. 1.4 holds no spare cells. The
+  layout is that of run signoff-13 (commit 5583abc). It replaces 1.4's first layout (run signoff-11, commit
+  7e6a916), from which it differs only in the ECO stage: eleven clock gates of port registers now drive their
+  registers without the buffer after them, one leaf buffer takes its clock one level higher, and the timing repair
+  after that. The pins, the LEF and the port budgets are the same.
 - The pins keep the shapes of views/ptu.lef, and the LEF that 1.4 gives equals views/ptu.lef byte for byte, so the
   slot, the pins and the blockages stay as they are.
 - Timing models: views/ptu_*.lib, library ptu_MODE_CORNER, cell ptu, replaced by 1.4's. The mean clock arrival that
-  the port budgets count from is clk_core 316.0 ps and clk_axi 206.7 ps at TT (run layout14-05).
+  the port budgets count from is clk_core 316.0 ps and clk_axi 206.7 ps at TT (run layout14-07). The port
+  registers of clk_core lie within 25.3 ps of their mean arrival at SS in sign-off's reading (run signoff-13).
 - The crossing budget of section Clocks at the ports is now part of the block's constraints, so sign-off holds
-  the block to it. ``make crossing-skew`` reads 40.4 ps before to 54.4 ps after on 1.4 (run layout14-05).
+  the block to it. ``make crossing-skew`` reads 40.4 ps before to 54.4 ps after on 1.4 (run signoff-13).
 - The reset epoch's flop (instance ``u_dram_port.u_epoch.epoch$_DFFE_PP_`` in the netlists) has no reset, by
   design. Four-state simulations of the block
   with DRAM traffic must give it a value first (0 or 1), as a deposit on the flop; otherwise the DRAM ids and every

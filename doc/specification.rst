@@ -1179,12 +1179,25 @@ Port-register window
 The 30 ps window of Floorplan and Clock leaves is the spread that sign-off's clocks check reads: each port register's
 clock arrival against the registers' mean arrival at SS, from sign-off's own extraction of the final layout. That is
 the reading the window is written for, because sign-off also counts the port budgets from that mean with the same
-parasitics, so the budget that a neighbour sees moves with it. Our clock report (scripts/clock_report.tcl) extracts
-in the flow's own session and reads the same registers 1.4 to 3.0 ps wider. It serves to compare one database with
-another, as make clock-window does before and after a change, and does not measure the window. By its reading the
-window misses 30 ps on 1.1 (31.4 ps) and 1.2 (31.2 ps), both run signoff-08, where sign-off reads 28.4 and 29.8 ps.
-On release 1.4's new tree sign-off itself reads 34.3 ps for clk_core at SS (run signoff-11), so 1.4 misses the
-window. The register furthest from the mean is u_dram_port.port_request_q[25], 34.3 ps late.
+parasitics, so the budget that a neighbour sees moves with it. Sign-off counts the scan chains' last registers
+(paths to scan_out) among the port registers: 1,740 of clk_core on 1.4 in mode func.
+
+The tree stage raises the buffers above a late port register one size, but it stops at a clock gate, and the
+block's gated branches (an x1 clock gate behind a leaf buffer, with an x12 buffer after the gate) come out late.
+The layout's ECO stage therefore times the routed database on the flow's extracted wires at the slow corner, and
+takes one buffer stage out of every branch that holds a port register more than 25 ps late:
+
+- a gated branch whose gate drives one buffer loses that buffer, and the gate, swapped to ICGx8DC, drives the
+  registers itself, so no trunk net gains load;
+- a branch without a gate is lifted: its leaf buffer takes its clock from the net above its driver.
+
+The stage counts as port registers those on a path from or to any port but the clocks and the two inputs that mode
+func holds constant (scan_en, test_mode): 1,742 of clk_core on 1.4. No change is made that would bring a branch
+more than 25 ps early, and the stage stops if a port register stays more than 30 ps from the mean in its reading.
+On 1.4's layout the flow's extraction put each port register's offset within 3.0 ps of sign-off's, which the 25 ps
+aim leaves room for. Gates are not lifted, since a lift loads the net above and every other branch below that net
+comes later. On release 1.4 the stage changes eleven gated branches and lifts one leaf buffer; the README (Targets
+and results) gives sign-off's reading.
 
 Release 1.4
 -----------

@@ -55,3 +55,9 @@ layout14-01 to layout14-05, runs/release-14.rst). Run signoff-11 was ``make sign
 SIGNOFF_JOBS=12`` on a clean clone of 7e6a916 with an empty build folder: 84 minutes, exit 0, "SIGNOFF PASS ptu: 29
 passed", every own check passing, the LEF equal to views/ptu.lef. The release run in that clone (run release-5)
 ended "SIGNOFF PASS ptu: 30 passed". Release 1.3 was never signed off; 1.4 replaces it.
+
+Sign-off's reading of that layout put the port registers of clk_core 34.3 ps from their mean at SS, past the
+specification's 30 ps. A step in the ECO stage took one buffer stage out of the late gated branches (runs
+layout14-06 and layout14-07). Run signoff-13 was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on a clean
+clone of 5583abc: 89 minutes, exit 0, "SIGNOFF PASS ptu: 29 passed", every own check passing, the port-register
+window 25.3 ps at SS. The release run in that clone (run release-6) ended "SIGNOFF PASS ptu: 30 passed".

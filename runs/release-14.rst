@@ -89,10 +89,116 @@ four-state reset check on the RTL, synthesized and final netlists (1,454 cycles,
 power-down check, power window and split, IR maps, SLVT 3.7%, utilization 58.29%, clock cells, the hand-off UPF
 check on both netlists and its refusals, and ``make crossing-skew`` (40.4 ps before to 54.4 ps after, limits 22 and
 27 ps) with its refusal. Sign-off's port-register window reads 34.3 ps for clk_core at SS, which passes its bar of
-45.5 ps but misses the specification's 30 ps; it is listed as open in the README.
+45.5 ps but misses the specification's 30 ps; section Port-register window below brings it inside.
 
 CI (.ci/run) on a clean clone of 7e6a916 passed 14 of 14 steps in 15.5 minutes, the hand-made mutants included.
 
 Run release-5 was ``signoff run signoff/ptu.toml --release -j 12 --out build/signoff/ptu_release`` in the clone of
 signoff-11, with no pull between. It took 58 minutes and ended "SIGNOFF PASS ptu: 30 passed; not applicable: frozen,
 antenna, levels, faults", the record check comparing runs/signoff.csv with signoff-11's figures (23 of 23).
+
+Port-register window
+--------------------
+
+Sign-off's reading of signoff-11 put the port registers of clk_core up to 34.3 ps from their mean arrival at SS
+(u_dram_port.port_request_q[25], 457.5 ps against 423.2 ps), past the specification's 30 ps. Sign-off's own
+parasitics of that run, read on the final database in the flow's session, gave every port register's arrival
+within 0.1 ps of its report. The 18 registers over 30 ps sat on three gated branches (port_request_q[24] to [29]
+of the DRAM port, cmp_rreq_page[6] to [17] of recompaction control), and five more such branches lay 27.9 to 29.8 ps
+late, all below one level-4 buffer of the tree (clkbuf_4_6__f_clk_core): a leaf buffer (BUFx4 or BUFx8), an ICGx1
+gate and a BUFx12 after it, about 70 ps below the level-6 net where an ungated leaf takes about 45. The tree stage's sizing of
+the buffers above late port registers stops at a clock gate, so it had left them. The flow's extraction of that
+database read each port register's offset from the mean within 3.0 ps of sign-off's (-3.0 to +2.7 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 34
+
+   * - run
+     - commit
+     - change
+     - result
+   * - layout14-06
+     - 0d0849c (6c7309f with the models)
+     - ECO stage: every branch holding a port register more than 25 ps late takes its clock from the net above its
+       driving buffer (nine lifts: eight clock gates onto the level-6 nets, one leaf buffer)
+     - flow's reading -26.0 to +35.0 ps before, -26.1 to +24.6 ps after over its 1,711 port registers; router
+       after the ECO setup +12.0 ps, hold +12.1 ps; no DRC or wiring fault; final DEF sha256 89f50814...
+   * - signoff-12
+     - 6c7309f, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``, 73 minutes
+     - SIGNOFF PASS ptu (29), but the window read 40.0 ps at SS: six gates lifted onto clknet_6_34__f_clk_core had
+       raised its fanout from 10 to 16, 381 registers below it came 10.2 ps later, among them the scan chains' last
+       registers (g_bank[3].u_bank.wt_data[237] feeds scan_out[12]), which sign-off counts as port registers and
+       the stage did not
+   * - layout14-07
+     - bc17a27
+     - port registers counted as sign-off counts them (paths from or to every port but the clocks, scan_en and
+       test_mode: 1,742); a late gated branch whose gate drives one buffer loses the buffer and the gate, swapped
+       to ICGx8DC, drives its registers; only a branch without a gate is lifted
+     - eleven gates and one lift; flow's reading -26.0 to +24.7 ps; router after the ECO setup +11.7 ps, hold
+       +12.1 ps; no DRC or wiring fault; final DEF sha256 21e6b200.... An ICGx4 in place of the ICGx8DC had left
+       one branch, whose registers lie 60 um apart, with 50.6 ps clock edges at TT (35.1 ps with the x8)
+   * - window-1
+     - bc17a27, working tree
+     - ``signoff run signoff/ptu.toml --only parasitics`` on layout14-07's final layout (16 minutes), its SPEF read
+       on the final database over the stage's 1,742 port registers
+     - -25.3 to +21.8 ps at SS, -20.2 to +18.1 ps at TT, -17.8 to +15.7 ps at FF
+
+Run signoff-13 was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on a clean clone of 5583abc with an
+empty build folder and an empty HOME: 89 minutes, make exit 0. The final DEF equals layout14-07's (sha256
+21e6b200...), the LEF equals views/ptu.lef and the six timing models equal views/ptu_*.lib.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  ir           3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rebuilt      7 of 7 items passed
+   SIGNOFF PASS ptu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   port_skew/func/SS/clk_core 0.025274 ns (at most 0.04545), u_dram_port.port_beat_q[21]$_DFFE_PP_/CLK at 0.398, mean 0.4232; 0 of 1740 port registers over
+   port_skew/func/TT/clk_core 0.020219 ns (at most 0.04545), u_dram_port.port_beat_q[249]$_DFFE_PP_/CLK at 0.2967, mean 0.3169; 0 of 1740 port registers over
+   port_skew/func/FF/clk_core 0.017824 ns (at most 0.04545), u_dram_port.port_beat_q[249]$_DFFE_PP_/CLK at 0.2379, mean 0.2557; 0 of 1740 port registers over
+   slew/func/TT 34.011 ps (at most 60), g_bank[3].u_bank.commit_tag_b3[19]$_DFF_P_/CLK; 0 of 24348 pins over
+
+The window is 25.3 ps at SS, 20.2 ps at TT and 17.8 ps at FF (34.3, 24.1 and 21.3 ps in signoff-11), in func and
+func_rcoff alike; its furthest register is now an early one, port_beat_q[21], on an ungated branch that the stage
+does not change. Every mode was timed again at SS, TT and FF:
+
+.. list-table:: Worst slack in mode func (func_rcoff reads the same), from sign-off's report of signoff-13
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - worst hold path
+   * - SS
+     - +22.5 ps (write_address[7] to write_hit_q[4])
+     - +22.0 ps
+     - dram_rd_id[0] to the DRAM port's read buffer
+   * - TT
+     - +153.9 ps
+     - +11.3 ps
+     - dram_tr3_ready to a lane's valid copy
+   * - FF
+     - +216.2 ps
+     - +3.7 ps
+     - dram_rd_id[3] to the DRAM port's read buffer
+
+Every own check, refusal and integration trial passed as in signoff-11: scan shift of 16 chains and 24,348 flops,
+four-state reset and power-down checks, power window, IR maps (1.94%, 1.55%, 1.69%), SLVT 3.7% of 112,200 cells,
+utilization 58.30%, the hand-off UPF and its refusals, the integration trial in six views and its refusals, and
+``make crossing-skew`` (40.4 ps before to 54.4 ps after) with its refusal. ``make eco-negative``, new in this run,
+put four buffers in front of one port register's clock pin on a copy of the routed database; the ECO stage read
++81.5 ps, lifted it once to +64.5 ps and stopped, as it must.
+
+CI (.ci/run) on a clean clone of 5583abc passed 14 of 14 steps in 20.3 minutes, run beside release-6.
+
+Run release-6 was ``signoff run signoff/ptu.toml --release -j 12 --out build/signoff/ptu_release`` in the clone of
+signoff-13, with no pull between. It took 67 minutes and ended "SIGNOFF PASS ptu: 30 passed; not applicable: frozen,
+antenna, levels, faults", the record check comparing runs/signoff.csv with signoff-13's figures (23 of 23), the
+port-register window again 25.3 ps at SS.

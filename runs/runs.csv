@@ -77,3 +77,9 @@ layout14-04,2026-12-25,c8a07a7,eco,22.2,0.000,5.5,0,0,,"pins FIRM, finish fails 
 layout14-05,2026-12-25,6df1f6a,eco,11.0,0.000,12.1,0,0,,"clean clone; crossing window as inter-clock uncertainty in the constraints: window 40.4 ps before to 54.4 ps after; final DEF 514ca05d; LEF equal to views/ptu.lef"
 signoff-11,2026-12-25,7e6a916,signoff,22.5,0.000,3.7,0,0,18053,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 on a clean clone with an empty build folder, 84 min, exit 0: SIGNOFF PASS ptu 29; DEF equal to layout14-05; every own check and refusal passed; port-register window 34.3 ps at SS (specification 30 ps, a miss; sign-off bar 45.5 ps)"
 release-5,2026-12-25,7e6a916,signoff,22.5,0.000,3.7,0,0,18053,"signoff run signoff/ptu.toml --release -j 12 in the clone of signoff-11, no pull between, 58 min: SIGNOFF PASS ptu 30 (record 23 of 23 against signoff-11)"
+layout14-06,2026-12-25,0d0849c,eco,12.0,0.000,12.1,0,0,,"ECO stage lifts every branch with a port register over 25 ps late to the net above its driving buffer (eight clock gates, one leaf buffer); flow's window -26.0/+35.0 before, -26.1/+24.6 after over 1,711 port registers; final DEF 89f50814"
+signoff-12,2026-12-25,6c7309f,signoff,22.5,0.000,4.6,0,0,18055,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 on a clean clone, 73 min: SIGNOFF PASS ptu 29, but port-register window 40.0 ps at SS (a miss): six lifted gates raised clknet_6_34__f from fanout 10 to 16 and 381 registers came 10.2 ps later, scan chain ends among them"
+layout14-07,2026-12-26,bc17a27,eco,11.7,0.000,12.1,0,0,,"port registers counted as sign-off does (1,742); late gated branches lose the buffer after the gate (ICGx8DC drives the registers), one ungated branch lifted; flow's window -26.0/+24.7; ICGx4 had given 50.6 ps clock slew at TT on one branch; final DEF 21e6b200"
+window-1,2026-12-26,bc17a27,signoff,,,,,,,"signoff run --only parasitics on layout14-07 (16 min), its SPEF read on the final database: port registers -25.3/+21.8 ps at SS, -20.2/+18.1 at TT, -17.8/+15.7 at FF"
+signoff-13,2026-12-26,5583abc,signoff,22.5,0.000,3.7,0,0,18056,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 on a clean clone with an empty build folder, 89 min, exit 0: SIGNOFF PASS ptu 29; DEF equal to layout14-07; port-register window 25.3 ps at SS (20.2 TT, 17.8 FF); every own check and refusal passed, make eco-negative refused"
+release-6,2026-12-26,5583abc,signoff,22.5,0.000,3.7,0,0,18056,"signoff run signoff/ptu.toml --release -j 12 in the clone of signoff-13, no pull between, 67 min: SIGNOFF PASS ptu 30 (record 23 of 23 against signoff-13); port-register window 25.3 ps at SS"
