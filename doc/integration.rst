@@ -2,10 +2,10 @@ Integration notes
 =================
 
 The PTU is a flat hard block for one DDR5 channel. It is L-shaped and fits around the compression engine, which
-the top-level owner places in the block's notch. The views in views/ are release 1.4's, from run signoff-11 (a clean
-clone of commit 7e6a916), whose LEF equals 1.0's. The supply figures below come from release 1.0's run signoff-05
+the top-level owner places in the block's notch. The views in views/ are release 1.4's, from run signoff-13 (a clean
+clone of commit 5583abc), whose LEF equals 1.0's. The supply figures below come from release 1.0's run signoff-05
 (commit acde71c) unless a table names another run; 1.4's static drop is 1.94%, 1.55% and 1.69% on VDD, VDD_RC and
-VSS (run signoff-11).
+VSS (run signoff-13).
 
 Release 1.4
 -----------
