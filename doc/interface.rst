@@ -799,7 +799,9 @@ changes a page's record in two steps:
    every page, up to those accepted at the ninth clk_core edge after the later of the AW and W transfers, so a
    lane whose dram_trN_ready stays low holds the response.
 #. Software writes the record in DRAM itself, and then writes the page number to PAGE_UNLOCK. The PTU invalidates
-   the cached entry, drops the lock and then responds. The next request of the page fetches the new record.
+   the cached entry, drops the lock and then responds. The next request of the page fetches the new record. A
+   marked entry takes no new request, so a request accepted after the response takes an entry of its own and
+   sends one fill, even while the marked entry still answers its own targets RETRY.
 
 The invalidation of a PAGE_UNLOCK takes one bank cycle. When no SRAM write, fill or other probe has waited for the
 page's bank in the five cycles before, the bank takes it in the cycle that recompaction control raises inval_valid
@@ -899,7 +901,10 @@ Where requests meet
      - one fill; every lookup joins the entry (4 targets, then a chained entry without a fill) and is answered in
        grant order from the fill data, FAULT for all if the record is not valid
    * - a lookup of a page with a live MSHR entry that the cache now hits
-     - joins the entry, so the page's order is kept
+     - joins the entry, so the page's order is kept, unless the entry is marked by a lock (below)
+   * - a lookup of a page whose fill is being answered, from a lane with no answer of the page still due
+     - does not join: answered from the cache, or FAULT if the record is not valid, and RETRY while the page is
+       locked
    * - a miss with no free MSHR entry
      - RETRY; hits of the bank go on
    * - two pages in one set
@@ -928,7 +933,8 @@ Where requests meet
    * - a commit and a live MSHR entry of the page
      - the entry installs and answers with the committed entry
    * - a software lock and a live MSHR entry of the page
-     - the entry never installs its fill; its targets get RETRY
+     - the entry never installs its fill; its targets get RETRY. A request accepted after the PAGE_UNLOCK response
+       never joins it, and takes an entry of its own and the new record
    * - a software lock and a job of the page
      - a running job is aborted unless its commit was accepted; a queued one waits for the unlock
    * - rc_isolate and a job

@@ -131,13 +131,15 @@ Misses
 ------
 
 - The MSHR page match is made at B3 against the live entries and against the allocations of the two lookups ahead
-  of it, so one page never has two fills at once. A miss joins its page's entry, or allocates one and sends one
-  fill read of the page's record.
+  of it, so one page never has two fills at once, apart from an entry marked by a lock (below). A miss joins its
+  page's entry, or allocates one and sends one fill read of the page's record.
 - When the page's entry has four targets, the miss takes a chained entry that sends no fill and replays after the
   first. An entry does not retire while a lookup that matched it is still in B2 or B3.
 - A miss that finds no free entry is answered RETRY, so the bank never closes to hits.
 - While an entry is live, a new request of its page joins it even if the SRAM now hits, so a page's translations
-  leave the bank in grant order.
+  leave the bank in grant order. Once the page's fill replays, a request from a lane with no target left in the
+  chain is answered from the cache, or FAULT from the fill buffer when the record is not valid, without joining.
+  Lanes that keep asking for a page therefore cannot keep its chain, and the bank's single fill buffer, busy.
 - A fill is written into the way that already holds its tag, else into the way chosen by the set's
   not-recently-used bit, so a set never holds two copies of one tag. A record with valid = 0 is not installed and
   its targets get FAULT.
@@ -191,9 +193,12 @@ being in its output queue yet. The lock, the engine's drain and the release each
 where the lock has taken effect. A round that is under way when one asks is not joined, and the next starts only
 once the old generation has drained, so the two generations never mix.
 
-When a software lock takes effect, a bank marks every live MSHR entry of the page. A marked entry never installs its
-fill and answers its targets RETRY, even if the fill returns after the unlock, because that fill may carry the record
-from before software's change. A running job of the page is aborted as for isolation, unless its commit has been
+While a software lock holds, B3 refuses the page's lookups and replays, so every target of the page gets RETRY. The
+PAGE_UNLOCK's invalidate marks every live MSHR entry of the page. A marked entry never installs its fill and answers
+its targets RETRY, even if the fill returns after the unlock, because that fill may carry the record from before
+software's change. A marked entry is left out of the MSHR's tail match, so a request after the unlock takes an
+entry of its own and fetches the new record while the marked chain drains, and nothing can keep the marked chain
+alive. A running job of the page is aborted as for isolation, unless its commit has been
 accepted. The PAGE_LOCK response waits for wt_pending of the entry to clear in every bank, for a job of the page to
 commit or end, and for a drain round. A job that has committed has unlocked its page, so its wait to push the old
 frame into a full release FIFO does not hold the response. PAGE_UNLOCK sends an

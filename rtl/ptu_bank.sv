@@ -370,6 +370,9 @@ module ptu_bank
   logic                 hold_lookup;
   logic                 fb_page_lookup;
   logic                 served;
+  logic                 served_lane;
+  logic                 fault_served;
+  logic                 stays_out;
   logic [INDEX_W-1:0]   replay_index;
   logic [OP_W-1:0]      replay_op;
   logic [REQ_TAG_W-1:0] replay_tag;
@@ -445,7 +448,7 @@ module ptu_bank
     end
   end
 
-  assign hold_lookup = fb_page_lookup && !served;
+  assign hold_lookup = fb_page_lookup && !stays_out;
 
   // STAGE X TO B2
   // The fields of both sources are taken in every cycle, and the op flags choose between them in
@@ -816,21 +819,26 @@ module ptu_bank
   assign refused = soft_locked || (engine_locked && is_write);
 
   // A lookup of a page with a live entry joins it before any other check, so that the page's
-  // answers leave in arrival order, and its replay makes the checks. Once the page is installed and
-  // replaying, a lookup whose lane has no target left to replay is answered from the cache instead,
-  // so that lanes that keep asking for the page cannot keep its chain, and the fill buffer, forever.
-  // A replay still in B2 entered the pipeline after this lookup, so its lane counts as waiting too.
-  assign served = fb_page_lookup && (fb_state == FB_REPLAY) && (fb_mode == MODE_OK) && b3_hit
-                && !waiting_lanes[b3_lane_check] && !(b2_replay && (b2_lane == b3_lane_check));
-  assign do_join = b3_lookup && tail_match && !served && !tail_full;
-  assign do_chain = b3_lookup && tail_match && !served && tail_full && entry_free;
-  assign chain_retry = b3_lookup && tail_match && !served && tail_full && !entry_free;
-  assign direct = (b3_lookup && !tail_match) || served;
+  // answers leave in arrival order, and its replay makes the checks. A marked entry takes no lookup
+  // (the MSHR's tail match leaves it out). While the page replays, a lookup whose lane has no target
+  // left to replay stays out of the chain: answered from the cache once the page is installed, and
+  // FAULT from the fill buffer when the record is not valid. So lanes that keep asking for a page
+  // cannot keep its chain, and the fill buffer, forever, in any mode. A replay still in B2 entered
+  // the pipeline after this lookup, so its lane counts as waiting too.
+  assign served_lane = fb_page_lookup && (fb_state == FB_REPLAY)
+                     && !waiting_lanes[b3_lane_check] && !(b2_replay && (b2_lane == b3_lane_check));
+  assign served = served_lane && (fb_mode == MODE_OK) && b3_hit;
+  assign fault_served = served_lane && (fb_mode == MODE_FAULT) && !b3_hit;
+  assign stays_out = served || fault_served;
+  assign do_join = b3_lookup && tail_match && !stays_out && !tail_full;
+  assign do_chain = b3_lookup && tail_match && !stays_out && tail_full && entry_free;
+  assign chain_retry = b3_lookup && tail_match && !stays_out && tail_full && !entry_free;
+  assign direct = (b3_lookup && !tail_match && !fault_served) || served;
   assign do_alloc = direct && !bad_op && !refused && !b3_hit && entry_free;
   assign alloc_retry = direct && !bad_op && !refused && !b3_hit && !entry_free;
 
   // A lock or the mark of an unlock answers RETRY ahead of an invalid record.
-  assign fb_fault = b3_replay && (fb_mode == MODE_FAULT) && !refused;
+  assign fb_fault = ((b3_replay && (fb_mode == MODE_FAULT)) || fault_served) && !refused;
   assign fb_retry = b3_replay && (fb_mode == MODE_RETRY);
   assign answer = ((direct && b3_hit) || (b3_replay && (fb_mode == MODE_OK))) && !bad_op && !refused;
 
@@ -848,10 +856,10 @@ module ptu_bank
     updated.bitmap = entry3.bitmap | b3_index_bit;
   end
 
-  assign leave = (direct && !do_alloc) || b3_replay || chain_retry;
-  assign status_fault = ((direct || b3_replay) && bad_op) || fb_fault;
+  assign leave = (direct && !do_alloc) || b3_replay || chain_retry || fault_served;
+  assign status_fault = ((direct || b3_replay || fault_served) && bad_op) || fb_fault;
   assign status_retry = chain_retry || alloc_retry
-                      || ((direct || b3_replay) && !bad_op && refused)
+                      || ((direct || b3_replay || fault_served) && !bad_op && refused)
                       || (fb_retry && !bad_op)
                       || (answer && outgrow && !do_update);
   assign status = status_fault ? ST_FAULT : (status_retry ? ST_RETRY : ST_OK);

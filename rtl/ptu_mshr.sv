@@ -121,7 +121,9 @@ module ptu_mshr
     end
   end
 
-  assign tail_hit = page_equal & tail;
+  // A marked entry is no tail for a lookup: the page's new requests take an entry of their own, and
+  // the marked chain ends once the targets that it holds are answered.
+  assign tail_hit = page_equal & tail & ~poison;
   assign tail_match = |tail_hit;
   assign any_match = |page_equal;
   assign entry_free = ~&live;
@@ -256,8 +258,9 @@ module ptu_mshr
 
   // The head retires once its targets are replayed, unless a lookup of its page in B3 may still join
   // it as the tail. A later lookup of the page then finds the installed word behind every replay.
-  // An active replay without a request has exactly reached the count of its head.
-  assign retire = replay_active && !replay_valid && !(hold_lookup && tail[head]);
+  // No lookup joins a marked head, so it never waits for one. An active replay without a request has
+  // exactly reached the count of its head.
+  assign retire = replay_active && !replay_valid && !(hold_lookup && tail[head] && !poison[head]);
   assign chain_end = retire && !has_next[head];
 
   // LANES WITH TARGETS STILL TO REPLAY
