@@ -153,12 +153,63 @@ proc rc_place_clamps {} {
     }
   }
 
+  # The west clamps go on legal sites and are held before legalization, which otherwise moved one
+  # of them 3.3 um away where the top rows under the notch are crowded. Each stands in the row
+  # nearest its packed place, at the last free sites before the edge's end caps. The column keeps
+  # to the rows that reach the edge, whose top lies a row below the region's.
+  set x [expr {[$box xMin] - $gap}]
+  set low [$box yMax]
+  set high [$box yMin]
+  set rows {}
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds xMin] < $x && [$bounds xMax] >= $x} {
+      set low [expr {min($low, [$bounds yMin])}]
+      set high [expr {max($high, [$bounds yMax])}]
+      lappend rows [list [$bounds yMin] [$bounds xMin] [$bounds xMax] [$row getOrient]]
+    }
+  }
+  set low [expr {max($low, [$box yMin])}]
+  set high [expr {min($high, [$box yMax])}]
+  set strip_left [expr {$x - 20 * $row_height}]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      set bounds [$inst getBBox]
+      if {[$bounds xMax] > $strip_left && [$bounds xMin] < [$box xMin]} {
+        lappend fixed [list [$bounds yMin] [$bounds xMin] [$bounds xMax]]
+      }
+    }
+  }
+  set site_width [$site getWidth]
   set west [lsort -integer -index 0 $west]
-  set places [rc_pack $west [$box yMin] [$box yMax] 0 $row_height]
+  set places [rc_pack $west $low $high 0 $row_height]
   foreach item $west y $places {
     set inst [lindex $item 1]
-    $inst setLocation [expr {[$box xMin] - $gap - [[$inst getMaster] getWidth]}] $y
-    $inst setPlacementStatus PLACED
+    set best ""
+    foreach row $rows {
+      if {$best == "" || abs([lindex $row 0] - $y) < abs([lindex $best 0] - $y)} {
+        set best $row
+      }
+    }
+    lassign $best row_y row_x row_end row_orient
+    set width [[$inst getMaster] getWidth]
+    set left [expr {min($x, $row_end) - $width}]
+    set moved 1
+    while {$moved} {
+      set left [expr {$row_x + (($left - $row_x) / $site_width) * $site_width}]
+      set moved 0
+      foreach cell $fixed {
+        lassign $cell cell_y cell_left cell_right
+        if {$cell_y == $row_y && $cell_left < $left + $width && $cell_right > $left} {
+          set left [expr {$cell_left - $width}]
+          set moved 1
+        }
+      }
+    }
+    $inst setOrient $row_orient
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus FIRM
   }
   return [list [llength $south] [llength $west]]
 }
