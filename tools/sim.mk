@@ -13,3 +13,6 @@ SIM_EPOCH_START = --two-state=random:1 --two-state-module ptu_epoch
 # Threads of the simulator's own build of a design, for runs that share the machine
 SIM_BUILD_THREADS ?= 4
 SIM_BUILD_LIMIT = --build-threads $(SIM_BUILD_THREADS)
+
+# A parameter of the top module, followed by NAME=VALUE
+SIM_TOP_PARAMETER = -G
