@@ -1,4 +1,6 @@
-module ptu_tb;
+module ptu_tb #(
+  parameter int MSHR_ENTRIES = 4                // the RTL's default; a sized run sets both
+);
 
   import ptu_pkg::*;
   import ptu_tb_pkg::*;
@@ -1231,28 +1233,35 @@ module ptu_tb;
 
   // Software's own record change: move the page to a new layout, then unlock.
   task automatic software_unlock(logic [33:0] page, md_entry_t entry);
-    automatic md_entry_t old = latest_entry(page);
-    if (entry != old) begin
-      int sizes[64];
-      for (int i = 0; i < 64 + keep_rolled; i++) begin
-        automatic logic [39:0] key = line_key(page, i);
-        sizes[i] = line_size[key];
-        if (entry.bitmap[i]) store_line(page, i, exception_addr(entry, i), line_version[key], sizes[i]);
-        else store_line(page, i, regular_addr(entry, i), line_version[key], sizes[i]);
-      end
-      entry.tag = page[33:10];
-      record_write(page, entry);
-      add_version(page, entry, cycle, FOREVER);
-    end
+    automatic bit changed = write_record(page, entry);
     wait_axi_idle();
     reg_write(REG_PAGE_HI, {30'd0, page[33:32]});
     reg_write(REG_PAGE_UNLOCK, page[31:0]);
-    begin
-      automatic int n = versions[page].size();
-      if (entry != old && n >= 2) versions[page][n-2].end_hi = cycle + 8;
-      for (int w = 0; w < software_windows[page].size(); w++) if (software_windows[page][w].hi == FOREVER) software_windows[page][w].hi = cycle + 8;
-    end
+    unlock_answered(page, changed);
   endtask
+
+  // The lines move to the new layout, then the record is written; nothing is written for the same record.
+  function automatic bit write_record(logic [33:0] page, md_entry_t entry);
+    int sizes[64];
+    if (entry == latest_entry(page)) return 0;
+    for (int i = 0; i < 64 + keep_rolled; i++) begin
+      automatic logic [39:0] key = line_key(page, i);
+      sizes[i] = line_size[key];
+      if (entry.bitmap[i]) store_line(page, i, exception_addr(entry, i), line_version[key], sizes[i]);
+      else store_line(page, i, regular_addr(entry, i), line_version[key], sizes[i]);
+    end
+    entry.tag = page[33:10];
+    record_write(page, entry);
+    add_version(page, entry, cycle, FOREVER);
+    return 1;
+  endfunction
+
+  // Called at the PAGE_UNLOCK response: the old record and the lock end within 8 cycles of it.
+  function automatic void unlock_answered(logic [33:0] page, bit changed);
+    automatic int n = versions[page].size();
+    if (changed && n >= 2) versions[page][n-2].end_hi = cycle + 8;
+    for (int w = 0; w < software_windows[page].size(); w++) if (software_windows[page][w].hi == FOREVER) software_windows[page][w].hi = cycle + 8;
+  endfunction
 
 
   task automatic expect_status(int lane, logic [33:0] page, logic [1:0] op, logic [1:0] status, string what);
@@ -2902,9 +2911,9 @@ module ptu_tb;
     check_records();
   endtask
 
-  // rst_axi_n falls the given number of core cycles after the AR transfer of a read and stays low
-  // for three clk_axi cycles.
-  task automatic axi_reset_after_read(int ticket, int delay);
+  // rst_axi_n falls the given number of core cycles after the request of a command (the AR transfer
+  // of a read, the AW and W transfers of a write) and stays low for three clk_axi cycles.
+  task automatic axi_reset_after_request(int ticket, int delay);
     while (axi_commands[ticket].t_request == 0 && !axi_commands[ticket].done) begin
       @(negedge clk_core);
       #(0.1);
@@ -2970,7 +2979,7 @@ module ptu_tb;
           held = 1;
         end
         ticket = axi_post(0, REG_RELEASE, 0);
-        axi_reset_after_read(ticket, delay);
+        axi_reset_after_request(ticket, delay);
         while (!axi_commands[ticket].done) @(posedge clk_core);
         if (!axi_commands[ticket].aborted) begin
           value = axi_commands[ticket].data;
@@ -3029,7 +3038,7 @@ module ptu_tb;
         if (low !== page[31:0])
           fail($sformatf("LOG_PAGE reads %h, while the log held only the refusal of page %h", low, page));
         ticket = axi_post(0, REG_LOG_INFO, 0);
-        axi_reset_after_read(ticket, delay);
+        axi_reset_after_request(ticket, delay);
         while (!axi_commands[ticket].done) @(posedge clk_core);
         if (!axi_commands[ticket].aborted) begin
           value = axi_commands[ticket].data;
@@ -3079,6 +3088,303 @@ module ptu_tb;
   endtask
 
   // ================================================================
+  // UNLOCK WITH LANES ASKING
+  // ================================================================
+  localparam int ASK_FILL_CYCLES = 140;          // DRAM latency of every fill in these scenarios
+  localparam int MISS_OWN_CYCLES = 20;           // issue, load, replay and port of a lone miss beyond the fill
+  localparam int REPLAY_CYCLES = 2;              // bank cycles of one replayed target, hole included
+
+  // A miss's fill data may wait in the DRAM port while the bank's fill buffer replays one chain, of at
+  // most four targets in each MSHR entry of the bank, and a miss of another bank may wait behind it.
+  localparam int MISS_MARGIN = MISS_OWN_CYCLES + 4 * MSHR_ENTRIES * REPLAY_CYCLES;
+
+  // While asking is set, lanes 1 and 2 each keep two reads of the asked page queued, so that each
+  // offers the next one in the cycle after one is accepted, as a transaction layer that retries at once.
+  bit          asking = 0;
+  logic [33:0] asked_page;
+  longint      asked[$];
+  longint      ask_traffic[$];                   // every request of the scenario
+  bit          start_at_response[4] = '{default: 0};
+
+  always @(posedge clk_core) begin
+    if (asking)
+      for (int lane = 1; lane < 3 + keep_rolled; lane++)
+        while (send_queue[lane].size() < 2) begin
+          asked.push_back(make_request(lane, asked_page, int'($urandom % 64), OP_READ));
+          ask_traffic.push_back(asked[$]);
+        end
+  end
+
+  // A paused lane presents its queued requests from the cycle of the next AXI write response.
+  always @(negedge clk_core) begin
+    if (axi_bvalid && axi_bready)
+      for (int lane = 0; lane < 4 + keep_rolled; lane++)
+        if (start_at_response[lane]) begin
+          start_at_response[lane] = 0;
+          lane_paused[lane] = 0;
+        end
+  end
+
+  function automatic void pause_until_response(int lane);
+    lane_paused[lane] = 1;
+    start_at_response[lane] = 1;
+  endfunction
+
+  function automatic longint ask_read(int lane, logic [33:0] page, int index, int gap = 0);
+    ask_traffic.push_back(make_request(lane, page, index, OP_READ, 8, gap));
+    return ask_traffic[$];
+  endfunction
+
+  // An upper bound on the live MSHR entries of a request's bank when its lookup was decided. Every
+  // live entry holds a request of the bank that has not left or left in the last few cycles, and a
+  // lookup is decided up to eight cycles after its acceptance, so the requests accepted by then count.
+  // The requests of one page fill an entry four at a time before they take another. A page's requests
+  // before the unlock's W transfer and after its response are in different chains, and those in
+  // between may be in either, which costs one entry more.
+  function automatic bit bank_may_be_full(longint serial, longint unlock_w = FOREVER, longint unlock_response = FOREVER);
+    automatic request_t r = requests[serial];
+    automatic int entries = 0;
+    int open[logic [35:0]];
+    foreach (ask_traffic[i]) begin
+      automatic request_t other = requests[ask_traffic[i]];
+      automatic logic [1:0] part = other.t_accept < unlock_w ? 2'd0 : (other.t_accept < unlock_response ? 2'd1 : 2'd2);
+      if (ask_traffic[i] == serial || !other.accepted || other.page[1:0] != r.page[1:0]) continue;
+      if (other.t_accept <= r.t_accept + 8 && (!other.done || other.t_depart + 8 >= r.t_accept))
+        open[{part, other.page}] = open.exists({part, other.page}) ? open[{part, other.page}] + 1 : 1;
+    end
+    foreach (open[key]) entries += (open[key] + 3) / 4 + int'(key[35:34] == 2'd1);
+    return entries >= MSHR_ENTRIES;
+  endfunction
+
+  // A miss of another page must be answered OK within one fill time and the margin.
+  function automatic void judge_miss(longint serial, string what);
+    automatic request_t r = requests[serial];
+    if (!r.done) fail($sformatf("%s not answered: %s", what, describe(r)));
+    else if (r.status != ST_OK) fail($sformatf("%s answered %0d: %s", what, r.status, describe(r)));
+    else if (r.t_depart - r.t_accept > ASK_FILL_CYCLES + MISS_MARGIN)
+      fail($sformatf("%s answered %0d cycles after its acceptance, more than the fill latency %0d and the margin %0d: %s",
+                     what, r.t_depart - r.t_accept, ASK_FILL_CYCLES, MISS_MARGIN, describe(r)));
+  endfunction
+
+  // A read of the locked page is judged by the cycle of its acceptance: from the lock's effect to the
+  // W transfer of PAGE_UNLOCK RETRY, up to the unlock's response RETRY or the new record, and from the
+  // response on the new record, with RETRY only where every miss entry of the bank may be in use.
+  function automatic void judge_locked_page(logic [33:0] page, longint serials[$], longint lock_from, longint unlock_w,
+                                            longint unlock_response);
+    automatic md_entry_t entry = latest_entry(page);
+    automatic string span[3] = '{"from the lock's effect to the W transfer of PAGE_UNLOCK, answered other than RETRY",
+                                 "from the W transfer of PAGE_UNLOCK to its response, answered other than RETRY or the new record",
+                                 "from the PAGE_UNLOCK response on, answered other than the new record and not RETRY for want of a miss entry"};
+    automatic int wrong[3] = '{default: 0};
+    automatic int counted[3] = '{default: 0};
+    automatic string first[3] = '{default: ""};
+    foreach (serials[i]) begin
+      automatic request_t r = requests[serials[i]];
+      automatic bit is_new = r.status == ST_OK && r.addr == regular_addr(entry, r.index);
+      automatic int phase = r.t_accept < unlock_w ? 0 : (r.t_accept < unlock_response ? 1 : 2);
+      automatic bit bad;
+      if (!r.done || r.t_accept < lock_from) continue;
+      case (phase)
+        0: bad = r.status != ST_RETRY;
+        1: bad = r.status != ST_RETRY && !is_new;
+        default: bad = !is_new && !(r.status == ST_RETRY && bank_may_be_full(serials[i], unlock_w, unlock_response));
+      endcase
+      counted[phase]++;
+      if (bad) begin
+        if (wrong[phase] == 0) first[phase] = $sformatf("status %0d addr %h for %s", r.status, r.addr, describe(r));
+        wrong[phase]++;
+      end
+    end
+    for (int phase = 0; phase < 3 + keep_rolled; phase++)
+      if (wrong[phase] > 0)
+        fail($sformatf("%0d of %0d reads of page %h accepted %s (lock %0d, unlock W %0d, response %0d), first %s",
+                       wrong[phase], counted[phase], page, span[phase], lock_from, unlock_w, unlock_response, first[phase]));
+    if (counted[2] == 0) fail($sformatf("no read of page %h accepted after the PAGE_UNLOCK response at %0d", page, unlock_response));
+  endfunction
+
+  // Page P of bank 1 is not cached and its record is not valid. A read of P on lane 2 has its fill out
+  // when PAGE_LOCK of P comes, and reads of P join the marked entry:
+  // - JOIN_ALL_LANES: on the four lanes in turn, one every three cycles, as the issue's own input
+  // - JOIN_BUT_LANE_0: on lanes 1 to 3 in turn, so that lane 0 holds no target of P
+  // - JOIN_ASKING_FIRST: one on lane 1, one on lane 2, then the rest on lane 3 back to back, so that
+  //   lanes 1 and 2 have their answers at the head of the chain and lane 3 holds the tail
+  // Lanes 1 and 2 ask for P from the lock's response, or with JOIN_ASKING_FIRST from the cycle that the
+  // last joining read is accepted, and software writes a valid record of P and unlocks at once. Lane 0
+  // reads P from the unlock's response on if probe_reads is not 0. While the lanes still ask, a page Q
+  // of bank 1 and a page R of bank 3 miss. With cut_lock an AXI reset drops the lock's response, and the
+  // unlock is written as soon as the master is out of reset, so the register file holds the unlock until
+  // the lock has drained; lanes that ask from the lock's response start then.
+  typedef enum int {JOIN_ALL_LANES, JOIN_BUT_LANE_0, JOIN_ASKING_FIRST} join_plan_t;
+
+  task automatic unlock_with_lanes_asking(string name, int joining, join_plan_t plan, int probe_reads, bit cut_lock);
+    automatic logic [33:0] page = map_invalid(1);
+    automatic logic [33:0] same_bank = map_random(1, unused_set(1, int'(page[9:2])));
+    automatic logic [33:0] other_bank = map_random(3);
+    automatic md_entry_t entry = moved_entry(page, 2);
+    automatic int fills_before;
+    automatic int fills_asking;
+    automatic longint lock_from;
+    automatic int unlock = 0;
+    longint first;
+    longint joined[$];
+    longint q;
+    longint r;
+    int lock;
+    scenario(name);
+    asked.delete();
+    ask_traffic.delete();
+    u_dram.read_latency_min = ASK_FILL_CYCLES;
+    u_dram.read_latency_max = ASK_FILL_CYCLES;
+    entry.valid = 1;
+    reg_write(REG_PAGE_HI, {30'd0, page[33:32]});
+    asked_page = page;
+
+    // Read and lock
+    first = ask_read(2, page, 1);
+    wait_fill_issued(page);
+    cycles(14);
+    software_windows[page].push_back('{cycle, FOREVER});
+    lock = axi_post(1, REG_PAGE_LOCK, page[31:0]);
+    if (cut_lock) fork
+      axi_reset_after_request(lock, 4);
+    join_none
+    while (axi_commands[lock].t_request == 0) @(posedge clk_core);
+    lock_from = axi_commands[lock].t_request + 4;
+    if (cut_lock) begin
+      while (!axi_commands[lock].done || !rst_axi_n) @(posedge clk_core);
+      if (!axi_commands[lock].aborted) fail("PAGE_LOCK answered before the AXI reset could cut its response");
+      unlock_at_once(page, entry, probe_reads, plan != JOIN_ASKING_FIRST, joined, fills_before, unlock);
+    end
+
+    // Reads that join the marked entry
+    while (cycle < lock_from + 16) @(posedge clk_core);
+    for (int i = 0; i < joining + keep_rolled; i++)
+      case (plan)
+        JOIN_ALL_LANES: joined.push_back(ask_read(i % 4, page, 3 + i % 60, i < 4 ? 0 : 3));
+        JOIN_BUT_LANE_0: joined.push_back(ask_read(1 + i % 3, page, 3 + i % 60, i < 3 ? 0 : 3));
+        default: joined.push_back(ask_read(i < 2 ? i + 1 : 3, page, 3 + i % 60));
+      endcase
+    foreach (joined[i]) while (!requests[joined[i]].accepted && requests[joined[i]].lane != 0) @(posedge clk_core);
+    if (plan == JOIN_ASKING_FIRST) asking = 1;
+    if (!cut_lock) begin
+      if (plan != JOIN_ASKING_FIRST) begin
+        pause_until_response(1);
+        pause_until_response(2);
+        asking = 1;
+      end
+      while (!axi_commands[lock].done) @(posedge clk_core);
+      check_response(lock, OKAY);
+      unlock_at_once(page, entry, probe_reads, 0, joined, fills_before, unlock);
+    end
+    while (!axi_commands[unlock].done) @(posedge clk_core);
+    check_response(unlock, OKAY);
+    unlock_answered(page, 1);
+
+    // Misses of another page of the bank and of another bank while the lanes ask
+    cycles(200);
+    q = ask_read(3, same_bank, 5);
+    cycles(290);
+    r = ask_read(3, other_bank, 6);
+    wait_accepted(r, 0);
+    while (!(requests[q].done && requests[r].done) && cycle < requests[r].t_accept + ASK_FILL_CYCLES + MISS_MARGIN + 20)
+      @(posedge clk_core);
+    fills_asking = fill_count[page];
+    asking = 0;
+    drain();
+
+    // Checks
+    if (requests[first].status != ST_RETRY)
+      fail($sformatf("read of page %h whose fill was out when PAGE_LOCK came answered %0d, not RETRY: %s", page,
+                     requests[first].status, describe(requests[first])));
+    joined = {joined, asked};
+    judge_locked_page(page, joined, lock_from, axi_commands[unlock].t_request, axi_commands[unlock].t_response);
+    if (fills_asking - fills_before != 1)
+      fail($sformatf("%0d fills of page %h from the W transfer of PAGE_UNLOCK at %0d to %0d while lanes 1 and 2 asked, %s",
+                     fills_asking - fills_before, page, axi_commands[unlock].t_request, cycle, "expected one"));
+    judge_miss(q, "a miss of another page of the locked page's bank");
+    judge_miss(r, "a miss of a page of another bank");
+    u_dram.read_latency_min = 20;
+    u_dram.read_latency_max = 60;
+  endtask
+
+  // Software writes the new record and posts PAGE_UNLOCK, and lane 0's reads wait for its response.
+  task automatic unlock_at_once(logic [33:0] page, md_entry_t entry, int probe_reads, bit start_asking, ref longint joined[$],
+                                output int fills_before, output int unlock);
+    if (start_asking) asking = 1;
+    if (probe_reads > 0) pause_until_response(0);
+    for (int i = 0; i < probe_reads + keep_rolled; i++) joined.push_back(ask_read(0, page, 62 - i % 60));
+    void'(write_record(page, entry));
+    fills_before = fill_count[page];
+    unlock = axi_post(1, REG_PAGE_UNLOCK, page[31:0]);
+  endtask
+
+  // A page V of bank 2 whose record is not valid is read, and a page W of bank 2 misses right after.
+  // Lanes 1 and 2 then ask for V back to back. V's fill is answered FAULT, and a lane with no target
+  // left must not keep the fill buffer in that replay, or W's fill is never loaded. With asking_first
+  // sixteen reads of V (two on lane 0, one each on lanes 1 and 2, twelve on lane 3) take every entry
+  // with 4 entries before lanes 1 and 2 ask, so that their answers are at the head of the replay, and W
+  // misses on lane 0 once lane 0's reads of V are answered.
+  task automatic invalid_page_asked(string name, bit asking_first);
+    automatic logic [33:0] page = map_invalid(2);
+    automatic logic [33:0] other = map_random(2, unused_set(2, int'(page[9:2])));
+    automatic int wrong = 0;
+    automatic string first_wrong = "";
+    longint w;
+    scenario(name);
+    asked.delete();
+    ask_traffic.delete();
+    u_dram.read_latency_min = ASK_FILL_CYCLES;
+    u_dram.read_latency_max = ASK_FILL_CYCLES;
+    asked_page = page;
+    if (asking_first) begin
+      for (int i = 0; i < 16 + keep_rolled; i++) asked.push_back(ask_read(i < 2 ? 0 : (i < 4 ? i - 1 : 3), page, 1 + i));
+      foreach (asked[i]) wait_accepted(asked[i], 0);
+      asking = 1;
+      wait_done(asked[1]);
+      w = ask_read(0, other, 2);
+      wait_accepted(w, 0);
+    end else begin
+      asked.push_back(ask_read(0, page, 1));
+      wait_fill_issued(page);
+      w = ask_read(3, other, 2);
+      wait_accepted(w, 10);
+      asking = 1;
+    end
+    while (!requests[w].done && cycle < requests[w].t_accept + ASK_FILL_CYCLES + MISS_MARGIN + 20) @(posedge clk_core);
+    cycles(200);
+    asking = 0;
+    drain();
+    foreach (asked[i]) begin
+      automatic request_t r = requests[asked[i]];
+      if (r.status == ST_FAULT || (r.status == ST_RETRY && bank_may_be_full(asked[i]))) continue;
+      if (wrong == 0) first_wrong = $sformatf("status %0d for %s", r.status, describe(r));
+      wrong++;
+    end
+    if (wrong > 0)
+      fail($sformatf("%0d of %0d reads of page %h, whose record is not valid, %s, first %s", wrong, asked.size(), page,
+                     "answered other than FAULT and not RETRY for want of a miss entry", first_wrong));
+    judge_miss(w, "a miss of another page of the bank of a page whose record is not valid");
+    u_dram.read_latency_min = 20;
+    u_dram.read_latency_max = 60;
+  endtask
+
+  task automatic run_unlock_asking();
+    wait_axi_idle();
+    service_on = 0;
+    wait_axi_idle();
+    unlock_with_lanes_asking("unlock_with_lanes_asking", 15, JOIN_ALL_LANES, 0, 0);
+    unlock_with_lanes_asking("unlock_inside_replay", 33, JOIN_BUT_LANE_0, 4, 0);
+    unlock_with_lanes_asking("unlock_after_cut_lock", 15, JOIN_BUT_LANE_0, 4, 1);
+    unlock_with_lanes_asking("unlock_asking_first", 14, JOIN_ASKING_FIRST, 4, 0);
+    unlock_with_lanes_asking("unlock_asking_first_cut_lock", 14, JOIN_ASKING_FIRST, 4, 1);
+    invalid_page_asked("invalid_page_asked", 0);
+    invalid_page_asked("invalid_page_asking_first", 1);
+    service_on = 1;
+    drain();
+    check_records();
+  endtask
+
+  // ================================================================
   // RUN
   // ================================================================
   initial begin
@@ -3115,8 +3421,12 @@ module ptu_tb;
       "resets": run_resets();
       "lost_refusals": run_lost_refusals();
       "lost_banks": run_lost_banks();
-      "page_locks": run_page_locks();
+      "page_locks": begin
+        run_page_locks();
+        run_unlock_asking();
+      end
       "reset_races": run_reset_races();
+      "unlock_asking": run_unlock_asking();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

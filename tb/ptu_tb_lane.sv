@@ -118,7 +118,7 @@ module ptu_tb_lane #(
       end
 
       // NEXT REQUEST
-      if (current == 0 && send_queue[LANE].size() > 0) begin
+      if (current == 0 && send_queue[LANE].size() > 0 && !lane_paused[LANE]) begin
         serial = send_queue[LANE][0];
         if (gap_left < 0) gap_left = requests[serial].gap;
         if (gap_left > 0) begin

@@ -88,6 +88,7 @@ package ptu_tb_pkg;
   // LANE AND PORT KNOBS
   int tr_ready_pct[4] = '{100, 100, 100, 100};
   bit tr_hold[4] = '{default: 0};
+  bit lane_paused[4] = '{default: 0};           // present nothing new from the request queue
 
   // COUNTS
   int count_ok = 0;
