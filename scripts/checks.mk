@@ -239,3 +239,24 @@ clock-cells-negative:
 	@mkdir -p $(CHECKS_DIR)
 	! $(PYTHON) scripts/clock_cells.py tests/cases/clock_inverter.v > $(CHECKS_DIR)/clock_cells_bad.rpt
 	grep -q '^FAIL: clock inverter rebuffer1 (CKINVDCx20_ASAP7_75t_L)' $(CHECKS_DIR)/clock_cells_bad.rpt
+
+# BENCH AT 13 MSHR ENTRIES
+# The run of the page locks' asking lanes, with the block and the bench at a size other than the RTL's
+# default. The bench may not set the block's parameters, so tests/ptu_sized_tb.sv sets both from its
+# own top parameter. The run passes only if its last BENCH line is BENCH PASS.
+.PHONY: bench-mshr13
+SIZED_ENTRIES := 13
+SIZED_DIR ?= $(CHECKS_DIR)/bench_mshr$(SIZED_ENTRIES)
+
+bench-mshr13: $(MODEL_LIST)
+	@rm -rf $(SIZED_DIR) && mkdir -p $(SIZED_DIR)
+	@printf '`timescale 1ns/1ps\n' > $(SIZED_DIR)/timescale.v
+	@$(PYTHON) -c 'import json, sys; \
+	  models, timescale, files = sys.argv[1:]; d = json.load(open("design.json")); \
+	  lines = open(models).read().split() + d["files"] + [timescale] + d["bench"]["files"] + ["$(TEST_BENCH_DIR)/ptu_sized_tb.sv"]; \
+	  open(files, "w").write("\n".join(lines) + "\n")' $(MODEL_LIST) $(SIZED_DIR)/timescale.v $(SIZED_DIR)/files.f
+	$(subst {top},ptu_sized_tb,$(subst {files},$(SIZED_DIR)/files.f,$(SIM_COMMAND))) $(SIM_BUILD_LIMIT) $(SIM_EPOCH_START) \
+	  $(SIM_TOP_PARAMETER) MSHR_ENTRIES=$(SIZED_ENTRIES) +test=unlock_asking > $(SIZED_DIR)/run.log 2>&1 < /dev/null || true
+	@grep -E '^(SCENARIO|BENCH)' $(SIZED_DIR)/run.log | head -40
+	@test "$$(grep '^BENCH ' $(SIZED_DIR)/run.log | tail -1)" = "BENCH PASS" \
+	  || { echo "bench-mshr13: the run did not end in BENCH PASS, log in $(SIZED_DIR)/run.log"; exit 1; }

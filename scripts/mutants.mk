@@ -13,7 +13,7 @@ MUTANT_TIMEOUT ?= 600
 # MUTATIONS
 # A file and a Perl substitution on the whole file, which must match.
 mutant_file.fault_over_lock := rtl/ptu_bank.sv
-mutant.fault_over_lock := s/\(fb_mode == MODE_FAULT\) && !refused;/(fb_mode == MODE_FAULT);/ or die
+mutant.fault_over_lock := s/\|\| fault_served\) && !refused;/|| fault_served);/ or die
 mutant_file.invalid_before_mark := rtl/ptu_bank.sv
 mutant.invalid_before_mark := s/if \(read_poison\) begin(\s*)fb_mode <= MODE_RETRY;(\s*)end else if \(!bank_rd_data\[0\]\) begin(\s*)fb_mode <= MODE_FAULT;/if (!bank_rd_data[0]) begin$$1fb_mode <= MODE_FAULT;$$2end else if (read_poison) begin$$3fb_mode <= MODE_RETRY;/ or die
 mutant_file.mark_only_valid := rtl/ptu_bank.sv
@@ -42,18 +42,29 @@ mutant_file.lost_log_bit_any_push := rtl/ptu_regfile.sv
 mutant.lost_log_bit_any_push := s/\{log_push & ~log_accept, refusals_lost\}/{log_push, refusals_lost}/ or die
 mutant_file.id_of_1_3 := rtl/ptu_regfile.sv
 mutant.id_of_1_3 := s/32\x27h50540004/32\x27h50540003/ or die
+mutant_file.marked_tail_joins := rtl/ptu_mshr.sv
+mutant.marked_tail_joins := s/page_equal & tail & ~poison;/page_equal \& tail;/ or die
+mutant_file.marked_head_waits := rtl/ptu_mshr.sv
+mutant.marked_head_waits := s/tail\[head\] && !poison\[head\]/tail[head]/ or die
+mutant_file.fault_chain_joins := rtl/ptu_bank.sv
+mutant.fault_chain_joins := s/assign fault_served = served_lane && \(fb_mode == MODE_FAULT\) && !b3_hit;/assign fault_served = 1\x27b0;/ or die
 
 MUTANTS := fault_over_lock invalid_before_mark mark_only_valid round_no_wait departures_any_generation \
   release_holds_command epoch_kept release_not_restored log_not_restored delivered_at_once lost_clear_wins \
-  lost_strobe_ignored lost_axi_reset_clears lost_log_bit_any_push id_of_1_3
+  lost_strobe_ignored lost_axi_reset_clears lost_log_bit_any_push id_of_1_3 marked_tail_joins marked_head_waits \
+  fault_chain_joins
 MUTANT_VERDICTS := $(foreach name,none $(MUTANTS),$(MUTANTS_DIR)/$(name)/verdict)
 
 # LISTED SURVIVORS
-# Both faults let a marked entry of an invalid record answer FAULT once its page is unlocked. The
-# lock's drain waits for the entry's fill, and no input found so far leaves a target of it to answer
-# after the unlock (doc/verification.rst, section Page locks and reset races). They stay listed as
-# misses; the check fails if one of them is caught, so that the list stays true.
-MUTANTS_SURVIVING := invalid_before_mark mark_only_valid
+# invalid_before_mark and mark_only_valid let a marked entry of an invalid record answer FAULT once its
+# page is unlocked. The lock's drain waits for the entry's fill, and no input found so far leaves a
+# target of it to answer after the unlock (doc/verification.rst, section Page locks and reset races).
+# marked_head_waits only delays the retirement of a marked head while a lookup of its page is in B3.
+# The lanes that could look the page up during that replay either hold targets of it, and take nothing
+# new, or soon have every output slot taken by reads that wait for the new fill, so the delay stays a
+# few cycles in every input tried. They stay listed as misses; the check fails if one of them is
+# caught, so that the list stays true.
+MUTANTS_SURVIVING := invalid_before_mark mark_only_valid marked_head_waits
 
 # ONE COPY
 # The copy "none" carries no mutation. The file list holds the cell and memory models, the copy's
