@@ -760,8 +760,8 @@ bad input and must see it fail.
 Page locks and reset races
 --------------------------
 
-Two runs cover a page lock that meets a miss, a marked MSHR entry or a job of its page, and resets that meet
-replies or a register read still in flight. We wrote them from the interface description (Page locks, Free-frame
+Two runs cover a page lock that meets a miss, a marked MSHR entry or a job of its page, lanes that keep asking
+for a page during and after its lock, and resets that meet replies or a register read still in flight. We wrote them from the interface description (Page locks, Free-frame
 and release FIFOs, PTU memory port, Resets and Rules for the neighbours). The bench around them changed in these
 ways:
 
@@ -779,6 +779,14 @@ ways:
 - The AXI master can hold RREADY high through its own reset, which AXI allows. It takes nothing while rst_axi_n is
   low, so a response that the slave offers then is lost to software.
 - The ID checks of the bench and of the four-state reset bench expect 0x50540004.
+- A lane can be paused and started again at the next AXI write response, and lanes 1 and 2 can keep two reads of
+  one page queued, so that each offers the next read in the cycle after one is accepted, as a transaction layer
+  that retries at once.
+- The bench has a parameter ``MSHR_ENTRIES``, 4 as in the RTL, which it uses only to judge whether a bank may have
+  every miss entry in use and to bound the answer time of a miss. The bench never sets the block's parameters, so
+  ``make bench-mshr13`` simulates ``tests/ptu_sized_tb.sv``, which sets both to 13 and runs
+  ``+test=unlock_asking``, the scenarios of ``page_locks`` that begin with ``unlock_`` and ``invalid_page_``. It
+  fails unless the last BENCH line is BENCH PASS.
 
 .. list-table::
    :header-rows: 1
@@ -807,6 +815,38 @@ ways:
        cycles) after the write starts
      - the retried write is OK, the lock is answered before the AR transfer of its own read of RELEASE, and
        RELEASE then returns the nine old frames, each once
+   * - ``page_locks``: ``unlock_with_lanes_asking``
+     - a page P of bank 1 whose record is not valid and is not cached, read on lane 2 with every fill returned
+       after 140 cycles. PAGE_LOCK 14 cycles after the fill is out, then 15 reads of P on the four lanes in
+       turn. From the lock's response lanes 1 and 2 offer reads of P back to back, a valid record is written
+       and PAGE_UNLOCK follows at once. 200 and 490 cycles after its response, lane 3 misses on another page of
+       bank 1 (Q) and on a page of bank 3 (R)
+     - reads of P accepted from the lock's effect to the unlock's W transfer get RETRY, those up to its response
+       RETRY or the new record, and those from its response on the new record, or RETRY only where every MSHR
+       entry of the bank may be in use. Exactly one fill of P from the unlock's W transfer. Q and R are OK within
+       the miss bound below
+   * - ``page_locks``: ``unlock_inside_replay``
+     - the same with 33 reads of P on lanes 1 to 3, so that with 13 entries the marked chain still replays at
+       the unlock's response, and four reads of P on lane 0 from that response
+     - as above
+   * - ``page_locks``: ``unlock_after_cut_lock``
+     - the same with 15 reads of P on lanes 1 to 3. rst_axi_n is low for three clk_axi cycles from four core
+       cycles after the lock's W transfer, so its response is lost, and PAGE_UNLOCK is written as soon as the
+       master is out of reset. Lanes 1 and 2 ask from then, lane 0 from the unlock's response
+     - as above, and the lock's response is not seen
+   * - ``page_locks``: ``unlock_asking_first``, ``unlock_asking_first_cut_lock``
+     - 14 reads of P, one on lane 1, one on lane 2 and twelve on lane 3 back to back, so that the answers of
+       lanes 1 and 2 are at the head of the marked chain. Lanes 1 and 2 ask once all 14 are accepted, lane 0
+       from the unlock's response. The second scenario cuts the lock's response as above
+     - as above
+   * - ``page_locks``: ``invalid_page_asked``, ``invalid_page_asking_first``
+     - no lock. A page V of bank 2 whose record is not valid, read once on lane 0, and a miss of another page W
+       of bank 2 on lane 3. Lanes 1 and 2 then ask for V. In the second scenario 16 reads of V (two on lane 0,
+       one each on lanes 1 and 2, twelve on lane 3) come first, which is every entry with 4 entries, the lanes
+       ask once they are accepted, and W misses on lane 0 four cycles after the answer of the head entry's
+       last target
+     - every read of V gets FAULT, or RETRY where every MSHR entry of the bank may be in use. W is OK within the
+       miss bound below
    * - ``reset_races``: ``axi_reset_release_read``
      - a committed job's old frame alone in the release FIFO and a read of RELEASE, with rst_axi_n low for three
        clk_axi cycles from each core cycle after the AR transfer up to five after the R transfer of an undisturbed
@@ -834,10 +874,42 @@ ways:
        (``core_reset_alone``)
      - as above
 
-``make mutants`` catches every hand-made mutant of these mends but two, ``invalid_before_mark`` (a fill of an
-invalid record is answered FAULT even when its entry is marked) and ``mark_only_valid`` (a mark that comes while a
-fill is loaded turns only an OK fill into RETRY). Either one shows only in an answer given after the lock has gone,
-because until then the lock alone answers RETRY, and we found no input that reaches such an answer:
+A miss of another page must be answered within the fill latency and 20 + 8 x MSHR_ENTRIES cycles (52 with 4
+entries, 124 with 13). A lone miss is answered 14 or 15 cycles after its fill returns. Its fill data can also wait
+in the DRAM port while the bank's fill buffer replays one chain, which holds at most four targets for each MSHR
+entry, and each replay takes up to two bank cycles with its lane's replay hole. The most seen is 42 cycles
+(``invalid_page_asked`` with 13 entries). A bank that may have every entry in use is judged from the
+requests of the bank not yet left, four to an entry for each page, with one entry more for a page whose requests
+came between the unlock's W transfer and its response.
+
+We ran the input of ``unlock_with_lanes_asking`` with 4 and 13 entries, a record valid or not valid before the
+lock, with and without an AXI reset cutting the lock's response, and fill latencies of 140 and 200 cycles. It never
+held the page, also on the RTL in which a marked entry still took new lookups: the new fill of P went out three
+cycles after the unlock's response, and Q and R were answered about one fill time after acceptance. A lane with a
+target in the replaying chain takes nothing new, and a freed lane's next lookup reaches B3 about five cycles after
+its last answer, after the chain has retired. The scenario stays as a regression.
+
+The other lock scenarios fail on that RTL:
+
+- With 13 entries, ``unlock_inside_replay``, ``unlock_after_cut_lock`` and both ``unlock_asking_first`` scenarios
+  fail. Lane 0's reads accepted at the unlock's response, and reads of the asking lanes, join the marked chain,
+  which is still replaying, and get RETRY (10 to 15 reads in each) while the bank has free entries.
+- With 4 entries the marked chain holds at most 16 targets and has been answered before the unlock's response,
+  so only ``unlock_asking_first`` and ``unlock_asking_first_cut_lock`` fail. Lanes 1 and 2 are answered first,
+  join again while lane 3's targets replay, and then keep the chain alive by turns. Reads of P got RETRY for
+  about 230 cycles after the unlock's response, and the hit-latency check fails first, on reads of P answered
+  RETRY 9 or 10 cycles after acceptance.
+- ``invalid_page_asking_first`` fails with 4 entries in the same way on a FAULT replay: reads of V are answered
+  9 or 10 cycles after acceptance, and W gets RETRY because the chain holds every entry.
+- ``invalid_page_asked`` passes on both RTLs with 4 and 13 entries.
+
+``make mutants`` catches every hand-made mutant of these mends but three. ``marked_tail_joins`` (a lookup joins a
+marked entry as its tail) fails ``unlock_asking_first_cut_lock`` and ``fault_chain_joins`` (a lane without a target
+joins a FAULT replay) fails ``invalid_page_asking_first``, both on the hit-latency check. Two of the survivors are
+``invalid_before_mark`` (a fill of an invalid record is answered FAULT even when its entry is marked) and
+``mark_only_valid`` (a mark that comes while a fill is loaded turns only an OK fill into RETRY). They also pass
+``make bench-mshr13``. Either one shows only in an answer given after the lock has gone, because until then the lock
+alone answers RETRY, and we found no input that reaches such an answer:
 
 - A marked entry was live when the lock took effect, so it holds a translation accepted before the lock. PAGE_LOCK
   responds only after that translation has left, and it is answered from the fill, so the fill is always in before
@@ -849,13 +921,11 @@ because until then the lock alone answers RETRY, and we found no input that reac
   the unlock until the lock has drained, which puts it inside the replay, but requests that joined the marked entry
   after it were answered RETRY on both mutants as well.
 
-The same probes found a livelock that no test of the bench covers, because such a test fails on the RTL. A page
-whose record is not valid has one miss with a fill of 200 cycles. PAGE_LOCK of it is cut by rst_axi_n low for three
-clk_axi cycles from four cycles after its W transfer, 15 reads of the page are accepted from ten cycles after the W,
-the new valid record is written and PAGE_UNLOCK follows as soon as the master is out of reset, and all four lanes
-then ask for the page back to back. Every request got RETRY for more than 115 cycles after the unlock's response, and
-no fill of the page was sent until the lanes stopped asking. The marked entry outlives the lock, and new lookups of
-the page keep joining it. This breaks the interface's rules that the next request of the page fetches the new
-record and that lanes which keep asking cannot keep a miss entry alive. It is listed as open in the README.
+The third survivor, ``marked_head_waits``, lets a marked head wait to retire while a lookup of its page is in B3,
+as an unmarked head must. Nothing joins a marked entry, so this only costs cycles. The lanes that could look the page
+up during the marked replay either hold targets of it, and take nothing new, or soon have all 12 output slots taken
+by reads that wait for the new fill. In every scenario above, with 4 and with 13 entries, the delay stayed short
+enough to leave no trace at the ports.
 
-The twelve runs together take 8.5 s of simulation in sign-off's bench check, 0.4 s of it ``reset_races``.
+The twelve runs together take 10.2 s of simulation in sign-off's bench check. Run again alone, ``page_locks``
+takes 0.65 s and ``reset_races`` 0.36 s.
