@@ -27,6 +27,8 @@ step() {
 step signoff-function signoff run signoff/ptu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 # Hand-made faults in the lines of release 1.4's mends and of LOST_BANKS
 step hand-mutants make mutants
+# The page locks' asking lanes with 13 MSHR entries
+step bench-mshr13 make bench-mshr13
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step synthesis make synth
