@@ -3204,7 +3204,7 @@ module ptu_tb #(
 
   // Page P of bank 1 is not cached and its record is not valid. A read of P on lane 2 has its fill out
   // when PAGE_LOCK of P comes, and reads of P join the marked entry:
-  // - JOIN_ALL_LANES: on the four lanes in turn, one every three cycles, as the issue's own input
+  // - JOIN_ALL_LANES: on the four lanes in turn, one every three cycles
   // - JOIN_BUT_LANE_0: on lanes 1 to 3 in turn, so that lane 0 holds no target of P
   // - JOIN_ASKING_FIRST: one on lane 1, one on lane 2, then the rest on lane 3 back to back, so that
   //   lanes 1 and 2 have their answers at the head of the chain and lane 3 holds the tail
