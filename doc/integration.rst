@@ -2,10 +2,10 @@ Integration notes
 =================
 
 The PTU is a flat hard block for one DDR5 channel. It is L-shaped and fits around the compression engine, which
-the top-level owner places in the block's notch. The views in views/ are release 1.4's, from run signoff-13 (a clean
-clone of commit 5583abc), whose LEF equals 1.0's. The supply figures below come from release 1.0's run signoff-05
-(commit acde71c) unless a table names another run; 1.4's static drop is 1.94%, 1.55% and 1.69% on VDD, VDD_RC and
-VSS (run signoff-13).
+the top-level owner places in the block's notch. The views in views/ are release 1.4's, from run signoff-14 (a clean
+clone of commit 7ea79c5), whose LEF equals 1.0's. The supply figures below come from release 1.0's run signoff-05
+(commit acde71c) unless a table names another run; 1.4's static drop is 1.99%, 1.69% and 1.64% on VDD, VDD_RC and
+VSS (run signoff-14).
 
 Release 1.4
 -----------
@@ -15,17 +15,17 @@ behaviours that broke the interface description (its section Releases; the speci
 ID reads 0x50540004. For the chip:
 
 - Masks: every layer is new, since the flow placed and routed the block again. 1.4 holds no spare cells. The
-  layout is that of run signoff-13 (commit 5583abc). It replaces 1.4's first layout (run signoff-11, commit
-  7e6a916), from which it differs only in the ECO stage: eleven clock gates of port registers now drive their
-  registers without the buffer after them, one leaf buffer takes its clock one level higher, and the timing repair
-  after that. The pins, the LEF and the port budgets are the same.
+  layout is that of run signoff-14 (commit 7ea79c5), laid out from RTL in which a marked or FAULT miss chain can no
+  longer be kept alive by lanes that keep asking (the interface description, Page locks). It replaces the earlier
+  layouts of 1.4 (runs signoff-11 and signoff-13, commits 7e6a916 and 5583abc). The pins, the LEF and the port
+  budgets are the same.
 - The pins keep the shapes of views/ptu.lef, and the LEF that 1.4 gives equals views/ptu.lef byte for byte, so the
   slot, the pins and the blockages stay as they are.
 - Timing models: views/ptu_*.lib, library ptu_MODE_CORNER, cell ptu, replaced by 1.4's. The mean clock arrival that
-  the port budgets count from is clk_core 316.0 ps and clk_axi 206.7 ps at TT (run layout14-07). The port
-  registers of clk_core lie within 25.3 ps of their mean arrival at SS in sign-off's reading (run signoff-13).
+  the port budgets count from is clk_core 297.2 ps and clk_axi 210.6 ps at TT in sign-off's reading (run
+  signoff-14). The port registers of clk_core lie within 25.3 ps of their mean arrival at SS (run signoff-14).
 - The crossing budget of section Clocks at the ports is now part of the block's constraints, so sign-off holds
-  the block to it. ``make crossing-skew`` reads 40.4 ps before to 54.4 ps after on 1.4 (run signoff-13).
+  the block to it. ``make crossing-skew`` reads 38.0 ps before to 49.7 ps after on 1.4 (run signoff-14).
 - The reset epoch's flop (instance ``u_dram_port.u_epoch.epoch$_DFFE_PP_`` in the netlists) has no reset, by
   design. Four-state simulations of the block
   with DRAM traffic must give it a value first (0 or 1), as a deposit on the flop; otherwise the DRAM ids and every

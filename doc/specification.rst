@@ -1185,7 +1185,7 @@ The 30 ps window of Floorplan and Clock leaves is the spread that sign-off's clo
 clock arrival against the registers' mean arrival at SS, from sign-off's own extraction of the final layout. That is
 the reading the window is written for, because sign-off also counts the port budgets from that mean with the same
 parasitics, so the budget that a neighbour sees moves with it. Sign-off counts the scan chains' last registers
-(paths to scan_out) among the port registers: 1,740 of clk_core on 1.4 in mode func.
+(paths to scan_out) among the port registers: 1,739 of clk_core on 1.4 in mode func.
 
 The tree stage raises the buffers above a late port register one size, but it stops at a clock gate, and the
 block's gated branches (an x1 clock gate behind a leaf buffer, with an x12 buffer after the gate) come out late.
@@ -1197,18 +1197,18 @@ takes one buffer stage out of every branch that holds a port register more than 
 - a branch without a gate is lifted: its leaf buffer takes its clock from the net above its driver.
 
 The stage counts as port registers those on a path from or to any port but the clocks and the two inputs that mode
-func holds constant (scan_en, test_mode): 1,742 of clk_core on 1.4. No change is made that would bring a branch
+func holds constant (scan_en, test_mode): 1,741 of clk_core on 1.4. No change is made that would bring a branch
 more than 25 ps early, and the stage stops if a port register stays more than 30 ps from the mean in its reading.
-On 1.4's layout the flow's extraction put each port register's offset within 3.0 ps of sign-off's, which the 25 ps
+On 1.4's layouts the flow's extraction put each port register's offset within 3.0 ps of sign-off's, which the 25 ps
 aim leaves room for. Gates are not lifted, since a lift loads the net above and every other branch below that net
-comes later. On release 1.4 the stage changes eleven gated branches and lifts one leaf buffer; the README (Targets
-and results) gives sign-off's reading.
+comes later. On release 1.4's layout no late branch has a gate that drives one buffer, and the stage lifts nine leaf
+buffers, seven of them onto one net; the README (Targets and results) gives sign-off's reading.
 
 Release 1.4
 -----------
 
 Release 1.4 is a new layout of the whole block, made by the flow from RTL that holds the registers of 1.1 and 1.3
-and the mends of this release (sections Locks and software changes, DRAM port adapter and Resets). The mends reach
+and the mends of this release (sections Misses, Locks and software changes, DRAM port adapter and Resets). The mends reach
 the lanes, the banks, the register file and recompaction control, far beyond what 1.2's spares can build, so every
 mask changes. The floorplan places each pin where the committed abstract (views/ptu.lef) has it, so the chip's slot,
 pins and routes to them stay as they were. The flow inserts no spare cells, so 1.4 has none. The scripts of the

@@ -927,5 +927,5 @@ up during the marked replay either hold targets of it, and take nothing new, or 
 by reads that wait for the new fill. In every scenario above, with 4 and with 13 entries, the delay stayed short
 enough to leave no trace at the ports.
 
-The twelve runs together take 10.2 s of simulation in sign-off's bench check. Run again alone, ``page_locks``
+The twelve runs together take 6.8 s of simulation in sign-off's bench check of run signoff-14. Run alone, ``page_locks``
 takes 0.65 s and ``reset_races`` 0.36 s.

@@ -61,3 +61,9 @@ specification's 30 ps. A step in the ECO stage took one buffer stage out of the 
 layout14-06 and layout14-07). Run signoff-13 was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on a clean
 clone of 5583abc: 89 minutes, exit 0, "SIGNOFF PASS ptu: 29 passed", every own check passing, the port-register
 window 25.3 ps at SS. The release run in that clone (run release-6) ended "SIGNOFF PASS ptu: 30 passed".
+
+After signoff-13 the MSHR still let lanes that keep asking hold a marked or FAULT miss chain, so a read after
+PAGE_UNLOCK could get RETRY from the marked chain. The RTL change meant another layout of 1.4 (run layout14-08).
+Run signoff-14 was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on a clean clone of 7ea79c5: 84
+minutes, exit 0, "SIGNOFF PASS ptu: 29 passed", every own check passing, the port-register window 25.3 ps at SS.
+The release run in that clone (run release-7) ended "SIGNOFF PASS ptu: 30 passed".

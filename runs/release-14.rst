@@ -202,3 +202,142 @@ Run release-6 was ``signoff run signoff/ptu.toml --release -j 12 --out build/sig
 signoff-13, with no pull between. It took 67 minutes and ended "SIGNOFF PASS ptu: 30 passed; not applicable: frozen,
 antenna, levels, faults", the record check comparing runs/signoff.csv with signoff-13's figures (23 of 23), the
 port-register window again 25.3 ps at SS.
+
+MSHR change
+-----------
+
+After signoff-13 a defect of the page locks remained: the MSHR let a lookup join a page's tail before any other
+check, and the one exception for lanes with no target left covered only an installed fill replayed as OK. A chain
+marked by PAGE_UNLOCK's invalidate (RETRY) and a fill of an invalid record (FAULT) never install, so reads accepted
+after the unlock's response joined the marked chain and got RETRY, and lanes that kept asking could keep such a
+chain, and the bank's single fill buffer, in replay while the misses of other pages waited. Commit ab05172 leaves
+marked entries out of the MSHR's tail match, lets a marked head retire without waiting for a lookup, and answers a
+lookup of a FAULT replay from a lane with no target left at once. The bench gained the unlock scenarios of
+doc/verification.rst (section Page locks and reset races); the input with two lanes asking from the lock's
+response passes on the old RTL too in our bench, and the scenarios that fail there pass on the new one:
+
+.. code-block:: text
+
+   old RTL, 4 entries:  BENCH FAIL [3197] unlock_asking_first: hit latency 9 cycles: lane 2 ... page 040f4e4f1 ...
+   old RTL, 13 entries: BENCH FAIL [2083] unlock_inside_replay: 10 of 476 reads ...
+                        BENCH FAIL [2923] unlock_after_cut_lock: 15 of 467 ...
+   new RTL:             BENCH PASS with 4 entries (page_locks) and with 13 (make bench-mshr13)
+
+The RTL change means a new layout. Its first placement stopped in the RC supply check: legalization had moved
+scan_clamp_15 3.3 um from the RC region's edge. The west clamps were packed up to the region's top, a row above the
+last row that reaches the edge under the notch, and over the rows' end caps. Commit 057bfd6 puts each west clamp
+on a free legal site before the end caps of the nearest row and holds it before legalization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 34
+
+   * - run
+     - commit
+     - change
+     - result
+   * - layout14-08
+     - 057bfd6
+     - the MSHR change and the west clamps held; ``make layout-final`` from synthesis, 13.6 minutes
+     - 78,037 cells synthesized (24,348 registers), routed clean, setup +10.8 ps and hold +12.0 ps after the ECO
+       stage (flow's extraction), LEF equal to views/ptu.lef, final DEF sha256 1ed6069617af6e41...
+   * - window-2
+     - 057bfd6
+     - ``signoff run --only parasitics`` on layout14-08 (22 minutes), its SS parasitics read on the final database
+     - port registers -25.4 to +25.3 ps from the mean at SS over 1,741 registers, against -27.0 to +27.9 ps on the
+       flow's extraction
+   * - signoff-14
+     - 7ea79c5, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` with an empty build folder
+     - 84 minutes, exit 0, SIGNOFF PASS ptu 29; final DEF equal to layout14-08's
+
+The ECO stage found nine late branches, none behind a clock gate that drives one buffer, and lifted nine leaf
+buffers, seven of them onto clknet_5_7__f_clk_core:
+
+.. code-block:: text
+
+   port register window on the routed database: mean 406.8 ps, 1741 port registers from -26.9 to +31.0 ps, 2 over 30 ps
+   port register clocks: 9 late branches, 0 gates drive their branch, 9 lifted, 0 buffers removed, 13 nets routed again
+   port register window after the change: mean 406.8 ps, 1741 port registers from -27.0 to +27.9 ps, 0 over 30 ps
+
+Since the lifts load one trunk net, sign-off's own parasitics were read before the whole sign-off (run window-2),
+which put every port register within 25.4 ps. Run signoff-14 then passed with every own check, refusal, integration
+trial and the crossing window:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  ir           3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rebuilt      7 of 7 items passed
+   SIGNOFF PASS ptu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   port_skew/func/SS/clk_core 0.025311 ns (at most 0.04545), g_lane[2].u_addr_gen.port_q[15]$_DFFE_PP_/CLK at 0.376, mean 0.4013; 0 of 1739 port registers over
+   port_skew/func/TT/clk_core 0.024953 ns (at most 0.04545), g_lane[2].u_addr_gen.port_q[15]$_DFFE_PP_/CLK at 0.2722, mean 0.2972; 0 of 1739 port registers over
+   port_skew/func/FF/clk_core 0.024683 ns (at most 0.04545), g_lane[2].u_addr_gen.port_q[15]$_DFFE_PP_/CLK at 0.213, mean 0.2377; 0 of 1739 port registers over
+   slew/func/TT 34.472 ps (at most 60), g_bank[1].u_bank.word_replay[6]$_SDFF_PP0_/CLK; 0 of 24348 pins over
+
+.. list-table:: Worst slack in mode func (func_rcoff reads the same), from sign-off's report of signoff-14
+   :header-rows: 1
+
+   * - corner
+     - setup
+     - hold
+     - worst hold path
+   * - SS
+     - +24.7 ps (the AXI read address to read_mapped_q)
+     - +19.8 ps
+     - dram_rd_data[235] to the DRAM port's read buffer
+   * - TT
+     - +149.6 ps
+     - +17.6 ps
+     - a bank's wq_open to a scan input of another bank's MSHR
+   * - FF
+     - +206.9 ps
+     - +8.5 ps
+     - req2_addr[30] to lane 2's page register
+
+.. list-table:: Release 1.4 before and after the MSHR change, in sign-off's reading
+   :header-rows: 1
+
+   * - figure
+     - signoff-13 (5583abc)
+     - signoff-14 (7ea79c5)
+   * - port registers from the mean at SS (TT, FF)
+     - 25.3 ps (20.2, 17.8)
+     - 25.3 ps (25.0, 24.7)
+   * - setup at SS; hold at FF
+     - +22.5 ps; +3.7 ps
+     - +24.7 ps; +8.5 ps
+   * - cells synthesized; final
+     - 78,143; 112,200
+     - 78,037; 113,901
+   * - static IR drop VDD, VDD_RC, VSS
+     - 1.94%, 1.55%, 1.69%
+     - 1.99%, 1.69%, 1.64%
+   * - power in the peak window
+     - 142.0 mW
+     - 140.6 mW
+   * - crossing window (make crossing-skew)
+     - 40.4 ps before, 54.4 ps after
+     - 38.0 ps before, 49.7 ps after
+   * - lines and branches covered
+     - 99.5%, 99.1%
+     - 99.6%, 99.3%
+
+The own checks passed as before: scan shift of 16 chains and 24,348 flops, four-state reset and power-down checks,
+power window, IR maps, SLVT 3.1% of 113,901 cells, utilization 58.42%, the hand-off UPF, the integration trial in
+six views, ``make crossing-skew`` and ``make eco-negative`` (the stage read +102.7 ps on the copy, lifted once to
++88.6 ps and stopped), each with its refusal. The six timing models were written by ``make handoff-views`` on
+layout14-08 and equal the rebuilt ones; the mean clock arrival at TT, which the port budgets count from, is now
+297.2 ps on clk_core and 210.6 ps on clk_axi (clk_core 316.9 ps in signoff-13).
+
+CI (.ci/run) on a clean clone of 7ea79c5 passed 15 of 15 steps, make bench-mshr13 among them, in 17.8 minutes,
+run beside release-7.
+
+Run release-7 was ``signoff run signoff/ptu.toml --release -j 12 --out build/signoff/ptu_release`` in the clone of
+signoff-14, with no pull between. It took 62 minutes and ended "SIGNOFF PASS ptu: 30 passed; not applicable: frozen,
+antenna, levels, faults", the record check comparing runs/signoff.csv with signoff-14's figures (23 of 23), the
+port-register window again 25.3 ps at SS.

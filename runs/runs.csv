@@ -83,3 +83,7 @@ layout14-07,2026-12-26,bc17a27,eco,11.7,0.000,12.1,0,0,,"port registers counted 
 window-1,2026-12-26,bc17a27,signoff,,,,,,,"signoff run --only parasitics on layout14-07 (16 min), its SPEF read on the final database: port registers -25.3/+21.8 ps at SS, -20.2/+18.1 at TT, -17.8/+15.7 at FF"
 signoff-13,2026-12-26,5583abc,signoff,22.5,0.000,3.7,0,0,18056,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 on a clean clone with an empty build folder, 89 min, exit 0: SIGNOFF PASS ptu 29; DEF equal to layout14-07; port-register window 25.3 ps at SS (20.2 TT, 17.8 FF); every own check and refusal passed, make eco-negative refused"
 release-6,2026-12-26,5583abc,signoff,22.5,0.000,3.7,0,0,18056,"signoff run signoff/ptu.toml --release -j 12 in the clone of signoff-13, no pull between, 67 min: SIGNOFF PASS ptu 30 (record 23 of 23 against signoff-13); port-register window 25.3 ps at SS"
+layout14-08,2026-12-26,057bfd6,eco,10.8,0.000,12.0,0,0,,"MSHR change (a marked entry takes no new lookup, FAULT replay keeps asking lanes out) and the west RC clamps held on legal sites; make layout-final from synthesis, 13.6 min; 78,037 cells synthesized; ECO stage lifted nine leaf buffers, flow's window -27.0/+27.9; final DEF 1ed60696"
+window-2,2026-12-26,057bfd6,signoff,,,,,,,"signoff run --only parasitics on layout14-08 (22 min), its SS SPEF read on the final database: port registers -25.4/+25.3 ps at SS over 1,741"
+signoff-14,2026-12-26,7ea79c5,signoff,24.7,0.000,8.5,0,0,18122,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 on a clean clone with an empty build folder, 84 min, exit 0: SIGNOFF PASS ptu 29; DEF equal to layout14-08; port-register window 25.3 ps at SS (25.0 TT, 24.7 FF); crossing window 38.0/49.7 ps; every own check and refusal passed"
+release-7,2026-12-26,7ea79c5,signoff,24.7,0.000,8.5,0,0,18122,"signoff run signoff/ptu.toml --release -j 12 in the clone of signoff-14, no pull between, 62 min: SIGNOFF PASS ptu 30 (record 23 of 23 against signoff-14); port-register window 25.3 ps at SS"

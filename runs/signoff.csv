@@ -7,19 +7,19 @@ ptu,bench_peak_fills,4
 ptu,bench_peak_hits_per_cycle,3.461
 ptu,bench_peak_start_ns,6788
 ptu,bench_peak_write_beats_per_cycle,1
-ptu,cell_area_um2,18056.4
+ptu,cell_area_um2,18122.3
 ptu,core_area_um2,73419.2
 ptu,die_area_um2,74618.9
 ptu,excepted_endpoints,18
 ptu,exceptions,11
-ptu,hold_slack_ns,0.003738
+ptu,hold_slack_ns,0.008491
 ptu,max_delays_ns,2.727
 ptu,period_ns,0.909
-ptu,power_mw,141.999
-ptu,setup_slack_ns,0.022499
-ptu,synth_cells,78143
+ptu,power_mw,140.58
+ptu,setup_slack_ns,0.024726
+ptu,synth_cells,78037
 ptu,timed_endpoints,161337
-ptu,wire_length_um,1.96318e+06
+ptu,wire_length_um,1.99102e+06
 ptu_eco1,bench_cycles,9067
 ptu_eco1,bench_hit_latency_cycles,7
 ptu_eco1,bench_hit_translations_per_cycle,4
