@@ -1569,6 +1569,30 @@ module ptu_tb #(
     void'(make_request(1, page, 7, OP_WRITE, 48));
     drain();
 
+    // Eight frames fill the FIFO, a ninth is refused and another register is written while it is
+    // full. The jobs that follow take the eight in the order they were pushed.
+    scenario("free_fifo_full");
+    begin
+      logic [30:0] refused;
+      wait_engine_idle();
+      service_on = 0;
+      wait_axi_idle();
+      reg_read(REG_FREE_COUNT, value);
+      for (int i = int'(value[3:0]); i < 8 + keep_rolled; i++) push_frame();
+      reg_read(REG_FREE_COUNT, value);
+      if (value[3:0] != 8) fail($sformatf("FREE_COUNT reads %0d after pushes up to eight frames", value[3:0]));
+      refused = new_frame();
+      reg_write(REG_FREE_FRAME, {1'b0, refused}, SLVERR);
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      reg_read(REG_FREE_COUNT, value);
+      if (value[3:0] != 8) fail($sformatf("FREE_COUNT reads %0d after a refused push into the full FIFO", value[3:0]));
+      commits = u_dram.count_commits;
+      use_up_frames();
+      if (u_dram.count_commits - commits != 8)
+        fail($sformatf("%0d commits used up a full free-frame FIFO", u_dram.count_commits - commits));
+      service_on = 1;
+    end
+
     // A blocked job holds the engine, so a second page is queued and refused three times, the
     // last two back to back while the other banks refuse pages too, so that they meet in the
     // intake. Its job must take the largest refused size.

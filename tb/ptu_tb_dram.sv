@@ -294,6 +294,10 @@ module ptu_tb_dram (
           if (!write) fail($sformatf("read with page-write id %h", id));
           foreach (frames_given[i]) if (frames_given[i] == frame) given = 1;
           if (!given) fail($sformatf("page write to %h, in no frame given to the block", addr));
+          // A job takes the oldest frame of the free-frame FIFO, or the one its aborted forerunner took,
+          // which is still the oldest not committed.
+          else if (frames_given[0] != frame)
+            fail($sformatf("page write to %h in frame %h, but the oldest frame given is %h", addr, frame, frames_given[0]));
           if (int'(addr[11:0]) + 32 * a.beats > 4096)
             fail($sformatf("page write %h of %0d beats leaves its frame", addr, a.beats));
           frame_unacked[frame] = frame_unacked.exists(frame) ? frame_unacked[frame] + 1 : 1;
