@@ -1,5 +1,5 @@
 # HAND-MADE MUTANTS
-# Faults written by hand into the lines of release 1.4's mends and of LOST_BANKS, each in its own copy of
+# Faults written by hand into the lines of release 1.4's mends, of LOST_BANKS and of the free-frame FIFO, each in its own copy of
 # the RTL. Some run of the bench must fail on every copy, and every run must pass on the copy without a
 # fault. The bench runs in the four-state simulator, with the reset epoch's flop started from a random
 # value, as it has no reset (the specification, section DRAM port adapter).
@@ -48,11 +48,15 @@ mutant_file.marked_head_waits := rtl/ptu_mshr.sv
 mutant.marked_head_waits := s/tail\[head\] && !poison\[head\]/tail[head]/ or die
 mutant_file.fault_chain_joins := rtl/ptu_bank.sv
 mutant.fault_chain_joins := s/assign fault_served = served_lane && \(fb_mode == MODE_FAULT\) && !b3_hit;/assign fault_served = 1\x27b0;/ or die
+mutant_file.free_entry_without_push := rtl/ptu_regfile.sv
+mutant.free_entry_without_push := s/if \(free_push\) begin(\s*)free_entry\[free_tail\]/if (!(free_push)) begin$$1free_entry[free_tail]/ or die
+mutant_file.frame_after_oldest := rtl/ptu_regfile.sv
+mutant.frame_after_oldest := s/assign frame_base = free_entry\[free_head\];/assign frame_base = free_entry[free_head + 3\x27d1];/ or die
 
 MUTANTS := fault_over_lock invalid_before_mark mark_only_valid round_no_wait departures_any_generation \
   release_holds_command epoch_kept release_not_restored log_not_restored delivered_at_once lost_clear_wins \
   lost_strobe_ignored lost_axi_reset_clears lost_log_bit_any_push id_of_1_3 marked_tail_joins marked_head_waits \
-  fault_chain_joins
+  fault_chain_joins free_entry_without_push frame_after_oldest
 MUTANT_VERDICTS := $(foreach name,none $(MUTANTS),$(MUTANTS_DIR)/$(name)/verdict)
 
 # LISTED SURVIVORS
