@@ -101,7 +101,9 @@ stay in order. Write data is taken in the order of the accepted writes, and each
 write is acknowledged on ``dram_wack`` after it is performed. An accepted
 translation is performed before any later ``dram_mr`` access. The model checks
 that fills and record writes use the record address of their page, that page reads
-stay inside the old frame and page writes inside the new frame, that every id
+stay inside the old frame and page writes inside the new frame, that the new frame
+is the oldest one given and not yet committed (the oldest of the free-frame FIFO, or
+the one that an aborted job took before it), that every id
 is in its range with the current reset epoch, and that no page gets a second fill
 while its first is outstanding, unless software has locked it since.
 
@@ -205,11 +207,14 @@ Runs
        entry, and a lock waiting for a write held in each lane's port
    * - ``+test=recompaction``
      - ``recompact_fit``, ``recompact_same_sizes``, ``recompact_held_port``,
-       ``no_free_frame``, ``largest_refused_size``, ``drop_unusable_job``,
-       ``job_queue_full``
+       ``no_free_frame``, ``free_fifo_full``, ``largest_refused_size``,
+       ``drop_unusable_job``, ``job_queue_full``
      - new code and frame, repacked data, old frame released after the queued
        translations (a translation held in each lane in turn), retried write
-       translated, interrupt and log, a queued page refused at 20, 50 and 30
+       translated, interrupt and log, eight frames that fill the free-frame FIFO
+       taken by the next eight jobs in the order pushed, after a ninth push
+       refused and a write of IRQ_ENABLE while the FIFO is full (FREE_COUNT 8
+       before and after them), a queued page refused at 20, 50 and 30
        bytes recompacted to code 6 (the last two back to back while the other
        banks refuse too, so that they meet in the intake), a job of a record with
        16 exception lines dropped after its record read with no frame taken and
@@ -929,3 +934,22 @@ enough to leave no trace at the ports.
 
 The twelve runs together take 6.8 s of simulation in sign-off's bench check of run signoff-14. Run alone, ``page_locks``
 takes 0.65 s and ``reset_races`` 0.36 s.
+
+Free-frame FIFO
+---------------
+
+The FIFO writes the entry at its tail in the cycle of a push. A fault that writes that entry in every other cycle
+instead (``free_entry_without_push`` in ``make mutants``) shows only when the FIFO is full. With fewer than eight
+frames the tail entry is free, and the pushed frame is in it already, since the AXI4-Lite slave holds the write data
+from before the write is decoded. With eight the tail is the oldest entry, which then takes the data of the slave's
+last write of any register. ``free_fifo_full`` fills the FIFO, writes a ninth frame (SLVERR) and IRQ_ENABLE, and has
+eight jobs take the frames. On the fault the first job writes its page to frame 0, the IRQ_ENABLE data, and the
+DRAM model fails the run (``page write to 0000000000, in no frame given to the block``). Before this scenario only
+``registers`` filled the FIFO, and no job took a frame after it in that run.
+
+The DRAM model also fails a page write outside the oldest frame given and not yet committed. ``frame_after_oldest``
+(a job takes the entry after the oldest) fails 11 of the 12 runs on that check. Without it, the same mutant failed 4
+runs, each where the FIFO held one frame and the job read a stale entry.
+
+``make mutants`` on commit 3870e93 (the RTL of 47c7c39): both mutants caught, 17 caught
+and the 3 listed survivors in all, the copy without a fault passing every run, 2 min 24 s on four cores.

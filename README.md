@@ -88,7 +88,8 @@ and equivalence tools, their versions and the step that each one runs are listed
     make signoff       # the layout to GDS, its views, sign-off, own checks and refusals, integration
                        # trial, crossing window and the ECO stage's refusal (84 minutes in run signoff-14);
                        # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv
-    make mutants       # hand-made faults in the mends and LOST_BANKS, the bench in the four-state simulator
+    make mutants       # hand-made faults in the mends, LOST_BANKS and the free-frame FIFO, the bench in the
+                       # four-state simulator
     make bench-mshr13  # the page locks' unlock scenarios with 13 MSHR entries instead of the RTL's 4
     make equiv         # the placed scan netlist against the RTL
     make model         # the protocol models (outside CI; needs the rumur package)
