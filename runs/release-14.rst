@@ -341,3 +341,40 @@ Run release-7 was ``signoff run signoff/ptu.toml --release -j 12 --out build/sig
 signoff-14, with no pull between. It took 62 minutes and ended "SIGNOFF PASS ptu: 30 passed; not applicable: frozen,
 antenna, levels, faults", the record check comparing runs/signoff.csv with signoff-14's figures (23 of 23), the
 port-register window again 25.3 ps at SS.
+
+Free-frame FIFO tests
+---------------------
+
+A fault that writes the free-frame FIFO's tail entry in every cycle without a push passed every run of the bench,
+since it shows only when the FIFO is full and a job then takes its oldest frame. Commit f10087d adds the scenario
+``free_fifo_full`` and a check in the DRAM model that a page write lies in the oldest frame given and not yet
+committed; commit 3870e93 adds the fault and a job taking the entry after the oldest to ``make mutants``
+(doc/verification.rst, section Free-frame FIFO). The RTL and the layout are those of signoff-14.
+
+.. code-block:: text
+
+   free_entry_without_push caught 1/12 test=recompaction fail BENCH FAIL [8660] free_fifo_full: page write to 0000000000, in no frame given to the block
+   frame_after_oldest caught 11/12 test=workload fail BENCH FAIL [2486] random_traffic: page write to e3779b1000 in frame 71bbcd88, but the oldest frame given is 40000000
+   17 mutants caught, 3 listed survivors (invalid_before_mark mark_only_valid marked_head_waits), the bench passes without one
+
+Run signoff-15 was ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` on a clean clone of 3870e93 with an
+empty build folder and an empty HOME. It took 98 minutes, CI running beside it for the first 18, and exited 0 with
+"SIGNOFF PASS ptu: 29 passed". The final DEF (sha256 1ed6069617af6e41...) is that of layout14-08 and signoff-14,
+and every figure that sign-off records came out as in signoff-14, so runs/signoff.csv did not change. Coverage
+stayed at 99.6% of lines and 99.3% of branches (2,531 of 2,540 and 912 of 918) and sign-off's mutants at 28 of 30
+and 19 of 20. The own checks, refusals, integration trial, crossing window (38.0 ps before, 49.7 ps after) and the
+ECO stage's refusal passed as in signoff-14.
+
+CI (.ci/run) on a clean clone of 261ff71, the verification notes added to 3870e93, passed 15 of 15 steps in 17.6
+minutes.
+
+The release run begun in signoff-15's clone ended with its machine, before it reported. On a new machine with the
+same versions of the four flow tools, run signoff-16 was the same command on a clean clone of 261ff71 (the commits
+after 3870e93 change only the documents). It took 118 minutes, CI running beside it for the first 24, and exited 0
+with "SIGNOFF PASS ptu: 29 passed". The final DEF (sha256 1ed6069617af6e41...) is again that of layout14-08, and
+runs/signoff.csv did not change: setup +24.7 ps and hold +8.5 ps, the port-register window 25.3 ps at SS, 140.6 mW,
+IR drop 1.99%, coverage 99.6% and 99.3%, mutants 28 of 30 and 19 of 20. The crossing window (38.0 ps before, 49.7 ps
+after) and the ECO stage's refusal came out as in signoff-14.
+Run release-8 was ``signoff run signoff/ptu.toml --release -j 12 --out build/signoff/ptu_release`` in the clone of
+signoff-16, with no pull between. It took 89 minutes and ended "SIGNOFF PASS ptu: 30 passed; not applicable: frozen,
+antenna, levels, faults", the record check comparing runs/signoff.csv with signoff-16's figures (23 of 23).

@@ -87,3 +87,6 @@ layout14-08,2026-12-26,057bfd6,eco,10.8,0.000,12.0,0,0,,"MSHR change (a marked e
 window-2,2026-12-26,057bfd6,signoff,,,,,,,"signoff run --only parasitics on layout14-08 (22 min), its SS SPEF read on the final database: port registers -25.4/+25.3 ps at SS over 1,741"
 signoff-14,2026-12-26,7ea79c5,signoff,24.7,0.000,8.5,0,0,18122,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 on a clean clone with an empty build folder, 84 min, exit 0: SIGNOFF PASS ptu 29; DEF equal to layout14-08; port-register window 25.3 ps at SS (25.0 TT, 24.7 FF); crossing window 38.0/49.7 ps; every own check and refusal passed"
 release-7,2026-12-26,7ea79c5,signoff,24.7,0.000,8.5,0,0,18122,"signoff run signoff/ptu.toml --release -j 12 in the clone of signoff-14, no pull between, 62 min: SIGNOFF PASS ptu 30 (record 23 of 23 against signoff-14); port-register window 25.3 ps at SS"
+signoff-15,2026-12-26,3870e93,signoff,24.7,0.000,8.5,0,0,18122,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 on a clean clone, 98 min (CI beside it for 18), exit 0: SIGNOFF PASS ptu 29; DEF equal to layout14-08; every recorded figure as signoff-14, runs/signoff.csv unchanged; the release run begun after it ended with its machine"
+signoff-16,2026-12-27,261ff71,signoff,24.7,0.000,8.5,0,0,18122,"make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 on a clean clone on a new machine, same tool versions, 118 min (CI beside it for 24), exit 0: SIGNOFF PASS ptu 29; DEF equal to layout14-08; every recorded figure as signoff-14, runs/signoff.csv unchanged"
+release-8,2026-12-27,261ff71,signoff,24.7,0.000,8.5,0,0,18122,"signoff run signoff/ptu.toml --release -j 12 in the clone of signoff-16, no pull between, 89 min: SIGNOFF PASS ptu 30 (record 23 of 23 against signoff-16)"

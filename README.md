@@ -22,7 +22,7 @@ and doc/images/ir_VDD.png, ir_VDD_RC.png and ir_VSS.png the static drop of each 
 | 1.1 | interrupt for lost refusals (IRQ_STATUS[3], IRQ_ENABLE[3], ID 0x50540002), an ECO on 1.0's database | 591c77f | signoff-06, release-2, signoff-09 | signed off |
 | 1.2 | 154 clusters of spare cells for metal-only changes, added to 1.1's database, function and ID of 1.1 | 750045a | eco2-02, signoff-08, release-4, signoff-09 | signed off |
 | 1.3 | LOST_BANKS (ID 0x50540003) in metal and vias on 1.2's spares, 1.2's base masks kept | cd61a44 | eco3-01, signoff-09, eco3-fix | not signed off; replaced by 1.4 |
-| 1.4 | 1.3's registers with five mends (page locks, lock drain, release wait, reset epoch, RELEASE and LOG_INFO pop; ID 0x50540004), miss chains that lanes which keep asking cannot hold, the SRAM check margin and a hand-off UPF of the flat netlist; a new layout of the whole block with 1.0's pins and LEF, its port registers within 30 ps of the mean clock arrival | 7ea79c5 | layout14-01 to 08, signoff-14, release-7 | signed off |
+| 1.4 | 1.3's registers with five mends (page locks, lock drain, release wait, reset epoch, RELEASE and LOG_INFO pop; ID 0x50540004), miss chains that lanes which keep asking cannot hold, the SRAM check margin and a hand-off UPF of the flat netlist; a new layout of the whole block with 1.0's pins and LEF, its port registers within 30 ps of the mean clock arrival | 7ea79c5 | layout14-01 to 08, signoff-14, release-7, signoff-15, signoff-16, release-8 | signed off |
 
 The runs are recorded in runs/ (runs/release-14.rst for 1.4; runs/history.rst keeps what this section said of each
 release as it was signed off), with the table of all runs in runs/runs.csv and sign-off's own record in
@@ -32,8 +32,17 @@ passed", every own check, refusal, integration trial and the crossing window pas
 1ed60696...) equals that of run layout14-08. Run release-7, `signoff run signoff/ptu.toml --release` in the same
 clone with its own --out, ended "SIGNOFF PASS ptu: 30 passed" after 62 minutes, the record check comparing
 runs/signoff.csv with signoff-14's figures (23 of 23). CI (.ci/run) passed 15 of 15 on a clean clone of 7ea79c5
-(17.8 minutes, beside the release run); the commits after 7ea79c5 change only the documents, the README, the
-pictures, runs/ and one comment of the bench.
+(17.8 minutes, beside the release run).
+
+The bench gained a full free-frame FIFO used up by eight jobs and a check that each job writes the oldest frame
+given, and make mutants two faults of that FIFO (f10087d, 3870e93). Run signoff-15, the same command on a clean
+clone of 3870e93, ended "SIGNOFF PASS ptu: 29 passed" after 98 minutes with signoff-14's final DEF and every
+recorded figure unchanged; the release run begun in that clone ended with its machine. On a new machine with the
+same tool versions, run signoff-16, the same command on a clean clone of 261ff71, exited 0 with "SIGNOFF PASS ptu:
+29 passed" after 118 minutes, again with that DEF and every recorded figure unchanged, and run release-8 in that
+clone ended "SIGNOFF PASS ptu: 30 passed" after 89 minutes, the record check 23 of 23. CI passed 15 of 15 on clean
+clones of 261ff71 on both machines (17.6 minutes; 24 minutes beside signoff-16). The commits after 3870e93 change
+only the documents, the README and runs/.
 
 Release 1.4's layout is that of signoff-14: the whole block laid out again from the RTL with the MSHR change
 (runs/release-14.rst, section MSHR change). It replaces the layout of signoff-13 (commit 5583abc) and keeps its
@@ -47,9 +56,10 @@ signoff/ptu_eco*.toml are no longer part of make or CI. They run at commit 666e0
 The 1.0 column is run signoff-05 (release-1 for the mutants and the release verdict), the 1.1 column is run
 release-2, whose figures signoff-06 matched, and the 1.2 column is run signoff-08 (release-4 for the release
 verdict). The 1.4 column is run signoff-14 at 7ea79c5, with the crossing window from its `make crossing-skew` and
-the release verdict from run release-7 in the same clone. Release 1.3's partial figures are in runs/eco3-01.rst and
-runs/history.rst. SRAM timing rests on the macro's typical-only view with 10% added, and sign-off counts 3 mW for
-every SRAM, so those parts of the timing and power figures are estimates.
+the release verdict from run release-7 in the same clone; runs signoff-15 at 3870e93 and signoff-16 at 261ff71 gave
+the same figures. The own mutants are those of CI at 261ff71. Release 1.3's partial figures are in runs/eco3-01.rst
+and runs/history.rst. SRAM timing rests on the macro's typical-only view with 10% added, and sign-off counts 3 mW
+for every SRAM, so those parts of the timing and power figures are estimates.
 
 | target (the specification's) | limit | 1.0 | 1.1 | 1.2 | 1.4 |
 |---|---|---|---|---|---|
@@ -68,7 +78,7 @@ every SRAM, so those parts of the timing and power figures are estimates.
 | routing on M1 to M7, DRC, LVS | clean | no overflow, DRC and LVS pass | DRC and LVS pass | DRC and LVS pass | no overflow, DRC and LVS pass |
 | static IR drop VDD, VDD_RC, VSS | <= 2.4% (3% at 1.25 x peak) | 1.97%, 1.62%, 1.59% | 1.94%, 1.61%, 1.57% | 1.94%, 1.62%, 1.57% | 1.99%, 1.69%, 1.64% |
 | power in the peak window, TT | estimate 60 mW VDD, 16 mW VDD_RC | 141.5 mW | 141.5 mW | 142.0 mW (leakage 1.45 mW, 1.44 in 1.1) | 140.6 mW (leakage 1.43 mW) |
-| bench runs; mutants, all and control; lines and branches | pass; 85%, 70%; 90% | 8 runs; 28/30, 19/20; 99.3%, 99.0% | 9 runs; 28/30, 19/20; 99.3%, 99.0% | 1.1's bench; 28/30, 19/20; 99.3%, 99.0% | 12 runs; 28/30, 19/20; 99.6%, 99.3%; own mutants 15 of 18, 3 listed survivors; the unlock scenarios also at 13 MSHR entries |
+| bench runs; mutants, all and control; lines and branches | pass; 85%, 70%; 90% | 8 runs; 28/30, 19/20; 99.3%, 99.0% | 9 runs; 28/30, 19/20; 99.3%, 99.0% | 1.1's bench; 28/30, 19/20; 99.3%, 99.0% | 12 runs; 28/30, 19/20; 99.6%, 99.3%; own mutants 17 of 20, 3 listed survivors (make mutants in CI at 261ff71); the unlock scenarios also at 13 MSHR entries |
 | LEF abstract | equal to 1.0's | views/ptu.lef | equal byte for byte | equal byte for byte (rebuilt) | equal byte for byte (rebuilt) |
 | cells added, removed, moved, resized; nets routed again | the release's goals | | 43, 22, 0, 0; 265 (goals 70, 45, 300) | 2,772, 0, 0, 0; 1,147 (goals 2,772, 0, 0; 1,212) | a new layout |
 | sign-off | SIGNOFF PASS | 29 checks, 30 with --release | 30 checks, 31 with --release | 30 checks, 31 with --release | 29 checks, 30 with --release |
