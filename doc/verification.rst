@@ -944,12 +944,13 @@ frames the tail entry is free, and the pushed frame is in it already, since the 
 from before the write is decoded. With eight the tail is the oldest entry, which then takes the data of the slave's
 last write of any register. ``free_fifo_full`` fills the FIFO, writes a ninth frame (SLVERR) and IRQ_ENABLE, and has
 eight jobs take the frames. On the fault the first job writes its page to frame 0, the IRQ_ENABLE data, and the
-DRAM model fails the run (``page write to 0000000000, in no frame given to the block``). Before this scenario only
-``registers`` filled the FIFO, and no job took a frame after it in that run.
+DRAM model fails the run (``page write to 0000000000, in no frame given to the block``). ``registers`` fills the
+FIFO too, but no job takes a frame after it in that run.
 
 The DRAM model also fails a page write outside the oldest frame given and not yet committed. ``frame_after_oldest``
-(a job takes the entry after the oldest) fails 11 of the 12 runs on that check. Without it, the same mutant failed 4
-runs, each where the FIFO held one frame and the job read a stale entry.
+(a job takes the entry after the oldest) fails 11 of the 12 runs on that check. With the order check taken out of the
+model, the check that a page lies in some frame given failed it in only 4 runs, each where the FIFO held one frame
+and the job read a stale entry.
 
 ``make mutants`` on commit 3870e93 (the RTL of 47c7c39): both mutants caught, 17 caught
 and the 3 listed survivors in all, the copy without a fault passing every run, 2 min 24 s on four cores.
